@@ -1,0 +1,144 @@
+.. ==========================================================================
+.. integration.rst: notes for chip integration of Silverside-TDX
+.. ==========================================================================
+
+====================================
+Silverside-TDX integration notes
+====================================
+
+1 Block
+=======
+
+Silverside-TDX is delivered as one hard block, ``tdx_top``, about 920 x 117 um
+in ASAP7. It contains four placed copies of the hardened partition ``tdx_port``
+and 44 SRAM macros. The block sits between the PHY row to the south and the
+coherence mesh to the north. Its function and ports are given in the
+Silverside-TDX specification and the Silverside-TDX interface.
+
+2 Hand-off views
+================
+
+The Makefile builds all views from a clean checkout with the installed tools.
+The views are listed below. The corners are SS (0.63 V, 100 C), TT and FF, and
+the modes are ``func`` and ``shift``.
+
+============  ===================  =======================================================
+View          Levels               Content
+============  ===================  =======================================================
+GDS           tdx_top, tdx_port    layout, with the four partitions merged into the top
+LEF           tdx_top, tdx_port    abstract with pins, blockages and supply pins
+Liberty       tdx_top, tdx_port    timing model per corner
+Netlist       tdx_top, tdx_port    gate-level Verilog with scan chains stitched, the top
+                                   instantiating tdx_port four times
+SPEF          tdx_top, tdx_port    parasitics per corner, the partition's read under
+                                   each instance u_port0 to u_port3
+SDC           tdx_top, tdx_port    constraints per mode, in constraints/
+Trunk report  tdx_top              insertion delay and skew per clock region
+============  ===================  =======================================================
+
+Each Liberty view is written from an SDC without a driving cell on the clock
+ports, in a session with one corner, so that no view carries the slow corner's
+clock-to-output or a driving cell's delay twice. The SRAM views of the kit are
+typical only. Timing that rests on them carries a 10% derate and is an
+estimate.
+
+3 Instantiation
+===============
+
+``tdx_top`` has no parameters. Its sizes (four lanes per port, six agents) come
+from package ``tdx_pkg`` and are fixed in the hardened views. For simulation of
+the chip, the RTL is read in this order: rtl/tdx_pkg.sv, rtl/lib/, rtl/port/
+and rtl/top/. The simulation models of the two SRAM macros are in rtl/models/,
+and the clock gate cell needs the kit's or the project's simulation model.
+
+The chip connects all ports of the block. The link partner of each port and
+each agent must keep to the rules of the Silverside-TDX interface, sections 2
+and 3. Note in particular that an agent must take any offered flit without
+waiting for a later one, and that the throughput figures assume a partner
+credit loop of 50 ns outside the block.
+
+4 Clocks and resets
+===================
+
+The clocks at the boundary are listed below.
+
+==========  ===========  ================================  ================  ===========
+Clock       Frequency    Source and entry                  Insertion delay   Setup unc.
+==========  ===========  ================================  ================  ===========
+core_clk    1.41 GHz     chip PLL, middle of north edge    at most 650 ps    21 ps
+lnk_clk<p>  781.25 MHz   PHY p, south edge under P<p>      at most 380 ps    38 ps
+scan_clk    100 MHz      test controller, north edge       no limit          38 ps
+==========  ===========  ================================  ================  ===========
+
+Hold uncertainty is 10 ps on all clocks. The link clocks are asynchronous to
+the core clock and to each other. The insertion delays are measured from the
+block's clock port to any flop and are reported in the trunk report.
+
+The resets may assert at any time, alone or together. Their requirements at the
+boundary are given here.
+
+==============  ====================  ==================================================
+Reset           Minimum length        Requirement
+==============  ====================  ==================================================
+core_rst_n      8 core_clk cycles     asynchronous assertion, every link partner
+                                      restarted with it
+lnk_rst_n<p>    4 lnk_clk<p> cycles   asynchronous assertion, the partner's transmitter
+                                      of port p restarted with it
+==============  ====================  ==================================================
+
+A core reset resets the link side of every port. The chip must therefore
+restart the transmitter of each partner (sequence 0, credit counts 0) with it,
+for example by asserting all lnk_rst_n<p> together with core_rst_n. The effect
+of each reset is given in the Silverside-TDX interface, section 6.
+
+5 Scan
+======
+
+The block is full scan, with 80 chains of at most 2,000 flops. The chains are
+stitched in the layout and end at the block's scan ports. Bits 15:0 carry the
+top's chains and bits 16+16p to 31+16p the chains of partition p. A chain stays
+within one level and one functional clock domain.
+
+In test, ``scan_mode`` is held at 1. It selects ``scan_clk`` at each clock mux,
+holds the resets deasserted and enables the clock gates through their test
+inputs. ``scan_en`` at 1 shifts the chains at 100 MHz. In the shift mode each
+port is timed against ``scan_clk`` with 5 ns of input and output delay. The
+reset synchronizers are not in the chains.
+
+6 Power
+=======
+
+The supplies are VDD and VSS. The block's grid runs M1 to M7 straps and an
+M8/M9 mesh, and is fed from M9 bumps on a 40 x 30 um grid centred on the
+outline, 46 bumps of each net (Silverside-TDX specification, section 13). The
+chip must feed all bump sites. The static drop stays within 3% per rail, shared
+as 1.0% inside a partition and 2.0% in the top grid. The IR analysis takes 3.0
+mW per 64 x 256 bank and 1.2 mW per 64 x 64 macro, with the logic's power from
+the sustained workload run. The block has one power domain and no power switch.
+
+7 Pin sides
+===========
+
+The pins of the block are placed by edge, as the next table shows. The
+partitions lie from west to east as P0, P1, the top region, P2 and P3, with P2
+and P3 mirrored.
+
+==========  ===========================================================================
+Edge        Pins
+==========  ===========================================================================
+north       agt<a>_valid, agt<a>_ready, agt<a>_flit and agt<a>_tag above the queue of
+            agent a in the top region, core_clk at the middle, core_rst_n, scan_clk,
+            scan_mode, scan_en, scan_in and scan_out beside it
+south       rx<p>_*, ack<p>_*, crd<p>_*, lnk_clk<p> and lnk_rst_n<p> under partition p
+east, west  none
+==========  ===========================================================================
+
+Inside each partition the receive, ack and credit pins lie on its south edge
+(M5), and the lane buses, control, ``core_clk`` and scan pins on the edge that
+faces the top region (M4).
+
+8 Sign-off state
+================
+
+The sign-off state of each level is kept in the README's table of targets and
+measured results.

@@ -1,0 +1,868 @@
+.. ==========================================================================
+.. spec.rst: Silverside-TDX specification
+.. ==========================================================================
+
+============================
+Silverside-TDX specification
+============================
+
+1 Design
+========
+
+Silverside-TDX is the receive-side transaction demultiplexer of a four-port
+CCIX extended-speed-mode coherent accelerator interface, built in ASAP7 for a
+1.41 GHz core clock. Each of the four links delivers frames as 512-bit beats on
+its own 781.25 MHz clock. The block checks the LCRC and sequence number of each
+frame and holds the frame in a receive buffer until it is known to be good. The
+frame then crosses into the core clock, where the payload of each coherence TLP
+is cut into messages. Each message is delivered as one 32-byte flit to one of
+six agent queues, which the agents read at the north edge. Acknowledgements and
+credits return to each link partner at the south edge.
+
+The block has two levels. The port partition ``tdx_port`` is hardened once and
+placed four times (``u_port0`` to ``u_port3``). The top ``tdx_top`` contains
+the switch, the allocator, the agent queues, the credit accounting, the
+configuration registers, the clock trunk with its gates, and all block ports.
+
+The sizes below are constants of package ``tdx_pkg``. Both levels take them
+from the package, and the top instantiates the partition without parameter
+overrides.
+
+=========  =======  ====================================================
+Name       Value    Meaning
+=========  =======  ====================================================
+LANES (L)  4        message lanes per port, allowed range 2 to 5
+SLOTS (S)  24       lane buffer slots per port, 5L + 4 (section 6)
+FLOOR (F)  4        credits per port, agent and class that stay assigned
+AGENTS     6        agent queues 0 to 5
+CLASSES    3        REQ = 0, SNP = 1, RSP = 2
+QDEPTH     128      flits per agent queue (two 64 x 256 banks)
+RXBEATS    64       beats per receive buffer (eight 64 x 64 macros)
+PSCAN      16       scan chains per partition
+TSCAN      16       scan chains of the top's logic (80 scan ports in all)
+=========  =======  ====================================================
+
+L is fixed from the first synthesis count. Section 5 gives the message sizes at
+which each value of L holds the line rate.
+
+2 Formats
+=========
+
+2.1 Beat and receive stream
+---------------------------
+
+A beat is 16 DWs of 32 bits, with DW i in bits 32i+31:32i. A port receives at
+most one beat per ``lnk_clk`` cycle and has no backpressure. The markers that
+come with each beat are listed here.
+
+==========  =====  =========================================================
+Signal      Width  Meaning
+==========  =====  =========================================================
+rx_valid    1      a beat is present in this cycle
+rx_sop      1      a frame starts in this beat, at DW rx_start
+rx_start    4      index of the first DW of the starting frame
+rx_eop      1      a frame ends in this beat, at DW rx_end
+rx_end      4      index of the last DW (the LCRC DW) of the ending frame
+rx_data     512    the 16 DWs of the beat
+==========  =====  =========================================================
+
+A beat holds the end of at most one frame and the start of at most one frame.
+When rx_sop and rx_eop are both set and a frame is open, the open frame ends at
+rx_end and the new frame starts at rx_start, which is greater than rx_end. When
+both are set and no frame is open, the beat holds one whole frame from rx_start
+to rx_end. DWs outside frames are idle and are ignored.
+
+The partner must keep to these rules. A stream that breaks them is handled as
+follows:
+
+- An end marker with no open frame is ignored.
+- A start marker in a beat without an end marker, while a frame is open,
+  aborts the open frame, and the new frame starts.
+- A beat with both markers and rx_start <= rx_end that finds a frame open
+  drops the open frame and the frame in the beat.
+
+Frames are packed back to back at any DW. Section 5.2 shows why a frame may not
+be held to DW 0.
+
+2.2 Frame
+---------
+
+A frame is 6 to 134 DWs long. Its layout is given in the next table.
+
+=========  ==========================================================
+DW         Content
+=========  ==========================================================
+F0         [11:0] sequence number, [31:12] zero
+H0         [31:24] TLP type, 8'h74 for a vendor-defined message with data
+H1         [15:0] vendor ID, [31:16] reserved
+H2, H3     reserved, passed unchecked
+payload    0 to 128 DWs, from frame DW 5 to the DW before the LCRC
+LCRC       CRC-32 of F0 to the last payload DW (section 2.3)
+=========  ==========================================================
+
+A frame whose end has not arrived within 134 DWs of its start is aborted. An
+aborted frame, and a frame that ends shorter than 6 or longer than 134 DWs, is
+rolled back and nakked like a frame that fails its LCRC.
+
+2.3 LCRC
+--------
+
+The LCRC is CRC-32 with polynomial 04C11DB7 and initial value 0, without
+reflection and without final inversion. It runs over F0 to the last payload DW,
+F0 first, each DW fed from bit 31 down to bit 0. Because the initial value is
+0, the CRC register run over a good frame including its LCRC DW ends at zero,
+and zero DWs before or after the frame do not change that. The check therefore
+masks the DWs outside the frame to zero and tests the residue after the frame's
+last beat.
+
+2.4 TLP kinds
+-------------
+
+The header decides how the payload is used, as the next table shows. Package
+constants COH_VENDOR and CFG_VENDOR hold the two vendor IDs.
+
+=================================  ===========================================
+Header                             Kind and use of the payload
+=================================  ===========================================
+H0[31:24] = 8'h74, H1 = 16'h1E2C   coherence TLP, payload walked for messages
+H0[31:24] = 8'h74, H1 = 16'h7D5A   configuration TLP, payload read as writes
+any other                          good at link level and acked, payload skipped
+=================================  ===========================================
+
+2.5 Coherence message
+---------------------
+
+A message starts on a DW. Its first DW is the message header below.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+[2:0]    length in DWs minus 1 (1 to 8 DWs)
+[5:3]    class: 0 REQ, 1 SNP, 2 RSP, 3 PAD, 4 to 7 reserved
+[8:6]    target agent 0 to 5 (6 and 7 are invalid)
+[31:9]   protocol bits, passed through
+=======  ===================================================================
+
+The walk of a TLP starts at payload DW 0 and advances by the length of each
+message. It ends at a PAD header, at the end of the payload, or at a message
+that would run past the end of the payload. Such a truncated message is
+discarded. Each walked message is handled as the next table shows.
+
+==========================================  ===========  ==========================
+Message                                     Flit         Credit
+==========================================  ===========  ==========================
+class 0 to 2, agent 0 to 5, agent enabled   delivered    held until the agent takes
+class 0 to 2, agent 0 to 5, agent disabled  dropped      returned at once
+agent 6 or 7, reserved class, truncated     dropped      none (it held none)
+==========================================  ===========  ==========================
+
+An agent is enabled when its bit of AGT_ENABLE is 1. The partition samples the
+mask in the walk cycle of the message.
+
+2.6 Flit and tag
+----------------
+
+A flit carries message DW i in bits 32i+31:32i of its 256 bits. DWs beyond the
+message length are zero. The 24-bit tag that comes with it is laid out as
+follows.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+[15:0]   count of messages delivered from this source port to this agent,
+         modulo 2^16, 0 for the first message after a core reset
+[18:16]  length in DWs minus 1
+[20:19]  class
+[22:21]  source port
+[23]     0
+=======  ==================================================================
+
+Dropped messages are not counted.
+
+2.7 Configuration payload
+-------------------------
+
+A configuration payload is a list of DW pairs. DW 2k holds the register address
+in [15:0], with [31:16] zero, and DW 2k+1 holds the data. An odd last DW is
+ignored. The registers are listed in the Silverside-TDX interface, section 5.
+
+3 Units and data flow
+=====================
+
+3.1 Units
+---------
+
+The units of the partition and of the top are listed in data-flow order.
+
+=====================  ==========  ==================================================
+Unit                   Clock       Function
+=====================  ==========  ==================================================
+Link receive           lnk_clk     rx register, LCRC over three cycles, sequence
+                                   check, ack and nak, commit and rollback
+Receive buffer         both        eight fakeregfile_64x64 macros (64 beats), written
+                                   on lnk_clk and read on core_clk, beat markers in
+                                   flops beside the macros
+Credit return          lnk_clk     beat credit count, message credit counts
+                                   synchronized from the top
+Message delimiter      core_clk    two-beat window, next-start table, walk of up to
+                                   L messages per cycle, configuration writes
+Alignment crossbar     core_clk    L lanes, each taking an 8-DW flit at any DW offset
+                                   of the 32-DW window
+Lane buffer            core_clk    S flit slots from announcement to grant
+Allocator              core_clk    grants per queue and port
+Switch                 core_clk    west merge, east merge, 2:1 select per queue
+Agent queues           core_clk    six queues of two fakeram7_64x256 banks with a
+                                   four-flit prefetch buffer
+Credit accounting      core_clk    floor, pool and pending counts, Gray counts
+Configuration          core_clk    the four registers, writes in port order
+Port control           core_clk    link reset sequencing and flush per port
+Clock control          core_clk    gate enables, holdoff counters, wake synchronizers
+=====================  ==========  ==================================================
+
+3.2 Link side
+-------------
+
+The rx inputs are registered at the partition edge. Each beat is written to the
+receive buffer at the write pointer, and its markers are kept in flops beside
+the macros. The link side keeps a commit target, which is the first beat that
+holds any DW of an unresolved frame, or the write pointer when no frame is
+open. A beat in which a good frame ends and the next frame starts therefore
+becomes visible to the core side only when the next frame resolves.
+
+Frames resolve in order, each when its last beat leaves the LCRC pipeline. When
+frame A fails, the write pointer returns to the first beat of A if that beat
+holds no DW of an earlier frame. Otherwise it returns to the beat after it, and
+the start marker of A in that beat is cleared. A frame that starts in the last
+beat of A is kept. A duplicate frame is dropped in the same way. The ack and
+nak rules are given in the Silverside-TDX interface, section 2.2.
+
+The commit pointer crosses to the core clock as a 7-bit Gray code. It steps one
+beat per ``lnk_clk`` cycle toward the commit target. Each step changes one bit,
+and the pointer keeps pace because beats arrive at most one per cycle. The read
+pointer crosses back as a 7-bit Gray code. Both crossings use two-flop
+synchronizers.
+
+The write pointer, commit target, Gray commit pointer and beat markers are
+reset only by the core reset. A link reset returns the write pointer to the
+commit target, which drops the open frame, and resets the sequence, nak, ack
+and credit state. No Gray pointer can then jump while its reader runs.
+
+3.3 Core side
+-------------
+
+The core side reads one committed beat per cycle into a window of two
+consecutive beats (32 DWs). A next-start table over the window and pointer
+doubling find up to L message starts per cycle. The walk emits them in stream
+order across beat and frame boundaries and never announces more non-drop
+messages than there are free lane buffer slots. Each announcement (agent,
+class, drop) goes to the top before the flit exists. The crossbar then places
+each flit in a free slot of the lane buffer.
+
+The lane buffer keeps the slots of each agent in announcement order, lane 0
+first within a cycle. A grant on lane bus j for agent a takes the oldest flit
+held for a, frees its slot and loads it into the lane bus register. A freed
+slot can be reused from the next announcement.
+
+Configuration TLP pairs leave the partition one per cycle on cfg_valid,
+cfg_addr and cfg_data. The walk stalls while a configuration TLP has pairs
+waiting.
+
+3.4 Top
+-------
+
+The allocator counts announced flits that are not yet granted for each port and
+agent. It grants each queue to one port per cycle and sends each grant back to
+the port, which answers after a fixed delay with the flit on the named lane
+bus. The switch selects each queue's input with the same grant, delayed to meet
+the flit, and the data path needs no backpressure. The grant-to-write delay is
+the same for all ports. One grant per queue per cycle therefore means one write
+per queue per cycle, and granting each port and agent in order keeps the
+per-port order to each agent.
+
+Each agent queue holds 128 flits in two single-port ``fakeram7_64x256`` banks.
+Flit i goes to bank i mod 2. A write has priority over a read, and both banks
+read in a cycle without a write. A four-flit prefetch buffer in flops drives
+the agent port. A queue thus sustains one write and one read per cycle, also
+when writes come in alternate cycles. Because an 8-DW message fills a bank
+word, the source port of each entry is kept in flops beside the banks and the
+tag count is rebuilt at the read side.
+
+4 Pipeline and latency
+======================
+
+The fixed pipeline of a message is given below. Cycle 0 is the core cycle in
+which the receive buffer read of the beat holding the message's last DW is
+issued.
+
+=====  ===============================================  =====================================================
+Cycle  Partition                                        Top
+=====  ===============================================  =====================================================
+0      receive buffer read issued
+1      beat in the window register
+2      next-start table
+3      walk, announcement registered at end of cycle
+4      crossbar, flit written to the lane buffer        announcement in transit, top-edge register loaded
+5                                                       allocator, grant register loaded
+6                                                       grant transport register loaded
+7      grant arrives, lane buffer read, lane_flit
+       register loaded
+8      lane_flit in transit                             top-edge transport register loaded
+9                                                       transport to the west or east merge
+10                                                      merge and 2:1 select, bank captures at end of cycle
+=====  ===============================================  =====================================================
+
+A message is written into its queue at the end of cycle 10, 11 core cycles
+after the read, when nothing delays it. A delay by another message counts as
+contention. This covers a grant that waits for a busy queue and a message that
+waits for a lane because older messages of the window fill the L lanes of its
+walk cycle. A beat with more than L messages sends its second lane group one
+cycle later, and those messages are written one cycle later.
+
+The bound at the block ports follows from this table. Without contention and
+with the port's clock gate open, the time from the rx beat that carries a
+frame's LCRC DW to agt<a>_valid of the frame's last message is at most 5
+``lnk_clk`` cycles and 17 ``core_clk`` cycles (18.5 ns). The terms are listed
+here.
+
+=====================================================  ===============
+Step                                                   Time
+=====================================================  ===============
+rx register and LCRC pipeline                          3 lnk_clk
+commit step of the Gray pointer                        1 lnk_clk
+phase between the clocks                               1 lnk_clk
+commit pointer synchronizer and rb_avail               3 core_clk
+receive buffer read to bank write (cycles 0 to 10)     11 core_clk
+bank read, prefetch and agt registers                  3 core_clk
+=====================================================  ===============
+
+The bound holds only when the beat with the LCRC DW holds no start of a later
+frame, because such a beat is committed with that frame (section 3.2).
+
+5 Throughput
+============
+
+5.1 Line rate and message rates
+-------------------------------
+
+A link of 16 lanes at 25 GT/s with 128b/130b coding carries 393.8 Gb/s. The
+receive stream carries 512 bits per ``lnk_clk`` cycle, which is 400 Gb/s, and
+the core side reads 512 bits per core cycle, which is 721.9 Gb/s. At line rate
+a beat arrives every 1.83 core cycles and a port brings 34.9 bytes per core
+cycle. The table gives the smallest mean message size at which L lanes keep up
+with one port at line rate.
+
+=====  ============================
+L      Smallest mean message size
+=====  ============================
+2      17.5 bytes
+4      8.7 bytes
+5      7.0 bytes
+=====  ============================
+
+The six queues take one flit each per core cycle, which is 23.3 bytes per flit
+for four ports at line rate. The statement of work (section Function) rounds
+these figures to 9 bytes for one port at L = 4, 18 bytes at L = 2 and 24 bytes
+for four ports.
+
+The throughput figures count frame DWs only (F0 to the LCRC) of good frames
+accepted the first time. Idle DWs and replays are not counted. At 394 Gb/s a
+port carries 8.73 frame DWs per core cycle. With frames of 134 DWs, 128 of
+which are payload, the message rates of the two measured loads follow.
+
+=================================  ===================  ====================
+Load                               Messages per cycle   Writes per queue
+=================================  ===================  ====================
+one port, 9-byte mean              3.71                 0.62 per cycle
+four ports, 24-byte mean           1.39 per port        0.93 per cycle
+=================================  ===================  ====================
+
+Both loads assume messages spread evenly over agents and classes. The first
+needs 93% of the L = 4 lanes and the second 93% of the queue write ports.
+
+5.2 Frames at any DW
+--------------------
+
+If every frame started at DW 0 of a beat, a frame of 134 DWs would take 9 beats
+(144 DWs). The stream would then carry at most 134/144 of 400 Gb/s, which is
+372 Gb/s and below the line rate. Frames are therefore packed at any DW, and
+fully packed beats carry 400 Gb/s of frame DWs. Two frames can share a beat,
+with at most one end and one start in it.
+
+6 Lane buffer size
+==================
+
+A slot is taken by the walk in cycle 3 and freed by the grant read in cycle 7.
+The walks of cycles 3 to 7 cannot use it, and each slot carries one flit in
+five cycles. A port that sends r messages per cycle and waits w cycles on
+average for its grants needs
+
+    S >= r (5 + w)
+
+slots. At the full rate of L messages per cycle with no wait this is 5L. A
+grant waits when two messages of one walk cycle go to the same agent, because
+each agent takes at most one grant per port per cycle, and when other ports
+hold the queue.
+
+S = 5L + 4 adds four slots as the margin for these waits. At L = 4 and the
+one-port load of 3.71 messages per cycle, the mean grant wait that each size
+allows is given below.
+
+=====  ===================  =======================
+S      Allowed mean wait    Remark
+=====  ===================  =======================
+16     none                 3.2 flits per cycle at most
+20     0.39 cycles          5L, no margin
+24     1.47 cycles          5L + 4, chosen
+=====  ===================  =======================
+
+7 Credits
+=========
+
+7.1 Beat credits and receive buffer size
+----------------------------------------
+
+The partner's beat credit rule is given in the Silverside-TDX interface,
+section 2.3. The port drives
+
+    crd_beat = recv + 64 - occupancy (mod 128)
+
+where recv counts the beats accepted since the link reset and occupancy is the
+write pointer minus the synchronized read pointer. A dropped or rolled-back
+beat leaves the occupancy and counts as freed.
+
+The 64 beats must cover the credit loop at one beat per ``lnk_clk`` cycle. The
+loop items are listed here in ``lnk_clk`` cycles of 1.28 ns.
+
+=====================================================  ==========
+Item                                                   Beats
+=====================================================  ==========
+partner loop (50 ns) with the crd and rx registers     41
+wait for the end of the frame (up to 134 DWs)          9
+LCRC pipeline and commit step                          4
+commit pointer synchronizer and read                   2
+read pointer synchronizer and crd_beat register        3
+Total                                                  59
+=====================================================  ==========
+
+This leaves 5 beats of margin. The core side must keep reading at the arrival
+rate, which section 5.1 shows for both loads.
+
+7.2 Message credits
+-------------------
+
+Message credits are kept for each port p, agent a and class c and are drawn
+from the 128 entries of queue a. Each (p, a, c) has a floor of F entries that
+always stay assigned to it. Each class of each port can then progress, and a
+response does not wait for space behind a request. The other 128 - 12F = 80
+entries form a shared pool per queue. The accounting rules are listed below.
+``assigned`` starts at F, ``pool_free`` at 80, and ``occ`` counts the flits of
+(p, a, c) in queue a.
+
+==================================  ==============================================
+Event                               Action
+==================================  ==============================================
+announcement, not a drop            if assigned < CRD_WINDOW and pool_free > 0,
+                                    assigned + 1, pool_free - 1, one credit to the
+                                    partner (one growth per queue per cycle, round
+                                    robin over port and class)
+drop announcement                   one credit to the partner, assigned unchanged
+agent take                          if assigned > F and pool_free < CRD_RECLAIM,
+                                    assigned - 1, pool_free + 1, no credit,
+                                    otherwise one credit to the partner
+link reset of port p (flush)        assigned' = max(F, occ), the difference goes
+                                    to the pool, the count restarts at 0 and
+                                    assigned' - occ credits follow
+==================================  ==============================================
+
+For each queue, the sum of assigned over its 12 entries plus pool_free is 128,
+and occ never exceeds assigned. The credits given therefore never exceed the
+free entries, and a queue cannot overflow.
+
+Credits reach the partner through a pending count for each (p, a, c). The
+pending count drains one credit per core cycle into a binary count, whose
+registered Gray code crosses into the port's link clock. The Gray code changes
+by at most one bit per cycle, however many drops, takes and growths arrive
+together. The partner spends a message credit on the first transmission of a
+message only, because a replay sends a message that the block has not yet
+counted.
+
+7.3 Partner loop and floor
+--------------------------
+
+The throughput figures assume a partner loop of 50 ns outside the block, from a
+crd change at the port to the first beat at rx that uses it. The block adds the
+loop items below for a credit given on announcement.
+
+====================================================  ==========
+Item                                                  Time
+====================================================  ==========
+rest of the frame after the message (8 beats)         10.2 ns
+rx register and LCRC pipeline (3 lnk_clk)             3.8 ns
+commit step and commit pointer synchronizer           3.4 ns
+read to announcement, growth and Gray (8 core_clk)    5.7 ns
+synchronizer, decode register and phase (5 lnk_clk)   6.4 ns
+Total inside the block                                29.6 ns
+====================================================  ==========
+
+The loop time T is therefore about 80 ns. A window of W credits carries W/T
+messages per nanosecond for one (p, a, c). The one-port load brings 5.23
+messages per ns over 18 agents and classes, or 0.29 per ns for each, and needs
+W = 23.1. The four-port load brings 0.109 per ns for each (p, a, c) and needs
+W = 8.7.
+
+A lone port that sends to all three classes of a queue draws on the pool until
+it falls below CRD_RECLAIM (R). Each of its windows then holds about
+
+    F + (128 - 12F - R) / 3
+
+entries. The lone port keeps its rate when this is at least 23.1, which gives
+
+    F <= (128 - R - 3 x 23.1) / 9 = 4.7    (R = 16)
+
+F = 4 is the largest floor that meets it. A larger floor would leave too little
+pool for a lone port. The floor also sets the rate that a port keeps when the
+pool is taken, F/T = 0.05 messages per ns for each (p, a, c), and the speed at
+which a starting window grows.
+
+When all four ports send, each (p, a, c) of a queue holds about
+F + (80 - R)/12 = 9.3 entries against the 8.7 needed. Window growth works as a
+doubling per loop, because each announced message returns one credit at once
+and another at the take, up to CRD_WINDOW.
+
+7.4 Window and reclaim settings
+-------------------------------
+
+CRD_WINDOW resets to 28, which covers the 23.1 entries of the one-port load
+with 4.9 entries to spare. CRD_RECLAIM resets to 16. Below that pool level,
+takes return entries above the floor to the pool instead of to the partner. The
+pool is then shared out again when another port starts sending. Lowering
+CRD_WINDOW stops growth only. Entries already assigned above it stay until they
+are reclaimed.
+
+8 Allocator and grant timing
+============================
+
+The allocator sits on the ungated core clock branch and uses the same registers
+for all ports (section 4). In cycle 5 it works per queue, round robin over the
+ports that hold announced flits not yet granted. Its counts include the
+announcements that arrive in cycle 5, through a bypass. Each port gets at most
+L grants per cycle and at most one grant per agent. The grants of one port in a
+cycle use lane buses 0 to n-1, ordered by agent number. The top never grants
+more flits of a port and agent than were announced without a drop.
+
+A grant is registered at the end of cycle 5 and the bank write of its flit
+follows at the end of cycle 10. The grant-to-write delay is 5 cycles for all
+ports. A grant also counts into an in-flight counter beside its queue's clock
+gate, which keeps the queue awake until the write (section 9.2).
+
+9 Clocks
+========
+
+9.1 Structure
+-------------
+
+The clock structure is listed below.
+
+==========  ===========  =================================================
+Clock       Frequency    Path
+==========  ===========  =================================================
+core_clk    1.41 GHz     mid north edge, clock mux (scan_clk in scan mode),
+                         trunk on M6, ten gates and an ungated branch
+lnk_clk<p>  781.25 MHz   south edge of partition p, clock mux, separate tree
+scan_clk    100 MHz      to each clock mux, used in scan shift only
+==========  ===========  =================================================
+
+The trunk runs along the length of the block on M6 with double width and
+spacing. Ten gates sit on it, one at the top-facing edge of each partition
+feeding its ``core_clk`` pin and one beside each agent queue. The allocator,
+credit accounting, configuration registers, clock control and transport
+registers stay on the ungated branch. The link clocks are asynchronous to the
+core clock and to each other.
+
+9.2 Gate enables
+----------------
+
+Each gate's enable is one gate level from registers:
+
+    en = !close_q | wake_q | force_q
+
+``close_q`` is set when the region has been idle for GATE_HOLDOFF cycles.
+``force_q`` is set during a core reset for all ten gates and during the flush
+of port p for that partition's gate. The regions are idle under these
+conditions:
+
+- A partition is idle when it has no unread committed beat, an empty window, no
+  message in the walk or crossbar stages, an empty lane buffer and no
+  configuration write pending. Its wake is the link-side level "a committed beat
+  is unread", synchronized by two flops in the top.
+- A queue is idle when its banks and prefetch buffer are empty and no grant for
+  it is in flight. A grant raises the queue's wake at once, at least four
+  cycles before its write.
+
+Any GATE_HOLDOFF value is allowed, 0 included. It changes only when a gate
+closes, never what the block delivers.
+
+9.3 Enable setup budget
+-----------------------
+
+A gate is clocked from the trunk, while the registers that launch its enable
+sit on the ungated branch behind a gate-equivalent stage and a region tree. The
+gate's clock is therefore about 170 ps earlier than the launch clock. The setup
+budget of the enable path at the slow corner is derived here.
+
+=======================================================  ========
+Item                                                     ps
+=======================================================  ========
+core clock period                                        709
+launch clock later than the gate clock (40 + 130)        -170
+5% OCV on that unshared part                             -9
+setup uncertainty                                        -21
+clock-to-output and gate enable setup (about)            -80
+Left for the enable logic and its wire                   429
+=======================================================  ========
+
+Hold at the gate is easy, because the enable is launched about 170 ps after the
+gate's clock edge.
+
+9.4 Insertion delay and skew
+----------------------------
+
+Each clock budget counts 5% OCV on the part of the path that two sinks do not
+share. The insertion budget from the ``core_clk`` port is given here.
+
+===================  ==========
+Stage                ps
+===================  ==========
+clock mux and root   60
+trunk                130
+gate                 40
+region tree          130
+Total                360 of 650
+===================  ==========
+
+Two gate outputs share only the mux and root. Their unshared 170 ps of trunk
+and gate carry 10% of OCV between them, 17 ps, which leaves 8 ps of nominal
+mismatch within the 25 ps gate-output match. Two flops in one region differ by
+up to 13 ps of OCV on their 130 ps region tree, which leaves 47 ps of nominal
+skew within 60 ps. Two flops in different regions carry about 30 ps of OCV,
+which leaves 90 ps within 120 ps.
+
+The SRAM views of the kit are typical only. Their read time of 218 ps and their
+50 ps setup and hold therefore carry a 10% derate at every corner, and each
+figure that rests on them is an estimate. The queue banks are clocked about 40
+ps ahead of their input registers (estimate). This cuts the hold buffers at the
+50 ps hold pins and helps the read path. Each ``lnk_clk<p>`` has a separate
+tree within 380 ps.
+
+10 Resets
+=========
+
+10.1 Structure
+--------------
+
+Each reset asserts asynchronously and deasserts through ``tdx_rst_sync``, two
+flops with asynchronous reset, in the domain that it serves. Scan mode holds
+the resets deasserted. All other flops have a synchronous reset or none.
+
+``core_rst_n`` resets the whole block. The top's synchronized core reset is the
+partition's ``core_rst_n`` and, through a second synchronizer in each
+partition, the full reset of its link side, which alone resets the pointers and
+beat markers. While it is asserted, all ten gate enables are forced on so that
+the synchronous resets see clock edges, and the agt outputs are not valid.
+
+``lnk_rst_n<p>`` resets the link side of port p and starts the port control
+sequence below. The partition's link reset is
+
+    lnk_rst_n = lnk_rst_n<p> & core_rst_n & !hold_p
+
+where hold_p comes from the port control. hold_p is set by the core reset and
+cleared in the cycle after the core reset ends.
+
+10.2 Link reset sequence
+------------------------
+
+The port control runs on the ungated core clock. Its request is
+``!lnk_rst_n<p>`` through a two-flop synchronizer. Its states are listed in
+order.
+
+=======  ===============================================================
+State    Action
+=======  ===============================================================
+IDLE     hold_p = 0, waits for the request
+STOP     hold_p = 1, no new grants to port p, waits the 5-cycle
+         grant-to-write delay so that issued grants complete their writes
+FLUSH    flush to the partition for 2 cycles with its gate forced on,
+         allocator counts of port p cleared, credit flush (section 7.2)
+WAIT     holds until the request is 0, then returns to IDLE
+=======  ===============================================================
+
+The flush moves the read pointer to the synchronized commit pointer and empties
+the window, walk, crossbar, lane buffer and configuration output. Committed
+beats not yet read are discarded with it, except those that the stepping commit
+pointer has not yet passed on, which are read later in order. Flits of port p
+already in a queue stay and are delivered.
+
+The credit flush restarts the Gray counts of port p while its link side is
+held. The link side must not load crd_msg before its synchronizers hold the
+restarted counts, which takes up to three ``lnk_clk`` edges (3.84 ns). The two
+core cycles from the flush to the release of hold_p and the two-edge release
+synchronizer of the link side put the first load at least 3.98 ns after the
+flush. Any cycle added to WAIT adds to this margin.
+
+10.3 Minimum lengths
+--------------------
+
+A reset must last until each flop behind it has seen an edge and each
+synchronizer that carries a reset value across a clock boundary has passed it
+on. No crossing then holds a value from before the reset when the logic is
+released. The release delays of the synchronizers only add margin and are not
+counted.
+
+A crossing takes up to three edges of the receiving clock, one that may miss
+the change and the two synchronizer flops. For ``core_rst_n`` the longest chain
+is the read pointer. It is reset at the first gated edge, the second core edge
+(1.42 ns), and then needs up to three ``lnk_clk`` edges (3.84 ns) to reach the
+link side. The chains are listed here.
+
+=============================================  ========
+Chain                                          ns
+=============================================  ========
+read pointer to the link side                  5.26
+credit Gray counts to the link side            4.55
+commit pointer and wake to the core side       3.41
+forced gate and first gated edge               1.42
+=============================================  ========
+
+The minimum length of ``core_rst_n`` is 8 core cycles (5.67 ns), 0.41 ns more
+than the longest chain.
+
+For ``lnk_rst_n<p>`` the pin resets the partition's link side directly. The
+hold from the port control must be set before the pin rises, or the link side
+would leave reset before the core side is flushed. The request needs up to
+three core edges through its synchronizer and one more to enter STOP, 2.84 ns
+in all. The minimum length of ``lnk_rst_n<p>`` is 4 ``lnk_clk`` cycles (5.12
+ns), which leaves 2.3 ns of margin and covers the link side's first reset edge.
+A shorter pulse could reset the link side without flushing the core side.
+
+11 Scan
+=======
+
+In scan mode the resets are held off and each clock mux selects ``scan_clk``.
+``scan_en`` drives the scan multiplexers and ``scan_mode`` the test enables of
+the gates. Reset synchronizers use asynchronous flops and stay out of the
+chains. All other flops become SDFH scan flops. A chain stays within one level
+and one clock domain, holds at most 2,000 flops and ends at block ports. The
+partition has 16 chains and the top's logic 16, which gives the block 80 scan
+inputs and 80 scan outputs. Scan outputs are declared in the RTL and tied low
+there, so that the partition's LEF and RTL agree.
+
+The first flop estimates, before synthesis, are about 13,000 per partition and
+21,000 at the top. This gives about 800 and 1,300 flops per chain.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The block is about 920 x 117 um, eight times as long as it is tall. From west
+to east it holds P0, a 12 um channel, P1, the top region, P2, a 12 um channel
+and P3. P2 and P3 are mirrored (MY), so that the lane buses and the
+``core_clk`` pin of each partition face the top region. The region sizes follow
+from about 0.12 um2 per instance, the macro areas and the starting
+utilizations.
+
+===========  =========  ==================  ===========  ============
+Region       Instances  Macros              Utilization  Size (um)
+===========  =========  ==================  ===========  ============
+Partition    66,000     8 x 234 um2         58%          145 x 117
+Top region   35,000     12 x 1,556 um2      62%          315 x 117
+===========  =========  ==================  ===========  ============
+
+A partition holds 7,920 um2 of cells and 1,873 um2 of macros, which need 16,900
+um2 at 58%. The top region holds 4,200 um2 of cells and 18,670 um2 of macros,
+which need 36,900 um2 at 62%. Four partitions, two channels and the top region
+make 919 um. Sizes are fixed from the first synthesis.
+
+12.2 Partition
+--------------
+
+The link receive logic lies along the south edge under the rx, ack and crd pins
+(M5). The eight receive buffer macros (8.36 x 28 um) stand in one row across
+the middle, in mirrored pairs with their pin edges facing a shared channel. All
+208 signal pins of a macro lie on one 28 um edge with ``wclk`` and ``rclk``
+side by side. The macros are flipped so that their read pins lie at the north
+end of that edge, and both clocks reach the channel. The delimiter and crossbar
+lie north of the macros, and the lane buffer lies at the top-facing edge under
+the lane pins (M4).
+
+12.3 Top region
+---------------
+
+Each queue's two banks (33.25 x 46.8 um) and its logic sit under its agt pins
+on the north edge. The west and east merges sit at the ends of the region,
+where the lane buses arrive. Each vertical cut between the merges carries the
+six queue buses and the far ports' control, about 2,000 horizontal wires. The
+banks block M1 to M4, so the region keeps a clear band of about 50 um under
+them for M2 and M4. Two arrangements give that band:
+
+- stacks of two banks turned R90, 66.5 um tall, which keep the region near
+  315 um wide if their pins route from that side
+- one row of twelve banks along the north edge in mirrored pairs, which needs
+  a region about 450 um wide and a block about 1,020 x 125 um
+
+A global-route trial of the top region decides between them, and its run record
+holds the result. The allocator, credit accounting, configuration registers and
+clock control sit at the centre under the clock entry.
+
+12.4 Routing layers
+-------------------
+
+Partitions route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry
+power only. M6 carries the lane buses of the end partitions over the inner
+partitions. Each port sends about 1,300 wires to the top (1,024 lane bus bits,
+the Gray credit counts and the control), against 1,828 M6 tracks over a height
+of 117 um. The top's M6 and M7 straps over the partitions must therefore be
+sparse. Repeaters and transport registers for these buses sit in the channels
+and at the edges of the top region.
+
+13 Power
+========
+
+The supplies are VDD and VSS. Each partition has M1 rails and M2, M3 and M5
+straps, with its supply pins on M5. The top adds M6 and M7 straps and an M8/M9
+mesh fed from bumps on M9.
+
+The static drop stays within 3% per rail. The drops of the two levels add, and
+the budget is shared as 1.0% inside a partition and 2.0% in the top grid. For
+IR analysis each 64 x 256 bank draws 3.0 mW and each 64 x 64 macro 1.2 mW, 74.4
+mW for the 44 macros. The logic's share comes from the activity of the
+sustained workload run.
+
+The bumps form a regular grid on M9 with a pitch of 40 um along the block and
+30 um across it, centred on the outline. At 920 x 117 um this gives 23 columns
+and 4 rows, with column k at x = 20 + 40k um and row j at y = 13.5 + 30j um. A
+site carries VDD when j + k is even and VSS otherwise, 46 bumps of each net. No
+point of the block is more than 48 um from a bump of each net, and each
+partition lies under eight bumps of each net. The static IR analysis takes the
+bumps as the sources of the top grid.
+
+14 Protocol models
+==================
+
+Two Murphi models check the protocol before the RTL of the units they cover.
+The message model covers one port's link partner and receiver (sequence
+numbers, replay, ack and nak, duplicates, LCRC failures, rollback), beat and
+message credits for two ports, one agent queue with two classes, the floor and
+pool, drops, agent takes and both resets with the link reset sequence. The
+grant model covers two ports and two queues at L = 2 with the allocator counts,
+the grant-to-write delay, the lane buffer slots and the queue clock gate with
+its in-flight count and holdoff, including a link reset between a grant and its
+write.
+
+Each model's agents take any offered flit without depending on a later flit, as
+the Silverside-TDX interface, section 3 requires. Because a queue is one FIFO
+for all classes, an agent that held back a request until a response arrived
+could wait forever on a response queued behind that request. The state counts,
+run times and what each model leaves out are recorded in the README of the
+models.
