@@ -1,0 +1,414 @@
+# ==========================================================================
+# cases.py: directed cases for the testbench, written as $readmemh files
+# ==========================================================================
+
+import random
+
+from .block import Block, Sent, NONE, CORRUPT, SKIP, NOEND, STALE, ALT
+from .credits import PORTS, AGENTS, CLASSES
+from .frames import build_frame, KIND_COH, KIND_CFG, KIND_OTHER
+from .lcrc import lcrc
+from .walk import message_header, walk, DELIVER
+
+# Record opcodes in bits 31:24 of a record's first word
+OP_FRAME = 0x10
+OP_SPEND = 0x11
+OP_QUIET = 0x30
+OP_ACK = 0x40
+OP_MSG = 0x50
+OP_CREDIT = 0x60
+OP_REG = 0x70
+OP_CASE = 0x80
+OP_END = 0xFF
+
+FAULT_CODE = {NONE: 0, CORRUPT: 1, SKIP: 2, NOEND: 3, STALE: 4, ALT: 5}
+
+
+class CaseWriter:
+    """Builds the records of one file while the block model follows along."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.block = Block()
+        self.words = []
+        self.next_seq = [0] * PORTS
+        self.serial = 0
+        self.segment = []
+        self.announced = {}
+        self.uncertain = set()
+        self.history = [[] for _ in range(PORTS)]
+
+    # message and frame builders -------------------------------------------
+
+    def msg(self, length, cls, agent, port):
+        self.serial += 1
+        head = message_header(length, cls, agent, (port << 20) | (self.serial & 0xFFFFF) | 0x400000)
+        return [head] + [self.rng.getrandbits(32) for _ in range(length - 1)]
+
+    def rest(self):
+        return tuple(self.rng.getrandbits(32) for _ in range(4))
+
+    def frame(self, port, kind, payload):
+        frame = build_frame(self.next_seq[port], kind, payload, self.rest())
+        self.next_seq[port] = (self.next_seq[port] + 1) & 0xFFF
+        self.history[port].append(frame)
+        return frame
+
+    def coh(self, port, messages, extra=()):
+        payload = [dw for m in messages for dw in m] + list(extra)
+        return self.frame(port, KIND_COH, payload)
+
+    def cfg(self, port, pairs, odd=None):
+        payload = []
+        for address, data in pairs:
+            payload += [address & 0xFFFF, data & 0xFFFFFFFF]
+        if odd is not None:
+            payload.append(odd)
+        return self.frame(port, KIND_CFG, payload)
+
+    # segment handling ------------------------------------------------------
+
+    def add(self, port, frame, fault=NONE, pause=False, corrupt_at=0, corrupt_mask=1, alt=()):
+        self.segment.append((port, Sent(frame, fault, corrupt_at, corrupt_mask, list(alt), pause)))
+
+    def case(self, number, title):
+        self.words.append(f"{OP_CASE << 24 | number:08x}")
+        self.words.append(f"// case {number}: {title}")
+
+    def quiet(self, credits=True):
+        """Sends the segment, then the bench waits for quiet and checks what the model expects."""
+        before = len(self.block.delivered)
+        replies_before = [len(r) for r in self.block.replies]
+        per_port = [[] for _ in range(PORTS)]
+        for port, item in self.segment:
+            per_port[port].append(item)
+        wire_spend = []
+        for port in range(PORTS):
+            for item in per_port[port]:
+                if item.fault != STALE:
+                    wire_spend.append((port, item, self._spend_of(item.frame)))
+                else:
+                    wire_spend.append((port, item, {}))
+        for port in range(PORTS):
+            self.block.send(port, per_port[port])
+        self._count_announcements(per_port)
+        drained = self.block.drain()
+
+        # expected deliveries first, so the bench holds them before any flit arrives
+        for agent, port, tag, flit, msg in drained:
+            self.words.append(f"{OP_MSG << 24 | port << 22 | agent << 19 | (msg.length - 1) << 16 | msg.cls << 14:08x}")
+            self.words.append(f"{tag:08x}")
+            self.words.extend(f"{d:08x}" for d in flit)
+        for port in range(PORTS):
+            for reply in self.block.replies[port][replies_before[port]:]:
+                self.words.append(f"{OP_ACK << 24 | port << 22 | reply.word():08x}")
+        for port, item, spend in wire_spend:
+            self._frame_record(port, item, spend)
+        self.words.append(f"{OP_QUIET << 24:08x}")
+        if credits:
+            for p in range(PORTS):
+                for a in range(AGENTS):
+                    if a in self.uncertain:
+                        continue
+                    for c in range(CLASSES):
+                        free = self.block.free(p, a, c)
+                        self.words.append(f"{OP_CREDIT << 24 | p << 22 | (3 * a + c) << 16 | (free & 0xFF):08x}")
+        self.segment = []
+        self.block.credits.check()
+        return drained
+
+    def _spend_of(self, frame):
+        used = {}
+        for msg in walk(frame.payload, 0x3F) if frame.kind == KIND_COH else []:
+            if msg.holds_credit:
+                key = 3 * msg.agent + msg.cls
+                used[key] = used.get(key, 0) + 1
+        return used
+
+    def _count_announcements(self, per_port):
+        """A queue that saw two announcements in one segment may have lost a growth."""
+        seen = {}
+        for port in range(PORTS):
+            for item in per_port[port]:
+                if item.fault == STALE or item.frame.kind != KIND_COH:
+                    continue
+                for msg in walk(item.frame.payload, self.block.regs[0x0]):
+                    if msg.disposition == DELIVER:
+                        seen[msg.agent] = seen.get(msg.agent, 0) + 1
+        for agent, n in seen.items():
+            if n > 1:
+                self.uncertain.add(agent)
+
+    def _frame_record(self, port, item, spend):
+        dws = item.frame.dws
+        head = OP_FRAME << 24 | port << 22 | FAULT_CODE[item.fault] << 19 | int(item.pause) << 18 | len(dws)
+        self.words.append(f"{head:08x}")
+        self.words.append(f"{item.corrupt_at:08x}")
+        self.words.append(f"{item.corrupt_mask:08x}")
+        self.words.append(f"{len(item.alt):08x}")
+        self.words.extend(f"{d:08x}" for d in item.alt)
+        self.words.extend(f"{d:08x}" for d in dws)
+        for key, n in sorted(spend.items()):
+            self.words.append(f"{OP_SPEND << 24 | key << 16 | n:08x}")
+
+    def reg(self, address, data):
+        """Tells the bench a register value that the case has set."""
+        self.words.append(f"{OP_REG << 24 | address:08x}")
+        self.words.append(f"{data:08x}")
+
+    def text(self):
+        lines = [f"// generated by model/tdx_ref (python3 -m tdx_ref cases): {self.name}, do not edit"]
+        lines += self.words
+        lines.append(f"{OP_END << 24:08x}")
+        return "\n".join(lines) + "\n"
+
+
+# --------------------------------------------------------------------------
+# Case files
+# --------------------------------------------------------------------------
+
+def any_msg(w, port, used, room=8):
+    """A deliverable message whose (agent, class) has credit left in this segment."""
+    for _ in range(100):
+        agent = w.rng.randrange(AGENTS)
+        cls = w.rng.randrange(CLASSES)
+        if used.get((port, agent, cls), 0) < 4:
+            used[(port, agent, cls)] = used.get((port, agent, cls), 0) + 1
+            return w.msg(w.rng.randint(1, min(8, room)), cls, agent, port)
+    return w.msg(1, 0, 7, port)
+
+
+def walk_cases():
+    w = CaseWriter("walk", 11)
+
+    w.case(1, "every length, class and agent from one port")
+    used = {}
+    msgs = []
+    for agent in range(AGENTS):
+        for cls in range(CLASSES):
+            msgs.append(w.msg(1 + (agent * 3 + cls) % 8, cls, agent, 0))
+    w.add(0, w.coh(0, msgs[:9]))
+    w.add(0, w.coh(0, msgs[9:]))
+    w.quiet()
+
+    w.case(2, "frames of 17 DWs start at every DW of a beat")
+    for k in range(16):
+        port = k % PORTS
+        w.add(port, w.coh(port, [w.msg(4, k % 3, (k // 3) % AGENTS, port), w.msg(4, (k + 1) % 3, (k + 2) % AGENTS, port),
+                                 w.msg(3, (k + 2) % 3, (k + 4) % AGENTS, port)]))
+    w.quiet()
+
+    w.case(3, "padding, bad agents, reserved classes, truncation, empty and full payloads")
+    w.add(1, w.coh(1, [w.msg(2, 0, 1, 1), w.msg(1, 3, 0, 1)], extra=[0xFFFFFFFF, 0x12345678]))
+    w.add(1, w.coh(1, [w.msg(3, 1, 6, 1), w.msg(2, 2, 7, 1), w.msg(1, 4, 2, 1), w.msg(5, 7, 3, 1), w.msg(2, 2, 3, 1)]))
+    w.add(1, w.coh(1, [w.msg(2, 1, 4, 1)], extra=[message_header(6, 0, 5, 0x1234), 0xAAAA5555]))
+    w.add(1, w.coh(1, []))
+    full = []
+    room = 128
+    while room >= 8:
+        full.append(w.msg(8, len(full) % 3, 5, 1) if len(full) < 4 else w.msg(8, 0, 6, 1))
+        room -= 8
+    w.add(1, w.coh(1, full))
+    w.quiet()
+
+    w.case(4, "non-coherence TLPs are acked and skipped")
+    other = build_frame(w.next_seq[2], KIND_OTHER, [message_header(1, 0, 0)] * 4, w.rest())
+    w.next_seq[2] += 1
+    w.add(2, other)
+    vendor = build_frame(w.next_seq[2], KIND_COH, [message_header(1, 0, 0)] * 4, w.rest())
+    vendor.dws[2] = (vendor.dws[2] & 0xFFFF0000) | 0x1E2D
+    vendor.dws[-1] = lcrc(vendor.dws[:-1])
+    vendor.kind = KIND_OTHER
+    w.next_seq[2] += 1
+    w.add(2, vendor)
+    w.add(2, w.coh(2, [w.msg(1, 2, 0, 2)]))
+    w.quiet()
+
+    w.case(5, "minimum frames, one per beat, and a frame of 134 DWs")
+    for k in range(6):
+        w.add(3, w.coh(3, []))
+    w.add(3, w.coh(3, [w.msg(8, 0, 6, 3) for _ in range(16)]))
+    w.add(3, w.coh(3, [w.msg(1, 1, 2, 3)]))
+    w.quiet()
+
+    w.case(6, "messages from all ports to one agent, interleaved")
+    for port in range(PORTS):
+        w.add(port, w.coh(port, [w.msg(w.rng.randint(1, 8), c, 3, port) for c in range(3)] * 1))
+    w.quiet()
+    return w
+
+
+def link_cases():
+    w = CaseWriter("link", 23)
+
+    w.case(10, "LCRC failures in a payload DW, the LCRC DW and F0")
+    f = w.coh(0, [w.msg(4, 0, 0, 0), w.msg(2, 1, 1, 0)])
+    w.add(0, f, CORRUPT, pause=True, corrupt_at=6, corrupt_mask=0x10)
+    f = w.coh(0, [w.msg(3, 2, 2, 0)])
+    w.add(0, f, CORRUPT, pause=True, corrupt_at=len(f.dws) - 1, corrupt_mask=0x80000000)
+    f = w.coh(0, [w.msg(1, 0, 3, 0)])
+    w.add(0, f, CORRUPT, pause=True, corrupt_at=0, corrupt_mask=0x1)
+    w.quiet()
+
+    w.case(11, "sequence gap")
+    w.add(1, w.coh(1, [w.msg(2, 0, 4, 1)]))
+    w.add(1, w.coh(1, [w.msg(2, 1, 4, 1)]), SKIP)
+    w.add(1, w.coh(1, [w.msg(2, 2, 4, 1)]), pause=True)
+    w.quiet()
+
+    w.case(12, "duplicate of an acked frame")
+    a = w.coh(2, [w.msg(3, 0, 5, 2)])
+    w.add(2, a, pause=True)
+    w.add(2, a, STALE, pause=True)
+    w.add(2, w.coh(2, [w.msg(3, 1, 5, 2)]), pause=True)
+    w.quiet()
+
+    w.case(13, "missing end marker, aborted after 134 DWs")
+    w.add(3, w.coh(3, [w.msg(8, 0, 0, 3), w.msg(8, 1, 1, 3)]), NOEND, pause=True)
+    w.quiet()
+
+    w.case(14, "frames too short and too long")
+    f = w.coh(0, [w.msg(2, 2, 1, 0)])
+    short = f.dws[:4]
+    w.add(0, f, ALT, pause=True, alt=short + [lcrc(short)])
+    f = w.coh(0, [w.msg(2, 0, 2, 0)])
+    long = f.dws[:-1] + [0] * (135 - len(f.dws))
+    w.add(0, f, ALT, pause=True, alt=long + [lcrc(long)])
+    w.quiet()
+
+    w.case(15, "back-to-back 134-DW frames with an LCRC error in the next")
+    for port in (1, 2):
+        frames = []
+        used = {}
+        for _ in range(3):
+            msgs = [any_msg(w, port, used, 8) for _ in range(20)]
+            while sum(len(m) for m in msgs) + 8 <= 128:
+                msgs.append(w.msg(8, 1, 7, port))
+            if sum(len(m) for m in msgs) < 128:
+                msgs.append(w.msg(128 - sum(len(m) for m in msgs), 0, 6, port))
+            frames.append(w.coh(port, msgs))
+        w.add(port, frames[0])
+        w.add(port, frames[1], CORRUPT, corrupt_at=70, corrupt_mask=0x4000)
+        w.add(port, frames[2], pause=True)
+        w.quiet()
+
+    w.case(16, "several errors while a nak is pending")
+    f1 = w.coh(3, [w.msg(1, 0, 1, 3)])
+    f2 = w.coh(3, [w.msg(1, 1, 1, 3)])
+    f3 = w.coh(3, [w.msg(1, 2, 1, 3)])
+    w.add(3, f1, CORRUPT, corrupt_at=5, corrupt_mask=0x100)
+    w.add(3, f2, CORRUPT, corrupt_at=5, corrupt_mask=0x100)
+    w.add(3, f3, pause=True)
+    w.quiet()
+    return w
+
+
+def config_cases():
+    w = CaseWriter("config", 37)
+
+    w.case(20, "agent 2 disabled: its messages dropped with credit returned")
+    w.add(1, w.cfg(1, [(0x0, 0x3B)]), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x3B)
+    for port in range(PORTS):
+        w.add(port, w.coh(port, [w.msg(2, c, 2, port) for c in range(3)] + [w.msg(1, port % 3, 0, port)]))
+    w.quiet()
+
+    w.case(21, "agent 2 enabled again; several writes in one TLP, the last stands")
+    w.add(2, w.cfg(2, [(0x0, 0x00), (0x0, 0x3F)]), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x3F)
+    for port in range(PORTS):
+        w.add(port, w.coh(port, [w.msg(2, c, 2, port) for c in range(3)]))
+    w.quiet()
+
+    w.case(22, "unmapped addresses, an odd last DW and data above the register width")
+    w.add(3, w.cfg(3, [(0x0002, 0), (0x0010, 0), (0xFFFC, 0), (0x0000, 0xFFFFFFC3)], odd=0x0000), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x03)
+    for port in range(PORTS):
+        w.add(port, w.coh(port, [w.msg(1, port % 3, a, port) for a in range(AGENTS)]))
+    w.quiet()
+    w.add(0, w.cfg(0, [(0x0, 0x3F)]), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x3F)
+
+    w.case(23, "writes from two ports in different cycles, the later one stands")
+    w.add(0, w.cfg(0, [(0x0, 0x1F)]), pause=True)
+    w.quiet()
+    w.add(3, w.cfg(3, [(0x0, 0x3E)]), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x3E)
+    for port in range(PORTS):
+        w.add(port, w.coh(port, [w.msg(1, 0, 0, port), w.msg(1, 1, 5, port)]))
+    w.quiet()
+    w.add(1, w.cfg(1, [(0x0, 0x3F)]), pause=True)
+    w.quiet()
+    w.reg(0x0, 0x3F)
+    return w
+
+
+def credit_cases():
+    w = CaseWriter("credits", 41)
+
+    w.case(30, "isolated messages grow one entry each up to the window")
+    for k in range(26):
+        w.add(0, w.coh(0, [w.msg(1 + k % 8, 0, 0, 0)]))
+        w.quiet()
+
+    w.case(33, "takes at a pool level equal to CRD_RECLAIM and one below it")
+    level = w.block.credits.pool[0]
+    for reclaim in (level, level + 1):
+        w.add(3, w.cfg(3, [(0xC, reclaim)]), pause=True)
+        w.quiet()
+        w.reg(0xC, reclaim)
+        for k in range(2):
+            w.add(0, w.coh(0, [w.msg(3, 0, 0, 0)]))
+            w.quiet()
+    w.add(3, w.cfg(3, [(0xC, 16)]), pause=True)
+    w.quiet()
+    w.reg(0xC, 16)
+
+    w.case(31, "lowered window stops growth, raised reclaim returns entries to the pool")
+    w.add(1, w.cfg(1, [(0x8, 6)]), pause=True)
+    w.quiet()
+    w.reg(0x8, 6)
+    for k in range(3):
+        w.add(0, w.coh(0, [w.msg(2, 1, 1, 0)]))
+        w.quiet()
+    w.add(1, w.cfg(1, [(0xC, 255)]), pause=True)
+    w.quiet()
+    w.reg(0xC, 255)
+    for k in range(5):
+        w.add(0, w.coh(0, [w.msg(2, 0, 0, 0)]))
+        w.quiet()
+    for k in range(3):
+        w.add(2, w.coh(2, [w.msg(1, 2, 3, 2)]))
+        w.quiet()
+
+    w.case(32, "settings back to reset values")
+    w.add(1, w.cfg(1, [(0x8, 28), (0xC, 16)]), pause=True)
+    w.quiet()
+    w.reg(0x8, 28)
+    w.reg(0xC, 16)
+    return w
+
+
+FILES = {
+    "walk.hex": walk_cases,
+    "link.hex": link_cases,
+    "config.hex": config_cases,
+    "credits.hex": credit_cases,
+}
+
+
+def write_all(out_dir):
+    import os
+    names = []
+    for name, make in FILES.items():
+        path = os.path.join(out_dir, name)
+        with open(path, "w") as f:
+            f.write(make().text())
+        names.append(path)
+    return names

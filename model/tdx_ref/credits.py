@@ -1,0 +1,62 @@
+# ==========================================================================
+# credits.py: credit floor, shared pool and given counts per queue
+# ==========================================================================
+
+PORTS = 4
+AGENTS = 6
+CLASSES = 3
+FLOOR = 4
+QDEPTH = 128
+
+
+class Credits:
+    """Message-level accounting: each call is one event in its own cycle."""
+
+    def __init__(self):
+        self.window = 28
+        self.reclaim = 16
+        self.assigned = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
+        self.occ = [[[0] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
+        self.pool = [QDEPTH - PORTS * CLASSES * FLOOR] * AGENTS
+        # credits given since the link reset of each port, starting with the floor
+        self.given = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
+
+    def announce(self, p, a, c):
+        if self.assigned[p][a][c] < self.window and self.pool[a] > 0:
+            self.assigned[p][a][c] += 1
+            self.pool[a] -= 1
+            self.given[p][a][c] += 1
+        self.occ[p][a][c] += 1
+
+    def drop(self, p, a, c):
+        self.given[p][a][c] += 1
+
+    def take(self, p, a, c):
+        self.occ[p][a][c] -= 1
+        if self.assigned[p][a][c] > FLOOR and self.pool[a] < self.reclaim:
+            self.assigned[p][a][c] -= 1
+            self.pool[a] += 1
+        else:
+            self.given[p][a][c] += 1
+
+    def flush(self, p):
+        for a in range(AGENTS):
+            for c in range(CLASSES):
+                kept = max(FLOOR, self.occ[p][a][c])
+                self.pool[a] += self.assigned[p][a][c] - kept
+                self.assigned[p][a][c] = kept
+                self.given[p][a][c] = kept - self.occ[p][a][c]
+
+    def free(self, p, a, c, spent):
+        """Credits the partner holds: given minus spent."""
+        return self.given[p][a][c] - spent
+
+    def check(self):
+        for a in range(AGENTS):
+            total = sum(self.assigned[p][a][c] for p in range(PORTS) for c in range(CLASSES))
+            if total + self.pool[a] != QDEPTH:
+                raise AssertionError(f"queue {a}: {total} assigned + {self.pool[a]} free != {QDEPTH}")
+            for p in range(PORTS):
+                for c in range(CLASSES):
+                    if self.occ[p][a][c] > self.assigned[p][a][c]:
+                        raise AssertionError(f"({p}, {a}, {c}) holds more flits than entries")

@@ -1,0 +1,109 @@
+# ==========================================================================
+# test_block.py: credits, registers and the partner's replays
+# ==========================================================================
+
+import unittest
+
+from tdx_ref import Block, Credits, build_frame, KIND_COH, KIND_CFG
+from tdx_ref.block import Sent, CORRUPT, SKIP, STALE, NOEND
+from tdx_ref.credits import FLOOR
+from tdx_ref.walk import message_header
+
+
+def coh(seq, *msgs):
+    payload = []
+    for length, cls, agent in msgs:
+        payload += [message_header(length, cls, agent)] + [0] * (length - 1)
+    return build_frame(seq, KIND_COH, payload)
+
+
+class CreditTest(unittest.TestCase):
+    def test_growth_to_window(self):
+        c = Credits()
+        for _ in range(40):
+            c.announce(0, 0, 0)
+            c.take(0, 0, 0)
+        self.assertEqual(c.assigned[0][0][0], 28)
+        self.assertEqual(c.pool[0], 80 - 24)
+        c.check()
+
+    def test_reclaim_below_level(self):
+        c = Credits()
+        c.reclaim = 255
+        for _ in range(3):
+            c.announce(1, 2, 1)
+        for _ in range(3):
+            c.take(1, 2, 1)
+        self.assertEqual(c.assigned[1][2][1], FLOOR)
+        self.assertEqual(c.given[1][2][1], FLOOR + 3)
+        c.check()
+
+    def test_pool_exhausted(self):
+        c = Credits()
+        # the partner sends only while it holds a credit
+        for _ in range(30):
+            for p in range(4):
+                for cl in range(3):
+                    if c.occ[p][5][cl] < c.assigned[p][5][cl]:
+                        c.announce(p, 5, cl)
+        self.assertEqual(c.pool[5], 0)
+        self.assertEqual(sum(c.assigned[p][5][cl] for p in range(4) for cl in range(3)), 128)
+        c.check()
+
+    def test_flush_keeps_queued(self):
+        c = Credits()
+        for _ in range(6):
+            c.announce(2, 0, 0)
+        c.flush(2)
+        self.assertEqual(c.assigned[2][0][0], 6)
+        self.assertEqual(c.given[2][0][0], 0)
+        for _ in range(6):
+            c.take(2, 0, 0)
+        self.assertEqual(c.given[2][0][0], 6)
+        c.check()
+
+
+class BlockTest(unittest.TestCase):
+    def test_tags_count_per_port_and_agent(self):
+        b = Block()
+        b.receive(0, coh(0, (1, 0, 1), (2, 1, 1), (1, 2, 0)).dws)
+        b.receive(1, coh(0, (1, 0, 1)).dws)
+        out = b.drain()
+        tags = [(agent, port, tag & 0xFFFF) for agent, port, tag, _, _ in out]
+        self.assertEqual(tags, [(0, 0, 0), (1, 0, 0), (1, 0, 1), (1, 1, 0)])
+
+    def test_disabled_agent_returns_credit(self):
+        b = Block()
+        b.receive(3, build_frame(0, KIND_CFG, [0x0, 0x3E]).dws)
+        b.receive(3, coh(1, (1, 0, 0)).dws)
+        b.spend(3, coh(1, (1, 0, 0)).dws)
+        self.assertEqual(b.drain(), [])
+        self.assertEqual(b.free(3, 0, 0), FLOOR)
+
+    def test_port_order_of_writes(self):
+        b = Block()
+        b.write_cycle({3: [(0x8, 9)], 0: [(0x8, 5)], 1: [(0x4, 0)]})
+        self.assertEqual(b.regs[0x8], 9)
+        self.assertEqual(b.regs[0x4], 0)
+
+    def test_partner_replays(self):
+        b = Block()
+        frames = [coh(s, (1, 0, 0)) for s in range(4)]
+        items = [Sent(frames[0]), Sent(frames[1], CORRUPT, 6, 1), Sent(frames[2], pause=True),
+                 Sent(frames[3], SKIP), Sent(coh(4, (1, 1, 0)), pause=True)]
+        b.send(0, items)
+        replies = [(r.nak, r.seq) for r in b.replies[0]]
+        self.assertEqual(replies, [(False, 0), (True, 0), (False, 1), (False, 2), (True, 2), (False, 3), (False, 4)])
+        self.assertEqual(len(b.drain()), 5)
+
+    def test_stale_and_noend(self):
+        b = Block()
+        f0 = coh(0, (1, 0, 0))
+        b.send(0, [Sent(f0, pause=True), Sent(f0, STALE, pause=True), Sent(coh(1, (1, 0, 0)), NOEND, pause=True)])
+        replies = [(r.nak, r.seq) for r in b.replies[0]]
+        self.assertEqual(replies, [(False, 0), (False, 0), (True, 0), (False, 1)])
+        self.assertEqual(len(b.drain()), 2)
+
+
+if __name__ == "__main__":
+    unittest.main()

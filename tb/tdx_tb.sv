@@ -1,0 +1,1262 @@
+// ==========================================================================
+// tdx_tb.sv: self-checking testbench of tdx_top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module tdx_tb;
+
+  import tdx_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+
+  string  test;
+  int     seed;
+  real    core_period;
+  real    core_high;
+  real    core_low;
+  real    lnk_period;
+  real    watchdog_ns;
+  real    lat_bound;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  logic        core_clk;
+  logic        lnk_clk [PORTS];
+  logic        scan_clk;
+  logic        core_rst_n;
+  logic        lnk_rst_n [PORTS];
+
+  // --------------------------------------------------------------------------
+  // Design ports
+  // --------------------------------------------------------------------------
+
+  logic         rx_valid [PORTS];
+  logic         rx_sop [PORTS];
+  logic         rx_eop [PORTS];
+  logic [3:0]   rx_start [PORTS];
+  logic [3:0]   rx_end [PORTS];
+  logic [511:0] rx_data [PORTS];
+  logic         ack_valid [PORTS];
+  logic         ack_nak [PORTS];
+  logic [11:0]  ack_seq [PORTS];
+  logic [6:0]   crd_beat [PORTS];
+  logic [143:0] crd_msg [PORTS];
+  logic         agt_valid [AGENTS];
+  logic         agt_ready [AGENTS];
+  logic [255:0] agt_flit [AGENTS];
+  logic [23:0]  agt_tag [AGENTS];
+  logic [79:0]  scan_out;
+
+  tdx_top dut (
+    .core_clk    (core_clk),
+    .lnk_clk0    (lnk_clk[0]),
+    .lnk_clk1    (lnk_clk[1]),
+    .lnk_clk2    (lnk_clk[2]),
+    .lnk_clk3    (lnk_clk[3]),
+    .scan_clk    (scan_clk),
+    .core_rst_n  (core_rst_n),
+    .lnk_rst_n0  (lnk_rst_n[0]),
+    .lnk_rst_n1  (lnk_rst_n[1]),
+    .lnk_rst_n2  (lnk_rst_n[2]),
+    .lnk_rst_n3  (lnk_rst_n[3]),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (80'h0),
+    .scan_out    (scan_out),
+    .rx0_valid   (rx_valid[0]),
+    .rx0_sop     (rx_sop[0]),
+    .rx0_eop     (rx_eop[0]),
+    .rx0_start   (rx_start[0]),
+    .rx0_end     (rx_end[0]),
+    .rx0_data    (rx_data[0]),
+    .ack0_valid  (ack_valid[0]),
+    .ack0_nak    (ack_nak[0]),
+    .ack0_seq    (ack_seq[0]),
+    .crd0_beat   (crd_beat[0]),
+    .crd0_msg    (crd_msg[0]),
+    .rx1_valid   (rx_valid[1]),
+    .rx1_sop     (rx_sop[1]),
+    .rx1_eop     (rx_eop[1]),
+    .rx1_start   (rx_start[1]),
+    .rx1_end     (rx_end[1]),
+    .rx1_data    (rx_data[1]),
+    .ack1_valid  (ack_valid[1]),
+    .ack1_nak    (ack_nak[1]),
+    .ack1_seq    (ack_seq[1]),
+    .crd1_beat   (crd_beat[1]),
+    .crd1_msg    (crd_msg[1]),
+    .rx2_valid   (rx_valid[2]),
+    .rx2_sop     (rx_sop[2]),
+    .rx2_eop     (rx_eop[2]),
+    .rx2_start   (rx_start[2]),
+    .rx2_end     (rx_end[2]),
+    .rx2_data    (rx_data[2]),
+    .ack2_valid  (ack_valid[2]),
+    .ack2_nak    (ack_nak[2]),
+    .ack2_seq    (ack_seq[2]),
+    .crd2_beat   (crd_beat[2]),
+    .crd2_msg    (crd_msg[2]),
+    .rx3_valid   (rx_valid[3]),
+    .rx3_sop     (rx_sop[3]),
+    .rx3_eop     (rx_eop[3]),
+    .rx3_start   (rx_start[3]),
+    .rx3_end     (rx_end[3]),
+    .rx3_data    (rx_data[3]),
+    .ack3_valid  (ack_valid[3]),
+    .ack3_nak    (ack_nak[3]),
+    .ack3_seq    (ack_seq[3]),
+    .crd3_beat   (crd_beat[3]),
+    .crd3_msg    (crd_msg[3]),
+    .agt0_valid  (agt_valid[0]),
+    .agt0_ready  (agt_ready[0]),
+    .agt0_flit   (agt_flit[0]),
+    .agt0_tag    (agt_tag[0]),
+    .agt1_valid  (agt_valid[1]),
+    .agt1_ready  (agt_ready[1]),
+    .agt1_flit   (agt_flit[1]),
+    .agt1_tag    (agt_tag[1]),
+    .agt2_valid  (agt_valid[2]),
+    .agt2_ready  (agt_ready[2]),
+    .agt2_flit   (agt_flit[2]),
+    .agt2_tag    (agt_tag[2]),
+    .agt3_valid  (agt_valid[3]),
+    .agt3_ready  (agt_ready[3]),
+    .agt3_flit   (agt_flit[3]),
+    .agt3_tag    (agt_tag[3]),
+    .agt4_valid  (agt_valid[4]),
+    .agt4_ready  (agt_ready[4]),
+    .agt4_flit   (agt_flit[4]),
+    .agt4_tag    (agt_tag[4]),
+    .agt5_valid  (agt_valid[5]),
+    .agt5_ready  (agt_ready[5]),
+    .agt5_flit   (agt_flit[5]),
+    .agt5_tag    (agt_tag[5])
+  );
+
+  // --------------------------------------------------------------------------
+  // Models
+  // --------------------------------------------------------------------------
+
+  Scoreboard sb;
+  Link       links [PORTS];
+  Rng        rng;
+  bit        models_ready;
+
+  // agent ready pattern (0 always, 1 random, 2 stalled, 3 bursts)
+  int        agent_mode [AGENTS];
+  int        agent_pct [AGENTS];
+  int        agent_burst [AGENTS];
+  Rng        agent_rng;
+
+  // register values the bench has written and seen applied
+  logic [5:0] reg_enable;
+  int         window_max;
+
+  // --------------------------------------------------------------------------
+  // Clock generators
+  // --------------------------------------------------------------------------
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.709;
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    core_low = core_period - core_high;
+    #(0.2);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_low);
+    end
+  end
+
+  // each link clock gets its own start, so the four are not in step
+  for (genvar p = 0; p < PORTS; p++) begin : g_lnk_clock
+    initial begin
+      lnk_clk[p] = 1'b0;
+      #(0.131 + 0.287 * p + 0.013 * p * p);
+      forever begin
+        lnk_clk[p] = 1'b1;
+        #(0.640);
+        lnk_clk[p] = 1'b0;
+        #(0.640);
+      end
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #(1.7);
+    forever begin
+      scan_clk = 1'b1;
+      #(5.0);
+      scan_clk = 1'b0;
+      #(5.0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link partners: observe at the falling edge, drive the next beat
+  // --------------------------------------------------------------------------
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_link
+    initial begin
+      rx_valid[p] = 1'b0;
+      rx_sop[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_start[p] = '0;
+      rx_end[p] = '0;
+      rx_data[p] = '0;
+    end
+
+    always @(negedge lnk_clk[p]) begin
+      if (models_ready) begin
+        Link l;
+        l = links[p];
+        if (!(lnk_rst_n[p] === 1'b1 && core_rst_n === 1'b1)) begin
+          if (l.up || l.cur != null || l.unacked.size() > 0) sb.loosen_port(p);
+          l.reset_state();
+        end else if (!l.up) begin
+          l.up = 1;
+          l.up_cycles = 0;
+        end
+        l.observe(ack_valid[p], ack_nak[p], ack_seq[p], crd_beat[p], crd_msg[p], lnk_rst_n[p] !== 1'b1 || core_rst_n !== 1'b1);
+        l.step();
+        if (!l.up && l.beat_in_reset) begin
+          // a whole good frame with sequence 0 and one message, which the port must ignore
+          automatic Frame f;
+          automatic int lens [] = '{2};
+          automatic int classes [] = '{1};
+          automatic int agents [] = '{4};
+          f = msg_frame(p, 1, lens, classes, agents, 0);
+          l.o_valid = 1;
+          l.o_sop = 1;
+          l.o_eop = 1;
+          l.o_start = 4'd2;
+          l.o_end = 4'(2 + f.length() - 1);
+          for (int i = 0; i < f.length(); i++) l.o_data[32 * (2 + i) +: 32] = f.dw[i];
+        end
+        rx_valid[p] = l.o_valid;
+        rx_sop[p] = l.o_sop;
+        rx_eop[p] = l.o_eop;
+        rx_start[p] = l.o_start;
+        rx_end[p] = l.o_end;
+        rx_data[p] = l.o_data;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Agents: decide ready and record takes at the falling edge
+  // --------------------------------------------------------------------------
+
+  bit           prev_valid [AGENTS];
+  bit           prev_taken [AGENTS];
+  logic [255:0] prev_flit [AGENTS];
+  logic [23:0]  prev_tag [AGENTS];
+  real          shown_at [AGENTS];
+  int           reset_cycles;
+  longint       core_cycles;
+  longint       takes_window [AGENTS];
+  bit           take_count_on;
+
+  initial begin
+    for (int a = 0; a < AGENTS; a++) begin
+      agt_ready[a] = 1'b0;
+      prev_valid[a] = 0;
+      prev_taken[a] = 0;
+      shown_at[a] = 0.0;
+      takes_window[a] = 0;
+    end
+    reset_cycles = 0;
+    core_cycles = 0;
+    take_count_on = 0;
+  end
+
+  function automatic bit ready_next(int a);
+    case (agent_mode[a])
+      0: return 1;
+      1: return agent_rng.chance(agent_pct[a] * 10);
+      2: return 0;
+      default: begin
+        agent_burst[a]--;
+        if (agent_burst[a] <= 0) agent_burst[a] = agent_rng.range(1, 40);
+        return (agent_burst[a] % 2) == 0 ? agent_rng.chance(900) : agent_rng.chance(100);
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (models_ready) begin
+      core_cycles++;
+      if (core_rst_n !== 1'b1) reset_cycles++;
+      else reset_cycles = 0;
+      for (int a = 0; a < AGENTS; a++) begin
+        bit          r;
+        bit          v;
+        logic [31:0] fid;
+        r = ready_next(a);
+        v = agt_valid[a] === 1'b1;
+        if (core_rst_n === 1'b1 && reset_cycles == 0) begin
+          if ($isunknown(agt_valid[a])) sb.fail($sformatf("agent %0d: agt_valid unknown", a));
+          // a raised valid holds its flit until taken
+          if (prev_valid[a] && !prev_taken[a]) begin
+            if (!v) sb.fail($sformatf("agent %0d: valid dropped before the flit was taken", a));
+            else if (agt_flit[a] !== prev_flit[a] || agt_tag[a] !== prev_tag[a])
+              sb.fail($sformatf("agent %0d: flit or tag changed while waiting", a));
+          end
+          if (v && (!prev_valid[a] || prev_taken[a])) shown_at[a] = $realtime - core_low;
+          if (v && r) begin
+            if (sb.take(a, agt_flit[a], agt_tag[a], fid)) begin
+              int  p;
+              real lat;
+              p = int'(fid[29:28]);
+              if (links[p].eop_time.exists(int'(fid))) begin
+                lat = shown_at[a] - (links[p].eop_time[int'(fid)] + 0.64);
+                sb.lat_count++;
+                sb.lat_sum += lat;
+                if (lat > sb.lat_worst) sb.lat_worst = lat;
+                if (lat > lat_bound + 0.002)
+                  sb.fail($sformatf("agent %0d: latency %0.3f ns over the bound %0.3f ns", a, lat, lat_bound));
+              end
+            end
+            if (take_count_on) takes_window[a]++;
+          end
+        end else if (reset_cycles > 2) begin
+          if (agt_valid[a] !== 1'b0) sb.fail($sformatf("agent %0d: agt_valid %b during core reset", a, agt_valid[a]));
+        end
+        prev_valid[a] = v && core_rst_n === 1'b1;
+        prev_taken[a] = v && r;
+        prev_flit[a] = agt_flit[a];
+        prev_tag[a] = agt_tag[a];
+        agt_ready[a] = r;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset sequences
+  // --------------------------------------------------------------------------
+
+  initial begin
+    core_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) lnk_rst_n[p] = 1'b0;
+  end
+
+  task automatic core_reset(int cycles, bit first = 0);
+    @(negedge core_clk);
+    #(0.05);
+    core_rst_n = 1'b0;
+    sb.core_reset();
+    if (first) begin
+      for (int p = 0; p < PORTS; p++) begin
+        links[p].push_directed(free_frame(p));
+        links[p].first_access = 1;
+      end
+    end
+    repeat (cycles) @(negedge core_clk);
+    #(0.05);
+    core_rst_n = 1'b1;
+    reg_enable = 6'h3F;
+  endtask
+
+  // With first set, the partner sends a credit-free frame in the first cycle
+  // that crd_beat allows.
+  task automatic link_reset(int p, int cycles, bit first = 0);
+    @(negedge lnk_clk[p]);
+    #(0.05);
+    lnk_rst_n[p] = 1'b0;
+    if (first) begin
+      links[p].push_directed(free_frame(p));
+      links[p].first_access = 1;
+    end
+    repeat (cycles) @(negedge lnk_clk[p]);
+    #(0.05);
+    lnk_rst_n[p] = 1'b1;
+  endtask
+
+  // all resets together at their minimum lengths
+  task automatic reset_all();
+    fork
+      core_reset(8);
+      link_reset(0, 4);
+      link_reset(1, 4);
+      link_reset(2, 4);
+      link_reset(3, 4);
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  function automatic bit links_idle();
+    for (int p = 0; p < PORTS; p++) if (!links[p].idle()) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ns(real t);
+    #(t);
+  endtask
+
+  // every frame acked and every message delivered, then credits settle
+  task automatic wait_quiet(real limit_ns, string what, int settle = 200);
+    real t0;
+    t0 = $realtime;
+    while (!(links_idle() && sb.must_left() == 0)) begin
+      @(negedge core_clk);
+      if ($realtime - t0 > limit_ns) begin
+        sb.fail($sformatf("%s: not quiet after %0.0f ns (%0d messages undelivered)", what, limit_ns, sb.must_left()));
+        for (int p = 0; p < PORTS; p++)
+          $display("  port %0d: unacked %0d, responses due %0d, directed %0d, up %0d, seen credit %0d sent %0d",
+                   p, links[p].unacked.size(), links[p].resp_q.size(), links[p].directed.size(), links[p].up,
+                   links[p].seen_beat, links[p].beats_sent);
+        for (int a = 0; a < AGENTS; a++) if (sb.must_left_agent(a) > 0) $display("  agent %0d: %0d undelivered", a, sb.must_left_agent(a));
+        return;
+      end
+    end
+    repeat (settle) @(negedge core_clk);
+  endtask
+
+  task automatic wait_port_idle(int p);
+    real t0;
+    t0 = $realtime;
+    while (!links[p].idle() || sb.must_left_port(p) != 0) begin
+      @(negedge core_clk);
+      if ($realtime - t0 > 10000.0) begin
+        sb.fail($sformatf("port %0d not idle after 10 us", p));
+        return;
+      end
+    end
+  endtask
+
+  // credits at rest, beats and messages
+  task automatic check_credits(string what);
+    for (int p = 0; p < PORTS; p++) begin
+      int free_beats;
+      if (!links[p].up) continue;
+      free_beats = int'((crd_beat[p] - 7'(links[p].beats_sent)) & 7'h7F);
+      if (free_beats != 64) sb.fail($sformatf("%s: port %0d has %0d beat credits at rest, expected 64", what, p, free_beats));
+    end
+    for (int a = 0; a < AGENTS; a++) begin
+      int sum;
+      sum = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          int f;
+          if (!links[p].up) continue;
+          f = links[p].free_now(3 * a + c);
+          sum += f;
+          if (f < FLOOR || f > window_max)
+            sb.fail($sformatf("%s: port %0d agent %0d class %0d holds %0d credits at rest (floor %0d, window %0d)",
+                              what, p, a, c, f, FLOOR, window_max));
+        end
+      end
+      if (sum > QDEPTH) sb.fail($sformatf("%s: agent %0d queue has %0d credits out, over %0d entries", what, a, sum, QDEPTH));
+    end
+  endtask
+
+  // configuration frame from (address, data) pairs
+  function automatic Frame cfg_frame(int p, int n, int addr [4], logic [31:0] data [4]);
+    Frame f;
+    f = new();
+    f.start(0, KIND_CFG, rng);
+    for (int i = 0; i < n; i++) begin
+      f.dw.push_back({16'h0, 16'(addr[i])});
+      f.dw.push_back(data[i]);
+    end
+    f.finish();
+    return f;
+  endfunction
+
+  // one register write from port p, applied before the task returns
+  task automatic write_reg(int p, int addr, logic [31:0] data, int settle = 200);
+    Frame f;
+    int   al [4];
+    logic [31:0] dl [4];
+    al[0] = addr;
+    dl[0] = data;
+    f = cfg_frame(p, 1, al, dl);
+    links[p].push_directed(f);
+    wait_quiet(20000.0, "register write", settle);
+    // the walk and the top register it within a few cycles of the commit
+    repeat (40) @(negedge core_clk);
+    if (addr == 0) reg_enable = data[5:0];
+    if (addr == 8 && int'(data[7:0]) > window_max) window_max = int'(data[7:0]);
+  endtask
+
+  // coherence frame of the given messages
+  function automatic Frame msg_frame(int p, int n, int lens [], int classes [], int agents [], bit timed);
+    Frame f;
+    f = new();
+    links[p].frame_ids++;
+    f.id = (p << 28) | links[p].frame_ids;
+    f.start(0, KIND_COH, rng);
+    for (int i = 0; i < n; i++) begin
+      bit deliver;
+      int pr;
+      deliver = agents[i] < AGENTS && classes[i] < CLASSES;
+      pr = deliver ? 3 * agents[i] + classes[i] : -1;
+      links[p].add_msg(f, lens[i], classes[i], agents[i], deliver, pr);
+      if (deliver) begin
+        f.msgs[f.msgs.size() - 1].timed = timed;
+        if (!reg_enable[agents[i]]) f.msgs[f.msgs.size() - 1].state = 2'(NEVER);
+      end
+    end
+    f.timed = timed;
+    f.finish();
+    return f;
+  endfunction
+
+  task automatic traffic(int p, bit on);
+    links[p].mode = on ? 1 : 0;
+  endtask
+
+  task automatic all_ready();
+    for (int a = 0; a < AGENTS; a++) agent_mode[a] = 0;
+  endtask
+
+  function automatic real gbps(longint dws, real ns);
+    return real'(dws) * 32.0 / ns;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sustained workload and single-port throughput
+  // --------------------------------------------------------------------------
+
+  real warm_ns;
+  real window_ns;
+
+  task automatic measure(int first, int last, string figure);
+    real    t0, t1, worst;
+    longint total;
+    worst = 1.0e9;
+    if (!$value$plusargs("warm_ns=%f", warm_ns)) warm_ns = 600.0;
+    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = 2000.0;
+    wait_ns(warm_ns);
+    for (int p = first; p <= last; p++) begin
+      links[p].window_dw = 0;
+      links[p].window_on = 1;
+    end
+    for (int a = 0; a < AGENTS; a++) takes_window[a] = 0;
+    take_count_on = 1;
+    t0 = $realtime;
+    wait_ns(window_ns);
+    t1 = $realtime;
+    take_count_on = 0;
+    for (int p = first; p <= last; p++) begin
+      real g;
+      links[p].window_on = 0;
+      g = gbps(links[p].window_dw, t1 - t0);
+      $display("INFO port %0d: %0.1f Gb/s of good first-time frame DWs, %0d frames, %0d replays, %0d naks",
+               p, g, links[p].frames_good_first, links[p].replays, links[p].naks);
+      if (g < worst) worst = g;
+    end
+    total = 0;
+    for (int a = 0; a < AGENTS; a++) total += takes_window[a];
+    $display("INFO %0.2f flits per core cycle taken by the agents in the window", real'(total) * core_period / (t1 - t0));
+    $display("FIGURE steady_start_ns %0.1f", t0);
+    $display("FIGURE steady_end_ns %0.1f", t1);
+    $display("FIGURE %s %0.1f", figure, worst);
+    $display("FIGURE cycles %0d", int'((t1 - t0) / core_period));
+  endtask
+
+  task automatic run_workload();
+    all_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].mix = MIX_24B;
+      links[p].pay_min = 96;
+      links[p].pay_max = 128;
+      traffic(p, 1);
+    end
+    measure(0, PORTS - 1, "line_gbps");
+    for (int p = 0; p < PORTS; p++) traffic(p, 0);
+    wait_quiet(20000.0, "workload");
+    check_credits("workload");
+  endtask
+
+  task automatic run_port();
+    all_ready();
+    links[0].mix = MIX_9B;
+    links[0].pay_min = 96;
+    links[0].pay_max = 128;
+    traffic(0, 1);
+    measure(0, 0, "port_gbps");
+    traffic(0, 0);
+    wait_quiet(20000.0, "port");
+    check_credits("port");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Shared traffic settings
+  // --------------------------------------------------------------------------
+
+  task automatic random_traffic(int mix, bit errors);
+    int kinds;
+    if (!$value$plusargs("errors=%d", kinds)) kinds = 63;
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].mix = mix;
+      links[p].pay_min = 8;
+      links[p].pay_max = 128;
+      links[p].gap_chance = 40;
+      if (errors) begin
+        links[p].err_corrupt = kinds[0] ? 25 : 0;
+        links[p].err_skip = kinds[1] ? 10 : 0;
+        links[p].err_noend = kinds[2] ? 6 : 0;
+        links[p].err_stale = kinds[3] ? 15 : 0;
+        links[p].err_odd = kinds[4] ? 30 : 0;
+        links[p].err_kinds = kinds[5] ? 30 : 0;
+      end
+      traffic(p, 1);
+    end
+  endtask
+
+  task automatic quiet_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 0);
+      links[p].err_corrupt = 0;
+      links[p].err_skip = 0;
+      links[p].err_noend = 0;
+      links[p].err_stale = 0;
+      links[p].err_odd = 0;
+      links[p].err_kinds = 0;
+      links[p].gap_chance = 0;
+      links[p].agent_mask = 6'h3F;
+      for (int a = 0; a < AGENTS; a++) links[p].agent_weight[a] = 1;
+    end
+  endtask
+
+  task automatic mixed_ready();
+    for (int a = 0; a < AGENTS; a++) begin
+      agent_mode[a] = (a % 2 == 0) ? 3 : 1;
+      agent_pct[a] = 60 + 7 * a;
+    end
+  endtask
+
+  // a frame of credit-free messages, for the first access after a reset
+  function automatic Frame free_frame(int p);
+    int lens [] = '{1, 2};
+    int classes [] = '{0, 1};
+    int agents [] = '{6, 7};
+    return msg_frame(p, 2, lens, classes, agents, 0);
+  endfunction
+
+  // partner of port p up and its first frame sent
+  task automatic wait_link_up(int p);
+    real t0;
+    t0 = $realtime;
+    while (!(links[p].up && links[p].first_access == 0)) begin
+      @(negedge core_clk);
+      if ($realtime - t0 > 2000.0) begin
+        sb.fail($sformatf("port %0d: crd_beat stayed 0 for 2 us after the reset", p));
+        links[p].first_access = 0;
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // one isolated frame, then a reset at a swept offset from its LCRC beat
+  task automatic reset_sweep(bit core, int steps, real step_ns);
+    int lens [] = '{2, 1, 3, 1};
+    int classes [] = '{0, 1, 2, 0};
+    int agents [] = '{0, 1, 2, 3};
+    real bound;
+    // the frames are timed only to place the reset, their gates may be closed
+    bound = lat_bound;
+    lat_bound = 1.0e6;
+    for (int k = 0; k < steps; k++) begin
+      Frame f;
+      int   p;
+      real  t0;
+      p = k % PORTS;
+      for (int i = 0; i < 4; i++) agents[i] = (k + i) % AGENTS;
+      f = msg_frame(p, 4, lens, classes, agents, 1);
+      links[p].push_directed(f);
+      t0 = $realtime;
+      while (!links[p].eop_time.exists(f.id) && $realtime - t0 < 3000.0) @(negedge lnk_clk[p]);
+      wait_ns(0.64 + step_ns * k - 0.05);
+      if (core) begin
+        core_rst_n = 1'b0;
+        sb.core_reset();
+        repeat (8) @(negedge core_clk);
+        #(0.05);
+        core_rst_n = 1'b1;
+        reg_enable = 6'h3F;
+      end else begin
+        lnk_rst_n[p] = 1'b0;
+        repeat (4) @(negedge lnk_clk[p]);
+        #(0.05);
+        lnk_rst_n[p] = 1'b1;
+      end
+      wait_quiet(5000.0, $sformatf("%s reset sweep step %0d", core ? "core" : "link", k));
+    end
+    lat_bound = bound;
+  endtask
+
+  task automatic run_resets();
+    real t;
+    mixed_ready();
+    random_traffic(MIX_ANY, 0);
+    wait_ns(800.0);
+
+    // each link reset alone, at its minimum length, in mid-traffic, with the first beat
+    // sent in the first cycle that crd_beat allows
+    $display("INFO %0.1f ns: link resets", $realtime);
+    for (int p = 0; p < PORTS; p++) begin
+      link_reset(p, 4, 1);
+      t = $realtime;
+      wait_link_up(p);
+      $display("INFO port %0d link reset: first beat %0.2f ns after lnk_rst_n rose", p, links[p].first_sent_ns - t);
+      wait_ns(300.0 + 97.0 * p);
+    end
+
+    // a beat sent while the port is in reset is ignored
+    $display("INFO %0.1f ns: frame sent into a port in reset", $realtime);
+    links[1].beat_in_reset = 1;
+    link_reset(1, 6);
+    links[1].beat_in_reset = 0;
+    wait_ns(400.0);
+
+    // core reset alone in mid-traffic, agents ready throughout
+    $display("INFO %0.1f ns: core reset", $realtime);
+    all_ready();
+    core_reset(8, 1);
+    for (int p = 0; p < PORTS; p++) wait_link_up(p);
+    mixed_ready();
+    wait_ns(600.0);
+
+    // all resets together from a state in mid-traffic
+    $display("INFO %0.1f ns: all resets", $realtime);
+    reset_all();
+    wait_ns(600.0);
+
+    // link reset of an idle, gated port
+    $display("INFO %0.1f ns: link reset of an idle port", $realtime);
+    traffic(2, 0);
+    wait_port_idle(2);
+    wait_ns(200.0);
+    link_reset(2, 4, 1);
+    wait_link_up(2);
+    traffic(2, 1);
+    wait_ns(500.0);
+
+    quiet_traffic();
+    wait_quiet(20000.0, "resets, traffic");
+    check_credits("resets, traffic");
+
+    // a reset asserted in each cycle of the transfer of one frame, from the rx beat to the agent
+    $display("INFO %0.1f ns: reset sweeps", $realtime);
+    all_ready();
+    reset_sweep(0, 64, 0.354);
+    check_credits("link reset sweep");
+    reset_sweep(1, 48, 0.473);
+    check_credits("core reset sweep");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link errors in random traffic
+  // --------------------------------------------------------------------------
+
+  task automatic run_errors();
+    real run_ns;
+    if (!$value$plusargs("run_ns=%f", run_ns)) run_ns = 12000.0;
+    mixed_ready();
+    random_traffic(MIX_ANY, 1);
+    wait_ns(run_ns / 2);
+    for (int p = 0; p < PORTS; p++) links[p].idle_after_stale = 0;
+    all_ready();
+    wait_ns(run_ns / 2);
+    quiet_traffic();
+    wait_quiet(30000.0, "errors");
+    for (int p = 0; p < PORTS; p++)
+      $display("INFO port %0d: %0d frames sent, %0d replays, %0d acks, %0d naks", p, links[p].frames_sent,
+               links[p].replays, links[p].acks, links[p].naks);
+    check_credits("errors");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases from the reference model
+  // --------------------------------------------------------------------------
+
+  logic [31:0] case_mem [0:16383];
+
+  task automatic run_case_file(string name);
+    int i;
+    int n_cases;
+    for (int k = 0; k < 16384; k++) case_mem[k] = 32'hFF00_0000;
+    $readmemh(name, case_mem);
+    reset_all();
+    wait_ns(100.0);
+    i = 0;
+    n_cases = 0;
+    while (case_mem[i][31:24] != 8'hFF && i < 16383) begin
+      logic [31:0] w;
+      int          p;
+      w = case_mem[i];
+      p = int'(w[23:22]);
+      case (w[31:24])
+        8'h80: begin
+          n_cases++;
+          i++;
+        end
+        8'h50: begin
+          exp_t e;
+          e.flit = '0;
+          for (int k = 0; k < 8; k++) e.flit[32*k +: 32] = case_mem[i + 2 + k];
+          e.len1 = w[18:16];
+          e.cls = w[15:14];
+          e.state = 2'(MUST);
+          e.frame = '0;
+          e.timed = 0;
+          if (case_mem[i + 1][23:16] !== {1'b0, w[23:22], w[15:14], w[18:16]})
+            sb.fail($sformatf("%s: case record %0d has tag %h", name, i, case_mem[i + 1]));
+          sb.expect_msg(p, int'(w[21:19]), e);
+          i += 10;
+        end
+        8'h40: begin
+          links[p].file_q.push_back(int'(w[12:0]));
+          i++;
+        end
+        8'h10: begin
+          Frame f;
+          int   n;
+          int   m;
+          f = new();
+          n = int'(w[15:0]);
+          f.inject = int'(w[21:19]);
+          f.pause_after = w[18];
+          f.inject_at = int'(case_mem[i + 1]);
+          f.inject_mask = case_mem[i + 2];
+          m = int'(case_mem[i + 3]);
+          for (int k = 0; k < m; k++) f.alt.push_back(case_mem[i + 4 + k]);
+          for (int k = 0; k < n; k++) f.dw.push_back(case_mem[i + 4 + m + k]);
+          f.seq = int'(f.dw[0][11:0]);
+          links[p].frame_ids++;
+          f.id = (p << 28) | links[p].frame_ids;
+          if (f.inject == INJ_STALE) f.sent_once = 1;
+          i += 4 + m + n;
+          while (case_mem[i][31:24] == 8'h11) begin
+            for (int k = 0; k < int'(case_mem[i][15:0]); k++) f.msg_credit.push_back(int'(case_mem[i][23:16]));
+            i++;
+          end
+          links[p].push_directed(f);
+        end
+        8'h30: begin
+          wait_quiet(20000.0, $sformatf("%s record %0d", name, i));
+          for (int q = 0; q < PORTS; q++) begin
+            if (links[q].file_q.size() != 0) begin
+              sb.fail($sformatf("%s record %0d: port %0d still waits for %0d replies of the reference model", name, i, q, links[q].file_q.size()));
+              links[q].file_q.delete();
+            end
+          end
+          check_credits($sformatf("%s record %0d", name, i));
+          i++;
+        end
+        8'h60: begin
+          int pr;
+          int want;
+          int got;
+          pr = int'(w[21:16]);
+          want = int'(w[7:0]);
+          got = links[p].free_now(pr);
+          if (got != want)
+            sb.fail($sformatf("%s record %0d: port %0d agent %0d class %0d holds %0d credits, the reference model %0d",
+                              name, i, p, pr / 3, pr % 3, got, want));
+          i++;
+        end
+        8'h70: begin
+          if (w[15:0] == 16'h0) reg_enable = case_mem[i + 1][5:0];
+          if (w[15:0] == 16'h8 && int'(case_mem[i + 1][7:0]) > window_max) window_max = int'(case_mem[i + 1][7:0]);
+          i += 2;
+        end
+        default: begin
+          sb.fail($sformatf("%s: bad record %h at %0d", name, w, i));
+          i = 16383;
+        end
+      endcase
+    end
+    if (n_cases == 0) sb.fail($sformatf("%s: no cases read", name));
+    $display("INFO %s: %0d cases", name, n_cases);
+  endtask
+
+  task automatic run_cases();
+    all_ready();
+    run_case_file("tests/cases/walk.hex");
+    run_case_file("tests/cases/link.hex");
+    run_case_file("tests/cases/config.hex");
+    run_case_file("tests/cases/credits.hex");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Agent enable changes, drops and configuration writes
+  // --------------------------------------------------------------------------
+
+  // sends one write and moves agents whose enable changes through the either-way window
+  task automatic enable_write(int p, logic [5:0] value);
+    Frame f;
+    int   al [4];
+    logic [31:0] dl [4];
+    real  t0;
+    logic [5:0] changed;
+    changed = value ^ reg_enable;
+    for (int a = 0; a < AGENTS; a++) begin
+      if (changed[a]) begin
+        sb.loosen_agent(a);
+        sb.agent_view[a] = MAY;
+      end
+    end
+    al[0] = 0;
+    dl[0] = {26'h0, value};
+    f = cfg_frame(p, 1, al, dl);
+    links[p].push_directed(f);
+    t0 = $realtime;
+    while (!(f.sent_once && links[p].ack_time.exists(f.seq) && links[p].ack_time[f.seq] > t0)) begin
+      @(negedge core_clk);
+      if ($realtime - t0 > 20000.0) begin
+        sb.fail($sformatf("configuration frame on port %0d never acked", p));
+        return;
+      end
+    end
+    // a change applies to frames that start 100 core cycles or more after the ack
+    wait_ns(links[p].ack_time[f.seq] + 101.0 * core_period - $realtime);
+    for (int a = 0; a < AGENTS; a++) if (changed[a]) sb.agent_view[a] = value[a] ? MUST : NEVER;
+    reg_enable = value;
+  endtask
+
+  task automatic run_drops();
+    int wins0;
+    int wins3;
+
+    // drop bursts to a disabled agent while the others take, then re-enable it
+    mixed_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].mix = MIX_9B;
+      links[p].pay_min = 16;
+      links[p].pay_max = 128;
+      links[p].agent_weight[3] = 6;
+      traffic(p, 1);
+    end
+    wait_ns(600.0);
+    enable_write(1, 6'h37);
+    wait_ns(2500.0);
+    enable_write(2, 6'h3F);
+    wait_ns(800.0);
+    enable_write(0, 6'h1A);
+    wait_ns(1200.0);
+    enable_write(3, 6'h3F);
+    wait_ns(600.0);
+    quiet_traffic();
+    wait_quiet(20000.0, "drops");
+    check_credits("drops");
+
+    // writes from ports 0 and 3 to AGT_ENABLE at nearly the same time
+    all_ready();
+    wins0 = 0;
+    wins3 = 0;
+    for (int k = 0; k < 8; k++) begin
+      Frame f0, f3, probe0, probe3;
+      int   al [4];
+      logic [31:0] dl [4];
+      longint base0, base5;
+      int lens [] = '{1, 1};
+      int classes [] = '{0, 0};
+      int agents [] = '{0, 5};
+      sb.loosen_agent(0);
+      sb.loosen_agent(5);
+      sb.agent_view[0] = MAY;
+      sb.agent_view[5] = MAY;
+      al[0] = 0;
+      dl[0] = 32'h1F;
+      f0 = cfg_frame(0, 1, al, dl);
+      dl[0] = 32'h3E;
+      f3 = cfg_frame(3, 1, al, dl);
+      links[0].push_directed(f0);
+      wait_ns(0.11 * k);
+      links[3].push_directed(f3);
+      wait_quiet(5000.0, "two writes");
+      base0 = sb.delivered_agent[0];
+      base5 = sb.delivered_agent[5];
+      probe0 = msg_frame(1, 2, lens, classes, agents, 0);
+      links[1].push_directed(probe0);
+      wait_quiet(5000.0, "probe");
+      if (sb.delivered_agent[0] - base0 == 1 && sb.delivered_agent[5] == base5) wins0++;
+      else if (sb.delivered_agent[5] - base5 == 1 && sb.delivered_agent[0] == base0) wins3++;
+      else sb.fail($sformatf("two writes, trial %0d: agent 0 took %0d and agent 5 took %0d probes", k,
+                             sb.delivered_agent[0] - base0, sb.delivered_agent[5] - base5));
+      reg_enable = 6'h00;
+      enable_write(2, 6'h3F);
+    end
+    $display("INFO two writes in nearly one cycle: port 0 stood %0d times, port 3 %0d times", wins0, wins3);
+
+    // A write just before its port goes idle must be applied once. Port 1 disables
+    // agent 2 and stops, port 2 enables it again, and agent 2 must keep receiving
+    // after port 1 wakes.
+    enable_write(1, 6'h3B);
+    wait_ns(300.0);
+    enable_write(2, 6'h3F);
+    wait_ns(300.0);
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].mix = MIX_ANY;
+      links[p].agent_weight[2] = 4;
+      traffic(p, 1);
+    end
+    wait_ns(1500.0);
+    quiet_traffic();
+    wait_quiet(20000.0, "write before idle");
+    check_credits("configuration");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Latency, order and tags, a stalled agent
+  // --------------------------------------------------------------------------
+
+  task automatic latency_frames(int n, real gap_ns, bit wide);
+    for (int k = 0; k < n; k++) begin
+      Frame f;
+      int   p;
+      p = k % PORTS;
+      if (wide) begin
+        // six messages in the LCRC beat: the second lane group is one cycle later
+        int lens [] = '{1, 1, 1, 1, 1, 1};
+        int classes [] = '{0, 1, 2, 0, 1, 2};
+        int agents [] = '{0, 1, 2, 3, 4, 5};
+        f = msg_frame(p, 6, lens, classes, agents, 1);
+        f.extra_ns = core_period;
+      end else begin
+        int lens [] = '{1 + k % 8, 2, 1 + (k * 3) % 8, 1};
+        int classes [] = '{k % 3, (k + 1) % 3, (k + 2) % 3, 0};
+        int agents [] = '{k % 6, (k + 1) % 6, (k + 2) % 6, (k + 3) % 6};
+        f = msg_frame(p, 4, lens, classes, agents, 1);
+      end
+      links[p].push_directed(f);
+      wait_ns(gap_ns);
+    end
+    wait_quiet(5000.0, "latency");
+  endtask
+
+  task automatic run_order();
+    real    lat_open;
+    real    t0, t1;
+    longint taken [AGENTS];
+
+    // latency with the gates open: holdoff at its largest
+    all_ready();
+    write_reg(0, 4, 32'd255);
+    sb.lat_worst = 0.0;
+    // each port sees a frame every 120 ns (169 cycles), inside the 255-cycle holdoff
+    latency_frames(40, 30.0, 0);
+    latency_frames(12, 30.0, 1);
+    lat_open = sb.lat_worst;
+    $display("INFO latency bound %0.3f ns (5 lnk_clk + 17 core_clk), %0d messages timed, mean %0.3f ns",
+             lat_bound, sb.lat_count, sb.lat_sum / real'(sb.lat_count));
+    $display("FIGURE latency_ns %0.3f", lat_open);
+
+    // latency from closed gates is reported only, the bound needs the port's gate open
+    write_reg(0, 4, 32'd0);
+    wait_ns(100.0);
+    sb.lat_worst = 0.0;
+    lat_bound = 1.0e6;
+    latency_frames(12, 150.0, 0);
+    $display("FIGURE latency_gated_ns %0.3f", sb.lat_worst);
+    lat_bound = 5.0 * lnk_period + 17.0 * core_period;
+    write_reg(1, 4, 32'd8);
+
+    // order and tags under random ready patterns from all ports
+    mixed_ready();
+    random_traffic(MIX_ANY, 0);
+    wait_ns(4000.0);
+
+    // agent 0 stalled while the others keep receiving
+    agent_mode[0] = 2;
+    wait_ns(500.0);
+    for (int a = 0; a < AGENTS; a++) taken[a] = sb.delivered_agent[a];
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].window_dw = 0;
+      links[p].window_on = 1;
+    end
+    t0 = $realtime;
+    wait_ns(3000.0);
+    t1 = $realtime;
+    for (int p = 0; p < PORTS; p++) links[p].window_on = 0;
+    for (int a = 1; a < AGENTS; a++) begin
+      if (sb.delivered_agent[a] - taken[a] < 100)
+        sb.fail($sformatf("agent %0d took only %0d flits while agent 0 was stalled", a, sb.delivered_agent[a] - taken[a]));
+    end
+    if (sb.delivered_agent[0] != taken[0]) sb.fail("the stalled agent took flits");
+    begin
+      real worst;
+      worst = 1.0e9;
+      for (int p = 0; p < PORTS; p++) if (gbps(links[p].window_dw, t1 - t0) < worst) worst = gbps(links[p].window_dw, t1 - t0);
+      $display("FIGURE stalled_agent_gbps %0.1f", worst);
+    end
+    agent_mode[0] = 0;
+    wait_ns(1000.0);
+    quiet_traffic();
+    wait_quiet(20000.0, "order");
+    check_credits("order");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Single messages to idle, gated queues at every GATE_HOLDOFF
+  // --------------------------------------------------------------------------
+
+  task automatic run_gating();
+    all_ready();
+    for (int h = 0; h < 256; h++) begin
+      Frame f;
+      int   p;
+      int   lens [] = '{1 + h % 8};
+      int   classes [] = '{h % 3};
+      int   agents [] = '{h % 6};
+      write_reg(h % PORTS, 4, 32'(h), 4);
+      // idle well past the holdoff, so every gate is closed
+      repeat (h + 24) @(negedge core_clk);
+      p = (h + 1) % PORTS;
+      f = msg_frame(p, 1, lens, classes, agents, 0);
+      links[p].push_directed(f);
+      wait_quiet(3000.0, $sformatf("holdoff %0d", h), 4);
+      // a second message whose grant lands within about 8 cycles either side of the
+      // queue's gate closing, about 26 cycles from sending to grant
+      repeat (h + (h % 16) > 26 ? h + (h % 16) - 26 : 0) @(negedge core_clk);
+      agents[0] = (h + 2) % 6;
+      f = msg_frame(p, 1, lens, classes, agents, 0);
+      links[p].push_directed(f);
+    end
+    write_reg(0, 4, 32'd8);
+    wait_quiet(5000.0, "gating");
+    check_credits("gating");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A full queue drained while writes come every other cycle
+  // --------------------------------------------------------------------------
+
+  task automatic run_queue();
+    real    t0;
+    int     backlog;
+    int     held;
+    longint base;
+    int     cycles;
+    all_ready();
+    agent_mode[2] = 2;
+    for (int p = 0; p < PORTS; p++) begin
+      links[p].mix = MIX_ONE;
+      links[p].pay_min = 8;
+      links[p].pay_max = 40;
+      links[p].agent_mask = 6'b000100;
+      traffic(p, 1);
+    end
+    t0 = $realtime;
+    // every port and class of agent 2 sends until its credits run out
+    backlog = 0;
+    do begin
+      held = backlog;
+      wait_ns(300.0);
+      backlog = sb.must_left_agent(2);
+    end while (backlog != held && $realtime - t0 < 8000.0);
+    backlog = sb.must_left_agent(2);
+    $display("FIGURE queue_fill %0d", backlog);
+    // the flits queued and the credits still held never exceed the queue
+    begin
+      held = 0;
+      for (int p = 0; p < PORTS; p++) for (int c = 0; c < CLASSES; c++) held += links[p].free_now(3 * 2 + c);
+      $display("INFO stalled queue: %0d flits queued, %0d credits held by the partners", backlog, held);
+      if (backlog + held > QDEPTH) sb.fail($sformatf("%0d flits queued and %0d credits held exceed %0d entries", backlog, held, QDEPTH));
+      if (backlog < QDEPTH / 2) sb.fail($sformatf("the stalled queue holds only %0d flits, too few to test the drain", backlog));
+    end
+
+    // writes about every other cycle from port 0 while agent 2 drains the backlog
+    for (int p = 1; p < PORTS; p++) traffic(p, 0);
+    links[0].mix = MIX_EIGHT;
+    links[0].pay_min = 96;
+    links[0].pay_max = 128;
+    links[0].agent_mask = 6'h3F;
+    for (int a = 0; a < AGENTS; a++) links[0].agent_weight[a] = 1;
+    links[0].agent_weight[2] = 5;
+    wait_ns(200.0);
+    base = sb.delivered_agent[2];
+    agent_mode[2] = 0;
+    cycles = 0;
+    while (sb.must_left_agent(2) > 24 && cycles < 4000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    $display("FIGURE drain_flits_per_cycle %0.3f", real'(sb.delivered_agent[2] - base) / real'(cycles));
+    if (real'(sb.delivered_agent[2] - base) < 0.95 * real'(cycles))
+      sb.fail($sformatf("the full queue drained %0d flits in %0d cycles", sb.delivered_agent[2] - base, cycles));
+    quiet_traffic();
+    wait_quiet(20000.0, "queue");
+    check_credits("queue");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    models_ready = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 200000.0;
+    crc_init();
+    rng = new(longint'(seed) * 31 + 5);
+    agent_rng = new(longint'(seed) * 131 + 17);
+    sb = new();
+    for (int p = 0; p < PORTS; p++) links[p] = new(p, longint'(seed), sb);
+    for (int a = 0; a < AGENTS; a++) begin
+      agent_mode[a] = 0;
+      agent_pct[a] = 100;
+      agent_burst[a] = 0;
+    end
+    reg_enable = 6'h3F;
+    window_max = 28;
+    #(0.01);
+    lnk_period = 1.28;
+    // latency bound from the LCRC beat to agt_valid
+    lat_bound = 5.0 * lnk_period + 17.0 * core_period;
+    models_ready = 1;
+    $display("INFO test %s seed %0d core period %0.3f ns", test, seed, core_period);
+
+    reset_all();
+
+    case (test)
+      "workload": run_workload();
+      "port":     run_port();
+      "resets":   run_resets();
+      "errors":   run_errors();
+      "cases":    run_cases();
+      "drops":    run_drops();
+      "order":    run_order();
+      "gating":   run_gating();
+      "queue":    run_queue();
+      default:    sb.fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (sb.errors == 0) begin
+      $display("INFO %0d messages delivered, %0d core cycles", sb.delivered, core_cycles);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", sb.errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(1.0);
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog at %0.0f ns", $realtime);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
