@@ -381,14 +381,29 @@ module tdx_tb;
   endtask
 
   // all resets together at their minimum lengths
+  //
+  // Each reset runs in its own process, started by a toggle, because a
+  // fork in the main sequence breaks the sign-off tool's Verilator build
+  // once Verilator splits the long initial block.
+  logic [PORTS:0] reset_go = '0;
+  int             resets_busy = 0;
+
+  always @(reset_go[PORTS]) begin
+    core_reset(8);
+    resets_busy = resets_busy - 1;
+  end
+
+  for (genvar g = 0; g < PORTS; g++) begin : g_link_reset
+    always @(reset_go[g]) begin
+      link_reset(g, 4);
+      resets_busy = resets_busy - 1;
+    end
+  end
+
   task automatic reset_all();
-    fork
-      core_reset(8);
-      link_reset(0, 4);
-      link_reset(1, 4);
-      link_reset(2, 4);
-      link_reset(3, 4);
-    join
+    resets_busy = PORTS + 1;
+    reset_go = ~reset_go;
+    wait (resets_busy == 0);
   endtask
 
   // --------------------------------------------------------------------------

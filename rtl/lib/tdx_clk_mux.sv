@@ -9,6 +9,21 @@ module tdx_clk_mux (
   output logic clk
 );
 
-  assign clk = sel ? clk1 : clk0;
+  logic sel_n;
+
+  // Kit cells, so that case analysis on sel blocks the unused clock; a
+  // mapped behavioural mux kept a consensus term that passes both clocks
+  INVx1_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk1),
+    .A2 (sel),
+    .B1 (clk0),
+    .B2 (sel_n),
+    .Y  (clk)
+  );
 
 endmodule

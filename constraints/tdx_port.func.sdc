@@ -1,0 +1,116 @@
+# ==========================================================================
+# tdx_port.func.sdc: port partition, functional mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name core_clk -period 709 [get_ports core_clk]
+create_clock -name lnk_clk -period 1280 [get_ports lnk_clk]
+
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_clock_uncertainty -setup 38 [get_clocks lnk_clk]
+set_clock_uncertainty -hold 10 [get_clocks lnk_clk]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Functional mode: the link clock mux passes lnk_clk and the scan muxes pass data
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Derates and loads
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The receive buffer macros have a typical view only, so they carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Input drivers
+# --------------------------------------------------------------------------
+
+# A partition's timing views are written from a copy without this line, since
+# a driver on its clock port would be counted into every arc
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Link clock: receive stream, ack, credits and wake
+# --------------------------------------------------------------------------
+
+set link [at_mean_arrival lnk_clk]
+
+set receive [get_ports {rx_valid rx_sop rx_eop rx_start* rx_end* rx_data*}]
+set_input_delay {*}$link -max 600 $receive
+set_input_delay {*}$link -min 0 $receive
+
+set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg* wake}]
+set_output_delay {*}$link -max 700 $returns
+set_output_delay {*}$link -min 0 $returns
+
+# --------------------------------------------------------------------------
+# Core clock: top interface
+# --------------------------------------------------------------------------
+
+set core [at_mean_arrival core_clk]
+
+set control [get_ports {core_rst_n flush agt_enable*}]
+set_input_delay {*}$core -max 350 $control
+set_input_delay {*}$core -min 0 $control
+
+# Grants arrive late from the top's transport register
+set grants [get_ports {gnt_valid* gnt_agent*}]
+set_input_delay {*}$core -max 250 $grants
+set_input_delay {*}$core -min 0 $grants
+
+# Registered outputs leave most of the cycle to the top's wires
+set toward_top [get_ports {ann_valid* ann_agent* ann_class* ann_drop* lane_flit* cfg_valid cfg_addr* cfg_data* idle}]
+set_output_delay {*}$core -max 500 $toward_top
+set_output_delay {*}$core -min 0 $toward_top
+
+# --------------------------------------------------------------------------
+# Asynchronous inputs
+# --------------------------------------------------------------------------
+
+# The link reset is asynchronous and meets a reset synchronizer first
+set_max_delay 709 -ignore_clock_latency -from [get_ports lnk_rst_n]
+set_false_path -hold -from [get_ports lnk_rst_n]
+
+# Credit counts arrive in Gray code from the top's core clock and meet
+# two-flop synchronizers. The partition takes 300 ps of the one-period bound
+# and leaves the rest to the top.
+set_max_delay 300 -ignore_clock_latency -from [get_ports crd_gray*]
+set_false_path -hold -from [get_ports crd_gray*]
+
+# --------------------------------------------------------------------------
+# Crossings between lnk_clk and core_clk
+# --------------------------------------------------------------------------
+
+# Gray pointers, committed beat metadata and the core reset into the link
+# reset synchronizer cross here. One core period bounds their skew.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks core_clk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk]
+set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk]
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+# Scan inputs reach only scan muxes, which scan_en holds in this mode
+set_input_delay {*}$core -max 350 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
+# A scan output only carries the last flop of its chain, which shift mode reads
+set_false_path -to [get_ports scan_out*]

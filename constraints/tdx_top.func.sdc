@@ -1,0 +1,116 @@
+# ==========================================================================
+# tdx_top.func.sdc: top level, functional mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name core_clk -period 709 [get_ports core_clk]
+foreach port {0 1 2 3} {
+    create_clock -name lnk_clk$port -period 1280 [get_ports lnk_clk$port]
+}
+
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_clock_uncertainty -setup 38 [get_clocks lnk_clk*]
+set_clock_uncertainty -hold 10 [get_clocks lnk_clk*]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Functional mode: every clock mux passes its functional clock, the gates'
+# test enables are off and the scan muxes pass data
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Derates and loads
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The agent queue banks have a typical view only, so they carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Input drivers
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Link clocks: south edge, one port each
+# --------------------------------------------------------------------------
+
+foreach port {0 1 2 3} {
+    set link [at_mean_arrival lnk_clk$port]
+
+    set receive [get_ports rx${port}_*]
+    set_input_delay {*}$link -max 510 $receive
+    set_input_delay {*}$link -min 0 $receive
+
+    set returns [get_ports "ack${port}_* crd${port}_*"]
+    set_output_delay {*}$link -max 640 $returns
+    set_output_delay {*}$link -min 0 $returns
+}
+
+# --------------------------------------------------------------------------
+# Core clock: north edge agent ports
+# --------------------------------------------------------------------------
+
+set core [at_mean_arrival core_clk]
+
+set_input_delay {*}$core -max 320 [get_ports agt*_ready]
+set_input_delay {*}$core -min 0 [get_ports agt*_ready]
+
+set agent_out [get_ports {agt*_valid agt*_flit* agt*_tag*}]
+set_output_delay {*}$core -max 320 $agent_out
+set_output_delay {*}$core -min 0 $agent_out
+
+# --------------------------------------------------------------------------
+# Asynchronous inputs
+# --------------------------------------------------------------------------
+
+# Resets are asynchronous at the block's edge and meet reset synchronizers
+# or two-flop request synchronizers first
+set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n*}]
+set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n*}]
+
+# --------------------------------------------------------------------------
+# Partition pins across clocks
+# --------------------------------------------------------------------------
+
+# A partition's link reset is asynchronous at its pin and is synchronized
+# inside the partition
+set_max_delay 709 -ignore_clock_latency -to [get_pins u_port*/lnk_rst_n]
+set_false_path -hold -to [get_pins u_port*/lnk_rst_n]
+
+# Credit counts leave in Gray code and are synchronized in the partition's
+# link clock. The top takes 400 ps of the one-period bound, the partition
+# the other 300.
+set_max_delay 400 -ignore_clock_latency -to [get_pins u_port*/crd_gray*]
+set_false_path -hold -to [get_pins u_port*/crd_gray*]
+
+# A partition's wake is a registered lnk_clk level that meets a two-flop
+# synchronizer in the core clock
+set_max_delay 709 -ignore_clock_latency -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
+
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+
+# Scan inputs reach only scan muxes, which scan_en holds in this mode
+set_input_delay {*}$core -max 320 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
+# A scan output only carries the last flop of its chain, which shift mode reads
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,55 @@
+# ==========================================================================
+# tdx_top.shift.sdc: top level, scan shift mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 38 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Shift mode: every clock mux passes scan_clk, the gates' test enables hold
+# them open and every scan mux shifts
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Derates and loads
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The agent queue banks have a typical view only, so they carry 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Input drivers
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Ports against scan_clk
+# --------------------------------------------------------------------------
+
+set tester [at_mean_arrival scan_clk]
+
+set inputs [get_ports {core_rst_n lnk_rst_n* scan_in* rx* agt*_ready}]
+set_input_delay {*}$tester -max 5000 $inputs
+set_input_delay {*}$tester -min 0 $inputs
+
+set_output_delay {*}$tester -max 5000 [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]
