@@ -1,0 +1,160 @@
+# ==========================================================================
+# pnr.mk: floorplan and placement of both levels with laypnr
+# ==========================================================================
+
+# The stock flow runs from the synthesized netlist with laypnr in place of
+# openroad. laypnr writes a database that openroad can't read, so every
+# picture and check goes through DEF.
+
+PNR_EXE        ?= /usr/local/bin/laypnr
+PNR_VIEWER     ?= openroad
+PNR_THREADS    ?= 8
+PNR_BUILD      ?= $(abspath $(or $(BUILD),build))
+
+# One row of twelve banks left a tenth of the stacks' global route overflow
+# in the top trial, so it is the default; stack stays for the trial.
+PNR_BANKS      ?= row
+
+PNR_FLOORPLAN  ?= $(PNR_BUILD)/floorplan/$(PNR_BANKS)
+PNR_DOC_IMAGES ?= $(PNR_BUILD)/doc_img
+
+# Inputs from the synthesis step and the constraints, as the top Makefile
+# names them
+PNR_NETLIST_tdx_port ?= $(abspath $(or $(NETLIST_tdx_port),$(PNR_BUILD)/tdx_port/synth/tdx_port.v))
+PNR_NETLIST_tdx_top  ?= $(abspath $(or $(NETLIST_tdx_top),$(PNR_BUILD)/tdx_top/synth/tdx_top.v))
+PNR_SDC_tdx_port     ?= $(abspath $(or $(SDC_tdx_port_func),constraints/tdx_port.func.sdc))
+PNR_SDC_tdx_top      ?= $(abspath $(or $(SDC_tdx_top_func),constraints/tdx_top.func.sdc))
+PNR_ABSTRACT_SDC     ?= $(PNR_SDC_tdx_port)
+
+# Partition views for the top, written from the placed partition beside its
+# database, where the synthesis of the top looks for them too
+PNR_VIEWS     ?= $(abspath $(or $(PORT_VIEWS),$(call pnr_results,tdx_port)))
+
+PNR_VARIANT_tdx_port := $(PNR_BANKS)
+PNR_VARIANT_tdx_top  := $(PNR_BANKS)
+
+# ----------------------------------------------------------------------------
+# Stock flow settings that the platform would overwrite
+# ----------------------------------------------------------------------------
+
+# The platform bars SDF* and keeps DFFHQx4, which has no scan twin. Scan
+# flops come in by the swap after the floorplan and must stay sizable.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+PNR_LEFS      = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_LEF)/fakeregfile_64x64.lef \
+                $(PLATFORM_LEF)/fakeram7_64x256.lef
+
+pnr_work    = $(PNR_BUILD)/$(1)/pnr
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/$(PNR_VARIANT_$(1))
+pnr_reports = $(call pnr_work,$(1))/reports/asap7/$(1)/$(PNR_VARIANT_$(1))
+pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+                WORK_HOME=$(call pnr_work,$(1)) FLOW_VARIANT=$(PNR_VARIANT_$(1)) \
+                FLOORPLAN_DIR=$(PNR_FLOORPLAN) \
+                OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+                SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
+                PARTITION_VIEWS=$(PNR_VIEWS) \
+                DONT_USE_CELLS="$(PNR_DONT_USE)"
+
+.PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-grt \
+        pnr-pictures pnr-check
+
+# The steps run one after the other, since each reads what the last wrote.
+PNR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+pnr:
+	$(PNR_MAKE) pnr-tdx_port
+	$(PNR_MAKE) pnr-tdx_port-views
+	$(PNR_MAKE) pnr-tdx_top
+	$(PNR_MAKE) pnr-tdx_top-grt
+	$(PNR_MAKE) pnr-pictures
+	$(PNR_MAKE) pnr-check
+
+# ----------------------------------------------------------------------------
+# Floorplan values from the synthesis counts
+# ----------------------------------------------------------------------------
+
+pnr-floorplan:
+	python3 flow/floorplan.py --banks $(PNR_BANKS) --out $(PNR_FLOORPLAN) \
+	  --port-netlist $(PNR_NETLIST_tdx_port) \
+	  $(if $(wildcard $(PNR_NETLIST_tdx_top)),--top-netlist $(PNR_NETLIST_tdx_top)) \
+	  --lef "$(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" \
+	  --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef --lef $(PLATFORM_LEF)/fakeram7_64x256.lef
+
+# ----------------------------------------------------------------------------
+# One level from the netlist to detailed placement
+# ----------------------------------------------------------------------------
+
+define pnr_place
+	mkdir -p $(call pnr_results,$(1)) $(call pnr_reports,$(1))
+	cp $(PNR_NETLIST_$(1)) $(call pnr_results,$(1))/1_2_yosys.v
+	cp $(PNR_SDC_$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc
+	$(call pnr_flow,$(1)) do-1_synth do-floorplan do-place
+	EXPORT_DB=$(call pnr_results,$(1))/3_place.odb EXPORT_DEF=$(call pnr_results,$(1))/3_place.def \
+	  $(PNR_EXE) -exit flow/export_def.tcl
+	$(call pnr_flow,$(1)) REPORT_STAGE=3_place REPORT_FILE=$(call pnr_reports,$(1))/place_figures.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_figures run
+endef
+
+pnr-tdx_port: pnr-floorplan
+	$(call pnr_place,tdx_port)
+
+# The top keeps the floorplan values that the partition was placed with.
+pnr-tdx_top:
+	$(call pnr_place,tdx_top)
+
+# ----------------------------------------------------------------------------
+# Partition views for the top, one session a corner
+# ----------------------------------------------------------------------------
+
+# The views come from the placed partition and an SDC without its driving
+# cells, which would otherwise be counted into every arc.
+pnr-tdx_port-views:
+	mkdir -p $(PNR_VIEWS)
+	grep -v '^[[:space:]]*set_driving_cell' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
+	for corner in fast slow; do \
+	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_STAGE=3_place VIEW_DIR=$(PNR_VIEWS) \
+	    VIEW_SDC=$(call pnr_results,tdx_port)/views.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Global route trial of the top
+# ----------------------------------------------------------------------------
+
+pnr-tdx_top-grt:
+	$(call pnr_flow,tdx_top) TRIAL_STAGE=3_place TRIAL_REPORT=$(call pnr_reports,tdx_top)/congestion_trial.rpt \
+	  RUN_SCRIPT=$(CURDIR)/flow/grt_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_trial run
+
+# ----------------------------------------------------------------------------
+# Pictures and the floorplan check
+# ----------------------------------------------------------------------------
+
+define pnr_picture
+	mkdir -p $(PNR_DOC_IMAGES)
+	PICTURE_LEFS="$(PNR_LEFS) $(2)" PICTURE_DEF=$(call pnr_results,$(1))/3_place.def \
+	  PICTURE_PNG=$(call pnr_reports,$(1))/$(1)_place.png QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEWER) -exit -no_init flow/picture.tcl
+	PICTURE_LEFS="$(PNR_LEFS) $(2)" PICTURE_DEF=$(call pnr_results,$(1))/3_place.def \
+	  PICTURE_PNG=$(PNR_DOC_IMAGES)/$(1).png PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEWER) -exit -no_init flow/picture.tcl
+endef
+
+pnr-pictures:
+	$(call pnr_picture,tdx_port,,600)
+	$(if $(wildcard $(call pnr_results,tdx_top)/3_place.def),\
+	  $(call pnr_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,1200))
+
+pnr-check:
+	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_port \
+	  --def $(call pnr_results,tdx_port)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
+	  --config flow/tdx_port/config.mk --lef $(PNR_LEFS)
+	$(if $(wildcard $(call pnr_results,tdx_top)/3_place.def),\
+	  $(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_top \
+	  --def $(call pnr_results,tdx_top)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
+	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef)
