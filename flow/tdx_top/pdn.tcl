@@ -1,0 +1,57 @@
+# ==========================================================================
+# pdn.tcl: top grid, M6 and M7 straps under an M8 and M9 mesh
+# ==========================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M6 straps cross the inner partitions under the end partitions' lane buses,
+# so they stay sparse: two 0.288 um straps every 10.8 um take about 7% of
+# the M6 tracks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 32.4 -offset 8.1
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 32.4 -offset 8.1
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The stock via arrays between M6 and M7 and between M8 and M9 break the
+# cut spacing rules, so their cuts are spread.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name partitions -macro -cells tdx_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Queue banks
+# ----------------------------------------------------------------------------
+
+# Upright banks take the core M5 straps on their M4 supply pins. Turned
+# banks have upright M4 pins, which only the M6 straps cross.
+define_pdn_grid -name banks -macro -cells fakeram7_64x256 -orient {R0 R180 MX MY} \
+  -halo {1.08 0.54 1.08 0.54} -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M4 M5}
+define_pdn_grid -name banks_turned -macro -cells fakeram7_64x256 -orient {R90 R270 MXR90 MYR90} \
+  -halo {1.08 0.54 1.08 0.54} -voltage_domains CORE
+add_pdn_connect -grid banks_turned -layers {M4 M6}
