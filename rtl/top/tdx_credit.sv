@@ -1,0 +1,352 @@
+// ==========================================================================
+// tdx_credit.sv: message credit floor, pool and Gray counts
+// ==========================================================================
+
+module tdx_credit import tdx_pkg::*; (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // registered announcements
+  input  logic [PORTS-1:0][LANES-1:0]      ann_valid,
+  input  logic [PORTS-1:0][LANES-1:0][2:0] ann_agent,
+  input  logic [PORTS-1:0][LANES-1:0][1:0] ann_class,
+  input  logic [PORTS-1:0][LANES-1:0]      ann_drop,
+
+  // queue events
+  input  logic [AGENTS-1:0]                write_valid,
+  input  logic [AGENTS-1:0][1:0]           write_port,
+  input  logic [AGENTS-1:0][1:0]           write_class,
+  input  logic [AGENTS-1:0]                take_valid,
+  input  logic [AGENTS-1:0][1:0]           take_port,
+  input  logic [AGENTS-1:0][1:0]           take_class,
+
+  // port flush, first flush cycle, one port at a time
+  input  logic [PORTS-1:0]                 flush_start,
+
+  // configuration
+  input  logic [7:0]                       window,
+  input  logic [7:0]                       reclaim,
+
+  // cumulative credit counts, Gray coded
+  output logic [PORTS-1:0][CRD_WIDTH-1:0]  crd_gray
+);
+
+  localparam int ENTRIES    = PORTS * CLASSES;
+  localparam int POOL_RESET = QDEPTH - ENTRIES * FLOOR;
+
+  // One entry holds at most its floor and the whole pool
+  localparam int CW = $clog2(POOL_RESET + FLOOR + 1);
+  localparam int NW = $clog2(LANES + 3);
+  localparam logic [CW-1:0] FLOOR_C = CW'(FLOOR);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] assigned_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] occupied_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] pending_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][7:0]    gray_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0]         odd_q;
+  logic [AGENTS-1:0][CW-1:0]                         pool_q;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0]            release_q;
+  logic [AGENTS-1:0][CW-1:0]                         release_sum_q;
+
+  // --------------------------------------------------------------------------
+  // Gray count step
+  // --------------------------------------------------------------------------
+
+  // The count is kept in Gray code, with its parity beside it: an even count
+  // flips bit 0, an odd one the bit above its lowest one.
+  function automatic logic [7:0] gray_step(input logic [7:0] gray, input logic odd);
+    logic [7:0] flip;
+    logic       found;
+    flip  = '0;
+    found = 1'b0;
+    if (!odd) begin
+      flip[0] = 1'b1;
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        if (!found && gray[i]) begin
+          flip[i+1] = 1'b1;
+          found     = 1'b1;
+        end
+      end
+      if (!found) begin
+        flip[7] = 1'b1;
+      end
+    end
+    return gray ^ flip;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Queue events, registered beside the counters
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0]      write_q;
+  logic [AGENTS-1:0][1:0] write_port_q;
+  logic [AGENTS-1:0][1:0] write_class_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+    end else begin
+      write_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_port_q  <= write_port;
+    write_class_q <= write_class;
+  end
+
+  // --------------------------------------------------------------------------
+  // Events per entry
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0][ENTRIES-1:0]            arrived;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][NW-1:0] dropped;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][NW-1:0] dropped_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0] taken;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0] written;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0] reclaimed;
+  logic [AGENTS-1:0]                         reclaim_any;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < AGENTS; a++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          arrived[a][p*CLASSES+c] = 1'b0;
+          dropped[p][a][c]        = '0;
+          for (int j = 0; j < LANES; j++) begin
+            if (ann_valid[p][j] && ann_agent[p][j] == a && ann_class[p][j] == c) begin
+              if (ann_drop[p][j]) begin
+                dropped[p][a][c] = dropped[p][a][c] + 1'b1;
+              end else begin
+                arrived[a][p*CLASSES+c] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Drop credits wait one cycle in a register to keep the lane decode off
+  // the counter path. A drop of the flushing port in that cycle is lost
+  // with the port's other credits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+    end else begin
+      dropped_q <= dropped;
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < AGENTS; a++) begin
+      reclaim_any[a] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          taken[p][a][c]     = take_valid[a] && take_port[a] == p && take_class[a] == c;
+          written[p][a][c]   = write_q[a] && write_port_q[a] == p && write_class_q[a] == c;
+          reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C && 8'(pool_q[a]) < reclaim;
+          reclaim_any[a]     = reclaim_any[a] | reclaimed[p][a][c];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Growth, one entry per queue and cycle, round robin over port and class
+  // --------------------------------------------------------------------------
+
+  // Growth takes three cycles: the round robin picks among the arrivals, the
+  // pick is held against the window and the pool, and the entry then grows.
+  // An entry that grows may not grow again in the next cycle, because its
+  // count does not show the first growth yet.
+  logic [AGENTS-1:0][ENTRIES-1:0] pick;
+  logic [AGENTS-1:0][ENTRIES-1:0] pick_q;
+  logic [AGENTS-1:0][ENTRIES-1:0] pick_mask_q;
+  logic [AGENTS-1:0][ENTRIES-1:0] grow_q;
+  logic [AGENTS-1:0]              grow_any_q;
+
+  always_comb begin
+    for (int a = 0; a < AGENTS; a++) begin
+      logic [ENTRIES-1:0] upper;
+      logic [ENTRIES-1:0] candidates;
+      upper      = arrived[a] & pick_mask_q[a];
+      candidates = (upper != '0) ? upper : arrived[a];
+      pick[a]    = candidates & (~candidates + 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_q      <= '0;
+      pick_mask_q <= '1;
+      grow_q      <= '0;
+      grow_any_q  <= '0;
+    end else begin
+      pick_q <= pick;
+      for (int a = 0; a < AGENTS; a++) begin
+        logic [CW-1:0] picked_assigned;
+        logic          allowed;
+        if (pick[a] != '0) begin
+          pick_mask_q[a] <= ~(pick[a] | (pick[a] - 1'b1));
+        end
+        picked_assigned = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          picked_assigned = picked_assigned | (assigned_q[e/CLASSES][a][e%CLASSES] & {CW{pick_q[a][e]}});
+        end
+        allowed = pick_q[a] != '0
+               && 8'(picked_assigned) < window
+               && pool_q[a] > CW'(grow_any_q[a])
+               && (pick_q[a] & grow_q[a]) == '0;
+        grow_q[a]     <= pick_q[a] & {ENTRIES{allowed}};
+        grow_any_q[a] <= allowed;
+      end
+    end
+  end
+
+  // A growth that lands in the flush cycle of its port is dropped with the
+  // rest of that port's credits, so the pool keeps its entry.
+  logic [AGENTS-1:0] grow_lost;
+
+  always_comb begin
+    for (int a = 0; a < AGENTS; a++) begin
+      grow_lost[a] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          grow_lost[a] = grow_lost[a] | (grow_q[a][p*CLASSES+c] & flush_start[p]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port flush, computed once for the flushing port
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0] flush_occupied;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0] flush_assigned;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0] flush_kept;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0] flush_credit;
+  logic                                   flushing;
+
+  always_comb begin
+    flushing = flush_start != '0;
+    for (int a = 0; a < AGENTS; a++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        logic flush_taken;
+        flush_occupied[a][c] = '0;
+        flush_assigned[a][c] = '0;
+        flush_taken          = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          flush_occupied[a][c] = flush_occupied[a][c] | (occupied_q[p][a][c] & {CW{flush_start[p]}});
+          flush_assigned[a][c] = flush_assigned[a][c] | (assigned_q[p][a][c] & {CW{flush_start[p]}});
+          flush_taken          = flush_taken | (taken[p][a][c] & flush_start[p]);
+        end
+        // The entry keeps its floor or its queued flits, whichever is larger,
+        // and offers the free part again from a count of zero.
+        flush_kept[a][c]   = (flush_occupied[a][c] > FLOOR_C) ? flush_occupied[a][c] : FLOOR_C;
+        flush_credit[a][c] = flush_kept[a][c] - flush_occupied[a][c] + CW'(flush_taken);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry update
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assigned_q <= {(PORTS*AGENTS*CLASSES){FLOOR_C}};
+      occupied_q <= '0;
+      pending_q  <= {(PORTS*AGENTS*CLASSES){FLOOR_C}};
+      gray_q     <= '0;
+      odd_q      <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int a = 0; a < AGENTS; a++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            logic        grown;
+            logic        drain;
+            logic [NW-1:0] credit;
+            grown  = grow_q[a][p*CLASSES+c];
+            drain  = pending_q[p][a][c] != '0;
+            credit = dropped_q[p][a][c] + NW'(grown) + NW'(taken[p][a][c] && !reclaimed[p][a][c]);
+            occupied_q[p][a][c] <= occupied_q[p][a][c] + CW'(written[p][a][c]) - CW'(taken[p][a][c]);
+            if (flush_start[p]) begin
+              assigned_q[p][a][c] <= flush_kept[a][c];
+              pending_q[p][a][c]  <= flush_credit[a][c];
+              gray_q[p][a][c]     <= '0;
+              odd_q[p][a][c]      <= 1'b0;
+            end else begin
+              assigned_q[p][a][c] <= assigned_q[p][a][c] + CW'(grown) - CW'(reclaimed[p][a][c]);
+              pending_q[p][a][c]  <= pending_q[p][a][c] + CW'(credit) - CW'(drain);
+              if (drain) begin
+                gray_q[p][a][c] <= gray_step(gray_q[p][a][c], odd_q[p][a][c]);
+                odd_q[p][a][c]  <= !odd_q[p][a][c];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < AGENTS; a++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          crd_gray[p][CRD_BITS*(CLASSES*a+c) +: CRD_BITS] = gray_q[p][a][c];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pool
+  // --------------------------------------------------------------------------
+
+  // Entries freed by a port flush reach the pool two cycles late. Growth sees
+  // the smaller pool meanwhile, which is safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_q <= '0;
+    end else begin
+      for (int a = 0; a < AGENTS; a++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          release_q[a][c] <= flushing ? flush_assigned[a][c] - flush_kept[a][c] : '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_sum_q <= '0;
+    end else begin
+      for (int a = 0; a < AGENTS; a++) begin
+        logic [CW-1:0] freed;
+        freed = '0;
+        for (int c = 0; c < CLASSES; c++) begin
+          freed = freed + release_q[a][c];
+        end
+        release_sum_q[a] <= freed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_q <= {AGENTS{CW'(POOL_RESET)}};
+    end else begin
+      for (int a = 0; a < AGENTS; a++) begin
+        pool_q[a] <= pool_q[a] + release_sum_q[a] + CW'(reclaim_any[a]) - CW'(grow_any_q[a] && !grow_lost[a]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,213 @@
+// ==========================================================================
+// tdx_switch.sv: grant transport and queue merges
+// ==========================================================================
+
+module tdx_switch import tdx_pkg::*; (
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // grant register
+  input  logic [PORTS-1:0][AGENTS-1:0]       grant_q,
+  input  logic [AGENTS-1:0]                  grant_any_q,
+  input  logic [AGENTS-1:0][1:0]             grant_port_q,
+
+  // partitions
+  output logic [PORTS-1:0][LANES-1:0]        gnt_valid,
+  output logic [PORTS-1:0][LANES-1:0][2:0]   gnt_agent,
+  input  logic [PORTS-1:0][LANES-1:0][255:0] lane_flit,
+
+  // queue writes: flit one cycle ahead of its valid, port and class
+  output logic [AGENTS-1:0][255:0]           write_flit,
+  output logic [AGENTS-1:0]                  write_valid,
+  output logic [AGENTS-1:0][1:0]             write_port,
+  output logic [AGENTS-1:0][1:0]             write_class
+);
+
+  localparam int LW = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // --------------------------------------------------------------------------
+  // Lane of each granted agent
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][AGENTS-1:0][LW-1:0] lane_of;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int a = 0; a < AGENTS; a++) begin
+        lane_of[p][a] = '0;
+        for (int k = 0; k < a; k++) begin
+          lane_of[p][a] = lane_of[p][a] + LW'(grant_q[p][k]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant transport register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_valid <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int j = 0; j < LANES; j++) begin
+          logic used;
+          used = 1'b0;
+          for (int a = 0; a < AGENTS; a++) begin
+            if (grant_q[p][a] && lane_of[p][a] == j) begin
+              used = 1'b1;
+            end
+          end
+          gnt_valid[p][j] <= used;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < LANES; j++) begin
+        logic [2:0] agent;
+        agent = '0;
+        for (int a = 0; a < AGENTS; a++) begin
+          if (grant_q[p][a] && lane_of[p][a] == j) begin
+            agent = agent | 3'(a);
+          end
+        end
+        gnt_agent[p][j] <= agent;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue source, delayed to meet the flit
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0]         source_valid_q;
+  logic [AGENTS-1:0][1:0]    source_port_q;
+  logic [AGENTS-1:0][LW-1:0] source_lane_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_valid_q <= '0;
+    end else begin
+      source_valid_q <= grant_any_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AGENTS; a++) begin
+      source_port_q[a] <= grant_port_q[a];
+      source_lane_q[a] <= lane_of[grant_port_q[a]][a];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge selects, one-hot, ready when the flit leaves the partition
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0][1:0][LANES-1:0] west_select_q;
+  logic [AGENTS-1:0][1:0][LANES-1:0] east_select_q;
+  logic [AGENTS-1:0]                 select_valid_q;
+  logic [AGENTS-1:0][1:0]            select_port_q;
+
+  for (genvar a = 0; a < AGENTS; a++) begin : g_select
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      for (genvar j = 0; j < LANES; j++) begin : g_lane
+        logic hit_q;
+        if (j <= a) begin : g_used
+          always_ff @(posedge clk) begin
+            if (!rst_n) begin
+              hit_q <= 1'b0;
+            end else begin
+              hit_q <= source_valid_q[a] && source_port_q[a] == p && source_lane_q[a] == j;
+            end
+          end
+        end else begin : g_unused
+          assign hit_q = 1'b0;
+        end
+        if (p < 2) begin : g_west
+          assign west_select_q[a][p][j] = hit_q;
+        end else begin : g_east
+          assign east_select_q[a][p-2][j] = hit_q;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid_q <= '0;
+    end else begin
+      select_valid_q <= source_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_port_q <= source_port_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // West and east merges, registered at the ends of the region
+  // --------------------------------------------------------------------------
+
+  logic [AGENTS-1:0][255:0] west_flit;
+  logic [AGENTS-1:0][255:0] east_flit;
+  logic [AGENTS-1:0][255:0] west_flit_q;
+  logic [AGENTS-1:0][255:0] east_flit_q;
+  logic [AGENTS-1:0]        merge_valid_q;
+  logic [AGENTS-1:0][1:0]   merge_port_q;
+
+  tdx_merge u_west (
+    .lane_flit  (lane_flit[1:0]),
+    .select     (west_select_q),
+    .queue_flit (west_flit)
+  );
+
+  tdx_merge u_east (
+    .lane_flit  (lane_flit[3:2]),
+    .select     (east_select_q),
+    .queue_flit (east_flit)
+  );
+
+  always_ff @(posedge clk) begin
+    west_flit_q  <= west_flit;
+    east_flit_q  <= east_flit;
+    merge_port_q <= select_port_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid_q <= '0;
+    end else begin
+      merge_valid_q <= select_valid_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // 2:1 select toward each queue's input register
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int a = 0; a < AGENTS; a++) begin
+      write_flit[a] = merge_port_q[a][1] ? east_flit_q[a] : west_flit_q[a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= merge_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_port <= merge_port_q;
+    for (int a = 0; a < AGENTS; a++) begin
+      write_class[a] <= write_flit[a][4:3];
+    end
+  end
+
+endmodule
