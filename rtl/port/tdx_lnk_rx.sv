@@ -17,6 +17,7 @@ module tdx_lnk_rx import tdx_pkg::*; (
 
   // receive buffer write side
   input  logic [6:0]               read_ptr,
+  input  logic [6:0]               commit_ptr,
   output logic                     write_en,
   output logic [5:0]               write_addr,
   output logic [511:0]             write_data,
@@ -275,12 +276,9 @@ module tdx_lnk_rx import tdx_pkg::*; (
       frame_open_q    <= 1'b0;
       lost_q          <= 1'b0;
     end else if (!link_rst_n) begin
-      if (frame_open_q && first_shared_q) begin
-        write_ptr_q     <= first_ptr_q + 7'd1;
-        commit_target_q <= first_ptr_q + 7'd1;
-      end else begin
-        write_ptr_q <= commit_target_q;
-      end
+      // Beats not yet passed to the core side are dropped with the reset
+      write_ptr_q     <= commit_ptr;
+      commit_target_q <= commit_ptr;
       frame_open_q <= 1'b0;
       lost_q       <= 1'b0;
     end else if (valid_s3) begin

@@ -92,6 +92,7 @@ module tdx_port import tdx_pkg::*; (
   logic [5:0]   clear_addr;
   logic [6:0]   write_ptr;
   logic [6:0]   commit_target;
+  logic [6:0]   commit_ptr;
   logic [6:0]   beats_received;
   logic [6:0]   read_ptr;
 
@@ -106,6 +107,7 @@ module tdx_port import tdx_pkg::*; (
     .rx_end         (rx_end),
     .rx_data        (rx_data),
     .read_ptr       (read_ptr),
+    .commit_ptr     (commit_ptr),
     .write_en       (write_en),
     .write_addr     (write_addr),
     .write_data     (write_data),
@@ -144,6 +146,7 @@ module tdx_port import tdx_pkg::*; (
   tdx_rxbuf u_rxbuf (
     .lnk_clk       (link_clk),
     .full_rst_n    (full_rst_n),
+    .link_rst_n    (link_rst_n),
     .write_en      (write_en),
     .write_addr    (write_addr),
     .write_data    (write_data),
@@ -151,6 +154,7 @@ module tdx_port import tdx_pkg::*; (
     .clear_en      (clear_en),
     .clear_addr    (clear_addr),
     .commit_target (commit_target),
+    .commit_ptr    (commit_ptr),
     .read_ptr      (read_ptr),
     .wake          (wake),
     .core_clk      (core_clk),

@@ -6,6 +6,7 @@ module tdx_rxbuf import tdx_pkg::*; (
   // link side
   input  logic         lnk_clk,
   input  logic         full_rst_n,
+  input  logic         link_rst_n,
   input  logic         write_en,
   input  logic [5:0]   write_addr,
   input  logic [511:0] write_data,
@@ -13,6 +14,7 @@ module tdx_rxbuf import tdx_pkg::*; (
   input  logic         clear_en,
   input  logic [5:0]   clear_addr,
   input  logic [6:0]   commit_target,
+  output logic [6:0]   commit_ptr,
   output logic [6:0]   read_ptr,
   output logic         wake,
 
@@ -87,7 +89,10 @@ module tdx_rxbuf import tdx_pkg::*; (
   logic [6:0] commit_gray_q;
   logic [6:0] commit_next;
 
-  assign commit_next = commit_ptr_q + 7'(commit_ptr_q != commit_target);
+  // A link reset freezes the pointer, so no committed beat appears behind
+  // the core side's flush, whose credits the top has already returned
+  assign commit_next = commit_ptr_q + 7'(link_rst_n && commit_ptr_q != commit_target);
+  assign commit_ptr  = commit_ptr_q;
 
   always_ff @(posedge lnk_clk) begin
     if (!full_rst_n) begin
