@@ -43,8 +43,8 @@ SYNTH_BLACKBOX_tdx_port   :=
 SYNTH_MACRO_LIBS_tdx_port := $(ASAP7_LIB)/fakeregfile_64x64.lib
 SYNTH_LEFS_tdx_port       := $(SYNTH_CELL_LEFS) $(ASAP7_LEF)/fakeregfile_64x64.lef
 
-# The partition is a hardened block at the top. Its placed views join the
-# top's synthesis once the layout has written them.
+# The partition is a black box in the top's synthesis, so the top's netlist
+# does not depend on the order in which the levels were last built.
 PORT_VIEWS    ?= $(if $(value pnr_results),$(call pnr_results,tdx_port),$(BUILD)/tdx_port/views)
 PORT_LEF      ?= $(PORT_VIEWS)/tdx_port.lef
 PORT_LIB_SLOW ?= $(PORT_VIEWS)/tdx_port_slow.lib
@@ -52,8 +52,8 @@ PORT_LIB_SLOW ?= $(PORT_VIEWS)/tdx_port_slow.lib
 SYNTH_SOURCES_tdx_top    := $(RTL_TOP)
 SYNTH_SDC_tdx_top        := $(SDC_tdx_top_func)
 SYNTH_BLACKBOX_tdx_top   := tdx_port
-SYNTH_MACRO_LIBS_tdx_top := $(ASAP7_LIB)/fakeram7_64x256.lib $(wildcard $(PORT_LIB_SLOW))
-SYNTH_LEFS_tdx_top       := $(SYNTH_CELL_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(wildcard $(PORT_LEF))
+SYNTH_MACRO_LIBS_tdx_top := $(ASAP7_LIB)/fakeram7_64x256.lib
+SYNTH_LEFS_tdx_top       := $(SYNTH_CELL_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef
 
 NETLIST_tdx_port := $(BUILD)/tdx_port/synth/tdx_port.v
 NETLIST_tdx_top  := $(BUILD)/tdx_top/synth/tdx_top.v
