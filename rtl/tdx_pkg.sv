@@ -8,7 +8,7 @@ package tdx_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int LANES      = 4;
+  localparam int LANES      = 2;
   localparam int SLOTS      = 5 * LANES + 4;
   localparam int PORTS      = 4;
   localparam int AGENTS     = 6;
