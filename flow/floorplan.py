@@ -30,6 +30,7 @@ X_GRID           = 0.432    # common multiple of the site and the M5 pitch
 RF_PAIR_CHANNEL  = 10.0     # pin channel of a register file pair
 RF_ROW_CENTRE    = 0.40     # share of the partition height
 RF_ROW_SPAN      = 0.60     # share of the width west of the lane buffer column
+RF_PAIR_GAP      = 2.16     # least gap between register file pairs
 BANK_HALO        = 1.08
 BANK_PIN_ROOM    = 10.8     # logic and hold buffers at a bank's pin edge
 BANK_PAIR_GAP    = 2.16     # backs of neighbouring bank pairs
@@ -159,9 +160,12 @@ def port_macros(width, height, rf_size, row_fraction):
     row_y = snap(height * row_fraction - rf_height / 2, ROW)
     pair = 2 * rf_width + RF_PAIR_CHANNEL
     start = PORT_MARGIN + 2 * SITE * 10
-    gap = (width * RF_ROW_SPAN - start - 4 * pair) / 3
-    if gap < 0:
-        sys.exit(f"floorplan: four register file pairs need {start + 4 * pair:.1f} um of the row")
+    # A narrow partition packs the pairs with the least gap rather than
+    # keep the lane buffer's column
+    span = max(width * RF_ROW_SPAN, start + 4 * pair + 3 * RF_PAIR_GAP)
+    if span > width - PORT_MARGIN:
+        sys.exit(f"floorplan: four register file pairs need {span:.1f} um of {width:.1f} um")
+    gap = (span - start - 4 * pair) / 3
     places = []
     for index in range(4):
         left = start + index * (pair + gap)
