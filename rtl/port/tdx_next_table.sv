@@ -63,10 +63,13 @@ module tdx_next_table import tdx_pkg::*; (
   endfunction
 
   function automatic logic [1:0] kind_of(input logic h0_vdm, input logic h1_coh, input logic h1_cfg);
+    if (!h0_vdm) begin
+      return KIND_OTHER;
+    end
     if (h1_cfg) begin
       return KIND_CFG;
     end
-    if (h0_vdm && h1_coh) begin
+    if (h1_coh) begin
       return KIND_COH;
     end
     return KIND_OTHER;
