@@ -68,6 +68,43 @@ signoff:
 	$(SIGNOFF) run signoff/tdx_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tdx_top
 
 # --------------------------------------------------------------------------
+# Landing checks
+# --------------------------------------------------------------------------
+
+# Each step logs to build/ci/STEP.log and counts as passed or failed; a step
+# that fails does not stop the later ones, and the run fails if any failed.
+CI_STEPS := check model-test synth equiv pnr early-placed
+CI_LOGS  := $(BUILD)/ci
+
+.PHONY: ci model-test early-placed $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  grep -h '^\(PASS\|FAIL\|ERROR\|OPEN\|SIGNOFF\)' $(CI_LOGS)/$$step.log | sed 's/^/    /' || true; \
+	  [ $$verdict = PASS ] || tail -25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+model-test:
+	cd model && $(PYTHON) -m unittest discover -s tdx_ref/tests -t . -v
+
+# Early sign-off of each level on its placed DEF
+early-placed:
+	$(SIGNOFF) run signoff/tdx_port.toml --early $(call pnr_results,tdx_port)/3_place.def \
+	  --out $(SIGNOFF_OUT)/tdx_port.early
+	$(SIGNOFF) run signoff/tdx_top.toml --early $(call pnr_results,tdx_top)/3_place.def \
+	  --out $(SIGNOFF_OUT)/tdx_top.early
+
+# --------------------------------------------------------------------------
 # Protocol models
 # --------------------------------------------------------------------------
 

@@ -31,8 +31,8 @@ overrides.
 =========  =======  ====================================================
 Name       Value    Meaning
 =========  =======  ====================================================
-LANES (L)  4        message lanes per port, allowed range 2 to 5
-SLOTS (S)  24       lane buffer slots per port, 5L + 4 (section 6)
+LANES (L)  2        message lanes per port, allowed range 2 to 5
+SLOTS (S)  14       lane buffer slots per port, 5L + 4 (section 6)
 FLOOR (F)  4        credits per port, agent and class that stay assigned
 AGENTS     6        agent queues 0 to 5
 CLASSES    3        REQ = 0, SNP = 1, RSP = 2
@@ -43,7 +43,12 @@ TSCAN      16       scan chains of the top's logic (80 scan ports in all)
 =========  =======  ====================================================
 
 L is fixed from the first synthesis count. Section 5 gives the message sizes at
-which each value of L holds the line rate.
+which each value of L holds the line rate. The first synthesis at L = 4 gave
+109,411 cells per partition and 85,374 at the top, 520,923 for the block
+against about 300,000 planned, with the partition at the limit that sign-off
+handles on one level. L = 2 gave 69,807 and 75,029 (354,257 in all), the
+nearest to the plan, so L = 2 was chosen. A port then holds the line rate for
+messages of 18 bytes or more, and the one-port figure at 9 bytes is not met.
 
 2 Formats
 =========
@@ -377,7 +382,9 @@ four ports, 24-byte mean           1.39 per port        0.93 per cycle
 =================================  ===================  ====================
 
 Both loads assume messages spread evenly over agents and classes. The first
-needs 93% of the L = 4 lanes and the second 93% of the queue write ports.
+would need 93% of the lanes at L = 4 and exceeds the two lanes of L = 2, which
+carry at most 2 messages per cycle (about 213 Gb/s of 9-byte messages). The
+second needs 70% of the L = 2 lanes and 93% of the queue write ports.
 
 5.2 Frames at any DW
 --------------------
@@ -414,6 +421,9 @@ S      Allowed mean wait    Remark
 20     0.39 cycles          5L, no margin
 24     1.47 cycles          5L + 4, chosen
 =====  ===================  =======================
+
+At L = 2, S = 14. A port of the four-port load sends 1.39 messages per cycle,
+and 14 slots allow a mean grant wait of 5.1 cycles.
 
 7 Credits
 =========

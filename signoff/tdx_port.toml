@@ -6,7 +6,7 @@ include = "signoff/tdx_port.limits.toml"
 design  = "designs/tdx_port.json"
 
 [vars]
-variant = "stack"
+variant = "row"
 results = "build/tdx_port/pnr/results/asap7/tdx_port"
 
 [files]

@@ -6,7 +6,7 @@ include = "signoff/tdx_top.limits.toml"
 design  = "design.json"
 
 [vars]
-variant = "stack"
+variant = "row"
 results = "build/tdx_top/pnr/results/asap7/tdx_top"
 port    = "build/tdx_port/pnr/results/asap7/tdx_port"
 
