@@ -47,7 +47,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "tdx_port"
 lef  = "$port/$variant/tdx_port.lef"
 gds  = "$port/$variant/6_final.gds"
-lib  = { slow = "$port/$variant/tdx_port_slow.lib", fast = "$port/$variant/tdx_port_fast.lib" }
+lib  = { slow = "$port/$variant/tdx_port_slow.lib", typical = "$port/$variant/tdx_port_typical.lib", fast = "$port/$variant/tdx_port_fast.lib" }
 
 # --------------------------------------------------------------------------
 # Port budgets beyond the specification's
