@@ -117,7 +117,7 @@ pnr-tdx_top:
 pnr-tdx_port-views:
 	mkdir -p $(PNR_VIEWS)
 	grep -v '^[[:space:]]*set_driving_cell' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
-	for corner in fast slow; do \
+	for corner in fast slow typical; do \
 	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_STAGE=3_place VIEW_DIR=$(PNR_VIEWS) \
 	    VIEW_SDC=$(call pnr_results,tdx_port)/views.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
