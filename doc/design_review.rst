@@ -18,17 +18,24 @@ requirement. R1 to R9 and M1 to M9 are the findings of that review. R10 to R15
 are faults of the fixed plan that were found during the detailed design. Their
 fixes changed the architecture and are part of the specification.
 
+The findings numbered with C are counterexamples that the protocol models found
+in the fixed plan. The models were written alongside the first RTL rather than
+before it, so C1 was found after the link side's RTL existed and was then
+fixed there. Each broke a property of the models for the plan as written and
+held until the design was changed.
+
 Each finding is listed with its failing case, its severity, the fix and what
 covers it. Section numbers refer to the Silverside-TDX specification and the
 Silverside-TDX interface. A run written +test=NAME is a run of the
 self-checking testbench of tdx_top, and the message and grant models are the
-protocol models of specification section 14.
+protocol models of specification section 14. A run record is named by its
+title.
 
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | No.   | Failing case                             | Severity | Fix                                | Covered by                     |
 +=======+==========================================+==========+====================================+================================+
-| R1    | A lane buffer of 16 slots carries at     | Serious  | S = 5L + 4, 24 at L = 4            | +test=port, grant model (slot  |
-|       | most 3.2 flits per cycle, because a slot |          | (specification 6).                 | reuse)                         |
+| R1    | A lane buffer of 16 slots carries at     | Serious  | S = 5L + 4, which is 14 at the     | +test=port, grant model (slot  |
+|       | most 3.2 flits per cycle, because a slot |          | chosen L = 2 (specification 6).    | reuse with the walk stalled)   |
 |       | is held from the walk in cycle 3 to the  |          |                                    |                                |
 |       | grant read in cycle 7. One port with     |          |                                    |                                |
 |       | 9-byte messages needs 3.45 to 3.73 flits |          |                                    |                                |
@@ -38,8 +45,8 @@ protocol models of specification section 14.
 | R2    | Fixed credits of 10 to 12 per agent and  | Serious  | A floor of F per port, agent and   | message model, +test=workload, |
 |       | class last 33 ns at 0.3 messages per ns, |          | class and a shared pool per queue. | +test=port, +test=order (one   |
 |       | against a credit loop of about 78 ns     |          | The 50 ns partner loop is stated   | agent stalled)                 |
-|       | with a 50 ns partner. A lone port stalls |          | and used by the bench's partner    |                                |
-|       | at about 42% of line rate.               |          | (specification 7.2, 7.3).          |                                |
+|       | with a 50 ns partner. A lone port stalls |          | and used by the testbench's        |                                |
+|       | at about 42% of line rate.               |          | partner (specification 7.2, 7.3).  |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R3    | A queue gate closes with a grant in      | Serious  | A queue is idle only when it is    | +test=gating (single messages  |
 |       | flight. The grant wakes it for one       |          | empty and an ungated count of its  | to idle queues at every        |
@@ -54,52 +61,57 @@ protocol models of specification section 14.
 |       | went backwards, return 2^n - 1 credits   |          | alike (specification 7.2).         |                                |
 |       | and let the queue overflow later.        |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R5    | A commit pointer that jumps a whole      | Serious  | The crossing commit pointer steps  | +test=errors (back-to-back     |
-|       | frame changes several Gray bits at once. |          | one beat per lnk_clk cycle         | 9-beat frames with an LCRC     |
-|       | The core side can sample a wrong pointer |          | (specification 3.2).               | error in the next)             |
+| R5    | A commit pointer that jumps a whole      | Serious  | The crossing commit pointer steps  | +test=errors (LCRC errors in   |
+|       | frame changes several Gray bits at once. |          | one beat per lnk_clk cycle         | back-to-back long frames),     |
+|       | The core side can sample a wrong pointer |          | (specification 3.2).               | message model                  |
 |       | and read beats of a following frame that |          |                                    |                                |
 |       | later fails.                             |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R6    | A link reset alone clears the link-side  | Serious  | Pointers are reset only by the     | +test=resets (each link reset  |
-|       | pointers but not the core-side read      |          | core reset. The top stops grants,  | alone in mid-traffic at        |
-|       | pointer or the credit counts. The core   |          | waits, flushes the core side and   | minimum length, access in the  |
-|       | side reads stale beats and the fresh     |          | the credits, and holds the link    | first cycle after), message    |
-|       | credits overfill a queue.                |          | side until the flush is done       | model                          |
-|       |                                          |          | (specification 10.2).              |                                |
+|       | pointers but not the core-side read      |          | core reset, and a link reset       | alone in mid-traffic at        |
+|       | pointer or the credit counts. The core   |          | freezes the commit pointer. The    | minimum length, first beat as  |
+|       | side reads stale beats and the fresh     |          | top stops grants, waits, flushes   | soon as crd_beat allows, reset |
+|       | credits overfill a queue.                |          | the core side and the credits, and | sweeps), message model, grant  |
+|       |                                          |          | holds the link side until the      | model                          |
+|       |                                          |          | flush is done (specification 3.2,  |                                |
+|       |                                          |          | 10.2).                             |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R7    | A core reset alone lets the link sides   | Serious  | core_rst_n is part of every link   | +test=resets (core reset alone |
 |       | go on acking frames. Messages repeat     |          | reset, forces all ten gates on and | in mid-traffic, all resets     |
-|       | afterwards, credit counts go backwards,  |          | holds the agt outputs not valid    | together from a random start   |
-|       | and gated regions see no clock edge for  |          | (specification 10.1).              | state), four-state reset       |
-|       | their synchronous resets.                |          |                                    | simulation                     |
+|       | afterwards, credit counts go backwards,  |          | holds the agt outputs not valid    | together, unknown values       |
+|       | and gated regions see no clock edge for  |          | (specification 10.1).              | checked at the outputs),       |
+|       | their synchronous resets.                |          |                                    | message model                  |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R8    | A clock budget without OCV. 250 ps of    | Serious  | Budgets count 5% OCV on unshared   | trunk report, skew and gate-   |
-|       | trunk and a 40 ps gate unshared between  |          | paths: 130 ps of trunk, 40 ps of   | match scripts at the slow      |
-|       | gate outputs give 29 ps of derate alone, |          | gate, 130 ps of region tree, 360   | corner with derates            |
-|       | over the 25 ps match, and pairs in the   |          | ps of insertion (specification     |                                |
+| R8    | A clock budget without OCV. 250 ps of    | Serious  | Budgets count 5% OCV on unshared   | trunk report, skew and         |
+|       | trunk and a 40 ps gate unshared between  |          | paths: 130 ps of trunk, 40 ps of   | gate-match checks at the slow  |
+|       | gate outputs give 29 ps of derate alone, |          | gate, 130 ps of region tree, 360   | corner with derates (not yet   |
+|       | over the 25 ps match, and pairs in the   |          | ps of insertion (specification     | run, no clock tree)            |
 |       | top reach 79 ps against 60 ps.           |          | 9.4).                              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R9    | Stacked banks leave about 2,750 tracks   | Serious  | A clear band of about 50 um under  | global-route congestion of the |
-|       | for the 2,000 wires of each cut between  |          | the banks, with R90 stacks or one  | top region                     |
-|       | the merges, about 81% with the M6        |          | row of twelve banks. A global-     |                                |
-|       | straps, which overflows.                 |          | route trial decides (specification |                                |
-|       |                                          |          | 12.3).                             |                                |
+| R9    | Stacked banks leave about 2,750 tracks   | Serious  | A clear band of about 50 um under  | Run 002: bank arrangement of   |
+|       | for the 2,000 wires of each cut between  |          | the banks. The global-route trial  | the top region                 |
+|       | the merges, about 81% with the M6        |          | chose one row of twelve banks,     |                                |
+|       | straps, which overflows.                 |          | with 11,369 overflow against       |                                |
+|       |                                          |          | 49,627 for R90 stacks              |                                |
+|       |                                          |          | (specification 12.3).              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R10   | An entry taken from the pool at a        | Serious  | Growth on announcement up to       | message model, +test=port,     |
-|       | message goes back to the pool at its     |          | CRD_WINDOW. A take returns an      | +test=workload                 |
-|       | take without a credit, so the partner's  |          | entry to the pool only while the   |                                |
+| R10   | An entry taken from the pool at a        | Serious  | Growth on announcement up to       | message model (growth and      |
+|       | message goes back to the pool at its     |          | CRD_WINDOW. A take returns an      | reclaim), +test=port,          |
+|       | take without a credit, so the partner's  |          | entry to the pool only while the   | +test=workload                 |
 |       | window never grows beyond the floor.     |          | pool is below CRD_RECLAIM          |                                |
 |       |                                          |          | (specification 7.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R11   | A link reset of an idle port whose gate  | Serious  | The top synchronizes the reset     | +test=resets (link reset of an |
-|       | is closed waits for an acknowledge from  |          | request itself and forces the      | idle, gated port), message     |
-|       | a partition that gets no clock edge, and |          | port's gate on during the flush    | model                          |
+|       | is closed waits for an acknowledge from  |          | request itself and forces the      | idle, gated port)              |
+|       | a partition that gets no clock edge, and |          | port's gate on during the flush    |                                |
 |       | hangs.                                   |          | (specification 10.2).              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R12   | A port reset between a grant and its     | Serious  | The top stops grants to the port   | +test=resets (link reset       |
-|       | bank write flushes the lane buffer under |          | and waits the 5-cycle grant-to-    | between a grant and its        |
-|       | the grant, and the queue writes a flit   |          | write delay before the flush       | write), grant model            |
-|       | that is not there.                       |          | (specification 10.2).              |                                |
+| R12   | A port reset between a grant and its     | Serious  | No grants to the port from STOP    | +test=resets (link reset       |
+|       | bank write flushes the lane buffer under |          | until IDLE. STOP waits 6 cycles,   | between a grant and its write, |
+|       | the grant, and the queue writes a flit   |          | the 5-cycle grant-to-write delay   | reset sweeps), grant model     |
+|       | that is not there.                       |          | and the cycle in which the write   | (flush sees every write)       |
+|       |                                          |          | is counted, before the flush       |                                |
+|       |                                          |          | (specification 10.2).              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R13   | A replayed beat takes buffer space       | Serious  | Every beat, replays included,      | +test=errors (replays with     |
 |       | again, while a replayed message is       |          | spends a beat credit. A message    | credits checked at             |
@@ -113,11 +125,58 @@ protocol models of specification section 14.
 |       |                                          |          | frame DWs only (specification 2.1, |                                |
 |       |                                          |          | 5.2).                              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R15   | Each agent reads one FIFO for all        | Serious  | An agent must take any offered     | message model, +test=order     |
-|       | classes. An agent that waits for a       |          | flit without depending on a later  | (one agent stalled while       |
-|       | response before taking a request can     |          | one and store requests itself      | responses flow to others)      |
-|       | wait forever on a response queued behind |          | (interface 3).                     |                                |
+| R15   | Each agent reads one FIFO for all        | Serious  | An agent must take any offered     | message model (agents take any |
+|       | classes. An agent that waits for a       |          | flit without depending on a later  | offered flit), +test=order     |
+|       | response before taking a request can     |          | one and store requests itself      | (one agent stalled while       |
+|       | wait forever on a response queued behind |          | (interface 3).                     | responses flow to others)      |
 |       | that request.                            |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C1    | A link reset returns the write pointer   | Serious  | The link reset freezes the Gray    | message model, +test=resets    |
+|       | to the commit target while the crossing  |          | commit pointer and returns the     | (link resets swept over the    |
+|       | commit pointer keeps stepping. Committed |          | write pointer and commit target to | transfer of a frame)           |
+|       | beats that it had not yet passed reach   |          | it. Committed beats not yet passed |                                |
+|       | the core side after the flush, whose     |          | are lost with the link             |                                |
+|       | credit flush has already returned their  |          | (specification 3.2).               |                                |
+|       | credits.                                 |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C2    | The flush takes the core side's copy of  | Serious  | The request synchronizer and the   | message model, +test=resets    |
+|       | the commit pointer before the            |          | stop wait put at least 8 core      | (reset sweeps)                 |
+|       | synchronizer holds the frozen value, and |          | cycles between the pin and the     |                                |
+|       | committed beats appear behind the flush. |          | flush, more than the commit        |                                |
+|       |                                          |          | synchronizer needs (specification  |                                |
+|       |                                          |          | 10.2).                             |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C3    | A replay that the partner's timer        | Minor    | None in the design. The partner    | message model, +test=errors    |
+|       | starts while the bad copy is unresolved  |          | model in the bench replays from    | (a replay of a duplicate       |
+|       | is rolled back with it, and behind a     |          | ack_seq, and the expected frame    | followed by the expected       |
+|       | duplicate no nak is sent, so the         |          | is accepted without a timer        | frame)                         |
+|       | expected frame waits for the timer.      |          | (specification 3.2).               |                                |
+|       | This costs throughput only.              |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C4    | A grant issued in FLUSH reaches the lane | Serious  | No grants to the port from STOP    | grant model, +test=resets      |
+|       | buffer under flush and meets no flit.    |          | until the sequence returns to IDLE | (reset sweeps)                 |
+|       |                                          |          | (specification 10.2).              |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C5    | A flush of one cycle leaves an           | Serious  | FLUSH lasts 2 cycles               | grant model, +test=resets      |
+|       | announcement in the top-edge register,   |          | (specification 10.2).              | (link reset while the port     |
+|       | which is counted and granted after the   |          |                                    | announces)                     |
+|       | flush against an empty lane buffer.      |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C6    | Allocator counts cleared in the first    | Serious  | The counts are cleared in both     | grant model, +test=resets      |
+|       | flush cycle only keep the announcement   |          | flush cycles (specification 10.2). | (link reset while the port     |
+|       | that the top-edge register passes on in  |          |                                    | announces)                     |
+|       | the second cycle.                        |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C7    | A stop wait of 4 cycles lets a grant     | Serious  | STOP lasts the full grant-to-write | grant model, +test=resets      |
+|       | issued just before the stop write its    |          | delay, 6 cycles as built, so the   | (link reset while the port     |
+|       | flit in the first FLUSH cycle, after     |          | credit flush sees every write      | announces)                     |
+|       | the credit flush has counted the queue.  |          | (specification 10.2).              |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| C8    | A queue idle term without the grants in  | Serious  | The idle term holds the ungated    | grant model, +test=gating      |
+|       | flight lets the gate close between a     |          | count of grants in flight. The     | (single messages to idle       |
+|       | grant and its write at a holdoff of 0 or |          | grant's wake term alone does not   | queues at every GATE_HOLDOFF,  |
+|       | 1, and the write finds the clock off.    |          | suffice and is margin              | 0 included)                    |
+|       |                                          |          | (specification 9.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M1    | On a full queue, writes on alternate     | Minor    | Both banks read in a cycle without | +test=queue (full queue        |
 |       | cycles with write priority hold reads to |          | a write, and a four-flit prefetch  | drained while writes come      |
@@ -126,35 +185,58 @@ protocol models of specification section 14.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M2    | An 8-DW message fills the bank word and  | Minor    | The source port is kept in flops   | tag checks of every run        |
 |       | leaves no room for the tag's source      |          | per entry and the tag count is     |                                |
-|       | port.                                    |          | rebuilt at the read side           |                                |
+|       | port.                                    |          | assigned at the read side          |                                |
 |       |                                          |          | (specification 3.4).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M3    | The plan gave 1.79 core cycles per beat, | Minor    | Corrected (specification 5.1).     | none needed                    |
 |       | where 721.9/393.8 is 1.83.               |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| M4    | A message to agent 6 or 7 has no credit  | Minor    | Such a message holds no credit and | +test=errors (bad agents)      |
-|       | count to return to.                      |          | returns none (specification 2.5).  |                                |
+| M4    | A message to agent 6 or 7 has no credit  | Minor    | Such a message holds no credit and | +test=errors (bad agents),     |
+|       | count to return to.                      |          | returns none (specification 2.5).  | +test=cases                    |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M5    | A frame without its end never commits or | Minor    | A frame without its end within 134 | +test=errors (missing end      |
-|       | rolls back and holds the buffer.         |          | DWs is aborted, rolled back and    | marker)                        |
-|       |                                          |          | nakked (specification 2.2).        |                                |
+|       | rolls back and holds the buffer.         |          | DWs, or with a start marker before | marker), +test=cases           |
+|       |                                          |          | its end, is aborted, rolled back   |                                |
+|       |                                          |          | and nakked (specification 2.1,     |                                |
+|       |                                          |          | 2.2).                              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| M6    | A partition whose idle ignores its       | Minor    | A pending configuration write      | +test=gating (configuration    |
-|       | configuration output can freeze a write  |          | keeps the partition from idle      | writes just before the port    |
-|       | under a closed gate and repeat it.       |          | (specification 9.2).               | goes idle)                     |
+| M6    | A partition whose idle ignores its       | Minor    | A pending configuration write      | +test=drops (a write just      |
+|       | configuration output can freeze a write  |          | keeps the partition from idle      | before its port goes idle)     |
+|       | under a closed gate and repeat it.       |          | (specification 9.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M7    | A beat with more than L messages sends   | Minor    | Crossbar in one stage. A wait for  | +test=order (latency on beats  |
-|       | its second lane group one cycle later,   |          | a lane counts as contention        | with more than L messages)     |
-|       | so the 11-cycle bound holds only if the  |          | (specification 4).                 |                                |
-|       | first group is written by cycle 10.      |          |                                    |                                |
+|       | its second lane group one cycle later,   |          | a lane counts as contention        | with more than L messages).    |
+|       | so the 11-cycle bound holds only if the  |          | (specification 4).                 | The run's latency bound is     |
+|       | first group is written by cycle 10.      |          |                                    | missed at present (section 2). |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M8    | All pins of the 64 x 64 macro lie on one | Minor    | The macros are flipped with their  | placement picture and          |
-|       | 28 um edge with wclk and rclk side by    |          | read pins toward the core side,    | partition timing               |
-|       | side, so the macro row cannot split the  |          | and both clocks reach the pin      |                                |
+|       | 28 um edge with wclk and rclk side by    |          | read pins toward the core side,    | partition timing (Run 003:     |
+|       | side, so the macro row cannot split the  |          | and both clocks reach the pin      | both levels placed at L = 2)   |
 |       | two clocks cleanly.                      |          | channel (specification 12.2).      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| M9    | About 7,700 SRAM input pins with 50 ps   | Minor    | Counted in the estimates. The      | cell count at first synthesis  |
-|       | hold need hold buffers that the          |          | banks are clocked about 40 ps      | and after hold repair          |
-|       | estimates left out.                      |          | ahead of their input registers     |                                |
+| M9    | About 7,700 SRAM input pins with 50 ps   | Minor    | Counted in the estimates. The      | cell counts at first synthesis |
+|       | hold need hold buffers that the          |          | banks are clocked about 40 ps      | (Run 001), hold repair not yet |
+|       | estimates left out.                      |          | ahead of their input registers     | run                            |
 |       |                                          |          | (specification 9.4).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
+2 Results not met
+=================
+
+Two measured results miss their targets at present. They are listed below with
+the run that measures them.
+
+==========================  ========================  ========================  ======================
+Result                      Target                    Measured                  State
+==========================  ========================  ========================  ======================
+one port, 9-byte messages   394 Gb/s                  238.1 Gb/s at L = 2       not met, the cost of
+                                                      (+test=port)              L = 2
+latency from the LCRC beat  5 lnk_clk + 17 core_clk   up to 18.822 ns over      missed by 0.18 to
+to agt_valid                (18.453 ns)               four seeds (+test=order)  0.37 ns, open
+==========================  ========================  ========================  ======================
+
+The one-port figure follows from the choice of L (specification 1 and 5.1).
+Two lanes carry at most two messages per cycle, and a port at line rate with
+9-byte messages brings 3.71. The figure was 400.1 Gb/s at L = 4, so the fixes
+of R1 and R14 work, and only the lane count limits it. The latency bound is the
+one derived in specification section 4, and the miss stands open.

@@ -9,11 +9,14 @@ Silverside-TDX integration notes
 1 Block
 =======
 
-Silverside-TDX is delivered as one hard block, ``tdx_top``, about 920 x 117 um
-in ASAP7. It contains four placed copies of the hardened partition ``tdx_port``
-and 44 SRAM macros. The block sits between the PHY row to the south and the
-coherence mesh to the north. Its function and ports are given in the
-Silverside-TDX specification and the Silverside-TDX interface.
+Silverside-TDX is delivered as one hard block, ``tdx_top``, in ASAP7. Its
+placed outline is 1143.7 x 143.1 um, larger than the 920 x 117 um of the plan,
+because the top is about twice its estimate and the twelve queue banks stand in
+one row (Silverside-TDX specification, section 12.1). It contains four placed
+copies of the hardened partition ``tdx_port`` and 44 SRAM macros. The block
+sits between the PHY row to the south and the coherence mesh to the north. Its
+function and ports are given in the Silverside-TDX specification and the
+Silverside-TDX interface.
 
 2 Hand-off views
 ================
@@ -45,7 +48,7 @@ estimate.
 3 Instantiation
 ===============
 
-``tdx_top`` has no parameters. Its sizes (four lanes per port, six agents) come
+``tdx_top`` has no parameters. Its sizes (two lanes per port, six agents) come
 from package ``tdx_pkg`` and are fixed in the hardened views. For simulation of
 the chip, the RTL is read in this order: rtl/tdx_pkg.sv, rtl/lib/, rtl/port/
 and rtl/top/. The simulation models of the two SRAM macros are in rtl/models/,
@@ -55,7 +58,10 @@ The chip connects all ports of the block. The link partner of each port and
 each agent must keep to the rules of the Silverside-TDX interface, sections 2
 and 3. Note in particular that an agent must take any offered flit without
 waiting for a later one, and that the throughput figures assume a partner
-credit loop of 50 ns outside the block.
+credit loop of 50 ns outside the block. With two lanes per port, one port holds
+the line rate for a mean message size of 18 bytes or more, and the four ports
+together for 24 bytes or more. One port with 9-byte messages reaches about 238
+Gb/s (Silverside-TDX specification, section 5.1).
 
 4 Clocks and resets
 ===================
@@ -91,6 +97,13 @@ restart the transmitter of each partner (sequence 0, credit counts 0) with it,
 for example by asserting all lnk_rst_n<p> together with core_rst_n. The effect
 of each reset is given in the Silverside-TDX interface, section 6.
 
+A link reset must be held for its minimum length, which keeps the link side in
+reset until the top has taken over the hold. The block catches a shorter pulse
+and still flushes the port, but the port's link side may then run for a few
+cycles in between. A message of the port whose grant was not yet issued when
+the reset arrived is lost with the link, even when its frame was acked, so the
+chip's protocol layer must treat a link reset as a loss of the link's traffic.
+
 5 Scan
 ======
 
@@ -110,7 +123,8 @@ reset synchronizers are not in the chains.
 
 The supplies are VDD and VSS. The block's grid runs M1 to M7 straps and an
 M8/M9 mesh, and is fed from M9 bumps on a 40 x 30 um grid centred on the
-outline, 46 bumps of each net (Silverside-TDX specification, section 13). The
+outline (Silverside-TDX specification, section 13). The plan's outline gave 46
+bumps of each net, and the count is taken again on the placed outline. The
 chip must feed all bump sites. The static drop stays within 3% per rail, shared
 as 1.0% inside a partition and 2.0% in the top grid. The IR analysis takes 3.0
 mW per 64 x 256 bank and 1.2 mW per 64 x 64 macro, with the logic's power from

@@ -74,7 +74,9 @@ agt<a>_flit      out  256    the flit
 agt<a>_tag       out  24     the flit's tag
 ===============  ===  =====  ==================================================
 
-The valid, flit and tag outputs come straight from registers.
+The flit and tag outputs come straight from registers. agt<a>_valid is its
+register ANDed with a core reset synchronizer output, so that it falls as soon
+as ``core_rst_n`` asserts.
 
 1.4 Port budgets
 ----------------
@@ -111,9 +113,14 @@ failed frames.
 
 The expected sequence number is 0 after a link reset. Frames are resolved in
 stream order, and each is handled as the table gives. A frame fails when its
-LCRC is wrong, when it is aborted, or when it is shorter than 6 or longer than
-134 DWs. A good frame is ahead when (expected - seq) mod 4096 lies in 2049 to
-4095, and is a duplicate when it lies in 1 to 2048.
+LCRC is wrong, when it is aborted, when it is shorter than 6 or longer than 134
+DWs, or when one of its beats finds the receive buffer full. A frame is aborted
+when 134 DWs pass without its end, and when a start marker arrives in a beat
+without an end marker while it is open. A beat that holds a whole frame while a
+frame is open drops both frames. The stream rules are given in the
+Silverside-TDX specification, section 2.1. A good frame is ahead when the
+difference (expected - seq) mod 4096 lies in 2049 to 4095, and is a duplicate
+when it lies in 1 to 2048.
 
 ===============================  ===============================  ========================
 Frame                            Action                           Reply (ack<p>_seq)
@@ -126,16 +133,19 @@ failed or ahead, nak pending     dropped                          none
 
 A pending nak is cleared by the next committed frame. Sequence arithmetic is
 modulo 4096, so a nak right after a link reset carries 4095. A dropped frame
-delivers no message and applies no configuration write.
+delivers no message and applies no configuration write. A frame that starts in
+the last beat of a failed frame is judged by its own sequence number. The open
+frame at a link reset is dropped without a reply.
 
 2.3 Credits
 -----------
 
 The partner counts the beats it sends after a link reset, replays included,
 starting at 0. It may send beat n while (crd<p>_beat - n) mod 128 is not 0. A
-dropped or rolled-back beat is freed like a beat that was read. When the
-receive buffer is empty, crd<p>_beat equals the beats accepted since the link
-reset plus 64, modulo 128.
+dropped or rolled-back beat is freed like a beat that was read. A beat counts
+as received when it leaves the port's LCRC pipeline, three ``lnk_clk`` cycles
+after rx. When the pipeline and the receive buffer are empty, crd<p>_beat
+equals the beats accepted since the link reset plus 64, modulo 128.
 
 For agent a and class c, bits 8(3a+c)+7 to 8(3a+c) of crd<p>_msg hold the
 binary count, modulo 256, of the message credits given to the partner since the
@@ -190,12 +200,14 @@ Address  Name          Bits   Reset   Function
                                       the floor to the pool
 =======  ============  =====  ======  ===================================================
 
-A write takes effect in the cycle after the top registers it. A change of
-AGT_ENABLE applies to messages by the cycle in which they are announced. It
+A write takes effect two core cycles after its partition drives it to the top,
+because the top registers it at its edge first. A change of AGT_ENABLE applies
+to messages by the cycle in which the partition walks them. It
 applies to each message whose frame starts at rx 100 core cycles or more after
 the ack of the configuration frame, and messages sent earlier may see either
 value. Flits already announced or in a queue are not affected. A change of
-CRD_WINDOW or CRD_RECLAIM applies to the next growth or take.
+CRD_WINDOW or CRD_RECLAIM applies to the next growth or take. A region's gate
+closes after the larger of 1 and GATE_HOLDOFF idle cycles.
 
 5 Requests that meet
 ====================
@@ -215,14 +227,27 @@ several ports with flits for one queue in one   one write per cycle, round robin
 cycle                                           ports, order between ports free
 several lanes of one port for one agent in one  one grant per cycle, the oldest flit first,
 cycle                                           the others in later cycles
+one port winning more than L = 2 queues in one  L grants, counted from a start agent that moves
+cycle                                           on by one in each such cycle, the other queues
+                                                get no grant in that cycle
 a queue write and a take in one cycle           both take place
 a take, a drop and a growth on one credit       all are applied, and the credits they give
 count in one cycle                              reach crd_msg one per core cycle
-a growth and a reclaim in one queue in one      both take place, each decided on the pool level
-cycle                                           at the start of the cycle
-a grant and a link reset of its port            grants issued before the reset is seen complete
-                                                their writes and the flits are delivered, no
-                                                grant follows until the port leaves reset
+a growth and a reclaim in one queue in one      both take place, each decided on the registered
+cycle                                           pool level
+a take, drop or growth of port p and the        the take's credit is part of the flushed
+credit flush of port p in one cycle             credits, a drop or growth is lost with the
+                                                port's other credits and the pool keeps the
+                                                entry
+link resets of several ports at once            each port runs its own sequence, the credit
+                                                flushes take one port per cycle, lowest port
+                                                first, and the others wait in STOP
+a grant and a link reset of its port            a grant issued before the port's sequence
+                                                leaves IDLE completes its write and the flit
+                                                is delivered, no grant follows until the
+                                                sequence returns to IDLE
+a grant and the closing of its queue's gate     the gate stays open until the write, because
+                                                a queue with grants in flight is not idle
 a grant and a core reset                        the flit is lost with the queue contents
 a configuration write and a link reset of the   a write registered by the top stands, pairs still
 sending port                                    in the partition are discarded
@@ -245,8 +270,9 @@ core_rst_n          8 core_clk       the whole block: queues emptied, registers,
                                      link side of every port reset as by a link reset, with
                                      its pointers and unread beats cleared
 lnk_rst_n<p>        4 lnk_clk<p>     the link side of port p (sequence, pending nak, acks,
-                    cycles           credit outputs, open frame), then a flush of its core
-                                     side and its credits, with its queued flits delivered
+                    cycles           credit outputs, open frame, commit pointer frozen), then
+                                     a flush of its core side and its credits, with its
+                                     queued flits delivered
 ==================  ===============  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The port
@@ -261,14 +287,20 @@ lnk_rst_n<p>        rx<p> ignored, ack<p>_valid 0, crd<p>_beat and crd<p>_msg 0,
                     other ports and the agent ports run on
 ==================  ==============================================================
 
-A link reset of port p discards the flits of port p that were announced but not
-yet granted. Flits already granted reach their queues. A message that was
-committed (and acked) but not yet announced is either discarded or delivered in
-its order. The link side stays in reset until the flush is done, a few core
-cycles after lnk_rst_n<p> rises. crd<p>_beat then follows section 2.3 from a
-beat count of 0, which gives 64 once the buffer is empty. The message counts
-rise to the free part of port p's floor, F minus the flits of (p, a, c) still
-queued.
+A message of port p is delivered when its grant was issued before the top's
+sequence for port p left IDLE, and is discarded otherwise, even when its frame
+was acked. Flits already granted reach their queues, and flits in a queue stay
+and are delivered. The sequence starts within four core cycles of the pin's
+fall. The link side stays in reset until the flush is done and the request has
+cleared. This is about five core cycles after lnk_rst_n<p> rises, and no
+earlier than 6 core cycles after the flush starts. crd<p>_beat then follows
+section 2.3 from a beat count of 0, which gives 64 once the buffer is empty.
+The message counts rise to the free part of port p's floor, F minus the flits
+of (p, a, c) still queued.
+
+lnk_rst_n<p> must be held for its minimum length. A shorter pulse still starts
+the sequence, so that the core side and the credits are flushed, but the link
+side can run for a few cycles between the pulse and the top's hold.
 
 A core reset also resets the link side of every port. Each partner must restart
 its link with it (sequence 0, beat and message counts from 0), as after a link
@@ -307,7 +339,9 @@ scan_out       out  16     chain outputs, tied low in the RTL
 The link ports of the partition are those of section 1.2 without the port
 number (rx_valid, rx_sop, rx_start, rx_eop, rx_end, rx_data, ack_valid,
 ack_nak, ack_seq, crd_beat, crd_msg), on ``lnk_clk``. The ports toward the top
-are listed below.
+are listed below with their widths at L = 2. Lane j uses bit j of ann_valid,
+ann_drop and gnt_valid, bits 3j+2 to 3j of ann_agent and gnt_agent, bits 2j+1
+to 2j of ann_class and bits 256j+255 to 256j of lane_flit.
 
 =============  ===  =========  ==========  ===============================================
 Port           Dir  Width      Clock       Function
@@ -316,15 +350,15 @@ crd_gray       in   144        core_clk    Gray credit counts, bits 8(3a+c)+7 to
                                            8(3a+c), synchronized into lnk_clk here
 flush          in   1          core_clk    synchronous flush of the core side, 2 cycles
 agt_enable     in   6          core_clk    agent enable mask
-ann_valid      out  L          core_clk    announcement per lane, registered at the end
+ann_valid      out  2          core_clk    announcement per lane, registered at the end
                                            of cycle 3
-ann_agent      out  L x 3      core_clk    agent of the announcement
-ann_class      out  L x 2      core_clk    class of the announcement
-ann_drop       out  L          core_clk    1 for a drop with its credit returned, 0 for
+ann_agent      out  6          core_clk    agent of the announcement
+ann_class      out  4          core_clk    class of the announcement
+ann_drop       out  2          core_clk    1 for a drop with its credit returned, 0 for
                                            a flit that waits in the lane buffer
-gnt_valid      in   L          core_clk    grant per lane bus, in cycle 7
-gnt_agent      in   L x 3      core_clk    agent of the grant
-lane_flit      out  L x 256    core_clk    flit per lane bus, registered, valid in the
+gnt_valid      in   2          core_clk    grant per lane bus, in cycle 7
+gnt_agent      in   6          core_clk    agent of the grant
+lane_flit      out  512        core_clk    flit per lane bus, registered, valid in the
                                            cycle after the grant
 cfg_valid      out  1          core_clk    configuration write, registered
 cfg_addr       out  16         core_clk    register address
@@ -338,15 +372,22 @@ wake           out  1          lnk_clk     registered, a committed beat is unrea
 
 Announcements of one cycle are ordered by lane index, lane 0 oldest. Only a
 non-drop announcement takes a lane buffer slot. A message to agent 6 or 7, of a
-reserved class, or truncated, is not announced.
+reserved class, or truncated, is not announced. ann_valid need not be dense,
+because a lane that the walk spends on such a message, on a PAD header or on a
+step across a frame boundary announces nothing. Counting from the receive
+buffer read of the beat in cycle 0, an announcement is registered at the end
+of cycle 3, and at the end of cycle 4 for the second lane group of the beat.
 
 For a grant on lane bus j in cycle 7 for agent a, the partition drives the
 oldest flit it holds for agent a on lane_flit[j] in cycle 8. The top grants a
 port and agent no more flits than were announced without a drop, each agent at
 most once per cycle, and at most L flits per cycle. The grants of one cycle use
-lane buses 0 to n-1, ordered by agent number.
+lane buses 0 to n-1, ordered by agent number. The slot of a granted flit is
+freed at the end of cycle 7, and the walk can take it again from cycle 8.
 
-The partition sends configuration pairs one per cycle. The conditions for idle
+The partition sends configuration pairs one per cycle in stream order, and the
+walk waits behind them. The top ignores the partition's outputs in a cycle in
+which the partition's clock did not tick. The conditions for idle
 and wake are given in the Silverside-TDX specification, section 9.2, and the
 flush in section 10.2. Cycle numbers in this section are those of the pipeline
 in section 4 of that document. The top holds lnk_rst_n low from before the

@@ -42,13 +42,28 @@ PSCAN      16       scan chains per partition
 TSCAN      16       scan chains of the top's logic (80 scan ports in all)
 =========  =======  ====================================================
 
-L is fixed from the first synthesis count. Section 5 gives the message sizes at
-which each value of L holds the line rate. The first synthesis at L = 4 gave
-109,411 cells per partition and 85,374 at the top, 520,923 for the block
-against about 300,000 planned, with the partition at the limit that sign-off
-handles on one level. L = 2 gave 69,807 and 75,029 (354,257 in all), the
-nearest to the plan, so L = 2 was chosen. A port then holds the line rate for
-messages of 18 bytes or more, and the one-port figure at 9 bytes is not met.
+L was fixed from the first synthesis counts, which the run record "Run 001:
+first synthesis and the choice of L" gives for the same RTL at each value. They
+are listed below in cells.
+
+===  ========  =======  ==============================
+L    tdx_port  tdx_top  Four partitions and the top
+===  ========  =======  ==============================
+2    67,159    76,897   345,533
+3    86,095    82,483   426,863
+4    108,552   86,715   520,923
+===  ========  =======  ==============================
+
+The plan asked for about 66,000 instances per partition and 35,000 at the top,
+about 300,000 in all. At L = 4 the partition reached about the largest size
+that sign-off handles for one level. L = 2 comes nearest the plan, so L = 2 was
+chosen. The RTL with the link reset fixes gives 69,807 cells per partition
+and 75,029 at the top (354,257 in all).
+
+The choice costs one throughput target. Two lanes hold the line rate of one
+port only for messages of 18 bytes or more (section 5.1). The one-port figure
+at 9 bytes is therefore not met, and the one-port run reaches 238.1 Gb/s
+against 394 Gb/s. The four-port figure at 24 bytes is met with 398.6 Gb/s.
 
 2 Formats
 =========
@@ -84,7 +99,9 @@ follows:
 - A start marker in a beat without an end marker, while a frame is open,
   aborts the open frame, and the new frame starts.
 - A beat with both markers and rx_start <= rx_end that finds a frame open
-  drops the open frame and the frame in the beat.
+  drops the open frame and the frame in the beat, because an end marker was
+  lost.
+- A beat that finds the receive buffer full fails its frame.
 
 Frames are packed back to back at any DW. Section 5.2 shows why a frame may not
 be held to DW 0.
@@ -162,7 +179,7 @@ agent 6 or 7, reserved class, truncated     dropped      none (it held none)
 ==========================================  ===========  ==========================
 
 An agent is enabled when its bit of AGT_ENABLE is 1. The partition samples the
-mask in the walk cycle of the message.
+mask in the walk cycle of the message (cycle 3 in section 4).
 
 2.6 Flit and tag
 ----------------
@@ -227,19 +244,23 @@ Clock control          core_clk    gate enables, holdoff counters, wake synchron
 3.2 Link side
 -------------
 
-The rx inputs are registered at the partition edge. Each beat is written to the
-receive buffer at the write pointer, and its markers are kept in flops beside
-the macros. The link side keeps a commit target, which is the first beat that
-holds any DW of an unresolved frame, or the write pointer when no frame is
-open. A beat in which a good frame ends and the next frame starts therefore
-becomes visible to the core side only when the next frame resolves.
+The rx inputs are registered at the partition edge. The link side keeps a
+commit target, which is the first beat that holds any DW of an unresolved
+frame, or the write pointer when no frame is open. A beat in which a good frame
+ends and the next frame starts therefore becomes visible to the core side only
+when the next frame resolves.
 
-Frames resolve in order, each when its last beat leaves the LCRC pipeline. When
-frame A fails, the write pointer returns to the first beat of A if that beat
-holds no DW of an earlier frame. Otherwise it returns to the beat after it, and
-the start marker of A in that beat is cleared. A frame that starts in the last
-beat of A is kept. A duplicate frame is dropped in the same way. The ack and
-nak rules are given in the Silverside-TDX interface, section 2.2.
+Frames resolve in order, each when its last beat leaves the LCRC pipeline. A
+beat is written to the receive buffer at the write pointer only after the frame
+that ends in it is resolved, and its markers are kept in flops beside the
+macros. When frame A fails, the write pointer returns to the first beat of A if
+that beat holds no DW of an earlier frame. Otherwise it returns to the beat
+after it, and the start marker of A in that beat is cleared. Nothing behind A
+is in the buffer at that point. A frame that starts in the last beat of A is
+kept, and its beat is written, so that the frame is judged by its own sequence
+number. This keeps a failed frame from taking the first frame of the partner's
+replay with it. A duplicate frame is dropped in the same way. The ack and nak
+rules are given in the Silverside-TDX interface, section 2.2.
 
 The commit pointer crosses to the core clock as a 7-bit Gray code. It steps one
 beat per ``lnk_clk`` cycle toward the commit target. Each step changes one bit,
@@ -248,9 +269,12 @@ pointer crosses back as a 7-bit Gray code. Both crossings use two-flop
 synchronizers.
 
 The write pointer, commit target, Gray commit pointer and beat markers are
-reset only by the core reset. A link reset returns the write pointer to the
-commit target, which drops the open frame, and resets the sequence, nak, ack
-and credit state. No Gray pointer can then jump while its reader runs.
+reset only by the core reset. A link reset freezes the Gray commit pointer and
+returns the write pointer and the commit target to it. This drops the open
+frame, and committed beats that the pointer has not yet passed to the core
+side are lost with the link. The link reset also resets the sequence, nak, ack
+and credit state. No Gray pointer can then jump while its reader runs, and no
+committed beat can appear behind the core side's flush (section 10.2).
 
 3.3 Core side
 -------------
@@ -263,14 +287,24 @@ messages than there are free lane buffer slots. Each announcement (agent,
 class, drop) goes to the top before the flit exists. The crossbar then places
 each flit in a free slot of the lane buffer.
 
+Announcements of one cycle follow the lane index, lane 0 oldest, but ann_valid
+need not be dense. A lane that the walk spends on a PAD header, a reserved
+class, agent 6 or 7, a truncated message or a step across a frame boundary
+announces nothing. Lane 0 can therefore be empty while lane 1 announces.
+
 The lane buffer keeps the slots of each agent in announcement order, lane 0
-first within a cycle. A grant on lane bus j for agent a takes the oldest flit
-held for a, frees its slot and loads it into the lane bus register. A freed
-slot can be reused from the next announcement.
+first within a cycle. A slot is taken with the announcement. A grant on lane
+bus j for agent a in cycle 7 takes the oldest flit held for a and loads it into
+the lane bus register at the end of cycle 7, which frees the slot. The walk can
+reuse the slot from cycle 8.
 
 Configuration TLP pairs leave the partition one per cycle on cfg_valid,
-cfg_addr and cfg_data. The walk stalls while a configuration TLP has pairs
-waiting.
+cfg_addr and cfg_data, in stream order. The walk waits behind them, so a
+message after a configuration TLP is walked only when the last pair has left.
+
+After a flush the read pointer can land inside a committed frame, or on a beat
+whose end marker belongs to a flushed frame. The core side therefore ignores
+DWs and end markers while no frame is open, until the next start marker.
 
 3.4 Top
 -------
@@ -282,15 +316,18 @@ bus. The switch selects each queue's input with the same grant, delayed to meet
 the flit, and the data path needs no backpressure. The grant-to-write delay is
 the same for all ports. One grant per queue per cycle therefore means one write
 per queue per cycle, and granting each port and agent in order keeps the
-per-port order to each agent.
+per-port order to each agent. The top loads a partition's announcement and
+configuration outputs only in cycles in which that partition's clock ticked,
+because a gated partition still shows the values of its last cycle.
 
 Each agent queue holds 128 flits in two single-port ``fakeram7_64x256`` banks.
 Flit i goes to bank i mod 2. A write has priority over a read, and both banks
 read in a cycle without a write. A four-flit prefetch buffer in flops drives
 the agent port. A queue thus sustains one write and one read per cycle, also
 when writes come in alternate cycles. Because an 8-DW message fills a bank
-word, the source port of each entry is kept in flops beside the banks and the
-tag count is rebuilt at the read side.
+word, the source port of each entry is kept in flops beside the banks. The tag
+count is assigned at the read side, from a count per port and agent, when the
+flit leaves the banks in queue order.
 
 4 Pipeline and latency
 ======================
@@ -311,9 +348,9 @@ Cycle  Partition                                        Top
 6                                                       grant transport register loaded
 7      grant arrives, lane buffer read, lane_flit
        register loaded
-8      lane_flit in transit                             top-edge transport register loaded
-9                                                       transport to the west or east merge
-10                                                      merge and 2:1 select, bank captures at end of cycle
+8      lane_flit in transit                             west or east merge, registered at the region end
+9                                                       2:1 select, registered beside the queue's banks
+10                                                      bank captures at end of cycle
 =====  ===============================================  =====================================================
 
 A message is written into its queue at the end of cycle 10, 11 core cycles
@@ -343,6 +380,10 @@ bank read, prefetch and agt registers                  3 core_clk
 The bound holds only when the beat with the LCRC DW holds no start of a later
 frame, because such a beat is committed with that frame (section 3.2).
 
+The bound is not met at present. The order run of the testbench measures up to
+18.822 ns over four seeds with the gates open and no contention, 0.18 to 0.37
+ns above the 18.453 ns of the bound, and the item stands open.
+
 5 Throughput
 ============
 
@@ -360,6 +401,7 @@ with one port at line rate.
 L      Smallest mean message size
 =====  ============================
 2      17.5 bytes
+3      11.6 bytes
 4      8.7 bytes
 5      7.0 bytes
 =====  ============================
@@ -383,8 +425,24 @@ four ports, 24-byte mean           1.39 per port        0.93 per cycle
 
 Both loads assume messages spread evenly over agents and classes. The first
 would need 93% of the lanes at L = 4 and exceeds the two lanes of L = 2, which
-carry at most 2 messages per cycle (about 213 Gb/s of 9-byte messages). The
-second needs 70% of the L = 2 lanes and 93% of the queue write ports.
+carry at most 2 messages per cycle (about 213 Gb/s of 9-byte messages in frames
+of 134 DWs). The second needs 70% of the L = 2 lanes and 93% of the queue write
+ports.
+
+The testbench measures both loads at L = 2 with the 50 ns partner loop of
+section 7.3. Its workload run and port run give the figures below, taken at the
+worst port.
+
+=================================  ==========  ============  ==========
+Load                               Goal        Measured      Result
+=================================  ==========  ============  ==========
+four ports, 24-byte mean           394 Gb/s    398.6 Gb/s    met
+one port, 9-byte mean              394 Gb/s    238.1 Gb/s    not met
+=================================  ==========  ============  ==========
+
+The one-port figure falls short because two lanes carry too few messages of 9
+bytes, as derived above. It was 400.1 Gb/s at L = 4, and it is the cost of the
+choice of L in section 1.
 
 5.2 Frames at any DW
 --------------------
@@ -398,32 +456,42 @@ with at most one end and one start in it.
 6 Lane buffer size
 ==================
 
-A slot is taken by the walk in cycle 3 and freed by the grant read in cycle 7.
-The walks of cycles 3 to 7 cannot use it, and each slot carries one flit in
-five cycles. A port that sends r messages per cycle and waits w cycles on
-average for its grants needs
+A slot is taken with the announcement of the walk in cycle 3 and freed when the
+grant read loads the lane bus register at the end of cycle 7. The walk can
+reuse it from cycle 8. The slot is held through the walks of cycles 3 to 7, so
+each slot carries at most one flit in five cycles. A port that sends r messages per cycle
+and waits w cycles on average for its grants needs
 
     S >= r (5 + w)
 
 slots. At the full rate of L messages per cycle with no wait this is 5L. A
 grant waits when two messages of one walk cycle go to the same agent, because
-each agent takes at most one grant per port per cycle, and when other ports
-hold the queue.
+each agent takes at most one grant per port per cycle. It also waits when other
+ports hold the queue, and when the port wins more queues in a cycle than it has
+lanes (section 8).
 
-S = 5L + 4 adds four slots as the margin for these waits. At L = 4 and the
-one-port load of 3.71 messages per cycle, the mean grant wait that each size
-allows is given below.
+S = 5L + 4 adds four slots as the margin for these waits, which gives S = 14 at
+L = 2. The mean grant wait that each size allows at L = 2 is given below, at the
+full lane rate and at the four-port load of 1.39 messages per port and cycle.
 
-=====  ===================  =======================
+=====  ======================  ======================  ==================
+S      Wait at 2 per cycle     Wait at 1.39 per cycle  Remark
+=====  ======================  ======================  ==================
+10     none                    2.2 cycles              5L, no margin
+14     2.0 cycles              5.1 cycles              5L + 4, chosen
+=====  ======================  ======================  ==================
+
+The margin of four slots was set at L = 4, where the one-port load of 3.71
+messages per cycle comes close to the lane rate and the margin matters most.
+The sizes at L = 4 allow the mean waits below.
+
+=====  ===================  ==================================
 S      Allowed mean wait    Remark
-=====  ===================  =======================
+=====  ===================  ==================================
 16     none                 3.2 flits per cycle at most
 20     0.39 cycles          5L, no margin
-24     1.47 cycles          5L + 4, chosen
-=====  ===================  =======================
-
-At L = 2, S = 14. A port of the four-port load sends 1.39 messages per cycle,
-and 14 slots allow a mean grant wait of 5.1 cycles.
+24     1.47 cycles          5L + 4
+=====  ===================  ==================================
 
 7 Credits
 =========
@@ -436,9 +504,11 @@ section 2.3. The port drives
 
     crd_beat = recv + 64 - occupancy (mod 128)
 
-where recv counts the beats accepted since the link reset and occupancy is the
-write pointer minus the synchronized read pointer. A dropped or rolled-back
-beat leaves the occupancy and counts as freed.
+where recv counts the beats that have left the LCRC pipeline since the link
+reset and occupancy is the write pointer minus the synchronized read pointer.
+A beat still in the pipeline is counted in neither, so its space is never
+offered twice. A dropped or rolled-back beat leaves the occupancy and counts as
+freed.
 
 The 64 beats must cover the credit loop at one beat per ``lnk_clk`` cycle. The
 loop items are listed here in ``lnk_clk`` cycles of 1.28 ns.
@@ -487,6 +557,13 @@ link reset of port p (flush)        assigned' = max(F, occ), the difference goes
 For each queue, the sum of assigned over its 12 entries plus pool_free is 128,
 and occ never exceeds assigned. The credits given therefore never exceed the
 free entries, and a queue cannot overflow.
+
+Growth is spread over three cycles. The round robin picks among the arrivals,
+the pick is checked against CRD_WINDOW and the pool, and the entry then grows.
+An entry that grows cannot grow again in the next cycle, because its count
+does not yet show the first growth. Drop credits wait one cycle in a register,
+and entries freed by a flush reach the pool two cycles late. Each of these
+delays holds a credit or an entry back and never gives one early.
 
 Credits reach the partner through a pending count for each (p, a, c). The
 pending count drains one credit per core cycle into a binary count, whose
@@ -556,9 +633,14 @@ The allocator sits on the ungated core clock branch and uses the same registers
 for all ports (section 4). In cycle 5 it works per queue, round robin over the
 ports that hold announced flits not yet granted. Its counts include the
 announcements that arrive in cycle 5, through a bypass. Each port gets at most
-L grants per cycle and at most one grant per agent. The grants of one port in a
-cycle use lane buses 0 to n-1, ordered by agent number. The top never grants
-more flits of a port and agent than were announced without a drop.
+L grants per cycle and at most one grant per agent. A port that wins more than
+L queues in a cycle keeps the first L of them, counted from a start agent that
+moves on by one in each such cycle. The other queues it won get no grant in
+that cycle and keep their round robin place. The grants of one port in a cycle
+use lane buses 0 to n-1, ordered by agent number. The top never grants more
+flits of a port and agent than were announced without a drop, and it grants
+nothing to a port from the start of its link reset sequence until the sequence
+returns to IDLE (section 10.2).
 
 A grant is registered at the end of cycle 5 and the bank write of its flit
 follows at the end of cycle 10. The grant-to-write delay is 5 cycles for all
@@ -596,18 +678,26 @@ Each gate's enable is one gate level from registers:
 
     en = !close_q | wake_q | force_q
 
-``close_q`` is set when the region has been idle for GATE_HOLDOFF cycles.
-``force_q`` is set during a core reset for all ten gates and during the flush
-of port p for that partition's gate. The regions are idle under these
+``close_q`` is set when the region has been idle for at least the larger of 1
+and GATE_HOLDOFF cycles, and clears in the cycle after the region stops being
+idle. ``force_q`` is set during a core reset for all ten gates and during the
+flush of port p for that partition's gate. The regions are idle under these
 conditions:
 
 - A partition is idle when it has no unread committed beat, an empty window, no
   message in the walk or crossbar stages, an empty lane buffer and no
   configuration write pending. Its wake is the link-side level "a committed beat
   is unread", synchronized by two flops in the top.
-- A queue is idle when its banks and prefetch buffer are empty and no grant for
-  it is in flight. A grant raises the queue's wake at once, at least four
-  cycles before its write.
+- A queue is idle when its banks and prefetch buffer are empty, its count of
+  grants in flight is 0 and no grant for it is being registered. The count is
+  kept on the ungated branch. Its wake is the registered level "a grant is in
+  flight", which holds the gate open from the cycle after the grant until the
+  write.
+
+The grants in flight must be part of the idle term. A wake from the grant alone
+opens the gate for a cycle, and with a short holdoff the gate closes again
+before the write (section 14.4, finding C8). The wake term of the design is
+margin on top of the idle term.
 
 Any GATE_HOLDOFF value is allowed, 0 included. It changes only when a gate
 closes, never what the block delivers.
@@ -678,7 +768,10 @@ the resets deasserted. All other flops have a synchronous reset or none.
 partition's ``core_rst_n`` and, through a second synchronizer in each
 partition, the full reset of its link side, which alone resets the pointers and
 beat markers. While it is asserted, all ten gate enables are forced on so that
-the synchronous resets see clock edges, and the agt outputs are not valid.
+the synchronous resets see clock edges. Each agt<a>_valid is its output
+register ANDed with the output of a core reset synchronizer of its own, so it
+falls as soon as ``core_rst_n`` asserts, before a gated edge has cleared the
+register.
 
 ``lnk_rst_n<p>`` resets the link side of port p and starts the port control
 sequence below. The partition's link reset is
@@ -691,33 +784,58 @@ cleared in the cycle after the core reset ends.
 10.2 Link reset sequence
 ------------------------
 
-The port control runs on the ungated core clock. Its request is
-``!lnk_rst_n<p>`` through a two-flop synchronizer. Its states are listed in
-order.
+The port control runs on the ungated core clock. The pin ``lnk_rst_n<p>``
+first passes a reset synchronizer, which asserts at once and holds a pulse for
+two core edges, so that a pulse shorter than a core cycle still starts the
+sequence. A two-flop synchronizer behind it gives the request. The states are
+listed in order.
 
 =======  ===============================================================
 State    Action
 =======  ===============================================================
 IDLE     hold_p = 0, waits for the request
-STOP     hold_p = 1, no new grants to port p, waits the 5-cycle
-         grant-to-write delay so that issued grants complete their writes
-FLUSH    flush to the partition for 2 cycles with its gate forced on,
-         allocator counts of port p cleared, credit flush (section 7.2)
-WAIT     holds until the request is 0, then returns to IDLE
+STOP     hold_p = 1, no grants to port p, waits 6 cycles, then waits for
+         the credit flush turn, which goes to one port per cycle, lowest
+         port first
+FLUSH    2 cycles, flush to the partition with its gate forced on,
+         allocator counts of port p cleared in both cycles, credit flush
+         in the first (section 7.2), no grants to port p
+WAIT     at least 4 cycles, then holds until the request is 0 and returns
+         to IDLE, no grants to port p
 =======  ===============================================================
 
-The flush moves the read pointer to the synchronized commit pointer and empties
-the window, walk, crossbar, lane buffer and configuration output. Committed
-beats not yet read are discarded with it, except those that the stepping commit
-pointer has not yet passed on, which are read later in order. Flits of port p
-already in a queue stay and are delivered.
+The last grant issued before STOP is written 5 cycles later and counted as
+queued one cycle after the write, so the credit flush waits 6 cycles and sees
+every write. Grants stay blocked through FLUSH, because a grant issued in FLUSH
+would reach a lane buffer under flush. The flush lasts 2 cycles, because the
+announcements of port p take two register stages to reach the allocator, and
+the counts are cleared in both cycles so that the announcement still in the
+top-edge register is cleared too. The grant model found the last three rules
+(section 14.4).
 
-The credit flush restarts the Gray counts of port p while its link side is
-held. The link side must not load crd_msg before its synchronizers hold the
-restarted counts, which takes up to three ``lnk_clk`` edges (3.84 ns). The two
-core cycles from the flush to the release of hold_p and the two-edge release
-synchronizer of the link side put the first load at least 3.98 ns after the
-flush. Any cycle added to WAIT adds to this margin.
+The flush moves the read pointer to the synchronized commit pointer and empties
+the window, walk, crossbar, lane buffer and configuration output. The link
+reset has frozen the commit pointer (section 3.2), and the flush must see its
+frozen value. The core side's copy passes a two-flop synchronizer and holds
+that value at most one ``lnk_clk`` cycle and three core edges (3.41 ns) after
+the pin falls. The request synchronizer and the stop wait put at least 8 core
+cycles (5.67 ns) between the pin and the flush, so the read pointer lands on
+the frozen pointer.
+
+Committed beats that the core side has not read are discarded by the flush,
+and committed beats that the frozen pointer had not passed are lost with the
+link. A message of port p is delivered when its grant was issued before STOP,
+and discarded otherwise. Flits of port p already in a queue stay and are
+delivered.
+
+The credit flush restarts the Gray counts of port p at the end of the first
+flush cycle, while its link side is held. The link side must not load crd_msg
+before its synchronizers hold the restarted counts, which takes up to three
+``lnk_clk`` edges (3.84 ns). The second flush cycle and at least 4 WAIT cycles
+put the release of hold_p at least 5 core cycles (3.55 ns) after the restart,
+and the two-edge release synchronizer of the link side adds at least one
+``lnk_clk`` cycle (1.28 ns). The first load therefore comes at least 4.83 ns
+after the restart, 0.99 ns more than needed.
 
 10.3 Minimum lengths
 --------------------
@@ -749,10 +867,12 @@ than the longest chain.
 For ``lnk_rst_n<p>`` the pin resets the partition's link side directly. The
 hold from the port control must be set before the pin rises, or the link side
 would leave reset before the core side is flushed. The request needs up to
-three core edges through its synchronizer and one more to enter STOP, 2.84 ns
-in all. The minimum length of ``lnk_rst_n<p>`` is 4 ``lnk_clk`` cycles (5.12
-ns), which leaves 2.3 ns of margin and covers the link side's first reset edge.
-A shorter pulse could reset the link side without flushing the core side.
+three core edges through its synchronizers and one more to enter STOP, 2.84 ns
+in all, because the reset synchronizer in front asserts at once. The minimum
+length of ``lnk_rst_n<p>`` is 4 ``lnk_clk`` cycles (5.12 ns), which leaves 2.3
+ns of margin and covers the link side's first reset edge. A shorter pulse still
+starts the sequence, but the link side would leave reset for a few cycles
+before hold_p is set.
 
 11 Scan
 =======
@@ -766,8 +886,9 @@ partition has 16 chains and the top's logic 16, which gives the block 80 scan
 inputs and 80 scan outputs. Scan outputs are declared in the RTL and tied low
 there, so that the partition's LEF and RTL agree.
 
-The first flop estimates, before synthesis, are about 13,000 per partition and
-21,000 at the top. This gives about 800 and 1,300 flops per chain.
+The first flop estimates, before synthesis, were about 13,000 per partition and
+21,000 at the top. Synthesis at L = 2 gives 14,550 flops per partition and
+18,600 at the top, which makes about 910 and 1,160 flops per chain.
 
 12 Floorplan
 ============
@@ -775,12 +896,12 @@ The first flop estimates, before synthesis, are about 13,000 per partition and
 12.1 Outline
 ------------
 
-The block is about 920 x 117 um, eight times as long as it is tall. From west
-to east it holds P0, a 12 um channel, P1, the top region, P2, a 12 um channel
-and P3. P2 and P3 are mirrored (MY), so that the lane buses and the
-``core_clk`` pin of each partition face the top region. The region sizes follow
-from about 0.12 um2 per instance, the macro areas and the starting
-utilizations.
+From west to east the block holds P0, a 12 um channel, P1, the top region, P2,
+a 12 um channel and P3. P2 and P3 are mirrored (MY), so that the lane buses and
+the ``core_clk`` pin of each partition face the top region. The region sizes
+follow from about 0.12 um2 per instance, the macro areas and the starting
+utilizations. The plan sized the regions from the instance estimates as given
+here.
 
 ===========  =========  ==================  ===========  ============
 Region       Instances  Macros              Utilization  Size (um)
@@ -792,7 +913,20 @@ Top region   35,000     12 x 1,556 um2      62%          315 x 117
 A partition holds 7,920 um2 of cells and 1,873 um2 of macros, which need 16,900
 um2 at 58%. The top region holds 4,200 um2 of cells and 18,670 um2 of macros,
 which need 36,900 um2 at 62%. Four partitions, two channels and the top region
-make 919 um. Sizes are fixed from the first synthesis.
+make 919 um, which gave a planned outline of about 920 x 117 um.
+
+The floorplan takes the sizes from the synthesis counts at L = 2. The top is
+about twice its estimate, and the row of twelve banks (section 12.3) sets the
+width of the top region. The placed regions of the run record "Run 003: both
+levels placed at L = 2" are listed below.
+
+===========  ============  ===========  =================
+Region       Placed cells  Utilization  Size (um)
+===========  ============  ===========  =================
+Partition    81,628        62.8%        160.7 x 139.4
+Top region   104,661       75.1%        476.9 x 143.1
+Block                                   1143.7 x 143.1
+===========  ============  ===========  =================
 
 12.2 Partition
 --------------
@@ -821,18 +955,22 @@ them for M2 and M4. Two arrangements give that band:
 - one row of twelve banks along the north edge in mirrored pairs, which needs
   a region about 450 um wide and a block about 1,020 x 125 um
 
-A global-route trial of the top region decides between them, and its run record
-holds the result. The allocator, credit accounting, configuration registers and
-clock control sit at the centre under the clock entry.
+A global-route trial of the top region at L = 4 decided between them (run
+record "Run 002: bank arrangement of the top region"). The stacks gave 49,627
+overflow and the row 11,369, so the row was chosen. The strip under the inner
+partitions is fenced, so that only the top's port buffers stand there and the
+far partitions' repeaters do not use it as a route. The allocator, credit
+accounting, configuration registers and clock control sit at the centre under
+the clock entry.
 
 12.4 Routing layers
 -------------------
 
 Partitions route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry
 power only. M6 carries the lane buses of the end partitions over the inner
-partitions. Each port sends about 1,300 wires to the top (1,024 lane bus bits,
-the Gray credit counts and the control), against 1,828 M6 tracks over a height
-of 117 um. The top's M6 and M7 straps over the partitions must therefore be
+partitions. Each port sends about 740 wires to the top (512 lane bus bits, the
+144 Gray credit bits and the control), against 1,828 M6 tracks over the planned
+height of 117 um. The top's M6 and M7 straps over the partitions must therefore be
 sparse. Repeaters and transport registers for these buses sit in the channels
 and at the edges of the top region.
 
@@ -854,25 +992,193 @@ The bumps form a regular grid on M9 with a pitch of 40 um along the block and
 and 4 rows, with column k at x = 20 + 40k um and row j at y = 13.5 + 30j um. A
 site carries VDD when j + k is even and VSS otherwise, 46 bumps of each net. No
 point of the block is more than 48 um from a bump of each net, and each
-partition lies under eight bumps of each net. The static IR analysis takes the
-bumps as the sources of the top grid.
+partition lies under eight bumps of each net. These counts are for the planned
+outline. The grid keeps its pitch and its centring on the placed outline of
+1143.7 x 143.1 um, so its columns and rows are counted again when the outline
+is final. The static IR analysis takes the bumps as the sources of the top
+grid.
 
 14 Protocol models
 ==================
 
-Two Murphi models check the protocol before the RTL of the units they cover.
-The message model covers one port's link partner and receiver (sequence
-numbers, replay, ack and nak, duplicates, LCRC failures, rollback), beat and
-message credits for two ports, one agent queue with two classes, the floor and
-pool, drops, agent takes and both resets with the link reset sequence. The
-grant model covers two ports and two queues at L = 2 with the allocator counts,
-the grant-to-write delay, the lane buffer slots and the queue clock gate with
-its in-flight count and holdoff, including a link reset between a grant and its
-write.
+14.1 Models
+-----------
 
-Each model's agents take any offered flit without depending on a later flit, as
-the Silverside-TDX interface, section 3 requires. Because a queue is one FIFO
-for all classes, an agent that held back a request until a response arrived
-could wait forever on a response queued behind that request. The state counts,
-run times and what each model leaves out are recorded in the README of the
-models.
+Two Murphi models check the link protocol and the grant pipeline at the
+smallest sizes at which requests collide. Both are run by ``make model``
+outside CI, with a limit of five minutes each, and their README ("Rumur
+models") gives each rule and property.
+
+The message model covers the link of one port. Its partner holds up to two
+unacked frames, replays them on a nak or on its replay timer and acts on acks
+between frames. A frame fills one beat, or starts in the end beat of the frame
+before it and ends in the next beat, and any frame may fail its LCRC. The
+receiver acks, naks once, drops duplicates and rolls back. The commit pointer
+steps toward the commit target and crosses to the core side, which reads
+committed beats and announces their messages. The model also holds the message
+credits of two ports for one queue with two classes, the floor and pool with
+growth and reclaim, drops, agent takes, the core reset and the link reset with
+its sequence. Per-port order and duplicates are checked on two marked
+requests, chosen anywhere in the stream.
+
+The grant model runs the top's grant pipeline cycle by cycle, one rule firing
+per core cycle. Two ports announce up to two flits per cycle each to two
+queues, limited by their free lane-buffer slots. The announcements pass the
+partition register and the top-edge register, and the allocator grants each
+queue round robin with this cycle's announcements bypassed. A grant takes five
+register stages to the queue write and reads the oldest flit of its agent from
+the lane buffer in cycle 7. Each queue gate has the registered idle state, the
+holdoff count and the close register, with the enable one gate level from
+them. The link reset of port 0 is asynchronous and passes two synchronizer
+flops to the stop, flush and wait sequence.
+
+The sizes of the two models are listed below.
+
+==========================  ========  ========================================
+Size                        Value     Note
+==========================  ========  ========================================
+message model
+sequence numbers            4         duplicates 1 or 2 behind
+partner window              2         frames unacked
+receive buffer              2         beats
+frames in flight            2         first beat to resolution
+lane buffer of port 0       1         slot
+queue                       5         4F + pool
+F, pool                     1, 1
+CRD_WINDOW, CRD_RECLAIM     2, 1
+grant model
+ports, queues, LANES        2, 2, 2
+lane-buffer slots           3         per port, below 5L + 4, so the walk
+                                      stalls
+queue entries               2         shared by both ports
+grant to write              5         register stages, as in the design
+stop wait, flush            5, 2      cycles
+GATE_HOLDOFF                0, 1      both from reset
+==========================  ========  ========================================
+
+The models leave the following out:
+
+- Frames longer than two beats, aborts and frames lost on the wire. An LCRC
+  failure stands for all three at the receiver.
+- The delay of the read pointer into the link clock, which only holds beat
+  credits back, and the delay of message credits to the partner, which equals
+  a partner that waits before sending.
+- The snoop class, a second agent, and the responses and drops of port 1, which
+  sends requests straight to the queue and has no link of its own.
+- The allocator timing in the message model, where a grant and its queue write
+  are one step.
+- In the grant model, credits, drops, configuration, the partition clock
+  gates, the link reset of port 1 and the core reset. The lane numbering of
+  grants and the cap of L grants per port are left out too, because two queues
+  cannot reach the cap.
+
+The message model rolls back every frame behind a failed one, as the plan did.
+The design keeps a frame that starts in the last beat of a failed frame (section
+3.2), and that case is not covered by the model. The grant model's stop
+wait of 5 cycles covers the grant-to-write delay. The design waits one cycle
+more for the credit count, which the grant model does not hold.
+
+14.2 Results
+------------
+
+Both models pass. The runs below were measured with ``make model`` on two
+threads, and the times vary with the load on the machine.
+
+============  ==========  =============  ==========  ==========================
+Model         States      Rules fired    Time (s)    Deadlock check
+============  ==========  =============  ==========  ==========================
+tdx_msg       5,104,304   33,534,884     108 to 136  liveness and stuck states
+tdx_grant     1,641,390   5,734,274      116 to 120  local bounds and stuck
+                                                     states
+============  ==========  =============  ==========  ==========================
+
+About half of the time of the message model is its liveness pass. Its
+liveness properties hold for every port and class credit, for the acks, for
+the drain of the queue and for the marked requests, judged from states after
+the last reset. The liveness pass of the grant model did not finish at its
+size, so the grant model checks deadlock by local bounds instead. A port that
+asks for a queue is granted within two cycles, and with the count invariant
+every flit in a slot is granted within two cycles of being counted, written
+five cycles later and taken whenever the agent is ready.
+
+The properties checked are listed below.
+
+=====================================  =======  ===============================
+Property                               Model    How it is checked
+=====================================  =======  ===============================
+queue never overflows                  both     assertion on every queue write
+credits never exceed free entries      message  invariant over credits, messages
+                                                on their way and flits
+responses never wait behind requests   message  every class keeps its floor,
+                                                liveness of response credits
+no message of a failed frame           message  assertion on every beat read
+no duplicate, per-port order           both     marked requests, alternating
+                                                tags in the grant model
+receive buffer never overflows         message  assertion on every beat written
+only the free floor after a flush      message  assertion at the flush, nothing
+                                                of the port in flight after it
+every grant meets a flit               grant    assertion at the lane-buffer
+                                                read
+counts match the lane buffers          grant    every slot announced, counted
+                                                or granted
+no write to a gated queue              grant    assertion at every write, a
+                                                queue holding flits is clocked
+slots never overflow                   grant    assertion and invariant
+flush sees every write                 grant    no grant of the port in flight
+                                                when its flush starts
+=====================================  =======  ===============================
+
+14.3 Decisions
+--------------
+
+The plan left four points open that the models needed, and they were decided
+as follows. The design and the interface follow them.
+
+- A frame dropped together with a failed frame before it gets no ack or nak of
+  its own. The partner replays it after the nak or on its replay timer.
+- The partner resets with the link. After a link reset it starts again at
+  sequence 0 with beat and message counts of 0.
+- A link reset is held at least until the top's sequence has left IDLE and set
+  hold_p. The minimum length of ``lnk_rst_n<p>`` in section 10.3 provides this.
+- An agent takes any offered flit without depending on a later one, as the
+  Silverside-TDX interface, section 3 requires. Because a queue is one FIFO for
+  all classes, an agent that held back a request until a response arrived
+  could wait forever on a response queued behind that request.
+
+14.4 Counterexamples
+--------------------
+
+Each counterexample below broke a property for the plan as written. Each was
+fixed in the design, and the fixed models pass. The testbench runs that cover
+each case are named in the Silverside-TDX design review.
+
+====  =======  ===========================================  ===================================
+No.   Model    Failing case for the plan                    Fix
+====  =======  ===========================================  ===================================
+C1    message  A link reset returned the write pointer to   The link reset freezes the Gray
+               the commit target while the crossing commit  commit pointer and returns the
+               pointer kept stepping. Committed beats that  write pointer and commit target to
+               it had not yet passed reached the core side  it. Committed beats not yet passed
+               after the flush, whose credit flush had      are lost with the link (section
+               already returned their credits.              3.2).
+C2    message  The flush took the core side's copy of the   The flush comes at least 8 core
+               commit pointer before the synchronizer held  cycles after the pin, more than the
+               the frozen value, and committed beats        commit synchronizer needs (section
+               appeared behind the flush.                   10.2).
+C4    grant    A grant issued in FLUSH reached the lane     No grants to the port from STOP
+               buffer under flush and met no flit.          until the sequence returns to IDLE
+                                                            (section 10.2).
+C5    grant    A flush of one cycle left an announcement    FLUSH lasts 2 cycles (section
+               in the top-edge register, which was counted  10.2).
+               and granted after the flush against an
+               empty lane buffer.
+C6    grant    Allocator counts cleared in the first flush  The counts are cleared in both
+               cycle only kept the announcement that the    flush cycles (section 10.2).
+               top-edge register passed on in the second
+               cycle.
+C8    grant    A queue idle term without the grants in      The idle term holds the ungated
+               flight let the gate close between a grant    count of grants in flight. The
+               and its write at a holdoff of 0 or 1, and    grant's wake term alone does not
+               the write found the clock off.               suffice and is margin (section
+                                                            9.2).
+====  =======  ===========================================  ===================================
