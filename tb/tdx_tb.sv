@@ -775,6 +775,385 @@ module tdx_tb;
     check_credits("link reset sweep");
     reset_sweep(1, 48, 0.473);
     check_credits("core reset sweep");
+
+    // link resets against the commit and grant windows, with CRD_WINDOW at the
+    // floor so that the credits at rest are exact
+    $display("INFO %0.1f ns: link resets against the commit and grant windows", $realtime);
+    write_reg(0, 8, FLOOR);
+    commit_reset_sweep(24, 0.32);
+    failed_follow_sweep(0, 0, 29, 0.4);
+    failed_follow_sweep(1, 1, 29, 0.4);
+    failed_follow_sweep(2, 0, 29, 0.4);
+    failed_follow_sweep(3, 1, 29, 0.4);
+    for (int p = 0; p < PORTS; p++) grant_reset_sweep(p, 34, 0.3);
+    check_credits("link resets against the commit and grant windows");
+    write_reg(0, 8, 28);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link resets against the commit and grant windows
+  // --------------------------------------------------------------------------
+
+  function automatic Frame one_msg(int p, int len, int cls, int agent, bit timed);
+    int lens [];
+    int classes [];
+    int agents [];
+    lens = new [1];
+    classes = new [1];
+    agents = new [1];
+    lens[0] = len;
+    classes[0] = cls;
+    agents[0] = agent;
+    return msg_frame(p, 1, lens, classes, agents, timed);
+  endfunction
+
+  function automatic Frame two_msg(int p, int len0, int cls0, int agent0, int len1, int cls1, int agent1);
+    int lens [];
+    int classes [];
+    int agents [];
+    lens = new [2];
+    classes = new [2];
+    agents = new [2];
+    lens[0] = len0;
+    classes[0] = cls0;
+    agents[0] = agent0;
+    lens[1] = len1;
+    classes[1] = cls1;
+    agents[1] = agent1;
+    return msg_frame(p, 2, lens, classes, agents, 0);
+  endfunction
+
+  // Directed frames do not look at credits, so wait here until the partner's
+  // delayed view holds a credit for every message of the group.
+  task automatic send_frames(int p, Frame group [$]);
+    int  need [PAIRS];
+    bit  ok;
+    real t0;
+    foreach (need[i]) need[i] = 0;
+    for (int k = 0; k < group.size(); k++) begin
+      Frame g;
+      g = group[k];
+      for (int i = 0; i < g.msg_credit.size(); i++) if (g.msg_credit[i] >= 0) need[g.msg_credit[i]]++;
+    end
+    t0 = $realtime;
+    ok = 0;
+    while (!ok) begin
+      ok = 1;
+      foreach (need[i]) if (need[i] > 0 && links[p].avail(i) < need[i]) ok = 0;
+      if (!ok) begin
+        @(negedge core_clk);
+        if ($realtime - t0 > 2000.0) begin
+          sb.fail($sformatf("port %0d: no message credits for a directed frame after 2 us", p));
+          ok = 1;
+        end
+      end
+    end
+    for (int k = 0; k < group.size(); k++) links[p].push_directed(group[k]);
+  endtask
+
+  // With CRD_WINDOW at the floor nothing grows, and a flush leaves each entry
+  // at max(F, occupancy), so after a link reset of an otherwise idle port every
+  // count at rest must be exactly F.
+  task automatic check_floor(int p, string what);
+    for (int pr = 0; pr < PAIRS; pr++) begin
+      int f;
+      f = links[p].free_now(pr);
+      if (f != FLOOR)
+        sb.fail($sformatf("%s: port %0d agent %0d class %0d holds %0d credits at rest, expected exactly %0d",
+                          what, p, pr / 3, pr % 3, f, FLOOR));
+    end
+  endtask
+
+  // link reset at its minimum length, asserted offset_ns after the rx edge
+  // that samples the LCRC beat of frame f
+  task automatic reset_after_beat(int p, Frame f, real offset_ns, output real at);
+    real t0;
+    t0 = $realtime;
+    at = t0;
+    while (!links[p].eop_time.exists(f.id) && $realtime - t0 < 3000.0) @(posedge lnk_clk[p]);
+    if (!links[p].eop_time.exists(f.id)) begin
+      sb.fail($sformatf("port %0d: directed frame %h never sent", p, f.id));
+      return;
+    end
+    at = links[p].eop_time[f.id] + 0.64 + offset_ns;
+    if (at > $realtime) wait_ns(at - $realtime);
+    at = $realtime;
+    lnk_rst_n[p] = 1'b0;
+    wait_ns(4.0 * lnk_period + 0.02);
+    lnk_rst_n[p] = 1'b1;
+  endtask
+
+  // from the rx edge of a one-beat frame's LCRC beat to its ack at the partner
+  task automatic ack_delay(int p, output real delay);
+    Frame f;
+    Frame group [$];
+    real  t0;
+    f = one_msg(p, 2, 0, p, 0);
+    f.timed = 1;
+    group.push_back(f);
+    t0 = $realtime;
+    send_frames(p, group);
+    wait_quiet(5000.0, $sformatf("ack delay, port %0d", p), 40);
+    delay = 0.0;
+    if (f.sent_once && links[p].ack_time.exists(f.seq) && links[p].ack_time[f.seq] > t0 && links[p].eop_time.exists(f.id))
+      delay = links[p].ack_time[f.seq] - links[p].eop_time[f.id] - 0.64;
+    else
+      sb.fail($sformatf("port %0d: no ack for a plain frame", p));
+  endtask
+
+  // A committed one-beat request frame, then a link reset that starts before
+  // the frame can be read. The message may be delivered or discarded.
+  task automatic commit_reset_sweep(int steps, real step_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      real ack_ns;
+      int  kept;
+      int  acked;
+      ack_delay(p, ack_ns);
+      kept = 0;
+      acked = 0;
+      for (int k = 0; k < steps; k++) begin
+        Frame   f;
+        Frame   group [$];
+        int     agent;
+        longint taken_before;
+        real    t0;
+        real    at;
+        agent = (p + k) % AGENTS;
+        f = one_msg(p, 2, 0, agent, 0);
+        f.timed = 1;
+        taken_before = sb.delivered_agent[agent];
+        group.push_back(f);
+        t0 = $realtime;
+        send_frames(p, group);
+        reset_after_beat(p, f, ack_ns - 1.5 * lnk_period + step_ns * real'(k) + 0.013, at);
+        if (links[p].ack_time.exists(f.seq) && links[p].ack_time[f.seq] > t0 && links[p].ack_time[f.seq] < at) acked++;
+        wait_quiet(5000.0, $sformatf("committed frame, port %0d step %0d", p, k), 150);
+        if (sb.delivered_agent[agent] != taken_before) kept++;
+        check_floor(p, $sformatf("committed frame, port %0d step %0d", p, k));
+      end
+      $display("INFO port %0d: ack %0.2f ns after the LCRC beat, %0d of %0d resets after the ack, frame delivered in %0d",
+               p, ack_ns, acked, steps, kept);
+    end
+  endtask
+
+  // A good frame A, then frame B with a bad LCRC, then a link reset. With
+  // shared set, A ends in the first beat of B and commits only when B fails.
+  task automatic failed_follow_sweep(int p, bit shared, int steps, real step_ns);
+    int    kept;
+    int    naked;
+    string how;
+    kept = 0;
+    naked = 0;
+    for (int k = 0; k < steps; k++) begin
+      Frame   a;
+      Frame   b;
+      Frame   group [$];
+      int     agent;
+      longint taken_before;
+      real    t0;
+      real    at;
+      agent = (p + 2 * k) % AGENTS;
+      if (shared) begin
+        a = two_msg(p, 8, 0, agent, 8, 1, agent);
+        b = two_msg(p, 8, 0, agent, 2, 2, (agent + 1) % AGENTS);
+      end else begin
+        a = two_msg(p, 1, 0, agent, 1, 1, agent);
+        b = one_msg(p, 2, 0, agent, 0);
+      end
+      b.inject = INJ_CORRUPT;
+      b.inject_at = 6;
+      b.inject_mask = 32'h0000_0100;
+      b.timed = 1;
+      foreach (b.msgs[i]) b.msgs[i].state = 2'(NEVER);
+      taken_before = sb.delivered_agent[agent];
+      group.push_back(a);
+      group.push_back(b);
+      t0 = $realtime;
+      send_frames(p, group);
+      reset_after_beat(p, b, step_ns * real'(k) + 0.013, at);
+      if (links[p].nak_ns > t0 && links[p].nak_ns < at) naked++;
+      wait_quiet(5000.0, $sformatf("failed frame behind a good one, port %0d step %0d", p, k), 150);
+      kept += int'(sb.delivered_agent[agent] - taken_before);
+      check_floor(p, $sformatf("failed frame behind a good one, port %0d step %0d", p, k));
+    end
+    if (shared) how = "ending in the first beat of";
+    else how = "ahead of";
+    $display("INFO port %0d: good frame %s a failed one, %0d of %0d resets after the nak, %0d of %0d messages delivered",
+             p, how, naked, steps, kept, 2 * steps);
+  endtask
+
+  // A link reset swept in sub-cycle steps from before the announcement of one
+  // message to after its queue write. The window is placed from the same
+  // message's latency without a reset: the write is 3 core cycles before
+  // agt_valid, the announcement 7 cycles before the write, and the top sees
+  // the reset up to 4 core edges after the pin.
+  task automatic grant_reset_sweep(int p, int steps, real step_ns);
+    Frame f;
+    Frame group [$];
+    real  lat;
+    real  bound;
+    int   kept;
+    int   first_kept;
+    bound = lat_bound;
+    lat_bound = 1.0e6;
+    sb.lat_worst = 0.0;
+    f = one_msg(p, 4, 0, p, 1);
+    group.push_back(f);
+    send_frames(p, group);
+    wait_quiet(5000.0, $sformatf("grant window, port %0d", p), 150);
+    lat = sb.lat_worst;
+    lat_bound = bound;
+    kept = 0;
+    first_kept = -1;
+    for (int k = 0; k < steps; k++) begin
+      int     agent;
+      longint taken_before;
+      real    at;
+      real    offset;
+      agent = (p + k) % AGENTS;
+      f = one_msg(p, 1 + k % 8, k % 3, agent, 0);
+      f.timed = 1;
+      taken_before = sb.delivered_agent[agent];
+      group.delete();
+      group.push_back(f);
+      send_frames(p, group);
+      offset = lat - 16.0 * core_period + step_ns * real'(k) + 0.013;
+      reset_after_beat(p, f, offset, at);
+      wait_quiet(5000.0, $sformatf("reset in the grant window, port %0d step %0d", p, k), 150);
+      if (sb.delivered_agent[agent] != taken_before) begin
+        kept++;
+        if (first_kept < 0) first_kept = k;
+      // A grant issued before the reset is seen completes its write. Clock
+      // phases move the grant and the reset's synchronizer by up to about two
+      // core cycles between steps, so a reset three cycles later than one that
+      // let the flit through must let it through as well.
+      end else if (first_kept >= 0 && step_ns * real'(k - first_kept) >= 3.0 * core_period) begin
+        sb.fail($sformatf("port %0d: flit lost with a link reset %0.2f ns after the LCRC beat, one at %0.2f ns was delivered",
+                          p, offset, offset - step_ns * real'(k - first_kept)));
+      end
+      check_floor(p, $sformatf("reset in the grant window, port %0d step %0d", p, k));
+    end
+
+    // every queue still takes a message of the port
+    begin
+      int lens [];
+      int classes [];
+      int agents [];
+      lens = new [AGENTS];
+      classes = new [AGENTS];
+      agents = new [AGENTS];
+      for (int a = 0; a < AGENTS; a++) begin
+        lens[a] = 1 + a;
+        classes[a] = a % 3;
+        agents[a] = a;
+      end
+      f = msg_frame(p, AGENTS, lens, classes, agents, 0);
+      group.delete();
+      group.push_back(f);
+      send_frames(p, group);
+      wait_quiet(5000.0, $sformatf("after the grant window sweep, port %0d", p), 150);
+      check_floor(p, $sformatf("after the grant window sweep, port %0d", p));
+    end
+    $display("INFO port %0d: latency %0.2f ns without reset, message delivered in %0d of %0d reset steps, first at %0.2f ns",
+             p, lat, kept, steps, lat - 16.0 * core_period + step_ns * real'(first_kept));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A duplicate followed by the expected frame
+  // --------------------------------------------------------------------------
+
+  function automatic Frame duplicate_of(Frame src);
+    Frame f;
+    f = new();
+    f.seq = src.seq;
+    f.kind = src.kind;
+    f.dw = src.dw;
+    f.inject = INJ_STALE;
+    f.sent_once = 1;
+    f.id = src.id;
+    return f;
+  endfunction
+
+  // The partner has no replay timer, so a frame lost behind the duplicate
+  // would never be acked. Its ack may trail a plain frame's by one reply slot.
+  task automatic duplicate_cases(int p, output real plain, output real worst);
+    Frame long_source;
+    Frame short_source;
+    Frame group [$];
+    real  t0;
+    worst = 0.0;
+    plain = 0.0;
+    links[p].idle_after_stale = 0;
+
+    // frames of 22 and 8 DWs, acked, that the cases send again
+    long_source = two_msg(p, 8, 0, 0, 8, 1, 1);
+    long_source.timed = 1;
+    short_source = one_msg(p, 2, 2, 2, 0);
+    group.push_back(long_source);
+    group.push_back(short_source);
+    t0 = $realtime;
+    send_frames(p, group);
+    wait_quiet(5000.0, $sformatf("duplicate sources, port %0d", p), 40);
+    if (links[p].ack_time.exists(long_source.seq) && links[p].ack_time[long_source.seq] > t0)
+      plain = links[p].ack_time[long_source.seq] - links[p].eop_time[long_source.id] - 0.64;
+
+    for (int c = 0; c < 4; c++) begin
+      Frame   lead;
+      Frame   dup;
+      Frame   next;
+      real    delay;
+      longint naks;
+      longint replays;
+      group.delete();
+      case (c)
+        // the expected frame starts in the duplicate's last beat
+        0: begin
+          dup = duplicate_of(long_source);
+          next = two_msg(p, 8, 0, 3, 6, 2, 4);
+        end
+        // the expected frame starts in the beat after a one-beat duplicate
+        1: begin
+          dup = duplicate_of(short_source);
+          next = one_msg(p, 2, 1, 5, 0);
+        end
+        // the duplicate starts in the last beat of a good frame
+        2: begin
+          lead = two_msg(p, 8, 1, 0, 8, 2, 1);
+          group.push_back(lead);
+          dup = duplicate_of(long_source);
+          next = one_msg(p, 2, 0, 2, 0);
+        end
+        // a duplicate from further back
+        default: begin
+          dup = duplicate_of(long_source);
+          next = two_msg(p, 8, 2, 5, 6, 1, 0);
+        end
+      endcase
+      next.timed = 1;
+      group.push_back(dup);
+      group.push_back(next);
+      naks = links[p].naks;
+      replays = links[p].replays;
+      t0 = $realtime;
+      send_frames(p, group);
+      while (!(next.sent_once && links[p].ack_time.exists(next.seq) && links[p].ack_time[next.seq] > t0)
+             && $realtime - t0 < 2000.0)
+        @(negedge lnk_clk[p]);
+      if (!(next.sent_once && links[p].ack_time.exists(next.seq) && links[p].ack_time[next.seq] > t0)) begin
+        sb.fail($sformatf("port %0d duplicate case %0d: the expected frame after the duplicate was not acked within 2 us",
+                          p, c));
+      end else begin
+        delay = links[p].ack_time[next.seq] - links[p].eop_time[next.id] - 0.64;
+        if (delay > worst) worst = delay;
+        if (delay > plain + lnk_period + 0.01)
+          sb.fail($sformatf("port %0d duplicate case %0d: ack %0.2f ns after the LCRC beat, a plain frame's takes %0.2f ns",
+                            p, c, delay, plain));
+      end
+      wait_quiet(5000.0, $sformatf("port %0d duplicate case %0d", p, c), 40);
+      if (links[p].naks != naks || links[p].replays != replays)
+        sb.fail($sformatf("port %0d duplicate case %0d: %0d naks and %0d replays", p, c,
+                          links[p].naks - naks, links[p].replays - replays));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -796,6 +1175,15 @@ module tdx_tb;
       $display("INFO port %0d: %0d frames sent, %0d replays, %0d acks, %0d naks", p, links[p].frames_sent,
                links[p].replays, links[p].acks, links[p].naks);
     check_credits("errors");
+
+    // a duplicate followed by the expected frame, on every port
+    for (int p = 0; p < PORTS; p++) begin
+      real plain;
+      real worst;
+      duplicate_cases(p, plain, worst);
+      $display("INFO port %0d: ack %0.2f ns after the LCRC beat, %0.2f ns at worst after a duplicate", p, plain, worst);
+    end
+    check_credits("duplicates");
   endtask
 
   // --------------------------------------------------------------------------

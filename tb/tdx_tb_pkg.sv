@@ -479,6 +479,7 @@ package tdx_tb_pkg;
     real         first_sent_ns;
     int          reset_cycles;
     real         ack_time [int];
+    real         nak_ns;
 
     // beat outputs
     logic         o_valid;
@@ -510,6 +511,7 @@ package tdx_tb_pkg;
       frame_ids = 0;
       first_access = 0;
       first_sent_ns = 0.0;
+      nak_ns = 0.0;
       reset_cycles = 0;
       window_on = 0;
       window_dw = 0;
@@ -876,6 +878,7 @@ package tdx_tb_pkg;
         int got;
         got = (ack_n ? 32'h1000 : 0) | int'(ack_s);
         if (!ack_n) ack_time[int'(ack_s)] = $realtime;
+        else nak_ns = $realtime;
         if (resp_q.size() == 0) begin
           sb.fail($sformatf("port %0d: unexpected %s %0d", port, ack_n ? "nak" : "ack", ack_s));
         end else begin
