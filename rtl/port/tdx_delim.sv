@@ -194,6 +194,7 @@ module tdx_delim import tdx_pkg::*; #(
 
   logic [31:0][62:0]     next_entry;
   pos_t [1:0]            next_land;
+  pos_t                  next_entry_land;
   logic                  next_open;
   logic [2:0]            next_first;
   logic [1:0]            next_kind;
@@ -209,6 +210,7 @@ module tdx_delim import tdx_pkg::*; #(
     .entry      (next_entry),
     .land_older (next_land[0]),
     .land_newer (next_land[1]),
+    .land_entry (next_entry_land),
     .next_open  (next_open),
     .next_first (next_first),
     .next_kind  (next_kind)
@@ -401,6 +403,11 @@ module tdx_delim import tdx_pkg::*; #(
   // next position
   pos_t skip_next;
   pos_t walk_next;
+  logic enter;
+
+  // A walk waiting on DW 0 of the beat behind the window lands on the
+  // beat's entry point as the beat moves in.
+  assign enter = walk_pos[HI+3] && walk_pos[0] && !walk_pos[SKIP] && shift;
 
   always_comb begin
     if (skip_sel[0]) begin
@@ -417,13 +424,14 @@ module tdx_delim import tdx_pkg::*; #(
   // known early, so every candidate is moved before the late selection.
   always_comb begin
     logic [LANES:0] pick;
-    pick[0] = !walk_pos[SKIP] && !accept[0];
+    pick[0] = !walk_pos[SKIP] && !accept[0] && !enter;
     for (int k = 1; k < LANES; k++) begin
       pick[k] = taken[k-1] && !accept[k];
     end
     pick[LANES] = taken[LANES-1];
 
     walk_next = walk_pos[SKIP] ? (shift ? pos_down(skip_next) : skip_next) : '0;
+    walk_next |= pos_up(next_entry_land) & {POS_W{enter}};
     for (int k = 0; k <= LANES; k++) begin
       walk_next |= (shift ? pos_down(start[k]) : start[k]) & {POS_W{pick[k]}};
     end

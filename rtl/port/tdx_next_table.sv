@@ -13,6 +13,7 @@ module tdx_next_table import tdx_pkg::*; (
   output logic [31:0][62:0] entry,
   output logic [20:0]       land_older,
   output logic [20:0]       land_newer,
+  output logic [20:0]       land_entry,
   output logic              next_open,
   output logic [2:0]        next_first,
   output logic [1:0]        next_kind
@@ -197,8 +198,12 @@ module tdx_next_table import tdx_pkg::*; (
   logic [31:0][5:0]  target;
   logic [31:0][3:0]  step;
   logic [31:0][1:0]  skip_sel;
+  logic              entry_passive;
+  logic [5:0]        entry_target;
 
   always_comb begin
+    entry_passive = 1'b0;
+    entry_target  = 6'd0;
     for (int i = 0; i < 32; i++) begin
       logic       newer_owns;
       logic       older_owns;
@@ -280,6 +285,11 @@ module tdx_next_table import tdx_pkg::*; (
 
       skip_sel[i] = {in_frame && has_end && !end_in_older, in_frame && has_end && end_in_older};
 
+      if (i == 16) begin
+        entry_passive = !payload;
+        entry_target  = (in_frame && !lcrc) ? own_target : here_target;
+      end
+
       // message header fields
       length     = {1'b0, dw[i][2:0]} + 4'd1;
       class_code = dw[i][5:3];
@@ -342,6 +352,23 @@ module tdx_next_table import tdx_pkg::*; (
       end
       for (int t = T_PREV; t <= T_SKIP; t++) begin
         rec[i].n1 |= target_pos[t] & {POS_W{target[i][t]}};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry point of the newer beat
+  // --------------------------------------------------------------------------
+
+  // A walk that waits beyond the window enters the newer beat here. The
+  // jump over idle, F0, header and LCRC DWs is made now from the markers
+  // alone, so that it does not take one of the walk's lanes.
+  always_comb begin
+    land_entry = pos_at(6'd16);
+    if (entry_passive) begin
+      land_entry = '0;
+      for (int t = T_PREV; t <= T_BEYOND; t++) begin
+        land_entry |= target_pos[t] & {POS_W{entry_target[t]}};
       end
     end
   end

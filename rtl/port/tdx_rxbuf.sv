@@ -118,13 +118,16 @@ module tdx_rxbuf import tdx_pkg::*; (
     .q   (read_gray_lnk)
   );
 
+  // Wake is formed from the next commit pointer, so it rises with the Gray
+  // pointer and not a link cycle later. This takes a link cycle off the
+  // latency of a beat that finds the partition's gate closed.
   always_ff @(posedge lnk_clk) begin
     if (!full_rst_n) begin
       read_ptr_lnk_q <= '0;
       wake           <= 1'b0;
     end else begin
       read_ptr_lnk_q <= from_gray(read_gray_lnk);
-      wake           <= (commit_gray_q != read_gray_lnk);
+      wake           <= (to_gray(commit_next) != read_gray_lnk);
     end
   end
 
