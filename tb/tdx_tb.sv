@@ -1400,6 +1400,30 @@ module tdx_tb;
     end
     $display("INFO two writes in nearly one cycle: port 0 stood %0d times, port 3 %0d times", wins0, wins3);
 
+    // Each port's configuration path on its own: a write from port p disables
+    // agent p, and a probe from the next port must be dropped for agent p and
+    // delivered to agent 5 - p.
+    for (int p = 0; p < PORTS; p++) begin
+      Frame probe;
+      longint base_off, base_on;
+      int lens [] = '{1, 1};
+      int classes [] = '{0, 0};
+      int agents [];
+      agents = new[2];
+      agents[0] = p;
+      agents[1] = 5 - p;
+      enable_write(p, 6'h3F & ~(6'h01 << p));
+      base_off = sb.delivered_agent[p];
+      base_on = sb.delivered_agent[5 - p];
+      probe = msg_frame((p + 1) % PORTS, 2, lens, classes, agents, 0);
+      links[(p + 1) % PORTS].push_directed(probe);
+      wait_quiet(5000.0, "single write probe");
+      if (sb.delivered_agent[p] != base_off || sb.delivered_agent[5 - p] - base_on != 1)
+        sb.fail($sformatf("write from port %0d: agent %0d took %0d and agent %0d took %0d probes", p, p,
+                          sb.delivered_agent[p] - base_off, 5 - p, sb.delivered_agent[5 - p] - base_on));
+    end
+    enable_write(0, 6'h3F);
+
     // A write just before its port goes idle must be applied once. Port 1 disables
     // agent 2 and stops, port 2 enables it again, and agent 2 must keep receiving
     // after port 1 wakes.
