@@ -22,9 +22,10 @@ The picture is drawn by `flow/picture.tcl` from the placed layout of run 003
 
 The design is not signed off. Both levels are synthesized and placed at full
 size with L = 2. No clock tree, routing, GDS or whole sign-off run has been
-made yet. The figures below come from commit 66a87f5: the bench figures
-from `signoff run --only lock,design,bench`, the timing from placement run
-003 (estimated wires, ideal clocks), the counts from its synthesis.
+made yet. The bench figures come from `signoff run --only bench,mutants` at
+commit bbfdec6. The timing and counts come from placement run 003 at commit
+52da0aa (estimated wires, ideal clocks), before the latency fix of d1716c9
+changed the partition's walk and wake paths.
 
 The targets of the statement of work are listed against what has been
 measured so far.
@@ -43,15 +44,15 @@ measured so far.
 | SLVT share | at most 35% | 12.0% partition, 7.4% top (synthesis) | run 003 synthesis |
 | Scan chains | at most 2,000 flops | flops swapped to scan flops, chains not stitched | |
 | Static IR drop | 1.0% partition, 2.0% top | not run | |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.6 Gb/s | bench `+test=workload` |
-| Line rate, one port, 9-byte messages | 394 Gb/s | 238.1 Gb/s (L = 2) | bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles | bench bound missed by 0.18 to 0.37 ns | bench `+test=order` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.3 Gb/s | bench `+test=workload` |
+| Line rate, one port, 9-byte messages | 394 Gb/s | 238.3 Gb/s (L = 2) | bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
 | Cells per level | plan 66,000 and 35,000 | 69,807 and 75,029 synthesized | run 001 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 The main ones are the top's timing, the one-port throughput at 9-byte
-messages (L = 2 holds the line rate from 18 bytes, see run 001), the latency
-bound of the order run and the shift-mode views of the partition. The run
+messages (L = 2 holds the line rate from 18 bytes, see run 001) and the
+shift-mode views of the partition. The run
 records are in [runs/](runs/runs.rst).
 
 ## Building
