@@ -52,3 +52,24 @@ export MAX_ROUTING_LAYER     = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 1.5
 export PLACE_DENSITY   = 0.62
 export TNS_END_PERCENT = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The repair after the tree runs in the POST hook, behind both SDCs read
+# again against the built tree. The hold margin of 8 ps covers the 4 to 6 ps
+# by which flat timing of the block finds hold worse than the block alone,
+# and 2 ps of extraction against the estimates.
+export FUNC_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE         = $(FLOW_DIR)/../constraints/tdx_port.shift.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/tdx_port/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/tdx_port/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_port/grt_pre.tcl

@@ -37,7 +37,7 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/tdx_top/pdn.tcl
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tdx_top/clock.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tdx_top/preplace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tdx_top/ports.tcl
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module tdx_cfg_regs import tdx_pkg::*; (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic [PORTS-1:0]        port_rst_n,
 
   // writes from the partitions
   input  logic [PORTS-1:0]        cfg_fresh,
@@ -23,21 +24,39 @@ module tdx_cfg_regs import tdx_pkg::*; (
   // Edge register
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0]       write_q;
-  logic [PORTS-1:0][15:0] addr_q;
-  logic [PORTS-1:0][31:0] data_q;
+  // The edge register of each port sits at the end of the top region on its
+  // partition's side, with that side's reset copy. The address is decoded
+  // ahead of it, so only a strobe per register and the low data byte cross
+  // the block to the registers.
+  localparam int NREGS = 4;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_q <= '0;
-    end else begin
-      write_q <= cfg_valid & cfg_fresh;
+  localparam logic [NREGS-1:0][15:0] ADDRESS = {
+    REG_CRD_RECLAIM, REG_CRD_WINDOW, REG_GATE_HOLDOFF, REG_AGT_ENABLE
+  };
+
+  logic [PORTS-1:0][NREGS-1:0] write;
+  logic [PORTS-1:0][7:0]       data;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [NREGS-1:0] write_q;
+    logic [7:0]       data_q;
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n[p]) begin
+        write_q <= '0;
+      end else begin
+        for (int k = 0; k < NREGS; k++) begin
+          write_q[k] <= cfg_valid[p] && cfg_fresh[p] && cfg_addr[p] == ADDRESS[k];
+        end
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    addr_q <= cfg_addr;
-    data_q <= cfg_data;
+    always_ff @(posedge clk) begin
+      data_q <= cfg_data[p][7:0];
+    end
+
+    assign write[p] = write_q;
+    assign data[p]  = data_q;
   end
 
   // --------------------------------------------------------------------------
@@ -52,14 +71,17 @@ module tdx_cfg_regs import tdx_pkg::*; (
       crd_reclaim  <= CRD_RECLAIM_RESET;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (write_q[p]) begin
-          case (addr_q[p])
-            REG_AGT_ENABLE:   agt_enable   <= data_q[p][5:0];
-            REG_GATE_HOLDOFF: gate_holdoff <= data_q[p][7:0];
-            REG_CRD_WINDOW:   crd_window   <= data_q[p][7:0];
-            REG_CRD_RECLAIM:  crd_reclaim  <= data_q[p][7:0];
-            default:          ;
-          endcase
+        if (write[p][0]) begin
+          agt_enable <= data[p][5:0];
+        end
+        if (write[p][1]) begin
+          gate_holdoff <= data[p];
+        end
+        if (write[p][2]) begin
+          crd_window <= data[p];
+        end
+        if (write[p][3]) begin
+          crd_reclaim <= data[p];
         end
       end
     end

@@ -5,6 +5,8 @@
 module tdx_credit import tdx_pkg::*; (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic [PORTS-1:0]                 inner_rst_n,
+  input  logic [PORTS-1:0]                 edge_rst_n,
 
   // registered announcements
   input  logic [PORTS-1:0][LANES-1:0]      ann_valid,
@@ -46,10 +48,10 @@ module tdx_credit import tdx_pkg::*; (
   logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] assigned_q;
   logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] occupied_q;
   logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][CW-1:0] pending_q;
-  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0][7:0]    gray_q;
-  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0]         odd_q;
+  logic [PORTS-1:0][AGENTS-1:0][CLASSES-1:0]         drain;
   logic [AGENTS-1:0][CW-1:0]                         pool_q;
-  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0]            release_q;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0]            release_assigned_q;
+  logic [AGENTS-1:0][CLASSES-1:0][CW-1:0]            release_kept_q;
   logic [AGENTS-1:0][CW-1:0]                         release_sum_q;
 
   // --------------------------------------------------------------------------
@@ -100,6 +102,26 @@ module tdx_credit import tdx_pkg::*; (
     write_class_q <= write_class;
   end
 
+  // Takes come from registers beside the queues and are registered here
+  // again, because their wire and the reclaim logic behind them do not fit
+  // in one cycle. The credit then returns a cycle later.
+  logic [AGENTS-1:0]      take_q;
+  logic [AGENTS-1:0][1:0] take_port_q;
+  logic [AGENTS-1:0][1:0] take_class_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= '0;
+    end else begin
+      take_q <= take_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_port_q  <= take_port;
+    take_class_q <= take_class;
+  end
+
   // --------------------------------------------------------------------------
   // Events per entry
   // --------------------------------------------------------------------------
@@ -148,7 +170,7 @@ module tdx_credit import tdx_pkg::*; (
       reclaim_any[a] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < CLASSES; c++) begin
-          taken[p][a][c]     = take_valid[a] && take_port[a] == p && take_class[a] == c;
+          taken[p][a][c]     = take_q[a] && take_port_q[a] == p && take_class_q[a] == c;
           written[p][a][c]   = write_q[a] && write_port_q[a] == p && write_class_q[a] == c;
           reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C && 8'(pool_q[a]) < reclaim;
           reclaim_any[a]     = reclaim_any[a] | reclaimed[p][a][c];
@@ -259,36 +281,39 @@ module tdx_credit import tdx_pkg::*; (
   // Entry update
   // --------------------------------------------------------------------------
 
+  // The reclaim decision and the queue events come late, so each count forms
+  // its sums for both outcomes from the early terms and the late signal only
+  // picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       assigned_q <= {(PORTS*AGENTS*CLASSES){FLOOR_C}};
       occupied_q <= '0;
       pending_q  <= {(PORTS*AGENTS*CLASSES){FLOOR_C}};
-      gray_q     <= '0;
-      odd_q      <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int a = 0; a < AGENTS; a++) begin
           for (int c = 0; c < CLASSES; c++) begin
-            logic        grown;
-            logic        drain;
-            logic [NW-1:0] credit;
-            grown  = grow_q[a][p*CLASSES+c];
-            drain  = pending_q[p][a][c] != '0;
-            credit = dropped_q[p][a][c] + NW'(grown) + NW'(taken[p][a][c] && !reclaimed[p][a][c]);
-            occupied_q[p][a][c] <= occupied_q[p][a][c] + CW'(written[p][a][c]) - CW'(taken[p][a][c]);
+            logic          grown;
+            logic [CW-1:0] pending_base;
+            logic [CW-1:0] pending_take;
+            logic [CW-1:0] assigned_keep;
+            logic [CW-1:0] assigned_reclaim;
+            grown            = grow_q[a][p*CLASSES+c];
+            pending_base     = pending_q[p][a][c] + CW'(dropped_q[p][a][c]) + CW'(grown) - CW'(drain[p][a][c]);
+            pending_take     = pending_q[p][a][c] + CW'(dropped_q[p][a][c]) + CW'(grown) + CW'(!drain[p][a][c]);
+            assigned_keep    = assigned_q[p][a][c] + CW'(grown);
+            assigned_reclaim = grown ? assigned_q[p][a][c] : assigned_q[p][a][c] - 1'b1;
+            if (written[p][a][c] && !taken[p][a][c]) begin
+              occupied_q[p][a][c] <= occupied_q[p][a][c] + 1'b1;
+            end else if (taken[p][a][c] && !written[p][a][c]) begin
+              occupied_q[p][a][c] <= occupied_q[p][a][c] - 1'b1;
+            end
             if (flush_start[p]) begin
               assigned_q[p][a][c] <= flush_kept[a][c];
               pending_q[p][a][c]  <= flush_credit[a][c];
-              gray_q[p][a][c]     <= '0;
-              odd_q[p][a][c]      <= 1'b0;
             end else begin
-              assigned_q[p][a][c] <= assigned_q[p][a][c] + CW'(grown) - CW'(reclaimed[p][a][c]);
-              pending_q[p][a][c]  <= pending_q[p][a][c] + CW'(credit) - CW'(drain);
-              if (drain) begin
-                gray_q[p][a][c] <= gray_step(gray_q[p][a][c], odd_q[p][a][c]);
-                odd_q[p][a][c]  <= !odd_q[p][a][c];
-              end
+              assigned_q[p][a][c] <= reclaimed[p][a][c] ? assigned_reclaim : assigned_keep;
+              pending_q[p][a][c]  <= (taken[p][a][c] && !reclaimed[p][a][c]) ? pending_take : pending_base;
             end
           end
         end
@@ -296,11 +321,70 @@ module tdx_credit import tdx_pkg::*; (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Gray counts at the partition edges
+  // --------------------------------------------------------------------------
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int a = 0; a < AGENTS; a++) begin
         for (int c = 0; c < CLASSES; c++) begin
-          crd_gray[p][CRD_BITS*(CLASSES*a+c) +: CRD_BITS] = gray_q[p][a][c];
+          drain[p][a][c] = pending_q[p][a][c] != '0;
+        end
+      end
+    end
+  end
+
+  // Each port's counts sit at its partition's edge. The drain strobes and
+  // the flush reach them through a register on the top region's side of the
+  // far partitions' crossing and one at the edge, so the counts follow the
+  // pending counts exactly two cycles late: a drain steps them two cycles
+  // after it, and the flush clears them two cycles after its start, after
+  // the last drain before it and ahead of the first one after it.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [AGENTS-1:0][CLASSES-1:0]      drain_q;
+    logic                                clear_q;
+    logic [AGENTS-1:0][CLASSES-1:0]      step_q;
+    logic                                restart_q;
+    logic [AGENTS-1:0][CLASSES-1:0][7:0] gray_q;
+    logic [AGENTS-1:0][CLASSES-1:0]      odd_q;
+
+    always_ff @(posedge clk) begin
+      if (!inner_rst_n[p]) begin
+        drain_q <= '0;
+        clear_q <= 1'b0;
+      end else begin
+        drain_q <= drain[p] & {(AGENTS*CLASSES){!flush_start[p]}};
+        clear_q <= flush_start[p];
+      end
+    end
+
+    // The edge registers follow reset registers, so need no reset
+    always_ff @(posedge clk) begin
+      step_q    <= drain_q;
+      restart_q <= clear_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!edge_rst_n[p] || restart_q) begin
+        gray_q <= '0;
+        odd_q  <= '0;
+      end else begin
+        for (int a = 0; a < AGENTS; a++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            if (step_q[a][c]) begin
+              gray_q[a][c] <= gray_step(gray_q[a][c], odd_q[a][c]);
+              odd_q[a][c]  <= !odd_q[a][c];
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int a = 0; a < AGENTS; a++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          crd_gray[p][CRD_BITS*(CLASSES*a+c) +: CRD_BITS] = gray_q[a][c];
         end
       end
     end
@@ -311,14 +395,18 @@ module tdx_credit import tdx_pkg::*; (
   // --------------------------------------------------------------------------
 
   // Entries freed by a port flush reach the pool two cycles late. Growth sees
-  // the smaller pool meanwhile, which is safe.
+  // the smaller pool meanwhile, which is safe. The flushing entry's counts
+  // are registered first and subtracted in the sum's cycle, which keeps the
+  // flush start's fan-out off the subtraction.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_q <= '0;
+      release_assigned_q <= '0;
+      release_kept_q     <= '0;
     end else begin
       for (int a = 0; a < AGENTS; a++) begin
         for (int c = 0; c < CLASSES; c++) begin
-          release_q[a][c] <= flushing ? flush_assigned[a][c] - flush_kept[a][c] : '0;
+          release_assigned_q[a][c] <= flushing ? flush_assigned[a][c] : '0;
+          release_kept_q[a][c]     <= flushing ? flush_kept[a][c] : '0;
         end
       end
     end
@@ -332,7 +420,7 @@ module tdx_credit import tdx_pkg::*; (
         logic [CW-1:0] freed;
         freed = '0;
         for (int c = 0; c < CLASSES; c++) begin
-          freed = freed + release_q[a][c];
+          freed = freed + release_assigned_q[a][c] - release_kept_q[a][c];
         end
         release_sum_q[a] <= freed;
       end
@@ -344,7 +432,17 @@ module tdx_credit import tdx_pkg::*; (
       pool_q <= {AGENTS{CW'(POOL_RESET)}};
     end else begin
       for (int a = 0; a < AGENTS; a++) begin
-        pool_q[a] <= pool_q[a] + release_sum_q[a] + CW'(reclaim_any[a]) - CW'(grow_any_q[a] && !grow_lost[a]);
+        logic [CW-1:0] kept;
+        logic          grow_used;
+        kept      = pool_q[a] + release_sum_q[a];
+        grow_used = grow_any_q[a] && !grow_lost[a];
+        if (reclaim_any[a] && !grow_used) begin
+          pool_q[a] <= kept + 1'b1;
+        end else if (grow_used && !reclaim_any[a]) begin
+          pool_q[a] <= kept - 1'b1;
+        end else begin
+          pool_q[a] <= kept;
+        end
       end
     end
   end

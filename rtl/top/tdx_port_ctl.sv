@@ -6,20 +6,22 @@ module tdx_port_ctl (
   input  logic clk,
   input  logic rst_n,
 
-  // reset inputs at the block pins
-  input  logic core_rst_n,
+  // core reset copy on the top region's side of the partition's edge, and
+  // the block's link reset pin
+  input  logic inner_rst_n,
   input  logic lnk_rst_n,
   input  logic scan_mode,
 
-  // credit flush turn, one port per cycle
-  output logic flush_request,
-  input  logic flush_grant,
+  // credit flush turn, one port per cycle, arbitrated a cycle ahead
+  output logic flush_request_next,
+  input  logic flush_turn_next,
 
   // to the allocator, credits, clock control and partition
   output logic stop,
   output logic flush_next,
   output logic flush_q,
   output logic flush_start_q,
+  output logic part_flush,
   output logic part_lnk_rst_n
 );
 
@@ -28,8 +30,9 @@ module tdx_port_ctl (
   localparam int STOP_WAIT = 6;
 
   // The partition leaves link reset a few cycles after the credit counts
-  // restart, so that its synchronizers pass the new counts first.
-  localparam int WAIT_MIN = 4;
+  // restart, so that its synchronizers pass the new counts first. Two of
+  // the cycles cover the counts' way to the partition's edge.
+  localparam int WAIT_MIN = 6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -69,8 +72,17 @@ module tdx_port_ctl (
   logic [2:0] count_q;
   logic [2:0] count_next;
   logic       hold_q;
+  logic       turn_q;
+  logic       flush_first_q;
+  logic       flush_grant;
 
-  assign flush_request = state_q == STOP && count_q == 3'(STOP_WAIT - 1);
+  // The flush turn and the first flush cycle are decided a cycle ahead into
+  // registers, so the flush and force copies at the partition's edge see one
+  // gate from here. The request for the turn is written out from the
+  // registers, because it crosses to the other ports.
+  assign flush_request_next = state_q == STOP &&
+                              (count_q == 3'(STOP_WAIT - 2) || (count_q == 3'(STOP_WAIT - 1) && !turn_q));
+  assign flush_grant        = turn_q;
 
   always_comb begin
     state_next = state_q;
@@ -107,30 +119,63 @@ module tdx_port_ctl (
     endcase
   end
 
-  assign flush_next = state_next == FLUSH;
+  assign flush_next = turn_q || flush_first_q;
+
+  // The hold drops only where the sequence returns to IDLE, which is
+  // written out so that its copy at the edge sees few gates.
+  logic hold_next;
+
+  assign hold_next = !((state_q == IDLE || (state_q == WAIT && count_q == 3'(WAIT_MIN - 1))) && !request);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q       <= WAIT;
       count_q       <= 3'(WAIT_MIN - 1);
       hold_q        <= 1'b1;
+      turn_q        <= 1'b0;
+      flush_first_q <= 1'b0;
       flush_q       <= 1'b0;
       flush_start_q <= 1'b0;
     end else begin
       state_q       <= state_next;
       count_q       <= count_next;
-      hold_q        <= state_next != IDLE;
+      hold_q        <= hold_next;
+      turn_q        <= flush_turn_next;
+      flush_first_q <= state_next == FLUSH && count_next == '0;
       flush_q       <= flush_next;
-      flush_start_q <= flush_next && state_q == STOP;
+      flush_start_q <= turn_q;
     end
   end
 
   assign stop = hold_q;
 
   // --------------------------------------------------------------------------
-  // Partition link reset
+  // Copies toward the partition
   // --------------------------------------------------------------------------
 
-  assign part_lnk_rst_n = lnk_rst_n & core_rst_n & !hold_q;
+  // The partition's flush comes from a copy at its edge, and a copy of the
+  // hold sits on the top region's side of the far partitions' crossing, far
+  // from the allocator and credit logic that read the originals. The flush
+  // copy follows the reset sequence registers, so it needs no reset.
+  logic edge_flush_q;
+  logic inner_hold_q;
+
+  always_ff @(posedge clk) begin
+    edge_flush_q <= flush_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!inner_rst_n) begin
+      inner_hold_q <= 1'b1;
+    end else begin
+      inner_hold_q <= hold_next;
+    end
+  end
+
+  assign part_flush = edge_flush_q;
+
+  // The core reset term is a reset copy, which asserts one core edge after
+  // the pin, like every other region of the block.
+  assign part_lnk_rst_n = lnk_rst_n & inner_rst_n & !inner_hold_q;
 
 endmodule

@@ -29,16 +29,26 @@ module tdx_switch import tdx_pkg::*; (
   // Lane of each granted agent
   // --------------------------------------------------------------------------
 
+  // A granted agent's lane is its count of lower granted agents of the same
+  // port, which stays below LANES. The count is kept as a thermometer that
+  // saturates there, so it takes OR gates rather than an adder.
+  function automatic logic [AGENTS-1:0][LW-1:0] lanes(input logic [AGENTS-1:0] grant);
+    logic [LANES-1:0] below;
+    below = '0;
+    for (int a = 0; a < AGENTS; a++) begin
+      lanes[a] = '0;
+      for (int k = 0; k < LANES - 1; k++) begin
+        lanes[a] = lanes[a] + LW'(below[k]);
+      end
+      below = below | ({below[LANES-2:0], 1'b1} & {LANES{grant[a]}});
+    end
+  endfunction
+
   logic [PORTS-1:0][AGENTS-1:0][LW-1:0] lane_of;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      for (int a = 0; a < AGENTS; a++) begin
-        lane_of[p][a] = '0;
-        for (int k = 0; k < a; k++) begin
-          lane_of[p][a] = lane_of[p][a] + LW'(grant_q[p][k]);
-        end
-      end
+      lane_of[p] = lanes(grant_q[p]);
     end
   end
 
@@ -46,38 +56,37 @@ module tdx_switch import tdx_pkg::*; (
   // Grant transport register
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gnt_valid <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        for (int j = 0; j < LANES; j++) begin
-          logic used;
-          used = 1'b0;
-          for (int a = 0; a < AGENTS; a++) begin
-            if (grant_q[p][a] && lane_of[p][a] == j) begin
-              used = 1'b1;
-            end
-          end
-          gnt_valid[p][j] <= used;
-        end
-      end
-    end
-  end
+  // The transport register sits at its partition's edge and holds the
+  // port's grants as they leave the allocator, so that the way there takes
+  // the whole cycle. The grants are sorted onto lane buses behind it, beside
+  // the partition's pins. It follows the reset grant register, so it needs
+  // no reset of its own.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [AGENTS-1:0]         edge_grant_q;
+    logic [AGENTS-1:0][LW-1:0] lane;
+    logic [LANES-1:0]          valid;
+    logic [LANES-1:0][2:0]     agent;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
+    always_ff @(posedge clk) begin
+      edge_grant_q <= grant_q[p];
+    end
+
+    always_comb begin
+      lane = lanes(edge_grant_q);
       for (int j = 0; j < LANES; j++) begin
-        logic [2:0] agent;
-        agent = '0;
+        valid[j] = 1'b0;
+        agent[j] = '0;
         for (int a = 0; a < AGENTS; a++) begin
-          if (grant_q[p][a] && lane_of[p][a] == j) begin
-            agent = agent | 3'(a);
+          if (edge_grant_q[a] && lane[a] == j) begin
+            valid[j] = 1'b1;
+            agent[j] = agent[j] | 3'(a);
           end
         end
-        gnt_agent[p][j] <= agent;
       end
     end
+
+    assign gnt_valid[p] = valid;
+    assign gnt_agent[p] = agent;
   end
 
   // --------------------------------------------------------------------------
@@ -116,13 +125,11 @@ module tdx_switch import tdx_pkg::*; (
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       for (genvar j = 0; j < LANES; j++) begin : g_lane
         logic hit_q;
+        // The selects only steer flit data, which merge_valid_q qualifies,
+        // so they need no reset.
         if (j <= a) begin : g_used
           always_ff @(posedge clk) begin
-            if (!rst_n) begin
-              hit_q <= 1'b0;
-            end else begin
-              hit_q <= source_valid_q[a] && source_port_q[a] == p && source_lane_q[a] == j;
-            end
+            hit_q <= source_valid_q[a] && source_port_q[a] == p && source_lane_q[a] == j;
           end
         end else begin : g_unused
           assign hit_q = 1'b0;

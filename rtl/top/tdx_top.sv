@@ -133,14 +133,37 @@ module tdx_top import tdx_pkg::*; (
     .rst_n_out (rst_n)
   );
 
-  logic agt_rst_n;
+  // --------------------------------------------------------------------------
+  // Core reset copies
+  // --------------------------------------------------------------------------
 
-  tdx_rst_sync u_agt_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (agt_rst_n)
-  );
+  // The synchronized reset reaches every region through one register copy,
+  // which the layout places in that region: one at each partition's edge
+  // (the partition's core_rst_n and the top's logic there), one for each
+  // port's logic at the end of the top region on its side, one at each
+  // queue and one at the centre. Every region thus leaves reset in the same
+  // cycle, one cycle after the synchronizer.
+  logic [PORTS-1:0]  part_rst_q;
+  logic [PORTS-1:0]  inner_rst_q;
+  logic [AGENTS-1:0] queue_rst_q;
+  logic              centre_rst_q;
+  logic [PORTS-1:0]  part_rst_n;
+  logic [PORTS-1:0]  inner_rst_n;
+  logic [AGENTS-1:0] queue_rst_n;
+  logic              centre_rst_n;
+
+  always_ff @(posedge clk) begin
+    part_rst_q   <= {PORTS{rst_n}};
+    inner_rst_q  <= {PORTS{rst_n}};
+    queue_rst_q  <= {AGENTS{rst_n}};
+    centre_rst_q <= rst_n;
+  end
+
+  // Scan mode holds the copies released too, as it does the synchronizer
+  assign part_rst_n   = part_rst_q | {PORTS{scan_mode}};
+  assign inner_rst_n  = inner_rst_q | {PORTS{scan_mode}};
+  assign queue_rst_n  = queue_rst_q | {AGENTS{scan_mode}};
+  assign centre_rst_n = centre_rst_q | scan_mode;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_part_gate
     tdx_clk_gate u_gate (
@@ -172,11 +195,12 @@ module tdx_top import tdx_pkg::*; (
   // --------------------------------------------------------------------------
 
   logic [PORTS-1:0] lnk_rst_pin_n;
-  logic [PORTS-1:0] flush_request;
-  logic [PORTS-1:0] flush_grant;
+  logic [PORTS-1:0] flush_request_next;
+  logic [PORTS-1:0] flush_turn_next;
   logic [PORTS-1:0] port_stop;
   logic [PORTS-1:0] flush_next;
   logic [PORTS-1:0] port_flush;
+  logic [PORTS-1:0] part_flush;
   logic [PORTS-1:0] flush_start;
   logic [PORTS-1:0] part_lnk_rst_n;
 
@@ -185,30 +209,31 @@ module tdx_top import tdx_pkg::*; (
   assign lnk_rst_pin_n[2] = lnk_rst_n2;
   assign lnk_rst_pin_n[3] = lnk_rst_n3;
 
-  // One credit flush per cycle, lowest port first
+  // One credit flush per cycle, lowest port first, decided a cycle ahead
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      flush_grant[p] = flush_request[p];
+      flush_turn_next[p] = flush_request_next[p];
       for (int k = 0; k < p; k++) begin
-        flush_grant[p] = flush_grant[p] & !flush_request[k];
+        flush_turn_next[p] = flush_turn_next[p] & !flush_request_next[k];
       end
     end
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_ctl
     tdx_port_ctl u_port_ctl (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .core_rst_n     (core_rst_n),
-      .lnk_rst_n      (lnk_rst_pin_n[p]),
-      .scan_mode      (scan_mode),
-      .flush_request  (flush_request[p]),
-      .flush_grant    (flush_grant[p]),
-      .stop           (port_stop[p]),
-      .flush_next     (flush_next[p]),
-      .flush_q        (port_flush[p]),
-      .flush_start_q  (flush_start[p]),
-      .part_lnk_rst_n (part_lnk_rst_n[p])
+      .clk                (clk),
+      .rst_n              (centre_rst_n),
+      .inner_rst_n        (inner_rst_n[p]),
+      .lnk_rst_n          (lnk_rst_pin_n[p]),
+      .scan_mode          (scan_mode),
+      .flush_request_next (flush_request_next[p]),
+      .flush_turn_next    (flush_turn_next[p]),
+      .stop               (port_stop[p]),
+      .flush_next         (flush_next[p]),
+      .flush_q            (port_flush[p]),
+      .flush_start_q      (flush_start[p]),
+      .part_flush         (part_flush[p]),
+      .part_lnk_rst_n     (part_lnk_rst_n[p])
     );
   end
 
@@ -231,12 +256,42 @@ module tdx_top import tdx_pkg::*; (
   logic [PORTS-1:0]                  part_idle;
   logic [PORTS-1:0]                  part_wake;
   logic [PORTS-1:0]                  part_fresh;
+  logic [PORTS-1:0]                  edge_fresh;
+
+  // --------------------------------------------------------------------------
+  // Agent enable mask at the partition edges
+  // --------------------------------------------------------------------------
+
+  // The mask is carried to each partition by a register on the top region's
+  // side of the far partitions' crossing and one at the partition's edge, so
+  // it applies two cycles later than in the top, at every port alike.
+  logic [PORTS-1:0][5:0] part_agt_enable;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_edge
+    logic [5:0] inner_enable_q;
+    logic [5:0] agt_enable_q;
+
+    always_ff @(posedge clk) begin
+      if (!inner_rst_n[p]) begin
+        inner_enable_q <= AGT_ENABLE_RESET;
+      end else begin
+        inner_enable_q <= agt_enable;
+      end
+    end
+
+    // The edge copy follows the reset inner copy, so it needs no reset
+    always_ff @(posedge clk) begin
+      agt_enable_q <= inner_enable_q;
+    end
+
+    assign part_agt_enable[p] = agt_enable_q;
+  end
 
   tdx_port u_port0 (
     .core_clk   (part_clk[0]),
     .lnk_clk    (lnk_clk0),
     .scan_clk   (scan_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (part_rst_n[0]),
     .lnk_rst_n  (part_lnk_rst_n[0]),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
@@ -254,8 +309,8 @@ module tdx_top import tdx_pkg::*; (
     .crd_beat   (crd0_beat),
     .crd_msg    (crd0_msg),
     .crd_gray   (crd_gray[0]),
-    .flush      (port_flush[0]),
-    .agt_enable (agt_enable),
+    .flush      (part_flush[0]),
+    .agt_enable (part_agt_enable[0]),
     .ann_valid  (ann_valid[0]),
     .ann_agent  (ann_agent[0]),
     .ann_class  (ann_class[0]),
@@ -274,7 +329,7 @@ module tdx_top import tdx_pkg::*; (
     .core_clk   (part_clk[1]),
     .lnk_clk    (lnk_clk1),
     .scan_clk   (scan_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (part_rst_n[1]),
     .lnk_rst_n  (part_lnk_rst_n[1]),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
@@ -292,8 +347,8 @@ module tdx_top import tdx_pkg::*; (
     .crd_beat   (crd1_beat),
     .crd_msg    (crd1_msg),
     .crd_gray   (crd_gray[1]),
-    .flush      (port_flush[1]),
-    .agt_enable (agt_enable),
+    .flush      (part_flush[1]),
+    .agt_enable (part_agt_enable[1]),
     .ann_valid  (ann_valid[1]),
     .ann_agent  (ann_agent[1]),
     .ann_class  (ann_class[1]),
@@ -312,7 +367,7 @@ module tdx_top import tdx_pkg::*; (
     .core_clk   (part_clk[2]),
     .lnk_clk    (lnk_clk2),
     .scan_clk   (scan_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (part_rst_n[2]),
     .lnk_rst_n  (part_lnk_rst_n[2]),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
@@ -330,8 +385,8 @@ module tdx_top import tdx_pkg::*; (
     .crd_beat   (crd2_beat),
     .crd_msg    (crd2_msg),
     .crd_gray   (crd_gray[2]),
-    .flush      (port_flush[2]),
-    .agt_enable (agt_enable),
+    .flush      (part_flush[2]),
+    .agt_enable (part_agt_enable[2]),
     .ann_valid  (ann_valid[2]),
     .ann_agent  (ann_agent[2]),
     .ann_class  (ann_class[2]),
@@ -350,7 +405,7 @@ module tdx_top import tdx_pkg::*; (
     .core_clk   (part_clk[3]),
     .lnk_clk    (lnk_clk3),
     .scan_clk   (scan_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (part_rst_n[3]),
     .lnk_rst_n  (part_lnk_rst_n[3]),
     .scan_mode  (scan_mode),
     .scan_en    (scan_en),
@@ -368,8 +423,8 @@ module tdx_top import tdx_pkg::*; (
     .crd_beat   (crd3_beat),
     .crd_msg    (crd3_msg),
     .crd_gray   (crd_gray[3]),
-    .flush      (port_flush[3]),
-    .agt_enable (agt_enable),
+    .flush      (part_flush[3]),
+    .agt_enable (part_agt_enable[3]),
     .ann_valid  (ann_valid[3]),
     .ann_agent  (ann_agent[3]),
     .ann_class  (ann_class[3]),
@@ -394,8 +449,9 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_cfg_regs u_cfg_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg_fresh    (part_fresh),
+    .rst_n        (centre_rst_n),
+    .port_rst_n   (inner_rst_n),
+    .cfg_fresh    (edge_fresh),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
@@ -419,7 +475,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_alloc u_alloc (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (centre_rst_n),
     .ann_fresh    (part_fresh),
     .ann_valid    (ann_valid),
     .ann_agent    (ann_agent),
@@ -447,7 +503,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_switch u_switch (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (centre_rst_n),
     .grant_q      (grant_q),
     .grant_any_q  (grant_any_q),
     .grant_port_q (grant_port_q),
@@ -481,10 +537,21 @@ module tdx_top import tdx_pkg::*; (
   assign queue_ready[5] = agt5_ready;
 
   for (genvar a = 0; a < AGENTS; a++) begin : g_queue
+    logic agt_rst_n;
+
+    // Each agent output has a reset synchronizer of its own beside it, so
+    // that agt_valid falls with core_rst_n and sees no reset tree.
+    tdx_rst_sync u_agt_rst_sync (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (agt_rst_n)
+    );
+
     tdx_queue u_queue (
       .clk          (clk),
       .gclk         (queue_clk[a]),
-      .rst_n        (rst_n),
+      .rst_n        (queue_rst_n[a]),
       .agt_rst_n    (agt_rst_n),
       .write_valid  (write_valid[a]),
       .write_port   (write_port[a]),
@@ -525,7 +592,9 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_credit u_credit (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (centre_rst_n),
+    .inner_rst_n (inner_rst_n),
+    .edge_rst_n  (part_rst_n),
     .ann_valid   (ann_q_valid),
     .ann_agent   (ann_q_agent),
     .ann_class   (ann_q_class),
@@ -548,13 +617,14 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_clk_ctl u_clk_ctl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .region_rst_n    ({queue_rst_n, part_rst_n}),
     .holdoff         (gate_holdoff),
     .part_idle       (part_idle),
     .part_wake       (part_wake),
     .part_flush_next (flush_next),
     .part_enable     (part_enable),
     .part_fresh      (part_fresh),
+    .edge_fresh      (edge_fresh),
     .queue_empty     (queue_empty),
     .grant_any_q     (grant_any_q),
     .write_valid     (write_valid),

@@ -1,0 +1,187 @@
+# ==========================================================================
+# cts_post.tcl: register files on the trees, port budgets, repair
+# ==========================================================================
+
+set block [ord::get_db_block]
+
+proc tree_output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Depth of every net of a tree below its root net, and the depth of the
+# nets that drive registers
+proc tree_depths { root } {
+  set depths [dict create [$root getName] 0]
+  set leaf_depth 0
+  set front [list $root]
+  set depth 0
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set out [tree_output_net $inst]
+        if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $out != "NULL" } {
+          if { ![dict exists $depths [$out getName]] } {
+            dict set depths [$out getName] [expr { $depth + 1 }]
+            lappend next $out
+          }
+        } elseif { $depth > $leaf_depth } {
+          set leaf_depth $depth
+        }
+      }
+    }
+    set front $next
+    incr depth
+  }
+  return [list $depths $leaf_depth]
+}
+
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# ----------------------------------------------------------------------------
+# Register file clock pins
+# ----------------------------------------------------------------------------
+
+# Each pin gets a buffer of its own, fed from the nearest tree net one level
+# above the register leaves, so that the register files are clocked within
+# about 15 ps of the flops. Fed from a trunk net two levels up instead, six
+# of these buffers made that net run late, and its leaves with it.
+set rf_buffer BUFx6f_ASAP7_75t_SL
+set trees [dict create]
+foreach entry $::register_file_clocks {
+  lassign $entry inst_name pin root_name
+  if { ![dict exists $trees $root_name] } {
+    dict set trees $root_name [tree_depths [$block findNet $root_name]]
+  }
+  lassign [dict get $trees $root_name] depths leaf_depth
+  set feed_depth [expr { max(0, $leaf_depth - 1) }]
+
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [iterm_centre $iterm] pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  dict for {net_name depth} $depths {
+    if { $depth != $feed_depth } {
+      continue
+    }
+    set net [$block findNet $net_name]
+    foreach load [$net getITerms] {
+      lassign [iterm_centre $load] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best == "NULL" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+
+  # The buffer stands in the pair channel beside the pin
+  set box [$inst getBBox]
+  set side [expr { $pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1.0 : 1.0 }]
+  set x [expr { [ord::dbu_to_microns $pin_x] + $side }]
+  set y [ord::dbu_to_microns $pin_y]
+  set sta_pin [get_pins "$inst_name/$pin"]
+  set buffer [insert_buffer -buffer_cell $rf_buffer -load_pins $sta_pin -location [list $x $y] \
+    -buffer_name rf_clk_buf -net_name rf_clk_net]
+  [$iterm getNet] setSigType CLOCK
+  set_dont_touch $buffer
+  utl::info FLW 941 [format "cts: %s/%s hung on %s (level %d of %d), %.1f um away" \
+    $inst_name $pin [$best getName] $feed_depth $leaf_depth [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan clock leg to the link clock mux
+# ----------------------------------------------------------------------------
+
+# Functional constraints hold no clock on scan_clk, so the tree leaves its
+# way from the pin on the top-facing edge to the mux at the south edge as a
+# bare wire behind a small input buffer. In shift mode that leg stands in
+# front of the whole link tree and against the core tree, so the input
+# buffer becomes a strong one at the pin and the leg a clock net. Repeaters
+# on its 127 um added more in stage delay than they saved in wire (four
+# stages took 78 ps at the slow corner, one 50).
+set leg_buffer BUFx12f_ASAP7_75t_SL
+
+set leg_net [[$block findBTerm scan_clk] getNet]
+set leg_cells {}
+while { 1 } {
+  set loads {}
+  foreach iterm [$leg_net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set inst [[lindex $loads 0] getInst]
+  if { [llength $loads] != 1 || ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    break
+  }
+  lappend leg_cells $inst
+  set leg_net [tree_output_net $inst]
+}
+set mux_iterm [lindex $loads 0]
+
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set start_x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+set start_y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+lassign [iterm_centre $mux_iterm] end_x end_y
+
+if { [llength $leg_cells] == 0 } {
+  utl::error FLW 943 "cts: scan_clk reaches the mux without an input buffer"
+}
+set first [lindex $leg_cells 0]
+$first swapMaster [[ord::get_db] findMaster $leg_buffer]
+$first setLocation [expr { $start_x - [[$first getMaster] getWidth] }] $start_y
+$first setPlacementStatus PLACED
+set_dont_touch [get_cells [$first getName]]
+
+set leg_net [[$block findBTerm scan_clk] getNet]
+while { $leg_net != "NULL" } {
+  $leg_net setSigType CLOCK
+  set next "NULL"
+  foreach iterm [$leg_net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set next [tree_output_net $inst]
+    }
+  }
+  set leg_net $next
+}
+set length [ord::dbu_to_microns [expr { abs($end_x - $start_x) + abs($end_y - $start_y) }]]
+utl::info FLW 942 [format "cts: scan clock leg of %.0f um behind %s" $length $leg_buffer]
+
+# The repair would take the link clock mux back to a slower threshold
+set_dont_touch [get_cells [[$mux_iterm getInst] getName]]
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# Both modes are loaded, so that the repair sees shift-mode hold across the
+# two trees too. The SDCs are read again, so that their port delays count
+# from the mean clock arrival of the registers that the tree now gives.
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
