@@ -1,5 +1,5 @@
 # ==========================================================================
-# pnr.mk: floorplan and placement of both levels with laypnr
+# pnr.mk: floorplan to GDS of both levels with laypnr
 # ==========================================================================
 
 # The stock flow runs from the synthesized netlist with laypnr in place of
@@ -62,7 +62,8 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DONT_USE_CELLS="$(PNR_DONT_USE)"
 
 .PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-grt \
-        pnr-pictures pnr-check
+        pnr-pictures pnr-check pnr-tdx_port-layout pnr-tdx_port-cts pnr-tdx_port-grt \
+        pnr-tdx_port-route pnr-tdx_port-final
 
 # The steps run one after the other, since each reads what the last wrote.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -107,6 +108,69 @@ pnr-tdx_port: pnr-floorplan
 # The top keeps the floorplan values that the partition was placed with.
 pnr-tdx_top:
 	$(call pnr_place,tdx_top)
+
+# ----------------------------------------------------------------------------
+# Partition from detailed placement to GDS
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before from the results folder
+# and writes its own, so a stage can be run again alone. Figures of every
+# stage (slack by mode and corner, clock arrival, area) go to STAGE_figures.txt
+# in the reports folder, with its worst paths beside them.
+
+# The tree is built of SLVT buffers, which took the core tree from 275 to
+# 190 ps at the slow corner. -max_skew bounds the skew that the tree builder
+# would otherwise spend on timing, within the sign-off window of the port
+# registers.
+PNR_CTS_BUFFERS := $(foreach cell,BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24,$(cell)_ASAP7_75t_SL)
+PNR_CTS_ARGS    ?= -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 25
+
+define pnr_figures
+	$(call pnr_flow,$(1)) FIGURES_STAGE=$(2) FIGURES_PARASITICS=$(3) \
+	  FIGURES_SPEF=$(call pnr_results,$(1))/6_final.spef \
+	  FIGURES_FILE=$(call pnr_reports,$(1))/$(4)_figures.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/$(1)/stage_figures.tcl RUN_LOG_NAME_STEM=$(2)_figures run
+endef
+
+define pnr_def
+	EXPORT_DB=$(call pnr_results,$(1))/$(2).odb EXPORT_DEF=$(call pnr_results,$(1))/$(2).def \
+	  $(PNR_EXE) -exit flow/export_def.tcl
+endef
+
+pnr-tdx_port-layout:
+	$(PNR_MAKE) pnr-tdx_port-cts
+	$(PNR_MAKE) pnr-tdx_port-grt
+	$(PNR_MAKE) pnr-tdx_port-route
+	$(PNR_MAKE) pnr-tdx_port-final
+
+pnr-tdx_port-cts:
+	$(call pnr_flow,tdx_port) CTS_ARGS="$(PNR_CTS_ARGS)" do-cts
+	$(call pnr_def,tdx_port,4_cts)
+	$(call pnr_figures,tdx_port,4_cts,placement,cts)
+
+# The route stops here unless global routing left no gcell edge short of
+# tracks. Edges that only dip into the 25 % reserve of the adjusted capacity
+# are counted in the figures.
+pnr-tdx_port-grt:
+	$(call pnr_flow,tdx_port) do-5_1_grt
+	$(call pnr_def,tdx_port,5_1_grt)
+	$(call pnr_figures,tdx_port,5_1_grt,global_routing,grt)
+	@log=$(call pnr_work,tdx_port)/logs/asap7/tdx_port/$(PNR_VARIANT_tdx_port)/5_1_grt.log; \
+	  reserve=$$(grep 'GRT-9010' $$log | tail -1); \
+	  echo "$${reserve:-no gcell edge over the adjusted capacity}" >> $(call pnr_reports,tdx_port)/grt_figures.txt; \
+	  if grep 'GRT-9010' $$log | tail -1 | grep -qv 'all have free tracks'; then \
+	    echo "global route: gcell edges short of tracks"; exit 1; fi
+
+pnr-tdx_port-route:
+	$(call pnr_flow,tdx_port) do-5_2_route
+	@grep -E 'Number of violations' $(call pnr_work,tdx_port)/logs/asap7/tdx_port/$(PNR_VARIANT_tdx_port)/5_2_route.log | tail -1
+
+# Filler cells, the final database with extraction, DEF and GDS. The kit
+# has no metal fill rules, so the density fill step only copies.
+pnr-tdx_port-final:
+	$(call pnr_flow,tdx_port) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(call pnr_flow,tdx_port) do-gds
+	$(call pnr_figures,tdx_port,6_final,spef,final)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, one session a corner
