@@ -16,7 +16,9 @@ power plans, and the hazards of the design) and kept only the faults that it
 could show with a failing case. The plan was then fixed without easing any
 requirement. R1 to R9 and M1 to M9 are the findings of that review. R10 to R15
 are faults of the fixed plan that were found during the detailed design. Their
-fixes changed the architecture and are part of the specification.
+fixes changed the architecture and are part of the specification. R16 to R18
+were found when the top's control paths were pipelined for timing, which moved
+several cycle counts of the credit path, the reset sequence and the core reset.
 
 The findings numbered with C are counterexamples that the protocol models found
 in the fixed plan. The models were written alongside the first RTL rather than
@@ -131,6 +133,35 @@ title.
 |       | wait forever on a response queued behind |          | (interface 3).                     | responses flow to others)      |
 |       | that request.                            |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| R16   | The pipelined credit path steps each     | Minor    | None. Growth goes on below         | +test=workload for the four-   |
+|       | Gray count two cycles after its pending  |          | CRD_RECLAIM, so a lone port can    | port load. No run covers the   |
+|       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 28         | one-port load at four lanes.   |
+|       | entry serves one message per 88.1 ns     |          | entries, and at L = 2 a port needs |                                |
+|       | loop. A lone port at the one-port load   |          | at most 13.8 (specification 7.3).  |                                |
+|       | of L = 4 needs 25.6 entries per window.  |          |                                    |                                |
+|       | With the pool held at CRD_RECLAIM, F = 4 |          |                                    |                                |
+|       | leaves 25.3, which would hold the port   |          |                                    |                                |
+|       | to about 99% of line rate.               |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| R17   | The Gray counts restart two cycles after | Serious  | WAIT lasts at least 6 cycles,      | +test=resets (link reset       |
+|       | the credit flush starts. A WAIT of 4     |          | which keeps hold_p 5 core cycles   | sweeps, credits checked at     |
+|       | cycles would release hold_p 3 core       |          | after the restart (specification   | quiescence)                    |
+|       | cycles after the restart, and the link   |          | 10.2).                             |                                |
+|       | side could load crd_msg 3.41 ns after    |          |                                    |                                |
+|       | it, before its synchronizers hold the    |          |                                    |                                |
+|       | restarted counts (3.84 ns). The partner  |          |                                    |                                |
+|       | would then see credits from before the   |          |                                    |                                |
+|       | reset.                                   |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| R18   | The core reset reaches each region       | Minor    | The minimum length of core_rst_n   | +test=resets (core reset alone |
+|       | through a register copy, so a closed     |          | is 9 core cycles (specification    | in mid-traffic, all resets     |
+|       | gate is forced open at the second core   |          | 10.3, interface 6). The release    | together). The runs still      |
+|       | edge and the read pointer is reset at    |          | delays of the synchronizers, which | apply 8 cycles.                |
+|       | the third (2.13 ns). Its way to the link |          | are not counted, already covered   |                                |
+|       | side then takes up to 3.84 ns, 5.97 ns   |          | the shortfall.                     |                                |
+|       | in all, which a core reset of 8 cycles   |          |                                    |                                |
+|       | (5.67 ns) does not cover.                |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | C1    | A link reset returns the write pointer   | Serious  | The link reset freezes the Gray    | message model, +test=resets    |
 |       | to the commit target while the crossing  |          | commit pointer and returns the     | (link resets swept over the    |
 |       | commit pointer keeps stepping. Committed |          | write pointer and commit target to | transfer of a frame)           |
@@ -178,10 +209,11 @@ title.
 |       | 1, and the write finds the clock off.    |          | suffice and is margin              | 0 included)                    |
 |       |                                          |          | (specification 9.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| M1    | On a full queue, writes on alternate     | Minor    | Both banks read in a cycle without | +test=queue (full queue        |
-|       | cycles with write priority hold reads to |          | a write, and a four-flit prefetch  | drained while writes come      |
-|       | one every other cycle, so a backlog      |          | buffer drives the port             | every other cycle)             |
-|       | never drains.                            |          | (specification 3.4).               |                                |
+| M1    | On a full queue, writes on alternate     | Minor    | Both banks read in a cycle without | +test=queue (a stalled queue   |
+|       | cycles with write priority hold reads to |          | a write, and a four-flit prefetch  | filled to 127 or 128 entries,  |
+|       | one every other cycle, so a backlog      |          | buffer drives the port             | then drained at 0.99 flits per |
+|       | never drains.                            |          | (specification 3.4).               | cycle while writes come every  |
+|       |                                          |          |                                    | other cycle)                   |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M2    | An 8-DW message fills the bank word and  | Minor    | The source port is kept in flops   | tag checks of every run        |
 |       | leaves no room for the tag's source      |          | per entry and the tag count is     |                                |
@@ -205,9 +237,9 @@ title.
 |       | under a closed gate and repeat it.       |          | (specification 9.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M7    | A beat with more than L messages sends   | Minor    | Crossbar in one stage. A wait for  | +test=order (latency on beats  |
-|       | its second lane group one cycle later,   |          | a lane counts as contention        | with more than L messages).    |
-|       | so the 11-cycle bound holds only if the  |          | (specification 4).                 | The run's latency bound is     |
-|       | first group is written by cycle 10.      |          |                                    | missed at present (section 2). |
+|       | its second lane group one cycle later,   |          | a lane counts as contention        | with more than L messages),    |
+|       | so the 11-cycle bound holds only if the  |          | (specification 4).                 | 17.454 ns against the bound of |
+|       | first group is written by cycle 10.      |          |                                    | 18.453 ns                      |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M8    | All pins of the 64 x 64 macro lie on one | Minor    | The macros are flipped with their  | placement picture and          |
 |       | 28 um edge with wclk and rclk side by    |          | read pins toward the core side,    | partition timing (Run 003:     |
@@ -223,20 +255,19 @@ title.
 2 Results not met
 =================
 
-Two measured results miss their targets at present. They are listed below with
-the run that measures them.
+One measured result misses its target at present. It is listed below with the
+run that measures it.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
-one port, 9-byte messages   394 Gb/s                  238.1 Gb/s at L = 2       not met, the cost of
+one port, 9-byte messages   394 Gb/s                  239.6 Gb/s at L = 2       not met, the cost of
                                                       (+test=port)              L = 2
-latency from the LCRC beat  5 lnk_clk + 17 core_clk   up to 18.822 ns over      missed by 0.18 to
-to agt_valid                (18.453 ns)               four seeds (+test=order)  0.37 ns, open
 ==========================  ========================  ========================  ======================
 
 The one-port figure follows from the choice of L (specification 1 and 5.1).
 Two lanes carry at most two messages per cycle, and a port at line rate with
 9-byte messages brings 3.71. The figure was 400.1 Gb/s at L = 4, so the fixes
-of R1 and R14 work, and only the lane count limits it. The latency bound is the
-one derived in specification section 4, and the miss stands open.
+of R1 and R14 work, and only the lane count limits it. The latency bound of
+specification section 4 is met. The order run measures 17.454 ns with the
+gate open and 17.851 ns with it closed, against 18.453 ns.

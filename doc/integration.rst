@@ -60,7 +60,7 @@ and 3. Note in particular that an agent must take any offered flit without
 waiting for a later one, and that the throughput figures assume a partner
 credit loop of 50 ns outside the block. With two lanes per port, one port holds
 the line rate for a mean message size of 18 bytes or more, and the four ports
-together for 24 bytes or more. One port with 9-byte messages reaches about 238
+together for 24 bytes or more. One port with 9-byte messages reaches about 240
 Gb/s (Silverside-TDX specification, section 5.1).
 
 4 Clocks and resets
@@ -86,7 +86,7 @@ boundary are given here.
 ==============  ====================  ==================================================
 Reset           Minimum length        Requirement
 ==============  ====================  ==================================================
-core_rst_n      8 core_clk cycles     asynchronous assertion, every link partner
+core_rst_n      9 core_clk cycles     asynchronous assertion, every link partner
                                       restarted with it
 lnk_rst_n<p>    4 lnk_clk<p> cycles   asynchronous assertion, the partner's transmitter
                                       of port p restarted with it
@@ -94,8 +94,9 @@ lnk_rst_n<p>    4 lnk_clk<p> cycles   asynchronous assertion, the partner's tran
 
 A core reset resets the link side of every port. The chip must therefore
 restart the transmitter of each partner (sequence 0, credit counts 0) with it,
-for example by asserting all lnk_rst_n<p> together with core_rst_n. The effect
-of each reset is given in the Silverside-TDX interface, section 6.
+for example by asserting all lnk_rst_n<p> together with core_rst_n. The block
+itself leaves the core reset three core cycles after core_rst_n rises. The
+effect of each reset is given in the Silverside-TDX interface, section 6.
 
 A link reset must be held for its minimum length, which keeps the link side in
 reset until the top has taken over the hold. The block catches a shorter pulse

@@ -154,7 +154,8 @@ transmission. A replay does not spend again. Only a message of class 0 to 2, to
 agent 0 to 5, in a coherence TLP, before any PAD and within the payload spends
 a credit. The partner may send such a message while its count of spent credits
 differs from the credit count. The counts rise by at most one per core cycle
-each.
+each. The delay from each event to the count is given in the Silverside-TDX
+specification, section 7.2.
 
 When nothing is in flight, every queue is empty and the counts have settled,
 crd<p>_msg minus the credits spent, modulo 256, equals the entries assigned to
@@ -200,14 +201,30 @@ Address  Name          Bits   Reset   Function
                                       the floor to the pool
 =======  ============  =====  ======  ===================================================
 
-A write takes effect two core cycles after its partition drives it to the top,
-because the top registers it at its edge first. A change of AGT_ENABLE applies
-to messages by the cycle in which the partition walks them. It
-applies to each message whose frame starts at rx 100 core cycles or more after
-the ack of the configuration frame, and messages sent earlier may see either
-value. Flits already announced or in a queue are not affected. A change of
-CRD_WINDOW or CRD_RECLAIM applies to the next growth or take. A region's gate
-closes after the larger of 1 and GATE_HOLDOFF idle cycles.
+The top registers each write at its edge and then in the register itself.
+The new value reaches the logic that uses it in the cycles of the next table,
+counted from the cycle n in which the partition drives the write on cfg_valid.
+
+============  ==========================  ==============================================
+Register      First cycle with new value  Where it acts
+============  ==========================  ==============================================
+AGT_ENABLE    n + 4                       agt_enable of every partition, for messages
+                                          walked in that cycle or later
+GATE_HOLDOFF  n + 3                       holdoff compare beside each clock gate
+CRD_WINDOW    n + 2                       growth decision of the credit accounting
+CRD_RECLAIM   n + 2                       reclaim decision at a take
+============  ==========================  ==============================================
+
+A change of AGT_ENABLE applies to messages by the cycle in which the partition
+walks them. It applies to each message whose frame starts at rx 100 core cycles
+or more after the ack of the configuration frame, and messages sent earlier may
+see either value. The rule holds when the sending port's core side has read
+every earlier beat by the ack and the configuration frame's last beat holds no
+start of a later frame. It then leaves more than 20 core cycles of margin for a
+configuration frame of 134 DWs. Flits already announced or in a queue are not
+affected. A change of CRD_WINDOW or CRD_RECLAIM applies to the next growth or
+take. A region's gate closes after the larger of 1 and GATE_HOLDOFF idle
+cycles.
 
 5 Requests that meet
 ====================
@@ -265,7 +282,7 @@ section 10.3. The effect of each reset alone is given here.
 ==================  ===============  ===========================================================
 Reset               Minimum length   Effect
 ==================  ===============  ===========================================================
-core_rst_n          8 core_clk       the whole block: queues emptied, registers, credit
+core_rst_n          9 core_clk       the whole block: queues emptied, registers, credit
                     cycles           accounting and tag counts to their reset values, and the
                                      link side of every port reset as by a link reset, with
                                      its pointers and unread beats cleared
@@ -293,7 +310,7 @@ was acked. Flits already granted reach their queues, and flits in a queue stay
 and are delivered. The sequence starts within four core cycles of the pin's
 fall. The link side stays in reset until the flush is done and the request has
 cleared. This is about five core cycles after lnk_rst_n<p> rises, and no
-earlier than 6 core cycles after the flush starts. crd<p>_beat then follows
+earlier than 8 core cycles after the flush starts. crd<p>_beat then follows
 section 2.3 from a beat count of 0, which gives 64 once the buffer is empty.
 The message counts rise to the free part of port p's floor, F minus the flits
 of (p, a, c) still queued.
@@ -304,8 +321,10 @@ side can run for a few cycles between the pulse and the top's hold.
 
 A core reset also resets the link side of every port. Each partner must restart
 its link with it (sequence 0, beat and message counts from 0), as after a link
-reset. After the core reset crd<p>_beat reads 64 and each message count rises
-to F.
+reset. The block enters the reset at the first core edge after core_rst_n
+falls, agt<a>_valid aside, and leaves it at the third core edge after
+core_rst_n rises. After the core reset crd<p>_beat reads 64 and each message
+count rises to F.
 
 The first access after a reset is allowed in the first cycle after it ends. An
 agent may assert ready at once. A partner may send its first beat in the first
@@ -326,8 +345,8 @@ Port           Dir  Width  Function
 core_clk       in   1      gated core clock from the top
 lnk_clk        in   1      link clock of the port
 scan_clk       in   1      scan shift clock
-core_rst_n     in   1      the top's synchronized core reset, synchronous to
-                           core_clk
+core_rst_n     in   1      a register copy of the top's synchronized core
+                           reset, synchronous to core_clk
 lnk_rst_n      in   1      link reset, asynchronous, low while the link side
                            must be held
 scan_mode      in   1      scan mode
@@ -349,14 +368,17 @@ Port           Dir  Width      Clock       Function
 crd_gray       in   144        core_clk    Gray credit counts, bits 8(3a+c)+7 to
                                            8(3a+c), synchronized into lnk_clk here
 flush          in   1          core_clk    synchronous flush of the core side, 2 cycles
-agt_enable     in   6          core_clk    agent enable mask
+agt_enable     in   6          core_clk    agent enable mask, two cycles behind the
+                                           top's AGT_ENABLE register
 ann_valid      out  2          core_clk    announcement per lane, registered at the end
                                            of cycle 3
 ann_agent      out  6          core_clk    agent of the announcement
 ann_class      out  4          core_clk    class of the announcement
 ann_drop       out  2          core_clk    1 for a drop with its credit returned, 0 for
                                            a flit that waits in the lane buffer
-gnt_valid      in   2          core_clk    grant per lane bus, in cycle 7
+gnt_valid      in   2          core_clk    grant per lane bus, in cycle 7, from the
+                                           top's transport register through the
+                                           lane sort
 gnt_agent      in   6          core_clk    agent of the grant
 lane_flit      out  512        core_clk    flit per lane bus, registered, valid in the
                                            cycle after the grant

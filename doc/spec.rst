@@ -62,8 +62,8 @@ and 75,029 at the top (354,257 in all).
 
 The choice costs one throughput target. Two lanes hold the line rate of one
 port only for messages of 18 bytes or more (section 5.1). The one-port figure
-at 9 bytes is therefore not met, and the one-port run reaches 238.1 Gb/s
-against 394 Gb/s. The four-port figure at 24 bytes is met with 398.6 Gb/s.
+at 9 bytes is therefore not met, and the one-port run reaches 239.6 Gb/s
+against 394 Gb/s. The four-port figure at 24 bytes is met with 399.7 Gb/s.
 
 2 Formats
 =========
@@ -179,7 +179,9 @@ agent 6 or 7, reserved class, truncated     dropped      none (it held none)
 ==========================================  ===========  ==========================
 
 An agent is enabled when its bit of AGT_ENABLE is 1. The partition samples the
-mask in the walk cycle of the message (cycle 3 in section 4).
+mask in the walk cycle of the message (cycle 3 in section 4). The mask reaches
+every partition through two registers, so a partition sees a change two cycles
+after the top's register takes it.
 
 2.6 Flit and tag
 ----------------
@@ -345,8 +347,9 @@ Cycle  Partition                                        Top
 3      walk, announcement registered at end of cycle
 4      crossbar, flit written to the lane buffer        announcement in transit, top-edge register loaded
 5                                                       allocator, grant register loaded
-6                                                       grant transport register loaded
-7      grant arrives, lane buffer read, lane_flit
+6                                                       grant in transit, transport register loaded at the
+                                                        partition's edge
+7      grant arrives, lane buffer read, lane_flit       lane sort of the grants onto lane buses
        register loaded
 8      lane_flit in transit                             west or east merge, registered at the region end
 9                                                       2:1 select, registered beside the queue's banks
@@ -380,9 +383,9 @@ bank read, prefetch and agt registers                  3 core_clk
 The bound holds only when the beat with the LCRC DW holds no start of a later
 frame, because such a beat is committed with that frame (section 3.2).
 
-The bound is not met at present. The order run of the testbench measures up to
-18.822 ns over four seeds with the gates open and no contention, 0.18 to 0.37
-ns above the 18.453 ns of the bound, and the item stands open.
+The order run of the testbench measures up to 17.454 ns with the gate open and
+17.851 ns for a frame that finds the partition's gate closed, over four seeds.
+Both are within the 18.453 ns of the bound.
 
 5 Throughput
 ============
@@ -431,13 +434,13 @@ ports.
 
 The testbench measures both loads at L = 2 with the 50 ns partner loop of
 section 7.3. Its workload run and port run give the figures below, taken at the
-worst port.
+worst port with seed 1.
 
 =================================  ==========  ============  ==========
 Load                               Goal        Measured      Result
 =================================  ==========  ============  ==========
-four ports, 24-byte mean           394 Gb/s    398.6 Gb/s    met
-one port, 9-byte mean              394 Gb/s    238.1 Gb/s    not met
+four ports, 24-byte mean           394 Gb/s    399.7 Gb/s    met
+one port, 9-byte mean              394 Gb/s    239.6 Gb/s    not met
 =================================  ==========  ============  ==========
 
 The one-port figure falls short because two lanes carry too few messages of 9
@@ -562,69 +565,110 @@ Growth is spread over three cycles. The round robin picks among the arrivals,
 the pick is checked against CRD_WINDOW and the pool, and the entry then grows.
 An entry that grows cannot grow again in the next cycle, because its count
 does not yet show the first growth. Drop credits wait one cycle in a register,
-and entries freed by a flush reach the pool two cycles late. Each of these
-delays holds a credit or an entry back and never gives one early.
+and entries freed by a flush reach the pool two cycles late. Takes come from a
+register beside each queue and are registered again beside the counters. Each
+of these delays holds a credit or an entry back and never gives one early.
 
 Credits reach the partner through a pending count for each (p, a, c). The
-pending count drains one credit per core cycle into a binary count, whose
-registered Gray code crosses into the port's link clock. The Gray code changes
-by at most one bit per cycle, however many drops, takes and growths arrive
-together. The partner spends a message credit on the first transmission of a
-message only, because a replay sends a message that the block has not yet
-counted.
+pending count drains one credit per core cycle. The Gray counts of each port
+sit at its partition's edge, and the drain strobes reach them through two
+registers, so each Gray count follows its pending count exactly two cycles
+late. It changes by at most one bit per cycle, however many drops, takes and
+growths arrive together. The credit flush of a port reaches its Gray counts
+through the same two registers and clears them two cycles after the flush
+starts, after the last drain before the flush and ahead of the first drain
+after it.
+
+The next table gives the cycle in which the Gray count steps for each event,
+for a pending count that was empty. Cycle numbers are those of section 4 for an
+announcement, and t is the cycle in which the agent takes a flit. crd<p>_msg
+follows up to three ``lnk_clk`` edges later.
+
+==================================  ========================  ====================
+Event                               Event cycle               Gray count steps
+==================================  ========================  ====================
+growth on an announcement           announcement, end of 3    end of cycle 10
+drop announcement                   announcement, end of 3    end of cycle 9
+agent take                          transfer in cycle t       end of cycle t + 5
+==================================  ========================  ====================
+
+The partner spends a message credit on the first transmission of a message
+only, because a replay sends a message that the block has not yet counted.
 
 7.3 Partner loop and floor
 --------------------------
 
 The throughput figures assume a partner loop of 50 ns outside the block, from a
-crd change at the port to the first beat at rx that uses it. The block adds the
-loop items below for a credit given on announcement.
+crd change at the port to the first beat at rx that uses it. An entry serves
+one message per loop, from the credit that it gives, through the partner and
+the block, to the take of the message that spends it and back to the Gray
+count. The block adds the loop items below for a credit given at a take.
 
-====================================================  ==========
-Item                                                  Time
-====================================================  ==========
-rest of the frame after the message (8 beats)         10.2 ns
-rx register and LCRC pipeline (3 lnk_clk)             3.8 ns
-commit step and commit pointer synchronizer           3.4 ns
-read to announcement, growth and Gray (8 core_clk)    5.7 ns
-synchronizer, decode register and phase (5 lnk_clk)   6.4 ns
-Total inside the block                                29.6 ns
-====================================================  ==========
+=====================================================  ==========
+Item                                                   Time
+=====================================================  ==========
+rest of the frame after the message (8 beats)          10.2 ns
+rx register and LCRC pipeline (3 lnk_clk)              3.8 ns
+commit step and commit pointer synchronizer            3.4 ns
+read to take and take to Gray count (20 core_clk)      14.2 ns
+synchronizer, decode register and phase (5 lnk_clk)    6.4 ns
+Total inside the block                                 38.1 ns
+=====================================================  ==========
 
-The loop time T is therefore about 80 ns. A window of W credits carries W/T
+The 20 core cycles are the 11 from the read to the bank write, 3 to
+agt<a>_valid and the 6 of section 7.2 from the take to the Gray count. A
+credit given by growth at an announcement reaches the partner 9 cycles sooner,
+but its entry stays assigned from the growth until the reclaim at the take of
+the message that spends it, which takes as long.
+
+The loop time T is therefore about 88 ns. A window of W entries carries W/T
 messages per nanosecond for one (p, a, c). The one-port load brings 5.23
 messages per ns over 18 agents and classes, or 0.29 per ns for each, and needs
-W = 23.1. The four-port load brings 0.109 per ns for each (p, a, c) and needs
-W = 8.7.
+W = 25.6. The four-port load brings 0.109 per ns for each (p, a, c) and needs
+W = 9.6.
 
 A lone port that sends to all three classes of a queue draws on the pool until
-it falls below CRD_RECLAIM (R). Each of its windows then holds about
+it falls below CRD_RECLAIM (R). If the pool then stays at R, each of its
+windows holds about
 
     F + (128 - 12F - R) / 3
 
-entries. The lone port keeps its rate when this is at least 23.1, which gives
+entries. The lone port keeps its rate when this is at least 25.6, which gives
 
-    F <= (128 - R - 3 x 23.1) / 9 = 4.7    (R = 16)
+    F <= (128 - R - 3 x 25.6) / 9 = 3.9    (R = 16)
 
-F = 4 is the largest floor that meets it. A larger floor would leave too little
-pool for a lone port. The floor also sets the rate that a port keeps when the
-pool is taken, F/T = 0.05 messages per ns for each (p, a, c), and the speed at
-which a starting window grows.
+F = 4 does not meet this rule. Its windows hold 25.3 entries against the 25.6
+needed, which would hold a lone port at the one-port load to about 99% of the
+line rate. The rule is conservative, because growth goes on while the pool
+holds any entry, and only takes below R return entries to the pool. A lone port
+can therefore hold up to CRD_WINDOW = 28 entries per window, against at most
+(128 - 9F)/3 = 30.7 that the other ports' floors leave. The one-port load needs
+the 25.6 entries only at L = 4. At the chosen L = 2 a port carries at most 2
+messages per cycle, 0.157 per ns for each (p, a, c), which needs 13.8 entries,
+so the floor does not limit the built design. A larger floor would leave too
+little pool for a lone port. The floor also sets the rate that a port keeps
+when the pool is taken, F/T = 0.045 messages per ns for each (p, a, c), and the
+speed at which a starting window grows.
 
-When all four ports send, each (p, a, c) of a queue holds about
-F + (80 - R)/12 = 9.3 entries against the 8.7 needed. Window growth works as a
-doubling per loop, because each announced message returns one credit at once
-and another at the take, up to CRD_WINDOW.
+When all four ports send and the pool stays at R, each (p, a, c) of a queue
+holds about F + (80 - R)/12 = 9.3 entries against the 9.6 needed. This
+estimate is 0.3 entries short, and it is conservative for the same reason. The
+workload run measures 399.7 Gb/s at the worst port (section 5.1). Window growth works as a doubling per loop, because each announced
+message returns one credit at once and another at the take, up to CRD_WINDOW.
 
 7.4 Window and reclaim settings
 -------------------------------
 
-CRD_WINDOW resets to 28, which covers the 23.1 entries of the one-port load
-with 4.9 entries to spare. CRD_RECLAIM resets to 16. Below that pool level,
+CRD_WINDOW resets to 28, which covers the 25.6 entries of the one-port load
+with 2.4 entries to spare. CRD_RECLAIM resets to 16. Below that pool level,
 takes return entries above the floor to the pool instead of to the partner. The
 pool is then shared out again when another port starts sending. Lowering
 CRD_WINDOW stops growth only. Entries already assigned above it stay until they
-are reclaimed.
+are reclaimed. A queue whose agent stops can end with one entry left in the
+pool, because growth does not take the last entry in the cycle after another
+growth, and no later announcement comes once the partners' credits are spent.
+The queue run of the testbench fills such a queue to 127 of its 128 entries
+with seed 1 and to 128 with seeds 2 to 4.
 
 8 Allocator and grant timing
 ============================
@@ -644,8 +688,13 @@ returns to IDLE (section 10.2).
 
 A grant is registered at the end of cycle 5 and the bank write of its flit
 follows at the end of cycle 10. The grant-to-write delay is 5 cycles for all
-ports. A grant also counts into an in-flight counter beside its queue's clock
-gate, which keeps the queue awake until the write (section 9.2).
+ports. Each port's grant transport register sits at its partition's edge and
+holds the port's grants by agent, as the allocator leaves them. The lane sort
+that places them on lane buses 0 to n-1 follows the register beside the
+partition's pins, so gnt_valid and gnt_agent reach the partition in cycle 7
+through that logic and not straight from a register. A grant also counts into
+an in-flight counter beside its queue's clock gate, which keeps the queue awake
+until the write (section 9.2).
 
 9 Clocks
 ========
@@ -680,9 +729,13 @@ Each gate's enable is one gate level from registers:
 
 ``close_q`` is set when the region has been idle for at least the larger of 1
 and GATE_HOLDOFF cycles, and clears in the cycle after the region stops being
-idle. ``force_q`` is set during a core reset for all ten gates and during the
-flush of port p for that partition's gate. The regions are idle under these
-conditions:
+idle. Each region compares its idle count with its own copy of GATE_HOLDOFF,
+which is loaded one cycle after the register, so that the compare sees only
+registers beside the gate. ``force_q`` is set during a core reset for all ten
+gates, from the second core edge after core_rst_n asserts (section 10.1), and
+during the flush of port p for that partition's gate. The registers of each
+region are reset by that region's copy of the core reset. The regions are idle
+under these conditions:
 
 - A partition is idle when it has no unread committed beat, an empty window, no
   message in the walk or crossbar stages, an empty lane buffer and no
@@ -764,22 +817,31 @@ Each reset asserts asynchronously and deasserts through ``tdx_rst_sync``, two
 flops with asynchronous reset, in the domain that it serves. Scan mode holds
 the resets deasserted. All other flops have a synchronous reset or none.
 
-``core_rst_n`` resets the whole block. The top's synchronized core reset is the
-partition's ``core_rst_n`` and, through a second synchronizer in each
-partition, the full reset of its link side, which alone resets the pointers and
-beat markers. While it is asserted, all ten gate enables are forced on so that
-the synchronous resets see clock edges. Each agt<a>_valid is its output
-register ANDed with the output of a core reset synchronizer of its own, so it
-falls as soon as ``core_rst_n`` asserts, before a gated edge has cleared the
-register.
+``core_rst_n`` resets the whole block. Its synchronizer in the top feeds one
+register copy per region, which the layout places in that region: one at each
+partition's edge, one for each port's logic at the end of the top region on
+that port's side, one at each queue and one at the centre. Every region
+therefore enters reset at the first core edge after ``core_rst_n`` asserts, and
+all leave it together at the third core edge after it rises. The copy at a
+partition's edge is the partition's ``core_rst_n`` and, through a second
+synchronizer in each partition, the full reset of its link side, which alone
+resets the pointers and beat markers. While the reset is asserted, all ten gate
+enables are forced on so that the synchronous resets see clock edges. The gate
+registers take the forced value at the second core edge, and a closed region
+sees its first edge under reset at the third. Each agt<a>_valid is its output
+register ANDed with the output of a core reset synchronizer beside its queue,
+so it falls as soon as ``core_rst_n`` asserts, before a gated edge has cleared
+the register.
 
 ``lnk_rst_n<p>`` resets the link side of port p and starts the port control
 sequence below. The partition's link reset is
 
-    lnk_rst_n = lnk_rst_n<p> & core_rst_n & !hold_p
+    lnk_rst_n = lnk_rst_n<p> & core_rst_n_p & !hold_p
 
-where hold_p comes from the port control. hold_p is set by the core reset and
-cleared in the cycle after the core reset ends.
+where core_rst_n_p is the core reset copy of port p's logic and hold_p comes
+from the port control. The core reset therefore reaches the link side one core
+edge after the pin. hold_p is set by the core reset and cleared in the cycle
+after the reset copies release.
 
 10.2 Link reset sequence
 ------------------------
@@ -796,11 +858,11 @@ State    Action
 IDLE     hold_p = 0, waits for the request
 STOP     hold_p = 1, no grants to port p, waits 6 cycles, then waits for
          the credit flush turn, which goes to one port per cycle, lowest
-         port first
+         port first, and is decided a cycle ahead
 FLUSH    2 cycles, flush to the partition with its gate forced on,
          allocator counts of port p cleared in both cycles, credit flush
          in the first (section 7.2), no grants to port p
-WAIT     at least 4 cycles, then holds until the request is 0 and returns
+WAIT     at least 6 cycles, then holds until the request is 0 and returns
          to IDLE, no grants to port p
 =======  ===============================================================
 
@@ -829,13 +891,15 @@ and discarded otherwise. Flits of port p already in a queue stay and are
 delivered.
 
 The credit flush restarts the Gray counts of port p at the end of the first
-flush cycle, while its link side is held. The link side must not load crd_msg
-before its synchronizers hold the restarted counts, which takes up to three
-``lnk_clk`` edges (3.84 ns). The second flush cycle and at least 4 WAIT cycles
-put the release of hold_p at least 5 core cycles (3.55 ns) after the restart,
-and the two-edge release synchronizer of the link side adds at least one
-``lnk_clk`` cycle (1.28 ns). The first load therefore comes at least 4.83 ns
-after the restart, 0.99 ns more than needed.
+WAIT cycle, two cycles after the first flush cycle (section 7.2), while its
+link side is held. The link side must not load crd_msg before its
+synchronizers hold the restarted counts, which takes up to three ``lnk_clk``
+edges (3.84 ns). The remaining WAIT cycles put the release of hold_p at least 5
+core cycles (3.55 ns) after the restart, and the two-edge release synchronizer
+of the link side adds at least one ``lnk_clk`` cycle (1.28 ns). The first load
+therefore comes at least 4.83 ns after the restart, 0.99 ns more than needed.
+The port's hold and flush reach the partition from copies at its edge, which
+change in the same cycles as the port control's own registers.
 
 10.3 Minimum lengths
 --------------------
@@ -847,21 +911,25 @@ released. The release delays of the synchronizers only add margin and are not
 counted.
 
 A crossing takes up to three edges of the receiving clock, one that may miss
-the change and the two synchronizer flops. For ``core_rst_n`` the longest chain
-is the read pointer. It is reset at the first gated edge, the second core edge
-(1.42 ns), and then needs up to three ``lnk_clk`` edges (3.84 ns) to reach the
-link side. The chains are listed here.
+the change and the two synchronizer flops. The core reset reaches every region
+through its register copy one core edge after the pin (section 10.1). For
+``core_rst_n`` the longest chain is the read pointer. It is reset at the first
+gated edge, the third core edge (2.13 ns), and then needs up to three
+``lnk_clk`` edges (3.84 ns) to reach the link side. The Gray counts are reset
+at the second core edge. The link side's full reset asserts with the
+partition's copy, and the commit pointer is reset at the next ``lnk_clk``
+edge. The chains are listed here.
 
 =============================================  ========
 Chain                                          ns
 =============================================  ========
-read pointer to the link side                  5.26
-credit Gray counts to the link side            4.55
-commit pointer and wake to the core side       3.41
-forced gate and first gated edge               1.42
+read pointer to the link side                  5.97
+credit Gray counts to the link side            5.26
+commit pointer and wake to the core side       4.12
+forced gate and first gated edge               2.13
 =============================================  ========
 
-The minimum length of ``core_rst_n`` is 8 core cycles (5.67 ns), 0.41 ns more
+The minimum length of ``core_rst_n`` is 9 core cycles (6.38 ns), 0.41 ns more
 than the longest chain.
 
 For ``lnk_rst_n<p>`` the pin resets the partition's link side directly. The
@@ -1052,7 +1120,7 @@ lane-buffer slots           3         per port, below 5L + 4, so the walk
                                       stalls
 queue entries               2         shared by both ports
 grant to write              5         register stages, as in the design
-stop wait, flush            5, 2      cycles
+stop, flush, least wait     6, 2, 6   cycles, as in the design
 GATE_HOLDOFF                0, 1      both from reset
 ==========================  ========  ========================================
 
@@ -1074,9 +1142,10 @@ The models leave the following out:
 
 The message model rolls back every frame behind a failed one, as the plan did.
 The design keeps a frame that starts in the last beat of a failed frame (section
-3.2), and that case is not covered by the model. The grant model's stop
-wait of 5 cycles covers the grant-to-write delay. The design waits one cycle
-more for the credit count, which the grant model does not hold.
+3.2), and that case is not covered by the model. The grant model holds the stop
+from STOP until IDLE and the cycle counts of the sequence as built. Its stop
+wait of 6 cycles is one more than its write needs, because the cycle in which
+the design counts the write for the credit flush is not in the model.
 
 14.2 Results
 ------------
@@ -1088,7 +1157,7 @@ threads, and the times vary with the load on the machine.
 Model         States      Rules fired    Time (s)    Deadlock check
 ============  ==========  =============  ==========  ==========================
 tdx_msg       5,104,304   33,534,884     108 to 136  liveness and stuck states
-tdx_grant     1,641,390   5,734,274      116 to 120  local bounds and stuck
+tdx_grant     2,227,334   7,979,416      163 to 174  local bounds and stuck
                                                      states
 ============  ==========  =============  ==========  ==========================
 

@@ -14,8 +14,9 @@ const
   QDEPTH       : 2;                -- entries per queue
   STAGES       : 5;                -- grant register (end of 5) to the write (end of 10)
   READ_STAGE   : 2;                -- grant reaches the partition in cycle 7
-  STOP_CYCLES  : 5;
+  STOP_CYCLES  : 6;                -- grant to write, and the write counted
   FLUSH_CYCLES : 2;
+  WAIT_CYCLES  : 6;                -- least WAIT before the hold drops
   HOLDOFF_MAX  : 1;
 
 type
@@ -133,9 +134,10 @@ begin
   return n;
 end;
 
+-- the stop holds from STOP until the sequence returns to IDLE
 function Granting(p: Port): boolean;
 begin
-  return p != 0 | reset_state = IDLE | reset_state = WAIT;
+  return p != 0 | reset_state = IDLE;
 end;
 
 -- after its flush the port has nothing to walk until its link is up again
@@ -348,8 +350,11 @@ begin
       reset_count := 0;
     end;
   case WAIT:
-    if !reset_sync[1] then
+    if reset_count < WAIT_CYCLES - 1 then
+      reset_count := reset_count + 1;
+    elsif !reset_sync[1] then
       reset_state := IDLE;
+      reset_count := 0;
     end;
   end;
   reset_sync[1] := reset_sync[0];
