@@ -39,20 +39,20 @@ module tdx_queue import tdx_pkg::*; (
   // A write takes its bank for the cycle. The other bank reads if it holds
   // the next flit, and without a write both banks read. The schedule uses
   // only registered counts, so agt_ready stays off the bank pins.
-  logic [IW:0]   write_ptr_q;
-  logic [IW:0]   read_ptr_q;
-  logic [IW:0]   stored_q;
-  logic          stored_one_q;
-  logic          stored_two_q;
-  logic [2:0]    room_q;
-  logic          write_bank;
-  logic          read_first;
-  logic          read_second;
-  logic [1:0]    fetch;
+  logic [IW:0]      write_ptr_q;
+  logic [IW:0]      read_ptr_q;
+  logic [IW:0]      stored_q;
+  logic             stored_one_q;
+  logic             stored_two_q;
+  logic [DEPTH-1:0] room_q;
+  logic             write_bank;
+  logic             read_first;
+  logic             read_second;
+  logic [1:0]       fetch;
 
   assign write_bank  = write_ptr_q[0];
-  assign read_first  = stored_one_q && room_q != '0 && !(write_valid && write_bank == read_ptr_q[0]);
-  assign read_second = read_first && stored_two_q && room_q > 3'd1 && !write_valid;
+  assign read_first  = stored_one_q && room_q[0] && !(write_valid && write_bank == read_ptr_q[0]);
+  assign read_second = read_first && stored_two_q && room_q[1] && !write_valid;
   assign fetch       = 2'(read_first) + 2'(read_second);
 
   // Input register beside the banks, so the bank pins see only local wires
@@ -121,14 +121,20 @@ module tdx_queue import tdx_pkg::*; (
     fetch_slot_q <= read_ptr_q[SW-1:0];
   end
 
-  // Prefetch entries held or on their way, counted against DEPTH
+  // Free prefetch entries, of DEPTH, as a thermometer code (bit i: more than
+  // i free). A fetch shifts it down and a take shifts it up, so agt_ready
+  // only picks one of two shifted copies and stays out of an adder.
+  logic [DEPTH-1:0] room_fetched;
+
+  assign room_fetched = room_q >> fetch;
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      room_q <= 3'(DEPTH);
+      room_q <= '1;
     end else if (out_valid_q && agt_ready) begin
-      room_q <= room_q - 3'(fetch) + 3'd1;
+      room_q <= {room_fetched[DEPTH-2:0], 1'b1};
     end else begin
-      room_q <= room_q - 3'(fetch);
+      room_q <= room_fetched;
     end
   end
 
@@ -292,9 +298,15 @@ module tdx_queue import tdx_pkg::*; (
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start state can hold any count, so the check waits for the
+  // first reset
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (rst_n && write_valid) begin
-      assert (stored_q + (IW+1)'(DEPTH) - (IW+1)'(room_q) < (IW+1)'(QDEPTH))
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && write_valid) begin
+      assert (stored_q + (IW+1)'(DEPTH) - (IW+1)'($countones(room_q)) < (IW+1)'(QDEPTH))
         else $error("agent queue overflow");
     end
   end
