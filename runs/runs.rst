@@ -21,4 +21,7 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 003  tdx_port  placement  -8.9        -0.03      -9.3      n/a       n/a    11,790        partition meets the placed target
 003  tdx_top   placement  -557.2      -153.2     -1.7      4,534     n/a    14,696        reset distribution must be
                                                                                           pipelined
+004  tdx_port  final      +3.9        0.0        +13.7     0 short   0      12,335        partition routes clean; first whole
+                                                                                          sign-off, misses from scan and one
+                                                                                          check that fired before reset
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
