@@ -62,11 +62,12 @@ foreach inst [$block getInsts] {
 
       lassign [edge_strip $place $::floorplan(partition_size) $::floorplan(bank_halo) 9.72] x0 x1
       set side [expr { [lindex $place 2] eq "MY" ? $x1 : $x0 }]
-      # The allocator's fresh flag goes to the top region's side of the
-      # crossing (edges.tcl).
+      # The fresh flags go beside their readers (edges.tcl): the allocator's
+      # to the top region's side of the crossing, the configuration decode's
+      # level with the partition's configuration pins.
       set targets {}
       foreach register [registers_named $block [list "u_clk_ctl.g_region\[$port\]."]] {
-        if { ![string match {*.g_fresh.fresh_q*} [plain_name $register]] } {
+        if { ![string match {*.g_fresh.*} [plain_name $register]] } {
           lappend targets [list $register $side [microns $pin_y]]
         }
       }

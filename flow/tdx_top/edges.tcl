@@ -75,7 +75,8 @@ set partitions [lsort -dictionary $partitions]
 # register, the allocator's fresh flag and the link reset hold) sits on the
 # top region's side of that crossing instead, in the inner partition's
 # strip, with a reset copy of its own. Registers that also feed logic of
-# their own are found by name.
+# their own are found by name, and so is the configuration decode's fresh
+# flag, which stands level with cfg_valid.
 lassign $::floorplan(region) region_x0 region_y0 region_x1 region_y1
 set west_strip [list [expr { $region_x0 + $halo }] [expr { $region_x0 + $halo + 9.72 }]]
 set east_strip [list [expr { $region_x1 - $halo - 9.72 }] [expr { $region_x1 - $halo }]]
@@ -103,6 +104,7 @@ foreach name $partitions place $::floorplan(partition_places) {
       "part_rst_q\[$port\]"                        core_rst_n         edge \
       "g_port_ctl\[$port\].u_port_ctl.edge_"        flush              edge \
       "g_edge\[$port\].agt_enable_q"                "agt_enable\[0\]" edge \
+      "u_clk_ctl.g_region\[$port\].g_fresh.edge_"    cfg_valid          edge \
       "u_switch.g_port\[$port\].edge_grant_q"       "gnt_valid\[0\]"  edge \
       "u_credit.g_port\[$port\].step_q"             "crd_gray\[0\]"   spread \
       "u_credit.g_port\[$port\].restart_q"          "crd_gray\[0\]"   spread \
@@ -207,6 +209,13 @@ foreach span $::floorplan(queue_spans) {
 set entry  [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set centre [ord::dbu_to_microns [expr { ([$entry xMin] + [$entry xMax]) / 2 }]]
 set targets [lmap inst [registers_named $block [list centre_rst_q]] { list $inst $centre 20.0 }]
+fix_in_strip $block $targets [expr { $centre - 15.0 }] [expr { $centre + 15.0 }]
+
+# The synchronizer sits there as well, level with the partitions' core_rst_n
+# pins, so that its way to the far partitions' copies runs straight along
+# the block and not over from the banks.
+set reset_y [ord::dbu_to_microns [lindex [[[$block findInst [lindex $partitions 0]] findITerm core_rst_n] getAvgXY] 2]]
+set targets [lmap inst [registers_named $block [list u_rst_sync.]] { list $inst $centre $reset_y }]
 fix_in_strip $block $targets [expr { $centre - 15.0 }] [expr { $centre + 15.0 }]
 
 # Each port's sequence sits on its partition's side of the centre, 40 um out

@@ -1,6 +1,10 @@
 # ==========================================================================
-# ports.tcl: port buffers back beside their pins
+# ports.tcl: port buffers back to their pins, then setup repair
 # ==========================================================================
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
 
 # The strips between the block edge and the partitions are thinner than a
 # placement bin, so global placement spreads the port buffers there over the
@@ -44,3 +48,16 @@ foreach port [$block getBTerms] {
   incr moved
 }
 utl::info FLW 940 "ports: $moved port buffers moved to their pins"
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Every wire between a far partition and the top region crosses the inner
+# partition, where no repeater can stand, on its way of about 400 um to the
+# centre. The repair before detailed placement buffers for slew alone, with
+# small buffers, which left such paths up to 115 ps short. Setup is repaired
+# here, on the wires of global placement, before the cells are legalized.
+estimate_parasitics -placement
+repair_design_helper
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose

@@ -449,12 +449,18 @@ module tdx_delim import tdx_pkg::*; #(
   // Announcements and crossbar controls (registered at the end of the walk)
   // --------------------------------------------------------------------------
 
+  // The partition's pins have a copy of their own, free to sit at the edge,
+  // while the walk's copy stays beside the slot count that reads it.
+  logic [LANES-1:0] ann_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
+      ann_taken <= '0;
       ann_valid <= '0;
       cfg_take  <= 1'b0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
+        ann_taken[k] <= taken[k] && ann_flag[k];
         ann_valid[k] <= taken[k] && ann_flag[k];
       end
       cfg_take <= taken[0] && cfgemit_flag[0];
@@ -481,7 +487,7 @@ module tdx_delim import tdx_pkg::*; #(
   // The enable mask arrives late, so it only meets the decoded agent in the
   // last gate before the drop register, and a kept message's slot need is
   // formed after the registers, out of the walk's loop.
-  assign lane_need = ann_valid & ~ann_drop;
+  assign lane_need = ann_taken & ~ann_drop;
 
   // --------------------------------------------------------------------------
   // Quiet: the walk would repeat its last cycle exactly
