@@ -24,6 +24,6 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 004  tdx_port  final      +3.9        0.0        +13.7     0 short   0      12,335        partition routes clean; first whole
                                                                                           sign-off, misses from scan and one
                                                                                           check that fired before reset
-005  tdx_top   placement  +62.3       0.0        +9.8      0 short   n/a    15,403        setup repair on the global
+005  tdx_top   placement  +62.3       0.0        +9.8      0 short   n/a    15,033        setup repair on the global
                                                                                           placement's wires closes the top
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
