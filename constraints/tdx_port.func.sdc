@@ -53,7 +53,12 @@ set link [at_mean_arrival lnk_clk]
 
 set receive [get_ports {rx_valid rx_sop rx_eop rx_start* rx_end* rx_data*}]
 set_input_delay {*}$link -max 600 $receive
-set_input_delay {*}$link -min 0 $receive
+
+# The partner's beat can change right at the lnk_clk edge at the pin, and the
+# receive registers see that edge a whole link tree later. Their hold is
+# therefore timed from the clock at the pin, so that the delay it needs lies
+# beside them and not in the top's strip under the partition.
+set_input_delay -clock lnk_clk -min 0 $receive
 
 set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg* wake}]
 set_output_delay {*}$link -max 700 $returns
@@ -108,9 +113,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Scan inputs reach only scan muxes, which scan_en holds in this mode
-set_input_delay {*}$core -max 350 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-
-# A scan output only carries the last flop of its chain, which shift mode reads
+# scan_en is low in functional operation, so a scan input selects nothing
+# and is held static, and a scan output carries only the last flop of its
+# chain, which no functional logic reads. The kit's scan flop checks setup
+# at SI whatever its enable holds, so these paths are cut here and timed
+# against scan_clk in shift mode.
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -44,14 +44,27 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 
 # --------------------------------------------------------------------------
-# Ports against scan_clk
+# Scan chains
 # --------------------------------------------------------------------------
 
+# The tester drives every scan input and samples every scan output half a
+# scan_clk period from the edge
 set tester [at_mean_arrival scan_clk]
 
-set inputs [get_ports {core_rst_n lnk_rst_n scan_in* rx_* crd_gray* flush agt_enable* gnt_*}]
+set_input_delay {*}$tester -max 5000 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0 [get_ports scan_in*]
+
+set_output_delay {*}$tester -max 5000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# --------------------------------------------------------------------------
+# Other ports against scan_clk
+# --------------------------------------------------------------------------
+
+set inputs [get_ports {core_rst_n lnk_rst_n rx_* crd_gray* flush agt_enable* gnt_*}]
 set_input_delay {*}$tester -max 5000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 
-set_output_delay {*}$tester -max 5000 [all_outputs]
-set_output_delay {*}$tester -min 0 [all_outputs]
+set outputs [get_ports {ack_* crd_beat* crd_msg* wake ann_* lane_flit* cfg_* idle}]
+set_output_delay {*}$tester -max 5000 $outputs
+set_output_delay {*}$tester -min 0 $outputs

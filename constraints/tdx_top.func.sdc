@@ -117,9 +117,10 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Scan inputs reach only scan muxes, which scan_en holds in this mode
-set_input_delay {*}$core -max 320 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-
-# A scan output only carries the last flop of its chain, which shift mode reads
+# scan_en is low in functional operation, so a scan input selects nothing
+# and is held static, and a scan output carries only the last flop of its
+# chain, which no functional logic reads. The kit's scan flop checks setup
+# at SI whatever its enable holds, so these paths are cut here and timed
+# against scan_clk in shift mode.
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

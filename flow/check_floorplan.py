@@ -230,7 +230,8 @@ def check_scan(checks, block):
     checks.expect(not plain, f"{len(plain)} plain flops not swapped for scan flops, such as {plain[:1]}")
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     open_inputs = sum(1 for inst in scan if inst.findITerm("SI").getNet() is None)
-    print(f"scan flops {len(scan)}, of which {open_inputs} with open scan inputs (chains not stitched yet)")
+    print(f"scan flops {len(scan)}, of which {open_inputs} with open scan inputs")
+    checks.expect(open_inputs == 0, f"{open_inputs} scan flops with an open scan input")
 
 
 # --------------------------------------------------------------------------

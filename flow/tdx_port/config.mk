@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER     = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 1.5
 export PLACE_DENSITY   = 0.62
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
