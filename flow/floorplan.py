@@ -199,7 +199,9 @@ def top_banks(region, height, bank_size, arrangement):
         pair = 2 * bank_width + BANK_PIN_ROOM
         spare = (right - left) - 6 * pair
         step = pair + spare / 6
-        y = snap_down(height - EDGE_NORTH - bank_height, ROW)
+        # The banks' pins lie on M4, so the row goes up to the next M4 track
+        # where the router finds an access point for every pin
+        y = round(snap_up(snap_down(height - EDGE_NORTH - bank_height, ROW), PIN_GRID), 4)
         for queue in range(6):
             x = left + spare / 12 + queue * step
             # pin edges face the shared channel of the queue

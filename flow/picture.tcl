@@ -71,4 +71,20 @@ proc draw_placement { units colours } {
   }
 }
 
-gui::show [list draw_placement $units $colours] false
+# ----------------------------------------------------------------------------
+# Nets drawn over the cells
+# ----------------------------------------------------------------------------
+
+# A routed picture can draw chosen nets, such as the clock trunk, over the
+# cells in the viewer's next highlight colour.
+proc draw_nets { patterns } {
+  foreach pattern $patterns {
+    select -type Net -name $pattern -highlight 8
+  }
+}
+
+set pattern [expr { [info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : "" }]
+gui::show [list apply { { units colours pattern } {
+  draw_nets $pattern
+  draw_placement $units $colours
+} } $units $colours $pattern] false

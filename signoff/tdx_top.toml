@@ -53,13 +53,7 @@ lib  = { slow = "$port/$variant/tdx_port_slow.lib", typical = "$port/$variant/td
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.320]
-driver   = "BUFx2_ASAP7_75t_L"
-
-# Clocks, resets and scan outputs in functional mode: drivers and loads only
+# Clocks, resets and scan ports in functional mode: drivers and loads only
 [[timing.port]]
 name    = "*"
 modes   = ["func"]
@@ -89,72 +83,69 @@ reason = "a partition's wake is a registered link-clock level, synchronized in t
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 
-# Bumps of 16 um on a 40 um pitch in three rows (y = 18.5, 58.5 and 98.5 um),
-# the middle row offset by 20 um, VDD and VSS alternating along each row. Each
-# bump feeds the M9 strap of its rail that runs under it (VDD straps at
-# x = 4 + 16k um, VSS at 12 + 16k um), at its centre and 6 um either side.
+# Bumps on a 40 x 30 um grid centred on the outline, VDD where the row
+# and column numbers add up to an even number. Each bump feeds the M9 straps of
+# its net under its 16 um opening, at its centre and 6 um either side.
+# A bump with no strap of its net under it feeds nothing and is left out.
+# Written by flow/checks/bumps.py from the top's layout.
 [power]
 workload = "test=workload"
 mode     = "func"
 sources.VDD = [
-    ["M9", 20.0, 12.5], ["M9", 20.0, 18.5], ["M9", 20.0, 24.5], ["M9", 100.0, 12.5],
-    ["M9", 100.0, 18.5], ["M9", 100.0, 24.5], ["M9", 180.0, 12.5], ["M9", 180.0, 18.5],
-    ["M9", 180.0, 24.5], ["M9", 260.0, 12.5], ["M9", 260.0, 18.5], ["M9", 260.0, 24.5],
-    ["M9", 340.0, 12.5], ["M9", 340.0, 18.5], ["M9", 340.0, 24.5], ["M9", 420.0, 12.5],
-    ["M9", 420.0, 18.5], ["M9", 420.0, 24.5], ["M9", 500.0, 12.5], ["M9", 500.0, 18.5],
-    ["M9", 500.0, 24.5], ["M9", 580.0, 12.5], ["M9", 580.0, 18.5], ["M9", 580.0, 24.5],
-    ["M9", 660.0, 12.5], ["M9", 660.0, 18.5], ["M9", 660.0, 24.5], ["M9", 740.0, 12.5],
-    ["M9", 740.0, 18.5], ["M9", 740.0, 24.5], ["M9", 820.0, 12.5], ["M9", 820.0, 18.5],
-    ["M9", 820.0, 24.5], ["M9", 900.0, 12.5], ["M9", 900.0, 18.5], ["M9", 900.0, 24.5],
-    ["M9", 36.0, 52.5], ["M9", 36.0, 58.5], ["M9", 36.0, 64.5], ["M9", 116.0, 52.5],
-    ["M9", 116.0, 58.5], ["M9", 116.0, 64.5], ["M9", 196.0, 52.5], ["M9", 196.0, 58.5],
-    ["M9", 196.0, 64.5], ["M9", 276.0, 52.5], ["M9", 276.0, 58.5], ["M9", 276.0, 64.5],
-    ["M9", 356.0, 52.5], ["M9", 356.0, 58.5], ["M9", 356.0, 64.5], ["M9", 436.0, 52.5],
-    ["M9", 436.0, 58.5], ["M9", 436.0, 64.5], ["M9", 516.0, 52.5], ["M9", 516.0, 58.5],
-    ["M9", 516.0, 64.5], ["M9", 596.0, 52.5], ["M9", 596.0, 58.5], ["M9", 596.0, 64.5],
-    ["M9", 676.0, 52.5], ["M9", 676.0, 58.5], ["M9", 676.0, 64.5], ["M9", 756.0, 52.5],
-    ["M9", 756.0, 58.5], ["M9", 756.0, 64.5], ["M9", 836.0, 52.5], ["M9", 836.0, 58.5],
-    ["M9", 836.0, 64.5], ["M9", 20.0, 92.5], ["M9", 20.0, 98.5], ["M9", 20.0, 104.5],
-    ["M9", 100.0, 92.5], ["M9", 100.0, 98.5], ["M9", 100.0, 104.5], ["M9", 180.0, 92.5],
-    ["M9", 180.0, 98.5], ["M9", 180.0, 104.5], ["M9", 260.0, 92.5], ["M9", 260.0, 98.5],
-    ["M9", 260.0, 104.5], ["M9", 340.0, 92.5], ["M9", 340.0, 98.5], ["M9", 340.0, 104.5],
-    ["M9", 420.0, 92.5], ["M9", 420.0, 98.5], ["M9", 420.0, 104.5], ["M9", 500.0, 92.5],
-    ["M9", 500.0, 98.5], ["M9", 500.0, 104.5], ["M9", 580.0, 92.5], ["M9", 580.0, 98.5],
-    ["M9", 580.0, 104.5], ["M9", 660.0, 92.5], ["M9", 660.0, 98.5], ["M9", 660.0, 104.5],
-    ["M9", 740.0, 92.5], ["M9", 740.0, 98.5], ["M9", 740.0, 104.5], ["M9", 820.0, 92.5],
-    ["M9", 820.0, 98.5], ["M9", 820.0, 104.5], ["M9", 900.0, 92.5], ["M9", 900.0, 98.5],
-    ["M9", 900.0, 104.5],
+    ["M9", 11.300, 5.820], ["M9", 11.300, 11.820], ["M9", 11.300, 17.820], ["M9", 173.300, 5.820],
+    ["M9", 173.300, 11.820], ["M9", 173.300, 17.820], ["M9", 335.300, 5.820], ["M9", 335.300, 11.820],
+    ["M9", 335.300, 17.820], ["M9", 497.300, 5.820], ["M9", 497.300, 11.820], ["M9", 497.300, 17.820],
+    ["M9", 659.300, 5.820], ["M9", 659.300, 11.820], ["M9", 659.300, 17.820], ["M9", 886.100, 5.820],
+    ["M9", 886.100, 11.820], ["M9", 886.100, 17.820], ["M9", 1048.100, 5.820], ["M9", 1048.100, 11.820],
+    ["M9", 1048.100, 17.820], ["M9", 205.700, 35.820], ["M9", 205.700, 41.820], ["M9", 205.700, 47.820],
+    ["M9", 367.700, 35.820], ["M9", 367.700, 41.820], ["M9", 367.700, 47.820], ["M9", 529.700, 35.820],
+    ["M9", 529.700, 41.820], ["M9", 529.700, 47.820], ["M9", 691.700, 35.820], ["M9", 691.700, 41.820],
+    ["M9", 691.700, 47.820], ["M9", 853.700, 35.820], ["M9", 853.700, 41.820], ["M9", 853.700, 47.820],
+    ["M9", 1015.700, 35.820], ["M9", 1015.700, 41.820], ["M9", 1015.700, 47.820], ["M9", 11.300, 65.820],
+    ["M9", 11.300, 71.820], ["M9", 11.300, 77.820], ["M9", 173.300, 65.820], ["M9", 173.300, 71.820],
+    ["M9", 173.300, 77.820], ["M9", 335.300, 65.820], ["M9", 335.300, 71.820], ["M9", 335.300, 77.820],
+    ["M9", 497.300, 65.820], ["M9", 497.300, 71.820], ["M9", 497.300, 77.820], ["M9", 659.300, 65.820],
+    ["M9", 659.300, 71.820], ["M9", 659.300, 77.820], ["M9", 886.100, 65.820], ["M9", 886.100, 71.820],
+    ["M9", 886.100, 77.820], ["M9", 1048.100, 65.820], ["M9", 1048.100, 71.820], ["M9", 1048.100, 77.820],
+    ["M9", 205.700, 95.820], ["M9", 205.700, 101.820], ["M9", 205.700, 107.820], ["M9", 367.700, 95.820],
+    ["M9", 367.700, 101.820], ["M9", 367.700, 107.820], ["M9", 529.700, 95.820], ["M9", 529.700, 101.820],
+    ["M9", 529.700, 107.820], ["M9", 691.700, 95.820], ["M9", 691.700, 101.820], ["M9", 691.700, 107.820],
+    ["M9", 853.700, 95.820], ["M9", 853.700, 101.820], ["M9", 853.700, 107.820], ["M9", 1015.700, 95.820],
+    ["M9", 1015.700, 101.820], ["M9", 1015.700, 107.820], ["M9", 11.300, 125.820], ["M9", 11.300, 131.820],
+    ["M9", 11.300, 137.820], ["M9", 173.300, 125.820], ["M9", 173.300, 131.820], ["M9", 173.300, 137.820],
+    ["M9", 335.300, 125.820], ["M9", 335.300, 131.820], ["M9", 335.300, 137.820], ["M9", 497.300, 125.820],
+    ["M9", 497.300, 131.820], ["M9", 497.300, 137.820], ["M9", 659.300, 125.820], ["M9", 659.300, 131.820],
+    ["M9", 659.300, 137.820], ["M9", 886.100, 125.820], ["M9", 886.100, 131.820], ["M9", 886.100, 137.820],
+    ["M9", 1048.100, 125.820], ["M9", 1048.100, 131.820], ["M9", 1048.100, 137.820],
 ]
 sources.VSS = [
-    ["M9", 60.0, 12.5], ["M9", 60.0, 18.5], ["M9", 60.0, 24.5], ["M9", 140.0, 12.5],
-    ["M9", 140.0, 18.5], ["M9", 140.0, 24.5], ["M9", 220.0, 12.5], ["M9", 220.0, 18.5],
-    ["M9", 220.0, 24.5], ["M9", 300.0, 12.5], ["M9", 300.0, 18.5], ["M9", 300.0, 24.5],
-    ["M9", 380.0, 12.5], ["M9", 380.0, 18.5], ["M9", 380.0, 24.5], ["M9", 460.0, 12.5],
-    ["M9", 460.0, 18.5], ["M9", 460.0, 24.5], ["M9", 540.0, 12.5], ["M9", 540.0, 18.5],
-    ["M9", 540.0, 24.5], ["M9", 620.0, 12.5], ["M9", 620.0, 18.5], ["M9", 620.0, 24.5],
-    ["M9", 700.0, 12.5], ["M9", 700.0, 18.5], ["M9", 700.0, 24.5], ["M9", 780.0, 12.5],
-    ["M9", 780.0, 18.5], ["M9", 780.0, 24.5], ["M9", 860.0, 12.5], ["M9", 860.0, 18.5],
-    ["M9", 860.0, 24.5], ["M9", 76.0, 52.5], ["M9", 76.0, 58.5], ["M9", 76.0, 64.5],
-    ["M9", 156.0, 52.5], ["M9", 156.0, 58.5], ["M9", 156.0, 64.5], ["M9", 236.0, 52.5],
-    ["M9", 236.0, 58.5], ["M9", 236.0, 64.5], ["M9", 316.0, 52.5], ["M9", 316.0, 58.5],
-    ["M9", 316.0, 64.5], ["M9", 396.0, 52.5], ["M9", 396.0, 58.5], ["M9", 396.0, 64.5],
-    ["M9", 476.0, 52.5], ["M9", 476.0, 58.5], ["M9", 476.0, 64.5], ["M9", 556.0, 52.5],
-    ["M9", 556.0, 58.5], ["M9", 556.0, 64.5], ["M9", 636.0, 52.5], ["M9", 636.0, 58.5],
-    ["M9", 636.0, 64.5], ["M9", 716.0, 52.5], ["M9", 716.0, 58.5], ["M9", 716.0, 64.5],
-    ["M9", 796.0, 52.5], ["M9", 796.0, 58.5], ["M9", 796.0, 64.5], ["M9", 876.0, 52.5],
-    ["M9", 876.0, 58.5], ["M9", 876.0, 64.5], ["M9", 60.0, 92.5], ["M9", 60.0, 98.5],
-    ["M9", 60.0, 104.5], ["M9", 140.0, 92.5], ["M9", 140.0, 98.5], ["M9", 140.0, 104.5],
-    ["M9", 220.0, 92.5], ["M9", 220.0, 98.5], ["M9", 220.0, 104.5], ["M9", 300.0, 92.5],
-    ["M9", 300.0, 98.5], ["M9", 300.0, 104.5], ["M9", 380.0, 92.5], ["M9", 380.0, 98.5],
-    ["M9", 380.0, 104.5], ["M9", 460.0, 92.5], ["M9", 460.0, 98.5], ["M9", 460.0, 104.5],
-    ["M9", 540.0, 92.5], ["M9", 540.0, 98.5], ["M9", 540.0, 104.5], ["M9", 620.0, 92.5],
-    ["M9", 620.0, 98.5], ["M9", 620.0, 104.5], ["M9", 700.0, 92.5], ["M9", 700.0, 98.5],
-    ["M9", 700.0, 104.5], ["M9", 780.0, 92.5], ["M9", 780.0, 98.5], ["M9", 780.0, 104.5],
-    ["M9", 860.0, 92.5], ["M9", 860.0, 98.5], ["M9", 860.0, 104.5],
+    ["M9", 137.700, 5.820], ["M9", 137.700, 11.820], ["M9", 137.700, 17.820], ["M9", 299.700, 5.820],
+    ["M9", 299.700, 11.820], ["M9", 299.700, 17.820], ["M9", 526.500, 5.820], ["M9", 526.500, 11.820],
+    ["M9", 526.500, 17.820], ["M9", 688.500, 5.820], ["M9", 688.500, 11.820], ["M9", 688.500, 17.820],
+    ["M9", 850.500, 5.820], ["M9", 850.500, 11.820], ["M9", 850.500, 17.820], ["M9", 1012.500, 5.820],
+    ["M9", 1012.500, 11.820], ["M9", 1012.500, 17.820], ["M9", 8.100, 35.820], ["M9", 8.100, 41.820],
+    ["M9", 8.100, 47.820], ["M9", 170.100, 35.820], ["M9", 170.100, 41.820], ["M9", 170.100, 47.820],
+    ["M9", 332.100, 35.820], ["M9", 332.100, 41.820], ["M9", 332.100, 47.820], ["M9", 494.100, 35.820],
+    ["M9", 494.100, 41.820], ["M9", 494.100, 47.820], ["M9", 656.100, 35.820], ["M9", 656.100, 41.820],
+    ["M9", 656.100, 47.820], ["M9", 818.100, 35.820], ["M9", 818.100, 41.820], ["M9", 818.100, 47.820],
+    ["M9", 137.700, 65.820], ["M9", 137.700, 71.820], ["M9", 137.700, 77.820], ["M9", 299.700, 65.820],
+    ["M9", 299.700, 71.820], ["M9", 299.700, 77.820], ["M9", 526.500, 65.820], ["M9", 526.500, 71.820],
+    ["M9", 526.500, 77.820], ["M9", 688.500, 65.820], ["M9", 688.500, 71.820], ["M9", 688.500, 77.820],
+    ["M9", 850.500, 65.820], ["M9", 850.500, 71.820], ["M9", 850.500, 77.820], ["M9", 1012.500, 65.820],
+    ["M9", 1012.500, 71.820], ["M9", 1012.500, 77.820], ["M9", 8.100, 95.820], ["M9", 8.100, 101.820],
+    ["M9", 8.100, 107.820], ["M9", 170.100, 95.820], ["M9", 170.100, 101.820], ["M9", 170.100, 107.820],
+    ["M9", 332.100, 95.820], ["M9", 332.100, 101.820], ["M9", 332.100, 107.820], ["M9", 494.100, 95.820],
+    ["M9", 494.100, 101.820], ["M9", 494.100, 107.820], ["M9", 656.100, 95.820], ["M9", 656.100, 101.820],
+    ["M9", 656.100, 107.820], ["M9", 818.100, 95.820], ["M9", 818.100, 101.820], ["M9", 818.100, 107.820],
+    ["M9", 137.700, 125.820], ["M9", 137.700, 131.820], ["M9", 137.700, 137.820], ["M9", 299.700, 125.820],
+    ["M9", 299.700, 131.820], ["M9", 299.700, 137.820], ["M9", 526.500, 125.820], ["M9", 526.500, 131.820],
+    ["M9", 526.500, 137.820], ["M9", 688.500, 125.820], ["M9", 688.500, 131.820], ["M9", 688.500, 137.820],
+    ["M9", 850.500, 125.820], ["M9", 850.500, 131.820], ["M9", 850.500, 137.820], ["M9", 1012.500, 125.820],
+    ["M9", 1012.500, 131.820], ["M9", 1012.500, 137.820],
 ]

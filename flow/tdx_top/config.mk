@@ -55,3 +55,35 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_PINS_ARGS = -corner_avoidance 1.5
 export PLACE_DENSITY   = 0.62
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# cts_pre.tcl builds the trunk and asks the tree builder for trees below the
+# queue gates and the ungated taps alone, and cts_post.tcl evens them out
+# and repairs behind both SDCs read again against the built tree. The hold
+# margin of 8 ps covers what flat timing finds worse than the top alone.
+export FUNC_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE         = $(FLOW_DIR)/../constraints/tdx_top.shift.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/tdx_top/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/tdx_top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# grt_post.tcl evens out the trunk and the trees again on the routes.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_top/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tdx_top/grt_post.tcl
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# PARTITION_GDS is the routed partition's GDS, merged into each of its four
+# places.
+export ADDITIONAL_GDS         = $(PARTITION_GDS)

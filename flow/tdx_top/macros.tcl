@@ -22,7 +22,7 @@ proc place_all { block names places } {
   }
   foreach name $names place $places {
     lassign $place x y orientation
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
   }
 }

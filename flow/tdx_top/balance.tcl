@@ -1,0 +1,412 @@
+# ==========================================================================
+# balance.tcl: procedures that even out the trunk and the trees
+# ==========================================================================
+
+# Fix a cell on the free site nearest to (x, y), searching rows above and
+# below and both ways along each row, and tell whether one was found.
+proc place_near { block inst x y } {
+  set width  [[$inst getMaster] getWidth]
+  set want_x [ord::microns_to_dbu $x]
+  set want_y [ord::microns_to_dbu $y]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set height [$box dy]
+    set dy [expr { abs($row_y - $want_y) }]
+    if { $dy > [ord::microns_to_dbu 10.0] } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [expr { [$box xMin] + (($want_x - [$box xMin]) / $site) * $site }]
+    for { set step 0 } { $step < 400 } { incr step } {
+      set found 0
+      foreach left [list [expr { $origin - $step * $site }] [expr { $origin + $step * $site }]] {
+        if { $left < [$box xMin] || $left + $width > [$box xMax] } {
+          continue
+        }
+        set blocked 0
+        foreach used $::clock_fixed_boxes {
+          lassign $used x0 y0 x1 y1
+          if { $x0 < $left + $width && $x1 > $left && $y0 < $row_y + $height && $y1 > $row_y } {
+            set blocked 1
+            break
+          }
+        }
+        if { !$blocked } {
+          set cost [expr { abs($left - $want_x) + 2 * $dy }]
+          if { $best eq "" || $cost < [lindex $best 0] } {
+            set best [list $cost $left $row_y [$row getOrient]]
+          }
+          set found 1
+          break
+        }
+      }
+      if { $found } {
+        break
+      }
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 962 "trunk: no free site near ($x, $y) for [$inst getName]"
+  }
+  lassign $best cost left row_y orient
+  $inst setOrient $orient
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+  set used [$inst getBBox]
+  lappend ::clock_fixed_boxes [list [$used xMin] [$used yMin] [$used xMax] [$used yMax]]
+}
+
+# Wires are estimated from the placement until global routes exist.
+if { ![info exists ::balance_estimate] } {
+  set ::balance_estimate -placement
+}
+
+# Late rising arrival of the core clock at a pin, at the slow corner
+proc clock_late { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+  if { [regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text match late] } {
+    return $late
+  }
+  return ""
+}
+
+proc driven_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Registers and macros below a tree's root net, through its buffers
+proc tree_sinks { net } {
+  set sinks {}
+  set front [list $net]
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+          lappend next [driven_net $inst]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc iterm_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean late arrival at the registers of a tree, macros left out, from
+# every fifth register, which is close enough for a mean
+proc tree_mean { net } {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach iterm [tree_sinks $net] {
+    if { [[[$iterm getInst] getMaster] isBlock] || [incr index] % 5 != 0 } {
+      continue
+    }
+    set late [clock_late [iterm_pin $iterm]]
+    if { $late ne "" } {
+      set total [expr { $total + $late }]
+      incr count
+    }
+  }
+  return [expr { $count > 0 ? $total / $count : "" }]
+}
+
+# ----------------------------------------------------------------------------
+# Gate outputs
+# ----------------------------------------------------------------------------
+
+proc gate_drive { gate } {
+  set net [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  foreach iterm [[$net getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc gate_arrivals { gates } {
+  return [lmap gate $gates { clock_late [get_pins $gate/GCLK] }]
+}
+
+# The drive buffer in front of each gate takes the cell, from a list of
+# cells that fit its place, that brings the gate output nearest to the
+# latest gate output without passing it. The latest is found with every
+# drive buffer at the first cell of the list, the fastest, and is kept, so
+# the trunk grows no later than its longest branch.
+proc balance_gates { gates cells tolerance } {
+  unset_dont_touch [get_cells $::trunk_cells]
+  set fastest [[ord::get_db] findMaster [lindex $cells 0]]
+  foreach gate $gates {
+    [gate_drive $gate] swapMaster $fastest
+  }
+  estimate_parasitics $::balance_estimate
+  set target [tcl::mathfunc::max {*}[gate_arrivals $gates]]
+
+  foreach gate $gates {
+    set drive [gate_drive $gate]
+    set best [lindex $cells 0]
+    set best_miss [expr { $target - [clock_late [get_pins $gate/GCLK]] }]
+    set start $best_miss
+    if { $best_miss > $tolerance } {
+      foreach cell [lrange $cells 1 end] {
+        $drive swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics $::balance_estimate
+        set miss [expr { $target - [clock_late [get_pins $gate/GCLK]] }]
+        if { $miss > -$tolerance && abs($miss) < abs($best_miss) } {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      $drive swapMaster [[ord::get_db] findMaster $best]
+    }
+    utl::info FLW 970 [format "balance: %s %.1f ps early, drive %s leaves %.1f ps" \
+      $gate $start $best $best_miss]
+  }
+
+  set_dont_touch [get_cells $::trunk_cells]
+  estimate_parasitics $::balance_estimate
+  set arrivals [gate_arrivals $gates]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# ----------------------------------------------------------------------------
+# Trees below the gates and taps
+# ----------------------------------------------------------------------------
+
+# A tree whose registers are clocked early by more than the tolerance gets
+# buffers between its root and the rest of it, beside the root's driver.
+# They are added while the tree stays early by more than a lift buffer's
+# delay, and the last one then takes the cell of the list that brings the
+# tree nearest to the target.
+proc balance_trees { roots target tolerance cells } {
+  set block [ord::get_db_block]
+  unset_dont_touch [get_cells $::trunk_cells]
+  set added 0
+
+  # Each lift buffer is placed at the width of the widest cell of the list,
+  # so that the last one can take any of them where it stands.
+  set widest [lindex $cells 0]
+  foreach cell $cells {
+    if { [[[ord::get_db] findMaster $cell] getWidth] > [[[ord::get_db] findMaster $widest] getWidth] } {
+      set widest $cell
+    }
+  }
+  foreach name $roots {
+    set net [$block findNet $name]
+    set mean [tree_mean $net]
+    set start $mean
+    set last ""
+    for { set step 0 } { $step < 8 && $mean ne "" && $target - $mean > $tolerance } { incr step } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+      }
+      set last [insert_buffer -buffer_cell $widest -net [get_nets $name] \
+        -buffer_name clk_lift -net_name clk_lift_net]
+      set last [$block findInst [get_name $last]]
+      place_near $block $last [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      $last swapMaster [[ord::get_db] findMaster [lindex $cells 0]]
+      lappend ::trunk_cells [$last getName]
+      incr added
+      estimate_parasitics $::balance_estimate
+      set net [$block findNet $name]
+      set mean [tree_mean $net]
+    }
+    if { $last ne "" } {
+      set best [[$last getMaster] getName]
+      set best_miss [expr { $target - $mean }]
+      foreach cell [lrange $cells 1 end] {
+        $last swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics $::balance_estimate
+        set miss [expr { $target - [tree_mean $net] }]
+        if { abs($miss) < abs($best_miss) } {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      $last swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics $::balance_estimate
+      set mean [tree_mean $net]
+    }
+    utl::info FLW 971 [format "balance: tree %s from %.1f to %.1f ps against %.1f" $name $start $mean $target]
+  }
+
+  # The roots and the nets between lift buffers stay as they are too.
+  set_dont_touch [get_cells $::trunk_cells]
+  set nets [lmap name $roots { get_nets $name }]
+  foreach name $::trunk_cells {
+    if { [string match clk_lift* $name] } {
+      lappend nets [get_nets [[driven_net [$block findInst $name]] getName]]
+    }
+  }
+  set_dont_touch $nets
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock latency from its view
+# ----------------------------------------------------------------------------
+
+# Midway between the shortest and longest clock tree path behind a clock pin
+# of a hardened block, as its Liberty view gives them at the smallest slew
+proc view_tree_latency { liberty pin } {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if { $at < 0 || ![regexp -start $at {values\("([-0-9.]+)} $text match value] } {
+      utl::error FLW 972 "balance: no $kind for $pin in $liberty"
+    }
+    lappend paths $value
+  }
+  return [expr { ([lindex $paths 0] + [lindex $paths 1]) / 2.0 }]
+}
+
+# Nets of a tree below its root net, through its buffers
+proc tree_nets { net } {
+  set nets [list $net]
+  set front [list $net]
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+          lappend next [driven_net $inst]
+        }
+      }
+    }
+    set nets [concat $nets $next]
+    set front $next
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Trees again, on global routes
+# ----------------------------------------------------------------------------
+
+# Lift buffers from a tree's root down to the tree builder's own
+proc lift_chain { net } {
+  set chain {}
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if { [llength $loads] != 1 || ![string match clk_lift* [[lindex $loads 0] getName]] } {
+      return $chain
+    }
+    lappend chain [lindex $loads 0]
+    set net [driven_net [lindex $loads 0]]
+  }
+}
+
+# The lift buffers of each tree, from the last one up, take the cell of the
+# list that brings the tree nearest to the target, so that a tree can also
+# come earlier. Cells keep their places, which were taken at the width of
+# the widest cell.
+proc tune_trees { roots target tolerance cells } {
+  set block [ord::get_db_block]
+  unset_dont_touch [get_cells $::trunk_cells]
+  foreach name $roots {
+    set net [$block findNet $name]
+    set start [tree_mean $net]
+    set mean $start
+    foreach lift [lreverse [lift_chain $net]] {
+      if { abs($mean - $target) <= $tolerance } {
+        break
+      }
+      set best [[$lift getMaster] getName]
+      set best_miss [expr { $target - $mean }]
+      foreach cell $cells {
+        $lift swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics $::balance_estimate
+        set miss [expr { $target - [tree_mean $net] }]
+        if { abs($miss) < abs($best_miss) } {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      $lift swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics $::balance_estimate
+      set mean [tree_mean $net]
+    }
+    utl::info FLW 976 [format "balance: tree %s from %.1f to %.1f ps against %.1f" $name $start $mean $target]
+  }
+  set_dont_touch [get_cells $::trunk_cells]
+}
+
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+
+# Feed a bank's own clock buffer from the net of its queue's tree that
+# brings the bank nearest to the lead before the queue's registers. The nets
+# whose drivers switch nearest to that time less the buffer's own delay are
+# tried in turn. Returns the bank's arrival and the registers' mean.
+proc hang_bank { buffer iterm root lead stage } {
+  set block [ord::get_db_block]
+  set registers [tree_mean $root]
+  set want [expr { $registers - $lead }]
+  set own [driven_net $buffer]
+
+  set ranked {}
+  foreach net [tree_nets $root] {
+    if { $net == $own } {
+      continue
+    }
+    set loads [lmap term [$net getITerms] { [[$term getInst] getMaster] isBlock }]
+    if { [lsearch $loads 1] >= 0 } {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set late [clock_late [iterm_pin $term]]
+        lappend ranked [list [expr { abs($late + $stage - $want) }] [$net getName]]
+      }
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+
+  # The net that feeds the buffer now is kept unless another does better.
+  set input [$buffer findITerm A]
+  set best [[$input getNet] getName]
+  set best_miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
+  foreach entry [lrange $ranked 0 3] {
+    $input connect [$block findNet [lindex $entry 1]]
+    estimate_parasitics $::balance_estimate
+    set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
+    if { $best eq "" || abs($miss) < abs($best_miss) } {
+      set best [lindex $entry 1]
+      set best_miss $miss
+    }
+  }
+  $input connect [$block findNet $best]
+  estimate_parasitics $::balance_estimate
+  return [list [clock_late [iterm_pin $iterm]] $registers]
+}

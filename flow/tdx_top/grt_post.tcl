@@ -1,0 +1,108 @@
+# ==========================================================================
+# grt_post.tcl: trunk, trees and banks evened out on the global routes
+# ==========================================================================
+
+# The balance after the tree rests on estimates of the trunk's wires. Here
+# the routes are known, so the drive buffers, the lift buffers and the
+# banks' feeds are chosen again against them, and the nets that changed are
+# routed again.
+
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] .. fixed_cells.tcl]
+source [file join [file dirname [info script]] balance.tcl]
+set ::balance_estimate -global_routing
+collect_fixed $block
+
+# ----------------------------------------------------------------------------
+# Trunk, gates and trees by query
+# ----------------------------------------------------------------------------
+
+set ::trunk_cells {}
+set gates {}
+set roots {}
+set banks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(clk_(root|branch|stage|drive|tap|lift)|bank_clk_buf)} $name] } {
+    lappend ::trunk_cells $name
+  }
+  if { [string match ICG* $master] } {
+    lappend gates $name
+    set partition 0
+    foreach iterm [[driven_net $inst] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set partition 1
+      }
+    }
+    if { !$partition } {
+      lappend roots [[driven_net $inst] getName]
+    }
+  } elseif { [string match clk_tap* $name] } {
+    lappend roots [[driven_net $inst] getName]
+  } elseif { $master eq "fakeram7_64x256" } {
+    lappend banks $inst
+  }
+}
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Gate outputs
+# ----------------------------------------------------------------------------
+
+set drive_cells {}
+foreach vt {SL L R} {
+  foreach cell {BUFx6f BUFx4 BUFx2} {
+    lappend drive_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+lassign [balance_gates $gates $drive_cells 1.0] first last
+utl::info FLW 981 [format "grt: gate outputs from %.1f to %.1f ps" $first $last]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+set latency [view_tree_latency $::env(PARTITION_VIEWS)/tdx_port_slow.lib core_clk]
+set lift_cells {}
+foreach vt {SL L R} {
+  foreach cell {BUFx4 BUFx2 BUFx6f} {
+    lappend lift_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+tune_trees $roots [expr { $last + $latency }] 2.0 $lift_cells
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Each bank's buffer is fed from a net of its queue's tree, found by walking
+# each queue gate's tree once.
+set tree_of [dict create]
+foreach gate $gates {
+  set root [driven_net [$block findInst $gate]]
+  foreach net [tree_nets $root] {
+    dict set tree_of [$net getName] [$root getName]
+  }
+}
+
+foreach bank $banks {
+  set iterm [$bank findITerm clk]
+  foreach term [[$iterm getNet] getITerms] {
+    if { [$term isOutputSignal] } {
+      set buffer [$term getInst]
+    }
+  }
+  set root [$block findNet [dict get $tree_of [[[$buffer findITerm A] getNet] getName]]]
+  unset_dont_touch [get_cells [$buffer getName]]
+  lassign [hang_bank $buffer $iterm $root 40.0 18.0] arrival registers
+  set_dont_touch [get_cells [$buffer getName]]
+  utl::info FLW 982 [format "grt: %s clocked at %.1f ps, its queue's registers at %.1f" \
+    [$bank getName] $arrival $registers]
+}
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+estimate_parasitics -global_routing
