@@ -26,7 +26,7 @@ PNR_SDC_tdx_port     ?= $(abspath $(or $(SDC_tdx_port_func),constraints/tdx_port
 PNR_SDC_tdx_top      ?= $(abspath $(or $(SDC_tdx_top_func),constraints/tdx_top.func.sdc))
 PNR_ABSTRACT_SDC     ?= $(PNR_SDC_tdx_port)
 
-# Partition views for the top, written from the placed partition beside its
+# Partition views for the top, written from the routed partition beside its
 # database, where the synthesis of the top looks for them too
 PNR_VIEWS     ?= $(abspath $(or $(PORT_VIEWS),$(call pnr_results,tdx_port)))
 
@@ -58,21 +58,23 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOORPLAN_DIR=$(PNR_FLOORPLAN) \
                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
                 SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
-                PARTITION_VIEWS=$(PNR_VIEWS) \
+                PARTITION_VIEWS=$(PNR_VIEWS) PARTITION_GDS=$(call pnr_results,tdx_port)/6_final.gds \
                 DONT_USE_CELLS="$(PNR_DONT_USE)"
 
-.PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-grt \
+.PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-trial \
         pnr-pictures pnr-check pnr-tdx_port-layout pnr-tdx_port-cts pnr-tdx_port-grt \
-        pnr-tdx_port-route pnr-tdx_port-final
+        pnr-tdx_port-route pnr-tdx_port-final pnr-tdx_top-layout pnr-tdx_top-cts \
+        pnr-tdx_top-grt pnr-tdx_top-route pnr-tdx_top-final
 
 # The steps run one after the other, since each reads what the last wrote.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 pnr:
 	$(PNR_MAKE) pnr-tdx_port
+	$(PNR_MAKE) pnr-tdx_port-layout
 	$(PNR_MAKE) pnr-tdx_port-views
 	$(PNR_MAKE) pnr-tdx_top
-	$(PNR_MAKE) pnr-tdx_top-grt
+	$(PNR_MAKE) pnr-tdx_top-trial
 	$(PNR_MAKE) pnr-pictures
 	$(PNR_MAKE) pnr-check
 
@@ -171,18 +173,69 @@ pnr-tdx_port-final:
 	$(call pnr_flow,tdx_port) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(call pnr_flow,tdx_port) do-gds
 	$(call pnr_figures,tdx_port,6_final,spef,final)
+	$(call pnr_final_picture,tdx_port,,clknet_0*)
+
+# ----------------------------------------------------------------------------
+# Top from detailed placement to GDS
+# ----------------------------------------------------------------------------
+
+# The stages follow the partition's. The top's own figures add the trunk,
+# the trees and the partitions' registers behind their views.
+define pnr_top_figures
+	$(call pnr_flow,tdx_top) FIGURES_STAGE=$(1) FIGURES_PARASITICS=$(2) \
+	  FIGURES_SPEF=$(call pnr_results,tdx_top)/6_final.spef \
+	  FIGURES_FILE=$(call pnr_reports,tdx_top)/$(3)_figures.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/tdx_top/stage_figures.tcl RUN_LOG_NAME_STEM=$(1)_figures run
+endef
+
+pnr-tdx_top-layout:
+	$(PNR_MAKE) pnr-tdx_top-cts
+	$(PNR_MAKE) pnr-tdx_top-grt
+	$(PNR_MAKE) pnr-tdx_top-route
+	$(PNR_MAKE) pnr-tdx_top-final
+
+pnr-tdx_top-cts:
+	$(call pnr_flow,tdx_top) CTS_ARGS="$(PNR_CTS_ARGS)" do-cts
+	$(call pnr_def,tdx_top,4_cts)
+	$(call pnr_top_figures,4_cts,placement,cts)
+
+pnr-tdx_top-grt:
+	$(call pnr_flow,tdx_top) do-5_1_grt
+	$(call pnr_def,tdx_top,5_1_grt)
+	$(call pnr_top_figures,5_1_grt,global_routing,grt)
+	@log=$(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_1_grt.log; \
+	  reserve=$$(grep 'GRT-9010' $$log | tail -1); \
+	  echo "$${reserve:-no gcell edge over the adjusted capacity}" >> $(call pnr_reports,tdx_top)/grt_figures.txt; \
+	  if grep 'GRT-9010' $$log | tail -1 | grep -qv 'all have free tracks'; then \
+	    echo "global route: gcell edges short of tracks"; exit 1; fi
+
+pnr-tdx_top-route:
+	$(call pnr_flow,tdx_top) do-5_2_route
+	@grep -E 'Number of violations' $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route.log | tail -1
+
+# The top's picture draws the trunk over the cells.
+pnr-tdx_top-final:
+	$(call pnr_flow,tdx_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(call pnr_flow,tdx_top) do-gds
+	$(call pnr_top_figures,6_final,spef,final)
+	$(call pnr_final_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,clk_root_net* clk_branch_net* clk_drive_net*)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, one session a corner
 # ----------------------------------------------------------------------------
 
-# The views come from the placed partition and an SDC without its driving
-# cells, which would otherwise be counted into every arc.
+# The views come from the routed partition, its extracted wires and an SDC
+# without its driving cells, which would otherwise be counted into every
+# arc. Each corner is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output.
+PNR_VIEW_STAGE ?= 6_final
+
 pnr-tdx_port-views:
 	mkdir -p $(PNR_VIEWS)
 	grep -v '^[[:space:]]*set_driving_cell' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
 	for corner in fast slow typical; do \
-	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_STAGE=3_place VIEW_DIR=$(PNR_VIEWS) \
+	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_STAGE=$(PNR_VIEW_STAGE) VIEW_DIR=$(PNR_VIEWS) \
+	    VIEW_SPEF=$(if $(filter 6_final,$(PNR_VIEW_STAGE)),$(call pnr_results,tdx_port)/6_final.spef) \
 	    VIEW_SDC=$(call pnr_results,tdx_port)/views.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
@@ -191,13 +244,20 @@ pnr-tdx_port-views:
 # Global route trial of the top
 # ----------------------------------------------------------------------------
 
-pnr-tdx_top-grt:
+pnr-tdx_top-trial:
 	$(call pnr_flow,tdx_top) TRIAL_STAGE=3_place TRIAL_REPORT=$(call pnr_reports,tdx_top)/congestion_trial.rpt \
 	  RUN_SCRIPT=$(CURDIR)/flow/grt_trial.tcl RUN_LOG_NAME_STEM=5_1_grt_trial run
 
 # ----------------------------------------------------------------------------
 # Pictures and the floorplan check
 # ----------------------------------------------------------------------------
+
+# The final picture of a level, with the given nets drawn over the cells
+define pnr_final_picture
+	PICTURE_LEFS="$(PNR_LEFS) $(2)" PICTURE_DEF=$(call pnr_results,$(1))/6_final.def \
+	  PICTURE_PNG=$(call pnr_reports,$(1))/$(1)_final.png PICTURE_NETS="$(3)" QT_QPA_PLATFORM=offscreen \
+	  $(PNR_VIEWER) -exit -no_init flow/picture.tcl
+endef
 
 define pnr_picture
 	mkdir -p $(PNR_DOC_IMAGES)
@@ -218,7 +278,6 @@ pnr-check:
 	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_port \
 	  --def $(call pnr_results,tdx_port)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
 	  --config flow/tdx_port/config.mk --lef $(PNR_LEFS)
-	$(if $(wildcard $(call pnr_results,tdx_top)/3_place.def),\
-	  $(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_top \
+	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_top \
 	  --def $(call pnr_results,tdx_top)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
-	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef)
+	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef

@@ -3,6 +3,8 @@
 # ==========================================================================
 
 -include tools/pnr.mk
+-include tools/checks.mk
+-include tools/scan.mk
 
 # --------------------------------------------------------------------------
 # Commands
@@ -133,6 +135,53 @@ $(EQUIV_$(1)): $(NETLIST_$(1))
 	  || { tail -20 equiv.log; exit 1; }
 	tail -3 $(EQUIV_ROOT)/$(1)/equiv/equiv.log
 endef
+
+# --------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# --------------------------------------------------------------------------
+
+# The final netlist is written from the routed database without its fill,
+# decap and tap cells. The scan outputs are tied low in the RTL and driven
+# by the chains in the netlist, so both sides lose them, and scan_en is held
+# low.
+EQUIV_FINAL_tdx_port := $(BUILD)/tdx_port/equiv_final/equiv.log
+EQUIV_FINAL_tdx_top  := $(BUILD)/tdx_top/equiv_final/equiv.log
+
+define equiv_final_level
+$(EQUIV_FINAL_$(1)): $(NETLIST_$(1)) $(call pnr_results,$(1))/6_final.odb
+	rm -rf $(EQUIV_ROOT)/$(1)/equiv_final
+	mkdir -p $(EQUIV_ROOT)/$(1)/equiv_final/in
+	FINAL_DB=$(call pnr_results,$(1))/6_final.odb FINAL_NETLIST=$(EQUIV_ROOT)/$(1)/equiv_final/final.v \
+	  $(PNR_EXE) -exit flow/final_netlist.tcl > $(EQUIV_ROOT)/$(1)/equiv_final/netlist.log 2>&1
+	$(PYTHON) flow/strip_ports.py --port scan_out $(EQUIV_ROOT)/$(1)/equiv_final/final.v \
+	  > $(EQUIV_ROOT)/$(1)/equiv_final/in/$(1).v
+	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$(1))) \
+	  $(addprefix --blackbox ,$(SYNTH_BLACKBOX_$(1))) --remove-port scan_out \
+	  --findings $(EQUIV_ROOT)/$(1)/equiv_final/findings.txt \
+	  -o $(EQUIV_ROOT)/$(1)/equiv_final/in/ref.v $(SYNTH_SOURCES_$(1)) > $(EQUIV_ROOT)/$(1)/equiv_final/ref.log 2>&1
+	cp -r $(BUILD)/$(1)/synth/stages $(EQUIV_ROOT)/$(1)/equiv_final/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(1).v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$(strip $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS_$(1))))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQUIV_CLOCKS_$(1))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; } > $(EQUIV_ROOT)/$(1)/equiv_final/job.yaml
+	cd $(EQUIV_ROOT)/$(1)/equiv_final && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -20 equiv.log; exit 1; }
+	tail -3 $(EQUIV_ROOT)/$(1)/equiv_final/equiv.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_final_level,$(level))))
 
 space := $(subst ,, )
 comma := ,

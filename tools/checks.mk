@@ -1,0 +1,160 @@
+# ==========================================================================
+# checks.mk: the project's own layout checks, run with laypnr
+# ==========================================================================
+
+# The scripts in flow/checks/ use OpenROAD's commands only. Each check writes
+# its report to build/checks/ and fails on a figure over its limit and on an
+# input, section or figure that is missing. Every check runs even when one
+# before it failed.
+
+CHECK_EXE     ?= $(or $(PNR_EXE),/usr/local/bin/laypnr)
+CHECK_THREADS ?= $(or $(THREADS),2)
+CHECK_OUT     ?= $(abspath $(or $(BUILD),build))/checks
+CHECK_SCRIPTS  = $(CURDIR)/flow/checks
+CHECK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Final views of each level, as the layout flow writes them
+CHECK_PORT_RESULTS ?= $(call pnr_results,tdx_port)
+CHECK_TOP_RESULTS  ?= $(call pnr_results,tdx_top)
+CHECK_PORT_NETLIST ?= $(CHECK_PORT_RESULTS)/6_final.v
+CHECK_PORT_SPEF    ?= $(CHECK_PORT_RESULTS)/6_final.spef
+CHECK_PORT_DEF     ?= $(CHECK_PORT_RESULTS)/6_final.def
+CHECK_TOP_NETLIST  ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_TOP_SPEF     ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Libraries of each corner
+# ----------------------------------------------------------------------------
+
+CHECK_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIB_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                    SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+CHECK_MACRO_LIBS := $(CHECK_LIB_DIR)/fakeregfile_64x64.lib $(CHECK_LIB_DIR)/fakeram7_64x256.lib
+
+check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(CHECK_LIB_GROUPS),\
+               $(CHECK_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
+
+CHECK_LIBS_slow := $(call check_libs,SS) $(CHECK_MACRO_LIBS)
+CHECK_LIBS_fast := $(call check_libs,FF) $(CHECK_MACRO_LIBS)
+
+# Constraints of each level and mode. The flat block reads the top's and the
+# exceptions of the partitions' own, which name hierarchical pins there.
+CHECK_SDC_tdx_port_func  := $(CURDIR)/constraints/tdx_port.func.sdc
+CHECK_SDC_tdx_port_shift := $(CURDIR)/constraints/tdx_port.shift.sdc
+CHECK_SDC_flat_func      := $(CURDIR)/constraints/tdx_top.func.sdc $(CHECK_SCRIPTS)/flat.func.sdc
+CHECK_SDC_flat_shift     := $(CURDIR)/constraints/tdx_top.shift.sdc $(CHECK_SCRIPTS)/flat.shift.sdc
+
+# One timing session: level, corner, mode, script and report name. The
+# judged lines of its report are printed, or the log's end if the session
+# stopped before it wrote any.
+define check_timing
+	@mkdir -p $(CHECK_OUT)
+	@CHECK_NAME=$(5) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) \
+	CHECK_LEFS="$(PNR_LEFS)" CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_SDC="$(CHECK_SDC_$(1)_$(3))" \
+	CHECK_PORT_NETLIST=$(CHECK_PORT_NETLIST) CHECK_PORT_SPEF=$(CHECK_PORT_SPEF) \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	CHECK_REPORT=$(CHECK_OUT)/$(5).rpt CHECK_TRUNK=$(CHECK_OUT)/trunk_$(1).rpt \
+	CHECK_PATHS=$(CHECK_OUT)/$(5).paths \
+	  $(CHECK_EXE) -threads $(CHECK_THREADS) -exit $(CHECK_SCRIPTS)/$(4) > $(CHECK_OUT)/$(5).log 2>&1; \
+	status=$$?; grep -hE '^(PASS|FAIL|MISSING|NOTE)' $(CHECK_OUT)/$(5).rpt 2>/dev/null \
+	  || tail -20 $(CHECK_OUT)/$(5).log; exit $$status
+endef
+
+.PHONY: checks check-clocks check-gates check-flat check-cells check-bumps
+
+CHECK_STEPS := check-clocks check-gates check-flat check-cells check-bumps
+
+checks:
+	@failed=0; for step in $(CHECK_STEPS); do \
+	  $(CHECK_MAKE) $$step || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(CHECK_STEPS)) checks failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Clock insertion, skew and gate match at the slow corner
+# ----------------------------------------------------------------------------
+
+# The partition alone, then the flat block, which also writes the trunk report
+check-clocks:
+	@failed=0; \
+	for level in tdx_port flat; do \
+	  $(CHECK_MAKE) check-clocks-$$level || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-clocks-%:
+	$(call check_timing,$*,slow,func,clocks.tcl,clocks_$*)
+
+# ----------------------------------------------------------------------------
+# Clock gate enables at both corners
+# ----------------------------------------------------------------------------
+
+check-gates:
+	@failed=0; \
+	for corner in slow fast; do \
+	  $(CHECK_MAKE) check-gates-$$corner || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-gates-%:
+	$(call check_timing,flat,$*,func,gates.tcl,gates_$*)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the block at each corner and mode
+# ----------------------------------------------------------------------------
+
+CHECK_FLAT := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+check-flat:
+	@failed=0; \
+	for run in $(CHECK_FLAT); do \
+	  $(CHECK_MAKE) check-flat-$$run || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-flat-%:
+	$(call check_timing,flat,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),flat.tcl,flat_$*)
+
+# ----------------------------------------------------------------------------
+# SLVT share and utilization of each level
+# ----------------------------------------------------------------------------
+
+CHECK_NETLIST_tdx_port ?= $(PNR_NETLIST_tdx_port)
+CHECK_NETLIST_tdx_top  ?= $(PNR_NETLIST_tdx_top)
+CHECK_DEF_tdx_port     ?= $(CHECK_PORT_DEF)
+CHECK_DEF_tdx_top      ?= $(CHECK_TOP_DEF)
+CHECK_LEFS_tdx_port    := $(PNR_LEFS)
+CHECK_LEFS_tdx_top     := $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef
+
+check-cells:
+	@failed=0; \
+	for level in tdx_port tdx_top; do \
+	  $(CHECK_MAKE) check-cells-$$level || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-cells-%:
+	@mkdir -p $(CHECK_OUT)
+	@$(or $(PYTHON),python3) flow/checks/cells.py --level $* --def $(CHECK_DEF_$*) \
+	  --netlist $(CHECK_NETLIST_$*) --values $(PNR_FLOORPLAN)/floorplan.json \
+	  --lef $(CHECK_LEFS_$*) > $(CHECK_OUT)/cells_$*.rpt; \
+	status=$$?; cat $(CHECK_OUT)/cells_$*.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply feed points against the bump grid
+# ----------------------------------------------------------------------------
+
+# Any DEF of a level after its grid will do, since the grid does not move.
+CHECK_BUMPS_TOP_DEF  ?= $(CHECK_TOP_DEF)
+CHECK_BUMPS_PORT_DEF ?= $(CHECK_PORT_DEF)
+CHECK_BUMPS_ARGS      = --top-def $(CHECK_BUMPS_TOP_DEF) --port-def $(CHECK_BUMPS_PORT_DEF) \
+                        --top-config signoff/tdx_top.toml --port-config signoff/tdx_port.toml
+
+.PHONY: ir-sources
+
+check-bumps:
+	@mkdir -p $(CHECK_OUT)
+	@$(or $(PYTHON),python3) flow/checks/bumps.py $(CHECK_BUMPS_ARGS) --check > $(CHECK_OUT)/bumps.rpt; \
+	status=$$?; cat $(CHECK_OUT)/bumps.rpt; exit $$status
+
+# Writes the feed points into the [power] sections, after the outline or the
+# grid has changed
+ir-sources:
+	$(or $(PYTHON),python3) flow/checks/bumps.py $(CHECK_BUMPS_ARGS) --write
