@@ -73,10 +73,10 @@ signoff:
 
 # Each step logs to build/ci/STEP.log and counts as passed or failed; a step
 # that fails does not stop the later ones, and the run fails if any failed.
-CI_STEPS := check model-test synth equiv pnr early-placed
+CI_STEPS := check model-test synth equiv pnr early-placed equiv-final scan-sim layout
 CI_LOGS  := $(BUILD)/ci
 
-.PHONY: ci model-test early-placed $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci model-test early-placed equiv-final layout $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -103,6 +103,23 @@ early-placed:
 	  --out $(SIGNOFF_OUT)/tdx_port.early
 	$(SIGNOFF) run signoff/tdx_top.toml --early $(call pnr_results,tdx_top)/3_place.def \
 	  --out $(SIGNOFF_OUT)/tdx_top.early
+
+# The routed partition's netlist against its RTL. The top's follows once its
+# final database exists.
+equiv-final: $(EQUIV_FINAL_tdx_port)
+
+# The top through its tree, global and detailed route (the partition is
+# routed in pnr). Router violations fail the step unless signoff/pending
+# lists the top's routing, which is then printed as open.
+TOP_ROUTE_LOG = $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route.log
+
+layout:
+	$(MAKE) --no-print-directory pnr-tdx_top-cts pnr-tdx_top-grt pnr-tdx_top-route THREADS=$(THREADS)
+	@count=$$(grep -h 'Number of violations' $(TOP_ROUTE_LOG) | tail -1 | grep -o '[0-9]*' | tail -1); \
+	if [ -z "$$count" ]; then echo "FAIL route: no violation count in $(TOP_ROUTE_LOG)"; exit 1; \
+	elif [ $$count -eq 0 ]; then echo "PASS route: 0 router violations"; \
+	elif grep -q '^tdx_top:routing ' signoff/pending; then echo "OPEN route: $$count router violations, listed in signoff/pending"; \
+	else echo "FAIL route: $$count router violations"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Protocol models
