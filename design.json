@@ -110,7 +110,9 @@
       "+test=drops",
       "+test=order",
       "+test=gating",
-      "+test=queue"
+      "+test=queue",
+      "+test=walk",
+      "+test=timing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -264,6 +264,8 @@ module tdx_tb;
   longint       core_cycles;
   longint       takes_window [AGENTS];
   bit           take_count_on;
+  int           burst_port = -1;
+  int           burst_cycles [longint];
 
   initial begin
     for (int a = 0; a < AGENTS; a++) begin
@@ -310,7 +312,12 @@ module tdx_tb;
             else if (agt_flit[a] !== prev_flit[a] || agt_tag[a] !== prev_tag[a])
               sb.fail($sformatf("agent %0d: flit or tag changed while waiting", a));
           end
-          if (v && (!prev_valid[a] || prev_taken[a])) shown_at[a] = $realtime - core_low;
+          if (v && (!prev_valid[a] || prev_taken[a])) begin
+            shown_at[a] = $realtime - core_low;
+            if (int'(agt_tag[a][22:21]) == burst_port) begin
+              burst_cycles[core_cycles] = burst_cycles.exists(core_cycles) ? burst_cycles[core_cycles] + 1 : 1;
+            end
+          end
           if (v && r) begin
             if (sb.take(a, agt_flit[a], agt_tag[a], fid)) begin
               int  p;
@@ -320,6 +327,7 @@ module tdx_tb;
                 lat = shown_at[a] - (links[p].eop_time[int'(fid)] + 0.64);
                 sb.lat_count++;
                 sb.lat_sum += lat;
+                sb.lat_last = lat;
                 if (lat > sb.lat_worst) sb.lat_worst = lat;
                 if (lat > lat_bound + 0.002)
                   sb.fail($sformatf("agent %0d: latency %0.3f ns over the bound %0.3f ns", a, lat, lat_bound));
@@ -342,6 +350,10 @@ module tdx_tb;
   // --------------------------------------------------------------------------
   // Reset sequences
   // --------------------------------------------------------------------------
+
+  // minimum lengths of the specification
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int LINK_RESET_CYCLES = 4;
 
   initial begin
     core_rst_n = 1'b0;
@@ -389,13 +401,13 @@ module tdx_tb;
   int             resets_busy = 0;
 
   always @(reset_go[PORTS]) begin
-    core_reset(8);
+    core_reset(CORE_RESET_CYCLES);
     resets_busy = resets_busy - 1;
   end
 
   for (genvar g = 0; g < PORTS; g++) begin : g_link_reset
     always @(reset_go[g]) begin
-      link_reset(g, 4);
+      link_reset(g, LINK_RESET_CYCLES);
       resets_busy = resets_busy - 1;
     end
   end
@@ -702,13 +714,13 @@ module tdx_tb;
       if (core) begin
         core_rst_n = 1'b0;
         sb.core_reset();
-        repeat (8) @(negedge core_clk);
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
         #(0.05);
         core_rst_n = 1'b1;
         reg_enable = 6'h3F;
       end else begin
         lnk_rst_n[p] = 1'b0;
-        repeat (4) @(negedge lnk_clk[p]);
+        repeat (LINK_RESET_CYCLES) @(negedge lnk_clk[p]);
         #(0.05);
         lnk_rst_n[p] = 1'b1;
       end
@@ -727,7 +739,7 @@ module tdx_tb;
     // sent in the first cycle that crd_beat allows
     $display("INFO %0.1f ns: link resets", $realtime);
     for (int p = 0; p < PORTS; p++) begin
-      link_reset(p, 4, 1);
+      link_reset(p, LINK_RESET_CYCLES, 1);
       t = $realtime;
       wait_link_up(p);
       $display("INFO port %0d link reset: first beat %0.2f ns after lnk_rst_n rose", p, links[p].first_sent_ns - t);
@@ -744,7 +756,7 @@ module tdx_tb;
     // core reset alone in mid-traffic, agents ready throughout
     $display("INFO %0.1f ns: core reset", $realtime);
     all_ready();
-    core_reset(8, 1);
+    core_reset(CORE_RESET_CYCLES, 1);
     for (int p = 0; p < PORTS; p++) wait_link_up(p);
     mixed_ready();
     wait_ns(600.0);
@@ -759,7 +771,7 @@ module tdx_tb;
     traffic(2, 0);
     wait_port_idle(2);
     wait_ns(200.0);
-    link_reset(2, 4, 1);
+    link_reset(2, LINK_RESET_CYCLES, 1);
     wait_link_up(2);
     traffic(2, 1);
     wait_ns(500.0);
@@ -787,6 +799,56 @@ module tdx_tb;
     failed_follow_sweep(3, 1, 29, 0.4);
     for (int p = 0; p < PORTS; p++) grant_reset_sweep(p, 34, 0.3);
     check_credits("link resets against the commit and grant windows");
+
+    // link resets of two ports asserted in the same instant, so that the
+    // higher port waits in STOP while the lower one flushes its credits
+    $display("INFO %0.1f ns: link resets of two ports at once", $realtime);
+    for (int pair = 0; pair < PORTS; pair += 2) begin
+      Frame group [$];
+      lnk_rst_n[pair] = 1'b0;
+      lnk_rst_n[pair + 1] = 1'b0;
+      wait_ns(real'(LINK_RESET_CYCLES) * lnk_period + 0.02);
+      lnk_rst_n[pair] = 1'b1;
+      lnk_rst_n[pair + 1] = 1'b1;
+      for (int p = pair; p < pair + 2; p++) begin
+        wait_link_up(p);
+        group.delete();
+        group.push_back(one_msg(p, 3, p % 3, p, 0));
+        send_frames(p, group);
+      end
+      wait_quiet(5000.0, $sformatf("link resets of ports %0d and %0d at once", pair, pair + 1), 150);
+      check_floor(pair, "link resets of two ports at once");
+      check_floor(pair + 1, "link resets of two ports at once");
+    end
+
+    // a link reset while a nak is pending clears the nak state, so the first
+    // failed frame after it is nakked again
+    $display("INFO %0.1f ns: link reset with a nak pending", $realtime);
+    for (int p = 0; p < PORTS; p++) begin
+      Frame group [$];
+      real  t0;
+      for (int k = 0; k < 2; k++) begin
+        Frame bad;
+        bad = one_msg(p, 2, k, p, 0);
+        bad.inject = INJ_CORRUPT;
+        bad.inject_at = 6;
+        bad.inject_mask = 32'h0000_0100;
+        group.delete();
+        group.push_back(bad);
+        t0 = $realtime;
+        send_frames(p, group);
+        while (!(links[p].nak_ns > t0) && $realtime - t0 < 2000.0) @(negedge lnk_clk[p]);
+        if (!(links[p].nak_ns > t0))
+          sb.fail($sformatf("port %0d: no nak for a failed frame, %0s the link reset", p, k == 0 ? "before" : "after"));
+        // reset before the partner sees the nak and replays
+        if (k == 0) begin
+          link_reset(p, LINK_RESET_CYCLES);
+          wait_link_up(p);
+        end
+      end
+      wait_quiet(5000.0, $sformatf("link reset with a nak pending, port %0d", p), 150);
+      check_floor(p, "link reset with a nak pending");
+    end
     write_reg(0, 8, 28);
   endtask
 
@@ -879,7 +941,7 @@ module tdx_tb;
     if (at > $realtime) wait_ns(at - $realtime);
     at = $realtime;
     lnk_rst_n[p] = 1'b0;
-    wait_ns(4.0 * lnk_period + 0.02);
+    wait_ns(real'(LINK_RESET_CYCLES) * lnk_period + 0.02);
     lnk_rst_n[p] = 1'b1;
   endtask
 
@@ -1156,6 +1218,74 @@ module tdx_tb;
     end
   endtask
 
+  // A good frame A ends in the first beat of frame B, whose first copy fails.
+  // That beat becomes visible when B is resolved, so A's last message keeps
+  // the latency bound counted from B's LCRC beat, long before the replay.
+  task automatic failed_behind_good(int p, int number);
+    Frame a;
+    Frame b;
+    Frame group [$];
+    int   reference;
+    real  t0;
+    a = two_msg(p, 8, 0, p, 8, 1, (p + 1) % AGENTS);
+    b = two_msg(p, 8, 2, p, 2, 0, (p + 2) % AGENTS);
+    b.inject = INJ_CORRUPT;
+    b.inject_at = 6;
+    b.inject_mask = 32'h0001_0000;
+    b.timed = 1;
+    reference = (p << 28) | 28'h0FF_FF00 | number;
+    a.msgs[1].timed = 1;
+    a.msgs[1].frame = 32'(reference);
+    group.push_back(a);
+    group.push_back(b);
+    send_frames(p, group);
+    t0 = $realtime;
+    while (!links[p].eop_time.exists(b.id) && $realtime - t0 < 3000.0) @(negedge core_clk);
+    if (links[p].eop_time.exists(b.id)) links[p].eop_time[reference] = links[p].eop_time[b.id];
+    wait_quiet(5000.0, $sformatf("good frame ending in the first beat of a failed one, port %0d", p), 40);
+  endtask
+
+  // A partner that sends beyond its beat credits loses the frames whose beats
+  // find the receive buffer full. They fail like any other frame, so they are
+  // nakked and replayed, and no beat of them reaches an agent. Messages to
+  // agent 7 hold no credit and keep the walk slow, so the buffer fills.
+  task automatic credit_overrun(int p);
+    Frame   group [$];
+    longint naks;
+    int     real_messages;
+    naks = links[p].naks;
+    real_messages = 0;
+    for (int f = 0; f < 18; f++) begin
+      int lens [];
+      int classes [];
+      int agents [];
+      lens = new [MAX_PAY];
+      classes = new [MAX_PAY];
+      agents = new [MAX_PAY];
+      for (int i = 0; i < MAX_PAY; i++) begin
+        lens[i] = 1;
+        classes[i] = 0;
+        agents[i] = 7;
+        // four messages of each class to each agent over frames 6 to 17
+        if (f >= 6 && i % 21 == 10) begin
+          agents[i] = i / 21;
+          classes[i] = f % 3;
+          real_messages++;
+        end
+      end
+      group.push_back(msg_frame(p, MAX_PAY, lens, classes, agents, 0));
+    end
+    links[p].overrun = 1;
+    send_frames(p, group);
+    wait_quiet(20000.0, $sformatf("frames beyond the beat credits, port %0d", p), 40);
+    links[p].overrun = 0;
+    links[p].sh_exp = links[p].next_seq;
+    links[p].sh_nak = 0;
+    $display("INFO port %0d: 18 frames sent beyond the beat credits, %0d naks, %0d messages to the agents", p,
+             links[p].naks - naks, real_messages);
+    if (links[p].naks == naks) sb.fail($sformatf("port %0d: frames beyond the beat credits were never nakked", p));
+  endtask
+
   // --------------------------------------------------------------------------
   // Link errors in random traffic
   // --------------------------------------------------------------------------
@@ -1184,6 +1314,16 @@ module tdx_tb;
       $display("INFO port %0d: ack %0.2f ns after the LCRC beat, %0.2f ns at worst after a duplicate", p, plain, worst);
     end
     check_credits("duplicates");
+
+    begin
+      sb.lat_worst = 0.0;
+      for (int k = 0; k < 8; k++) failed_behind_good(k % PORTS, k);
+      $display("INFO a good frame ending in the first beat of a failed one: %0.3f ns at worst from the failed LCRC beat",
+               sb.lat_worst);
+    end
+
+    for (int p = 0; p < PORTS; p++) credit_overrun(p);
+    check_credits("frames beyond the beat credits");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1308,6 +1448,15 @@ module tdx_tb;
     Frame f;
     int   al [4];
     logic [31:0] dl [4];
+    al[0] = 0;
+    dl[0] = {26'h0, value};
+    f = cfg_frame(p, 1, al, dl);
+    enable_frame(p, f, value);
+  endtask
+
+  // sends a configuration frame that leaves AGT_ENABLE at value, and a frame
+  // packed behind it if one is given
+  task automatic enable_frame(int p, Frame f, logic [5:0] value, Frame behind = null);
     real  t0;
     logic [5:0] changed;
     changed = value ^ reg_enable;
@@ -1317,10 +1466,8 @@ module tdx_tb;
         sb.agent_view[a] = MAY;
       end
     end
-    al[0] = 0;
-    dl[0] = {26'h0, value};
-    f = cfg_frame(p, 1, al, dl);
     links[p].push_directed(f);
+    if (behind != null) links[p].push_directed(behind);
     t0 = $realtime;
     while (!(f.sent_once && links[p].ack_time.exists(f.seq) && links[p].ack_time[f.seq] > t0)) begin
       @(negedge core_clk);
@@ -1626,6 +1773,392 @@ module tdx_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Frames at every DW position of the window
+  // --------------------------------------------------------------------------
+
+  // Configuration frame at DW start whose last pair writes AGT_ENABLE. The
+  // odd DW after the pairs also names AGT_ENABLE, so a walk that took it
+  // for a pair would write the LCRC DW there. The reserved header DWs are
+  // drawn again until the LCRC's low bits differ from the mask then due.
+  function automatic Frame position_cfg(int p, int start, int pairs, logic [5:0] value);
+    Frame f;
+    for (int tries = 0; tries < 64; tries++) begin
+      f = new();
+      f.start(links[p].next_seq, KIND_CFG, rng);
+      for (int i = 0; i < pairs - 1; i++) begin
+        f.dw.push_back({16'h0, 16'h0010 + 16'(4 * i)});
+        f.dw.push_back(rng.next());
+      end
+      if (pairs > 0) begin
+        f.dw.push_back(32'h0);
+        f.dw.push_back({26'h0, value});
+      end
+      f.dw.push_back(32'h0);
+      f.finish();
+      if (f.dw[f.dw.size() - 1][5:0] != value) break;
+    end
+    f.start_dw = start;
+    return f;
+  endfunction
+
+  // one message to each agent from port p, delivered where enabled
+  task automatic probe_agents(int p, int cls, string what);
+    Frame f;
+    Frame group [$];
+    int   lens [] = '{1, 1, 1, 1, 1, 1};
+    int   classes [] = '{0, 0, 0, 0, 0, 0};
+    int   agents [] = '{0, 1, 2, 3, 4, 5};
+    foreach (classes[i]) classes[i] = cls;
+    f = msg_frame(p, AGENTS, lens, classes, agents, 0);
+    group.push_back(f);
+    send_frames(p, group);
+    wait_quiet(3000.0, what, 4);
+  endtask
+
+  // Every start DW, with the pairs in the start beat and beyond it, and the
+  // odd DW before an LCRC at every DW of its beat. Each frame moves the
+  // disabled agent on by one, and a probe from the same port checks it. A
+  // frame of another vendor packed behind half of them moves the end beat
+  // on while the walk is still on the pairs.
+  task automatic config_positions();
+    int step;
+    step = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < BEAT_DW; s++) begin
+        for (int v = 0; v < 5; v++) begin
+          Frame       f;
+          int         pairs;
+          logic [5:0] value;
+          if (v == 0 && s > 1) continue;
+          // odd DW alone, one pair and the odd DW, or 8 to 15 pairs
+          pairs = (v == 0) ? 0 : (v < 3) ? 1 : 8 + s % 8;
+          value = (pairs == 0) ? reg_enable : 6'h3F & ~(6'h01 << (step % AGENTS));
+          f = position_cfg(p, s, pairs, value);
+          enable_frame(p, f, value, (v == 2 || v == 4) ? skipped_frame(p, 1, 4 + s) : null);
+          probe_agents(p, step % CLASSES, $sformatf("configuration frame at DW %0d, port %0d, %0d pairs", s, p, pairs));
+          step++;
+          if (sb.errors > 0) return;
+        end
+      end
+    end
+    enable_write(0, 6'h3F);
+    $display("INFO %0d configuration frames at every start DW", step);
+  endtask
+
+  // coherence frame of messages filling payload DWs, to agents from first on
+  function automatic Frame fill_frame(int p, int payload, int first, bit timed);
+    int lens [$];
+    int classes [$];
+    int agents [$];
+    int left;
+    int lens_a [];
+    int classes_a [];
+    int agents_a [];
+    left = payload;
+    while (left > 0) begin
+      int len;
+      len = left > 8 ? 1 + rng.range(0, 7) : left;
+      lens.push_back(len);
+      classes.push_back(lens.size() % 3);
+      agents.push_back((first + lens.size()) % AGENTS);
+      left -= len;
+    end
+    lens_a = new [lens.size()];
+    classes_a = new [lens.size()];
+    agents_a = new [lens.size()];
+    foreach (lens[i]) begin
+      lens_a[i] = lens[i];
+      classes_a[i] = classes[i];
+      agents_a[i] = agents[i];
+    end
+    return msg_frame(p, lens.size(), lens_a, classes_a, agents_a, timed);
+  endfunction
+
+  // A frame whose payload is not walked, of 2 to 9 beats: another TLP type,
+  // another vendor, or messages ended by padding with junk behind it.
+  function automatic Frame skipped_frame(int p, int kind, int payload);
+    Frame f;
+    if (kind == 2) begin
+      int lens [] = '{2, 1};
+      int classes [] = '{0, 2};
+      int agents [] = '{0, 0};
+      agents[0] = p;
+      agents[1] = (p + 3) % AGENTS;
+      f = new();
+      links[p].frame_ids++;
+      f.id = (p << 28) | links[p].frame_ids;
+      f.start(0, KIND_COH, rng);
+      for (int i = 0; i < 2; i++) links[p].add_msg(f, lens[i], classes[i], agents[i], 1, 3 * agents[i] + classes[i]);
+      links[p].add_msg(f, 1, 3, 0, 0, -1);
+      while (f.payload_dw() < payload) f.dw.push_back(rng.next());
+    end else begin
+      f = new();
+      links[p].frame_ids++;
+      f.id = (p << 28) | links[p].frame_ids;
+      f.start(0, KIND_OTHER, rng);
+      if (kind == 0) begin
+        f.dw[1][31:24] = 8'h70;
+        f.dw[2][15:0] = COH_VENDOR;
+      end else begin
+        f.dw[1][31:24] = 8'h74;
+        f.dw[2][15:0] = 16'h1E2D;
+      end
+      // message headers to every agent, which the walk must not read
+      while (f.payload_dw() < payload) f.dw.push_back(msg_header(1 + f.payload_dw() % 8, 0, f.payload_dw() % AGENTS, 0));
+    end
+    f.finish();
+    return f;
+  endfunction
+
+  // A skipped frame starting at every DW, packed behind a frame that ends one
+  // or three DWs before it, and a frame of messages packed behind. The walk
+  // waits beyond the window for the end of the skipped frame, which is in
+  // the next beat or several beats on.
+  task automatic skip_positions();
+    int groups;
+    groups = 0;
+    for (int k = 0; k < 3 * BEAT_DW; k++) begin
+      int start;
+      int gap;
+      start = k % BEAT_DW;
+      gap = (k >= BEAT_DW && k < 2 * BEAT_DW) ? 3 : 1;
+      if (gap == 3 && start < 3) continue;
+      for (int p = 0; p < PORTS; p++) begin
+        Frame group [$];
+        Frame lead;
+        Frame skipped;
+        int   lead_end;
+        lead_end = (start - gap + BEAT_DW) % BEAT_DW;
+        // the lead frame starts at DW 0 and ends at lead_end of its second beat
+        lead = fill_frame(p, lead_end + BEAT_DW + 1 - 6, k, 0);
+        lead.start_dw = 0;
+        // two beats in the first two rounds, up to nine in the third
+        if (k < 2 * BEAT_DW) begin
+          int payload;
+          payload = (BEAT_DW - start) + (5 * k + 3 * p) % BEAT_DW + 1 - 6;
+          if (payload < 4) payload += BEAT_DW;
+          skipped = skipped_frame(p, (k + p) % 3, payload);
+        end else begin
+          skipped = skipped_frame(p, (k + p) % 3, 40 + 11 * ((3 * k + p) % 8));
+        end
+        skipped.start_dw = start;
+        group.push_back(lead);
+        group.push_back(skipped);
+        group.push_back(fill_frame(p, 3 + (k + p) % 9, k + 2, 0));
+        send_frames(p, group);
+        groups++;
+      end
+      wait_quiet(5000.0, $sformatf("skipped frames at DW %0d, %0d DWs after an end", start, gap), 4);
+      if (sb.errors > 0) return;
+    end
+    $display("INFO %0d skipped frames after an end at every DW", groups);
+  endtask
+
+  task automatic run_walk();
+    all_ready();
+    skip_positions();
+    config_positions();
+    check_credits("walk");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane cap and gate holdoff, seen at the agent ports
+  // --------------------------------------------------------------------------
+
+  // A port alone wins every queue it has flits for and keeps two grants a
+  // cycle, the first L counted from a start agent that moves on by one in
+  // each capped cycle and stays in the others. The walk announces two
+  // messages a cycle. In the first form six requests to agent 0 build a
+  // backlog and the rest go round the other agents, so that almost every
+  // cycle is capped. In the second one pair to one agent leaves a backlog of
+  // one, and random pairs of two agents follow, so that capped cycles and
+  // cycles with two winners mix. With every agent ready, each grant shows as
+  // a new flit a fixed time later, so no cycle of the burst is without one.
+  task automatic lane_cap_burst(int p, int number, bit mixed);
+    Frame   group [$];
+    int     lens [];
+    int     classes [];
+    int     agents [];
+    int     sent [AGENTS];
+    int     next;
+    int     gaps;
+    int     span;
+    int     seen;
+    lens = new [72];
+    classes = new [72];
+    agents = new [72];
+    foreach (sent[a]) sent[a] = 0;
+    next = 0;
+    // four messages of each class to each agent, the floor of credits at rest
+    if (mixed) begin
+      int left [AGENTS];
+      foreach (left[a]) left[a] = 12;
+      agents[0] = p;
+      agents[1] = p;
+      left[p] = 10;
+      for (int i = 2; i < 72; i += 2) begin
+        int first;
+        int second;
+        first = pick_left(left, -1);
+        left[first]--;
+        second = pick_left(left, first);
+        left[second]--;
+        agents[i] = first;
+        agents[i + 1] = second;
+      end
+    end else begin
+      for (int i = 0; i < 72; i++) begin
+        if (i < 6 || (i - 6) % 11 == 10) begin
+          agents[i] = 0;
+        end else begin
+          agents[i] = 1 + next % 5;
+          next++;
+        end
+      end
+    end
+    for (int i = 0; i < 72; i++) begin
+      lens[i] = 1;
+      classes[i] = sent[agents[i]] % 3;
+      sent[agents[i]]++;
+    end
+    group.push_back(msg_frame(p, 72, lens, classes, agents, 0));
+    burst_cycles.delete();
+    burst_port = p;
+    send_frames(p, group);
+    wait_quiet(5000.0, $sformatf("lane cap burst %0d, port %0d", number, p), 4);
+    burst_port = -1;
+    gaps = 0;
+    span = 0;
+    seen = 0;
+    foreach (burst_cycles[c]) seen += burst_cycles[c];
+    if (seen != 72) begin
+      sb.fail($sformatf("lane cap burst %0d, port %0d: %0d flits seen of 72", number, p, seen));
+    end else begin
+      longint first;
+      longint last;
+      void'(burst_cycles.first(first));
+      void'(burst_cycles.last(last));
+      span = int'(last - first) + 1;
+      for (longint c = first; c <= last; c++) if (!burst_cycles.exists(c)) gaps++;
+      if (gaps > 0 || span > 36 + 4)
+        sb.fail($sformatf("lane cap burst %0d, port %0d: 72 flits over %0d cycles with %0d cycles of none, two grants a cycle give 36",
+                          number, p, span, gaps));
+    end
+    $display("INFO lane cap burst %0d, port %0d: 72 flits over %0d cycles, %0d cycles without one", number, p, span, gaps);
+  endtask
+
+  // a random agent with messages left, other than one already taken; the
+  // agent with the most left is taken when the draw would leave too few
+  function automatic int pick_left(ref int left [AGENTS], input int other);
+    int most;
+    int total;
+    most = -1;
+    total = 0;
+    for (int a = 0; a < AGENTS; a++) begin
+      if (a == other) continue;
+      total += left[a];
+      if (most < 0 || left[a] > left[most]) most = a;
+    end
+    if (2 * left[most] >= total) return most;
+    for (int tries = 0; tries < 100; tries++) begin
+      int a;
+      a = rng.range(0, AGENTS - 1);
+      if (a != other && left[a] > 0) return a;
+    end
+    return most;
+  endfunction
+
+  // latency of frame B sent gap core cycles after the LCRC beat of frame A,
+  // both one message from port p; the gate is closed before A arrives
+  task automatic gap_latency(int p, int gap, int holdoff, output real lat);
+    Frame a;
+    Frame b;
+    real  t0;
+    real  t;
+    a = one_msg(p, 2, gap % 3, p, 1);
+    links[p].push_directed(a);
+    t0 = $realtime;
+    while (!links[p].eop_time.exists(a.id) && $realtime - t0 < 3000.0) @(negedge core_clk);
+    t = links[p].eop_time[a.id] + real'(gap) * core_period;
+    if (t > $realtime) wait_ns(t - $realtime);
+    b = one_msg(p, 2, (gap + 1) % 3, (p + 3) % AGENTS, 1);
+    links[p].push_directed(b);
+    sb.lat_last = 0.0;
+    wait_quiet(3000.0, $sformatf("holdoff %0d, port %0d, gap %0d", holdoff, p, gap), 2);
+    lat = sb.lat_last;
+    repeat (holdoff + 40) @(negedge core_clk);
+  endtask
+
+  // The partition gate closes once the port has been idle for the larger of
+  // 1 and GATE_HOLDOFF cycles, and a frame that finds it closed reaches its
+  // agent about two core cycles later than one that finds it open. The
+  // closing point is found at one holdoff and must move with the holdoff
+  // cycle for cycle; six cycles either side of it are checked.
+  task automatic holdoff_close(int p);
+    int  holdoffs [] = '{0, 1, 12, 24, 44, 76, 140, 255};
+    real open_worst;
+    real closed_best;
+    real threshold;
+    real lat;
+    int  offset;
+    open_worst = 0.0;
+    closed_best = 1.0e6;
+    lat_bound = 1.0e6;
+
+    // latency with the gate open and closed, over a spread of clock phases
+    write_reg((p + 1) % PORTS, 4, 255, 4);
+    for (int k = 0; k < 8; k++) begin
+      gap_latency(p, 20 + k, 255, lat);
+      if (lat > open_worst) open_worst = lat;
+    end
+    write_reg((p + 1) % PORTS, 4, 0, 4);
+    for (int k = 0; k < 8; k++) begin
+      gap_latency(p, 20 + k, 0, lat);
+      if (lat < closed_best) closed_best = lat;
+    end
+    threshold = (open_worst + closed_best) / 2.0;
+    if (closed_best - open_worst < 0.3)
+      sb.fail($sformatf("port %0d: latency %0.3f ns at worst with the gate open, %0.3f ns at best closed",
+                        p, open_worst, closed_best));
+
+    // closing point at a holdoff of 24
+    write_reg((p + 1) % PORTS, 4, 24, 4);
+    offset = -1;
+    for (int d = 24; d < 24 + 40 && offset < 0; d++) begin
+      gap_latency(p, d, 24, lat);
+      if (lat > threshold) offset = d - 24;
+    end
+    if (offset < 4 || offset > 24) sb.fail($sformatf("port %0d: the gate closes %0d cycles after the holdoff", p, offset));
+
+    foreach (holdoffs[i]) begin
+      int h;
+      real early;
+      real late;
+      h = holdoffs[i] < 1 ? 1 : holdoffs[i];
+      write_reg((p + 1) % PORTS, 4, holdoffs[i], 4);
+      gap_latency(p, h + offset - 6, holdoffs[i], early);
+      gap_latency(p, h + offset + 6, holdoffs[i], late);
+      if (early > threshold || late < threshold)
+        sb.fail($sformatf("port %0d holdoff %0d: latency %0.3f ns %0d cycles after the last frame, %0.3f ns %0d cycles after, closing point %0d + %0d",
+                          p, holdoffs[i], early, h + offset - 6, late, h + offset + 6, h, offset));
+    end
+    $display("INFO port %0d: gate open %0.3f ns at worst, closed %0.3f ns at best, closes %0d cycles after the holdoff", p,
+             open_worst, closed_best, offset);
+    lat_bound = 5.0 * lnk_period + 17.0 * core_period;
+  endtask
+
+  task automatic run_timing();
+    all_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      lane_cap_burst(p, 0, 0);
+      for (int k = 1; k < 6; k++) lane_cap_burst(p, k, 1);
+    end
+    for (int p = 0; p < PORTS; p++) holdoff_close(p);
+    write_reg(0, 4, 8);
+    check_credits("timing");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
 
@@ -1665,6 +2198,8 @@ module tdx_tb;
       "order":    run_order();
       "gating":   run_gating();
       "queue":    run_queue();
+      "walk":     run_walk();
+      "timing":   run_timing();
       default:    sb.fail($sformatf("unknown test %s", test));
     endcase
 

@@ -141,6 +141,7 @@ package tdx_tb_pkg;
     logic [31:0] inject_mask;
     bit          sent_once;
     bit          pause_after;
+    int          start_dw;            // first DW in its beat, -1 for the next free one
     int          id;
     // messages registered when the frame is first sent
     exp_t        msgs [$];
@@ -156,6 +157,7 @@ package tdx_tb_pkg;
       inject_mask = 32'h1;
       sent_once = 0;
       pause_after = 0;
+      start_dw = -1;
       id = 0;
       timed = 0;
       extra_ns = 0.0;
@@ -274,6 +276,7 @@ package tdx_tb_pkg;
     longint  delivered_agent [AGENTS];
     real     last_take_ns;
     real     lat_worst;
+    real     lat_last;
     real     lat_sum;
     int      lat_count;
     int      agent_view [AGENTS];     // state given to new messages: MUST, MAY or NEVER
@@ -282,6 +285,7 @@ package tdx_tb_pkg;
       errors = 0;
       delivered = 0;
       lat_worst = 0.0;
+      lat_last = 0.0;
       lat_sum = 0.0;
       lat_count = 0;
       last_take_ns = 0.0;
@@ -463,6 +467,7 @@ package tdx_tb_pkg;
     int          resp_q [$];
     int          file_q [$];          // replies the reference model expects
     bit          beat_in_reset;       // drive a frame while the port is in reset
+    bit          overrun;             // send beyond the beat credits, replies unknown
     longint      cycle;
 
     // throughput and latency bookkeeping
@@ -507,6 +512,7 @@ package tdx_tb_pkg;
       foreach (agent_weight[a]) agent_weight[a] = 1;
       agent_mask = 6'h3F;
       idle_after_stale = 6;
+      overrun = 0;
       serial = 0;
       frame_ids = 0;
       first_access = 0;
@@ -566,6 +572,12 @@ package tdx_tb_pkg;
 
     function void push_directed(Frame f);
       directed.push_back(f);
+    endfunction
+
+    // DW at which the next frame must start, from a directed frame that asks for one
+    function int next_start();
+      if (tx_idx < unacked.size() || wait_pause || directed.size() == 0) return 0;
+      return directed[0].start_dw < 0 ? 0 : directed[0].start_dw;
     endfunction
 
     function bit idle();
@@ -822,6 +834,8 @@ package tdx_tb_pkg;
 
     function void shadow(Frame f, bit bad);
       int d;
+      // which beats find the buffer full is not known here
+      if (overrun) return;
       d = (sh_exp - f.seq) & 12'hFFF;
       if (bad) begin
         if (!sh_nak) resp_q.push_back(32'h1000 | ((sh_exp - 1) & 12'hFFF));
@@ -860,7 +874,7 @@ package tdx_tb_pkg;
       if (up_cycles > 24) begin
         if ($isunknown({ack_v, cb, cm})) sb.fail($sformatf("port %0d: unknown ack or credit output", port));
         if (ack_v === 1'b1 && $isunknown({ack_n, ack_s})) sb.fail($sformatf("port %0d: unknown ack fields", port));
-        if (((cb - 7'(beats_sent)) & 7'h7F) > 64)
+        if (!overrun && ((cb - 7'(beats_sent)) & 7'h7F) > 64)
           sb.fail($sformatf("port %0d: beat credit %0d exceeds 64 beats beyond %0d sent", port, cb, beats_sent & 127));
         if (prev_ok) begin
           if (((cb - prev_beat) & 7'h7F) > 64) sb.fail($sformatf("port %0d: crd_beat went back from %0d to %0d", port, prev_beat, cb));
@@ -880,7 +894,7 @@ package tdx_tb_pkg;
         if (!ack_n) ack_time[int'(ack_s)] = $realtime;
         else nak_ns = $realtime;
         if (resp_q.size() == 0) begin
-          sb.fail($sformatf("port %0d: unexpected %s %0d", port, ack_n ? "nak" : "ack", ack_s));
+          if (!overrun) sb.fail($sformatf("port %0d: unexpected %s %0d", port, ack_n ? "nak" : "ack", ack_s));
         end else begin
           int want;
           want = resp_q.pop_front();
@@ -1011,7 +1025,7 @@ package tdx_tb_pkg;
         first_sent_ns = $realtime;
         seen_beat = now_beat;
         seen_ok = 1;
-      end else if (!credit_ok()) begin
+      end else if (!credit_ok() && !overrun) begin
         return;
       end
 
@@ -1053,6 +1067,10 @@ package tdx_tb_pkg;
           skip = rng.range(1, 6);
           pos += skip;
           if (pos >= BEAT_DW) pos = BEAT_DW;
+          min_dw = ended_here ? (BEAT_DW - pos + 1) : 0;
+        end
+        if (next_start() > pos) begin
+          pos = next_start();
           min_dw = ended_here ? (BEAT_DW - pos + 1) : 0;
         end
         if (pos < BEAT_DW) begin

@@ -387,6 +387,16 @@ def credit_cases():
         w.add(2, w.coh(2, [w.msg(1, 2, 3, 2)]))
         w.quiet()
 
+    w.case(34, "every port, agent and class gives its grown entry back to the pool on the take")
+    w.add(1, w.cfg(1, [(0xC, 255)]), pause=True)
+    w.quiet()
+    w.reg(0xC, 255)
+    for port in range(PORTS):
+        for cls in range(CLASSES):
+            # one message to each queue, so that no growth waits for another
+            w.add(port, w.coh(port, [w.msg(1 + (agent + cls) % 8, cls, agent, port) for agent in range(AGENTS)]))
+            w.quiet()
+
     w.case(32, "settings back to reset values")
     w.add(1, w.cfg(1, [(0x8, 28), (0xC, 16)]), pause=True)
     w.quiet()
