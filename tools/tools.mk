@@ -5,6 +5,7 @@
 -include tools/pnr.mk
 -include tools/checks.mk
 -include tools/scan.mk
+-include tools/sim.mk
 
 # --------------------------------------------------------------------------
 # Commands
