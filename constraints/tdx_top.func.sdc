@@ -117,10 +117,18 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# scan_en is low in functional operation, so a scan input selects nothing
-# and is held static, and a scan output carries only the last flop of its
-# chain, which no functional logic reads. The kit's scan flop checks setup
-# at SI whatever its enable holds, so these paths are cut here and timed
-# against scan_clk in shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan inputs reach only the scan inputs of flops, whose setup the kit's
+# scan flop checks whatever scan_en holds
+set_input_delay {*}$core -max 320 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
+# The partitions' link clock chains start at their scan pins, so one core
+# period bounds those inputs as crossings
+set_max_delay 709 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks lnk_clk*]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks lnk_clk*]
+
+# A scan output carries the last flop of its chain, which only shift mode
+# reads, so the chain's end keeps most of the period. The crossing bound
+# above covers the link clock chains of the partitions.
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

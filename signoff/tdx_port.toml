@@ -132,6 +132,18 @@ load_ff   = 10
 # --------------------------------------------------------------------------
 
 [[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.350]
+driver   = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+load_ff   = 10
+
+[[timing.port]]
 name    = "*"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_L"

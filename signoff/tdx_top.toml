@@ -53,7 +53,19 @@ lib  = { slow = "$port/$variant/tdx_port_slow.lib", typical = "$port/$variant/td
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
-# Clocks, resets and scan ports in functional mode: drivers and loads only
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.320]
+driver   = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+load_ff   = 10
+
+# Clocks and resets in functional mode: drivers and loads only
 [[timing.port]]
 name    = "*"
 modes   = ["func"]
