@@ -93,15 +93,6 @@ set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n*}]
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_port*/lnk_rst_n]
 set_false_path -hold -to [get_pins u_port*/lnk_rst_n]
 
-# A partition's core reset also enters its link clock, through the full
-# reset synchronizer. The partition's timing view shows that as a setup arc
-# to lnk_clk, which is a crossing and gets the crossing bound. The reset's
-# synchronous paths in the core clock keep their normal checks.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] \
-  -through [get_pins u_port*/core_rst_n] -to [get_clocks lnk_clk*]
-set_false_path -hold -from [get_clocks core_clk] \
-  -through [get_pins u_port*/core_rst_n] -to [get_clocks lnk_clk*]
-
 # Credit counts leave in Gray code and are synchronized in the partition's
 # link clock. The top takes 400 ps of the one-period bound, the partition
 # the other 300.
@@ -122,13 +113,7 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 set_input_delay {*}$core -max 320 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 
-# The partitions' link clock chains start at their scan pins, so one core
-# period bounds those inputs as crossings
-set_max_delay 709 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks lnk_clk*]
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks lnk_clk*]
-
 # A scan output carries the last flop of its chain, which only shift mode
-# reads, so the chain's end keeps most of the period. The crossing bound
-# above covers the link clock chains of the partitions.
+# reads, so the chain's end keeps most of the period.
 set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
