@@ -55,7 +55,7 @@ validate:
 
 check:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.check || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$$level.check || exit 1; \
 	done
 
 early: synth

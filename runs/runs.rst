@@ -26,4 +26,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           check that fired before reset
 005  tdx_top   placement  +62.3       0.0        +9.8      0 short   n/a    15,033        setup repair on the global
                                                                                           placement's wires closes the top
+006  tdx_port  final      +17.8       0.0        +7.7      0 short   0      12,748        scan chains stitched; receive hold
+                                                                                          timed from the clock at the pin
+006  tdx_top   global     -42.3       -0.32      n/a       0 short   748    16,760        bank row on M4 tracks; top strips
+               route                                                                      need the grid kept out of them
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -15,45 +15,70 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Placed top level, with the four partitions as blocks and the twelve queue banks along the north edge](doc/img/tdx_top.png)
 
-The picture is drawn by `flow/picture.tcl` from the placed layout of run 003
-(`make pnr`); `doc/img/tdx_port.png` shows the placed partition.
+The top's picture is drawn by `flow/picture.tcl` from the placed layout of
+run 003 (`make pnr`). [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png)
+shows the routed partition of commit f9753dc, coloured by unit.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with L = 2. No clock tree, routing, GDS or whole sign-off run has been
-made yet. The bench figures come from `signoff run --only bench,mutants` at
-commit bbfdec6. The timing and counts come from placement run 003 at commit
-52da0aa (estimated wires, ideal clocks), before the latency fix of d1716c9
-changed the partition's walk and wake paths.
+The design is not signed off. The partition is routed to GDS with scan
+chains and has had one whole sign-off run (run 004, before the chains were
+stitched). The top is placed, has its clock trunk and trees and is routed,
+but detailed routing leaves 748 violations, so it has no extraction, GDS or
+whole sign-off run yet. The RTL is not frozen.
 
-The targets of the statement of work are listed against what has been
-measured so far.
+Unless a row says otherwise, the layout figures come from the build of
+commit f9753dc (`make pnr` and `make pnr-tdx_top-layout`, scan chains
+stitched), the clock figures from the project's checks on the routed
+partition of commit 056482b, the throughput and latency figures from
+`signoff run --only bench` on commit 6aede18 (unchanged by the later
+timing work), and coverage and mutants from `signoff run --only
+coverage,mutants` on the tree of commit 26fe58b before its last two edits
+of message text and a parameter name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | WNS -8.9 ps at placement | run 003 |
-| core_clk, top | 1.41 GHz (709 ps) | WNS -557.2 ps at placement | run 003 |
-| lnk_clk, partition | 781.25 MHz | WNS +184.0 ps at placement | run 003 |
-| lnk_clk, top | 781.25 MHz | WNS -516.2 to -820.2 ps at placement | run 003 |
-| scan_clk in shift | 100 MHz | constraints checked only (early run) | early runs |
-| Insertion delay | 650 ps core, 380 ps link | not measured, no tree yet | |
-| Skew | 60 ps in a level, 120 ps across | not measured, no tree yet | |
-| Gate outputs | within 25 ps | not measured, no tree yet | |
-| Clock-gate enables | setup and hold, SS and FF | not measured | |
-| SLVT share | at most 35% | 12.0% partition, 7.4% top (synthesis) | run 003 synthesis |
-| Scan chains | at most 2,000 flops | flops swapped to scan flops, chains not stitched | |
-| Static IR drop | 1.0% partition, 2.0% top | not run | |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.3 Gb/s | bench `+test=workload` |
-| Line rate, one port, 9-byte messages | 394 Gb/s | 238.3 Gb/s (L = 2) | bench `+test=port` |
+| core_clk, partition | 1.41 GHz (709 ps) | WNS +17.8 ps routed and extracted, slow corner; hold +7.7 ps fast | f9753dc build |
+| lnk_clk, partition | 781.25 MHz | WNS +121.5 ps routed; hold +10.9 ps fast | f9753dc build |
+| core_clk, top | 1.41 GHz (709 ps) | WNS +17.7 ps placed; -42.3 ps (24 ends) at global route | f9753dc build, run 005 |
+| lnk_clk, top | 781.25 MHz | WNS +200.0 ps placed, +172.6 ps at global route | f9753dc build |
+| Top routing | no violation | 748 router violations, 711 in the south strip under the partitions | f9753dc build |
+| scan_clk in shift | 100 MHz | partition routed: setup +4.4 ns, hold +7.7 ps | f9753dc build |
+| Insertion delay | 650 ps core, 380 ps link | partition 224 ps core, 177 ps link; top at global route up to 442 ps core | own clock check |
+| Skew | 60 ps in a level, 120 ps across | partition 48.2 ps core, 29.7 ps link; top not measured on a final database | own clock check |
+| Gate outputs | within 25 ps | 34.5 ps at the top's global route | layout trial |
+| SLVT share | at most 35% | 19.4% partition (routed), 13.1% top (placed) | own cell check |
+| Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own (longest 1,188) and 64 through the partitions; shift simulation passes on every chain | `make scan-check scan-sim` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 2.27% VDD, 1.73% VSS fed at the top's vias; top not run | sign-off ir check |
+| Line rate, four ports, 24-byte messages | 394 Gb/s | 399.7 Gb/s | bench `+test=workload` |
+| Line rate, one port, 9-byte messages | 394 Gb/s | 239.6 Gb/s (L = 2) | bench `+test=port` |
 | Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
-| Cells per level | plan 66,000 and 35,000 | 69,807 and 75,029 synthesized | run 001 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | top 29 and 19, partition 29 and 18 | sign-off mutants |
+| Cells per level | plan 66,000 and 35,000 | 71,413 and 79,895 synthesized; 91,128 routed partition, 131,049 top at global route | f9753dc build |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
-The main ones are the top's timing, the one-port throughput at 9-byte
-messages (L = 2 holds the line rate from 18 bytes, see run 001) and the
-shift-mode views of the partition. The run
-records are in [runs/](runs/runs.rst).
+The main ones are the top's detailed routing, the partition's drop at its
+real feed points, the one-port throughput at 9-byte messages (L = 2 holds
+the line rate from 18 bytes, see run 001), the shift-mode views of the
+partition, and the project's own checks that wait for the top's final
+database. Further known weaknesses:
+
+- The four-state reset simulation (`make sim-reset`) fails: the agent tags
+  are unknown while their valid is low after reset.
+- The resets run fails on seeds other than the bench's seed 1: a grant
+  reaches a partition that holds no flit for it during another port's link
+  reset (seeds 16, 18, 21, 26 and 40), and two messages of a frame are lost
+  in one step of the link-reset sweep (seeds 14 and 39). Sign-off runs seed
+  1 only.
+- The link-reset input is given 709 ps at the top and again in the
+  partition, twice the one-period bound that flat timing applies.
+- The flow's floorplan step repairs before the platform's barred cells are
+  excluded, so barred cells stay in both levels.
+- The top's trunk asks for a double-width rule that the kit's width table
+  does not allow, so the router draws it at minimum width.
+
+The run records are in [runs/](runs/runs.rst).
 
 ## Building
 
@@ -67,8 +92,13 @@ which one runs each step.
 |---|---|
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
-| `make pnr` | floorplan and placement of both levels, the partition's views, the top's global-route trial, pictures and the floorplan check |
-| `make check` | `signoff run --only lock,design,bench` on both levels |
+| `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing and GDS, its views, the top's global-route trial, pictures, the floorplan and chain checks |
+| `make pnr-tdx_top-layout` | the top's trunk, trees, routing and final stage |
+| `make equiv-final` | the routed partition's netlist proved equal to its RTL |
+| `make scan-sim` | a shift through every scan chain of both levels |
+| `make sim-reset` | the four-state reset simulation |
+| `make checks` | the project's clock, gate, flat-timing, cell and bump checks |
+| `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | the whole sign-off of both levels |
 
@@ -77,7 +107,12 @@ committed files.
 
 ## Testing
 
-The test command is `.ci/run`, which runs `make ci`: lock, design and bench
-of both levels, the reference model's unit tests, synthesis, equivalence,
-placement of both levels with the floorplan check, and the early sign-off
-on both placed layouts. It ends with a line of passed and failed steps.
+The test command is `.ci/run`, which runs `make ci`: lock, design, bench,
+coverage and mutants of both levels, the reference model's unit tests, synthesis,
+equivalence, placement of both levels with the floorplan and chain checks,
+the partition's route to GDS, the early sign-off on both placed layouts, the
+routed partition's equivalence, the shift simulation, and the top's tree,
+global and detailed route. A step fails on a result that signoff/pending
+does not list. It ends with a line of passed and failed steps. The reset
+simulation and the project's own layout checks are not in CI, because they
+fail today (see above).
