@@ -1045,26 +1045,116 @@ and at the edges of the top region.
 13 Power
 ========
 
-The supplies are VDD and VSS. Each partition has M1 rails and M2, M3 and M5
-straps, with its supply pins on M5. The top adds M6 and M7 straps and an M8/M9
-mesh fed from bumps on M9.
+13.1 Supplies and budget
+------------------------
 
-The static drop stays within 3% per rail. The drops of the two levels add, and
-the budget is shared as 1.0% inside a partition and 2.0% in the top grid. For
-IR analysis each 64 x 256 bank draws 3.0 mW and each 64 x 64 macro 1.2 mW, 74.4
-mW for the 44 macros. The logic's share comes from the activity of the
-sustained workload run.
+The supplies are VDD and VSS, at 0.7 V in the typical corner that the static
+IR analysis uses. The block has one power domain and no power switch. The
+static drop stays within 3% per rail. The drops of the two levels add, so the
+budget is shared as 1.0% inside a partition and 2.0% in the top grid.
 
-The bumps form a regular grid on M9 with a pitch of 40 um along the block and
-30 um across it, centred on the outline. At 920 x 117 um this gives 23 columns
-and 4 rows, with column k at x = 20 + 40k um and row j at y = 13.5 + 30j um. A
-site carries VDD when j + k is even and VSS otherwise, 46 bumps of each net. No
-point of the block is more than 48 um from a bump of each net, and each
-partition lies under eight bumps of each net. These counts are for the planned
-outline. The grid keeps its pitch and its centring on the placed outline of
-1143.7 x 143.1 um, so its columns and rows are counted again when the outline
-is final. The static IR analysis takes the bumps as the sources of the top
-grid.
+The analysis takes each instance's power from the activity of the sustained
+workload run. On top of its Liberty power it adds 3.0 mW to each 64 x 256 bank
+and 1.2 mW to each 64 x 64 macro, 74.4 mW for the 44 macros. A register file
+then draws about 6.9 mW (9.9 mA), and a partition about 112 mW.
+
+13.2 Bumps
+----------
+
+The bumps form a grid on M9 with a pitch of 40 um along the block and 30 um
+across it, centred on the outline. An outline W um long and H um tall holds
+round(W / 40) columns and round(H / 30) rows. Column k lies at
+x = W / 2 - 20 (columns - 1) + 40k and row j at y = H / 2 - 15 (rows - 1) + 30j.
+A site carries VDD when j + k is even and VSS otherwise. Each bump has a 16 um
+square opening, and it feeds the M9 straps of its own net that lie under the
+opening. The grid script and the bump check (``make check-bumps``) both take
+the sites from the outline, so the straps follow the bumps when the outline
+changes.
+
+The placed outline of 1147.2 x 143.6 um gives the grid listed below.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+Columns                             29, at x = 13.59 + 40k um
+Rows                                5, at y = 11.82 + 30j um
+VDD bumps                           73, each over a VDD strap
+VSS bumps                           72, each over a VSS strap
+Bumps over one partition            10 to 13 of each net
+Farthest point from a VDD bump      41.3 um
+Farthest point from a VSS bump      44.0 um
+==================================  ======================================
+
+13.3 Top grid
+-------------
+
+The top grid is listed below. Straps come in VSS and VDD pairs, and the
+spacing is the gap within a pair. Sizes are in um.
+
+=====  =====  =======  =====  ==================================================
+Layer  Width  Spacing  Pitch  Placement
+=====  =====  =======  =====  ==================================================
+M1     0.018                  rails along the cell rows
+M2     0.018                  rails over the M1 rails
+M5     0.12   0.072    5.4    top region, on the rails and the banks' M4 pins
+M6     0.288  0.096    10.8   whole block, on the partitions' M5 pins
+M7     0.544  0.128    10.8   whole block
+M8     1.6    1.6      7.5    one pair centred on each bump row, three between
+M9     1.6    1.6      20     one pair centred on each bump column, one midway
+=====  =====  =======  =====  ==================================================
+
+M6 carries the end partitions' lane buses over the inner partitions, so its
+straps are kept to about 7% of the tracks. M7 carries few signals and takes the
+density instead, which spreads each partition's current over more of the M6
+straps above it. M8 and M9 carry power only. The cuts between M6 and M7 are
+spread to a pitch of 0.34 x 0.08 um and those between M8 and M9 to 0.114 um,
+because the default via arrays break the cut spacing rules.
+
+13.4 Partition grid
+-------------------
+
+Each partition has its own grid, listed below, with its supply pins on the M5
+straps. Sizes are in um, and the M5 offset is taken from the core edge.
+
+=====  =====  =======  =====  ======  ===========================================
+Layer  Width  Spacing  Pitch  Offset  Placement
+=====  =====  =======  =====  ======  ===========================================
+M1     0.018                          rails along the cell rows
+M2     0.018                          rails over the M1 rails
+M3     0.09   0.126    10.8   2.7     whole core, cut at the register files
+M5     0.216  0.072    2.7    1.35    whole core, supply pins
+=====  =====  =======  =====  ======  ===========================================
+
+The register files take their current from the M5 straps that cross their M4
+supply pins, which are 0.096 um wide and 8.2 um long. Pairs every 5.4 um cross
+a macro only once or twice, so a pin carries its current up to 5 um to a single
+via. With that pitch and 0.12 um straps the sign-off ir check read 2.27% on VDD
+and 1.73% on VSS, at the register files. Pairs of 0.216 um every 2.7 um cross
+every macro at least three times. The offset keeps the M2-to-M5 vias clear of
+the M3 straps, because a via over an M3 strap of the other net is dropped, and
+a strap left without vias is dropped with it.
+
+The top joins a partition by vias from its M6 straps onto the M5 pins. All four
+partitions stand at the same height, so 708 of these points on each net are
+common to the four copies. They feed the partition in its own IR analysis.
+
+13.5 Static drop
+----------------
+
+The drops below were measured by the sign-off ir check (``signoff run
+signoff/tdx_port.toml --only ir``) on the partition routed with this grid, with
+the power of the workload run. The partition is fed at its 708 points per net.
+
+=========  ===  ==============  =====  ======================================
+Level      Net  Drop            Share  Worst point
+=========  ===  ==============  =====  ======================================
+Partition  VDD  0.60% (4.2 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
+Partition  VSS  0.57% (4.0 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
+=========  ===  ==============  =====  ======================================
+
+The top's drop is not yet measured, since the top has not been routed with
+this grid. Its check feeds the top at its bumps, with three points along each
+strap under an opening, at its centre and 6 um to either side.
 
 14 Protocol models
 ==================

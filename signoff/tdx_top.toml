@@ -110,54 +110,115 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 mode     = "func"
 sources.VDD = [
-    ["M9", 11.300, 5.820], ["M9", 11.300, 11.820], ["M9", 11.300, 17.820], ["M9", 173.300, 5.820],
-    ["M9", 173.300, 11.820], ["M9", 173.300, 17.820], ["M9", 335.300, 5.820], ["M9", 335.300, 11.820],
-    ["M9", 335.300, 17.820], ["M9", 497.300, 5.820], ["M9", 497.300, 11.820], ["M9", 497.300, 17.820],
-    ["M9", 659.300, 5.820], ["M9", 659.300, 11.820], ["M9", 659.300, 17.820], ["M9", 886.100, 5.820],
-    ["M9", 886.100, 11.820], ["M9", 886.100, 17.820], ["M9", 1048.100, 5.820], ["M9", 1048.100, 11.820],
-    ["M9", 1048.100, 17.820], ["M9", 205.700, 35.820], ["M9", 205.700, 41.820], ["M9", 205.700, 47.820],
-    ["M9", 367.700, 35.820], ["M9", 367.700, 41.820], ["M9", 367.700, 47.820], ["M9", 529.700, 35.820],
-    ["M9", 529.700, 41.820], ["M9", 529.700, 47.820], ["M9", 691.700, 35.820], ["M9", 691.700, 41.820],
-    ["M9", 691.700, 47.820], ["M9", 853.700, 35.820], ["M9", 853.700, 41.820], ["M9", 853.700, 47.820],
-    ["M9", 1015.700, 35.820], ["M9", 1015.700, 41.820], ["M9", 1015.700, 47.820], ["M9", 11.300, 65.820],
-    ["M9", 11.300, 71.820], ["M9", 11.300, 77.820], ["M9", 173.300, 65.820], ["M9", 173.300, 71.820],
-    ["M9", 173.300, 77.820], ["M9", 335.300, 65.820], ["M9", 335.300, 71.820], ["M9", 335.300, 77.820],
-    ["M9", 497.300, 65.820], ["M9", 497.300, 71.820], ["M9", 497.300, 77.820], ["M9", 659.300, 65.820],
-    ["M9", 659.300, 71.820], ["M9", 659.300, 77.820], ["M9", 886.100, 65.820], ["M9", 886.100, 71.820],
-    ["M9", 886.100, 77.820], ["M9", 1048.100, 65.820], ["M9", 1048.100, 71.820], ["M9", 1048.100, 77.820],
-    ["M9", 205.700, 95.820], ["M9", 205.700, 101.820], ["M9", 205.700, 107.820], ["M9", 367.700, 95.820],
-    ["M9", 367.700, 101.820], ["M9", 367.700, 107.820], ["M9", 529.700, 95.820], ["M9", 529.700, 101.820],
-    ["M9", 529.700, 107.820], ["M9", 691.700, 95.820], ["M9", 691.700, 101.820], ["M9", 691.700, 107.820],
-    ["M9", 853.700, 95.820], ["M9", 853.700, 101.820], ["M9", 853.700, 107.820], ["M9", 1015.700, 95.820],
-    ["M9", 1015.700, 101.820], ["M9", 1015.700, 107.820], ["M9", 11.300, 125.820], ["M9", 11.300, 131.820],
-    ["M9", 11.300, 137.820], ["M9", 173.300, 125.820], ["M9", 173.300, 131.820], ["M9", 173.300, 137.820],
-    ["M9", 335.300, 125.820], ["M9", 335.300, 131.820], ["M9", 335.300, 137.820], ["M9", 497.300, 125.820],
-    ["M9", 497.300, 131.820], ["M9", 497.300, 137.820], ["M9", 659.300, 125.820], ["M9", 659.300, 131.820],
-    ["M9", 659.300, 137.820], ["M9", 886.100, 125.820], ["M9", 886.100, 131.820], ["M9", 886.100, 137.820],
-    ["M9", 1048.100, 125.820], ["M9", 1048.100, 131.820], ["M9", 1048.100, 137.820],
+    ["M9", 15.188, 5.820], ["M9", 15.188, 11.820], ["M9", 15.188, 17.820], ["M9", 95.188, 5.820],
+    ["M9", 95.188, 11.820], ["M9", 95.188, 17.820], ["M9", 175.188, 5.820], ["M9", 175.188, 11.820],
+    ["M9", 175.188, 17.820], ["M9", 255.188, 5.820], ["M9", 255.188, 11.820], ["M9", 255.188, 17.820],
+    ["M9", 335.188, 5.820], ["M9", 335.188, 11.820], ["M9", 335.188, 17.820], ["M9", 415.188, 5.820],
+    ["M9", 415.188, 11.820], ["M9", 415.188, 17.820], ["M9", 495.188, 5.820], ["M9", 495.188, 11.820],
+    ["M9", 495.188, 17.820], ["M9", 575.188, 5.820], ["M9", 575.188, 11.820], ["M9", 575.188, 17.820],
+    ["M9", 655.188, 5.820], ["M9", 655.188, 11.820], ["M9", 655.188, 17.820], ["M9", 735.188, 5.820],
+    ["M9", 735.188, 11.820], ["M9", 735.188, 17.820], ["M9", 815.188, 5.820], ["M9", 815.188, 11.820],
+    ["M9", 815.188, 17.820], ["M9", 895.188, 5.820], ["M9", 895.188, 11.820], ["M9", 895.188, 17.820],
+    ["M9", 975.188, 5.820], ["M9", 975.188, 11.820], ["M9", 975.188, 17.820], ["M9", 1055.188, 5.820],
+    ["M9", 1055.188, 11.820], ["M9", 1055.188, 17.820], ["M9", 1135.188, 5.820], ["M9", 1135.188, 11.820],
+    ["M9", 1135.188, 17.820], ["M9", 55.188, 35.820], ["M9", 55.188, 41.820], ["M9", 55.188, 47.820],
+    ["M9", 135.188, 35.820], ["M9", 135.188, 41.820], ["M9", 135.188, 47.820], ["M9", 215.188, 35.820],
+    ["M9", 215.188, 41.820], ["M9", 215.188, 47.820], ["M9", 295.188, 35.820], ["M9", 295.188, 41.820],
+    ["M9", 295.188, 47.820], ["M9", 375.188, 35.820], ["M9", 375.188, 41.820], ["M9", 375.188, 47.820],
+    ["M9", 455.188, 35.820], ["M9", 455.188, 41.820], ["M9", 455.188, 47.820], ["M9", 535.188, 35.820],
+    ["M9", 535.188, 41.820], ["M9", 535.188, 47.820], ["M9", 615.188, 35.820], ["M9", 615.188, 41.820],
+    ["M9", 615.188, 47.820], ["M9", 695.188, 35.820], ["M9", 695.188, 41.820], ["M9", 695.188, 47.820],
+    ["M9", 775.188, 35.820], ["M9", 775.188, 41.820], ["M9", 775.188, 47.820], ["M9", 855.188, 35.820],
+    ["M9", 855.188, 41.820], ["M9", 855.188, 47.820], ["M9", 935.188, 35.820], ["M9", 935.188, 41.820],
+    ["M9", 935.188, 47.820], ["M9", 1015.188, 35.820], ["M9", 1015.188, 41.820], ["M9", 1015.188, 47.820],
+    ["M9", 1095.188, 35.820], ["M9", 1095.188, 41.820], ["M9", 1095.188, 47.820], ["M9", 15.188, 65.820],
+    ["M9", 15.188, 71.820], ["M9", 15.188, 77.820], ["M9", 95.188, 65.820], ["M9", 95.188, 71.820],
+    ["M9", 95.188, 77.820], ["M9", 175.188, 65.820], ["M9", 175.188, 71.820], ["M9", 175.188, 77.820],
+    ["M9", 255.188, 65.820], ["M9", 255.188, 71.820], ["M9", 255.188, 77.820], ["M9", 335.188, 65.820],
+    ["M9", 335.188, 71.820], ["M9", 335.188, 77.820], ["M9", 415.188, 65.820], ["M9", 415.188, 71.820],
+    ["M9", 415.188, 77.820], ["M9", 495.188, 65.820], ["M9", 495.188, 71.820], ["M9", 495.188, 77.820],
+    ["M9", 575.188, 65.820], ["M9", 575.188, 71.820], ["M9", 575.188, 77.820], ["M9", 655.188, 65.820],
+    ["M9", 655.188, 71.820], ["M9", 655.188, 77.820], ["M9", 735.188, 65.820], ["M9", 735.188, 71.820],
+    ["M9", 735.188, 77.820], ["M9", 815.188, 65.820], ["M9", 815.188, 71.820], ["M9", 815.188, 77.820],
+    ["M9", 895.188, 65.820], ["M9", 895.188, 71.820], ["M9", 895.188, 77.820], ["M9", 975.188, 65.820],
+    ["M9", 975.188, 71.820], ["M9", 975.188, 77.820], ["M9", 1055.188, 65.820], ["M9", 1055.188, 71.820],
+    ["M9", 1055.188, 77.820], ["M9", 1135.188, 65.820], ["M9", 1135.188, 71.820], ["M9", 1135.188, 77.820],
+    ["M9", 55.188, 95.820], ["M9", 55.188, 101.820], ["M9", 55.188, 107.820], ["M9", 135.188, 95.820],
+    ["M9", 135.188, 101.820], ["M9", 135.188, 107.820], ["M9", 215.188, 95.820], ["M9", 215.188, 101.820],
+    ["M9", 215.188, 107.820], ["M9", 295.188, 95.820], ["M9", 295.188, 101.820], ["M9", 295.188, 107.820],
+    ["M9", 375.188, 95.820], ["M9", 375.188, 101.820], ["M9", 375.188, 107.820], ["M9", 455.188, 95.820],
+    ["M9", 455.188, 101.820], ["M9", 455.188, 107.820], ["M9", 535.188, 95.820], ["M9", 535.188, 101.820],
+    ["M9", 535.188, 107.820], ["M9", 615.188, 95.820], ["M9", 615.188, 101.820], ["M9", 615.188, 107.820],
+    ["M9", 695.188, 95.820], ["M9", 695.188, 101.820], ["M9", 695.188, 107.820], ["M9", 775.188, 95.820],
+    ["M9", 775.188, 101.820], ["M9", 775.188, 107.820], ["M9", 855.188, 95.820], ["M9", 855.188, 101.820],
+    ["M9", 855.188, 107.820], ["M9", 935.188, 95.820], ["M9", 935.188, 101.820], ["M9", 935.188, 107.820],
+    ["M9", 1015.188, 95.820], ["M9", 1015.188, 101.820], ["M9", 1015.188, 107.820], ["M9", 1095.188, 95.820],
+    ["M9", 1095.188, 101.820], ["M9", 1095.188, 107.820], ["M9", 15.188, 125.820], ["M9", 15.188, 131.820],
+    ["M9", 15.188, 137.820], ["M9", 95.188, 125.820], ["M9", 95.188, 131.820], ["M9", 95.188, 137.820],
+    ["M9", 175.188, 125.820], ["M9", 175.188, 131.820], ["M9", 175.188, 137.820], ["M9", 255.188, 125.820],
+    ["M9", 255.188, 131.820], ["M9", 255.188, 137.820], ["M9", 335.188, 125.820], ["M9", 335.188, 131.820],
+    ["M9", 335.188, 137.820], ["M9", 415.188, 125.820], ["M9", 415.188, 131.820], ["M9", 415.188, 137.820],
+    ["M9", 495.188, 125.820], ["M9", 495.188, 131.820], ["M9", 495.188, 137.820], ["M9", 575.188, 125.820],
+    ["M9", 575.188, 131.820], ["M9", 575.188, 137.820], ["M9", 655.188, 125.820], ["M9", 655.188, 131.820],
+    ["M9", 655.188, 137.820], ["M9", 735.188, 125.820], ["M9", 735.188, 131.820], ["M9", 735.188, 137.820],
+    ["M9", 815.188, 125.820], ["M9", 815.188, 131.820], ["M9", 815.188, 137.820], ["M9", 895.188, 125.820],
+    ["M9", 895.188, 131.820], ["M9", 895.188, 137.820], ["M9", 975.188, 125.820], ["M9", 975.188, 131.820],
+    ["M9", 975.188, 137.820], ["M9", 1055.188, 125.820], ["M9", 1055.188, 131.820], ["M9", 1055.188, 137.820],
+    ["M9", 1135.188, 125.820], ["M9", 1135.188, 131.820], ["M9", 1135.188, 137.820],
 ]
 sources.VSS = [
-    ["M9", 137.700, 5.820], ["M9", 137.700, 11.820], ["M9", 137.700, 17.820], ["M9", 299.700, 5.820],
-    ["M9", 299.700, 11.820], ["M9", 299.700, 17.820], ["M9", 526.500, 5.820], ["M9", 526.500, 11.820],
-    ["M9", 526.500, 17.820], ["M9", 688.500, 5.820], ["M9", 688.500, 11.820], ["M9", 688.500, 17.820],
-    ["M9", 850.500, 5.820], ["M9", 850.500, 11.820], ["M9", 850.500, 17.820], ["M9", 1012.500, 5.820],
-    ["M9", 1012.500, 11.820], ["M9", 1012.500, 17.820], ["M9", 8.100, 35.820], ["M9", 8.100, 41.820],
-    ["M9", 8.100, 47.820], ["M9", 170.100, 35.820], ["M9", 170.100, 41.820], ["M9", 170.100, 47.820],
-    ["M9", 332.100, 35.820], ["M9", 332.100, 41.820], ["M9", 332.100, 47.820], ["M9", 494.100, 35.820],
-    ["M9", 494.100, 41.820], ["M9", 494.100, 47.820], ["M9", 656.100, 35.820], ["M9", 656.100, 41.820],
-    ["M9", 656.100, 47.820], ["M9", 818.100, 35.820], ["M9", 818.100, 41.820], ["M9", 818.100, 47.820],
-    ["M9", 137.700, 65.820], ["M9", 137.700, 71.820], ["M9", 137.700, 77.820], ["M9", 299.700, 65.820],
-    ["M9", 299.700, 71.820], ["M9", 299.700, 77.820], ["M9", 526.500, 65.820], ["M9", 526.500, 71.820],
-    ["M9", 526.500, 77.820], ["M9", 688.500, 65.820], ["M9", 688.500, 71.820], ["M9", 688.500, 77.820],
-    ["M9", 850.500, 65.820], ["M9", 850.500, 71.820], ["M9", 850.500, 77.820], ["M9", 1012.500, 65.820],
-    ["M9", 1012.500, 71.820], ["M9", 1012.500, 77.820], ["M9", 8.100, 95.820], ["M9", 8.100, 101.820],
-    ["M9", 8.100, 107.820], ["M9", 170.100, 95.820], ["M9", 170.100, 101.820], ["M9", 170.100, 107.820],
-    ["M9", 332.100, 95.820], ["M9", 332.100, 101.820], ["M9", 332.100, 107.820], ["M9", 494.100, 95.820],
-    ["M9", 494.100, 101.820], ["M9", 494.100, 107.820], ["M9", 656.100, 95.820], ["M9", 656.100, 101.820],
-    ["M9", 656.100, 107.820], ["M9", 818.100, 95.820], ["M9", 818.100, 101.820], ["M9", 818.100, 107.820],
-    ["M9", 137.700, 125.820], ["M9", 137.700, 131.820], ["M9", 137.700, 137.820], ["M9", 299.700, 125.820],
-    ["M9", 299.700, 131.820], ["M9", 299.700, 137.820], ["M9", 526.500, 125.820], ["M9", 526.500, 131.820],
-    ["M9", 526.500, 137.820], ["M9", 688.500, 125.820], ["M9", 688.500, 131.820], ["M9", 688.500, 137.820],
-    ["M9", 850.500, 125.820], ["M9", 850.500, 131.820], ["M9", 850.500, 137.820], ["M9", 1012.500, 125.820],
-    ["M9", 1012.500, 131.820], ["M9", 1012.500, 137.820],
+    ["M9", 51.988, 5.820], ["M9", 51.988, 11.820], ["M9", 51.988, 17.820], ["M9", 131.988, 5.820],
+    ["M9", 131.988, 11.820], ["M9", 131.988, 17.820], ["M9", 211.988, 5.820], ["M9", 211.988, 11.820],
+    ["M9", 211.988, 17.820], ["M9", 291.988, 5.820], ["M9", 291.988, 11.820], ["M9", 291.988, 17.820],
+    ["M9", 371.988, 5.820], ["M9", 371.988, 11.820], ["M9", 371.988, 17.820], ["M9", 451.988, 5.820],
+    ["M9", 451.988, 11.820], ["M9", 451.988, 17.820], ["M9", 531.988, 5.820], ["M9", 531.988, 11.820],
+    ["M9", 531.988, 17.820], ["M9", 611.988, 5.820], ["M9", 611.988, 11.820], ["M9", 611.988, 17.820],
+    ["M9", 691.988, 5.820], ["M9", 691.988, 11.820], ["M9", 691.988, 17.820], ["M9", 771.988, 5.820],
+    ["M9", 771.988, 11.820], ["M9", 771.988, 17.820], ["M9", 851.988, 5.820], ["M9", 851.988, 11.820],
+    ["M9", 851.988, 17.820], ["M9", 931.988, 5.820], ["M9", 931.988, 11.820], ["M9", 931.988, 17.820],
+    ["M9", 1011.988, 5.820], ["M9", 1011.988, 11.820], ["M9", 1011.988, 17.820], ["M9", 1091.988, 5.820],
+    ["M9", 1091.988, 11.820], ["M9", 1091.988, 17.820], ["M9", 11.988, 35.820], ["M9", 11.988, 41.820],
+    ["M9", 11.988, 47.820], ["M9", 91.988, 35.820], ["M9", 91.988, 41.820], ["M9", 91.988, 47.820],
+    ["M9", 171.988, 35.820], ["M9", 171.988, 41.820], ["M9", 171.988, 47.820], ["M9", 251.988, 35.820],
+    ["M9", 251.988, 41.820], ["M9", 251.988, 47.820], ["M9", 331.988, 35.820], ["M9", 331.988, 41.820],
+    ["M9", 331.988, 47.820], ["M9", 411.988, 35.820], ["M9", 411.988, 41.820], ["M9", 411.988, 47.820],
+    ["M9", 491.988, 35.820], ["M9", 491.988, 41.820], ["M9", 491.988, 47.820], ["M9", 571.988, 35.820],
+    ["M9", 571.988, 41.820], ["M9", 571.988, 47.820], ["M9", 651.988, 35.820], ["M9", 651.988, 41.820],
+    ["M9", 651.988, 47.820], ["M9", 731.988, 35.820], ["M9", 731.988, 41.820], ["M9", 731.988, 47.820],
+    ["M9", 811.988, 35.820], ["M9", 811.988, 41.820], ["M9", 811.988, 47.820], ["M9", 891.988, 35.820],
+    ["M9", 891.988, 41.820], ["M9", 891.988, 47.820], ["M9", 971.988, 35.820], ["M9", 971.988, 41.820],
+    ["M9", 971.988, 47.820], ["M9", 1051.988, 35.820], ["M9", 1051.988, 41.820], ["M9", 1051.988, 47.820],
+    ["M9", 1131.988, 35.820], ["M9", 1131.988, 41.820], ["M9", 1131.988, 47.820], ["M9", 51.988, 65.820],
+    ["M9", 51.988, 71.820], ["M9", 51.988, 77.820], ["M9", 131.988, 65.820], ["M9", 131.988, 71.820],
+    ["M9", 131.988, 77.820], ["M9", 211.988, 65.820], ["M9", 211.988, 71.820], ["M9", 211.988, 77.820],
+    ["M9", 291.988, 65.820], ["M9", 291.988, 71.820], ["M9", 291.988, 77.820], ["M9", 371.988, 65.820],
+    ["M9", 371.988, 71.820], ["M9", 371.988, 77.820], ["M9", 451.988, 65.820], ["M9", 451.988, 71.820],
+    ["M9", 451.988, 77.820], ["M9", 531.988, 65.820], ["M9", 531.988, 71.820], ["M9", 531.988, 77.820],
+    ["M9", 611.988, 65.820], ["M9", 611.988, 71.820], ["M9", 611.988, 77.820], ["M9", 691.988, 65.820],
+    ["M9", 691.988, 71.820], ["M9", 691.988, 77.820], ["M9", 771.988, 65.820], ["M9", 771.988, 71.820],
+    ["M9", 771.988, 77.820], ["M9", 851.988, 65.820], ["M9", 851.988, 71.820], ["M9", 851.988, 77.820],
+    ["M9", 931.988, 65.820], ["M9", 931.988, 71.820], ["M9", 931.988, 77.820], ["M9", 1011.988, 65.820],
+    ["M9", 1011.988, 71.820], ["M9", 1011.988, 77.820], ["M9", 1091.988, 65.820], ["M9", 1091.988, 71.820],
+    ["M9", 1091.988, 77.820], ["M9", 11.988, 95.820], ["M9", 11.988, 101.820], ["M9", 11.988, 107.820],
+    ["M9", 91.988, 95.820], ["M9", 91.988, 101.820], ["M9", 91.988, 107.820], ["M9", 171.988, 95.820],
+    ["M9", 171.988, 101.820], ["M9", 171.988, 107.820], ["M9", 251.988, 95.820], ["M9", 251.988, 101.820],
+    ["M9", 251.988, 107.820], ["M9", 331.988, 95.820], ["M9", 331.988, 101.820], ["M9", 331.988, 107.820],
+    ["M9", 411.988, 95.820], ["M9", 411.988, 101.820], ["M9", 411.988, 107.820], ["M9", 491.988, 95.820],
+    ["M9", 491.988, 101.820], ["M9", 491.988, 107.820], ["M9", 571.988, 95.820], ["M9", 571.988, 101.820],
+    ["M9", 571.988, 107.820], ["M9", 651.988, 95.820], ["M9", 651.988, 101.820], ["M9", 651.988, 107.820],
+    ["M9", 731.988, 95.820], ["M9", 731.988, 101.820], ["M9", 731.988, 107.820], ["M9", 811.988, 95.820],
+    ["M9", 811.988, 101.820], ["M9", 811.988, 107.820], ["M9", 891.988, 95.820], ["M9", 891.988, 101.820],
+    ["M9", 891.988, 107.820], ["M9", 971.988, 95.820], ["M9", 971.988, 101.820], ["M9", 971.988, 107.820],
+    ["M9", 1051.988, 95.820], ["M9", 1051.988, 101.820], ["M9", 1051.988, 107.820], ["M9", 1131.988, 95.820],
+    ["M9", 1131.988, 101.820], ["M9", 1131.988, 107.820], ["M9", 51.988, 125.820], ["M9", 51.988, 131.820],
+    ["M9", 51.988, 137.820], ["M9", 131.988, 125.820], ["M9", 131.988, 131.820], ["M9", 131.988, 137.820],
+    ["M9", 211.988, 125.820], ["M9", 211.988, 131.820], ["M9", 211.988, 137.820], ["M9", 291.988, 125.820],
+    ["M9", 291.988, 131.820], ["M9", 291.988, 137.820], ["M9", 371.988, 125.820], ["M9", 371.988, 131.820],
+    ["M9", 371.988, 137.820], ["M9", 451.988, 125.820], ["M9", 451.988, 131.820], ["M9", 451.988, 137.820],
+    ["M9", 531.988, 125.820], ["M9", 531.988, 131.820], ["M9", 531.988, 137.820], ["M9", 611.988, 125.820],
+    ["M9", 611.988, 131.820], ["M9", 611.988, 137.820], ["M9", 691.988, 125.820], ["M9", 691.988, 131.820],
+    ["M9", 691.988, 137.820], ["M9", 771.988, 125.820], ["M9", 771.988, 131.820], ["M9", 771.988, 137.820],
+    ["M9", 851.988, 125.820], ["M9", 851.988, 131.820], ["M9", 851.988, 137.820], ["M9", 931.988, 125.820],
+    ["M9", 931.988, 131.820], ["M9", 931.988, 137.820], ["M9", 1011.988, 125.820], ["M9", 1011.988, 131.820],
+    ["M9", 1011.988, 137.820], ["M9", 1091.988, 125.820], ["M9", 1091.988, 131.820], ["M9", 1091.988, 137.820],
 ]

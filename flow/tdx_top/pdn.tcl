@@ -11,21 +11,50 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The kit gives M8 and M9 no resistance, which stops the drop analysis of
+# the final report. They take the extraction rules' values here, and the
+# database carries them to the later stages.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Bump grid
+# ----------------------------------------------------------------------------
+
+# The bumps sit on a 40 x 30 um grid centred on the outline. A VSS and VDD
+# pair of M9 straps lies under every bump column, so each bump opening holds
+# a strap of its own net, and a second pair lies midway. An M8 pair lies
+# under every bump row and at each quarter between.
+set core [ord::get_core_area]
+set core_width  [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+set bump_columns [expr {max(1, round($core_width / 40.0))}]
+set bump_rows    [expr {max(1, round($core_height / 30.0))}]
+set first_column [expr {$core_width / 2.0 - ($bump_columns - 1) * 20.0}]
+set first_row    [expr {$core_height / 2.0 - ($bump_rows - 1) * 15.0}]
+
+# A strap's offset places its centre, and a pair's centres lie 3.2 um apart.
+set column_offset [expr {fmod($first_column, 20.0) - 1.6}]
+set row_offset    [expr {fmod($first_row, 7.5) - 1.6}]
+if {$column_offset < 0.8} { set column_offset [expr {$column_offset + 20.0}] }
+if {$row_offset < 0.8}    { set row_offset    [expr {$row_offset + 7.5}] }
+
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
 # M6 straps cross the inner partitions under the end partitions' lane buses,
 # so they stay sparse: two 0.288 um straps every 10.8 um take about 7% of
-# the M6 tracks.
+# the M6 tracks. M7 carries few signals, so its pairs come every 10.8 um to
+# spread each partition's current over more of its M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 32.4 -offset 8.1
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 32.4 -offset 8.1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 7.5  -offset $row_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset $column_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,9 +27,9 @@ stitched). The top is placed, has its clock trunk and trees and is routed,
 but detailed routing leaves 748 violations, so it has no extraction, GDS or
 whole sign-off run yet. The RTL is not frozen.
 
-Unless a row says otherwise, the layout figures come from the build of
-commit f9753dc (`make pnr` and `make pnr-tdx_top-layout`, scan chains
-stitched), the clock figures from the project's checks on the routed
+Unless a row says otherwise, the layout figures come from a build of this
+commit's tree in the main work area (`make synth pnr layout`, eight
+threads, the same steps as CI), the clock figures from the project's checks on the routed
 partition of commit 056482b, the throughput and latency figures from
 `signoff run --only bench` on commit 6aede18 (unchanged by the later
 timing work), and coverage and mutants from `signoff run --only
@@ -38,18 +38,18 @@ of message text and a parameter name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | WNS +17.8 ps routed and extracted, slow corner; hold +7.7 ps fast | f9753dc build |
-| lnk_clk, partition | 781.25 MHz | WNS +121.5 ps routed; hold +10.9 ps fast | f9753dc build |
-| core_clk, top | 1.41 GHz (709 ps) | WNS +17.7 ps placed; -42.3 ps (24 ends) at global route | f9753dc build, run 005 |
-| lnk_clk, top | 781.25 MHz | WNS +200.0 ps placed, +172.6 ps at global route | f9753dc build |
-| Top routing | no violation | 748 router violations, 711 in the south strip under the partitions | f9753dc build |
+| core_clk, partition | 1.41 GHz (709 ps) | WNS +11.9 ps routed and extracted, slow corner | CI-equivalent build of this commit |
+| lnk_clk, partition | 781.25 MHz | WNS +31.4 ps routed | CI-equivalent build of this commit |
+| core_clk, top | 1.41 GHz (709 ps) | WNS +62.3 ps placed before the chains were stitched (run 005); with the chains -211.4 ps placed and -26.2 ps (97 ends) at global route, led by scan_in paths that sign-off does not time in functional mode | run 005, CI-equivalent build |
+| lnk_clk, top | 781.25 MHz | +200.0 ps placed at f9753dc; now -850 to -903 ps at global route on the 20 paths from scan_in into the partitions' link chains, the same flow-only paths | f9753dc and CI-equivalent builds |
+| Top routing | no violation | 546 router violations, 539 in the south strip under the partitions | CI-equivalent build |
 | scan_clk in shift | 100 MHz | partition routed: setup +4.4 ns, hold +7.7 ps | f9753dc build |
 | Insertion delay | 650 ps core, 380 ps link | partition 224 ps core, 177 ps link; top at global route up to 442 ps core | own clock check |
 | Skew | 60 ps in a level, 120 ps across | partition 48.2 ps core, 29.7 ps link; top not measured on a final database | own clock check |
 | Gate outputs | within 25 ps | 34.5 ps at the top's global route | layout trial |
 | SLVT share | at most 35% | 19.4% partition (routed), 13.1% top (placed) | own cell check |
 | Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own (longest 1,188) and 64 through the partitions; shift simulation passes on every chain | `make scan-check scan-sim` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 2.27% VDD, 1.73% VSS fed at the top's vias; top not run | sign-off ir check |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.60% VDD, 0.57% VSS fed at the top's 708 vias per net (scratch build with this grid); top not run | sign-off ir check |
 | Line rate, four ports, 24-byte messages | 394 Gb/s | 399.7 Gb/s | bench `+test=workload` |
 | Line rate, one port, 9-byte messages | 394 Gb/s | 239.6 Gb/s (L = 2) | bench `+test=port` |
 | Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
@@ -58,19 +58,22 @@ of message text and a parameter name.
 | Cells per level | plan 66,000 and 35,000 | 71,413 and 79,895 synthesized; 91,128 routed partition, 131,049 top at global route | f9753dc build |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
-The main ones are the top's detailed routing, the partition's drop at its
-real feed points, the one-port throughput at 9-byte messages (L = 2 holds
+The main ones are the top's detailed routing, the one-port throughput at 9-byte messages (L = 2 holds
 the line rate from 18 bytes, see run 001), the shift-mode views of the
 partition, and the project's own checks that wait for the top's final
 database. Further known weaknesses:
 
 - The four-state reset simulation (`make sim-reset`) fails: the agent tags
   are unknown while their valid is low after reset.
-- The resets run fails on seeds other than the bench's seed 1: a grant
-  reaches a partition that holds no flit for it during another port's link
-  reset (seeds 16, 18, 21, 26 and 40), and two messages of a frame are lost
-  in one step of the link-reset sweep (seeds 14 and 39). Sign-off runs seed
-  1 only.
+- The resets run fails on seeds other than the bench's seed 1 (found by
+  running seeds 1 to 40 of `+test=resets` in Verilator). With seeds 4, 7 and
+  34 the lane buffer's assertion finds a grant for an agent whose flit has
+  left, during another port's link reset; a trace shows the top's registers
+  missing one core edge that a gated partition clock took, so it may be the
+  simulation's ordering of the derived clocks rather than the logic, and it
+  is not settled. With seeds 14 and 39 one step of the link-reset sweep
+  leaves port 1 one credit below the floor for two agents. Sign-off runs
+  seed 1 only, and neither fault is fixed.
 - The link-reset input is given 709 ps at the top and again in the
   partition, twice the one-period bound that flat timing applies.
 - The flow's floorplan step repairs before the platform's barred cells are
