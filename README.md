@@ -30,11 +30,8 @@ whole sign-off run yet. The RTL is not frozen.
 Unless a row says otherwise, the layout figures come from a build of this
 commit's tree in the main work area (`make synth pnr layout`, eight
 threads, the same steps as CI), the clock figures from the project's checks on the routed
-partition of commit 056482b, the throughput and latency figures from
-`signoff run --only bench` on commit 6aede18 (unchanged by the later
-timing work), and coverage and mutants from `signoff run --only
-coverage,mutants` on the tree of commit 26fe58b before its last two edits
-of message text and a parameter name.
+partition of commit 056482b, and the bench, coverage and mutant figures from the landing checks' run of
+`signoff run --only lock,design,bench,coverage,mutants` on commit 28b94e0.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,8 +47,8 @@ of message text and a parameter name.
 | SLVT share | at most 35% | 19.4% partition (routed), 13.1% top (placed) | own cell check |
 | Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own (longest 1,188) and 64 through the partitions; shift simulation passes on every chain | `make scan-check scan-sim` |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.60% VDD, 0.57% VSS fed at the top's 708 vias per net (scratch build with this grid); top not run | sign-off ir check |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 399.7 Gb/s | bench `+test=workload` |
-| Line rate, one port, 9-byte messages | 394 Gb/s | 239.6 Gb/s (L = 2) | bench `+test=port` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | bench `+test=workload` |
+| Line rate, one port, 9-byte messages | 394 Gb/s | 240.6 Gb/s (L = 2) | bench `+test=port` |
 | Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | top 29 and 19, partition 29 and 18 | sign-off mutants |
@@ -74,6 +71,11 @@ database. Further known weaknesses:
   is not settled. With seeds 14 and 39 one step of the link-reset sweep
   leaves port 1 one credit below the floor for two agents. Sign-off runs
   seed 1 only, and neither fault is fixed.
+- Surviving mutants, within the bars: at the top the delimiter's skip_sel
+  (a stuck term at DW 2 of the older beat, where the walk never looks up a
+  header, believed unreachable but not proved) and a queue region's idle
+  term (the gate then never closes, which the wake term covers); in the
+  partition two more of the same kinds. No better test exists for them yet.
 - The link-reset input is given 709 ps at the top and again in the
   partition, twice the one-period bound that flat timing applies.
 - The flow's floorplan step repairs before the platform's barred cells are
