@@ -390,6 +390,11 @@ module tdx_tb;
     repeat (cycles) @(negedge lnk_clk[p]);
     #(0.05);
     lnk_rst_n[p] = 1'b1;
+
+    // Verilator drops a core_clk edge that falls in the release's time step
+    // when the caller goes on to wait for a clock edge, so every release is
+    // followed by 1 ps before the caller resumes.
+    #(0.001);
   endtask
 
   // all resets together at their minimum lengths
@@ -723,6 +728,7 @@ module tdx_tb;
         repeat (LINK_RESET_CYCLES) @(negedge lnk_clk[p]);
         #(0.05);
         lnk_rst_n[p] = 1'b1;
+        #(0.001);
       end
       wait_quiet(5000.0, $sformatf("%s reset sweep step %0d", core ? "core" : "link", k));
     end
@@ -943,6 +949,7 @@ module tdx_tb;
     lnk_rst_n[p] = 1'b0;
     wait_ns(real'(LINK_RESET_CYCLES) * lnk_period + 0.02);
     lnk_rst_n[p] = 1'b1;
+    #(0.001);
   endtask
 
   // from the rx edge of a one-beat frame's LCRC beat to its ack at the partner

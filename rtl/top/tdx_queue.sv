@@ -212,7 +212,9 @@ module tdx_queue import tdx_pkg::*; (
   // and is loaded straight away.
   logic [SW-1:0]          next_slot_q;
   logic [2:0]             ring_count_q;
-  logic [255:0]           out_flit_q;
+  logic [255:0]           out_flit;
+  logic [255:5]           out_body_q;
+  logic [4:0]             out_head_q;
   logic [1:0]             out_port_q;
   logic [15:0]            out_count_q;
   logic                   waiting;
@@ -242,13 +244,28 @@ module tdx_queue import tdx_pkg::*; (
   assign ring_count_taken = ring_count_q + 3'(fetch_q) - 3'(next_ready);
   assign ring_count_held  = ring_count_q + 3'(fetch_q) - 3'(pop_idle);
 
+  // The output loads only an entry that is ready, and the fields behind
+  // agt_tag are reset, so the tag is known while valid is low. A load
+  // without an entry would copy unread bank data.
   always_ff @(posedge gclk) begin
-    if (load) begin
-      out_flit_q  <= next_flit;
+    if (load && next_ready) begin
+      out_body_q <= next_flit[255:5];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_head_q  <= '0;
+      out_port_q  <= '0;
+      out_count_q <= '0;
+    end else if (load && next_ready) begin
+      out_head_q  <= next_flit[4:0];
       out_port_q  <= next_port;
       out_count_q <= next_count;
     end
   end
+
+  assign out_flit = {out_body_q, out_head_q};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -270,8 +287,8 @@ module tdx_queue import tdx_pkg::*; (
   // the gated clock has delivered the edge that clears the register. It has
   // its own synchronizer, so the output sees no reset tree.
   assign agt_valid = out_valid_q && agt_rst_n;
-  assign agt_flit  = out_flit_q;
-  assign agt_tag   = {1'b0, out_port_q, out_flit_q[4:3], out_flit_q[2:0], out_count_q};
+  assign agt_flit  = out_flit;
+  assign agt_tag   = {1'b0, out_port_q, out_flit[4:3], out_flit[2:0], out_count_q};
 
   assign empty = !stored_one_q && fetch_q == '0 && !out_valid_q && ring_count_q == '0;
 
@@ -291,7 +308,7 @@ module tdx_queue import tdx_pkg::*; (
 
   always_ff @(posedge clk) begin
     take_port_q  <= out_port_q;
-    take_class_q <= out_flit_q[4:3];
+    take_class_q <= out_flit[4:3];
   end
 
   // --------------------------------------------------------------------------
