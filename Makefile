@@ -73,10 +73,10 @@ signoff:
 
 # Each step logs to build/ci/STEP.log and counts as passed or failed; a step
 # that fails does not stop the later ones, and the run fails if any failed.
-CI_STEPS := check model-test synth equiv pnr early-placed equiv-final scan-sim layout
+CI_STEPS := check model-test synth equiv pnr early-placed layout equiv-final shift-sim
 CI_LOGS  := $(BUILD)/ci
 
-.PHONY: ci model-test early-placed equiv-final layout $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -104,22 +104,20 @@ early-placed:
 	$(SIGNOFF) run signoff/tdx_top.toml --early $(call pnr_results,tdx_top)/3_place.def \
 	  --out $(SIGNOFF_OUT)/tdx_top.early
 
-# The routed partition's netlist against its RTL. The top's follows once its
-# final database exists.
-equiv-final: $(EQUIV_FINAL_tdx_port)
-
-# The top through its tree, global and detailed route (the partition is
-# routed in pnr). Router violations fail the step unless signoff/pending
-# lists the top's routing, which is then printed as open.
-TOP_ROUTE_LOG = $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route.log
-
+# The top from its tree to GDS (the partition is routed in pnr), then the
+# floorplan and chain checks on both final layouts
 layout:
 	$(MAKE) --no-print-directory pnr-tdx_top-cts pnr-tdx_top-grt pnr-tdx_top-route THREADS=$(THREADS)
-	@count=$$(grep -h 'Number of violations' $(TOP_ROUTE_LOG) | tail -1 | grep -o '[0-9]*' | tail -1); \
-	if [ -z "$$count" ]; then echo "FAIL route: no violation count in $(TOP_ROUTE_LOG)"; exit 1; \
-	elif [ $$count -eq 0 ]; then echo "PASS route: 0 router violations"; \
-	elif grep -q '^tdx_top:routing ' signoff/pending; then echo "OPEN route: $$count router violations, listed in signoff/pending"; \
-	else echo "FAIL route: $$count router violations"; exit 1; fi
+	$(MAKE) --no-print-directory pnr-tdx_top-route-count
+	$(MAKE) --no-print-directory pnr-tdx_top-final THREADS=$(THREADS)
+	$(MAKE) --no-print-directory pnr-check PNR_CHECK_STAGE=6_final SCAN_STAGE=6_final
+
+# The routed netlists of both levels against their RTL
+equiv-final: $(EQUIV_FINAL_tdx_port) $(EQUIV_FINAL_tdx_top)
+
+# Shift simulation through every chain of both routed levels
+shift-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final THREADS=$(THREADS)
 
 # --------------------------------------------------------------------------
 # Protocol models

@@ -93,6 +93,14 @@ set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n*}]
 set_max_delay 709 -ignore_clock_latency -to [get_pins u_port*/lnk_rst_n]
 set_false_path -hold -to [get_pins u_port*/lnk_rst_n]
 
+# A partition's core reset also enters its link clock through the full-reset
+# synchronizer, which its timing view shows as a setup arc to lnk_clk. One
+# core period bounds that crossing, as in the partition's own constraints.
+# The top has no other core to link path outside the credit counts, whose
+# pin bounds below take precedence.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk*]
+
 # Credit counts leave in Gray code and are synchronized in the partition's
 # link clock. The top takes 400 ps of the one-period bound, the partition
 # the other 300.
@@ -108,12 +116,15 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Scan inputs reach only the scan inputs of flops, whose setup the kit's
-# scan flop checks whatever scan_en holds
+# Scan ports keep the budgets of every port, but their paths are false in
+# functional mode, where scan_en holds at 0. No register takes a scan
+# input's value then, as the proof of the routed netlist against the RTL
+# under that constant shows, and the tester reads the scan outputs in shift
+# mode only. Shift mode times both against scan_clk.
 set_input_delay {*}$core -max 320 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*]
 
-# A scan output carries the last flop of its chain, which only shift mode
-# reads, so the chain's end keeps most of the period.
 set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]

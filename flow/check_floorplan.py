@@ -139,10 +139,14 @@ def check_top_pin_span(checks, name, shape, values):
         checks.expect(lo <= centre <= hi, f"pin {name} is not over queue {match.group(1)}")
 
 
+# Taps, and the fillers and decaps of a final layout, are left out
+SPACERS = ("TAPCELL", "FILLER", "DECAP")
+
+
 def standard_cells(block):
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced() or master.getName().startswith("TAPCELL"):
+        if master.isBlock() or not inst.isPlaced() or master.getName().startswith(SPACERS):
             continue
         yield inst
 
@@ -175,6 +179,8 @@ def check_utilization(checks, level, block, values, area):
     for inst in block.getInsts():
         bx0, by0, bx1, by1 = box_of(block, inst.getBBox())
         if inst.getMaster().isBlock() and inst.getMaster().getName() == "tdx_port":
+            continue
+        if inst.getMaster().getName().startswith(SPACERS[1:]):
             continue
         width = max(0.0, min(bx1, x1) - max(bx0, x0))
         height = max(0.0, min(by1, y1) - max(by0, y0))

@@ -37,6 +37,7 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/tdx_top/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/tdx_top/pdn_strip.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/tdx_top/preplace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tdx_top/ports.tcl
 
@@ -76,9 +77,12 @@ export HOLD_SLACK_MARGIN      = 8
 # Routing
 # ----------------------------------------------------------------------------
 
-# grt_post.tcl evens out the trunk and the trees again on the routes.
+# grt_post.tcl evens out the trunk and the trees again on the routes, and
+# eco.tcl mends hold on the detailed routes with a margin over the 4 to 5 ps
+# by which sign-off's extraction read the fast corner worse.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_top/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tdx_top/grt_post.tcl
+export ECO_HOLD_MARGIN        = 10
 
 # ----------------------------------------------------------------------------
 # Final

@@ -45,13 +45,14 @@ if {$row_offset < 0.8}    { set row_offset    [expr {$row_offset + 7.5}] }
 
 # M6 straps cross the inner partitions under the end partitions' lane buses,
 # so they stay sparse: two 0.288 um straps every 10.8 um take about 7% of
-# the M6 tracks. M7 carries few signals, so its pairs come every 10.8 um to
+# the M6 tracks. The first pair lies 8.1 um up, clear of the partitions'
+# south pins at 2.688 um. M7 carries few signals, so its pairs come every 10.8 um to
 # spread each partition's current over more of its M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 7.5  -offset $row_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset $column_offset

@@ -1,0 +1,26 @@
+# ==========================================================================
+# eco.tcl: last timing misses mended on the routed top
+# ==========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] modes.tcl]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The flow's last repair ran on global routes. Detailed routes moved a few
+# scan hops at the fast corner under the hold margin, so hold and setup are
+# mended here on extracted wires, with new cells routed in place. The hold
+# margin covers what sign-off's extraction reads worse than the flow's.
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# The count of router violations that ends the log is the route's
+detailed_route -check_only
+write_db $::env(RESULTS_DIR)/5_2_route.odb
