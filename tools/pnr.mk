@@ -64,7 +64,7 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-trial \
         pnr-pictures pnr-check pnr-tdx_port-layout pnr-tdx_port-cts pnr-tdx_port-grt \
         pnr-tdx_port-route pnr-tdx_port-final pnr-tdx_top-layout pnr-tdx_top-cts \
-        pnr-tdx_top-grt pnr-tdx_top-route pnr-tdx_top-final
+        pnr-tdx_top-grt pnr-tdx_top-route pnr-tdx_top-route-count pnr-tdx_top-final
 
 # The steps run one after the other, since each reads what the last wrote.
 PNR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -209,9 +209,22 @@ pnr-tdx_top-grt:
 	  if grep 'GRT-9010' $$log | tail -1 | grep -qv 'all have free tracks'; then \
 	    echo "global route: gcell edges short of tracks"; exit 1; fi
 
+# The ECO mends the last timing misses on the routed database and routes
+# its new cells, and its count of router violations is the route's.
 pnr-tdx_top-route:
 	$(call pnr_flow,tdx_top) do-5_2_route
-	@grep -E 'Number of violations' $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route.log | tail -1
+	$(call pnr_flow,tdx_top) RUN_SCRIPT=$(CURDIR)/flow/tdx_top/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+
+# Router violations left after the ECO fail unless signoff/pending lists the
+# top's routing, which is then printed as open
+PNR_TOP_ECO_LOG = $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route_eco.log
+
+pnr-tdx_top-route-count:
+	@count=$$(grep -h 'Number of violations' $(PNR_TOP_ECO_LOG) | tail -1 | grep -o '[0-9]*' | tail -1); \
+	if [ -z "$$count" ]; then echo "FAIL route: no violation count in $(PNR_TOP_ECO_LOG)"; exit 1; \
+	elif [ $$count -eq 0 ]; then echo "PASS route: 0 router violations"; \
+	elif grep -q '^tdx_top:routing ' signoff/pending; then echo "OPEN route: $$count router violations, listed in signoff/pending"; \
+	else echo "FAIL route: $$count router violations"; exit 1; fi
 
 # The top's picture draws the trunk over the cells.
 pnr-tdx_top-final:
@@ -274,10 +287,14 @@ pnr-pictures:
 	$(if $(wildcard $(call pnr_results,tdx_top)/3_place.def),\
 	  $(call pnr_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,1200))
 
+# PNR_CHECK_STAGE names the DEF that is checked, 6_final once both levels
+# are routed.
+PNR_CHECK_STAGE ?= 3_place
+
 pnr-check:
 	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_port \
-	  --def $(call pnr_results,tdx_port)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
+	  --def $(call pnr_results,tdx_port)/$(PNR_CHECK_STAGE).def --values $(PNR_FLOORPLAN)/floorplan.json \
 	  --config flow/tdx_port/config.mk --lef $(PNR_LEFS)
 	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_top \
-	  --def $(call pnr_results,tdx_top)/3_place.def --values $(PNR_FLOORPLAN)/floorplan.json \
+	  --def $(call pnr_results,tdx_top)/$(PNR_CHECK_STAGE).def --values $(PNR_FLOORPLAN)/floorplan.json \
 	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef
