@@ -391,7 +391,7 @@ module tdx_tb;
     #(0.05);
     lnk_rst_n[p] = 1'b1;
 
-    // Verilator drops a core_clk edge that falls in the release's time step
+    // A core_clk edge in the release's time step can be lost in Verilator
     // when the caller goes on to wait for a clock edge, so every release is
     // followed by 1 ps before the caller resumes.
     #(0.001);
