@@ -1025,9 +1025,11 @@ them for M2 and M4. Two arrangements give that band:
 
 A global-route trial of the top region at L = 4 decided between them (run
 record "Run 002: bank arrangement of the top region"). The stacks gave 49,627
-overflow and the row 11,369, so the row was chosen. The strip under the inner
-partitions is fenced, so that only the top's port buffers stand there and the
-far partitions' repeaters do not use it as a route. The allocator, credit
+overflow and the row 11,369, so the row was chosen. The 2.7 um strip under
+each partition is fenced, so that the far partitions' repeaters do not use it
+as a route. Each link port lies straight under the partition pin that it
+feeds or takes, with its buffer between them, and the grid keeps its M3 to
+M5 straps out of the strip, so that these wires need no jog. The allocator, credit
 accounting, configuration registers and clock control sit at the centre under
 the clock entry.
 

@@ -78,11 +78,12 @@ export HOLD_SLACK_MARGIN      = 8
 # ----------------------------------------------------------------------------
 
 # grt_post.tcl evens out the trunk and the trees again on the routes, and
-# eco.tcl mends hold on the detailed routes with a margin over the 4 to 5 ps
-# by which sign-off's extraction read the fast corner worse.
+# eco.tcl mends hold and setup on the detailed routes with margins over the
+# 4 to 6 ps by which sign-off's extraction read them worse.
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_top/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tdx_top/grt_post.tcl
 export ECO_HOLD_MARGIN        = 10
+export ECO_SETUP_MARGIN       = 10
 
 # ----------------------------------------------------------------------------
 # Final

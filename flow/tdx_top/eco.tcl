@@ -12,9 +12,9 @@ source [file join [file dirname [info script]] modes.tcl]
 
 # The flow's last repair ran on global routes. Detailed routes moved a few
 # scan hops at the fast corner under the hold margin, so hold and setup are
-# mended here on extracted wires, with new cells routed in place. The hold
-# margin covers what sign-off's extraction reads worse than the flow's.
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+# mended here on extracted wires, with new cells routed in place. The
+# margins cover what sign-off's extraction reads worse than the flow's.
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
 
 # ----------------------------------------------------------------------------

@@ -37,9 +37,8 @@ place_all $block [instances_of $block tdx_port] $::floorplan(partition_places)
 # Link pins straight under the partition pins they feed
 # ----------------------------------------------------------------------------
 
-# Each south port that feeds one partition pin alone then runs one short
-# upright wire across the strip under the partition (ports.tcl takes its
-# buffer out).
+# Each south port then runs one short upright wire through its buffer in
+# the strip under the partition.
 set aligned 0
 foreach port [$block getBTerms] {
   set net [$port getNet]

@@ -4,12 +4,13 @@
 
 source $::env(FLOORPLAN_VALUES)
 
-# The strip under a partition holds the upright link wires from the block
-# pins to the partition pins above them, about one on every third M5 track.
-# The grid's M3 to M5 stubs there and the vias up to M6 are taken out, so
-# that no link wire has to jog round them. The M6 pieces stay, since the
-# block's supply pins at its west and east edges lie on them, and so do the
-# strip's rails, which the channels and the top region feed.
+# The strip under a partition holds the link port buffers and their upright
+# wires from the block pins to the partition pins above them, about one on
+# every third M5 track. The grid's M3 to M5 stubs there and the vias up to
+# M6 are taken out, so that no link wire has to jog round them. The M6
+# pieces stay, since the block's supply pins at its west and east edges lie
+# on them, and so do the strip's rails, which feed the buffers from the
+# channels and the top region.
 set block [ord::get_db_block]
 lassign $::floorplan(partition_size) width
 

@@ -19,51 +19,6 @@ set inset [ord::microns_to_dbu 0.6]
 source $::env(FLOORPLAN_VALUES)
 lassign $::floorplan(partition_size) port_width
 
-# A link port that feeds or takes one partition pin lies straight under it
-# (pins.tcl), so its buffer is taken out and the net is kept as one wire.
-proc feed_buffer { block port } {
-  set net [$port getNet]
-  if { $net == "NULL" || [llength [$net getITerms]] != 1 } {
-    return ""
-  }
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if { ![string match BUF* [[$buffer getMaster] getName]] } {
-    return ""
-  }
-  foreach iterm [$buffer getITerms] {
-    set other [$iterm getNet]
-    if { [$iterm getSigType] ne "SIGNAL" || $other == "NULL" || $other == $net } {
-      continue
-    }
-    set loads [lsearch -all -inline -not -exact [$other getITerms] $iterm]
-    if { [llength $loads] == 1 && [llength [$other getBTerms]] == 0 &&
-         [[[[lindex $loads 0] getInst] getMaster] getName] eq "tdx_port" } {
-      return $buffer
-    }
-  }
-  return ""
-}
-
-set feeds {}
-set feed_ports {}
-foreach port [$block getBTerms] {
-  lassign [$port getFirstPinLocation] found x y
-  if { $found && $y < [$die yMin] + $inset } {
-    set buffer [feed_buffer $block $port]
-    if { $buffer ne "" } {
-      lappend feeds [$buffer getName]
-      lappend feed_ports $port
-    }
-  }
-}
-if { [llength $feeds] > 0 } {
-  remove_buffers {*}$feeds
-}
-foreach port $feed_ports {
-  set_dont_touch [get_nets -of_objects [get_ports [$port getName]]]
-}
-utl::info FLW 941 "ports: [llength $feeds] link port buffers taken out"
-
 set moved 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
