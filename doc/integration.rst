@@ -117,7 +117,10 @@ In test, ``scan_mode`` is held at 1. It selects ``scan_clk`` at each clock mux,
 holds the resets deasserted and enables the clock gates through their test
 inputs. ``scan_en`` at 1 shifts the chains at 100 MHz. In the shift mode each
 port is timed against ``scan_clk`` with 5 ns of input and output delay. The
-reset synchronizers are not in the chains.
+reset synchronizers are not in the chains. In functional mode ``scan_en`` is
+held at 0, no register takes the value of a scan input, and the scan outputs
+must not be used, so the block's functional constraints treat every path
+from ``scan_in`` and to ``scan_out`` as false.
 
 6 Power
 =======

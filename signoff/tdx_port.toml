@@ -194,6 +194,13 @@ scheme = "qualified"
 from   = ["u_rxbuf.meta_q*"]
 reason = "beat metadata is read only for committed beats, which the synchronized commit pointer admits"
 
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "a scan output carries the last flop of its chain and is read by the tester in shift mode only, where scan_clk drives every chain; in functional mode nothing samples it"
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
