@@ -73,7 +73,7 @@ signoff:
 
 # Each step logs to build/ci/STEP.log and counts as passed or failed; a step
 # that fails does not stop the later ones, and the run fails if any failed.
-CI_STEPS := check model-test synth equiv pnr early-placed layout equiv-final shift-sim
+CI_STEPS := check model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
 CI_LOGS  := $(BUILD)/ci
 
 .PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
