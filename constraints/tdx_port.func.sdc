@@ -57,9 +57,8 @@ set_input_delay {*}$link -max 600 $receive
 # The partner's beat can change right at the lnk_clk edge at the pin, and the
 # receive registers see that edge a whole link tree later. Their hold is
 # therefore timed from the clock at the pin, so that the delay it needs lies
-# beside them and not in the top's strip under the partition. The bound is
-# added beside the budget above, which keeps its own reference.
-set_input_delay -clock lnk_clk -min 0 -add_delay $receive
+# beside them and not in the top's strip under the partition.
+set_input_delay -clock lnk_clk -min 0 $receive
 
 set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg* wake}]
 set_output_delay {*}$link -max 700 $returns
