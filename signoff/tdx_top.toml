@@ -76,6 +76,30 @@ load_ff = 10
 # Clock-domain crossings
 # --------------------------------------------------------------------------
 
+# Crossings into a partition meet its synchronizers, which the partition's
+# own sign-off verifies and which the top can't see through the view. These
+# entries come first, so that the block resets' entry below keeps the top's
+# own synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["lnk_rst_n*", "g_port_ctl[*].u_port_ctl.inner_hold_q", "inner_rst_q"]
+to     = ["u_port*.lnk_rst_n"]
+modes  = ["func"]
+reason = "a partition's link reset is asynchronous at its pin and meets the partition's link-reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["part_rst_q"]
+to     = ["u_port*.core_rst_n"]
+modes  = ["func"]
+reason = "a partition's core reset enters its link clock only through the partition's full-reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_credit.g_port[*].gray_q"]
+to     = ["u_port*.crd_gray"]
+reason = "message credit counts leave in Gray code, one bit change a cycle, and meet the partition's two-flop synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "lnk_rst_n*"]
@@ -90,6 +114,18 @@ reason = "a partition's wake is a registered link-clock level, synchronized in t
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_port*.scan_out"]
+to     = ["u_port*.scan_in", "scan_out"]
+modes  = ["func"]
+reason = "scan paths are false in functional mode, where scan_en holds at 0 and the scan outputs are not read; shift mode clocks every chain from scan_clk"
+
+[[allow]]
+what   = "constant_output"
+names  = ["agt0_tag[23]", "agt1_tag[23]", "agt2_tag[23]", "agt3_tag[23]", "agt4_tag[23]", "agt5_tag[23]"]
+reason = "bit 23 of an agent tag is 0 in the specification's tag layout (section 2.6)"
 
 [[inserted]]
 hold   = { scan_en = 0 }
