@@ -74,3 +74,7 @@ export HOLD_SLACK_MARGIN      = 8
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_port/grt_pre.tcl
+
+# eco.tcl mends hold and setup on the detailed routes (see there)
+export ECO_HOLD_MARGIN        = 10
+export ECO_SETUP_MARGIN       = 5
