@@ -134,6 +134,17 @@ define pnr_figures
 	  RUN_SCRIPT=$(CURDIR)/flow/$(1)/stage_figures.tcl RUN_LOG_NAME_STEM=$(2)_figures run
 endef
 
+# Router violations left after a level's ECO fail unless signoff/pending
+# lists that level's routing, which is then printed as open
+define pnr_route_count
+	@log=$(call pnr_work,$(1))/logs/asap7/$(1)/$(PNR_VARIANT_$(1))/5_2_route_eco.log; \
+	count=$$(grep -h 'Number of violations' $$log | tail -1 | grep -o '[0-9]*' | tail -1); \
+	if [ -z "$$count" ]; then echo "FAIL route $(1): no violation count in $$log"; exit 1; \
+	elif [ $$count -eq 0 ]; then echo "PASS route $(1): 0 router violations"; \
+	elif grep -q '^$(1):routing ' signoff/pending; then echo "OPEN route $(1): $$count router violations, listed in signoff/pending"; \
+	else echo "FAIL route $(1): $$count router violations"; exit 1; fi
+endef
+
 define pnr_def
 	EXPORT_DB=$(call pnr_results,$(1))/$(2).odb EXPORT_DEF=$(call pnr_results,$(1))/$(2).def \
 	  $(PNR_EXE) -exit flow/export_def.tcl
@@ -163,9 +174,12 @@ pnr-tdx_port-grt:
 	  if grep 'GRT-9010' $$log | tail -1 | grep -qv 'all have free tracks'; then \
 	    echo "global route: gcell edges short of tracks"; exit 1; fi
 
+# The ECO mends the last timing misses on the routed database and routes
+# its new cells, and its count of router violations is the route's.
 pnr-tdx_port-route:
 	$(call pnr_flow,tdx_port) do-5_2_route
-	@grep -E 'Number of violations' $(call pnr_work,tdx_port)/logs/asap7/tdx_port/$(PNR_VARIANT_tdx_port)/5_2_route.log | tail -1
+	$(call pnr_flow,tdx_port) RUN_SCRIPT=$(CURDIR)/flow/tdx_port/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
+	$(call pnr_route_count,tdx_port)
 
 # Filler cells, the final database with extraction, DEF and GDS. The kit
 # has no metal fill rules, so the density fill step only copies.
@@ -215,16 +229,8 @@ pnr-tdx_top-route:
 	$(call pnr_flow,tdx_top) do-5_2_route
 	$(call pnr_flow,tdx_top) RUN_SCRIPT=$(CURDIR)/flow/tdx_top/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
 
-# Router violations left after the ECO fail unless signoff/pending lists the
-# top's routing, which is then printed as open
-PNR_TOP_ECO_LOG = $(call pnr_work,tdx_top)/logs/asap7/tdx_top/$(PNR_VARIANT_tdx_top)/5_2_route_eco.log
-
 pnr-tdx_top-route-count:
-	@count=$$(grep -h 'Number of violations' $(PNR_TOP_ECO_LOG) | tail -1 | grep -o '[0-9]*' | tail -1); \
-	if [ -z "$$count" ]; then echo "FAIL route: no violation count in $(PNR_TOP_ECO_LOG)"; exit 1; \
-	elif [ $$count -eq 0 ]; then echo "PASS route: 0 router violations"; \
-	elif grep -q '^tdx_top:routing ' signoff/pending; then echo "OPEN route: $$count router violations, listed in signoff/pending"; \
-	else echo "FAIL route: $$count router violations"; exit 1; fi
+	$(call pnr_route_count,tdx_top)
 
 # The top's picture draws the trunk over the cells.
 pnr-tdx_top-final:
