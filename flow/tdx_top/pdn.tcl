@@ -43,16 +43,31 @@ if {$row_offset < 0.8}    { set row_offset    [expr {$row_offset + 7.5}] }
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M6 straps cross the inner partitions under the end partitions' lane buses,
-# so they stay sparse: two 0.288 um straps every 10.8 um take about 7% of
-# the M6 tracks. The first pair lies 8.1 um up, clear of the partitions'
-# south pins at 2.688 um. M7 carries few signals, so its pairs come every 10.8 um to
+# M5 pairs come every 2.7 um and M6 pairs every 5.4 um. With both at twice
+# these pitches the top region drew 2.9% on VDD and 3.2% on VSS (limit 2%),
+# worst in the channels between the banks. Halving the M5 pitch brought the
+# routed top to 1.83% and 2.00%, and halving the M6 pitch as well to 1.47%
+# and 1.70%, with the top still routed clean.
+#
+# The strip under the partitions, between the block's south pins and the
+# partitions' south edge at 2.688 um, gets an M6 pair of its own from 1.0 um
+# up. The M7 straps that cross it feed it every 10.8 um, and it feeds the
+# strip's M5 stubs and through them the rails of the link port buffers
+# (pdn_strip.tcl takes out the stubs in the link wires' way).
+#
+# M6 straps cross the inner partitions under the end partitions' lane
+# buses: two 0.288 um straps every 5.4 um take about 14% of the M6 tracks,
+# which leaves about 1,880 over a partition for its neighbour's 740 wires.
+# The first pair lies 8.1 um up, clear of the partitions' south pins at
+# 2.688 um. M7 carries few signals, so its pairs come every 10.8 um to
 # spread each partition's current over more of its M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.1
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 8.1
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0 \
+  -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 7.5  -offset $row_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset $column_offset
