@@ -1028,8 +1028,11 @@ record "Run 002: bank arrangement of the top region"). The stacks gave 49,627
 overflow and the row 11,369, so the row was chosen. The 2.7 um strip under
 each partition is fenced, so that the far partitions' repeaters do not use it
 as a route. Each link port lies straight under the partition pin that it
-feeds or takes, with its buffer between them, and the grid keeps its M3 to
-M5 straps out of the strip, so that these wires need no jog. The allocator, credit
+feeds or takes, with its buffer between them. The grid's M5 stubs in the
+strip stay only in the gaps between the partition's pin groups, at least
+0.3 um from any pin, so that these wires need no jog, and an M6 pair of the
+strip's own, fed by the M7 straps that cross it, feeds the stubs and the
+buffers' rails (section 13.3). The allocator, credit
 accounting, configuration registers and clock control sit at the centre under
 the clock entry.
 
@@ -1098,15 +1101,23 @@ Layer  Width  Spacing  Pitch  Placement
 =====  =====  =======  =====  ==================================================
 M1     0.018                  rails along the cell rows
 M2     0.018                  rails over the M1 rails
-M5     0.12   0.072    5.4    top region, on the rails and the banks' M4 pins
-M6     0.288  0.096    10.8   whole block, on the partitions' M5 pins
+M5     0.12   0.072    2.7    outside the partitions, on the rails and the banks'
+                              M4 pins; in the strips under the partitions only
+                              at least 0.3 um from a partition pin
+M6     0.288  0.096    5.4    whole block from 8.1 um up, on the partitions' M5
+                              pins
+M6     0.288  0.096           one pair in the strip under the partitions, 1.0 um
+                              up, on the strip's M5 stubs
 M7     0.544  0.128    10.8   whole block
 M8     1.6    1.6      7.5    one pair centred on each bump row, three between
 M9     1.6    1.6      20     one pair centred on each bump column, one midway
 =====  =====  =======  =====  ==================================================
 
 M6 carries the end partitions' lane buses over the inner partitions, so its
-straps are kept to about 7% of the tracks. M7 carries few signals and takes the
+straps are kept to about 14% of the tracks, which leaves about 1,880 tracks
+over a partition for its neighbour's 740 wires. M5 and M6 pairs at twice
+these pitches left the top region 2.9% on VDD and 3.2% on VSS, worst in the
+channels between the banks. M7 carries few signals and takes the
 density instead, which spreads each partition's current over more of the M6
 straps above it. M8 and M9 carry power only. The cuts between M6 and M7 are
 spread to a pitch of 0.34 x 0.08 um and those between M8 and M9 to 0.114 um,
@@ -1137,7 +1148,7 @@ the M3 straps, because a via over an M3 strap of the other net is dropped, and
 a strap left without vias is dropped with it.
 
 The top joins a partition by vias from its M6 straps onto the M5 pins. All four
-partitions stand at the same height, so 708 of these points on each net are
+partitions stand at the same height, so 767 of these points on each net are
 common to the four copies. They feed the partition in its own IR analysis.
 
 13.5 Static drop
@@ -1145,7 +1156,7 @@ common to the four copies. They feed the partition in its own IR analysis.
 
 The drops below were measured by the sign-off ir check (``signoff run
 signoff/tdx_port.toml --only ir``) on the partition routed with this grid, with
-the power of the workload run. The partition is fed at its 708 points per net.
+the power of the workload run. The partition is fed at its 767 points per net.
 
 =========  ===  ==============  =====  ======================================
 Level      Net  Drop            Share  Worst point
