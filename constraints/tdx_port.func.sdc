@@ -57,8 +57,15 @@ set_input_delay {*}$link -max 600 $receive
 # The partner's beat can change right at the lnk_clk edge at the pin, and the
 # receive registers see that edge a whole link tree later. Their hold is
 # therefore timed from the clock at the pin, so that the delay it needs lies
-# beside them and not in the top's strip under the partition.
-set_input_delay -clock lnk_clk -min 0 $receive
+# beside them and not in the top's strip under the partition. The bound
+# counts from the same reference register as the budget above, back by the
+# mean arrival, which puts it at the edge at the pin. A session with several
+# corners (the flow) takes the fast corner's arrival, at which hold binds;
+# sign-off reads one corner a session.
+if {[catch {mean_clock_arrival lnk_clk} pin_edge]} {
+  set pin_edge [mean_clock_arrival lnk_clk fast]
+}
+set_input_delay {*}$link -min [expr {-$pin_edge}] $receive
 
 set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg* wake}]
 set_output_delay {*}$link -max 700 $returns
