@@ -116,15 +116,18 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 # Scan ports
 # --------------------------------------------------------------------------
 
-# Scan ports keep the budgets of every port, but their paths are false in
-# functional mode, where scan_en holds at 0. No register takes a scan
-# input's value then, as the proof of the routed netlist against the RTL
-# under that constant shows, and the tester reads the scan outputs in shift
-# mode only. Shift mode times both against scan_clk.
+# Scan ports keep the budgets of every port, but their paths into the core
+# clock are false in functional mode, where scan_en holds at 0. No register
+# takes a scan input's value then, as the proof of the routed netlist
+# against the RTL under that constant shows, and the tester reads the scan
+# outputs in shift mode only. Shift mode times both against scan_clk. The
+# scan inputs that enter a partition's link-clock chains cross into lnk_clk
+# and keep the one-period bound of the core to link crossing above.
 set_input_delay {*}$core -max 320 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_false_path -from [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
 
 set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan outputs are read in shift mode only (see above)
 set_false_path -to [get_ports scan_out*]
