@@ -122,9 +122,13 @@ set_false_path -hold -from [get_clocks lnk_clk*] -to [get_clocks core_clk]
 # against the RTL under that constant shows, and the tester reads the scan
 # outputs in shift mode only. Shift mode times both against scan_clk. The
 # scan inputs that enter a partition's link-clock chains cross into lnk_clk
-# and keep the one-period bound of the core to link crossing above.
-set_input_delay {*}$core -max 320 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# and keep the one-period bound of the core to link crossing above. That
+# bound counts from the clock edge at the pin (-ignore_clock_latency), so
+# the scan inputs' budget counts from there too: against the mean arrival
+# of the top's registers, 451 ps later at SS, the bound would have passed
+# before the input changed.
+set_input_delay -clock core_clk -max 320 [get_ports scan_in*]
+set_input_delay -clock core_clk -min 0 [get_ports scan_in*]
 set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
 
 set_output_delay {*}$core -max 100 [get_ports scan_out*]
