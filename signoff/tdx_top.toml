@@ -53,15 +53,10 @@ lib  = { slow = "$port/$variant/tdx_port_slow.lib", typical = "$port/$variant/td
 # Port budgets beyond the specification's
 # --------------------------------------------------------------------------
 
-# The scan inputs' functional budget counts from the clock at the pin, as
-# their bound into the partitions' link-clock chains does
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.320]
-against  = "pin"
-driver   = "BUFx2_ASAP7_75t_L"
-
+# The scan inputs have no functional budget of their own: their paths into
+# core_clk are false in that mode, and their bound into the partitions'
+# link-clock chains counts from the clock at the pin. The entry for every
+# port below gives their driver.
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
