@@ -1148,26 +1148,35 @@ the M3 straps, because a via over an M3 strap of the other net is dropped, and
 a strap left without vias is dropped with it.
 
 The top joins a partition by vias from its M6 straps onto the M5 pins. All four
-partitions stand at the same height, so 767 of these points on each net are
+partitions stand at the same height, so 1,475 of these points on each net are
 common to the four copies. They feed the partition in its own IR analysis.
 
 13.5 Static drop
 ----------------
 
-The drops below were measured by the sign-off ir check (``signoff run
-signoff/tdx_port.toml --only ir``) on the partition routed with this grid, with
-the power of the workload run. The partition is fed at its 767 points per net.
+The drops below were measured by the sign-off ir check of each level's
+whole sign-off run (run record "Run 008: the strip fed, the partition signed
+off, the top's drop still open"), on the layouts routed with these
+grids, with the power of the workload run. The partition is fed at its 1,475
+points per net, the top at its bumps, with three points along each strap
+under an opening, at its centre and 6 um to either side.
 
 =========  ===  ==============  =====  ======================================
 Level      Net  Drop            Share  Worst point
 =========  ===  ==============  =====  ======================================
-Partition  VDD  0.60% (4.2 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
-Partition  VSS  0.57% (4.0 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
+Partition  VDD  0.41% (2.9 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
+Partition  VSS  0.49% (3.5 mV)  1.0%   a register file's clock buffer
+Top        VDD  4.1% (28.7 mV)  2.0%   partition ``u_port3``, with the
+                                       partitions' current (open)
+Top        VSS  4.6% (32.2 mV)  2.0%   partition ``u_port3`` (open)
 =========  ===  ==============  =====  ======================================
 
-The top's drop is not yet measured, since the top has not been routed with
-this grid. Its check feeds the top at its bumps, with three points along each
-strap under an opening, at its centre and 6 um to either side.
+The top grid feeds the partitions' 114.2 mW each as well as the top's own
+185 mW. For the top's own cells alone it reads 1.47% on VDD and 1.70% on
+VSS, worst in the 10.8 um pin channels between the banks, where the queues'
+output logic is densest. With the partitions' current, about 5 W/mm2 under
+10 to 13 bumps of each net, the drop over the partitions exceeds the top's
+share; the M8 and M9 over them are to be sized for it.
 
 14 Protocol models
 ==================
