@@ -9,7 +9,11 @@ Runs
 Each run that decided something has a record beside this table. Figures of
 placed runs are after placement repair with estimated wires and ideal
 clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
-area is the cell area without macros.
+area is the cell area without macros. Final figures are the flow's.
+
+``signoff.csv`` holds the figures that the last whole sign-off run of each
+level wrote with ``--record`` (run 008); signoff writes it, and it is not
+edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -30,4 +34,16 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           timed from the clock at the pin
 006  tdx_top   global     -42.3       -0.32      n/a       0 short   748    16,760        bank row on M4 tracks; top strips
                route                                                                      need the grid kept out of them
+007  tdx_port  final      +11.9       0.0        +6.2      0 short   0      12,690        whole sign-off fails only crossings
+                                                                                          (now listed) and sdc (pending)
+007  tdx_top   final      +12.6       0.0        +12.3     0 short   0      16,762        grid out of the strip under the
+                                                                                          partitions routes clean, but leaves
+                                                                                          the strip's buffers unfed (ir 37.9%)
+008  tdx_port  final      +9.6        0.0        +12.2     0 short   0      12,799        receive hold bound from the budget's
+                                                                                          reference and an ECO after the route:
+                                                                                          whole sign-off passes
+008  tdx_top   final      +12.8       0.0        +12.4     0 short   0      16,748        strip fed by its own M6 pair, M5 and
+                                                                                          M6 pitches halved: top drop within
+                                                                                          its 2% for its own cells, 4.1%
+                                                                                          with the partitions' current
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -13,77 +13,109 @@ holds the allocator, switch, agent queues, credits, configuration registers
 and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed top level, with the four partitions as blocks and the twelve queue banks along the north edge](doc/img/tdx_top.png)
+![Routed top level, with the four partitions as blocks, the twelve queue banks along the north edge and the core clock trunk](doc/img/tdx_top_final.png)
 
-The top's picture is drawn by `flow/picture.tcl` from the placed layout of
-run 003 (`make pnr`). [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png)
-shows the routed partition of commit f9753dc, coloured by unit.
+The picture is drawn by `flow/picture.tcl` from the top's final DEF of the
+build at commit f0108b4 (run 008), coloured by unit, with the core clock
+trunk over the cells. [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png)
+shows the routed partition of the same run.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS with scan
-chains and has had one whole sign-off run (run 004, before the chains were
-stitched). The top is placed, has its clock trunk and trees and is routed,
-but detailed routing leaves 748 violations, so it has no extraction, GDS or
-whole sign-off run yet. The RTL is not frozen.
+The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
+(run 008). The top is not: its whole run fails ir (4.1% and 4.6% against
+2%, with the partitions' current) and gatesim (a lane buffer overflow in
+the gate-level top, not yet traced), and had not ended when this was
+written (drc, mutants, clocks, constrained, exceptions, sdc and levels
+still running). Both levels are routed to GDS with
+0 router violations. Every open item stands in
+[signoff/pending](signoff/pending). RTL freeze is declared below.
 
-Unless a row says otherwise, the layout figures come from a build of this
-commit's tree in the main work area (`make synth pnr layout`, eight
-threads, the same steps as CI), the clock figures from the project's checks on the routed
-partition of commit 056482b, and the bench, coverage and mutant figures from the landing checks' run of
-`signoff run --only lock,design,bench,coverage,mutants` on commit 28b94e0.
+The figures come from run 008: both levels rebuilt from an empty `build/`
+at commit f0108b4 (`make synth pnr-tdx_port pnr-tdx_port-layout
+pnr-tdx_port-views`, six threads, then `make pnr-tdx_top layout`, eight
+threads), the whole sign-off of each (`signoff run signoff/<level>.toml -j
+4 --record`, the partition first) and the project's own checks (`make
+checks`) on both final layouts. The partition's layout and sign-off date
+from commit 78cdc4a; the commits after it change only the top's
+constraints and configuration.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | WNS +11.9 ps routed and extracted, slow corner | CI-equivalent build of this commit |
-| lnk_clk, partition | 781.25 MHz | WNS +31.4 ps routed | CI-equivalent build of this commit |
-| core_clk, top | 1.41 GHz (709 ps) | WNS +62.3 ps placed before the chains were stitched (run 005); with the chains -211.4 ps placed and -26.2 ps (97 ends) at global route, led by scan_in paths that sign-off does not time in functional mode | run 005, CI-equivalent build |
-| lnk_clk, top | 781.25 MHz | +200.0 ps placed at f9753dc; now -850 to -903 ps at global route on the 20 paths from scan_in into the partitions' link chains, the same flow-only paths | f9753dc and CI-equivalent builds |
-| Top routing | no violation | 546 router violations, 539 in the south strip under the partitions | CI-equivalent build |
-| scan_clk in shift | 100 MHz | partition routed: setup +4.4 ns, hold +7.7 ps | f9753dc build |
-| Insertion delay | 650 ps core, 380 ps link | partition 224 ps core, 177 ps link; top at global route up to 442 ps core | own clock check |
-| Skew | 60 ps in a level, 120 ps across | partition 48.2 ps core, 29.7 ps link; top not measured on a final database | own clock check |
-| Gate outputs | within 25 ps | 34.5 ps at the top's global route | layout trial |
-| SLVT share | at most 35% | 19.4% partition (routed), 13.1% top (placed) | own cell check |
-| Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own (longest 1,188) and 64 through the partitions; shift simulation passes on every chain | `make scan-check scan-sim` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.60% VDD, 0.57% VSS fed at the top's 708 vias per net (scratch build with this grid); top not run | sign-off ir check |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +8.9 ps at SS, hold +8.4 ps at FF | partition sign-off |
+| lnk_clk, partition | 781.25 MHz | met; the receive paths +126.8 ps in the flow | partition sign-off, flow |
+| core_clk, top | 1.41 GHz (709 ps) | 45 of 45 slack items pass; flow +12.8 ps setup at SS, +12.4 ps hold at FF | top sign-off, flow |
+| Routing | no violation | 0 router violations at both levels | layout and sign-off routing |
+| Insertion delay | 650 ps core, 380 ps link | 474.3 ps core from the block port, 212.3 ps in the partition; 187.0 ps link | own clock check |
+| Skew | 60 ps in a level, 120 ps across | partition 32.3 ps core, 31.9 ps link; top 78.7 ps (banks clocked early); block 106.9 ps | own clock check |
+| Gate outputs | within 25 ps | 43.9 ps | own clock check |
+| Clock gate enables | setup and hold at SS and FF | all ten met | own gate check |
+| Flat timing | as each level | func FF met; func SS -47.6 ps from scan inputs into the partitions' link-clock chains, -10.3 ps on agt_ready paths, -9.0 ps on one link reset; shift hold misses | own flat check |
+| SLVT share | at most 35% | 19.2% partition, 13.9% top | own cell check |
+| Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own and 64 through the partitions; the shift simulation passes every chain of both routed levels | `make shift-sim` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.49% VSS; top 4.10% VDD, 4.60% VSS at u_port3 (open) | sign-off ir |
 | Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | bench `+test=workload` |
 | Line rate, one port, 9-byte messages | 394 Gb/s | 240.6 Gb/s (L = 2) | bench `+test=port` |
 | Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | top 29 and 19, partition 29 and 18 | sign-off mutants |
-| Cells per level | plan 66,000 and 35,000 | 71,413 and 79,895 synthesized; 91,128 routed partition, 131,049 top at global route | f9753dc build |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top not yet read in this run | sign-off mutants |
+| Power | none | partition 114.2 mW, top 185 mW of its own cells on the workload at TT | sign-off power, ir |
+| Cells per level | plan 66,000 and 35,000 | 71,405 partition synthesized; 91,186 routed partition, 128,907 routed top | sign-off size, flow |
 
-Open items stand in [signoff/pending](signoff/pending) with their figures.
-The main ones are the top's detailed routing, the one-port throughput at 9-byte messages (L = 2 holds
-the line rate from 18 bytes, see run 001), the shift-mode views of the
-partition, and the project's own checks that wait for the top's final
-database. Further known weaknesses:
+The main open items are the top's drop and gate-level simulation, the
+one-port throughput at 9-byte messages (L = 2
+holds the line rate from 18 bytes, see run 001), the shift-mode views of
+the partition at the top, and the project's clock and flat-timing checks.
+Further known weaknesses:
 
-- The four-state reset simulation (`make sim-reset`) fails: the agent tags
-  are unknown while their valid is low after reset.
-- The resets run fails on seeds other than the bench's seed 1 (found by
-  running seeds 1 to 40 of `+test=resets` in Verilator). With seeds 4, 7 and
-  34 the lane buffer's assertion finds a grant for an agent whose flit has
-  left, during another port's link reset; a trace shows the top's registers
-  missing one core edge that a gated partition clock took, so it may be the
-  simulation's ordering of the derived clocks rather than the logic, and it
-  is not settled. With seeds 14 and 39 one step of the link-reset sweep
-  leaves port 1 one credit below the floor for two agents. Sign-off runs
-  seed 1 only, and neither fault is fixed.
-- Surviving mutants, within the bars: at the top the delimiter's skip_sel
-  (a stuck term at DW 2 of the older beat, where the walk never looks up a
-  header, believed unreachable but not proved) and a queue region's idle
-  term (the gate then never closes, which the wake term covers); in the
-  partition two more of the same kinds. No better test exists for them yet.
-- The link-reset input is given 709 ps at the top and again in the
-  partition, twice the one-period bound that flat timing applies.
+- The ten gate outputs lie 43.9 ps apart with derates on the final top,
+  though the trunk balance after global routing leaves them within 7 ps
+  on its own estimate; the gap between the two has not been traced. A
+  trial with the trunk's wires at 0.16 um did not close it (run 008).
+- The top's skew of 78.7 ps counts the bank clock pins, which the tree
+  clocks ahead of the queues' registers to spare hold buffers; the check
+  has no separate allowance for them. Across the block the skew met its
+  120 ps at 106.9 ps here, but a build before it read 128.1 ps.
+- Flat timing reads the agt_ready paths 10.3 ps short because the input
+  budget counts from the mean clock arrival of every register of the block,
+  partitions included, while the top alone counts from its own registers.
+  The top's sign-off meets them.
+- Flat timing reads 47.6 ps short from scan inputs into the partitions'
+  link-clock chains and 9.0 ps on one link reset into a partition's link
+  reset synchronizer: the top and the partition each take the whole
+  709 ps bound for their part.
+- In shift mode, flat timing reads hold misses of up to 540 ps at SS into
+  the partitions' credit synchronizers, whose D pins the scan flops check
+  whatever scan_en holds. The shift simulation passes through every chain,
+  but the hold of those paths in shift mode is not settled.
+- The top's drop is 4.10% on VDD and 4.60% on VSS against its 2%, worst
+  at the partitions: the top grid carries the partitions' 114.2 mW each
+  besides its own 185 mW. The grid trials of run 008 ran before the
+  partition's sign-off report existed and counted only the top's own
+  cells (1.47% and 1.70%), so the M8 and M9 over the partitions were never
+  sized for that current.
+- The resets run failed on seeds 4, 7, 14, 34 and 39 in Verilator, where a
+  link reset released in the time step of a core clock edge lost that edge
+  for the ungated trunk's processes; the project's simulator passed them.
+  The bench now lets 1 ps pass after each release and seeds 1 to 40 pass
+  (scratch runs, not in CI).
+- Surviving mutants, within the bars: in the partition the delimiter's
+  skip_sel (an inverted bit of o_end, where the walk never looks up a
+  header, believed unreachable but not proved), walk_moved's reset term
+  and a constant in first_ptr_q's reset value. The top's survivors of this
+  run were not read. No better test exists for them yet.
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
 - The top's trunk asks for a double-width rule that the kit's width table
   does not allow, so the router draws it at minimum width.
 
 The run records are in [runs/](runs/runs.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 532b79b. After it, an RTL change needs a
+reason from a sign-off report, a review or a failing test, named in its
+commit message.
 
 ## Building
 
@@ -97,10 +129,10 @@ which one runs each step.
 |---|---|
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
-| `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing and GDS, its views, the top's global-route trial, pictures, the floorplan and chain checks |
-| `make pnr-tdx_top-layout` | the top's trunk, trees, routing and final stage |
-| `make equiv-final` | the routed partition's netlist proved equal to its RTL |
-| `make scan-sim` | a shift through every scan chain of both levels |
+| `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its views, the top's placement and global-route trial, pictures, the floorplan and chain checks |
+| `make layout` | the top's trunk, trees, routing, ECO and GDS, then the floorplan and chain checks on both final layouts |
+| `make equiv-final` | both routed netlists proved equal to their RTL |
+| `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
 | `make checks` | the project's clock, gate, flat-timing, cell and bump checks |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
@@ -113,11 +145,14 @@ committed files.
 ## Testing
 
 The test command is `.ci/run`, which runs `make ci`: lock, design, bench,
-coverage and mutants of both levels, the reference model's unit tests, synthesis,
-equivalence, placement of both levels with the floorplan and chain checks,
-the partition's route to GDS, the early sign-off on both placed layouts, the
-routed partition's equivalence, the shift simulation, and the top's tree,
-global and detailed route. A step fails on a result that signoff/pending
-does not list. It ends with a line of passed and failed steps. The reset
-simulation and the project's own layout checks are not in CI, because they
-fail today (see above).
+coverage and mutants of both levels, the reference model's unit tests, the
+four-state reset simulation, synthesis, equivalence, placement of both
+levels with the floorplan and chain checks, the partition's route and ECO to GDS,
+the early sign-off on both placed layouts, the top's route and ECO to GDS
+with the floorplan and chain checks on both final layouts, the proof of
+both routed netlists and the shift simulation of both. A step fails on a
+result that signoff/pending does not list. It ends with a line of passed
+and failed steps. The project's own layout checks (`make checks`) and the
+whole sign-off are not in CI: the checks fail today (see above), and a
+whole sign-off takes about an hour a level. A clean checkout ran `.ci/run`
+in 46 minutes on 15 cores (run 008).
