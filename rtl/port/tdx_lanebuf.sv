@@ -311,12 +311,23 @@ module tdx_lanebuf import tdx_pkg::*; (
     end
   end
 
+  // The checks judge the buffer only once it has been reset. Until the
+  // partition's core reset has met a core edge, the buffer holds its
+  // power-up state, which the top's gate-level runs start at random: a
+  // region enters reset only at the first core edge after core_rst_n
+  // asserts (Silverside-TDX specification, section 10.1).
+  logic armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) armed <= 1'b1;
+  end
+
   for (genvar a = 0; a < AGENTS; a++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || flush) !pop[a] || order_count[a] != 0)
+    assert property (@(posedge clk) disable iff (!rst_n || flush || !armed) !pop[a] || order_count[a] != 0)
       else $error("grant for agent %0d with no flit held", a);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || flush) held + pushes <= SLOTS)
+  assert property (@(posedge clk) disable iff (!rst_n || flush || !armed) held + pushes <= SLOTS)
     else $error("lane buffer overflow");
 
 endmodule
