@@ -30,6 +30,11 @@ PNR_ABSTRACT_SDC     ?= $(PNR_SDC_tdx_port)
 # database, where the synthesis of the top looks for them too
 PNR_VIEWS     ?= $(abspath $(or $(PORT_VIEWS),$(call pnr_results,tdx_port)))
 
+# The partition's GDS as the top's merge reads it, with its own via cells
+# renamed (written with its views)
+PNR_MERGE_GDS  = $(call pnr_results,tdx_port)/tdx_port_merge.gds
+PNR_KLAYOUT_PY ?= $(or $(PYTHON_EXE),python3)
+
 PNR_VARIANT_tdx_port := $(PNR_BANKS)
 PNR_VARIANT_tdx_top  := $(PNR_BANKS)
 
@@ -58,7 +63,7 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOORPLAN_DIR=$(PNR_FLOORPLAN) \
                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
                 SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
-                PARTITION_VIEWS=$(PNR_VIEWS) PARTITION_GDS=$(call pnr_results,tdx_port)/6_final.gds \
+                PARTITION_VIEWS=$(PNR_VIEWS) PARTITION_GDS=$(PNR_MERGE_GDS) \
                 DONT_USE_CELLS="$(PNR_DONT_USE)"
 
 .PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-trial \
@@ -249,6 +254,14 @@ pnr-tdx_top-final:
 # corners loaded the fast view takes the slow clock-to-output.
 PNR_VIEW_STAGE ?= 6_final
 
+# The top's drop analysis loads a macro at the centre of each supply pin
+# shape, so the LEF's M5 straps are written in pieces of 5.4 um, the top's
+# M6 pitch, which spread a partition's current over its height as its cells
+# draw it. The joints lie midway between the top's M6 pairs (from 8.1 um
+# up, the partition standing 2.688 um up), so each via lands in one piece.
+PNR_PIN_PIECE_PITCH  ?= 5.4
+PNR_PIN_PIECE_OFFSET ?= 2.904
+
 pnr-tdx_port-views:
 	mkdir -p $(PNR_VIEWS)
 	grep -v '^[[:space:]]*set_driving_cell' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
@@ -258,6 +271,10 @@ pnr-tdx_port-views:
 	    VIEW_SDC=$(call pnr_results,tdx_port)/views.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+	$(PYTHON) flow/split_supply_pins.py --layer M5 --pitch $(PNR_PIN_PIECE_PITCH) \
+	  --offset $(PNR_PIN_PIECE_OFFSET) $(PNR_VIEWS)/tdx_port.lef
+	$(PNR_KLAYOUT_PY) flow/rename_gds_cells.py --top tdx_port \
+	  $(call pnr_results,tdx_port)/6_final.gds $(PNR_MERGE_GDS)
 
 # ----------------------------------------------------------------------------
 # Global route trial of the top
