@@ -158,3 +158,24 @@ check-bumps:
 # grid has changed
 ir-sources:
 	$(or $(PYTHON),python3) flow/checks/bumps.py $(CHECK_BUMPS_ARGS) --write
+
+# ----------------------------------------------------------------------------
+# Top drc markers on the register files' pins inside the partitions
+# ----------------------------------------------------------------------------
+
+# Run after a whole sign-off of the top: sign-off's drc counts the markers
+# on the pins of the partitions' register files, which are black boxes, and
+# this check passes only if every marker of the listed rules lies on one.
+CHECK_DRC_VIOLATIONS ?= $(abspath $(or $(BUILD),build))/signoff/tdx_top/drc/violations.txt
+CHECK_DRC_RULES      ?= M4.W.3
+
+.PHONY: check-drc-nested
+
+check-drc-nested:
+	@mkdir -p $(CHECK_OUT)
+	@$(or $(PYTHON),python3) flow/checks/drc_nested.py --violations $(CHECK_DRC_VIOLATIONS) \
+	  $(addprefix --rule ,$(CHECK_DRC_RULES)) --layer M4 \
+	  --top-def $(CHECK_TOP_DEF) --partition tdx_port --partition-lef $(PNR_VIEWS)/tdx_port.lef \
+	  --partition-def $(CHECK_PORT_DEF) --macro fakeregfile_64x64 \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef > $(CHECK_OUT)/drc_nested.rpt; \
+	status=$$?; cat $(CHECK_OUT)/drc_nested.rpt; exit $$status
