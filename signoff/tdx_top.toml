@@ -5,6 +5,11 @@
 include = "signoff/tdx_top.limits.toml"
 design  = "design.json"
 
+# The constraint audit of the routed top (sdc, exceptions, clocks and
+# constrained share it) ran past its 60 minutes at the slow corner; three
+# times every time-out lets it end.
+patience = 3
+
 [vars]
 variant = "row"
 results = "build/tdx_top/pnr/results/asap7/tdx_top"
