@@ -1151,32 +1151,44 @@ The top joins a partition by vias from its M6 straps onto the M5 pins. All four
 partitions stand at the same height, so 1,475 of these points on each net are
 common to the four copies. They feed the partition in its own IR analysis.
 
+The partition's LEF gives each M5 supply strap as abutting pieces of 5.4 um,
+the top's M6 pitch, with the joints midway between the top's M6 pairs, so that
+each of the top's vias lands inside one piece. The metal is the same as a whole
+strap's. The top's drop analysis loads a macro's current at the centre of each
+of its supply shapes: whole straps would put a partition's 114 mW on the row at
+its mid-height, while the pieces spread it over the partition's height, as its
+cells draw it. The top's GDS merge reads a copy of the partition's GDS whose
+via cells carry the prefix ``tdx_port_``, since both levels stream their
+generated vias under names such as ``VIA_VIA45_1_2_58_58`` with different
+shapes, and joined cells of one name gave every via on the top's 0.12 um M5
+straps a pad 6 nm wider than the strap.
+
 13.5 Static drop
 ----------------
 
 The drops below were measured by the sign-off ir check of each level's
-whole sign-off run (run record "Run 008: the strip fed, the partition signed
-off, the top's drop still open"), on the layouts routed with these
-grids, with the power of the workload run. The partition is fed at its 1,475
-points per net, the top at its bumps, with three points along each strap
-under an opening, at its centre and 6 um to either side.
+whole sign-off run (run record "Run 009: the top's gate-level runs and drop
+mended"), on the layouts routed with these grids, with the power of the
+workload run. The partition is fed at its 1,475 points per net, the top at
+its bumps, with three points along each strap under an opening, at its
+centre and 6 um to either side. The top carries the partitions' 114.2 mW
+each as well as its own 185 mW, 642 mW in all.
 
-=========  ===  ==============  =====  ======================================
-Level      Net  Drop            Share  Worst point
-=========  ===  ==============  =====  ======================================
-Partition  VDD  0.41% (2.9 mV)  1.0%   register file ``u_rxbuf.g_bank[5]``
-Partition  VSS  0.49% (3.5 mV)  1.0%   a register file's clock buffer
-Top        VDD  4.1% (28.7 mV)  2.0%   partition ``u_port3``, with the
-                                       partitions' current (open)
-Top        VSS  4.6% (32.2 mV)  2.0%   partition ``u_port3`` (open)
-=========  ===  ==============  =====  ======================================
+=========  ===  ===============  =====  =====================================
+Level      Net  Drop             Share  Worst point
+=========  ===  ===============  =====  =====================================
+Partition  VDD  0.41% (2.9 mV)   1.0%   register file ``u_rxbuf.g_bank[5]``
+Partition  VSS  0.49% (3.5 mV)   1.0%   a register file's clock buffer
+Top        VDD  1.53% (10.7 mV)  2.0%   bank channel at (768.4, 142.3)
+Top        VSS  1.70% (11.9 mV)  2.0%   bank channel at (529.8, 101.0)
+=========  ===  ===============  =====  =====================================
 
-The top grid feeds the partitions' 114.2 mW each as well as the top's own
-185 mW. For the top's own cells alone it reads 1.47% on VDD and 1.70% on
-VSS, worst in the 10.8 um pin channels between the banks, where the queues'
-output logic is densest. With the partitions' current, about 5 W/mm2 under
-10 to 13 bumps of each net, the drop over the partitions exceeds the top's
-share; the M8 and M9 over them are to be sized for it.
+The top's worst points lie in the 10.8 um pin channels between the banks,
+where the queues' output logic is densest, as for the top's own cells alone
+(1.47% and 1.70%, run 008). With each partition's LEF strap as one shape,
+the same layout read 4.10% on VDD and 4.60% on VSS at ``u_port3``, since the
+analysis then drew each partition's whole current on the row at its
+mid-height (section 13.4).
 
 14 Protocol models
 ==================

@@ -12,7 +12,7 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 008); signoff writes it, and it is not
+level wrote with ``--record`` (run 009); signoff writes it, and it is not
 edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
@@ -46,4 +46,11 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           M6 pitches halved: top drop within
                                                                                           its 2% for its own cells, 4.1%
                                                                                           with the partitions' current
+009  tdx_port  final      +9.6        0.0        +12.2     0 short   0      12,799        lane buffer checks armed after reset;
+                                                                                          whole sign-off passes again
+009  tdx_top   final      +12.8       0.0        +12.4     0 short   0      16,748        partition LEF supply in pieces, GDS
+                                                                                          merge with renamed vias: drop 1.53%,
+                                                                                          gate-level 22 of 22; drc M4.W.3 on
+                                                                                          register-file pins (tool), audit
+                                                                                          past its time-out
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -22,3 +22,22 @@ tdx_port,setup_slack_ns,0.008891
 tdx_port,synth_cells,71405
 tdx_port,timed_endpoints,60968
 tdx_port,wire_length_um,593983
+tdx_top,bench_cycles,2821
+tdx_top,bench_drain_flits_per_cycle,0.99
+tdx_top,bench_latency_gated_ns,17.851
+tdx_top,bench_latency_ns,17.454
+tdx_top,bench_line_gbps,398.4
+tdx_top,bench_port_gbps,240.6
+tdx_top,bench_queue_fill,128
+tdx_top,bench_stalled_agent_gbps,278.8
+tdx_top,bench_steady_end_ns,2607
+tdx_top,bench_steady_start_ns,607
+tdx_top,cell_area_um2,16501.9
+tdx_top,core_area_um2,164780
+tdx_top,die_area_um2,164780
+tdx_top,hold_slack_ns,0.011761
+tdx_top,period_ns,0.709
+tdx_top,power_mw,642.19
+tdx_top,setup_slack_ns,0.007353
+tdx_top,synth_cells,79568
+tdx_top,wire_length_um,2.0079e+06
