@@ -10,11 +10,11 @@ This run starts from the layouts of run 008 (both levels built at commit
 f0108b4) and changes three things, none of which moves a cell or a wire
 of either level. The partition was signed off whole at commit 80b4d13, the
 top was rebuilt with the scripts of commit 6904644 (``make pnr-tdx_port-views``,
-then ``make pnr-tdx_top layout``, eight threads) and signed off whole at
-commit 07d9def (``signoff run signoff/<level>.toml --record``, four threads
-for the partition and ten for the top, the partition first).
-A clean checkout of commit fc26146 ran ``.ci/run`` with an empty HOME in
-58 minutes: 10 steps passed, none failed.
+then ``make pnr-tdx_top layout``, eight threads) and signed off whole
+(``signoff run signoff/<level>.toml --record``, four threads for the
+partition, the partition first). The top took three whole runs, below.
+Clean checkouts of commits fc26146 and 78e297e ran ``.ci/run`` with an
+empty HOME in 58 and 51 minutes: 10 steps passed, none failed.
 
 Gate-level runs of the top
 --------------------------
@@ -121,9 +121,31 @@ partition's GDS, not as black boxes of its own; the item stands as a
 
 The constraint audit of the slow corner (the run shared by sdc,
 exceptions, clocks and constrained) took over 60 minutes on the routed
-top, where it took 8.5 minutes on the placed layout's early run. The top's
-configuration now has ``patience = 3``; a run of those four checks alone
-(``--only``, its own ``--out``) was started after this record.
+top, where it took 8.5 minutes on the placed layout's early run: it visits
+each of the 4,619 ports twice, and the receive data ports into the
+partitions' views were the slowest. The top's configuration now has
+``patience = 3``, and the third whole run, at commit 78e297e (``-j 8``,
+82 minutes, beside a landing run), ended so:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, grid, bench, crossings,
+         coverage, equiv, rtl, parasitics, electrical, slack (45 of 45),
+         corners, macros, gatesim (22 of 22), power, lvs, ir, routing,
+         mutants, exceptions (3 of 3), clocks (10 of 10), sdc (27 of 27),
+         levels
+   OPEN  constrained  16 of 19 items passed, 4846 s
+           input_delay/shift, clock/shift, endpoints/shift: the partitions'
+           functional views in shift mode (pending)
+   OPEN  drc          3 of 4 items passed, 4946 s
+           rule/M4.W.3: 290 markers (pending, tool)
+   OPEN  goals        bench_port_gbps 240.6 (at least 394), pending
+   SIGNOFF OPEN tdx_top (not signed off): 26 passed; open: drc,
+         constrained, goals
+
+The figures match the second run's: setup +7.4 ps, hold +11.8 ps, 89,195
+timed endpoints, 16 exceptions over 2,596 endpoints. ``make
+check-drc-nested`` on this run's markers passed again.
 
 Own checks
 ----------
@@ -137,3 +159,10 @@ link reset synchronizer, -2.1 ps from scan_in[75] into u_port3's credit
 return chain; shift hold to -539.9 ps at SS and -252.2 ps at FF into the
 partitions' credit synchronizers), cells PASS (SLVT 19.2% and 13.9%),
 bumps PASS.
+
+The gate outputs' spread, read at the slow corner on the flat block
+without derates: the gates' clock inputs arrive from 215.4 ps
+(g_queue_gate[1]) to 231.6 ps (g_part_gate[3]), and the gates add 25.2 to
+29.9 ps for the queues and 31.4 to 37.7 ps for the partitions, whose
+ICGx1 drives a partition's clock pin; the outputs lie from 240.6 to
+263.0 ps, 22.4 ps apart, and 43.9 ps with derates.

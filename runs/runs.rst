@@ -50,7 +50,7 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           whole sign-off passes again
 009  tdx_top   final      +12.8       0.0        +12.4     0 short   0      16,748        partition LEF supply in pieces, GDS
                                                                                           merge with renamed vias: drop 1.53%,
-                                                                                          gate-level 22 of 22; drc M4.W.3 on
-                                                                                          register-file pins (tool), audit
-                                                                                          past its time-out
+                                                                                          gate-level 22 of 22; top SIGNOFF
+                                                                                          OPEN: drc M4.W.3 on register-file
+                                                                                          pins (tool), shift views, goal
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

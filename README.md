@@ -23,18 +23,17 @@ shows the routed partition of the same run.
 ## Status
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
-(run 009). The top is not: its whole run (run 009) ends in SIGNOFF FAIL.
-It passes 23 checks, among them gatesim (22 of 22), ir (1.53% and 1.70%
-against 2%), lvs, slack (45 of 45), mutants and levels. It fails drc on
-one rule, M4.W.3, whose 290 markers all lie on the M4 supply pins of the
-register files inside the partitions (a 'tool:' row in the pending list;
-`make check-drc-nested` stands in and passes), and its constraint audit
-at the slow corner ran past its 60 minutes, so sdc, exceptions, clocks and
-constrained stopped with no verdict. The top's configuration now gives
-every time-out three times as long; no whole run has judged those four
-checks on this layout yet. Both levels are routed to GDS with 0 router
-violations. Every open item stands in [signoff/pending](signoff/pending).
-RTL freeze is declared below.
+(run 009). The top's whole run (run 009) ends in SIGNOFF OPEN: 26 checks
+pass, among them gatesim (22 of 22), ir (1.53% and 1.70% against 2%), lvs,
+slack (45 of 45), sdc, exceptions, clocks, mutants and levels, and only
+listed items stay open. drc is open on one rule, M4.W.3, whose 290 markers
+all lie on the M4 supply pins of the register files inside the partitions
+(a 'tool:' row in the pending list; `make check-drc-nested` stands in and
+passes). constrained is open in shift mode, where the partitions' views,
+written in functional mode, leave their link-clock registers unclocked.
+The one-port goal at 9-byte messages is open (L = 2). Both levels are
+routed to GDS with 0 router violations. Every open item stands in
+[signoff/pending](signoff/pending). RTL freeze is declared below.
 
 The figures come from run 009: the layouts of run 008 (both levels built
 from an empty `build/` at commit f0108b4), with the partition's views
@@ -42,8 +41,9 @@ written again and the top rebuilt by the scripts of commit 6904644
 (`make pnr-tdx_port-views`, then `make pnr-tdx_top layout`, eight
 threads), which move no cell or wire. The partition's whole sign-off ran
 at commit 80b4d13 (`signoff run signoff/tdx_port.toml -j 4 --record`),
-the top's at commit 07d9def (`-j 10 --record`), and the project's own
-checks (`make checks`) on both final layouts.
+the top's at commit 78e297e (`-j 8 --record`, 82 minutes, with patience
+3 for its constraint audit), and the project's own checks (`make checks`)
+on both final layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,6 +77,10 @@ Further known weaknesses:
   though the trunk balance after global routing leaves them within 7 ps
   on its own estimate; the gap between the two has not been traced. A
   trial with the trunk's wires at 0.16 um did not close it (run 008).
+  Nominally they lie 22.4 ps apart (run 009): 16.2 ps at the gates' clock
+  inputs and 25 to 38 ps through the gates themselves, where the four
+  partition gates (ICGx1, each driving a partition's clock pin) take 6 to
+  12 ps longer than the queue gates.
 - The top's skew of 78.7 ps counts the bank clock pins, which the tree
   clocks ahead of the queues' registers to spare hold buffers; the check
   has no separate allowance for them. Across the block the skew met its
@@ -177,8 +181,8 @@ result that signoff/pending does not list. It ends with a line of passed
 and failed steps. The project's own layout checks (`make checks`) and the
 whole sign-off are not in CI: the checks fail today (see above), and a
 whole sign-off takes over an hour a level (73 minutes for the partition,
-70 for the top before its time-out, run 009). A clean checkout of commit
-fc26146 ran `.ci/run` with an empty HOME in 58 minutes on 15 cores, all
-10 steps passed, while the top's sign-off ran beside it (run 009). The
+82 for the top, run 009). A clean checkout of commit 78e297e ran
+`.ci/run` with an empty HOME in 51 minutes on 15 cores, all 10 steps
+passed, while the top's sign-off ran beside it (run 009). The
 partition's views now need KLayout's Python module (`$PYTHON_EXE`, else
 python3), which `.ci/run` checks first.
