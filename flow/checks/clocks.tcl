@@ -130,9 +130,24 @@ proc arrivals { pin } {
   return $times
 }
 
+# The plan clocks each queue bank about 40 ps ahead of its queue's registers,
+# which spares hold buffers at the banks' 50 ps hold pins. Skew pairs take
+# every sink at its arrival, banks too; the trunk report gives each bank's
+# lead on its region's other sinks beside the plan's.
+set ::planned_lead [dict create fakeram7_64x256 40.0]
+
+proc sink_lead { name } {
+  set cell [get_property [get_cells -of_objects $::tree_object($name)] ref_name]
+  if { [dict exists $::planned_lead $cell] } {
+    return [dict get $::planned_lead $cell]
+  }
+  return 0.0
+}
+
 proc read_arrivals { nodes sinks } {
   array unset ::tree_unclocked
   foreach name $sinks {
+    set ::tree_lead($name) [sink_lead $name]
     set times [arrivals $::tree_object($name)]
     if { [llength $times] == 0 } {
       set ::tree_unclocked($name) 1
@@ -363,6 +378,31 @@ set_timing_derate -late 1.0
 set nominal [measure]
 set nominal_gates [lsort -real [lmap gate $gates { set ::tree_late($gate/GCLK) }]]
 
+# Each bank's nominal lead on the mean of its region's other sinks
+set bank_leads {}
+dict for {key members} $regions {
+  set total 0.0
+  set count 0
+  set banks {}
+  foreach sink $members {
+    if { [info exists ::tree_unclocked($sink)] || ![info exists ::tree_late($sink)] } {
+      continue
+    }
+    if { $::tree_lead($sink) > 0 } {
+      lappend banks $sink
+    } else {
+      set total [expr { $total + $::tree_late($sink) }]
+      incr count
+    }
+  }
+  if { [llength $banks] > 0 && $count > 0 } {
+    set mean [expr { $total / $count }]
+    foreach bank $banks {
+      lappend bank_leads [list $key $bank [expr { $mean - $::tree_late($bank) }] $::tree_lead($bank)]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Trunk report
 # ----------------------------------------------------------------------------
@@ -377,6 +417,7 @@ proc ps { value } {
 set trunk [open $::env(CHECK_TRUNK) w]
 puts $trunk "# Clock arrival by region, $::check_level, $::check_corner corner, times in ps from the clock's port"
 puts $trunk "# Skew is the worst pair of the region, late against early with 5% OCV, less the derate on their common path."
+puts $trunk "# Each queue bank's nominal lead on its region's other sinks is listed last, beside the plan's."
 puts $trunk ""
 puts $trunk [format "%-9s %-10s %7s %9s %9s %9s %8s %9s %9s %8s" clock region sinks gate early late skew \
   nom_early nom_late nom_skew]
@@ -399,6 +440,14 @@ if { [llength $gates] > 0 } {
   puts $trunk [format "gate outputs: %s ps apart with OCV (%s against %s), %s ps nominal" \
     [ps [lindex $derated_gates 0]] [lindex $derated_gates 1] [lindex $derated_gates 2] \
     [ps [expr { [lindex $nominal_gates end] - [lindex $nominal_gates 0] }]]]
+}
+if { [llength $bank_leads] > 0 } {
+  puts $trunk ""
+  puts $trunk [format "%-9s %-10s %-56s %9s %9s" clock region bank nom_lead planned]
+  foreach entry $bank_leads {
+    lassign $entry key bank lead planned
+    puts $trunk [format "%-9s %-10s %-56s %9s %9s" {*}$key $bank [ps $lead] [ps $planned]]
+  }
 }
 close $trunk
 

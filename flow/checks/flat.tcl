@@ -8,6 +8,74 @@ set failed 0
 set paths_file $::env(CHECK_PATHS)
 
 # ----------------------------------------------------------------------------
+# Scan flops: the input that the mode leaves unsampled
+# ----------------------------------------------------------------------------
+
+# A scan flop takes SI when SE is 1 and D when it is 0. Its Liberty gives
+# each check on D or SI a condition on SE, which the timer does not apply,
+# so with scan_en held by each mode's case analysis it would still check the
+# input that the mode leaves unsampled: SI in functional mode, D in shift
+# mode. The session first shows that every scan flop's SE holds the mode's
+# value; only then are those checks taken off. A scan flop whose SE holds
+# another value, or none, fails the check.
+set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*" *]
+set scan_enable [expr { $::check_mode eq "shift" ? 1 : 0 }]
+set unsampled [expr { $::check_mode eq "shift" ? "D" : "SI" }]
+set loose 0
+foreach cell $scan_flops {
+  set pin [get_pins -quiet [get_full_name $cell]/SE]
+  set value [expr { $pin eq "" ? "none" : [sta::pin_sim_logic_value $pin] }]
+  if { $value ne $scan_enable } {
+    if { [incr loose] <= 5 } {
+      report_line "FAIL scan flop [get_full_name $cell]: SE holds $value, not $scan_enable"
+    }
+  }
+}
+if { [llength $scan_flops] == 0 } {
+  report_line "FAIL no scan flop found"
+  incr failed
+} elseif { $loose > 0 } {
+  report_line "FAIL $loose of [llength $scan_flops] scan flops: SE does not hold $scan_enable"
+  incr failed
+} else {
+  set_disable_timing -from CLK -to $unsampled $scan_flops
+  report_line "NOTE [llength $scan_flops] scan flops hold SE at $scan_enable: their checks on $unsampled are off"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks and constraints
+# ----------------------------------------------------------------------------
+
+# Registers without a clock, ends that no constraint reaches, loops,
+# generated clocks without a master and registers with several clocks, as
+# the timer's own setup check finds them, fail. Inputs without an input
+# delay are listed apart: the resets are bounded by set_max_delay from the
+# port in functional mode, which the sign-off's constraint check judges.
+with_output_to_variable setup_text {
+  check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks -multiple_clock
+}
+set setup_lines [lsearch -all -inline -not -regexp [split $setup_text "\n"] {^\s*$}]
+set setup_file [open $paths_file.setup w]
+puts $setup_file $setup_text
+if { [llength $setup_lines] > 0 } {
+  report_line "FAIL check_setup: [llength $setup_lines] lines, such as: [lindex $setup_lines 0]"
+  incr failed
+} else {
+  report_line "PASS check_setup: no unclocked register, unconstrained end, loop or register with several clocks"
+}
+with_output_to_variable input_text { check_setup -verbose -no_input_delay }
+puts $setup_file $input_text
+close $setup_file
+set open_inputs [lmap line [lrange [split [string trim $input_text] "\n"] 1 end] { string trim $line }]
+if { [llength $open_inputs] > 0 } {
+  set shown [lrange $open_inputs 0 9]
+  if { [llength $open_inputs] > 10 } {
+    lappend shown "and [expr { [llength $open_inputs] - 10 }] more"
+  }
+  report_line "NOTE [llength $open_inputs] inputs without an input delay: [join $shown {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Slack by clock
 # ----------------------------------------------------------------------------
 
