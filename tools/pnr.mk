@@ -64,6 +64,7 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
                 SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
                 PARTITION_VIEWS=$(PNR_VIEWS) PARTITION_GDS=$(PNR_MERGE_GDS) \
+                PNR_HOOKS=$(CURDIR)/tools/pnr_hooks.tcl \
                 DONT_USE_CELLS="$(PNR_DONT_USE)"
 
 .PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-trial \
