@@ -20,6 +20,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakereg
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export GDS_ALLOW_EMPTY = fake.*
 
+# PNR_HOOKS, from the make call, is the file of procedures that stand for
+# the place-and-route tool's own commands in the layout scripts
+export PNR_HOOKS
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PNR_HOOKS)
 source [file join [file dirname [info script]] modes.tcl]
 
 # ----------------------------------------------------------------------------
@@ -16,8 +17,7 @@ source [file join [file dirname [info script]] modes.tcl]
 # mended here on extracted wires, with new cells routed in place. The hold
 # margin covers what sign-off's extraction reads worse than the flow's; the
 # setup margin stays under the lane outputs' slack after routing.
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+pnr_repair_routed $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(RCX_RULES)
 
 # ----------------------------------------------------------------------------
 # Result

@@ -23,6 +23,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_VIEWS)/tdx_port.lef
 export GDS_ALLOW_EMPTY = fake.*
 
+# PNR_HOOKS, from the make call, is the file of procedures that stand for
+# the place-and-route tool's own commands in the layout scripts
+export PNR_HOOKS
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

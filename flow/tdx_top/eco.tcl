@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(PNR_HOOKS)
 source [file join [file dirname [info script]] modes.tcl]
 
 # ----------------------------------------------------------------------------
@@ -14,8 +15,7 @@ source [file join [file dirname [info script]] modes.tcl]
 # scan hops at the fast corner under the hold margin, so hold and setup are
 # mended here on extracted wires, with new cells routed in place. The
 # margins cover what sign-off's extraction reads worse than the flow's.
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+pnr_repair_routed $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(RCX_RULES)
 
 # ----------------------------------------------------------------------------
 # Result

@@ -14,6 +14,7 @@
 source $::env(FLOORPLAN_VALUES)
 source [file join [file dirname [info script]] .. fixed_cells.tcl]
 source [file join [file dirname [info script]] balance.tcl]
+source $::env(PNR_HOOKS)
 
 set block [ord::get_db_block]
 collect_fixed $block
@@ -208,7 +209,7 @@ foreach name $::trunk_nets {
     continue
   }
   assign_ndr -ndr clock_trunk -net $name
-  set_net_routing -layers M6-M7 [get_nets $name]
+  pnr_keep_layers [get_nets $name] M6-M7
   lappend ::trunk_long $name
 }
 
