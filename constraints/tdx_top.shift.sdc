@@ -19,6 +19,13 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # them open and every scan mux shifts
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The resets are held off in scan mode (specification, section 11), and the
+# tester holds the reset inputs inactive while the chains shift. Timed
+# against scan_clk instead, the reset inputs were padded with hold buffers
+# for shift mode, which their functional recovery paths then carried (flat
+# timing, lnk_rst_n2 into partition 2's link reset synchronizer, 12 hold
+# buffers at the top and -9.0 ps at SS in run 009).
+set_case_analysis 1 [get_ports {core_rst_n lnk_rst_n*}]
 
 # --------------------------------------------------------------------------
 # Derates and loads
@@ -62,6 +69,12 @@ set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 set inputs [get_ports {core_rst_n lnk_rst_n* rx* agt*_ready}]
 set_input_delay {*}$tester -max 5000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
+
+# The functional clocks reach no register in shift mode, where every clock
+# mux passes scan_clk; the tester holds them like the other inputs
+set clock_inputs [get_ports {core_clk lnk_clk*}]
+set_input_delay {*}$tester -max 5000 $clock_inputs
+set_input_delay {*}$tester -min 0 $clock_inputs
 
 set outputs [get_ports {ack* crd* agt*_valid agt*_flit* agt*_tag*}]
 set_output_delay {*}$tester -max 5000 $outputs
