@@ -12,8 +12,8 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 009); signoff writes it, and it is not
-edited by hand.
+level wrote with ``--record`` (run 009 for the partition, run 011 for the
+top); signoff writes it, and it is not edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -53,4 +53,12 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           gate-level 22 of 22; top SIGNOFF
                                                                                           OPEN: drc M4.W.3 on register-file
                                                                                           pins (tool), shift views, goal
+010  tdx_top   final      n/a         n/a        n/a       0 short   n/a    n/a           four trials to even out the gate
+                                                                                          outputs (drive and gate cells after
+                                                                                          the route, lift buffers, trunk width):
+                                                                                          none kept, derates alone take 23.5 ps
+011  tdx_top   final      +11.0       0.0        +12.2     0 short   0      16,714        resets held in shift mode, flat check
+                                                                                          without unsampled scan checks: top
+                                                                                          SIGNOFF OPEN (drc and shift-mode
+                                                                                          constrained as tool rows, goal)
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
