@@ -86,9 +86,9 @@ title.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R8    | A clock budget without OCV. 250 ps of    | Serious  | Budgets count 5% OCV on unshared   | trunk report, skew and         |
 |       | trunk and a 40 ps gate unshared between  |          | paths: 130 ps of trunk, 40 ps of   | gate-match checks at the slow  |
-|       | gate outputs give 29 ps of derate alone, |          | gate, 130 ps of region tree, 360   | corner with derates (not yet   |
-|       | over the 25 ps match, and pairs in the   |          | ps of insertion (specification     | run, no clock tree)            |
-|       | top reach 79 ps against 60 ps.           |          | 9.4).                              |                                |
+|       | gate outputs give 29 ps of derate alone, |          | gate, 130 ps of region tree, 360   | corner with derates (make      |
+|       | over the 25 ps match, and pairs in the   |          | ps of insertion (specification     | checks). Not met on the built  |
+|       | top reach 79 ps against 60 ps.           |          | 9.4).                              | top (Run 010, Run 011)         |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R9    | Stacked banks leave about 2,750 tracks   | Serious  | A clear band of about 50 um under  | Run 002: bank arrangement of   |
 |       | for the 2,000 wires of each cut between  |          | the banks. The global-route trial  | the top region                 |
@@ -247,22 +247,29 @@ title.
 |       | two clocks cleanly.                      |          | channel (specification 12.2).      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M9    | About 7,700 SRAM input pins with 50 ps   | Minor    | Counted in the estimates. The      | cell counts at first synthesis |
-|       | hold need hold buffers that the          |          | banks are clocked about 40 ps      | (Run 001), hold repair not yet |
-|       | estimates left out.                      |          | ahead of their input registers     | run                            |
+|       | hold need hold buffers that the          |          | banks are clocked about 40 ps      | (Run 001); the built banks lie |
+|       | estimates left out.                      |          | ahead of their input registers     | 12.8 to 23.6 ps ahead (Run 011)|
 |       |                                          |          | (specification 9.4).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
 2 Results not met
 =================
 
-One measured result misses its target at present. It is listed below with the
-run that measures it.
+Four measured results miss their targets at present. They are listed below
+with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
 one port, 9-byte messages   394 Gb/s                  239.6 Gb/s at L = 2       not met, the cost of
                                                       (+test=port)              L = 2
+ten gate outputs            within 25 ps              46.2 ps with derates      not met, the trunk's
+                                                      (Run 011)                 unshared delay
+skew within the top         60 ps                     83.9 ps (Run 011)         not met, two banks off
+                                                                                their planned lead
+shift-mode hold, flat       met                       -363.7 ps at SS, scan     not met, the link-side
+                                                      inputs into the link      scan clock arrives
+                                                      chains (Run 011)          560 ps late
 ==========================  ========================  ========================  ======================
 
 The one-port figure follows from the choice of L (specification 1 and 5.1).

@@ -800,6 +800,14 @@ up to 13 ps of OCV on their 130 ps region tree, which leaves 47 ps of nominal
 skew within 60 ps. Two flops in different regions carry about 30 ps of OCV,
 which leaves 90 ps within 120 ps.
 
+The built top does not keep this budget (run records "Run 010: gate outputs,
+four trials, none kept" and "Run 011"). Its gate outputs lie about 250 ps
+from the port, of which two gate outputs share only the mux and root, and
+the derates between two gate outputs come to about 23.5 ps, which leaves
+about 1.5 ps of nominal mismatch. The gate outputs lie 46.2 ps apart with
+derates and the queue banks 12.8 to 23.6 ps ahead of their queues'
+registers, one bank 16.6 ps behind. Both stay open.
+
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each
 figure that rests on them is an estimate. The queue banks are clocked about 40
@@ -1167,25 +1175,26 @@ straps a pad 6 nm wider than the strap.
 ----------------
 
 The drops below were measured by the sign-off ir check of each level's
-whole sign-off run (run record "Run 009: the top's gate-level runs and drop
-mended"), on the layouts routed with these grids, with the power of the
-workload run. The partition is fed at its 1,475 points per net, the top at
-its bumps, with three points along each strap under an opening, at its
-centre and 6 um to either side. The top carries the partitions' 114.2 mW
-each as well as its own 185 mW, 642 mW in all.
+whole sign-off run (the partition's in run record "Run 009: the top's
+gate-level runs and drop mended", the top's in "Run 011: the top's shift
+mode looked at again"), on the layouts routed with these grids, with the
+power of the workload run. The partition is fed at its 1,475 points per
+net, the top at its bumps, with three points along each strap under an
+opening, at its centre and 6 um to either side. The top carries the
+partitions' 114.2 mW each as well as its own, 641.9 mW in all.
 
 =========  ===  ===============  =====  =====================================
 Level      Net  Drop             Share  Worst point
 =========  ===  ===============  =====  =====================================
 Partition  VDD  0.41% (2.9 mV)   1.0%   register file ``u_rxbuf.g_bank[5]``
 Partition  VSS  0.49% (3.5 mV)   1.0%   a register file's clock buffer
-Top        VDD  1.53% (10.7 mV)  2.0%   bank channel at (768.4, 142.3)
-Top        VSS  1.70% (11.9 mV)  2.0%   bank channel at (529.8, 101.0)
+Top        VDD  1.48% (10.3 mV)  2.0%   a bank's clock buffer at (696.8, 142.3)
+Top        VSS  1.74% (12.2 mV)  2.0%   bank channel at (529.8, 103.1)
 =========  ===  ===============  =====  =====================================
 
-The top's worst points lie in the 10.8 um pin channels between the banks,
-where the queues' output logic is densest, as for the top's own cells alone
-(1.47% and 1.70%, run 008). With each partition's LEF strap as one shape,
+The top's worst points lie in the 10.8 um pin channels between the banks
+and at the banks' edge, where the queues' output logic is densest, as for
+the top's own cells alone (1.47% and 1.70%, run 008). With each partition's LEF strap as one shape,
 the same layout read 4.10% on VDD and 4.60% on VSS at ``u_port3``, since the
 analysis then drew each partition's whole current on the row at its
 mid-height (section 13.4).

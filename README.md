@@ -15,88 +15,103 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed top level, with the four partitions as blocks, the twelve queue banks along the north edge and the core clock trunk](doc/img/tdx_top_final.png)
 
-The picture is drawn by `flow/picture.tcl` from the top's final DEF of the
-build of commit 6904644 (run 009, the cells and wires of run 008), coloured
-by unit, with the core clock trunk over the cells. [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png)
-shows the routed partition of the same run.
+The picture is drawn by `flow/picture.tcl` from the top's final DEF of
+run 011 (the build that a clean checkout of commit cbf84ab rebuilds byte for
+byte), coloured by unit, with the core clock trunk over the cells.
+[doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
+partition of run 009, which is the same layout.
 
 ## Status
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
-(run 009). The top's whole run (run 009) ends in SIGNOFF OPEN: 26 checks
-pass, among them gatesim (22 of 22), ir (1.53% and 1.70% against 2%), lvs,
-slack (45 of 45), sdc, exceptions, clocks, mutants and levels, and only
-listed items stay open. drc is open on one rule, M4.W.3, whose 290 markers
-all lie on the M4 supply pins of the register files inside the partitions
-(a 'tool:' row in the pending list; `make check-drc-nested` stands in and
-passes). constrained is open in shift mode, where the partitions' views,
-written in functional mode, leave their link-clock registers unclocked.
-The one-port goal at 9-byte messages is open (L = 2). Both levels are
-routed to GDS with 0 router violations. Every open item stands in
-[signoff/pending](signoff/pending). RTL freeze is declared below.
+(run 009, on the layout that the flow of run 011 rebuilds byte for byte).
+The top's whole run (run 011) ends in SIGNOFF OPEN: 26 checks pass, among
+them gatesim (22 of 22), ir (1.48% and 1.74% against 2%), lvs, slack (39
+of 39), sdc, exceptions, clocks, mutants and levels, and only listed items
+stay open, two of them as 'tool:' rows where the sign-off command can't
+serve the design:
 
-The figures come from run 009: the layouts of run 008 (both levels built
-from an empty `build/` at commit f0108b4), with the partition's views
-written again and the top rebuilt by the scripts of commit 6904644
-(`make pnr-tdx_port-views`, then `make pnr-tdx_top layout`, eight
-threads), which move no cell or wire. The partition's whole sign-off ran
-at commit 80b4d13 (`signoff run signoff/tdx_port.toml -j 4 --record`),
-the top's at commit 78e297e (`-j 8 --record`, 82 minutes, with patience
-3 for its constraint audit), and the project's own checks (`make checks`)
-on both final layouts.
+- drc, rule M4.W.3: all 290 markers lie on the M4 supply pins of the
+  register files inside the partitions. `make check-drc-nested` stands in
+  and passes. The row was tried again in run 011 with the same result.
+- constrained, clock/shift and endpoints/shift: the sign-off takes one
+  Liberty for each corner of a hardened block, and no mode's variables
+  reach a block's paths, so the top is timed in shift mode by the
+  partition's functional view. Flat timing in shift mode (`make
+  check-flat`) stands in, and it fails (below).
+- The one-port goal at 9-byte messages (L = 2).
+
+Both levels are routed to GDS with 0 router violations. Every open item
+stands in [signoff/pending](signoff/pending). RTL freeze is declared below.
+
+The figures come from run 011 for the top and run 009 for the partition.
+The top was rebuilt from its tree with the scripts of commit 0f71186 and
+the shift constraints of commit 98db482 (eight threads), and signed off
+whole at commit cbf84ab (`signoff run signoff/tdx_top.toml -j 8 --record`,
+62 minutes). The partition's whole run was at commit 80b4d13 (`-j 4
+--record`, 73 minutes). The project's own checks (`make checks`) ran on
+both final layouts of run 011.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk, partition | 1.41 GHz (709 ps) | setup +8.9 ps at SS, hold +8.4 ps at FF | partition sign-off |
 | lnk_clk, partition | 781.25 MHz | met; the receive paths +126.8 ps in the flow | partition sign-off, flow |
-| core_clk, top | 1.41 GHz (709 ps) | 45 of 45 slack items pass: setup +7.4 ps, hold +11.8 ps; flow +12.8 ps setup at SS, +12.4 ps hold at FF | top sign-off, flow |
+| core_clk, top | 1.41 GHz (709 ps) | 39 of 39 slack items pass: setup +8.8 ps, hold +11.6 ps; flow +11.0 ps setup at SS, +12.2 ps hold at FF | top sign-off, flow |
 | Routing | no violation | 0 router violations at both levels | layout and sign-off routing |
-| Insertion delay | 650 ps core, 380 ps link | 474.3 ps core from the block port, 212.3 ps in the partition; 187.0 ps link | own clock check |
-| Skew | 60 ps in a level, 120 ps across | partition 32.3 ps core, 31.9 ps link; top 78.7 ps (banks clocked early); block 106.9 ps | own clock check |
-| Gate outputs | within 25 ps | 43.9 ps | own clock check |
+| Insertion delay | 650 ps core, 380 ps link | 478.2 ps core from the block port, 212.3 ps in the partition; 187.1 ps link | own clock check |
+| Skew | 60 ps in a level, 120 ps across | partition 32.3 ps core, 31.9 ps link; top 83.9 ps (two banks); block 111.4 ps | own clock check |
+| Gate outputs | within 25 ps | 46.2 ps (23.5 ps nominal) | own clock check |
 | Clock gate enables | setup and hold at SS and FF | all ten met | own gate check |
-| Flat timing | as each level | func FF met; func SS -47.6 ps from scan inputs into the partitions' link-clock chains, -10.3 ps on agt_ready paths, -9.0 ps on one link reset; shift hold misses | own flat check |
-| SLVT share | at most 35% | 19.2% partition, 13.9% top | own cell check |
+| Flat timing | as each level | func FF met; func SS -25.5 ps on agt_ready paths; shift hold -363.7 ps at SS, -164.6 ps at FF from scan inputs into the partitions' link-clock chains | own flat check |
+| SLVT share | at most 35% | 19.2% partition, 13.4% top | own cell check |
 | Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own and 64 through the partitions; the shift simulation passes every chain of both routed levels | `make shift-sim` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.49% VSS; top 1.53% VDD, 1.70% VSS, in the bank channels, with the partitions' current | sign-off ir |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.49% VSS; top 1.48% VDD, 1.74% VSS, with the partitions' current | sign-off ir |
 | Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | bench `+test=workload` |
 | Line rate, one port, 9-byte messages | 394 Gb/s | 240.6 Gb/s (L = 2) | bench `+test=port` |
 | Latency, end beat read to queue write | 11 core cycles | 17.45 ns open, 17.85 ns gated, against the bench's port-to-port bound of 18.45 ns | bench `+test=order` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Gate-level simulation | every bench run | 22 of 22 at both levels, from random start states | sign-off gatesim |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 28 and 19 | sign-off mutants |
-| Power | none | partition 114.2 mW, top 185 mW of its own cells (642 mW with the four partitions) on the workload at TT | sign-off power, ir |
-| Cells per level | plan 66,000 and 35,000 | 71,405 partition synthesized; 91,186 routed partition, 128,907 routed top | sign-off size, flow |
+| Power | none | partition 114.2 mW, top 641.9 mW with the four partitions, on the workload at TT | sign-off power, ir |
+| Cells per level | plan 66,000 and 35,000 | 71,405 partition synthesized; 91,186 routed partition, 128,703 routed top | sign-off size, flow |
 
 The main open items are the one-port throughput at 9-byte messages (L = 2
-holds the line rate from 18 bytes, see run 001), the shift-mode views of
-the partition at the top, and the project's clock and flat-timing checks.
-Further known weaknesses:
+holds the line rate from 18 bytes, see run 001), shift-mode timing of the
+partitions' link-clock chains, and the project's clock and flat-timing
+checks. Further known weaknesses:
 
-- The ten gate outputs lie 43.9 ps apart with derates on the final top,
-  though the trunk balance after global routing leaves them within 7 ps
-  on its own estimate; the gap between the two has not been traced. A
-  trial with the trunk's wires at 0.16 um did not close it (run 008).
-  Nominally they lie 22.4 ps apart (run 009): 16.2 ps at the gates' clock
-  inputs and 25 to 38 ps through the gates themselves, where the four
-  partition gates (ICGx1, each driving a partition's clock pin) take 6 to
-  12 ps longer than the queue gates.
-- The top's skew of 78.7 ps counts the bank clock pins, which the tree
-  clocks ahead of the queues' registers to spare hold buffers; the check
-  has no separate allowance for them. Across the block the skew met its
-  120 ps at 106.9 ps here, but a build before it read 128.1 ps.
-- Flat timing reads the agt_ready paths 10.3 ps short because the input
-  budget counts from the mean clock arrival of every register of the block,
-  partitions included, while the top alone counts from its own registers.
-  The top's sign-off meets them.
-- Flat timing reads 47.6 ps short from scan inputs into the partitions'
-  link-clock chains and 9.0 ps on one link reset into a partition's link
-  reset synchronizer: the top and the partition each take the whole
-  709 ps bound for their part.
-- In shift mode, flat timing reads hold misses of up to 540 ps at SS into
-  the partitions' credit synchronizers, whose D pins the scan flops check
-  whatever scan_en holds. The shift simulation passes through every chain,
-  but the hold of those paths in shift mode is not settled.
+- Shift mode: the partition's link clock mux passes its scan_clk pin, which
+  the top feeds from the scan_clk port through a net that the flow
+  buffered as data (964 ps at SS to u_port0), while the core side gets
+  scan_clk through the clock mux and the trunk. The link-side chains shift
+  about 560 ps after the core side and the tester's reference, and flat
+  timing reads hold misses of up to 363.7 ps at SS and 164.6 ps at FF from
+  the scan inputs into their first flops (run 011). The shift simulation,
+  which has no delays, passes through every chain. The top's sign-off
+  can't see these paths (the 'tool:' rows above). The fix, not yet made,
+  is to feed each partition's scan_clk pin from the clock tree.
+- The ten gate outputs lie 46.2 ps apart with derates (23.5 ps nominal).
+  A gate output's late and early arrivals lie about 33 ps apart and two
+  gate outputs share only the mux and root (9.7 ps back), so the derates
+  alone take about 23.5 ps of the 25 ps: the trunk has about 250 ps from
+  the port to a gate output where the plan counted 170 ps unshared. Four
+  trials (drive and gate cells chosen after the route, lift buffers before
+  the queue gates, two trunk widths) came to 37.6 ps at best and were not
+  kept (run 010).
+- The top's skew of 83.9 ps is between two banks. The plan clocks the
+  queue banks about 40 ps ahead of their queues' registers; the built
+  banks lie 12.8 to 23.6 ps ahead, and g_queue[0]'s second bank 16.6 ps
+  behind (the clock check's trunk report lists each). Across the block
+  the skew met its 120 ps at 111.4 ps, but a build of run 009 read 128.1
+  ps.
+- Flat timing reads the agt_ready paths 25.5 ps short at SS because their
+  input budget counts from the mean clock arrival of every register of the
+  block, partitions included, while the top alone counts from its own
+  registers (run 009 read 10.3 ps). The top's sign-off meets them.
+- Flat timing leaves out the checks that a mode does not sample on the
+  scan flops (SI in functional mode, D in shift mode), after it shows that
+  every scan flop holds SE at the mode's value: the kit's Liberty
+  conditions those checks on SE, which the timer does not apply.
 - The top's drop check loads a macro at the centre of each of its supply
   pin shapes. The partition's LEF therefore gives its M5 supply straps in
   5.4 um pieces, which spread each partition's 114 mW over its height as
@@ -132,7 +147,8 @@ Further known weaknesses:
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
 - The top's trunk asks for a double-width rule that the kit's width table
-  does not allow, so the router draws it at minimum width.
+  does not allow, so the router draws it at minimum width, and estimates
+  before detailed routing take the double width (run 010).
 
 The run records are in [runs/](runs/runs.rst).
 
@@ -180,9 +196,10 @@ both routed netlists and the shift simulation of both. A step fails on a
 result that signoff/pending does not list. It ends with a line of passed
 and failed steps. The project's own layout checks (`make checks`) and the
 whole sign-off are not in CI: the checks fail today (see above), and a
-whole sign-off takes over an hour a level (73 minutes for the partition,
-82 for the top, run 009). A clean checkout of commit 78e297e ran
-`.ci/run` with an empty HOME in 51 minutes on 15 cores, all 10 steps
-passed, while the top's sign-off ran beside it (run 009). The
-partition's views now need KLayout's Python module (`$PYTHON_EXE`, else
-python3), which `.ci/run` checks first.
+whole sign-off takes about an hour a level (73 minutes for the partition
+in run 009, 62 for the top in run 011). A clean checkout of commit cbf84ab
+ran `.ci/run` with an empty HOME in 38 minutes on 15 cores, all 10 steps
+passed, while the top's sign-off ran beside it, and its layouts of both
+levels equal those signed off, byte for byte (run 011). The partition's
+views need KLayout's Python module (`$PYTHON_EXE`, else python3), which
+`.ci/run` checks first.
