@@ -81,6 +81,49 @@ if { $::check_level eq "flat" } {
 }
 
 # ----------------------------------------------------------------------------
+# Port budgets against the top's own registers
+# ----------------------------------------------------------------------------
+
+# The top's constraints count a port budget from the mean clock arrival of
+# the registers in the session. In the flat block that mean takes in the
+# partitions' registers, where the top's sign-off, which sees the partitions
+# as views, counts only the top's own. The flat constraints give the top's
+# budgets again against the register of the top whose arrival lies nearest
+# to the mean of the top's own registers, which this returns as the options
+# of set_input_delay and set_output_delay. A clock that reaches none of the
+# top's registers fails the check.
+proc top_reference { clock } {
+  set_propagated_clock [all_clocks]
+  set total 0.0
+  set mids {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if { [string match u_port* $name] || [get_property [get_cells -of_objects $pin] is_macro] } {
+      continue
+    }
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 } {
+      continue
+    }
+    set mid [expr { ($late + $early) / 2.0 }]
+    set total [expr { $total + $mid }]
+    lappend mids [list $mid $name]
+  }
+  if { [llength $mids] == 0 } {
+    error "top_reference: no register of the top is clocked by $clock"
+  }
+  set mean [expr { $total / [llength $mids] }]
+  set best [lindex $mids 0]
+  foreach entry $mids {
+    if { abs([lindex $entry 0] - $mean) < abs([lindex $best 0] - $mean) } {
+      set best $entry
+    }
+  }
+  return [list -clock $clock -reference_pin [get_pins [lindex $best 1]]]
+}
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
