@@ -61,4 +61,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           without unsampled scan checks: top
                                                                                           SIGNOFF OPEN (drc and shift-mode
                                                                                           constrained as tool rows, goal)
+012  tdx_top   final      +10.9       0.0        +12.6     0 short   0      16,704        partitions' scan clock from their gates:
+                                                                                          shift-mode flat timing met at SS, 7.7 ps
+                                                                                          short at FF; top whole run failed levels
+                                                                                          (partition run due again); backed out
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
