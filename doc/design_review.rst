@@ -267,7 +267,7 @@ ten gate outputs            within 25 ps              46.2 ps with derates      
                                                       (Run 011)                 unshared delay
 skew within the top         60 ps                     83.9 ps (Run 011)         not met, two banks off
                                                                                 their planned lead
-shift-mode hold, flat       met                       -363.7 ps at SS, scan     not met, the link-side
+shift-mode hold, flat       met                       -362.0 ps at SS, scan     not met, the link-side
                                                       inputs into the link      scan clock arrives
                                                       chains (Run 011)          560 ps late
 ==========================  ========================  ========================  ======================

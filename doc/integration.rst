@@ -116,8 +116,10 @@ within one level and one functional clock domain.
 In test, ``scan_mode`` is held at 1. It selects ``scan_clk`` at each clock mux,
 holds the resets deasserted and enables the clock gates through their test
 inputs. ``scan_en`` at 1 shifts the chains at 100 MHz. In the shift mode each
-port is timed against ``scan_clk`` with 5 ns of input and output delay. The
-reset synchronizers are not in the chains. In functional mode ``scan_en`` is
+port is timed against ``scan_clk`` with 5 ns of input and output delay, but
+for ``core_rst_n`` and ``lnk_rst_n<p>``, which the chip must hold inactive
+(high) while the chains shift; the shift constraints take them as constant.
+The reset synchronizers are not in the chains. In functional mode ``scan_en`` is
 held at 0, no register takes the value of a scan input, and the scan outputs
 must not be used, so the block's functional constraints treat every path
 from ``scan_in`` and to ``scan_out`` as false.

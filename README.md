@@ -44,13 +44,14 @@ serve the design:
 Both levels are routed to GDS with 0 router violations. Every open item
 stands in [signoff/pending](signoff/pending). RTL freeze is declared below.
 
-The figures come from run 011 for the top and run 009 for the partition.
+The figures come from run 011 for the top and run 009 for the partition
+(run 012 tried a change that is not in this landing, see below).
 The top was rebuilt from its tree with the scripts of commit 0f71186 and
 the shift constraints of commit 98db482 (eight threads), and signed off
 whole at commit cbf84ab (`signoff run signoff/tdx_top.toml -j 8 --record`,
 62 minutes). The partition's whole run was at commit 80b4d13 (`-j 4
 --record`, 73 minutes). The project's own checks (`make checks`) ran on
-both final layouts of run 011.
+both final layouts of run 011, rebuilt byte for byte after run 012.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,7 +63,7 @@ both final layouts of run 011.
 | Skew | 60 ps in a level, 120 ps across | partition 32.3 ps core, 31.9 ps link; top 83.9 ps (two banks); block 111.4 ps | own clock check |
 | Gate outputs | within 25 ps | 46.2 ps (23.5 ps nominal) | own clock check |
 | Clock gate enables | setup and hold at SS and FF | all ten met | own gate check |
-| Flat timing | as each level | func FF met; func SS -25.5 ps on agt_ready paths; shift hold -363.7 ps at SS, -164.6 ps at FF from scan inputs into the partitions' link-clock chains | own flat check |
+| Flat timing | as each level | func met at SS and FF; shift hold -362.0 ps at SS, -167.6 ps at FF from scan inputs into the partitions' link-clock chains | own flat check |
 | SLVT share | at most 35% | 19.2% partition, 13.4% top | own cell check |
 | Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own and 64 through the partitions; the shift simulation passes every chain of both routed levels | `make shift-sim` |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.49% VSS; top 1.48% VDD, 1.74% VSS, with the partitions' current | sign-off ir |
@@ -85,11 +86,15 @@ checks. Further known weaknesses:
   buffered as data (964 ps at SS to u_port0), while the core side gets
   scan_clk through the clock mux and the trunk. The link-side chains shift
   about 560 ps after the core side and the tester's reference, and flat
-  timing reads hold misses of up to 363.7 ps at SS and 164.6 ps at FF from
+  timing reads hold misses of up to 362.0 ps at SS and 167.6 ps at FF from
   the scan inputs into their first flops (run 011). The shift simulation,
   which has no delays, passes through every chain. The top's sign-off
-  can't see these paths (the 'tool:' rows above). The fix, not yet made,
-  is to feed each partition's scan_clk pin from the clock tree.
+  can't see these paths (the 'tool:' rows above). Feeding each partition's
+  scan_clk pin from its gate's output (RTL) with a buffer beside the gate
+  (trunk) met them at SS and left one end 7.7 ps short at FF (run 012),
+  but the partition's whole sign-off counts the top's RTL through its
+  bench, so both levels' whole runs are due again with it; it is backed
+  out for this landing (commit 2d3f41e) and not yet made.
 - The ten gate outputs lie 46.2 ps apart with derates (23.5 ps nominal).
   A gate output's late and early arrivals lie about 33 ps apart and two
   gate outputs share only the mux and root (9.7 ps back), so the derates
@@ -104,10 +109,11 @@ checks. Further known weaknesses:
   behind (the clock check's trunk report lists each). Across the block
   the skew met its 120 ps at 111.4 ps, but a build of run 009 read 128.1
   ps.
-- Flat timing reads the agt_ready paths 25.5 ps short at SS because their
-  input budget counts from the mean clock arrival of every register of the
-  block, partitions included, while the top alone counts from its own
-  registers (run 009 read 10.3 ps). The top's sign-off meets them.
+- Flat timing gives the top's port budgets again against the top's own
+  registers, as the top's sign-off counts them: with the flat session's
+  mean of every register, partitions included, the agent inputs read
+  25.5 ps short at SS (run 011) and, once the link sides shift on the tree,
+  the agent outputs 36.7 ps short in shift mode at FF (run 012).
 - Flat timing leaves out the checks that a mode does not sample on the
   scan flops (SI in functional mode, D in shift mode), after it shows that
   every scan flop holds SE at the mode's value: the kit's Liberty
