@@ -93,8 +93,8 @@ checks. Further known weaknesses:
   scan_clk pin from its gate's output (RTL) with a buffer beside the gate
   (trunk) met them at SS and left one end 7.7 ps short at FF (run 012),
   but the partition's whole sign-off counts the top's RTL through its
-  bench, so both levels' whole runs are due again with it; it is backed
-  out for this landing (commit 2d3f41e) and not yet made.
+  bench, so both levels' whole runs are due again with it. It is backed
+  out for this landing (commit 2d3f41e) and is still to be landed.
 - The ten gate outputs lie 46.2 ps apart with derates (23.5 ps nominal).
   A gate output's late and early arrivals lie about 33 ps apart and two
   gate outputs share only the mux and root (9.7 ps back), so the derates
