@@ -72,6 +72,34 @@ if { [llength $gates] != 10 } {
   utl::error FLW 960 "trunk: [llength $gates] clock gates on the core clock, 10 expected"
 }
 
+# A partition gate also feeds the partition's scan_clk pin, 64 um along the
+# partition's edge from its core_clk pin, which the gate must not drive
+# itself: a buffer beside the gate takes that pin, so that the gate's own
+# load stays the core_clk pin and the buffer's input.
+set scan_taps 0
+foreach gate $gates {
+  lassign $gate inst iterm kind
+  if { $kind ne "partition" } {
+    continue
+  }
+  foreach load [[driven_net $inst] getITerms] {
+    if { [[[$load getInst] getMaster] getName] eq "tdx_port" && [[$load getMTerm] getName] eq "scan_clk" } {
+      lassign [$inst getLocation] gate_x gate_y
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [iterm_pin $load] \
+        -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+        -buffer_name clk_scan_tap -net_name clk_scan_tap_net]
+      set buffer [$block findInst [get_name $buffer]]
+      place_near $block $buffer [ord::dbu_to_microns $gate_x] [expr { [ord::dbu_to_microns $gate_y] - 1.0 }]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      set_dont_touch [get_cells [$buffer getName]]
+      incr scan_taps
+    }
+  }
+}
+if { $scan_taps != 4 } {
+  utl::error FLW 959 "trunk: $scan_taps partition scan_clk pins on the partition gates, 4 expected"
+}
+
 # ----------------------------------------------------------------------------
 # Cells and rows
 # ----------------------------------------------------------------------------

@@ -165,6 +165,10 @@ module tdx_top import tdx_pkg::*; (
   assign queue_rst_n  = queue_rst_q | {AGENTS{scan_mode}};
   assign centre_rst_n = centre_rst_q | scan_mode;
 
+  // A partition's gate also feeds its scan_clk pin. In scan mode the gate
+  // passes scan_clk, so the link side of a partition, which its link clock
+  // mux then clocks from that pin, shifts on the same tree as its core side.
+  // In functional mode the mux passes lnk_clk and the pin is not used.
   for (genvar p = 0; p < PORTS; p++) begin : g_part_gate
     tdx_clk_gate u_gate (
       .clk     (clk),
@@ -290,7 +294,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port0 (
     .core_clk   (part_clk[0]),
     .lnk_clk    (lnk_clk0),
-    .scan_clk   (scan_clk),
+    .scan_clk   (part_clk[0]),
     .core_rst_n (part_rst_n[0]),
     .lnk_rst_n  (part_lnk_rst_n[0]),
     .scan_mode  (scan_mode),
@@ -328,7 +332,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port1 (
     .core_clk   (part_clk[1]),
     .lnk_clk    (lnk_clk1),
-    .scan_clk   (scan_clk),
+    .scan_clk   (part_clk[1]),
     .core_rst_n (part_rst_n[1]),
     .lnk_rst_n  (part_lnk_rst_n[1]),
     .scan_mode  (scan_mode),
@@ -366,7 +370,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port2 (
     .core_clk   (part_clk[2]),
     .lnk_clk    (lnk_clk2),
-    .scan_clk   (scan_clk),
+    .scan_clk   (part_clk[2]),
     .core_rst_n (part_rst_n[2]),
     .lnk_rst_n  (part_lnk_rst_n[2]),
     .scan_mode  (scan_mode),
@@ -404,7 +408,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port3 (
     .core_clk   (part_clk[3]),
     .lnk_clk    (lnk_clk3),
-    .scan_clk   (scan_clk),
+    .scan_clk   (part_clk[3]),
     .core_rst_n (part_rst_n[3]),
     .lnk_rst_n  (part_lnk_rst_n[3]),
     .scan_mode  (scan_mode),
