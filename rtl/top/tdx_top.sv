@@ -115,6 +115,7 @@ module tdx_top import tdx_pkg::*; (
   logic              clk;
   logic              rst_n;
   logic [PORTS-1:0]  part_clk;
+  logic [PORTS-1:0]  part_scan_clk;
   logic [AGENTS-1:0] queue_clk;
   logic [PORTS-1:0]  part_enable;
   logic [AGENTS-1:0] queue_enable;
@@ -165,16 +166,25 @@ module tdx_top import tdx_pkg::*; (
   assign queue_rst_n  = queue_rst_q | {AGENTS{scan_mode}};
   assign centre_rst_n = centre_rst_q | scan_mode;
 
-  // A partition's gate also feeds its scan_clk pin. In scan mode the gate
-  // passes scan_clk, so the link side of a partition, which its link clock
-  // mux then clocks from that pin, shifts on the same tree as its core side.
-  // In functional mode the mux passes lnk_clk and the pin is not used.
+  // A partition's gate also feeds its scan_clk pin, through a clock mux
+  // that passes the gate's output in scan mode and holds the pin low in
+  // functional mode. In scan mode the gate passes scan_clk, so the link side
+  // of a partition, which its link clock mux then clocks from that pin,
+  // shifts on the same tree as its core side. In functional mode the
+  // partition's link clock mux passes lnk_clk, and the pin stays quiet.
   for (genvar p = 0; p < PORTS; p++) begin : g_part_gate
     tdx_clk_gate u_gate (
       .clk     (clk),
       .en      (part_enable[p]),
       .test_en (scan_mode),
       .gclk    (part_clk[p])
+    );
+
+    tdx_clk_mux u_scan_mux (
+      .clk0 (1'b0),
+      .clk1 (part_clk[p]),
+      .sel  (scan_mode),
+      .clk  (part_scan_clk[p])
     );
   end
 
@@ -294,7 +304,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port0 (
     .core_clk   (part_clk[0]),
     .lnk_clk    (lnk_clk0),
-    .scan_clk   (part_clk[0]),
+    .scan_clk   (part_scan_clk[0]),
     .core_rst_n (part_rst_n[0]),
     .lnk_rst_n  (part_lnk_rst_n[0]),
     .scan_mode  (scan_mode),
@@ -332,7 +342,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port1 (
     .core_clk   (part_clk[1]),
     .lnk_clk    (lnk_clk1),
-    .scan_clk   (part_clk[1]),
+    .scan_clk   (part_scan_clk[1]),
     .core_rst_n (part_rst_n[1]),
     .lnk_rst_n  (part_lnk_rst_n[1]),
     .scan_mode  (scan_mode),
@@ -370,7 +380,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port2 (
     .core_clk   (part_clk[2]),
     .lnk_clk    (lnk_clk2),
-    .scan_clk   (part_clk[2]),
+    .scan_clk   (part_scan_clk[2]),
     .core_rst_n (part_rst_n[2]),
     .lnk_rst_n  (part_lnk_rst_n[2]),
     .scan_mode  (scan_mode),
@@ -408,7 +418,7 @@ module tdx_top import tdx_pkg::*; (
   tdx_port u_port3 (
     .core_clk   (part_clk[3]),
     .lnk_clk    (lnk_clk3),
-    .scan_clk   (part_clk[3]),
+    .scan_clk   (part_scan_clk[3]),
     .core_rst_n (part_rst_n[3]),
     .lnk_rst_n  (part_lnk_rst_n[3]),
     .scan_mode  (scan_mode),
