@@ -73,9 +73,11 @@ if { [llength $gates] != 10 } {
 }
 
 # A partition gate also feeds the partition's scan_clk pin, 64 um along the
-# partition's edge from its core_clk pin, which the gate must not drive
-# itself: a buffer beside the gate takes that pin, so that the gate's own
-# load stays the core_clk pin and the buffer's input.
+# partition's edge from its core_clk pin, through the scan clock mux of the
+# RTL, which holds the pin low in functional mode. The mux goes beside the
+# gate, so that the gate's own load stays the core_clk pin and the mux's
+# input, and it drives the pin itself. Its cell is made the fastest of its
+# outline, as the root mux's is.
 set scan_taps 0
 foreach gate $gates {
   lassign $gate inst iterm kind
@@ -83,21 +85,30 @@ foreach gate $gates {
     continue
   }
   foreach load [[driven_net $inst] getITerms] {
-    if { [[[$load getInst] getMaster] getName] eq "tdx_port" && [[$load getMTerm] getName] eq "scan_clk" } {
+    set tap [$load getInst]
+    if { $tap eq $inst || [string match ICG* [[$tap getMaster] getName]] } {
+      continue
+    }
+    set tap_net [driven_net $tap]
+    if { $tap_net eq "NULL" } {
+      continue
+    }
+    foreach pin [$tap_net getITerms] {
+      if { [[[$pin getInst] getMaster] getName] ne "tdx_port" || [[$pin getMTerm] getName] ne "scan_clk" } {
+        continue
+      }
+      set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$tap getMaster] getName] {_ASAP7_75t_SL}]
+      $tap swapMaster [[ord::get_db] findMaster $twin]
       lassign [$inst getLocation] gate_x gate_y
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [iterm_pin $load] \
-        -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
-        -buffer_name clk_scan_tap -net_name clk_scan_tap_net]
-      set buffer [$block findInst [get_name $buffer]]
-      place_near $block $buffer [ord::dbu_to_microns $gate_x] [expr { [ord::dbu_to_microns $gate_y] - 1.0 }]
-      [[$buffer findITerm Y] getNet] setSigType CLOCK
-      set_dont_touch [get_cells [$buffer getName]]
+      place_near $block $tap [ord::dbu_to_microns $gate_x] [expr { [ord::dbu_to_microns $gate_y] - 1.0 }]
+      $tap_net setSigType CLOCK
+      set_dont_touch [get_cells [$tap getName]]
       incr scan_taps
     }
   }
 }
 if { $scan_taps != 4 } {
-  utl::error FLW 959 "trunk: $scan_taps partition scan_clk pins on the partition gates, 4 expected"
+  utl::error FLW 959 "trunk: $scan_taps partition scan_clk pins driven from beside the partition gates, 4 expected"
 }
 
 # ----------------------------------------------------------------------------
