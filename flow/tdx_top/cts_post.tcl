@@ -53,9 +53,19 @@ foreach entry $::bank_clocks {
   set root  [[[$block findInst $gate_name] findITerm GCLK] getNet]
   lassign [$iterm getAvgXY] found pin_x pin_y
 
-  # The buffer goes in on a leaf net of the tree builder's, which holds no
-  # cell of the trunk that the tools must keep off.
-  $iterm connect [lindex [tree_nets $root] end]
+  # The buffer goes in on the last net of the tree builder's that the tools
+  # may change: not a net of the trunk, nor a bank's own net from a bank
+  # hung before, which are kept untouched.
+  set leaf ""
+  foreach net [tree_nets $root] {
+    if { ![$net isDoNotTouch] } {
+      set leaf $net
+    }
+  }
+  if { $leaf eq "" } {
+    utl::error FLW 977 "cts: no net below $gate_name to hang $bank_name on"
+  }
+  $iterm connect $leaf
   set buffer [insert_buffer -buffer_cell $bank_buffer -load_pins [iterm_pin $iterm] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name bank_clk_buf -net_name bank_clk_net]
