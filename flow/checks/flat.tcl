@@ -79,10 +79,15 @@ if { [llength $open_inputs] > 0 } {
 # Slack by clock
 # ----------------------------------------------------------------------------
 
+# Each clock's group, then every path of the session whatever its group:
+# recovery and removal checks (the timer's asynchronous group) and path
+# delays that no clock group holds count too.
 set timed 0
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+set clock_groups [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach clock [concat $clock_groups [list all]] {
+  set group [expr { $clock eq "all" ? {} : [list -path_group $clock] }]
   foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths {*}$group -path_delay $delay -group_path_count 1 -sort_by_slack]
     if { [llength $ends] == 0 } {
       report_line [format "MISSING %-5s %-10s no timed path" $check $clock]
       incr failed
@@ -90,7 +95,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
     incr timed
     set slack [get_property [lindex $ends 0] slack]
-    set misses [find_timing_paths -path_group $clock -path_delay $delay -slack_max 0 \
+    set misses [find_timing_paths {*}$group -path_delay $delay -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1]
     set total 0.0
     foreach end $misses {
@@ -124,6 +129,9 @@ foreach instance $::partitions {
     }
     set end [lindex $ends 0]
     set slack [get_property $end slack]
+    if { $slack < 0 } {
+      incr failed
+    }
     report_line [format "%s %-5s %-8s edge wns %8.1f ps  from %s to %s" \
       [expr { $slack < 0 ? "FAIL" : "PASS" }] $check $instance $slack \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
