@@ -89,8 +89,13 @@ set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n*}]
 # --------------------------------------------------------------------------
 
 # A partition's link reset is asynchronous at its pin and is synchronized
-# inside the partition
-set_max_delay 709 -ignore_clock_latency -to [get_pins u_port*/lnk_rst_n]
+# inside the partition. Across the hierarchy one core period bounds the
+# whole crossing from the top's register to the synchronizer; the top takes
+# 400 ps of it, as for the credit counts below. With the whole period here,
+# the partition's view, whose check at the pin takes off the partition's
+# link clock insertion, let the top spend it all: flat timing read the path
+# into partition 3's synchronizer 123.8 ps over the period (run 013).
+set_max_delay 400 -ignore_clock_latency -to [get_pins u_port*/lnk_rst_n]
 set_false_path -hold -to [get_pins u_port*/lnk_rst_n]
 
 # A partition's core reset also enters its link clock through the full-reset
