@@ -17,7 +17,7 @@ tdx_port,exceptions,12
 tdx_port,hold_slack_ns,0.008435
 tdx_port,max_delays_ns,1.009
 tdx_port,period_ns,0.709
-tdx_port,power_mw,114.162
+tdx_port,power_mw,114.16
 tdx_port,setup_slack_ns,0.008891
 tdx_port,synth_cells,71405
 tdx_port,timed_endpoints,60968
