@@ -344,7 +344,9 @@ Port           Dir  Width  Function
 =============  ===  =====  ===================================================
 core_clk       in   1      gated core clock from the top
 lnk_clk        in   1      link clock of the port
-scan_clk       in   1      scan shift clock
+scan_clk       in   1      scan shift clock: the top feeds it from the
+                           partition's gate in scan mode and holds it low in
+                           functional mode
 core_rst_n     in   1      a register copy of the top's synchronized core
                            reset, synchronous to core_clk
 lnk_rst_n      in   1      link reset, asynchronous, low while the link side
