@@ -12,8 +12,8 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 009 for the partition, run 011 for the
-top); signoff writes it, and it is not edited by hand.
+level wrote with ``--record`` (run 013 for both levels); signoff writes it,
+and it is not edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -65,4 +65,9 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           shift-mode flat timing met at SS, 7.7 ps
                                                                                           short at FF; top whole run failed levels
                                                                                           (partition run due again); backed out
+013  tdx_port  final      +9.6        0.0        +12.2     0 short   0      12,799        run 009's layout; whole sign-off
+                                                                                          passes with the top's scan clock muxes
+013  tdx_top   final      +19.1       0.0        +10.1     0 short   0      16,692        scan clock landed, shift views in an
+                                                                                          ECO session, link reset share 400 ps:
+                                                                                          flat timing met in both modes
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
