@@ -255,22 +255,25 @@ title.
 2 Results not met
 =================
 
-Four measured results miss their targets at present. They are listed below
+Three measured results miss their targets at present. They are listed below
 with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
-one port, 9-byte messages   394 Gb/s                  239.6 Gb/s at L = 2       not met, the cost of
-                                                      (+test=port)              L = 2
-ten gate outputs            within 25 ps              46.2 ps with derates      not met, the trunk's
-                                                      (Run 011)                 unshared delay
-skew within the top         60 ps                     83.9 ps (Run 011)         not met, two banks off
-                                                                                their planned lead
-shift-mode hold, flat       met                       -362.0 ps at SS, scan     not met, the link-side
-                                                      inputs into the link      scan clock arrives
-                                                      chains (Run 011)          560 ps late
+one port, 9-byte messages   394 Gb/s                  240.6 Gb/s at L = 2       not met, the cost of
+                                                      (+test=port, Run 013)     L = 2
+ten gate outputs            within 25 ps              50.5 ps with derates      not met, the trunk's
+                                                      (Run 013)                 unshared delay
+skew within the top         60 ps                     80.9 ps (Run 013)         not met, the banks
+                                                                                short of their planned
+                                                                                lead
 ==========================  ========================  ========================  ======================
+
+Shift-mode hold in flat timing, which Run 011 read 362.0 ps short at SS from
+the scan inputs into the partitions' link-clock chains, is met since Run
+013: each partition's scan_clk pin takes its gate's output through a clock
+mux, and the top's flow mends those inputs on the partition's shift views.
 
 The one-port figure follows from the choice of L (specification 1 and 5.1).
 Two lanes carry at most two messages per cycle, and a port at line rate with
