@@ -6,6 +6,7 @@
 # database is read through DEF.
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -240,6 +241,21 @@ def check_scan(checks, block):
     checks.expect(open_inputs == 0, f"{open_inputs} scan flops with an open scan input")
 
 
+def check_barred(checks, block, barred, allowed):
+    counts = {}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith(SPACERS):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in allowed):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in barred):
+            counts[name] = counts.get(name, 0) + 1
+    for name, count in sorted(counts.items(), key=lambda item: -item[1]):
+        checks.expect(False, f"{count} instances of the dont-use cell {name}")
+    checks.expect(bool(barred), "no dont-use pattern given")
+
+
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
@@ -251,6 +267,8 @@ def main():
     parser.add_argument("--values", required=True, help="floorplan.json of the generator")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--dont-use", nargs="+", required=True, help="the flow's dont-use patterns")
+    parser.add_argument("--allow", nargs="*", default=[], help="dont-use cells that the RTL instantiates")
     args = parser.parse_args()
 
     values = json.load(open(args.values))
@@ -267,6 +285,7 @@ def main():
     check_layers(checks, args.level, block)
     check_pins(checks, args.level, block, values)
     check_scan(checks, block)
+    check_barred(checks, block, args.dont_use, args.allow)
 
     if args.level == "tdx_port":
         check_port_macros(checks, block, values)

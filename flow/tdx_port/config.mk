@@ -32,6 +32,7 @@ export FLOORPLAN_VALUES    = $(FLOORPLAN_DIR)/tdx_port.tcl
 include $(FLOORPLAN_DIR)/tdx_port.mk
 
 export IO_CONSTRAINTS      = $(FLOW_DIR)/tdx_port/pins.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tdx_port/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08

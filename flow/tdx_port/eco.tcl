@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] .. dont_use.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 
 # ----------------------------------------------------------------------------

@@ -38,6 +38,7 @@ export FLOORPLAN_VALUES    = $(FLOORPLAN_DIR)/tdx_top.tcl
 include $(FLOORPLAN_DIR)/tdx_top.mk
 
 export IO_CONSTRAINTS      = $(FLOW_DIR)/tdx_top/pins.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tdx_top/macros.tcl
 export MACRO_PLACE_HALO    = 1.08 1.08

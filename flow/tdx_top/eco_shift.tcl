@@ -16,6 +16,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] .. dont_use.tcl]
 
 if { ![string match *_shift $::env(PARTITION_VIEW)] } {
   puts "Error: eco_shift.tcl needs the partitions' shift views, not $::env(PARTITION_VIEW)"
