@@ -338,10 +338,14 @@ pnr-pictures:
 # are routed.
 PNR_CHECK_STAGE ?= 3_place
 
+# No layout holds a dont-use cell but the clock gates, which the RTL
+# instantiates and the trunk sizes.
+PNR_CHECK_BARRED = --dont-use $(PNR_DONT_USE) --allow 'ICG*'
+
 pnr-check:
 	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_port \
 	  --def $(call pnr_results,tdx_port)/$(PNR_CHECK_STAGE).def --values $(PNR_FLOORPLAN)/floorplan.json \
-	  --config flow/tdx_port/config.mk --lef $(PNR_LEFS)
+	  --config flow/tdx_port/config.mk --lef $(PNR_LEFS) $(PNR_CHECK_BARRED)
 	$(PNR_VIEWER) -exit -no_init -python flow/check_floorplan.py --level tdx_top \
 	  --def $(call pnr_results,tdx_top)/$(PNR_CHECK_STAGE).def --values $(PNR_FLOORPLAN)/floorplan.json \
-	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef
+	  --config flow/tdx_top/config.mk --lef $(PNR_LEFS) $(PNR_VIEWS)/tdx_port.lef $(PNR_CHECK_BARRED)
