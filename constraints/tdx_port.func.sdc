@@ -95,8 +95,10 @@ set_output_delay {*}$core -min 0 $toward_top
 # Asynchronous inputs
 # --------------------------------------------------------------------------
 
-# The link reset is asynchronous and meets a reset synchronizer first
-set_max_delay 709 -ignore_clock_latency -from [get_ports lnk_rst_n]
+# The link reset is asynchronous and meets a reset synchronizer first. One
+# core period bounds the whole crossing from the top's register, and the
+# top takes 400 ps of it to this pin, so the partition keeps to the rest.
+set_max_delay 309 -ignore_clock_latency -from [get_ports lnk_rst_n]
 set_false_path -hold -from [get_ports lnk_rst_n]
 
 # Credit counts arrive in Gray code from the top's core clock and meet

@@ -101,6 +101,10 @@ set_false_path -hold -to [get_pins u_port*/lnk_rst_n]
 # A partition's core reset also enters its link clock through the full-reset
 # synchronizer, which its timing view shows as a setup arc to lnk_clk. One
 # core period bounds that crossing, as in the partition's own constraints.
+# That arc leaves out the partition's link clock insertion, so the top holds
+# its own share to the pin, the 350 ps that the partition's input budget
+# leaves it, which also bounds the pin's core-clock paths.
+set_max_delay 350 -ignore_clock_latency -to [get_pins u_port*/core_rst_n]
 # The top has no other core to link path outside the credit counts, whose
 # pin bounds below take precedence.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk*]

@@ -953,6 +953,38 @@ ns of margin and covers the link side's first reset edge. A shorter pulse still
 starts the sequence, but the link side would leave reset for a few cycles
 before hold_p is set.
 
+10.4 Crossings between the levels
+---------------------------------
+
+Signals that cross between the top and a partition into another clock are
+bounded by one core period (709 ps) from the launching register to the first
+synchronizer stage. A partition's timing view checks such a path at its pin
+without the partition's own clock insertion, so each level holds its share of
+the period in its own constraints, and either level signed off alone keeps the
+whole crossing within the period. The shares are listed in the following
+table.
+
+===============  ===================================  =========  =========  ======================================
+Signal           Launch and capture                   Top        Partition  Held by
+===============  ===================================  =========  =========  ======================================
+``lnk_rst_n``    top's link reset register to the     400 ps     309 ps     a maximum delay at each level
+                 partition's link reset synchronizer
+``crd_gray``     top's Gray credit counts to the      400 ps     300 ps     a maximum delay at each level
+                 partition's two-flop synchronizers
+``core_rst_n``   top's reset copy at the partition    350 ps     359 ps     top: a maximum delay to the pin;
+                 to its full-reset synchronizer                             partition: its 350 ps input budget
+                                                                            within the 709 ps core-to-link bound
+``wake``         partition's wake register to the     rest       580 ps     top: the 709 ps link-to-core bound
+                 top's two-flop synchronizer                                over the whole path, whose view arc
+                                                                            holds the partition's share; partition:
+                                                                            its 700 ps output budget of the
+                                                                            1,280 ps link period
+===============  ===================================  =========  =========  ======================================
+
+The synchronous ports between the levels on ``core_clk`` are timed as whole
+paths at the top through the partition's view, and the partition holds its
+own input and output budgets on them.
+
 11 Scan
 =======
 
