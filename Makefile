@@ -41,6 +41,30 @@ $(foreach level,$(LEVELS),$(eval synth-$(level): $(NETLIST_$(level))))
 equiv: $(foreach level,$(LEVELS),$(EQUIV_$(level)))
 
 # --------------------------------------------------------------------------
+# Step runner
+# --------------------------------------------------------------------------
+
+# Runs each step in its own make call, logs it to FOLDER/STEP.log and counts
+# it as passed or failed. A failed step does not stop the later ones, and
+# the run fails if any failed.
+define run_steps
+mkdir -p $(2); passed=0; failed=0; \
+for step in $(1); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(2)/$$step.log 2>&1; then \
+    passed=$$((passed + 1)); verdict=PASS; \
+  else \
+    failed=$$((failed + 1)); verdict=FAIL; \
+  fi; \
+  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+  grep -h '^\(PASS\|FAIL\|ERROR\|OPEN\|SIGNOFF\)' $(2)/$$step.log | sed 's/^/    /' || true; \
+  [ $$verdict = PASS ] || tail -25 $(2)/$$step.log | sed 's/^/    /'; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ]
+endef
+
+# --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
@@ -62,37 +86,41 @@ early: synth
 	$(foreach level,$(LEVELS),\
 	  $(SIGNOFF) run signoff/$(level).toml --early $(NETLIST_$(level)) -j $(THREADS) --out $(SIGNOFF_OUT)/$(level).early &&) true
 
-# The partition signs off first, because the top's levels check reads its report
+# make signoff rebuilds both levels from the netlists to GDS, ECOs included,
+# signs off the partition and then the top, whose levels check reads the
+# partition's report, and runs the project's own checks on the final
+# layouts. Every step runs, and the target fails if any step failed.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_RECORD ?= --record
+SIGNOFF_STEPS  := synth pnr layout equiv-final signoff-tdx_port signoff-tdx_top \
+                  checks check-drc-nested shift-sim sim-reset
+SIGNOFF_LOGS   := $(BUILD)/signoff_steps
+
+.PHONY: $(addprefix signoff-,$(LEVELS)) release $(addprefix release-,$(LEVELS))
+
 signoff:
-	$(SIGNOFF) run signoff/tdx_port.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tdx_port
-	$(SIGNOFF) run signoff/tdx_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/tdx_top
+	@$(call run_steps,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*
+
+# The release bars, on the layouts that make signoff built
+release: $(addprefix release-,$(LEVELS))
+
+$(addprefix release-,$(LEVELS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*.release
 
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
 
-# Each step logs to build/ci/STEP.log and counts as passed or failed; a step
-# that fails does not stop the later ones, and the run fails if any failed.
 CI_STEPS := check model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
 CI_LOGS  := $(BUILD)/ci
 
 .PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(CI_LOGS)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; \
-	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	  grep -h '^\(PASS\|FAIL\|ERROR\|OPEN\|SIGNOFF\)' $(CI_LOGS)/$$step.log | sed 's/^/    /' || true; \
-	  [ $$verdict = PASS ] || tail -25 $(CI_LOGS)/$$step.log | sed 's/^/    /'; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(call run_steps,$(CI_STEPS),$(CI_LOGS))
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s tdx_ref/tests -t . -v
