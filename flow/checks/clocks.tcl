@@ -369,8 +369,44 @@ foreach cell [get_cells -quiet * -filter "ref_name =~ ICG*"] {
 }
 set gates [lsort -dictionary $gates]
 
+# Mean insertion of each region, over every sink's early and late arrival,
+# and the early arrival at the region's gate output
+proc region_means { } {
+  set means [dict create]
+  dict for {clock walk} $::walks {
+    set root [lindex $walk 0]
+    foreach group [groups_of $clock] {
+      lassign $group name parts
+      set total 0.0
+      set count 0
+      set gates {}
+      foreach sink [group_members $clock $parts] {
+        if { ![info exists ::tree_late($sink)] || ![string is double -strict $::tree_late($sink)] } {
+          continue
+        }
+        set late  [expr { $::tree_late($sink)  - $::tree_late($root) }]
+        set early [expr { $::tree_early($sink) - $::tree_early($root) }]
+        set total [expr { $total + ($late + $early) / 2.0 }]
+        incr count
+        lappend gates $::tree_gate($sink)
+      }
+      set gates [lsort -unique $gates]
+      set gate [lindex $gates 0]
+      set gate_early ""
+      if { [llength $gates] == 1 && $gate ne "" && $::tree_early($gate/GCLK) ne "" } {
+        set gate_early [expr { $::tree_early($gate/GCLK) - $::tree_early($root) }]
+      }
+      if { $count > 0 } {
+        dict set means "$clock $name" [list [expr { $total / $count }] $gate_early]
+      }
+    }
+  }
+  return $means
+}
+
 set derated [measure]
 set derated_gates [gate_match $gates]
+set derated_means [region_means]
 set gate_arrivals [lmap gate $gates { list $gate $::tree_early($gate/GCLK) $::tree_late($gate/GCLK) }]
 
 set_timing_derate -early 1.0
@@ -450,6 +486,120 @@ if { [llength $bank_leads] > 0 } {
   }
 }
 close $trunk
+
+# ----------------------------------------------------------------------------
+# Trunk report as a document section
+# ----------------------------------------------------------------------------
+
+# CHECK_TRUNK_RST names the section of this corner, which the trunk
+# document takes in. The figures are those with derates.
+proc region_label { clock region } {
+  if { [regexp {^P(\d)$} $region -> port] } {
+    return [expr { $clock eq "core_clk" ? "P$port core side" : "P$port link side" }]
+  }
+  if { [regexp {^queue(\d+)$} $region -> queue] } {
+    return "queue $queue"
+  }
+  if { $region eq "ungated" } {
+    return "ungated top"
+  }
+  return $region
+}
+
+proc rst_table { columns rows } {
+  set widths {}
+  foreach column $columns {
+    lappend widths [string length $column]
+  }
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set lines [list $rule]
+  foreach line [list $columns {} {*}$rows] {
+    if { $line eq {} } {
+      lappend lines $rule
+      continue
+    }
+    set cells {}
+    foreach cell $line width $widths {
+      lappend cells [format "%-*s" $width $cell]
+    }
+    lappend lines [string trimright [join $cells "  "]]
+  }
+  lappend lines $rule
+  return [join $lines "\n"]
+}
+
+if { [info exists ::env(CHECK_TRUNK_RST)] && $::env(CHECK_TRUNK_RST) ne "" } {
+  set corner_names [dict create slow SS typical TT fast FF]
+  set corner [expr { [dict exists $corner_names $::check_corner] ? [dict get $corner_names $::check_corner] : $::check_corner }]
+
+  # Gated regions first, then the ungated branch, then the other clocks
+  set keys {}
+  foreach key [dict keys $derated] {
+    lassign $key clock region
+    if { $region in {top block} } {
+      continue
+    }
+    set rank [expr { $clock ne "core_clk" ? 2 : ($region eq "ungated" ? 1 : 0) }]
+    lappend keys [list $rank $key]
+  }
+  set rows {}
+  foreach entry [lsort -dictionary $keys] {
+    set key [lindex $entry 1]
+    lassign $key clock region
+    lassign [dict get $derated $key] count gate_late span pair unclocked region_gates
+    lassign {"" ""} mean gate_early
+    if { [dict exists $derated_means $key] } {
+      lassign [dict get $derated_means $key] mean gate_early
+    }
+    lappend rows [list [region_label $clock $region] $clock $count [ps [lindex $span 0]] [ps $mean] \
+      [ps [lindex $span 1]] [ps [lindex $pair 0]] [ps $gate_early] [ps $gate_late]]
+  }
+
+  # Figures against their limits
+  set latest [dict create core_clk "" link ""]
+  set level_skew ""
+  foreach key [dict keys $derated] {
+    lassign $key clock region
+    lassign [dict get $derated $key] count gate_late span pair
+    set kind [expr { $clock eq "core_clk" ? "core_clk" : "link" }]
+    if { [dict get $latest $kind] eq "" || [lindex $span 1] > [dict get $latest $kind] } {
+      dict set latest $kind [lindex $span 1]
+    }
+    if { $region ne "block" && ($level_skew eq "" || [lindex $pair 0] > $level_skew) } {
+      set level_skew [lindex $pair 0]
+    }
+  }
+  set block_skew [expr { [dict exists $derated "core_clk block"] ? [lindex [dict get $derated "core_clk block"] 3 0] : "" }]
+  set summary [list \
+    [list "gate outputs, spread of [llength $gates]" [ps [lindex $derated_gates 0]] [dict get $limits gate_match]] \
+    [list "skew within a level, worst region" [ps $level_skew] [dict get $limits region_skew]] \
+    [list "skew across the block" [ps $block_skew] [dict get $limits block_skew]] \
+    [list "core insertion, latest sink" [ps [dict get $latest core_clk]] [dict get $limits core_insertion]] \
+    [list "link insertion, latest sink" [ps [dict get $latest link]] [dict get $limits link_insertion]]]
+
+  set section [open $::env(CHECK_TRUNK_RST) w]
+  set title "$corner corner"
+  puts $section $title
+  puts $section [string repeat = [string length $title]]
+  puts $section ""
+  puts $section "The regions at the $corner corner are listed below, with every time in ps"
+  puts $section "from the clock's port of the block."
+  puts $section ""
+  puts $section [rst_table {Region Clock Sinks Min Mean Max Skew "Gate early" "Gate late"} $rows]
+  puts $section ""
+  puts $section "The spread of the gate outputs and the worst skews at the $corner corner are"
+  puts $section "given against their limits in the next table."
+  puts $section ""
+  puts $section [rst_table {Figure "Measured (ps)" "Limit (ps)"} $summary]
+  close $section
+}
 
 # ----------------------------------------------------------------------------
 # Judgement
