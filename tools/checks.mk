@@ -86,6 +86,35 @@ check-clocks-%:
 	$(call check_timing,$*,slow,func,clocks.tcl,clocks_$*)
 
 # ----------------------------------------------------------------------------
+# Trunk report of the flat block at SS and FF
+# ----------------------------------------------------------------------------
+
+# The clock check runs once a corner, each in a folder of its own, and
+# writes its corner's section of the trunk document. Its verdict stays with
+# check-clocks; here only a section that was not written fails. TRUNK_RUN
+# and TRUNK_COMMIT name the layout that was read.
+TRUNK_CORNERS ?= slow fast
+TRUNK_RUN     ?= $(error TRUNK_RUN names the layout run, e.g. TRUNK_RUN=013)
+TRUNK_COMMIT  ?= $(shell git rev-parse --short HEAD)
+TRUNK_DOC     ?= doc/trunk.rst
+TRUNK_OUT      = $(CHECK_OUT)/trunk
+
+.PHONY: trunk-report
+
+trunk-report:
+	@failed=0; for corner in $(TRUNK_CORNERS); do \
+	  rm -f $(TRUNK_OUT)/$$corner/trunk.rst; \
+	  $(CHECK_MAKE) trunk-clocks-$$corner CHECK_OUT=$(TRUNK_OUT)/$$corner \
+	    CHECK_TRUNK_RST=$(TRUNK_OUT)/$$corner/trunk.rst; \
+	  [ -s $(TRUNK_OUT)/$$corner/trunk.rst ] || { echo "MISSING trunk section at $$corner"; failed=1; }; \
+	done; [ $$failed -eq 0 ]
+	@$(or $(PYTHON),python3) flow/checks/trunk_doc.py --run $(TRUNK_RUN) --commit $(TRUNK_COMMIT) \
+	  --out $(TRUNK_DOC) $(foreach corner,$(TRUNK_CORNERS),$(TRUNK_OUT)/$(corner)/trunk.rst)
+
+trunk-clocks-%:
+	$(call check_timing,flat,$*,func,clocks.tcl,clocks_flat)
+
+# ----------------------------------------------------------------------------
 # Clock gate enables at both corners
 # ----------------------------------------------------------------------------
 
