@@ -6,6 +6,7 @@
 -include tools/checks.mk
 -include tools/scan.mk
 -include tools/sim.mk
+-include tools/handoff.mk
 
 # --------------------------------------------------------------------------
 # Commands
