@@ -21,29 +21,55 @@ Silverside-TDX interface.
 2 Hand-off views
 ================
 
-The Makefile builds all views from a clean checkout with the installed tools.
-The views are listed below. The corners are SS (0.63 V, 100 C), TT and FF, and
-the modes are ``func`` and ``shift``.
+``make handoff`` writes the views of both levels from their final layouts
+into one folder, ``build/handoff/``, as listed below. The corners are SS
+(0.63 V, 100 C), TT and FF, and the modes are ``func`` and ``shift``.
 
 ============  ===================  =======================================================
 View          Levels               Content
 ============  ===================  =======================================================
 GDS           tdx_top, tdx_port    layout, with the four partitions merged into the top
-LEF           tdx_top, tdx_port    abstract with pins, blockages and supply pins
-Liberty       tdx_top, tdx_port    timing model per corner
-Netlist       tdx_top, tdx_port    gate-level Verilog with scan chains stitched, the top
-                                   instantiating tdx_port four times
+LEF           tdx_top, tdx_port    abstract with pins, blockages and supply pins, the
+                                   partition's as the top's layout reads it
+Liberty       tdx_top, tdx_port    timing model per corner, the partition's as the top's
+                                   layout reads it
+Netlist       tdx_top, tdx_port    routed gate-level Verilog with scan chains stitched, the
+                                   top instantiating tdx_port four times
 SPEF          tdx_top, tdx_port    parasitics per corner, the partition's read under
                                    each instance u_port0 to u_port3
-SDC           tdx_top, tdx_port    constraints per mode, in constraints/
+SDC           tdx_top, tdx_port    constraints per mode
 Trunk report  tdx_top              insertion delay and skew per clock region
 ============  ===================  =======================================================
 
 Each Liberty view is written from an SDC without a driving cell on the clock
 ports, in a session with one corner, so that no view carries the slow corner's
-clock-to-output or a driving cell's delay twice. The SRAM views of the kit are
-typical only. Timing that rests on them carries a 10% derate and is an
-estimate.
+clock-to-output or a driving cell's delay twice. The top's views are timed with
+the partitions' views and the top's extracted parasitics. Paths that the
+constraints except with ``-through`` or ``-to`` keep their plain timing in the
+models. The SRAM views of the kit are typical only. Timing that rests on them
+carries a 10% derate and is an estimate.
+
+The SDC views source the sign-off command's SDC helper, as the project's
+constraints do, so a session that reads them needs that helper. The kit's
+extraction rules hold a single model, so the SPEF of every corner is
+the same final extraction of the layout flow. The trunk report is the document
+"Silverside-TDX clock trunk report".
+
+The folder holds a manifest, ``MANIFEST``, which lists every file with its
+level, corner, mode, source and SHA-256, and the commit it was built from
+(marked dirty when the work tree had changes). Each view is read back once it
+is written, and ``make handoff`` fails if any read fails:
+
+- every Liberty view is read by the timer, and its pins and their directions
+  equal the LEF's and the netlist's, and its clock pins are the ports that its
+  constraints put clocks on,
+- the pins of every LEF view equal the labels of the GDS's own cell, each
+  label lying on a shape of its pin,
+- every SDC view is read against the routed netlist with no name unmatched.
+
+``make handoff-bad`` runs each read once on a broken copy of a view (a
+renamed LEF pin, a cut Liberty file, a clock pin without its flag and an SDC
+naming an absent port), and fails unless every read fails there.
 
 3 Instantiation
 ===============

@@ -197,6 +197,9 @@ which one runs each step.
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
 | `make checks` | the project's clock, gate, flat-timing, cell and bump checks |
+| `make trunk-report TRUNK_RUN=<run>` | the clock check at SS and FF, written as the document "Silverside-TDX clock trunk report" |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
+| `make handoff-bad` | after `make handoff`: each read of the hand-off run on a broken copy of a view, where it must fail |
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
