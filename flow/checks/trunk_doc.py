@@ -22,18 +22,7 @@ and late arrival, each counted from the clock's port of the block. Skew is
 the worst pair of sinks in the region, late against early, less the derate
 on the path that the two share. The gate columns give the arrival at the
 region's gate output. A partition's core side is the region of its gate.
-
-The limits are listed below.
-
-==============================  ==========
-Figure                          Limit (ps)
-==============================  ==========
-gate outputs, spread            25
-skew within a level             60
-skew across the block           120
-core_clk insertion              650
-lnk_clk<p> insertion            380
-==============================  ==========
+Each corner's figures are given against their limits below its regions.
 """
 
 
