@@ -2,10 +2,8 @@
 # handoff.mk: hand-off views of both levels, written and read back
 # ==========================================================================
 
-# The views come from the final layouts of both levels. The partition's
-# LEF and timing models are the ones that the top's layout reads; the top's
-# are written here with laypnr, one session a corner. Every view is read
-# back once it is written, and `make handoff` fails on any read that fails.
+# The partition's LEF and timing models are handed over exactly as the top's
+# layout reads them. Only the top's are written here.
 
 HANDOFF_EXE        ?= $(or $(PNR_EXE),/usr/local/bin/laypnr)
 HANDOFF_THREADS    ?= 3
@@ -20,8 +18,8 @@ HANDOFF_MAKE        = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIS
 # Levels, corners and modes
 # ----------------------------------------------------------------------------
 
-# A hardened level hands over the views that the level above it reads; the
-# others get theirs written here. Modes are the level's constraint files.
+# A hardened level hands over the views that the level above it reads, and
+# the others get theirs written. Modes are the level's constraint files.
 HANDOFF_LEVELS   := tdx_port tdx_top
 HANDOFF_HARDENED := tdx_port
 HANDOFF_CORNERS  := SS TT FF
