@@ -564,7 +564,7 @@ if { [info exists ::env(CHECK_TRUNK_RST)] && $::env(CHECK_TRUNK_RST) ne "" } {
 
   # Figures against their limits
   set latest [dict create core_clk "" link ""]
-  set level_skew ""
+  set partition_skew ""
   foreach key [dict keys $derated] {
     lassign $key clock region
     lassign [dict get $derated $key] count gate_late span pair
@@ -572,15 +572,20 @@ if { [info exists ::env(CHECK_TRUNK_RST)] && $::env(CHECK_TRUNK_RST) ne "" } {
     if { [dict get $latest $kind] eq "" || [lindex $span 1] > [dict get $latest $kind] } {
       dict set latest $kind [lindex $span 1]
     }
-    if { $region ne "block" && ($level_skew eq "" || [lindex $pair 0] > $level_skew) } {
-      set level_skew [lindex $pair 0]
+    if { [regexp {^(P\d|tdx_port)$} $region] && ($partition_skew eq "" || [lindex $pair 0] > $partition_skew) } {
+      set partition_skew [lindex $pair 0]
     }
   }
-  set block_skew [expr { [dict exists $derated "core_clk block"] ? [lindex [dict get $derated "core_clk block"] 3 0] : "" }]
+  set group_skew {}
+  foreach group {top block} {
+    set key "core_clk $group"
+    dict set group_skew $group [expr { [dict exists $derated $key] ? [lindex [dict get $derated $key] 3 0] : "" }]
+  }
   set summary [list \
     [list "gate outputs, spread of [llength $gates]" [ps [lindex $derated_gates 0]] [dict get $limits gate_match]] \
-    [list "skew within a level, worst region" [ps $level_skew] [dict get $limits region_skew]] \
-    [list "skew across the block" [ps $block_skew] [dict get $limits block_skew]] \
+    [list "skew within a partition, worst side" [ps $partition_skew] [dict get $limits region_skew]] \
+    [list "skew within the top" [ps [dict get $group_skew top]] [dict get $limits region_skew]] \
+    [list "skew across the block" [ps [dict get $group_skew block]] [dict get $limits block_skew]] \
     [list "core insertion, latest sink" [ps [dict get $latest core_clk]] [dict get $limits core_insertion]] \
     [list "link insertion, latest sink" [ps [dict get $latest link]] [dict get $limits link_insertion]]]
 
