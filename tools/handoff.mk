@@ -65,6 +65,7 @@ HANDOFF_VIEW_SDC_tdx_top  ?= $(PNR_SDC_tdx_top)
 # ----------------------------------------------------------------------------
 
 handoff_level_steps = handoff-copy-$(1) \
+  $(foreach mode,$(call handoff_modes,$(1)),handoff-resolve-$(1)-$(mode)) \
   $(if $(filter $(1),$(HANDOFF_HARDENED)),,$(foreach corner,$(HANDOFF_CORNERS),handoff-write-$(1)-$(corner))) \
   handoff-labels-$(1) handoff-clocks-$(1) \
   $(foreach corner,$(HANDOFF_CORNERS),handoff-pins-$(1)-$(corner)) \
@@ -96,11 +97,24 @@ handoff-copy-%:
 	@cp $(call handoff_gds,$*) $(HANDOFF_DIR)/$*.gds
 	@cp $(call handoff_netlist,$*) $(HANDOFF_DIR)/$*.v
 	@$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$*,$(corner)) $(HANDOFF_DIR)/$*_$(corner).spef &&) true
-	@$(foreach mode,$(call handoff_modes,$*),cp constraints/$*.$(mode).sdc $(HANDOFF_DIR)/$*.$(mode).sdc &&) true
 	@$(if $(filter $*,$(HANDOFF_HARDENED)),cp $(call handoff_lef,$*) $(HANDOFF_DIR)/$*.lef)
 	@$(if $(filter $*,$(HANDOFF_HARDENED)),$(foreach corner,$(HANDOFF_CORNERS),\
 	  cp $(call handoff_lib,$*,$(corner)) $(HANDOFF_DIR)/$*_$(corner).lib &&) true)
-	@echo "PASS copy $*: GDS, netlist, $(words $(HANDOFF_CORNERS)) SPEF, $(words $(call handoff_modes,$*)) SDC"
+	@echo "PASS copy $*: GDS, netlist, $(words $(HANDOFF_CORNERS)) SPEF"
+
+# A mode's constraints with the reference registers and mean clock arrivals
+# of the routed layout in place of the sign-off's helper, at the fast corner
+# where the receive hold bound binds
+handoff-resolve-%:
+	@HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_NETLIST=$(call handoff_netlist,$(call handoff_level,$*)) \
+	HANDOFF_LIBS="$(call handoff_libs,$(call handoff_level,$*),FF)" HANDOFF_CORNER=FF \
+	HANDOFF_SPEF=$(call handoff_spef,$(call handoff_level,$*),FF) \
+	HANDOFF_SDC_IN=constraints/$(call handoff_level,$*).$(call handoff_what,$*).sdc \
+	HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(call handoff_level,$*).$(call handoff_what,$*).sdc \
+	  $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -exit flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/resolve_$*.log 2>&1 \
+	  && [ -s $(HANDOFF_DIR)/$(call handoff_level,$*).$(call handoff_what,$*).sdc ] \
+	  && ! grep -q '/opt/signoff' $(HANDOFF_DIR)/$(call handoff_level,$*).$(call handoff_what,$*).sdc \
+	  && echo "PASS resolve $*" || { tail -20 $(HANDOFF_WORK)/resolve_$*.log; echo "FAIL resolve $*"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Abstract and timing models of a level, one session a corner
@@ -171,7 +185,7 @@ handoff_entries = \
   $(foreach corner,$(HANDOFF_CORNERS),\
     "$(1)_$(corner).lib|liberty|$(1)|$(corner)||$(if $(filter $(1),$(HANDOFF_HARDENED)),$(call handoff_source,$(call handoff_lib,$(1),$(corner))),$(call handoff_written,$(1)))" \
     "$(1)_$(corner).spef|SPEF|$(1)|$(corner)||$(call handoff_source,$(call handoff_spef,$(1),$(corner)))") \
-  $(foreach mode,$(call handoff_modes,$(1)),"$(1).$(mode).sdc|SDC|$(1)||$(mode)|constraints/$(1).$(mode).sdc")
+  $(foreach mode,$(call handoff_modes,$(1)),"$(1).$(mode).sdc|SDC|$(1)||$(mode)|flow/handoff/write_sdc.tcl on constraints/$(1).$(mode).sdc")
 
 handoff-manifest:
 	@$(HANDOFF_CHECK) manifest --dir $(HANDOFF_DIR) --tree . --note "$(HANDOFF_NOTE)" \
