@@ -93,6 +93,7 @@
     "top": "tdx_tb",
     "files": [
       "tb/tdx_tb_pkg.sv",
+      "tb/tdx_probes.sv",
       "tb/tdx_tb.sv"
     ],
     "inc": [],
@@ -104,6 +105,7 @@
     "plusargs": [
       "+test=workload",
       "+test=port",
+      "+test=port18",
       "+test=resets",
       "+test=errors",
       "+test=cases",

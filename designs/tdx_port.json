@@ -63,6 +63,7 @@
       "rtl/top/tdx_switch.sv",
       "rtl/top/tdx_top.sv",
       "tb/tdx_tb_pkg.sv",
+      "tb/tdx_probes.sv",
       "tb/tdx_tb.sv"
     ],
     "inc": [],
@@ -74,6 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=port",
+      "+test=port18",
       "+test=resets",
       "+test=errors",
       "+test=cases",

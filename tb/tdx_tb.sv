@@ -324,6 +324,7 @@ module tdx_tb;
               real lat;
               p = int'(fid[29:28]);
               if (links[p].eop_time.exists(int'(fid))) begin
+                if (lat_bound < 1.0e5) check_pipeline(p, agt_flit[a]);
                 lat = shown_at[a] - (links[p].eop_time[int'(fid)] + 0.64);
                 sb.lat_count++;
                 sb.lat_sum += lat;
@@ -346,6 +347,122 @@ module tdx_tb;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Receive buffer read to bank write
+  // --------------------------------------------------------------------------
+
+  localparam int PIPE_CYCLES = 11;
+
+  int pipe_worst [2] = '{0, 0};
+  int pipe_count [2] = '{0, 0};
+  int pipe_other;
+
+  // Walk cycles by which a message trails the read of its last beat, for a
+  // frame walked on its own with its beats read back to back. Each walked
+  // item takes a lane, L a cycle in stream order, and no item is walked
+  // before the beat that holds its last DW. pos is the DW of that beat where
+  // the message ends. A delay of 1 is the second lane group, and more is
+  // contention within the frame.
+  function automatic int walk_delay(Frame f, logic [31:0] header, int pos);
+    int item_beat [$];
+    int mine;
+    int first;
+    int i;
+    int cycle;
+    int used;
+    mine = -1;
+    first = -1;
+    i = 5;
+    while (i < f.length() - 1) begin
+      int len;
+      int last_dw;
+      len = int'(f.dw[i][2:0]) + 1;
+      last_dw = i + len - 1;
+      if (last_dw > f.length() - 2) last_dw = f.length() - 2;
+      if (f.dw[i] === header) begin
+        mine = item_beat.size();
+        first = ((pos - last_dw) % BEAT_DW + BEAT_DW) % BEAT_DW;
+      end
+      item_beat.push_back(last_dw);
+      if (f.dw[i][5:3] == 3'd3) break;
+      i += len;
+    end
+    if (mine < 0) return -1;
+    foreach (item_beat[k]) item_beat[k] = (item_beat[k] + first) / BEAT_DW;
+    cycle = 0;
+    used = 0;
+    foreach (item_beat[k]) begin
+      if (item_beat[k] > cycle) begin
+        cycle = item_beat[k];
+        used = 0;
+      end
+      if (used == LANES) begin
+        cycle++;
+        used = 0;
+      end
+      used++;
+      if (k == mine) return cycle - item_beat[k];
+    end
+    return -1;
+  endfunction
+
+  task automatic check_pipeline(int p, logic [255:0] flit);
+    logic [31:0] header;
+    int          cycles;
+    int          group;
+    PipeProbe    probe;
+    probe = pipe_probe();
+    header = flit[31:0];
+    if (!probe.active()) return;
+    if (!probe.read_at.exists(header) || !links[p].msg_home.exists(header)) begin
+      sb.fail($sformatf("port %0d: message %h has no receive buffer read of its last DW", p, header));
+      return;
+    end
+    cycles = int'((probe.write_at[header] - probe.read_at[header]) / core_period) + 1;
+    group = walk_delay(links[p].msg_home[header], header, probe.last_pos[header]);
+    if (group < 0) begin
+      sb.fail($sformatf("port %0d: message %h not found in its frame", p, header));
+      return;
+    end
+    if ($test$plusargs("pipe_log"))
+      $display("PIPE port %0d header %h pos %0d cycles %0d group %0d", p, header, probe.last_pos[header], cycles, group);
+    if (group == 0 || group == 1) begin
+      pipe_count[group]++;
+      if (cycles > pipe_worst[group]) pipe_worst[group] = cycles;
+      if (cycles > PIPE_CYCLES + group)
+        sb.fail($sformatf("port %0d: message %h written %0d core cycles after the read of its last beat, lane group %0d allows %0d",
+                          p, header, cycles, group, PIPE_CYCLES + group));
+    end else begin
+      pipe_other++;
+    end
+    probe.read_at.delete(header);
+    probe.write_at.delete(header);
+    probe.last_pos.delete(header);
+  endtask
+
+  // The probes stand only in RTL, so a run with either level as its netlist
+  // reports them as not run. The order run times messages on purpose, so
+  // there the pipeline check must have judged some.
+  task automatic report_probes();
+    PipeProbe probe;
+    probe = pipe_probe();
+    if (probe.errors > 0) sb.fail($sformatf("%0d clock gate probe errors", probe.errors));
+    if (probe.gate_units > 0)
+      $display("INFO queue gates: %0d cycles with grants in flight, each open from the idle term", probe.gate_checks);
+    else
+      $display("INFO queue gates: not checked, the top is a netlist");
+    if (probe.active()) begin
+      $display("INFO read to write: lane group 0 %0d messages, at worst %0d cycles; group 1 %0d, at worst %0d; %0d in later groups",
+               pipe_count[0], pipe_worst[0], pipe_count[1], pipe_worst[1], pipe_other);
+      if (pipe_count[0] > 0) $display("FIGURE pipe_cycles %0d", pipe_worst[0]);
+      if (pipe_count[1] > 0) $display("FIGURE pipe_second_cycles %0d", pipe_worst[1]);
+      if (test == "order" && (pipe_count[0] == 0 || pipe_count[1] == 0))
+        sb.fail("read to write: the order run judged no message of a lane group");
+    end else begin
+      $display("INFO read to write: not checked, a level is a netlist");
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Reset sequences
@@ -612,16 +729,16 @@ module tdx_tb;
     check_credits("workload");
   endtask
 
-  task automatic run_port();
+  task automatic run_port(int mix, string figure);
     all_ready();
-    links[0].mix = MIX_9B;
+    links[0].mix = mix;
     links[0].pay_min = 96;
     links[0].pay_max = 128;
     traffic(0, 1);
-    measure(0, 0, "port_gbps");
+    measure(0, 0, figure);
     traffic(0, 0);
-    wait_quiet(20000.0, "port");
-    check_credits("port");
+    wait_quiet(20000.0, figure);
+    check_credits(figure);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2197,7 +2314,8 @@ module tdx_tb;
 
     case (test)
       "workload": run_workload();
-      "port":     run_port();
+      "port":     run_port(MIX_9B, "port_gbps");
+      "port18":   run_port(MIX_18B, "port18_gbps");
       "resets":   run_resets();
       "errors":   run_errors();
       "cases":    run_cases();
@@ -2209,6 +2327,8 @@ module tdx_tb;
       "timing":   run_timing();
       default:    sb.fail($sformatf("unknown test %s", test));
     endcase
+
+    report_probes();
 
     if (sb.errors == 0) begin
       $display("INFO %0d messages delivered, %0d core cycles", sb.delivered, core_cycles);

@@ -19,6 +19,7 @@ package tdx_tb_pkg;
   localparam int BEAT_DW   = 16;
   localparam int MAX_DW    = 134;
   localparam int MAX_PAY   = 128;
+  localparam int LANES     = 2;
   localparam int LOOP_CYC  = 40;             // 50 ns partner loop in 1.28 ns cycles, rounded up
 
   localparam logic [15:0] COH_VENDOR = 16'h1E2C;
@@ -47,6 +48,7 @@ package tdx_tb_pkg;
   localparam int MIX_ANY = 2;
   localparam int MIX_ONE = 3;
   localparam int MIX_EIGHT = 4;
+  localparam int MIX_18B = 5;
 
   typedef struct packed {
     logic [255:0] flit;
@@ -400,6 +402,111 @@ package tdx_tb_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Pipeline probes: receive buffer reads and queue writes in the RTL
+  // --------------------------------------------------------------------------
+
+  class ReadLog;
+    logic [511:0] data [$];
+    real          at [$];
+
+    function void push(logic [511:0] d, real t);
+      data.push_back(d);
+      at.push_back(t);
+      if (data.size() > 64) begin
+        void'(data.pop_front());
+        void'(at.pop_front());
+      end
+    endfunction
+  endclass
+
+  // A queue write is traced back to the read of the beat that holds the
+  // message's last DW by the message's own DWs, which may start in the beat
+  // read before it. The header DW carries the port and a serial number, so a
+  // message matches only where it was read.
+  class PipeProbe;
+    ReadLog      readers [$];
+    int          writer_units;
+    int          gate_units;
+    longint      gate_checks;
+    int          errors;
+    real         write_at [logic [31:0]];
+    real         read_at [logic [31:0]];
+    int          last_pos [logic [31:0]];
+
+    function new();
+      writer_units = 0;
+      gate_units = 0;
+      gate_checks = 0;
+      errors = 0;
+    endfunction
+
+    function int add_reader();
+      ReadLog r;
+      r = new();
+      readers.push_back(r);
+      return readers.size() - 1;
+    endfunction
+
+    function int add_writer();
+      writer_units++;
+      return writer_units;
+    endfunction
+
+    // both ends are RTL
+    function bit active();
+      return readers.size() > 0 && writer_units > 0;
+    endfunction
+
+    function void fail(string s);
+      errors++;
+      $display("ERROR %0.3f ns: %s", $realtime, s);
+    endfunction
+
+    function void read(int unit, logic [511:0] d, real t);
+      readers[unit].push(d, t);
+    endfunction
+
+    function void write(logic [255:0] flit, real t);
+      int          len;
+      logic [31:0] last;
+      if (!active() || $isunknown(flit[31:0])) return;
+      len = int'(flit[2:0]) + 1;
+      last = flit[32 * (len - 1) +: 32];
+      foreach (readers[u]) begin
+        ReadLog r;
+        r = readers[u];
+        for (int b = r.data.size() - 1; b >= 0; b--) begin
+          for (int j = BEAT_DW - 1; j >= 0; j--) begin
+            bit same;
+            if (r.data[b][32 * j +: 32] !== last) continue;
+            same = 1;
+            for (int k = 1; k < len && same; k++) begin
+              int at_dw;
+              at_dw = j - k;
+              if (at_dw >= 0) same = r.data[b][32 * at_dw +: 32] === flit[32 * (len - 1 - k) +: 32];
+              else if (b > 0) same = r.data[b - 1][32 * (at_dw + BEAT_DW) +: 32] === flit[32 * (len - 1 - k) +: 32];
+              else same = 0;
+            end
+            if (same) begin
+              write_at[flit[31:0]] = t;
+              read_at[flit[31:0]] = r.at[b];
+              last_pos[flit[31:0]] = j;
+              return;
+            end
+          end
+        end
+      end
+    endfunction
+  endclass
+
+  PipeProbe pipe;
+
+  function automatic PipeProbe pipe_probe();
+    if (pipe == null) pipe = new();
+    return pipe;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Link partner of one port (lnk_clk domain)
   // --------------------------------------------------------------------------
 
@@ -479,6 +586,7 @@ package tdx_tb_pkg;
     longint      naks;
     longint      acks;
     real         eop_time [int];
+    Frame        msg_home [logic [31:0]];   // frame of each message, by header DW
     int          frame_ids;
     int          first_access;       // 1: first beat in the first cycle that crd_beat allows
     real         first_sent_ns;
@@ -601,6 +709,7 @@ package tdx_tb_pkg;
         end
         MIX_ONE: return 1;
         MIX_EIGHT: return 8;
+        MIX_18B: return rng.range(1, 8);
         default: return rng.range(1, 8);
       endcase
     endfunction
@@ -642,6 +751,7 @@ package tdx_tb_pkg;
       serial = serial + 1;
       d = msg_header(len, cls, agent, (port << 21) | (serial & 32'h1F_FFFF));
       f.dw.push_back(d);
+      msg_home[d] = f;
       e.flit = '0;
       e.flit[31:0] = d;
       for (int i = 1; i < len; i++) begin
