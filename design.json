@@ -93,7 +93,6 @@
     "top": "tdx_tb",
     "files": [
       "tb/tdx_tb_pkg.sv",
-      "tb/tdx_probes.sv",
       "tb/tdx_tb.sv"
     ],
     "inc": [],

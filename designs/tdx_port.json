@@ -63,7 +63,6 @@
       "rtl/top/tdx_switch.sv",
       "rtl/top/tdx_top.sv",
       "tb/tdx_tb_pkg.sv",
-      "tb/tdx_probes.sv",
       "tb/tdx_tb.sv"
     ],
     "inc": [],

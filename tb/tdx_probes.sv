@@ -4,9 +4,8 @@
 
 `timescale 1ns/1ps
 
-// Each probe is bound to a module below tdx_top. A level that is simulated as
-// its netlist has no such instance, so its probes are left out and the
-// bench reports the checks as not run.
+// Only the probe bench reads this file. The sign-off's bench keeps to the
+// block's ports, because it also runs on netlists and mutants.
 
 // --------------------------------------------------------------------------
 // Receive buffer reads

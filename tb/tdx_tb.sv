@@ -441,27 +441,29 @@ module tdx_tb;
     probe.last_pos.delete(header);
   endtask
 
-  // The probes stand only in RTL, so a run with either level as its netlist
-  // reports them as not run. The order run times messages on purpose, so
-  // there the pipeline check must have judged some.
+  // The probes are bound only by the probe bench, which adds +probes. The
+  // sign-off's runs, netlists among them, keep to the block's ports and
+  // report the probe checks as not run.
   task automatic report_probes();
     PipeProbe probe;
     probe = pipe_probe();
-    if (probe.errors > 0) sb.fail($sformatf("%0d clock gate probe errors", probe.errors));
-    if (probe.gate_units > 0)
-      $display("INFO queue gates: %0d cycles with grants in flight, each open from the idle term", probe.gate_checks);
-    else
-      $display("INFO queue gates: not checked, the top is a netlist");
-    if (probe.active()) begin
-      $display("INFO read to write: lane group 0 %0d messages, at worst %0d cycles; group 1 %0d, at worst %0d; %0d in later groups",
-               pipe_count[0], pipe_worst[0], pipe_count[1], pipe_worst[1], pipe_other);
-      if (pipe_count[0] > 0) $display("FIGURE pipe_cycles %0d", pipe_worst[0]);
-      if (pipe_count[1] > 0) $display("FIGURE pipe_second_cycles %0d", pipe_worst[1]);
-      if (test == "order" && (pipe_count[0] == 0 || pipe_count[1] == 0))
-        sb.fail("read to write: the order run judged no message of a lane group");
-    end else begin
-      $display("INFO read to write: not checked, a level is a netlist");
+    if (!$test$plusargs("probes")) begin
+      $display("INFO probe checks not run: no probes bound");
+      return;
     end
+    if (!probe.active() || probe.gate_units == 0) begin
+      sb.fail("probe bench without its probes");
+      return;
+    end
+    if (probe.errors > 0) sb.fail($sformatf("%0d queue gate probe errors", probe.errors));
+    $display("INFO queue gates: %0d cycles with grants in flight, each open from the idle term", probe.gate_checks);
+    $display("INFO read to write: lane group 0 %0d messages, at worst %0d cycles; group 1 %0d, at worst %0d; %0d in later groups",
+             pipe_count[0], pipe_worst[0], pipe_count[1], pipe_worst[1], pipe_other);
+    if (pipe_count[0] > 0) $display("FIGURE pipe_cycles %0d", pipe_worst[0]);
+    if (pipe_count[1] > 0) $display("FIGURE pipe_second_cycles %0d", pipe_worst[1]);
+    // the order run times messages of both lane groups on purpose
+    if (test == "order" && (pipe_count[0] == 0 || pipe_count[1] == 0))
+      sb.fail("read to write: the order run judged no message of a lane group");
   endtask
 
   // --------------------------------------------------------------------------
