@@ -157,13 +157,21 @@ weaknesses:
   grant for it is being registered" of a queue's idle (stuck at 1, and
   inverted in queue 0's copy), which the queue's registered wake covers
   from the cycle after the grant (specification, section 9.2: the wake is
-  margin on top of the idle term), so no bench run sees it; believed
-  unobservable at the block's ports, not proved; the partition's skip_sel
-  again; and, from run 013, the select inverter of a partition's scan
-  clock mux held at 1, which no test can see: the inverter only gates the
-  mux's input that is tied low, so the mux's output is the gate's clock
-  and the select whatever it gives. No better test exists for the others
-  yet.
+  margin on top of the idle term), so no run sees it at the block's ports;
+  the partition's skip_sel again; and, from run 013, the select inverter
+  of a partition's scan clock mux held at 1, which no test can see: the
+  inverter only gates the mux's input that is tied low, so the mux's
+  output is the gate's clock and the select whatever it gives. The probe
+  bench now holds each queue's gate open from its idle term alone while a
+  grant is in flight, and every run of it fails on a trial copy with the
+  stuck term. The sign-off draws its mutants in a flattened copy of the
+  RTL, which no probe reaches, so the two idle-term mutants still survive
+  there (top 27 of 30 and 19 of 20 caught, partition 29 and 18, before
+  and after the probe bench). skip_sel has neither a test that reaches it
+  nor a proof yet: it only differs where a beat that holds a whole frame,
+  or an end without a start, meets a walk that skips an open frame, and a
+  committed stream has no such beat. No
+  better test exists for the others yet.
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
 - The top's trunk asks for a double-width rule that the kit's width table
