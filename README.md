@@ -238,5 +238,6 @@ at seven jobs and 66 for the top at eight, in run 013). A clean checkout
 of commit 17aba64 ran `.ci/run` with an empty HOME in 42 minutes on 15
 cores, all 10 steps passed, while the top's sign-off ran beside it, and
 its layouts of both levels equal those signed off, byte for byte (run
-013). The partition's views need KLayout's Python module (`$PYTHON_EXE`,
-else python3), which `.ci/run` checks first.
+013). The probe bench, a step since, builds in about three minutes at four
+threads and runs in about 20 seconds. The partition's views need KLayout's
+Python module (`$PYTHON_EXE`, else python3), which `.ci/run` checks first.
