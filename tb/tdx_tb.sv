@@ -425,8 +425,6 @@ module tdx_tb;
       sb.fail($sformatf("port %0d: message %h not found in its frame", p, header));
       return;
     end
-    if ($test$plusargs("pipe_log"))
-      $display("PIPE port %0d header %h pos %0d cycles %0d group %0d", p, header, probe.last_pos[header], cycles, group);
     if (group == 0 || group == 1) begin
       pipe_count[group]++;
       if (cycles > pipe_worst[group]) pipe_worst[group] = cycles;
