@@ -1,5 +1,5 @@
 # ==========================================================================
-# sim.mk: four-state reset simulation in the team's simulator
+# sim.mk: reset simulation and probe bench in the team's simulator
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -35,3 +35,40 @@ sim-reset:
 	  || { grep '^RESET' $(SIM_OUT)/reset.log || tail -20 $(SIM_OUT)/reset.log; exit 1; }
 	@grep '^RESET' $(SIM_OUT)/reset.log
 	@grep -q '^RESET PASS' $(SIM_OUT)/reset.log
+
+# --------------------------------------------------------------------------
+# Probe bench
+# --------------------------------------------------------------------------
+
+# The sign-off's bench keeps to the block's ports. The checks that need the
+# receive buffer reads, the queue writes and the gate enables are bound into
+# the RTL here and run with every run of design.json.
+# PROBE_RTL points the run at another copy of rtl/, such as a trial copy.
+PROBE_RTL   ?= rtl
+PROBE_OUT   ?= $(BUILD)/probes
+PROBE_FILES  = tb/tdx_cells.sv $(PROBE_RTL)/models/fakeram7_64x256.sv $(PROBE_RTL)/models/fakeregfile_64x64.sv \
+               $(patsubst rtl/%,$(PROBE_RTL)/%,$(RTL_TOP)) tb/tdx_tb_pkg.sv tb/tdx_probes.sv tb/tdx_tb.sv
+
+.PHONY: probes
+
+probes:
+	@mkdir -p $(PROBE_OUT)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tdx_tb --Mdir $(PROBE_OUT)/obj -o bench -j $(THREADS) \
+	  $(PROBE_FILES) > $(PROBE_OUT)/build.log 2>&1 || { tail -20 $(PROBE_OUT)/build.log; exit 1; }
+	$(PYTHON) -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')" \
+	  > $(PROBE_OUT)/runs
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  if timeout 300 $(PROBE_OUT)/obj/bench $$args +probes > $(PROBE_OUT)/$$name.log 2>&1 \
+	     && grep -q '^BENCH PASS' $(PROBE_OUT)/$$name.log && ! grep -q '^BENCH FAIL' $(PROBE_OUT)/$$name.log; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  echo "$$verdict probes $$name"; \
+	  grep -h '^INFO read to write\|^INFO queue gates\|^BENCH FAIL\|^ERROR' $(PROBE_OUT)/$$name.log | head -6 | sed 's/^/    /'; \
+	done < $(PROBE_OUT)/runs; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
