@@ -213,7 +213,7 @@ which one runs each step.
 | `make handoff-bad` | after `make handoff`: each read of the hand-off run on a broken copy of a view, where it must fail |
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
-| `make probes` | every bench run in Verilator with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
+| `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | the whole sign-off of both levels |
 
