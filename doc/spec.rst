@@ -708,20 +708,29 @@ The clock structure is listed below.
 Clock       Frequency    Path
 ==========  ===========  =================================================
 core_clk    1.41 GHz     mid north edge, clock mux (scan_clk in scan mode),
-                         trunk on M6, ten gates and an ungated branch
+                         root buffer, ten gates under the entry, a trunk
+                         on M6 and M7 from each gate and an ungated trunk
 lnk_clk<p>  781.25 MHz   south edge of partition p, clock mux, separate tree
-scan_clk    100 MHz      to the core clock mux, used in scan shift only;
-                         each partition's scan_clk pin takes its gate's
-                         output through a clock mux, low in functional
-                         mode
+scan_clk    100 MHz      to the core clock mux, used in scan shift only.
+                         Each partition's scan_clk pin takes the end of its
+                         gate's trunk through a clock mux, low in
+                         functional mode
 ==========  ===========  =================================================
 
-The trunk runs along the length of the block on M6 with double width and
-spacing. Ten gates sit on it, one at the top-facing edge of each partition
-feeding its ``core_clk`` pin and one beside each agent queue. The allocator,
-credit accounting, configuration registers, clock control and transport
-registers stay on the ungated branch. The link clocks are asynchronous to the
-core clock and to each other.
+The ten gates stand together under the clock entry, behind the clock mux and
+one root buffer, so that two gate outputs differ only by the gates themselves.
+Each gate drives one buffer beside it, which gives every gate output the same
+load, and that buffer starts the gate's own trunk to its region. A partition's
+trunk ends beside the partition's ``core_clk`` pin, and a queue's trunk ends
+under the middle of the queue's banks, where the queue's tree starts. A
+further buffer beside the gates starts the ungated trunk, which runs both ways
+along the block with a tap beside each region. The allocator, credit
+accounting, configuration registers, clock control and transport registers
+stay on the ungated trunk. Each gate's enable registers stand beside the gate.
+
+Every trunk runs on M6 and M7 at minimum width with double spacing, so that the
+estimates before routing take the resistance of the drawn wire. The link
+clocks are asynchronous to the core clock and to each other.
 
 9.2 Gate enables
 ----------------
@@ -746,7 +755,7 @@ under these conditions:
   is unread", synchronized by two flops in the top.
 - A queue is idle when its banks and prefetch buffer are empty, its count of
   grants in flight is 0 and no grant for it is being registered. The count is
-  kept on the ungated branch. Its wake is the registered level "a grant is in
+  kept on the ungated trunk. Its wake is the registered level "a grant is in
   flight", which holds the gate open from the cycle after the grant until the
   write.
 
@@ -761,62 +770,83 @@ closes, never what the block delivers.
 9.3 Enable setup budget
 -----------------------
 
-A gate is clocked from the trunk, while the registers that launch its enable
-sit on the ungated branch behind a gate-equivalent stage and a region tree. The
-gate's clock is therefore about 170 ps earlier than the launch clock. The setup
-budget of the enable path at the slow corner is derived here.
+A gate is clocked from the root, while the registers that launch its enable
+sit on the ungated trunk behind its tap tree. The gate's clock is therefore
+about 325 ps earlier than the launch clock (section 9.4). The setup budget of
+the enable path at the slow corner is derived here.
 
 =======================================================  ========
 Item                                                     ps
 =======================================================  ========
 core clock period                                        709
-launch clock later than the gate clock (40 + 130)        -170
-5% OCV on that unshared part                             -9
+launch clock later than the gate clock                   -325
+5% OCV on that unshared part                             -16
 setup uncertainty                                        -21
 clock-to-output and gate enable setup (about)            -80
-Left for the enable logic and its wire                   429
+Left for the enable logic and its wire                   267
 =======================================================  ========
 
-Hold at the gate is easy, because the enable is launched about 170 ps after the
-gate's clock edge.
+The enable registers stand beside their gate, so the enable logic needs a
+small part of this. Hold at the gate is easy, because the enable is launched
+about 325 ps after the gate's clock edge.
 
 9.4 Insertion delay and skew
 ----------------------------
 
-Each clock budget counts 5% OCV on the part of the path that two sinks do not
-share. The insertion budget from the ``core_clk`` port is given here.
+Each clock budget counts 5% OCV, late on one sink and early on the other, on
+the part of the path that two sinks do not share, as the project's clock check
+measures it. The core clock's segments are budgeted at the slow corner in the
+next table, nominal and late.
 
-===================  ==========
-Stage                ps
-===================  ==========
-clock mux and root   60
-trunk                130
-gate                 40
-region tree          130
-Total                360 of 650
-===================  ==========
+=======================================================  =========  ====
+Segment                                                  Nominal    Late
+=======================================================  =========  ====
+clock mux and root buffer, shared by every sink          55         58
+gate                                                     30         32
+partition trunk, buffer beside the gate and three        120        126
+repeaters over up to 350 um
+partition tree, from the partition's view                190 - 212  223
+queue trunk, buffer beside the gate and up to two        55         58
+repeaters over up to 160 um
+queue lift buffers and tree                              240        252
+ungated trunk, its taps and their trees                  325        341
+=======================================================  =========  ====
 
-Two gate outputs share only the mux and root. Their unshared 170 ps of trunk
-and gate carry 10% of OCV between them, 17 ps, which leaves 8 ps of nominal
-mismatch within the 25 ps gate-output match. Two flops in one region differ by
-up to 13 ps of OCV on their 130 ps region tree, which leaves 47 ps of nominal
-skew within 60 ps. Two flops in different regions carry about 30 ps of OCV,
-which leaves 90 ps within 120 ps.
+A partition's registers are thus clocked 395 to 417 ps after the port, and the
+top's registers, gated and ungated, 370 to 395 ps. The top's trees are lifted
+to lie just ahead of the partitions' registers, so that the lane buses between
+the levels see about 25 ps of skew, the partitions later. The figures that the clock
+check judges follow from these segments, as the next table shows.
 
-The built top does not keep this budget (run records "Run 010: gate outputs,
-four trials, none kept" and "Run 011"). Its gate outputs lie about 250 ps
-from the port, of which two gate outputs share only the mux and root, and
-the derates between two gate outputs come to about 23.5 ps, which leaves
-about 1.5 ps of nominal mismatch. The gate outputs lie 46.2 ps apart with
-derates and the queue banks 12.8 to 23.6 ps ahead of their queues'
-registers, one bank 16.6 ps behind. Both stay open.
+=============================  ========  =======  =======  =====  =====
+Figure                         Unshared  OCV      Nominal  Total  Limit
+=============================  ========  =======  =======  =====  =====
+gate outputs                   32        3        5        8      25
+insertion, latest register     417       21                438    650
+skew within the top            325       33       25       58     60
+skew within a partition        117       12       21       33     60
+skew across the block          362, 315  34       47       81     120
+=============================  ========  =======  =======  =====  =====
+
+Two gate outputs share the mux, the root buffer and most of the root net, so
+only the gate and a few microns of wire are unshared. The gates are one cell
+with one load each, which keeps their nominal mismatch within 5 ps. Two sinks
+of the top under different gates share only the mux and root. The OCV on their
+325 ps each comes to 33 ps, which leaves 25 ps of nominal spread over all of
+the top's registers and banks. The skew across the block pairs the latest partition
+register with the earliest sink of the top. For a partition, the skew inside
+it is its own and does not change at the top.
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each
-figure that rests on them is an estimate. The queue banks are clocked about 40
-ps ahead of their input registers (estimate). This cuts the hold buffers at the
-50 ps hold pins and helps the read path. Each ``lnk_clk<p>`` has a separate
-tree within 380 ps.
+figure that rests on them is an estimate. The queue banks are clocked with
+their queue's registers, without a lead. On the routed top of the run record
+"Run 013: the link-side chains shift on the tree, both levels signed again",
+with the banks 11 to 20 ps ahead, the bank read paths kept at least 145 ps of
+setup at SS and the bank inputs at least 37 ps of hold at FF with no hold
+buffer. A lead would therefore buy nothing that is needed, while it counts in
+full against the skew within the top. Each ``lnk_clk<p>`` has a separate tree
+within 380 ps.
 
 10 Resets
 =========
