@@ -35,6 +35,7 @@ BANK_HALO        = 1.08
 BANK_PIN_ROOM    = 10.8     # logic and hold buffers at a bank's pin edge
 BANK_PAIR_GAP    = 2.16     # backs of neighbouring bank pairs
 STACK_TOP_ROOM   = 10.8     # above an R90 stack, for the upper bank's pins
+COLUMN_GAP       = 2.16     # between the two banks of a column
 MERGE_ROOM       = 20.0     # merges and lane transport registers at the region's ends
 
 # Default top cell area until the top netlist exists: 35,000 cells at 0.12 um2.
@@ -190,6 +191,15 @@ def stack_region_width(bank_size):
     return 6 * height + 5 * BANK_PAIR_GAP + 2 * MERGE_ROOM
 
 
+def column_region_width(bank_size):
+    width, _ = bank_size
+    return 6 * (width + BANK_PIN_ROOM) + 5 * BANK_PAIR_GAP + 2 * MERGE_ROOM
+
+
+LEAST_REGION_WIDTH = {"row": row_region_width, "stack": stack_region_width,
+                      "column": column_region_width}
+
+
 def top_banks(region, height, bank_size, arrangement):
     bank_width, bank_height = bank_size
     left, right = region
@@ -208,6 +218,24 @@ def top_banks(region, height, bank_size, arrangement):
             places.append((snap(x, SITE), y, "MY"))
             places.append((snap(x + bank_width + BANK_PIN_ROOM, SITE), y, "R0"))
             queues.append((round(x, 3), round(x + pair, 3)))
+    elif arrangement == "column":
+        # A queue's two banks stand one above the other with their pin edges
+        # on one channel, which faces the centre. The queue buses cross the
+        # banks on M5 to M7, and the band below keeps M2 and M4.
+        column = bank_width + BANK_PIN_ROOM
+        spare = (right - left) - 2 * MERGE_ROOM - 6 * column
+        step = column + spare / 5
+        upper = round(snap_up(snap_down(height - EDGE_NORTH - bank_height, ROW), PIN_GRID), 4)
+        lower = round(snap_up(snap_down(upper - bank_height - COLUMN_GAP, ROW), PIN_GRID), 4)
+        for queue in range(6):
+            x = left + MERGE_ROOM + queue * step
+            if queue < 3:
+                bank_x, orientation = x, "MY"
+            else:
+                bank_x, orientation = x + BANK_PIN_ROOM, "R0"
+            places.append((snap(bank_x, SITE), lower, orientation))
+            places.append((snap(bank_x, SITE), upper, orientation))
+            queues.append((round(x, 3), round(x + column, 3)))
     else:
         # Stacks turned R90 leave columns at both ends for the merges, since
         # the lane buses arrive over the whole height of the partitions.
@@ -253,8 +281,11 @@ def plan(port, top, sizes, arrangement, row_fraction):
 
     port_area = (port["cell_area"] + rf_area) / PORT_UTIL
     top_area = (top["cell_area"] + bank_area) / TOP_UTIL
-    least = row_region_width(bank_size) if arrangement == "row" else stack_region_width(bank_size)
-    height = snap_up(solve_height(port_area, top_area, least), 2 * ROW)
+    # The partition is hardened at the height that the row of banks gave,
+    # so every arrangement keeps that height and only the top region's
+    # width follows the arrangement.
+    height = snap_up(solve_height(port_area, top_area, row_region_width(bank_size)), 2 * ROW)
+    least = LEAST_REGION_WIDTH[arrangement](bank_size)
 
     port_height = round(height - EDGE_SOUTH - EDGE_NORTH, 4)
     port_width = snap_up(port_area / port_height, X_GRID)
@@ -348,7 +379,7 @@ def main():
     parser.add_argument("--port-netlist", required=True)
     parser.add_argument("--top-netlist")
     parser.add_argument("--lef", action="append", default=[], help="LEF files or globs with cell sizes")
-    parser.add_argument("--banks", choices=("stack", "row"), default="stack")
+    parser.add_argument("--banks", choices=sorted(LEAST_REGION_WIDTH), default="stack")
     parser.add_argument("--rf-row", type=float, default=RF_ROW_CENTRE, help="register file row centre, share of height")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

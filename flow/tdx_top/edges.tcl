@@ -256,9 +256,12 @@ proc merge_order { cells } {
   return [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
 }
 
+# The band stays under the lowest bank, which stands lower when a queue's
+# banks are stacked.
+set lowest [tcl::mathfunc::min {*}[lmap place $::floorplan(bank_places) { lindex $place 1 }]]
 set inner  [expr { $halo + 9.72 + 1.0 }]
 set length 50.0
-set height 60.0
+set height [expr { min(60.0, $lowest - $halo - 1.0) }]
 
 set west {}
 set east {}

@@ -91,3 +91,21 @@ foreach place $::floorplan(partition_places) {
   set x [lindex $place 0]
   create_blockage -soft -region [list $x [expr { [lindex $place 1] + $height }] [expr { $x + $width }] $die_y1]
 }
+
+# Between two stacks of banks turned R90 there are only a few microns of
+# rows. The placer fills them with the queues' logic, which then runs up and
+# down the gap between the upper bank's pins and the band below, so they are
+# kept empty. The blockage is soft, since the row ends there hold fixed end
+# caps.
+if { $::floorplan(arrangement) eq "stack" } {
+  set halo $::floorplan(bank_halo)
+  set bottom [tcl::mathfunc::min {*}[lmap place $::floorplan(bank_places) { lindex $place 1 }]]
+  set top [expr { [tcl::mathfunc::max {*}[lmap place $::floorplan(bank_places) { lindex $place 1 }]] + \
+    [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x256] getWidth]] }]
+  set spans $::floorplan(queue_spans)
+  for { set queue 1 } { $queue < [llength $spans] } { incr queue } {
+    set x0 [expr { [lindex $spans [expr { $queue - 1 }] 1] + $halo }]
+    set x1 [expr { [lindex $spans $queue 0] - $halo }]
+    create_blockage -soft -region [list $x0 [expr { $bottom - $halo }] $x1 [expr { $top + $halo }]]
+  }
+}
