@@ -130,18 +130,18 @@ proc arrivals { pin } {
   return $times
 }
 
-# The plan clocks each queue bank about 40 ps ahead of its queue's registers,
-# which spares hold buffers at the banks' 50 ps hold pins. Skew pairs take
-# every sink at its arrival, banks too; the trunk report gives each bank's
-# lead on its region's other sinks beside the plan's.
-set ::planned_lead [dict create fakeram7_64x256 40.0]
+# The queue banks are clocked level with their queue's registers. Skew
+# pairs take every sink at its arrival, banks too, and the trunk report
+# gives each bank's lead on its region's other sinks beside the plan's.
+set ::planned_lead [dict create fakeram7_64x256 0.0]
 
+# The planned lead of a bank, none for other sinks
 proc sink_lead { name } {
   set cell [get_property [get_cells -of_objects $::tree_object($name)] ref_name]
   if { [dict exists $::planned_lead $cell] } {
     return [dict get $::planned_lead $cell]
   }
-  return 0.0
+  return ""
 }
 
 proc read_arrivals { nodes sinks } {
@@ -388,7 +388,7 @@ dict for {key members} $regions {
     if { [info exists ::tree_unclocked($sink)] || ![info exists ::tree_late($sink)] } {
       continue
     }
-    if { $::tree_lead($sink) > 0 } {
+    if { $::tree_lead($sink) ne "" } {
       lappend banks $sink
     } else {
       set total [expr { $total + $::tree_late($sink) }]

@@ -129,66 +129,85 @@ proc tree_mean { net } {
 }
 
 # ----------------------------------------------------------------------------
-# Gate outputs
+# Partition trunk ends
 # ----------------------------------------------------------------------------
 
-proc gate_drive { gate } {
-  set net [[[ord::get_db_block] findInst $gate] findITerm CLK]
-  foreach iterm [[$net getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
+proc clock_pins_late { pins } {
+  return [lmap pin $pins { clock_late [get_pins $pin] }]
+}
+
+# Buffers of a trunk from its end back to the one beside its gate, which
+# is left out, so that every gate keeps the same load
+proc trunk_stages { end } {
+  set stages {}
+  set inst $end
+  while { 1 } {
+    set driver [[[$inst findITerm A] getNet] getITerms]
+    set source ""
+    foreach iterm $driver {
+      if { [$iterm isOutputSignal] } {
+        set source [$iterm getInst]
+      }
     }
+    if { $source eq "" || [string match ICG* [[$source getMaster] getName]] } {
+      return $stages
+    }
+    lappend stages $inst
+    set inst $source
   }
-  return "NULL"
 }
 
-proc gate_arrivals { gates } {
-  return [lmap gate $gates { clock_late [get_pins $gate/GCLK] }]
-}
-
-# The drive buffer in front of each gate takes the cell, from a list of
-# cells that fit its place, that brings the gate output nearest to the
-# latest gate output without passing it. The latest is found with every
-# drive buffer at the first cell of the list, the fastest, and is kept, so
-# the trunk grows no later than its longest branch.
-proc balance_gates { gates cells tolerance } {
+# Each partition trunk, given by its end buffer and the partition's core_clk
+# pin, takes the cells from a list of cells that fit its places that bring
+# the pin nearest to the latest pin without passing it, from its end back.
+# The latest is found with every stage at the first cell of the list, the
+# fastest, and is kept, so the trunks grow no later than the longest.
+proc balance_ends { ends cells tolerance } {
+  set block [ord::get_db_block]
   unset_dont_touch [get_cells $::trunk_cells]
   set fastest [[ord::get_db] findMaster [lindex $cells 0]]
-  foreach gate $gates {
-    [gate_drive $gate] swapMaster $fastest
+  foreach end $ends {
+    foreach stage [trunk_stages [$block findInst [lindex $end 0]]] {
+      $stage swapMaster $fastest
+    }
   }
   estimate_parasitics $::balance_estimate
-  set target [tcl::mathfunc::max {*}[gate_arrivals $gates]]
+  set target [tcl::mathfunc::max {*}[clock_pins_late [lmap end $ends { lindex $end 1 }]]]
 
-  foreach gate $gates {
-    set drive [gate_drive $gate]
-    set best [lindex $cells 0]
-    set best_miss [expr { $target - [clock_late [get_pins $gate/GCLK]] }]
-    set start $best_miss
-    if { $best_miss > $tolerance } {
+  foreach end $ends {
+    lassign $end name pin
+    set start [expr { $target - [clock_late [get_pins $pin]] }]
+    set best_miss $start
+    set chosen {}
+    foreach stage [trunk_stages [$block findInst $name]] {
+      if { $best_miss <= $tolerance } {
+        break
+      }
+      set best [[$stage getMaster] getName]
       foreach cell [lrange $cells 1 end] {
-        $drive swapMaster [[ord::get_db] findMaster $cell]
+        $stage swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics $::balance_estimate
-        set miss [expr { $target - [clock_late [get_pins $gate/GCLK]] }]
+        set miss [expr { $target - [clock_late [get_pins $pin]] }]
         if { $miss > -$tolerance && abs($miss) < abs($best_miss) } {
           set best $cell
           set best_miss $miss
         }
       }
-      $drive swapMaster [[ord::get_db] findMaster $best]
+      $stage swapMaster [[ord::get_db] findMaster $best]
+      lappend chosen $best
     }
-    utl::info FLW 970 [format "balance: %s %.1f ps early, drive %s leaves %.1f ps" \
-      $gate $start $best $best_miss]
+    utl::info FLW 970 [format "balance: %s %.1f ps early, stages %s leave %.1f ps" \
+      $pin $start [join $chosen ", "] $best_miss]
   }
 
   set_dont_touch [get_cells $::trunk_cells]
   estimate_parasitics $::balance_estimate
-  set arrivals [gate_arrivals $gates]
+  set arrivals [clock_pins_late [lmap end $ends { lindex $end 1 }]]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # ----------------------------------------------------------------------------
-# Trees below the gates and taps
+# Trees below the queue trunks and taps
 # ----------------------------------------------------------------------------
 
 # A tree whose registers are clocked early by more than the tolerance gets
@@ -365,10 +384,25 @@ proc tune_trees { roots target tolerance cells } {
 # Bank clock pins
 # ----------------------------------------------------------------------------
 
+# Name of the cell that drives a net, or of its master for a clock gate
+proc trunk_driver { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      set inst [$term getInst]
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        return [[$inst getMaster] getName]
+      }
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # Feed a bank's own clock buffer from the net of its queue's tree that
 # brings the bank nearest to the lead before the queue's registers. The nets
 # whose drivers switch nearest to that time less the buffer's own delay are
-# tried in turn. Returns the bank's arrival and the registers' mean.
+# tried in turn, the trunk's own nets aside. Returns the bank's arrival and
+# the registers' mean.
 proc hang_bank { buffer iterm root lead stage } {
   set block [ord::get_db_block]
   set registers [tree_mean $root]
@@ -377,7 +411,7 @@ proc hang_bank { buffer iterm root lead stage } {
 
   set ranked {}
   foreach net [tree_nets $root] {
-    if { $net == $own } {
+    if { $net == $own || [regexp {^(clk_(root|trunk|ungated)|ICG)} [trunk_driver $net]] } {
       continue
     }
     set loads [lmap term [$net getITerms] { [[$term getInst] getMaster] isBlock }]
@@ -397,7 +431,7 @@ proc hang_bank { buffer iterm root lead stage } {
   set input [$buffer findITerm A]
   set best [[$input getNet] getName]
   set best_miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
-  foreach entry [lrange $ranked 0 3] {
+  foreach entry [lrange $ranked 0 7] {
     $input connect [$block findNet [lindex $entry 1]]
     estimate_parasitics $::balance_estimate
     set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]

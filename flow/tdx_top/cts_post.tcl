@@ -5,28 +5,36 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] balance.tcl]
 
+# The platform estimates clock wires at 51 ohm/um, which reads a trunk
+# segment over a partition three times slower than its M6 wire. Clock wires
+# are estimated as M5 here, the trees' upper layer, which is closer for
+# both.
+set_wire_rc -clock -layer M5
+
 # ----------------------------------------------------------------------------
-# Gate outputs
+# Partition trunks
 # ----------------------------------------------------------------------------
 
-# Drive cells that fit the place of the widest, fastest first
-set drive_cells {}
+# End cells that fit the place of the widest, fastest first
+set end_cells {}
 foreach vt {SL L R} {
-  foreach cell {BUFx6f BUFx4 BUFx2} {
-    lappend drive_cells ${cell}_ASAP7_75t_$vt
+  foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4 BUFx2} {
+    lappend end_cells ${cell}_ASAP7_75t_$vt
   }
 }
-lassign [balance_gates $::trunk_gates $drive_cells 1.0] first last
-utl::info FLW 973 [format "cts: gate outputs from %.1f to %.1f ps" $first $last]
+lassign [balance_ends $::trunk_ends $end_cells 1.0] first last
+utl::info FLW 973 [format "cts: partition clock pins from %.1f to %.1f ps" $first $last]
 
 # ----------------------------------------------------------------------------
 # Trees against the partitions' own
 # ----------------------------------------------------------------------------
 
-# The top's registers are clocked as long after their gate output as the
-# partitions' registers are after their core_clk pin, which keeps pairs
-# across the block as close as pairs within the top.
-set latency [view_tree_latency $::env(PARTITION_VIEWS)/tdx_port_slow.lib core_clk]
+# The top's registers are clocked a little ahead of the partitions'
+# registers, which lie the view's tree latency behind the latest partition
+# clock pin. Every lift adds to the part of the path that two of the top's
+# sinks do not share, so the lead buys skew within the top for a little of
+# the skew across the block.
+set latency [expr { [view_tree_latency $::env(PARTITION_VIEWS)/tdx_port_slow.lib core_clk] - 25.0 }]
 set lift_cells {}
 foreach vt {SL L R} {
   foreach cell {BUFx4 BUFx2 BUFx6f} {
@@ -34,18 +42,17 @@ foreach vt {SL L R} {
   }
 }
 set lifts [balance_trees $::tree_roots [expr { $last + $latency }] 3.0 $lift_cells]
-utl::info FLW 974 [format "cts: trees aimed at %.1f ps behind the gates, %d lift buffers" $latency $lifts]
+utl::info FLW 974 [format "cts: trees aimed at %.1f ps behind the partition pins, %d lift buffers" $latency $lifts]
 
 # ----------------------------------------------------------------------------
 # Bank clock pins
 # ----------------------------------------------------------------------------
 
-# Each bank is clocked about 40 ps ahead of its queue's registers, which
-# spares hold buffers at its 50 ps hold pins. It gets a buffer of its own
-# beside its clock pin, fed from a net of its queue's tree.
-set bank_lead   40.0
+# Each bank is clocked level with its queue's registers. It gets a buffer
+# of its own beside its clock pin, fed from a net of its queue's tree.
+set bank_lead   0.0
 set bank_buffer BUFx6f_ASAP7_75t_SL
-set bank_stage  18.0
+set bank_stage  45.0
 foreach entry $::bank_clocks {
   lassign $entry bank_name gate_name
   set bank  [$block findInst $bank_name]

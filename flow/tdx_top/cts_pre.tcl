@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # The tree builder would put the banks on a macro tree of their own. Their
 # clock pins leave their nets here, and cts_post.tcl hangs each on its
-# queue's tree once that is built, about 40 ps ahead of the registers.
+# queue's tree once that is built, level with the queue's registers.
 set ::bank_clocks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "fakeram7_64x256" } {
@@ -37,24 +37,11 @@ utl::info FLW 963 "cts: [llength $::bank_clocks] bank clock pins held back from 
 source [file join [file dirname [info script]] trunk.tcl]
 
 # ----------------------------------------------------------------------------
-# Trees below the queue gates and the ungated taps
+# Trees below the queue trunks and the taps
 # ----------------------------------------------------------------------------
 
-# Only these nets get trees, so the trunk stays as it is built. A partition
-# gate drives its partition's clock pin alone and needs none.
-set ::tree_roots {}
-foreach name $::trunk_gates {
-  set net [[[$block findInst $name] findITerm GCLK] getNet]
-  set partition 0
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set partition 1
-    }
-  }
-  if { !$partition } {
-    lappend ::tree_roots [$net getName]
-  }
-}
-set ::tree_roots [concat $::tree_roots $::trunk_taps]
+# Only the nets that the trunk gives as tree roots get trees, so the trunk
+# stays as it is built. A partition trunk's end drives the partition's
+# clock pin and its scan clock mux alone and needs none.
 set cts_args [expr { [info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : "" }]
 set ::env(CTS_ARGS) [concat $cts_args [list -clk_nets $::tree_roots]]

@@ -3,9 +3,9 @@
 # ==========================================================================
 
 # The balance after the tree rests on estimates of the trunk's wires. Here
-# the routes are known, so the drive buffers, the lift buffers and the
-# banks' feeds are chosen again against them, and the nets that changed are
-# routed again.
+# the routes are known, so the partition trunks' ends, the lift buffers and
+# the banks' feeds are chosen again against them, and the nets that changed
+# are routed again.
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] .. fixed_cells.tcl]
@@ -14,34 +14,55 @@ set ::balance_estimate -global_routing
 collect_fixed $block
 
 # ----------------------------------------------------------------------------
-# Trunk, gates and trees by query
+# Trunk, trees and banks by query
 # ----------------------------------------------------------------------------
 
+# A trunk's end is a trunk buffer that drives no other trunk buffer. The
+# end of a partition's trunk drives the partition's clock pin, and every
+# other end drives a tree.
 set ::trunk_cells {}
 set gates {}
-set roots {}
 set banks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { [regexp {^(clk_(root|branch|stage|drive|tap|lift)|bank_clk_buf)} $name] } {
+  if { [regexp {^(clk_(root|trunk|ungated|lift)|bank_clk_buf)} $name] } {
     lappend ::trunk_cells $name
   }
   if { [string match ICG* $master] } {
     lappend gates $name
-    set partition 0
-    foreach iterm [[driven_net $inst] getITerms] {
-      if { [[[$iterm getInst] getMaster] isBlock] } {
-        set partition 1
-      }
-    }
-    if { !$partition } {
-      lappend roots [[driven_net $inst] getName]
-    }
-  } elseif { [string match clk_tap* $name] } {
-    lappend roots [[driven_net $inst] getName]
   } elseif { $master eq "fakeram7_64x256" } {
     lappend banks $inst
+  }
+}
+
+set ends {}
+set roots {}
+foreach name $::trunk_cells {
+  if { ![regexp {^clk_(trunk|ungated)} $name] } {
+    continue
+  }
+  set net [driven_net [$block findInst $name]]
+  set partition ""
+  set inner 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^clk_(root|trunk|ungated)} [$load getName]] } {
+      set inner 1
+    } elseif { [[$load getMaster] getName] eq "tdx_port" } {
+      set partition [$load getName]
+    }
+  }
+  if { $inner } {
+    continue
+  }
+  if { $partition ne "" } {
+    lappend ends [list $name $partition/core_clk]
+  } else {
+    lappend roots [$net getName]
   }
 }
 
@@ -49,23 +70,23 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
-# Gate outputs
+# Partition trunks
 # ----------------------------------------------------------------------------
 
-set drive_cells {}
+set end_cells {}
 foreach vt {SL L R} {
-  foreach cell {BUFx6f BUFx4 BUFx2} {
-    lappend drive_cells ${cell}_ASAP7_75t_$vt
+  foreach cell {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx4 BUFx2} {
+    lappend end_cells ${cell}_ASAP7_75t_$vt
   }
 }
-lassign [balance_gates $gates $drive_cells 1.0] first last
-utl::info FLW 981 [format "grt: gate outputs from %.1f to %.1f ps" $first $last]
+lassign [balance_ends $ends $end_cells 1.0] first last
+utl::info FLW 981 [format "grt: partition clock pins from %.1f to %.1f ps" $first $last]
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
-set latency [view_tree_latency $::env(PARTITION_VIEWS)/tdx_port_slow.lib core_clk]
+set latency [expr { [view_tree_latency $::env(PARTITION_VIEWS)/tdx_port_slow.lib core_clk] - 25.0 }]
 set lift_cells {}
 foreach vt {SL L R} {
   foreach cell {BUFx4 BUFx2 BUFx6f} {
@@ -97,7 +118,7 @@ foreach bank $banks {
   }
   set root [$block findNet [dict get $tree_of [[[$buffer findITerm A] getNet] getName]]]
   unset_dont_touch [get_cells [$buffer getName]]
-  lassign [hang_bank $buffer $iterm $root 40.0 18.0] arrival registers
+  lassign [hang_bank $buffer $iterm $root 0.0 45.0] arrival registers
   set_dont_touch [get_cells [$buffer getName]]
   utl::info FLW 982 [format "grt: %s clocked at %.1f ps, its queue's registers at %.1f" \
     [$bank getName] $arrival $registers]

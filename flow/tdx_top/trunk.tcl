@@ -1,15 +1,14 @@
 # ==========================================================================
-# trunk.tcl: core clock trunk from the root mux to the ten gates
+# trunk.tcl: core clock trunks from the root to the regions
 # ==========================================================================
 
-# The trunk is built of fixed buffers between the clock mux and the ten
-# gates, and the tree builder later works only below the gates and below
-# the taps of the ungated branch. Every gate sits behind the same three
-# stages: the root buffer at the mux, a branch buffer for its group and a
-# drive buffer beside the gate. The branch nets of one side are spread over
-# the side so that the gates see about the same wire. Each drive buffer
-# also feeds a tap of the ungated branch, which takes the ungated registers
-# nearest its gate.
+# The root buffer beside the gates drives the ten gates and the ungated
+# drive buffer. Each gate drives one buffer beside it, which starts the
+# gate's own trunk to its region, so every gate output carries the same
+# load. The ungated drive buffer starts one ungated trunk for each region,
+# along the same places as that region's gated trunk, ending in a tap that
+# takes the ungated registers nearest to it. The tree builder later works
+# only below the queue trunks' ends and the taps.
 
 source $::env(FLOORPLAN_VALUES)
 source [file join [file dirname [info script]] .. fixed_cells.tcl]
@@ -23,6 +22,10 @@ proc pin_x { iterm } {
   return [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
 }
 
+proc pin_y { iterm } {
+  return [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]]
+}
+
 # Put a buffer in front of the given pins and fix it on the nearest free
 # site to (x, y).
 proc trunk_buffer { cell pins x y name } {
@@ -32,6 +35,20 @@ proc trunk_buffer { cell pins x y name } {
   place_near [ord::get_db_block] $inst $x $y
   lappend ::trunk_cells [$inst getName]
   return $inst
+}
+
+# Build a chain of buffers in front of the given pins, one at each place,
+# from the last place back to the first. Returns the buffers, the last
+# place's first.
+proc trunk_chain { pins places cells name } {
+  set chain {}
+  foreach place [lreverse $places] cell [lreverse $cells] {
+    lassign $place x y
+    set inst [trunk_buffer $cell $pins $x $y $name]
+    lappend chain $inst
+    set pins [list [get_pins [$inst getName]/A]]
+  }
+  return $chain
 }
 
 # ----------------------------------------------------------------------------
@@ -49,6 +66,14 @@ set_dont_touch [get_cells [$mux getName]]
 lassign [$mux getLocation] mux_x mux_y
 set centre [ord::dbu_to_microns $mux_x]
 
+# The banks were taken off their gates' nets before the trunk, so a queue
+# gate is known by the banks that it clocked.
+set queue_of [dict create]
+foreach entry $::bank_clocks {
+  lassign $entry bank_name gate_name
+  dict lappend queue_of $gate_name [$block findInst $bank_name]
+}
+
 set gates {}
 set ungated {}
 foreach iterm [$root_net getITerms] {
@@ -56,37 +81,101 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    set kind queue
-    foreach load [[driven_net $inst] getITerms] {
-      if { [[[$load getInst] getMaster] getName] eq "tdx_port" } {
-        set kind partition
-      }
-    }
-    lappend gates [list $inst $iterm $kind]
-  } else {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
     lappend ungated $iterm
+    continue
+  }
+  set partition ""
+  foreach load [[driven_net $inst] getITerms] {
+    if { [[[$load getInst] getMaster] getName] eq "tdx_port" } {
+      set partition [$load getInst]
+    }
+  }
+  if { $partition ne "" } {
+    set pin [$partition findITerm core_clk]
+    set outside [expr { [pin_x $pin] > [ord::dbu_to_microns [[$partition getBBox] xMin]] + 1.0 ? 1.5 : -1.5 }]
+    lappend gates [list $inst partition [expr { [pin_x $pin] + $outside }] [pin_y $pin] $partition]
+  } elseif { [dict exists $queue_of [$inst getName]] } {
+    set banks [dict get $queue_of [$inst getName]]
+    set xs [lmap bank $banks { ord::dbu_to_microns [expr { ([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2 }] }]
+    set ys [lmap bank $banks { ord::dbu_to_microns [[$bank getBBox] yMin] }]
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathfunc::min {*}$ys] - $::floorplan(bank_halo) - 1.0 }]
+    lappend gates [list $inst queue $x $y ""]
+  } else {
+    utl::error FLW 958 "trunk: [$inst getName] clocks neither a partition nor a bank"
   }
 }
 if { [llength $gates] != 10 } {
   utl::error FLW 960 "trunk: [llength $gates] clock gates on the core clock, 10 expected"
 }
 
+# The gates of the RTL are of the regular threshold, at about 50 ps the
+# slowest stage between the root and a gate output. Each takes its fastest
+# twin of the same outline, one cell for all ten.
+foreach gate $gates {
+  set inst [lindex $gate 0]
+  set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+
+# ----------------------------------------------------------------------------
+# Cells and places
+# ----------------------------------------------------------------------------
+
+set root_cell     BUFx24_ASAP7_75t_SL
+set drive_cell    BUFx6f_ASAP7_75t_SL
+set ungated_cell  BUFx12f_ASAP7_75t_SL
+set repeater_cell BUFx16f_ASAP7_75t_SL
+
+set margin [expr { $::floorplan(bank_halo) + 4.0 }]
+lassign $::floorplan(region) region_x0 region_y0 region_x1 region_y1
+set ::trunk_region [list $region_x0 $region_x1 $margin]
+set gate_y [tcl::mathfunc::min {*}[lmap gate $gates { pin_y [[lindex $gate 0] findITerm CLK] }]]
+set ::trunk_y [expr { $gate_y - 2.0 }]
+
+# Places of a trunk from beside the gate row to its end. A trunk that ends
+# outside the top region has its last repeater at the region's edge, since
+# nothing can stand over the inner partition. The others are spread evenly
+# along the trunk's row.
+proc trunk_places { start_x end_x end_y repeaters } {
+  lassign $::trunk_region low high margin
+  set reach $end_x
+  set spaces [expr { $repeaters + 1 }]
+  if { $end_x < $low || $end_x > $high } {
+    set reach [expr { $end_x < $low ? $low + $margin : $high - $margin }]
+    set spaces $repeaters
+  }
+  set places [list [list $start_x $::trunk_y]]
+  for { set index 1 } { $index <= $repeaters } { incr index } {
+    lappend places [list [expr { $start_x + ($reach - $start_x) * $index / double($spaces) }] $::trunk_y]
+  }
+  lappend places [list $end_x $end_y]
+  return $places
+}
+
+# Repeaters between the buffer beside the gate and the trunk's end
+set repeaters [dict create partition 2 queue 1]
+
+# ----------------------------------------------------------------------------
+# Partition scan clock muxes
+# ----------------------------------------------------------------------------
+
 # A partition gate also feeds the partition's scan_clk pin, 64 um along the
 # partition's edge from its core_clk pin, through the scan clock mux of the
 # RTL, which holds the pin low in functional mode. The mux goes beside the
-# gate, so that the gate's own load stays the core_clk pin and the mux's
-# input, and it drives the pin itself. Its cell is made the fastest of its
-# outline, as the root mux's is.
-set scan_taps 0
+# core_clk pin at the trunk's end, so that the gate's own load stays one
+# buffer, and it drives the scan_clk pin itself. Its cell is made the
+# fastest of its outline, as the root mux's is.
+set ::scan_muxes {}
 foreach gate $gates {
-  lassign $gate inst iterm kind
+  lassign $gate inst kind end_x end_y partition
   if { $kind ne "partition" } {
     continue
   }
   foreach load [[driven_net $inst] getITerms] {
     set tap [$load getInst]
-    if { $tap eq $inst || [string match ICG* [[$tap getMaster] getName]] } {
+    if { $tap eq $inst || $tap eq $partition } {
       continue
     }
     set tap_net [driven_net $tap]
@@ -94,157 +183,132 @@ foreach gate $gates {
       continue
     }
     foreach pin [$tap_net getITerms] {
-      if { [[[$pin getInst] getMaster] getName] ne "tdx_port" || [[$pin getMTerm] getName] ne "scan_clk" } {
+      if { [$pin getInst] ne $partition || [[$pin getMTerm] getName] ne "scan_clk" } {
         continue
       }
       set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$tap getMaster] getName] {_ASAP7_75t_SL}]
       $tap swapMaster [[ord::get_db] findMaster $twin]
-      lassign [$inst getLocation] gate_x gate_y
-      place_near $block $tap [ord::dbu_to_microns $gate_x] [expr { [ord::dbu_to_microns $gate_y] - 1.0 }]
+      place_near $block $tap $end_x [expr { $end_y - 1.0 }]
       $tap_net setSigType CLOCK
-      set_dont_touch [get_cells [$tap getName]]
-      incr scan_taps
+      lappend ::scan_muxes [$tap getName]
     }
   }
 }
-if { $scan_taps != 4 } {
-  utl::error FLW 959 "trunk: $scan_taps partition scan_clk pins driven from beside the partition gates, 4 expected"
+if { [llength $::scan_muxes] != 4 } {
+  utl::error FLW 959 "trunk: [llength $::scan_muxes] partition scan_clk pins driven from the trunks' ends, 4 expected"
 }
 
 # ----------------------------------------------------------------------------
-# Cells and rows
+# Gated trunks
 # ----------------------------------------------------------------------------
 
-set root_cell   BUFx24_ASAP7_75t_SL
-set branch_cell BUFx16f_ASAP7_75t_SL
-set drive_cell  BUFx6f_ASAP7_75t_SL
-set tap_cell    BUFx4_ASAP7_75t_SL
-set stage_cell  BUFx2_ASAP7_75t_SL
-set inner_reach 60.0
-
-# The gates are fixed level with the partitions' core_clk pins and under
-# the banks, and the trunk runs on the rows between them.
-set gate_ys [lmap gate $gates { ord::dbu_to_microns [lindex [[lindex $gate 0] getLocation] 1] }]
-set trunk_y [expr { ([tcl::mathfunc::min {*}$gate_ys] + [tcl::mathfunc::max {*}$gate_ys]) / 2.0 }]
-lassign $::floorplan(region) region_x0 region_y0 region_x1 region_y1
-set margin [expr { $::floorplan(bank_halo) + 1.0 }]
+set ::trunk_cells {}
+set ::trunk_gates {}
+set ::trunk_ends {}
+set ::tree_roots {}
+foreach gate $gates {
+  lassign $gate inst kind end_x end_y partition
+  set places [trunk_places [pin_x [$inst findITerm GCLK]] $end_x $end_y [dict get $repeaters $kind]]
+  set cells [lreplace [lrepeat [llength $places] $repeater_cell] 0 0 $drive_cell]
+  set loads {}
+  foreach load [[driven_net $inst] getITerms] {
+    if { ![$load isOutputSignal] } {
+      lappend loads [iterm_pin $load]
+    }
+  }
+  set end [lindex [trunk_chain $loads $places $cells clk_trunk] 0]
+  lappend ::trunk_gates [$inst getName]
+  if { $kind eq "partition" } {
+    lappend ::trunk_ends [list [$end getName] [$partition getName]/core_clk]
+  } else {
+    lappend ::tree_roots [[driven_net $end] getName]
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Ungated taps, one beside each gate
+# Ungated trunks and their taps
 # ----------------------------------------------------------------------------
 
-# Each ungated register goes to the tap of the gate nearest to it along the
-# block, since the trunk runs along its length.
-set gate_xs [lmap gate $gates { pin_x [lindex $gate 1] }]
+# Each ungated register goes to the tap whose end lies nearest to it along
+# the block, since the trunks run along its length.
+set end_xs [lmap gate $gates { lindex $gate 2 }]
 set tap_loads [dict create]
 foreach iterm $ungated {
   set x [pin_x $iterm]
   set best 0
-  for { set index 1 } { $index < [llength $gate_xs] } { incr index } {
-    if { abs([lindex $gate_xs $index] - $x) < abs([lindex $gate_xs $best] - $x) } {
+  for { set index 1 } { $index < [llength $end_xs] } { incr index } {
+    if { abs([lindex $end_xs $index] - $x) < abs([lindex $end_xs $best] - $x) } {
       set best $index
     }
   }
   dict lappend tap_loads $best [iterm_pin $iterm]
 }
 
-set ::trunk_cells {}
-set ::trunk_taps {}
-set ::trunk_gates {}
-set drives {}
+set starts {}
 set index 0
 foreach gate $gates {
-  lassign $gate inst iterm kind
-  set x [pin_x $iterm]
-  set y [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]]
-  set loads [list [iterm_pin $iterm]]
+  lassign $gate inst kind end_x end_y partition
   if { [dict exists $tap_loads $index] } {
-    set tap [trunk_buffer $tap_cell [dict get $tap_loads $index] $x [expr { $y - 1.0 }] clk_tap]
-    lappend ::trunk_taps [[driven_net $tap] getName]
-    lappend loads [get_pins [$tap getName]/A]
+    set tap_y [expr { $kind eq "partition" ? $end_y - 3.0 : $end_y - 1.0 }]
+    set places [trunk_places [pin_x [$inst findITerm GCLK]] $end_x $tap_y [dict get $repeaters $kind]]
+    lset places 0 1 [expr { $::trunk_y - 1.0 }]
+    set cells [lreplace [lrepeat [llength $places] $repeater_cell] 0 0 $drive_cell]
+    set chain [trunk_chain [dict get $tap_loads $index] $places $cells clk_ungated]
+    lappend ::tree_roots [[driven_net [lindex $chain 0]] getName]
+    lappend starts [get_pins [[lindex $chain end] getName]/A]
   }
-  lappend ::trunk_gates [$inst getName]
-
-  # An inner partition's gate sits beside its branch buffer, while the far
-  # partition's gate is a whole partition further out. The inner drive
-  # buffer therefore stands toward the centre, so that its gate gets about
-  # as much wire as the far one.
-  set drive_x $x
-  if { $kind eq "partition" && $x > $region_x0 && $x < $region_x1 } {
-    set drive_x [expr { $x < $centre ? $x + $inner_reach : $x - $inner_reach }]
-  }
-  set drive [trunk_buffer $drive_cell $loads $drive_x $trunk_y clk_drive]
-
-  # A queue gate is 120 um nearer the root than a partition gate, so its
-  # drive buffer gets a stage in front that stands for the wire.
-  if { $kind eq "queue" } {
-    set drive [trunk_buffer $stage_cell [list [get_pins [$drive getName]/A]] $drive_x $trunk_y clk_stage]
-  }
-  lappend drives [list $drive $x $kind]
   incr index
 }
+set ungated_drive [trunk_buffer $ungated_cell $starts $centre [expr { $::trunk_y - 1.0 }] clk_ungated]
 
 # ----------------------------------------------------------------------------
-# Branch buffers, one for each side's partitions and one for its queues
+# Root buffer beside the gates
 # ----------------------------------------------------------------------------
 
-set branches {}
-foreach side {west east} {
-  foreach kind {partition queue} {
-    set pins {}
-    set xs {}
-    foreach entry $drives {
-      lassign $entry drive x drive_kind
-      if { $drive_kind ne $kind || ($side eq "west") != ($x < $centre) } {
-        continue
-      }
-      lappend pins [get_pins [$drive getName]/A]
-      lappend xs $x
-    }
-    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-    set x [expr { min(max($x, $region_x0 + $margin), $region_x1 - $margin) }]
-    set branch [trunk_buffer $branch_cell $pins $x $trunk_y clk_branch]
-    lappend branches [get_pins [$branch getName]/A]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Root buffer beside the mux
-# ----------------------------------------------------------------------------
-
-set root [trunk_buffer $root_cell $branches $centre $trunk_y clk_root]
+set root_loads [lmap gate $gates { get_pins [[lindex $gate 0] getName]/CLK }]
+lappend root_loads [get_pins [$ungated_drive getName]/A]
+set root [trunk_buffer $root_cell $root_loads $centre $gate_y clk_root]
 
 set ::trunk_nets {}
 foreach name $::trunk_cells {
   set net [driven_net [$block findInst $name]]
-  if { [lsearch -exact $::trunk_taps [$net getName]] < 0 } {
+  if { [lsearch -exact $::tree_roots [$net getName]] < 0 } {
     lappend ::trunk_nets [$net getName]
   }
+}
+foreach gate $gates {
+  lappend ::trunk_nets [[driven_net [lindex $gate 0]] getName]
 }
 lappend ::trunk_nets [$root_net getName]
 
 # The repairs keep off the trunk once it is wired. Its long nets look slow
 # to a placement estimate, which knows nothing of their layers and rule, and
 # would be buffered otherwise.
-set_dont_touch [get_cells $::trunk_cells]
+set_dont_touch [get_cells [concat $::trunk_cells $::scan_muxes]]
 set_dont_touch [get_nets $::trunk_nets]
 
 # ----------------------------------------------------------------------------
 # Trunk wires
 # ----------------------------------------------------------------------------
 
-# The long trunk nets run on M6 and M7 at double width and spacing, which
-# halves their resistance and keeps neighbours off them. Nets of a few
-# microns, from the mux to the root and from each drive buffer to its gate,
-# stay on the layers of their pins.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The long trunk nets run on M6 and M7 at minimum width with double spacing.
+# The kit's width table has no double width, and a rule that asks for one is
+# drawn at minimum width while the estimates take the wider wire. Nets of a
+# few microns stay on the layers of their pins.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set ::trunk_long {}
-foreach name $::trunk_nets {
+foreach name [concat $::trunk_nets $::tree_roots] {
   set xs {}
+  set ys {}
   foreach iterm [[$block findNet $name] getITerms] {
     lappend xs [pin_x $iterm]
+    lappend ys [pin_y $iterm]
   }
-  if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 20.0 } {
+  if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 20.0 &&
+       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < 20.0 } {
+    continue
+  }
+  if { [lsearch -exact $::tree_roots $name] >= 0 } {
     continue
   }
   assign_ndr -ndr clock_trunk -net $name
@@ -253,4 +317,4 @@ foreach name $::trunk_nets {
 }
 
 utl::info FLW 961 "trunk: [llength $::trunk_nets] trunk nets, [llength $::trunk_long] of them on M6 and M7,\
-  [llength $::trunk_taps] ungated taps, [llength $ungated] ungated registers"
+  [llength $::tree_roots] tree roots, [llength $ungated] ungated registers"
