@@ -86,6 +86,31 @@ check-clocks-%:
 	$(call check_timing,$*,slow,func,clocks.tcl,clocks_$*)
 
 # ----------------------------------------------------------------------------
+# Flat checks on a top stage before the route
+# ----------------------------------------------------------------------------
+
+# CHECK_STAGE names the top's stage (4_cts or 5_1_grt). Its netlist and the
+# wires as that stage estimates them are written to a folder of its own,
+# where the checks of CHECK_STAGE_STEPS then write their reports. The
+# partition is read as routed.
+CHECK_STAGE       ?= 4_cts
+CHECK_STAGE_STEPS ?= check-clocks-flat check-gates-slow check-gates-fast
+CHECK_STAGE_OUT    = $(CHECK_OUT)/$(CHECK_STAGE)
+
+.PHONY: check-stage
+
+check-stage:
+	$(call pnr_flow,tdx_top) STAGE_NAME=$(CHECK_STAGE) \
+	  STAGE_PARASITICS=$(if $(filter 4_cts,$(CHECK_STAGE)),placement,global_routing) \
+	  STAGE_OUT=$(CHECK_STAGE_OUT) RUN_SCRIPT=$(CURDIR)/flow/stage_views.tcl \
+	  RUN_LOG_NAME_STEM=$(CHECK_STAGE)_views run > /dev/null
+	@failed=0; for step in $(CHECK_STAGE_STEPS); do \
+	  $(CHECK_MAKE) $$step CHECK_OUT=$(CHECK_STAGE_OUT) \
+	    CHECK_TOP_NETLIST=$(CHECK_STAGE_OUT)/$(CHECK_STAGE).v \
+	    CHECK_TOP_SPEF=$(CHECK_STAGE_OUT)/$(CHECK_STAGE)_slow.spef || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Clock gate enables at both corners
 # ----------------------------------------------------------------------------
 

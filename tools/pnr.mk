@@ -11,9 +11,10 @@ PNR_VIEWER     ?= openroad
 PNR_THREADS    ?= 8
 PNR_BUILD      ?= $(abspath $(or $(BUILD),build))
 
-# One row of twelve banks left a tenth of the stacks' global route overflow
-# in the top trial, so it is the default; stack stays for the trial.
-PNR_BANKS      ?= row
+# Stacks of two banks turned R90 keep the top region at the width that its
+# utilization asks for, and at L = 2 they left less global route overflow
+# than the longer row of twelve. The row and the columns stay for trials.
+PNR_BANKS      ?= stack
 
 PNR_FLOORPLAN  ?= $(PNR_BUILD)/floorplan/$(PNR_BANKS)
 PNR_DOC_IMAGES ?= $(PNR_BUILD)/doc_img
@@ -133,6 +134,11 @@ pnr-tdx_top:
 PNR_CTS_BUFFERS := $(foreach cell,BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24,$(cell)_ASAP7_75t_SL)
 PNR_CTS_ARGS    ?= -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 25
 
+# The top's trees are held tighter. Two of its sinks under different gates
+# share only the root, and the OCV on the rest takes about 33 ps of the
+# 60 ps of skew within the top, so each tree may spend little of it.
+PNR_CTS_ARGS_tdx_top ?= -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 15
+
 define pnr_figures
 	$(call pnr_flow,$(1)) FIGURES_STAGE=$(2) FIGURES_PARASITICS=$(3) \
 	  FIGURES_SPEF=$(call pnr_results,$(1))/6_final.spef \
@@ -218,7 +224,7 @@ pnr-tdx_top-layout:
 	$(PNR_MAKE) pnr-tdx_top-final
 
 pnr-tdx_top-cts:
-	$(call pnr_flow,tdx_top) CTS_ARGS="$(PNR_CTS_ARGS)" do-cts
+	$(call pnr_flow,tdx_top) CTS_ARGS="$(PNR_CTS_ARGS_tdx_top)" do-cts
 	$(call pnr_def,tdx_top,4_cts)
 	$(call pnr_top_figures,4_cts,placement,cts)
 
@@ -251,7 +257,7 @@ pnr-tdx_top-final:
 	$(call pnr_flow,tdx_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(call pnr_flow,tdx_top) do-gds
 	$(call pnr_top_figures,6_final,spef,final)
-	$(call pnr_final_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,clk_root_net* clk_branch_net* clk_drive_net*)
+	$(call pnr_final_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,clk_root_net* clk_trunk_net* clk_ungated_net*)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, one session a corner
