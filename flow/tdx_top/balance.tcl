@@ -431,8 +431,8 @@ proc hang_bank { buffer iterm root lead stage } {
   set input [$buffer findITerm A]
   set best [[$input getNet] getName]
   set best_miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
-  foreach entry [lrange $ranked 0 7] {
-    $input connect [$block findNet [lindex $entry 1]]
+  foreach entry [lrange $ranked 0 11] {
+    feed_from $input [$block findNet [lindex $entry 1]]
     estimate_parasitics $::balance_estimate
     set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
     if { $best eq "" || abs($miss) < abs($best_miss) } {
@@ -440,7 +440,40 @@ proc hang_bank { buffer iterm root lead stage } {
       set best_miss $miss
     }
   }
-  $input connect [$block findNet $best]
+  feed_from $input [$block findNet $best]
+
+  # The buffer then takes the cell that brings the bank nearest, since the
+  # tree's levels lie 20 ps and more apart. Its place was taken at the
+  # width of the first cell, the widest.
+  set cell [[$buffer getMaster] getName]
+  foreach vt {SL L R} {
+    foreach size {BUFx6f BUFx4 BUFx2} {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      estimate_parasitics $::balance_estimate
+      set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
+      if { abs($miss) < abs($best_miss) } {
+        set cell ${size}_ASAP7_75t_$vt
+        set best_miss $miss
+      }
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics $::balance_estimate
   return [list [clock_late [iterm_pin $iterm]] $registers]
+}
+
+# Connect a buffer's input to a net of the tree. The nets between lift
+# buffers are kept untouched, so such a net is opened for the change alone.
+proc feed_from { input net } {
+  set old [$input getNet]
+  if { $old != "NULL" } {
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $input disconnect
+    $old setDoNotTouch $kept
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $input connect $net
+  $net setDoNotTouch $kept
 }

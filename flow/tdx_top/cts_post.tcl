@@ -52,7 +52,7 @@ utl::info FLW 974 [format "cts: trees aimed at %.1f ps behind the partition pins
 # of its own beside its clock pin, fed from a net of its queue's tree.
 set bank_lead   0.0
 set bank_buffer BUFx6f_ASAP7_75t_SL
-set bank_stage  45.0
+set bank_stage  60.0
 foreach entry $::bank_clocks {
   lassign $entry bank_name gate_name
   set bank  [$block findInst $bank_name]

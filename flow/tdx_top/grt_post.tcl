@@ -118,7 +118,7 @@ foreach bank $banks {
   }
   set root [$block findNet [dict get $tree_of [[[$buffer findITerm A] getNet] getName]]]
   unset_dont_touch [get_cells [$buffer getName]]
-  lassign [hang_bank $buffer $iterm $root 0.0 45.0] arrival registers
+  lassign [hang_bank $buffer $iterm $root 0.0 60.0] arrival registers
   set_dont_touch [get_cells [$buffer getName]]
   utl::info FLW 982 [format "grt: %s clocked at %.1f ps, its queue's registers at %.1f" \
     [$bank getName] $arrival $registers]
