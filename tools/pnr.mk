@@ -11,10 +11,12 @@ PNR_VIEWER     ?= openroad
 PNR_THREADS    ?= 8
 PNR_BUILD      ?= $(abspath $(or $(BUILD),build))
 
-# Stacks of two banks turned R90 keep the top region at the width that its
-# utilization asks for, and at L = 2 they left less global route overflow
-# than the longer row of twelve. The row and the columns stay for trials.
-PNR_BANKS      ?= stack
+# One row of twelve banks is the default. Stacks of two banks turned R90 fit
+# the outline goal and place well at L = 2, but the router finds no access
+# point on any bank pin once the pin edge lies across the tracks (DRT-0073),
+# and columns of two upright banks overflow global route. Both stay for
+# trials.
+PNR_BANKS      ?= row
 
 PNR_FLOORPLAN  ?= $(PNR_BUILD)/floorplan/$(PNR_BANKS)
 PNR_DOC_IMAGES ?= $(PNR_BUILD)/doc_img
@@ -134,11 +136,6 @@ pnr-tdx_top:
 PNR_CTS_BUFFERS := $(foreach cell,BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24,$(cell)_ASAP7_75t_SL)
 PNR_CTS_ARGS    ?= -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 25
 
-# The top's trees are held tighter. Two of its sinks under different gates
-# share only the root, and the OCV on the rest takes about 33 ps of the
-# 60 ps of skew within the top, so each tree may spend little of it.
-PNR_CTS_ARGS_tdx_top ?= -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 15
-
 define pnr_figures
 	$(call pnr_flow,$(1)) FIGURES_STAGE=$(2) FIGURES_PARASITICS=$(3) \
 	  FIGURES_SPEF=$(call pnr_results,$(1))/6_final.spef \
@@ -224,7 +221,7 @@ pnr-tdx_top-layout:
 	$(PNR_MAKE) pnr-tdx_top-final
 
 pnr-tdx_top-cts:
-	$(call pnr_flow,tdx_top) CTS_ARGS="$(PNR_CTS_ARGS_tdx_top)" do-cts
+	$(call pnr_flow,tdx_top) CTS_ARGS="$(PNR_CTS_ARGS)" do-cts
 	$(call pnr_def,tdx_top,4_cts)
 	$(call pnr_top_figures,4_cts,placement,cts)
 
