@@ -255,7 +255,7 @@ title.
 2 Results not met
 =================
 
-Three measured results miss their targets at present. They are listed below
+Four measured results miss their targets at present. They are listed below
 with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
@@ -263,11 +263,16 @@ Result                      Target                    Measured                  
 ==========================  ========================  ========================  ======================
 one port, 9-byte messages   394 Gb/s                  240.6 Gb/s at L = 2       not met, the cost of
                                                       (+test=port, Run 013)     L = 2
-ten gate outputs            within 25 ps              50.5 ps with derates      not met, the trunk's
-                                                      (Run 013)                 unshared delay
-skew within the top         60 ps                     80.9 ps (Run 013)         not met, the banks
-                                                                                short of their planned
-                                                                                lead
+ten gate outputs            within 25 ps              50.5 ps with derates      not met on the signed
+                                                      (Run 013); 7.0 ps at      layout; met at global
+                                                      global route (Run 014)    route with the gates
+                                                                                at the root
+skew within the top         60 ps                     80.9 ps (Run 013);        not met, OCV on the
+                                                      77.4 ps at global route   lifts and trees and
+                                                      (Run 014)                 the banks' feeds
+block outline               153,000 um2               164,780 um2 (Run 014)     not met, no routable
+                                                                                arrangement of the
+                                                                                banks fits
 ==========================  ========================  ========================  ======================
 
 Shift-mode hold in flat timing, which Run 011 read 362.0 ps short at SS from

@@ -837,6 +837,16 @@ the top's registers and banks. The skew across the block pairs the latest partit
 register with the earliest sink of the top. For a partition, the skew inside
 it is its own and does not change at the top.
 
+The top built to this structure keeps the gate-output match but not the skew
+within the top (run record "Run 014: gates at the root, and the bank
+arrangements that fit the outline goal"). At global route its gate outputs
+lie 7.0 ps apart and the skew within the top is 77.4 ps. The mux and root
+take about 75 ps and a far partition's trunk about 170 ps, so the partition
+pins lie 270 ps after the port, and the top's trees carry about 130 ps of
+lift buffers to reach the partitions' registers. The OCV between two of the
+top's sinks comes to about 33 ps as budgeted, while their nominal spread is
+nearly twice the budget's 25 ps.
+
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each
 figure that rests on them is an estimate. The queue banks are clocked with
@@ -1070,7 +1080,32 @@ them for M2 and M4. Two arrangements give that band:
 
 A global-route trial of the top region at L = 4 decided between them (run
 record "Run 002: bank arrangement of the top region"). The stacks gave 49,627
-overflow and the row 11,369, so the row was chosen. The 2.7 um strip under
+overflow and the row 11,369, so the row was chosen.
+
+At L = 2 the row sets a region of 476.9 um, where the cells and banks need
+353.8 um at 62%, and the block (164,780 um2) misses its outline goal of
+153,000 um2. The partition keeps its height, and the arrangements that fit
+the goal were tried again on a region of 353.8 um (block 1024.1 x 143.6 um,
+147,095 um2), as the next table shows (run record "Run 014: gates at the
+root, and the bank arrangements that fit the outline goal").
+
+==============================  =========  ==========  ========================
+Arrangement                     Placed     Trial       Outcome
+                                WNS (ps)   overflow
+==============================  =========  ==========  ========================
+row of twelve, 476.9 um         +0.9       2,580       routes clean
+R90 stacks, 353.8 um            -18.0      4,759       no access point on any
+                                                       bank pin
+columns of two upright banks,   -365.2     84,441      M2 and M4 blocked over
+353.8 um                                               93.6 um of the height
+==============================  =========  ==========  ========================
+
+The kit's banks have all their pins on M4 along one 46.8 um edge. Turned
+R90, that edge lies across the M4 tracks and the router finds no access point
+on any of the 6,252 bank pins, also with every pin centred on an M5 track.
+Standing upright, twelve banks fit 353.8 um only in two tiers, which leave the
+queue buses too few horizontal tracks. The row is therefore kept, and the
+outline goal stays open. The 2.7 um strip under
 each partition is fenced, so that the far partitions' repeaters do not use it
 as a route. Each link port lies straight under the partition pin that it
 feeds or takes, with its buffer between them. The grid's M5 stubs in the

@@ -78,8 +78,9 @@ checks`) ran on both final layouts of run 013.
 
 The main open items are the one-port throughput at 9-byte messages (L = 2
 holds the line rate from 18 bytes, see run 001), the top's shift-mode items
-that the sign-off can't time (flat timing stands in), and the project's
-clock check (gate outputs and the top's skew). Further known weaknesses:
+that the sign-off can't time (flat timing stands in), the project's clock
+check (gate outputs and the top's skew) and the outline goal. Further known
+weaknesses:
 
 - Shift mode: the partition's link clock mux passes its scan_clk pin, which
   the top now feeds from the partition's gate through a clock mux that
@@ -101,21 +102,25 @@ clock check (gate outputs and the top's skew). Further known weaknesses:
 - The flat check judged only each clock's path group until run 013, so
   recovery checks into the partitions went unjudged, and a miss across a
   partition's edge did not fail it; it now judges every path.
-- The ten gate outputs lie 50.5 ps apart with derates (27.5 ps nominal;
-  46.2 ps in run 011).
-  A gate output's late and early arrivals lie about 33 ps apart and two
-  gate outputs share only the mux and root (9.7 ps back), so the derates
-  alone take about 23.5 ps of the 25 ps: the trunk has about 250 ps from
-  the port to a gate output where the plan counted 170 ps unshared. Four
-  trials (drive and gate cells chosen after the route, lift buffers before
-  the queue gates, two trunk widths) came to 37.6 ps at best and were not
-  kept (run 010).
-- The top's skew of 80.9 ps (run 013) is between a queue's registers and
-  another queue's bank. The plan clocks the queue banks about 40 ps ahead
-  of their queues' registers; the built banks lie 11.3 to 19.5 ps ahead
-  (the clock check's trunk report lists each; in run 011 one bank lay
-  16.6 ps behind). Across the block the skew met its 120 ps at 106.7 ps,
-  but a build of run 009 read 128.1 ps.
+- The ten gate outputs lie 50.5 ps apart with derates on run 013's layout
+  (27.5 ps nominal), where the gates sit along the trunk and two gate
+  outputs share only the mux and root, so the derates alone take about
+  23.5 ps of the 25 ps (run 010). Run 014 moves the ten gates to the root,
+  each with a trunk of its own to its region, and reads 7.0 ps at global
+  route (2.9 ps nominal). Its layout stops at global route, 39.1 ps short of
+  setup at SS, and is neither routed nor signed off.
+- The top's skew was 80.9 ps in run 013 and is 77.4 ps at run 014's global
+  route, against 60 ps. With the gates at the root, two of the top's sinks
+  share only the mux and root, so about 33 ps of it is OCV on the trunks,
+  lift buffers and trees, and the banks, now hung level with their queues'
+  registers, read up to 18.8 ps late once their feeds are routed. Run 014
+  dropped the banks' planned 40 ps lead, which the bank read paths do not
+  need. Across the block the skew meets its 120 ps (106.7 ps in run 013,
+  105.3 ps at run 014's global route), but a build of run 009 read 128.1 ps.
+- The outline goal of 153,000 um2 is open at 164,780 um2: the row of twelve
+  banks sets the top region at 476.9 um where its cells need 353.8 um. Stacks
+  of banks turned R90 fit the goal, but the router finds no access point on
+  any bank pin, and columns of upright banks overflow global route (run 014).
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -163,9 +168,10 @@ clock check (gate outputs and the top's skew). Further known weaknesses:
   yet.
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
-- The top's trunk asks for a double-width rule that the kit's width table
+- Run 013's trunk asks for a double-width rule that the kit's width table
   does not allow, so the router draws it at minimum width, and estimates
-  before detailed routing take the double width (run 010).
+  before detailed routing take the double width (run 010). Run 014's trunks
+  ask for double spacing alone.
 
 The run records are in [runs/](runs/runs.rst).
 
@@ -197,6 +203,7 @@ which one runs each step.
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
 | `make checks` | the project's clock, gate, flat-timing, cell and bump checks |
+| `make check-stage CHECK_STAGE=5_1_grt` | the flat clock and gate checks on the top's tree or global-route stage, with that stage's estimated wires |
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
