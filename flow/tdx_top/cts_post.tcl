@@ -5,10 +5,9 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] balance.tcl]
 
-# The platform estimates clock wires at 51 ohm/um, which reads a trunk
-# segment over a partition three times slower than its M6 wire. Clock wires
-# are estimated as M5 here, the trees' upper layer, which is closer for
-# both.
+# The platform estimates clock wires at 51 ohm/um, where the trees' M4 and
+# M5 have about 20. The trees are estimated as M5 here, while the trunk's
+# nets keep the values of their own layers.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------

@@ -203,7 +203,6 @@ if { [llength $::scan_muxes] != 4 } {
 # ----------------------------------------------------------------------------
 
 set ::trunk_cells {}
-set ::trunk_gates {}
 set ::trunk_ends {}
 set ::tree_roots {}
 foreach gate $gates {
@@ -217,7 +216,6 @@ foreach gate $gates {
     }
   }
   set end [lindex [trunk_chain $loads $places $cells clk_trunk] 0]
-  lappend ::trunk_gates [$inst getName]
   if { $kind eq "partition" } {
     lappend ::trunk_ends [list [$end getName] [$partition getName]/core_clk]
   } else {
@@ -281,9 +279,8 @@ foreach gate $gates {
 }
 lappend ::trunk_nets [$root_net getName]
 
-# The repairs keep off the trunk once it is wired. Its long nets look slow
-# to a placement estimate, which knows nothing of their layers and rule, and
-# would be buffered otherwise.
+# The repairs keep off the trunk and the scan clock muxes, which stay as
+# they are balanced.
 set_dont_touch [get_cells [concat $::trunk_cells $::scan_muxes]]
 set_dont_touch [get_nets $::trunk_nets]
 
@@ -297,7 +294,7 @@ set_dont_touch [get_nets $::trunk_nets]
 # few microns stay on the layers of their pins.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set ::trunk_long {}
-foreach name [concat $::trunk_nets $::tree_roots] {
+foreach name $::trunk_nets {
   set xs {}
   set ys {}
   foreach iterm [[$block findNet $name] getITerms] {
@@ -306,9 +303,6 @@ foreach name [concat $::trunk_nets $::tree_roots] {
   }
   if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 20.0 &&
        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < 20.0 } {
-    continue
-  }
-  if { [lsearch -exact $::tree_roots $name] >= 0 } {
     continue
   }
   assign_ndr -ndr clock_trunk -net $name
