@@ -132,8 +132,20 @@ were hung level with their queues' registers on the estimates inside the
 route step, and read up to 18.8 ps behind them once their new feeds were
 routed.
 
-The worst setup end at global route, from partition 3's announcement to the
-allocator, carries two hold buffers at its D pin, and the top's 25 ps lead
+Flat timing on the global-route stage (``make check-stage CHECK_STAGE=5_1_grt``
+with the functional flat checks) reads the same end:
+
+.. code-block:: text
+
+   FAIL setup core_clk   wns    -38.7 ps  tns     -152.7 ps  failing ends 17
+   PASS hold  core_clk   wns     33.3 ps  tns        0.0 ps  failing ends 0
+   FAIL setup u_port3  edge wns    -38.7 ps  from u_port3/u_core.u_delim.ann_valid[0]$_SDFF_PP0_/QN
+        to u_alloc.ann_valid_q[6]$_DFF_P_/D
+
+The lane buses and the other partitions' edges meet at SS (setup at least
+20.1 ps, hold at least 95.8 ps), and every path meets at FF (hold +8.3 ps).
+The worst setup end, from partition 3's announcement to the allocator,
+carries two hold buffers at its D pin, and the top's 25 ps lead
 on the partitions costs the paths from the partitions as much. Run 013 went
 from -30.4 ps at global route to +19.1 ps after the routed ECO, but the rule
 for this run is a non-negative flow at global route, so the layout was not
