@@ -100,7 +100,9 @@ tune_trees $roots [expr { $last + $latency }] 2.0 $lift_cells
 # ----------------------------------------------------------------------------
 
 # Each bank's buffer is fed from a net of its queue's tree, found by walking
-# each queue gate's tree once.
+# each queue gate's tree once. A new feed has no global route while it is
+# chosen, and the banks read about 10 ps later once their feeds were routed,
+# so they are aimed that much ahead of their queues' registers.
 set tree_of [dict create]
 foreach gate $gates {
   set root [driven_net [$block findInst $gate]]
@@ -118,7 +120,7 @@ foreach bank $banks {
   }
   set root [$block findNet [dict get $tree_of [[[$buffer findITerm A] getNet] getName]]]
   unset_dont_touch [get_cells [$buffer getName]]
-  lassign [hang_bank $buffer $iterm $root 0.0 60.0] arrival registers
+  lassign [hang_bank $buffer $iterm $root 10.0 60.0] arrival registers
   set_dont_touch [get_cells [$buffer getName]]
   utl::info FLW 982 [format "grt: %s clocked at %.1f ps, its queue's registers at %.1f" \
     [$bank getName] $arrival $registers]
