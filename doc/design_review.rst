@@ -268,8 +268,8 @@ ten gate outputs            within 25 ps              50.5 ps with derates      
                                                       global route (Run 014)    route with the gates
                                                                                 at the root
 skew within the top         60 ps                     80.9 ps (Run 013);        not met, OCV on the
-                                                      77.4 ps at global route   lifts and trees and
-                                                      (Run 014)                 the banks' feeds
+                                                      71.7 ps at global route   lifts and trees and
+                                                      (Run 014)                 the trees' spread
 block outline               153,000 um2               164,780 um2 (Run 014)     not met, no routable
                                                                                 arrangement of the
                                                                                 banks fits

@@ -840,12 +840,12 @@ it is its own and does not change at the top.
 The top built to this structure keeps the gate-output match but not the skew
 within the top (run record "Run 014: gates at the root, and the bank
 arrangements that fit the outline goal"). At global route its gate outputs
-lie 7.0 ps apart and the skew within the top is 77.4 ps. The mux and root
+lie 7.0 ps apart and the skew within the top is 71.7 ps. The mux and root
 take about 75 ps and a far partition's trunk about 170 ps, so the partition
 pins lie 270 ps after the port, and the top's trees carry about 130 ps of
 lift buffers to reach the partitions' registers. The OCV between two of the
 top's sinks comes to about 33 ps as budgeted, while their nominal spread is
-nearly twice the budget's 25 ps.
+38.7 ps against the budget's 25 ps.
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each

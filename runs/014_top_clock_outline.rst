@@ -93,57 +93,59 @@ stage named, with the estimated wires of that stage.
 Figure                      Run 013, final          This run, tree          This run, global route
 ==========================  ======================  ======================  ======================
 die area                    164,780 um2             164,780 um2             164,780 um2
-gcell edges short           0 (global route)        n/a                     0 (2,739 over the
+gcell edges short           0 (global route)        n/a                     0 (2,737 over the
                                                                             adjusted capacity)
-flow setup at SS            +19.1 ps (-30.4 at      -16.2 ps, 12 ends       -39.1 ps, 163 ends
-                            global route)                                   (-0.95 ns)
-flow hold at FF             +10.1 ps (+2.8 at       +8.0 ps                 +3.9 ps
+flow setup at SS            +19.1 ps (-30.4 at      -16.2 ps, 12 ends       -41.7 ps, 24 ends
+                            global route)                                   (-0.20 ns)
+flow hold at FF             +10.1 ps (+2.8 at       +8.0 ps                 +2.1 ps
                             global route)
 gate outputs, derated       50.5 ps (27.5 nominal)  6.5 ps                  7.0 ps (2.9 nominal)
-skew within the top         80.9 ps                 72.1 ps                 77.4 ps (44.3 nominal)
-skew across the block       106.7 ps                100.0 ps                105.3 ps
-insertion, latest sink      487.5 ps                499.7 ps                479.2 ps
+skew within the top         80.9 ps                 72.1 ps                 71.7 ps (38.7 nominal)
+skew across the block       106.7 ps                100.0 ps                103.9 ps
+insertion, latest sink      487.5 ps                499.7 ps                479.3 ps
 skew within a partition     32.3 ps                 32.3 ps                 32.3 ps
 gate enables                met                     met at SS and FF        met at SS and FF
 ==========================  ======================  ======================  ======================
 
-The tree column is the first build of the row, with the top's trees held to
-15 ps. The global route column is the second, with the partition's 25 ps,
-which left the tree at -16.2 ps in place of -26.9 ps. At global route the
-first read -32.6 ps on 4 ends, 83.8 ps of skew within the top and 104.3 ps
-across the block, so neither setting is better on every figure, and the
-partition's is kept.
+The tree column is the second build of the row, with the top's trees at the
+partition's 25 ps, which left the tree at -16.2 ps where 15 ps had left
+-26.9 ps. At global route the first build read -32.6 ps on 4 ends, 83.8 ps of
+skew within the top and 104.3 ps across the block, so neither setting is
+better on every figure, and the partition's is kept. The global route column
+is the third, in which the banks are aimed 10 ps ahead of their queues'
+registers when their feeds are chosen: the second read them up to 18.8 ps
+late once the new feeds were routed, and 77.4 ps of skew within the top.
 
 The gate outputs now share all but the gate: 85 to 88 ps early and 100.6 to
 103.7 ps late at global route, against 214 to 275 ps along run 013's trunk.
-The partition pins lie 269.9 to 270.4 ps after the port at global route, the
+The partition pins lie about 270 ps after the port at global route, the
 queue and ungated trees 25 ps ahead of the partitions' registers, and the
-enables keep at least 103 ps of setup at SS with their registers beside the
-gates.
+enables keep their setup and hold at SS and FF with their registers beside
+the gates.
 
 The skew within the top is not met. Two of its sinks under different gates
 share only the mux and the root, and the lift buffers that bring the top's
 trees up to the partitions' registers (six BUFx4 and a BUFx6f on the worst
 path, about 137 ps) are as unshared as the trees themselves: about 33 ps of
-the 77.4 ps is OCV, as the budget foresaw, and the nominal spread of 44.3 ps
-is nearly twice the budget's 25 ps. Each queue's own nominal skew is 23 to
-32 ps and the ungated trunk's 28 ps, and the banks are the latest sinks: they
-were hung level with their queues' registers on the estimates inside the
-route step, and read up to 18.8 ps behind them once their new feeds were
-routed.
+the 71.7 ps is OCV, as the budget foresaw, and the nominal spread of 38.7 ps
+is half again the budget's 25 ps. Each queue's own nominal skew is 17 to 24
+ps and the ungated trunk's 28 ps, and the trees' means lie 383 to 394 ps,
+against the 3 ps to which the lift buffers aim them. The banks now lie
+within 7.5 ps of their queues' registers.
 
 Flat timing on the global-route stage (``make check-stage CHECK_STAGE=5_1_grt``
 with the functional flat checks) reads the same end:
 
 .. code-block:: text
 
-   FAIL setup core_clk   wns    -38.7 ps  tns     -152.7 ps  failing ends 17
+   FAIL setup core_clk   wns    -41.2 ps  tns     -594.7 ps  failing ends 107
    PASS hold  core_clk   wns     33.3 ps  tns        0.0 ps  failing ends 0
-   FAIL setup u_port3  edge wns    -38.7 ps  from u_port3/u_core.u_delim.ann_valid[0]$_SDFF_PP0_/QN
+   FAIL setup u_port3  edge wns    -41.2 ps  from u_port3/u_core.u_delim.ann_valid[0]$_SDFF_PP0_/QN
         to u_alloc.ann_valid_q[6]$_DFF_P_/D
 
 The lane buses and the other partitions' edges meet at SS (setup at least
-20.1 ps, hold at least 95.8 ps), and every path meets at FF (hold +8.3 ps).
+20.1 ps, hold at least 95.9 ps), and every path meets at FF (hold +7.6 ps).
+The gate enables keep at least 121 ps of setup at SS.
 The worst setup end, from partition 3's announcement to the allocator,
 carries two hold buffers at its D pin, and the top's 25 ps lead
 on the partitions costs the paths from the partitions as much. Run 013 went
@@ -164,13 +166,15 @@ Tries that failed
 - Banks hung with the trunk's nets left out and then every kept net left
   out: the banks came 13 to 43 ps late; a net between lift buffers is now
   opened for the bank's feed alone.
+- Banks hung level with their registers at global route: up to 18.8 ps late
+  once their feeds were routed; they are now aimed 10 ps ahead there.
 
 What is left
 ------------
 
-- Skew within the top: the banks' feeds chosen again after their route, and
-  a tree structure with less lift, such as the partitions' trunks made
-  faster with the kit's 0.16 um M6 and M7 widths.
+- Skew within the top: the trees' means brought within a few picoseconds
+  after the route, and a structure with less lift, such as the partitions'
+  trunks made faster with the kit's 0.16 um M6 and M7 widths.
 - Setup at global route on the paths from the partitions to the allocator.
 - The outline goal, which no arrangement of the kit's banks meets.
 - Route, ECO, final checks and sign-off of the new structure.

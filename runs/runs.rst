@@ -70,8 +70,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 013  tdx_top   final      +19.1       0.0        +10.1     0 short   0      16,692        scan clock landed, shift views in an
                                                                                           ECO session, link reset share 400 ps:
                                                                                           flat timing met in both modes
-014  tdx_top   global     -39.1       -0.95      +3.9      0 short   n/a    16,811        gates at the root: gate outputs 7.0 ps,
-               route                                                                      top skew 77.4 ps; R90 stacks have no
+014  tdx_top   global     -41.7       -0.20      +2.1      0 short   n/a    16,811        gates at the root: gate outputs 7.0 ps,
+               route                                                                      top skew 71.7 ps; R90 stacks have no
                                                                                           pin access and columns overflow, so
                                                                                           the row and its outline stay
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

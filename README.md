@@ -107,16 +107,16 @@ weaknesses:
   outputs share only the mux and root, so the derates alone take about
   23.5 ps of the 25 ps (run 010). Run 014 moves the ten gates to the root,
   each with a trunk of its own to its region, and reads 7.0 ps at global
-  route (2.9 ps nominal). Its layout stops at global route, 39.1 ps short of
+  route (2.9 ps nominal). Its layout stops at global route, 41.7 ps short of
   setup at SS, and is neither routed nor signed off.
-- The top's skew was 80.9 ps in run 013 and is 77.4 ps at run 014's global
+- The top's skew was 80.9 ps in run 013 and is 71.7 ps at run 014's global
   route, against 60 ps. With the gates at the root, two of the top's sinks
   share only the mux and root, so about 33 ps of it is OCV on the trunks,
-  lift buffers and trees, and the banks, now hung level with their queues'
-  registers, read up to 18.8 ps late once their feeds are routed. Run 014
+  lift buffers and trees, and the rest is the spread of the trees' means.
+  The banks now lie within 7.5 ps of their queues' registers. Run 014
   dropped the banks' planned 40 ps lead, which the bank read paths do not
   need. Across the block the skew meets its 120 ps (106.7 ps in run 013,
-  105.3 ps at run 014's global route), but a build of run 009 read 128.1 ps.
+  103.9 ps at run 014's global route), but a build of run 009 read 128.1 ps.
 - The outline goal of 153,000 um2 is open at 164,780 um2: the row of twelve
   banks sets the top region at 476.9 um where its cells need 353.8 um. Stacks
   of banks turned R90 fit the goal, but the router finds no access point on
