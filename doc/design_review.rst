@@ -255,17 +255,22 @@ title.
 2 Results not met
 =================
 
-Two measured results miss their targets at present. They are listed below
+Three measured results miss their targets at present. They are listed below
 with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
-ten gate outputs            within 25 ps              50.5 ps with derates      not met, the trunk's
-                                                      (Run 013)                 unshared delay
-skew within the top         60 ps                     80.9 ps (Run 013)         not met, the banks
-                                                                                short of their planned
-                                                                                lead
+ten gate outputs            within 25 ps              50.5 ps with derates      not met on the signed
+                                                      (Run 013); 7.0 ps at      layout; met at global
+                                                      global route (Run 014)    route with the gates
+                                                                                at the root
+skew within the top         60 ps                     80.9 ps (Run 013);        not met, OCV on the
+                                                      71.7 ps at global route   lifts and trees and
+                                                      (Run 014)                 the trees' spread
+block outline               153,000 um2               164,780 um2 (Run 014)     not met, no routable
+                                                                                arrangement of the
+                                                                                banks fits
 ==========================  ========================  ========================  ======================
 
 Shift-mode hold in flat timing, which Run 011 read 362.0 ps short at SS from

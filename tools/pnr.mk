@@ -11,8 +11,11 @@ PNR_VIEWER     ?= openroad
 PNR_THREADS    ?= 8
 PNR_BUILD      ?= $(abspath $(or $(BUILD),build))
 
-# One row of twelve banks left a tenth of the stacks' global route overflow
-# in the top trial, so it is the default; stack stays for the trial.
+# One row of twelve banks is the default. Stacks of two banks turned R90 fit
+# the outline goal and place well at L = 2, but the router finds no access
+# point on any bank pin once the pin edge lies across the tracks (DRT-0073),
+# and columns of two upright banks overflow global route. Both stay for
+# trials.
 PNR_BANKS      ?= row
 
 PNR_FLOORPLAN  ?= $(PNR_BUILD)/floorplan/$(PNR_BANKS)
@@ -251,7 +254,7 @@ pnr-tdx_top-final:
 	$(call pnr_flow,tdx_top) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	$(call pnr_flow,tdx_top) do-gds
 	$(call pnr_top_figures,6_final,spef,final)
-	$(call pnr_final_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,clk_root_net* clk_branch_net* clk_drive_net*)
+	$(call pnr_final_picture,tdx_top,$(PNR_VIEWS)/tdx_port.lef,clk_root_net* clk_trunk_net* clk_ungated_net*)
 
 # ----------------------------------------------------------------------------
 # Partition views for the top, one session a corner

@@ -1,9 +1,9 @@
 ..
    ==========================================================================
-   014_barred_cells_budgets.rst: dont-use cells and shared crossing budgets
+   015_barred_cells_budgets.rst: dont-use cells and shared crossing budgets
    ==========================================================================
 
-Run 014: no dont-use cell in either level, each level holds its share
+Run 015: no dont-use cell in either level, each level holds its share
 ======================================================================
 
 Both levels were rebuilt from synthesis at commit 699a82e, at four threads,
@@ -62,7 +62,7 @@ Figures
 The flow's final figures at SS and FF, over all paths of each session:
 
 =========================  ==============  ==============
-Figure                     Run 013         Run 014
+Figure                     Run 013         Run 015
 =========================  ==============  ==============
 tdx_port setup, SS         +9.2 ps         +9.4 ps
 tdx_port hold, FF          +12.2 ps        +12.2 ps
