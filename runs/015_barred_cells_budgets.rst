@@ -26,7 +26,7 @@ Level          INVxp33   NOR2xp67   HB1xp67    HB2xp67    others    total
 =============  ========  =========  =========  =========  ========  ========
 tdx_port 013   7,059     1,155      944        214        157       9,529
 tdx_top 013    9,430     761        226        4          524       10,945
-both, 014      0         0          0          0          0         0
+both, 015      0         0          0          0          0         0
 =============  ========  =========  =========  =========  ========  ========
 
 The floorplan step now applies the list first (``PRE_FLOORPLAN_TCL``), as
