@@ -5,7 +5,6 @@
 module tdx_port import tdx_pkg::*; (
   input  logic                    core_clk,
   input  logic                    lnk_clk,
-  input  logic                    scan_clk,
   input  logic                    core_rst_n,
   input  logic                    lnk_rst_n,
   input  logic                    scan_mode,
@@ -49,30 +48,22 @@ module tdx_port import tdx_pkg::*; (
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
-  // Link clock and resets
+  // Link resets
   // --------------------------------------------------------------------------
 
-  logic link_clk;
   logic link_only_rst_n;
   logic full_rst_n;
   logic link_rst_n;
 
-  tdx_clk_mux u_link_clk_mux (
-    .clk0 (lnk_clk),
-    .clk1 (scan_clk),
-    .sel  (scan_mode),
-    .clk  (link_clk)
-  );
-
   tdx_rst_sync u_link_rst_sync (
-    .clk       (link_clk),
+    .clk       (lnk_clk),
     .rst_n_in  (lnk_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (link_only_rst_n)
   );
 
   tdx_rst_sync u_full_rst_sync (
-    .clk       (link_clk),
+    .clk       (lnk_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (full_rst_n)
@@ -97,7 +88,7 @@ module tdx_port import tdx_pkg::*; (
   logic [6:0]   read_ptr;
 
   tdx_lnk_rx u_lnk_rx (
-    .clk            (link_clk),
+    .clk            (lnk_clk),
     .link_rst_n     (link_rst_n),
     .full_rst_n     (full_rst_n),
     .rx_valid       (rx_valid),
@@ -123,7 +114,7 @@ module tdx_port import tdx_pkg::*; (
   );
 
   tdx_crd_ret u_crd_ret (
-    .clk            (link_clk),
+    .clk            (lnk_clk),
     .link_rst_n     (link_rst_n),
     .beats_received (beats_received),
     .write_ptr      (write_ptr),
@@ -144,7 +135,7 @@ module tdx_port import tdx_pkg::*; (
   logic         rb_flush;
 
   tdx_rxbuf u_rxbuf (
-    .lnk_clk       (link_clk),
+    .lnk_clk       (lnk_clk),
     .full_rst_n    (full_rst_n),
     .link_rst_n    (link_rst_n),
     .write_en      (write_en),

@@ -115,7 +115,8 @@ module tdx_top import tdx_pkg::*; (
   logic              clk;
   logic              rst_n;
   logic [PORTS-1:0]  part_clk;
-  logic [PORTS-1:0]  part_scan_clk;
+  logic [PORTS-1:0]  lnk_clk_pin;
+  logic [PORTS-1:0]  part_lnk_clk;
   logic [AGENTS-1:0] queue_clk;
   logic [PORTS-1:0]  part_enable;
   logic [AGENTS-1:0] queue_enable;
@@ -166,12 +167,12 @@ module tdx_top import tdx_pkg::*; (
   assign queue_rst_n  = queue_rst_q | {AGENTS{scan_mode}};
   assign centre_rst_n = centre_rst_q | scan_mode;
 
-  // A partition's gate also feeds its scan_clk pin, through a clock mux
-  // that passes the gate's output in scan mode and holds the pin low in
-  // functional mode. In scan mode the gate passes scan_clk, so the link side
-  // of a partition, which its link clock mux then clocks from that pin,
-  // shifts on the same tree as its core side. In functional mode the
-  // partition's link clock mux passes lnk_clk, and the pin stays quiet.
+  // A partition's gate also clocks the partition's link side in scan mode,
+  // through a clock mux in front of its lnk_clk pin. The gate passes
+  // scan_clk then, so both sides of a partition shift on one tree, and one
+  // timing view of the partition serves both modes.
+  assign lnk_clk_pin = {lnk_clk3, lnk_clk2, lnk_clk1, lnk_clk0};
+
   for (genvar p = 0; p < PORTS; p++) begin : g_part_gate
     tdx_clk_gate u_gate (
       .clk     (clk),
@@ -180,11 +181,11 @@ module tdx_top import tdx_pkg::*; (
       .gclk    (part_clk[p])
     );
 
-    tdx_clk_mux u_scan_mux (
-      .clk0 (1'b0),
+    tdx_clk_mux u_link_mux (
+      .clk0 (lnk_clk_pin[p]),
       .clk1 (part_clk[p]),
       .sel  (scan_mode),
-      .clk  (part_scan_clk[p])
+      .clk  (part_lnk_clk[p])
     );
   end
 
@@ -303,8 +304,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_port u_port0 (
     .core_clk   (part_clk[0]),
-    .lnk_clk    (lnk_clk0),
-    .scan_clk   (part_scan_clk[0]),
+    .lnk_clk    (part_lnk_clk[0]),
     .core_rst_n (part_rst_n[0]),
     .lnk_rst_n  (part_lnk_rst_n[0]),
     .scan_mode  (scan_mode),
@@ -341,8 +341,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_port u_port1 (
     .core_clk   (part_clk[1]),
-    .lnk_clk    (lnk_clk1),
-    .scan_clk   (part_scan_clk[1]),
+    .lnk_clk    (part_lnk_clk[1]),
     .core_rst_n (part_rst_n[1]),
     .lnk_rst_n  (part_lnk_rst_n[1]),
     .scan_mode  (scan_mode),
@@ -379,8 +378,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_port u_port2 (
     .core_clk   (part_clk[2]),
-    .lnk_clk    (lnk_clk2),
-    .scan_clk   (part_scan_clk[2]),
+    .lnk_clk    (part_lnk_clk[2]),
     .core_rst_n (part_rst_n[2]),
     .lnk_rst_n  (part_lnk_rst_n[2]),
     .scan_mode  (scan_mode),
@@ -417,8 +415,7 @@ module tdx_top import tdx_pkg::*; (
 
   tdx_port u_port3 (
     .core_clk   (part_clk[3]),
-    .lnk_clk    (lnk_clk3),
-    .scan_clk   (part_scan_clk[3]),
+    .lnk_clk    (part_lnk_clk[3]),
     .core_rst_n (part_rst_n[3]),
     .lnk_rst_n  (part_lnk_rst_n[3]),
     .scan_mode  (scan_mode),
