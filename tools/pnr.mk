@@ -67,7 +67,7 @@ pnr_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 PNR_HOOKS=$(CURDIR)/tools/pnr_hooks.tcl \
                 DONT_USE_CELLS="$(PNR_DONT_USE)"
 
-.PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_port-shift-views pnr-tdx_top pnr-tdx_top-trial \
+.PHONY: pnr pnr-floorplan pnr-tdx_port pnr-tdx_port-views pnr-tdx_top pnr-tdx_top-trial \
         pnr-pictures pnr-check pnr-tdx_port-layout pnr-tdx_port-cts pnr-tdx_port-grt \
         pnr-tdx_port-route pnr-tdx_port-final pnr-tdx_top-layout pnr-tdx_top-cts \
         pnr-tdx_top-grt pnr-tdx_top-route pnr-tdx_top-route-count pnr-tdx_top-final
@@ -143,7 +143,7 @@ endef
 # Router violations left after a level's ECO fail unless signoff/pending
 # lists that level's routing, which is then printed as open
 PNR_ECO_LOG_tdx_port := 5_2_route_eco
-PNR_ECO_LOG_tdx_top  := 5_2_route_eco_shift
+PNR_ECO_LOG_tdx_top  := 5_2_route_eco
 
 define pnr_route_count
 	@log=$(call pnr_work,$(1))/logs/asap7/$(1)/$(PNR_VARIANT_$(1))/$(PNR_ECO_LOG_$(1)).log; \
@@ -232,16 +232,12 @@ pnr-tdx_top-grt:
 	  if grep 'GRT-9010' $$log | tail -1 | grep -qv 'all have free tracks'; then \
 	    echo "global route: gcell edges short of tracks"; exit 1; fi
 
-# The ECO mends the last timing misses on the routed database and routes
-# its new cells, and its count of router violations is the route's.
-# A second ECO session then loads the partitions' shift views and mends
-# shift-mode hold into their link-side chains, which the functional views
-# leave untimed; its count of router violations is then the route's.
+# The ECO mends the last timing misses of both modes on the routed
+# database and routes its new cells, and its count of router violations is
+# the route's.
 pnr-tdx_top-route:
 	$(call pnr_flow,tdx_top) do-5_2_route
 	$(call pnr_flow,tdx_top) RUN_SCRIPT=$(CURDIR)/flow/tdx_top/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco run
-	$(call pnr_flow,tdx_top) PARTITION_VIEW=tdx_port_shift \
-	  RUN_SCRIPT=$(CURDIR)/flow/tdx_top/eco_shift.tcl RUN_LOG_NAME_STEM=5_2_route_eco_shift run
 
 pnr-tdx_top-route-count:
 	$(call pnr_route_count,tdx_top)
@@ -257,9 +253,11 @@ pnr-tdx_top-final:
 # Partition views for the top, one session a corner
 # ----------------------------------------------------------------------------
 
-# The views come from the routed partition, its extracted wires and an SDC
-# without its driving cells, which would otherwise be counted into every
-# arc. Each corner is written in a session of its own, since with several
+# The views come from the routed partition, its extracted wires and its
+# functional SDC without the driving cells, which would otherwise be counted
+# into every arc, and without the case analysis on the scan ports, so that
+# one view carries the shift paths as well and serves the top in both
+# modes. Each corner is written in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output.
 PNR_VIEW_STAGE ?= 6_final
 
@@ -273,32 +271,17 @@ PNR_PIN_PIECE_OFFSET ?= 2.904
 
 pnr-tdx_port-views:
 	mkdir -p $(PNR_VIEWS)
-	grep -v '^[[:space:]]*set_driving_cell' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
+	grep -Ev '^[[:space:]]*(set_driving_cell|set_case_analysis)' $(PNR_ABSTRACT_SDC) > $(call pnr_results,tdx_port)/views.sdc
 	for corner in fast slow typical; do \
 	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_STAGE=$(PNR_VIEW_STAGE) VIEW_DIR=$(PNR_VIEWS) \
 	    VIEW_SPEF=$(if $(filter 6_final,$(PNR_VIEW_STAGE)),$(call pnr_results,tdx_port)/6_final.spef) \
 	    VIEW_SDC=$(call pnr_results,tdx_port)/views.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
-	$(PNR_MAKE) pnr-tdx_port-shift-views
 	$(PYTHON) flow/split_supply_pins.py --layer M5 --pitch $(PNR_PIN_PIECE_PITCH) \
 	  --offset $(PNR_PIN_PIECE_OFFSET) $(PNR_VIEWS)/tdx_port.lef
 	$(PNR_KLAYOUT_PY) flow/rename_gds_cells.py --top tdx_port \
 	  $(call pnr_results,tdx_port)/6_final.gds $(PNR_MERGE_GDS)
-
-# Shift views for the top's shift-mode scenes, from the partition's shift
-# constraints, at the two corners that the top's flow repairs
-PNR_SHIFT_SDC_tdx_port ?= $(abspath constraints/tdx_port.shift.sdc)
-
-pnr-tdx_port-shift-views:
-	mkdir -p $(PNR_VIEWS)
-	grep -v '^[[:space:]]*set_driving_cell' $(PNR_SHIFT_SDC_tdx_port) > $(call pnr_results,tdx_port)/views_shift.sdc
-	for corner in fast slow; do \
-	  $(call pnr_flow,tdx_port) CORNERS=$$corner VIEW_MODE=shift VIEW_STAGE=$(PNR_VIEW_STAGE) VIEW_DIR=$(PNR_VIEWS) \
-	    VIEW_SPEF=$(if $(filter 6_final,$(PNR_VIEW_STAGE)),$(call pnr_results,tdx_port)/6_final.spef) \
-	    VIEW_SDC=$(call pnr_results,tdx_port)/views_shift.sdc RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
-	    RUN_LOG_NAME_STEM=views_shift_$$corner run || exit 1; \
-	done
 
 # ----------------------------------------------------------------------------
 # Global route trial of the top

@@ -17,11 +17,3 @@ proc pnr_repair_routed { hold_margin setup_margin rules } {
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
     -extract_args "-ext_model_file $rules"
 }
-
-# Mend hold alone on a detailed-routed design with the given margin, routing
-# new cells in place: no setup margin, and no slew or capacitance repair,
-# for a session that sees one mode only
-proc pnr_repair_routed_hold { hold_margin rules } {
-  repair_routed_timing -hold_margin $hold_margin -skip_design -skip_layers \
-    -extract_args "-ext_model_file $rules"
-}

@@ -99,10 +99,11 @@ def write_bench(path, level, ports, table):
     lengths = ", ".join(str(table[index][0]) for index in range(chains))
     inverted = ", ".join("1'b1" if table[index][1] else "1'b0" for index in range(chains))
 
-    # The partition's core clock pin carries scan_clk in shift mode
+    # Both clock pins of the partition carry scan_clk in shift mode
     held = {"scan_mode": "1'b1", "scan_en": "1'b1", "scan_clk": "clock", "scan_in": "shift_in"}
     if level == "tdx_port":
         held["core_clk"] = "clock"
+        held["lnk_clk"] = "clock"
     lines = []
     wires = []
     for direction, width, name in ports:

@@ -103,7 +103,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # runs in the real build folder with its inputs one folder below.
 EQUIV_ROOT    := $(realpath $(BUILD))
 EQUIV_BUDGET  ?= 1800
-EQUIV_CLOCKS_tdx_port := core_clk, lnk_clk, scan_clk
+EQUIV_CLOCKS_tdx_port := core_clk, lnk_clk
 EQUIV_CLOCKS_tdx_top  := core_clk, lnk_clk0, lnk_clk1, lnk_clk2, lnk_clk3, scan_clk
 
 EQUIV_tdx_port := $(BUILD)/tdx_port/equiv/equiv.log
