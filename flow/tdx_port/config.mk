@@ -39,7 +39,6 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/tdx_port/pdn.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tdx_port/clock.tcl
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -1,5 +1,5 @@
 # ==========================================================================
-# cts_pre.tcl: register files, link mux and input buffers before the tree
+# cts_pre.tcl: register files and input buffers before the tree
 # ==========================================================================
 
 set block [ord::get_db_block]
@@ -31,25 +31,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 940 "cts: [llength $::register_file_clocks] register file clock pins held back from the tree"
 
 # ----------------------------------------------------------------------------
-# Link clock mux
-# ----------------------------------------------------------------------------
-
-# The mux cell that the RTL instantiates is of the regular threshold, and at
-# 50 ps the slowest stage of the link tree. Its fastest twin has the same
-# outline, so it is swapped in where it stands.
-set mux [[lindex [[[$block findBTerm lnk_clk] getNet] getITerms] 0] getInst]
-set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {_ASAP7_75t_SL}]
-$mux swapMaster [[ord::get_db] findMaster $twin]
-utl::info FLW 944 "cts: link clock mux [$mux getName] now $twin"
-
-# ----------------------------------------------------------------------------
 # Inputs without a port buffer
 # ----------------------------------------------------------------------------
 
 # Placement buffers neither the clock inputs nor those under case analysis,
-# so the link clock went straight into its mux and scan_en and scan_mode
+# so the clocks went straight into their loads and scan_en and scan_mode
 # straight into logic. Each input with loads and no buffer of its own gets
-# one at its pin; the core clock tree then starts behind it.
+# one at its pin, and each tree then starts behind it.
 set port_buffer BUFx6f_ASAP7_75t_SL
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -57,7 +57,7 @@ set_io_pin_constraint -pin_names [ports_of ack_* crd_beat* crd_msg*] \
 set_io_pin_constraint -pin_names [ports_of crd_gray*] \
   -region [span right $height 0.02 0.13]
 set_io_pin_constraint -pin_names [ports_of flush agt_enable* core_rst_n idle wake cfg_* ann_* gnt_* \
-                                           scan_clk scan_mode scan_en scan_in* scan_out*] \
+                                           scan_mode scan_en scan_in* scan_out*] \
   -region [span right $height 0.14 0.25]
 set_io_pin_constraint -pin_names [ports_of core_clk] \
   -region [span right $height 0.595 0.605]
