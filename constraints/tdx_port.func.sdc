@@ -18,7 +18,9 @@ set_clock_uncertainty -hold 10 [get_clocks lnk_clk]
 # Mode
 # --------------------------------------------------------------------------
 
-# Functional mode: the link clock mux passes lnk_clk and the scan muxes pass data
+# Functional mode: the scan muxes pass data and the reset synchronizers act.
+# The timing views are written from a copy without these two lines, so that
+# one view carries the data and scan arcs and serves the top in both modes.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

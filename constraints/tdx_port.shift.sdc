@@ -6,8 +6,9 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-# The top's clock mux puts scan_clk on the core_clk pin in shift mode
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
+# The top puts scan_clk on both clock pins in shift mode, through each
+# partition's gate and the link clock mux in front of lnk_clk
+create_clock -name scan_clk -period 10000 [get_ports {core_clk lnk_clk}]
 
 set_clock_uncertainty -setup 38 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -16,7 +17,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift mode: the link clock mux passes scan_clk and every scan mux shifts
+# Shift mode: every scan mux shifts and the reset synchronizers hold their
+# outputs released
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -31,11 +31,6 @@
       "port": "lnk_clk",
       "period_ns": 1.28,
       "target_ns": 1.28
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {
