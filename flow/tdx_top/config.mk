@@ -11,18 +11,15 @@ export FLOW_DIR       := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
 # ----------------------------------------------------------------------------
 
 # PARTITION_VIEWS is the folder with the placed partition's LEF and timing
-# views, one of each corner. PARTITION_VIEW names the set: tdx_port, the
-# functional views, or tdx_port_shift, the shift-mode views that one ECO
-# session of the route loads in their place.
-export PARTITION_VIEW ?= tdx_port
+# views, one of each corner, each serving both modes.
 export VERILOG_FILES   = $(SYNTH_NETLIST_FILES)
 export ASAP7_USE_VT    = LVT SLVT RVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(PARTITION_VIEWS)/$(PARTITION_VIEW)_slow.lib
+                         $(PARTITION_VIEWS)/tdx_port_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(PARTITION_VIEWS)/$(PARTITION_VIEW)_fast.lib
+                         $(PARTITION_VIEWS)/tdx_port_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_VIEWS)/tdx_port.lef
 export GDS_ALLOW_EMPTY = fake.*
 

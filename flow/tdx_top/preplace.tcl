@@ -4,3 +4,4 @@
 
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] edges.tcl]
+source [file join [file dirname [info script]] link_clock.tcl]

@@ -72,45 +72,6 @@ if { [llength $gates] != 10 } {
   utl::error FLW 960 "trunk: [llength $gates] clock gates on the core clock, 10 expected"
 }
 
-# A partition gate also feeds the partition's scan_clk pin, 64 um along the
-# partition's edge from its core_clk pin, through the scan clock mux of the
-# RTL, which holds the pin low in functional mode. The mux goes beside the
-# gate, so that the gate's own load stays the core_clk pin and the mux's
-# input, and it drives the pin itself. Its cell is made the fastest of its
-# outline, as the root mux's is.
-set scan_taps 0
-foreach gate $gates {
-  lassign $gate inst iterm kind
-  if { $kind ne "partition" } {
-    continue
-  }
-  foreach load [[driven_net $inst] getITerms] {
-    set tap [$load getInst]
-    if { $tap eq $inst || [string match ICG* [[$tap getMaster] getName]] } {
-      continue
-    }
-    set tap_net [driven_net $tap]
-    if { $tap_net eq "NULL" } {
-      continue
-    }
-    foreach pin [$tap_net getITerms] {
-      if { [[[$pin getInst] getMaster] getName] ne "tdx_port" || [[$pin getMTerm] getName] ne "scan_clk" } {
-        continue
-      }
-      set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$tap getMaster] getName] {_ASAP7_75t_SL}]
-      $tap swapMaster [[ord::get_db] findMaster $twin]
-      lassign [$inst getLocation] gate_x gate_y
-      place_near $block $tap [ord::dbu_to_microns $gate_x] [expr { [ord::dbu_to_microns $gate_y] - 1.0 }]
-      $tap_net setSigType CLOCK
-      set_dont_touch [get_cells [$tap getName]]
-      incr scan_taps
-    }
-  }
-}
-if { $scan_taps != 4 } {
-  utl::error FLW 959 "trunk: $scan_taps partition scan_clk pins driven from beside the partition gates, 4 expected"
-}
-
 # ----------------------------------------------------------------------------
 # Cells and rows
 # ----------------------------------------------------------------------------
