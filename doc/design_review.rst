@@ -270,8 +270,9 @@ skew within the top         60 ps                     80.9 ps (Run 013)         
 
 Shift-mode hold in flat timing, which Run 011 read 362.0 ps short at SS from
 the scan inputs into the partitions' link-clock chains, is met since Run
-013: each partition's scan_clk pin takes its gate's output through a clock
-mux, and the top's flow mends those inputs on the partition's shift views.
+013. Each partition's link side shifts on its gate's output, through the
+link clock mux in front of its lnk_clk pin in the top, and the top's flow
+mends those inputs through the partition's one view of each corner.
 
 The one-port target is set at 18-byte messages for L = 2 (specification 1 and
 5.1), and +test=port18 meets it with 400.1 Gb/s. The 9-byte run gives 240.6

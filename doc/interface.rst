@@ -342,16 +342,16 @@ The partition ``tdx_port`` has no parameters. Its sizes come from package
 =============  ===  =====  ===================================================
 Port           Dir  Width  Function
 =============  ===  =====  ===================================================
-core_clk       in   1      gated core clock from the top
-lnk_clk        in   1      link clock of the port
-scan_clk       in   1      scan shift clock: the top feeds it from the
-                           partition's gate in scan mode and holds it low in
-                           functional mode
+core_clk       in   1      gated core clock from the top, scan_clk in scan
+                           mode
+lnk_clk        in   1      link clock of the port, or the partition's gated
+                           core clock in scan mode, from the top's link
+                           clock mux
 core_rst_n     in   1      a register copy of the top's synchronized core
                            reset, synchronous to core_clk
 lnk_rst_n      in   1      link reset, asynchronous, low while the link side
                            must be held
-scan_mode      in   1      scan mode
+scan_mode      in   1      scan mode, holds the reset synchronizers off
 scan_en        in   1      scan shift enable
 scan_in        in   16     chain inputs
 scan_out       out  16     chain outputs, tied low in the RTL

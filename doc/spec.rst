@@ -732,11 +732,10 @@ Clock       Frequency    Path
 ==========  ===========  =================================================
 core_clk    1.41 GHz     mid north edge, clock mux (scan_clk in scan mode),
                          trunk on M6, ten gates and an ungated branch
-lnk_clk<p>  781.25 MHz   south edge of partition p, clock mux, separate tree
-scan_clk    100 MHz      to the core clock mux, used in scan shift only;
-                         each partition's scan_clk pin takes its gate's
-                         output through a clock mux, low in functional
-                         mode
+lnk_clk<p>  781.25 MHz   south edge of partition p, link clock mux under
+                         the partition's lnk_clk pin (the partition's gate
+                         in scan mode), separate tree in the partition
+scan_clk    100 MHz      to the core clock mux, used in scan shift only
 ==========  ===========  =================================================
 
 The trunk runs along the length of the block on M6 with double width and
@@ -1014,10 +1013,12 @@ own input and output budgets on them.
 =======
 
 In scan mode the resets are held off and each clock mux selects ``scan_clk``.
-A partition's link clock mux selects its ``scan_clk`` pin, which the top feeds
-from the partition's gate through a clock mux, so that the link side of a
-partition shifts on the same trunk and gate as its core side. In functional
-mode that mux holds the pin low.
+A partition's link clock mux stands in the top, in front of the partition's
+``lnk_clk`` pin, and selects the partition's gate in scan mode, so that the
+link side of a partition shifts on the same trunk and gate as its core side.
+The partition has no scan clock pin and no clock mux of its own, and one
+timing view of it, which carries the data and the scan arcs, serves the top
+in both modes.
 ``scan_en`` drives the scan multiplexers and ``scan_mode`` the test enables of
 the gates. Reset synchronizers use asynchronous flops and stay out of the
 chains. All other flops become SDFH scan flops. A chain stays within one level

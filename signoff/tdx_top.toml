@@ -48,6 +48,9 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The partition's view of each corner is written without case analysis on
+# its scan ports, so it carries the data and the scan arcs and serves both
+# modes
 [[macro]]
 name = "tdx_port"
 lef  = "$port/$variant/tdx_port.lef"
