@@ -10,12 +10,16 @@ collect_fixed $block
 
 # Each partition's lnk_clk pin is fed by a clock mux that passes the link
 # port in functional mode and the partition's gate in scan mode. The mux is
-# fixed in the strip under the partition, right below the pin and above the
-# link port, so that the link clock gains only the mux on its way in. Its
+# fixed in the strip under the partition, right below the pin, and the link
+# port goes right below the mux, so that the link clock gains only the mux
+# on its way in. Its
 # select inverter joins it there. The leg from the gate, about 200 um round
 # the partition's corner, gets a buffer beside the gate, so that the gate
-# itself still drives only the core_clk pin and a short wire.
-set leg_cell BUFx4_ASAP7_75t_SL
+# itself still drives only the core_clk pin and a short wire. A strong one
+# is used because every ps of the leg delays the link side's shift clock
+# against the tester's inputs: behind a BUFx4 the leg and mux took 84 ps at
+# FF, and sign-off read shift-mode hold from rx3_data[24] 0.4 ps short.
+set leg_cell BUFx12f_ASAP7_75t_SL
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -45,6 +49,15 @@ foreach name $partitions {
   set strip_y [expr { [ord::dbu_to_microns $pin_y] - 1.0 }]
   place_near $block $mux [ord::dbu_to_microns $pin_x] $strip_y
   [$block findGroup link_ports$port] addInst $mux
+
+  # The link port no longer reaches the partition pin, so the floorplan did
+  # not align it; it is moved under the pin here, at the mux
+  set ports [[[$mux findITerm B1] getNet] getBTerms]
+  if { [llength $ports] != 1 } {
+    utl::error FLW 984 "link_clock: the link input of [$mux getName] does not come from one block port"
+  }
+  place_pin -pin_name [[lindex $ports 0] getName] -layer M5 \
+    -location [list [ord::dbu_to_microns $pin_x] 0] -force_to_die_boundary
 
   foreach iterm [[[$mux findITerm B2] getNet] getITerms] {
     if { [$iterm isOutputSignal] } {
