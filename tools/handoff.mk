@@ -27,8 +27,8 @@ HANDOFF_CORNERS  := SS TT FF
 handoff_flow_corner = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 handoff_modes       = $(sort $(patsubst constraints/$(1).%.sdc,%,$(wildcard constraints/$(1).*.sdc)))
 
-# The partition's views as the top's layout names them (PARTITION_VIEW in
-# its config, the functional set unless the shift session swaps it)
+# The partition's views as the top's layout names them, one set that
+# serves both modes
 HANDOFF_PORT_VIEW ?= tdx_port
 
 # ----------------------------------------------------------------------------

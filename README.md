@@ -84,17 +84,16 @@ items that the sign-off can't time (flat timing stands in) and the
 project's clock check (gate outputs and the top's skew). Further known
 weaknesses:
 
-- Shift mode: the partition's link clock mux passes its scan_clk pin, which
-  the top now feeds from the partition's gate through a clock mux that
-  holds it low in functional mode, so both sides of a partition shift on
-  one tree (run 013). The top's flow times the partitions by their
-  functional views, which hang the link-side chains on lnk_clk, so one ECO
-  session after the route loads the partition's shift views instead and
-  mends hold on the scan inputs into the partitions; the flow's other
-  sessions and the top's sign-off (the 'tool:' rows above) still see those
-  chains through the functional view. Flat timing in shift mode meets, with
-  8.9 ps of hold at FF from scan_in[16] into partition 0's first link-clock
-  chain.
+- Shift mode: each partition's link side is clocked through a clock mux in
+  the top, in front of its lnk_clk pin, which passes the partition's gate
+  in scan mode, so both clock pins of a partition carry scan_clk and both
+  sides shift on one tree. The partition's views are written without case
+  analysis on its scan ports, so one view a corner serves the top's flow,
+  its one ECO session and its sign-off in both modes. The mux's scan input
+  is a leg of about 200 um from the partition's gate, buffered beside the
+  gate, which toggles with the gate in functional mode too. The same view
+  carries the receive registers' checks on D into shift mode, where they
+  sample SI, so the top pads rx hold for shift mode as well.
 - The link reset into a partition crosses from the core clock into the
   link clock within one core period across the hierarchy. The top now
   takes 400 ps of it to the partition's pin; the partition's own
@@ -158,10 +157,7 @@ weaknesses:
   inverted in queue 0's copy), which the queue's registered wake covers
   from the cycle after the grant (specification, section 9.2: the wake is
   margin on top of the idle term), so no run sees it at the block's ports;
-  the partition's skip_sel again; and, from run 013, the select inverter
-  of a partition's scan clock mux held at 1, which no test can see: the
-  inverter only gates the mux's input that is tied low, so the mux's
-  output is the gate's clock and the select whatever it gives. The probe
+  and the partition's skip_sel again. The probe
   bench now holds each queue's gate open from its idle term alone while a
   grant is in flight, and every run of it fails on a trial copy with the
   stuck term. The sign-off draws its mutants in a flattened copy of the
@@ -170,8 +166,10 @@ weaknesses:
   and after the probe bench). skip_sel has neither a test that reaches it
   nor a proof yet: it only differs where a beat that holds a whole frame,
   or an end without a start, meets a walk that skips an open frame, and a
-  committed stream has no such beat. No
-  better test exists for the others yet.
+  committed stream has no such beat. The select inverter of each
+  partition's link clock mux has not been through a mutant run: held at 1
+  it would add the link clock to the scan clock at the pin in scan mode,
+  which no bench run enters.
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
 - The top's trunk asks for a double-width rule that the kit's width table
@@ -188,7 +186,11 @@ commit message. The changes since: each partition's scan_clk pin fed from
 its gate (commit fc2a960, backed out in 2d3f41e and applied again in
 9ad0de5; reason: flat timing in shift mode, run 011), and held low in
 functional mode by a clock mux (commit 6295c01; reason: the partition's
-power check, run 013).
+power check, run 013), and each partition's link clock mux moved into the
+top in front of its lnk_clk pin, with the partition's scan_clk pin and the
+top's scan clock muxes removed (commit 09ac5b8; reasons: the top's
+sign-off items constrained clock/shift and endpoints/shift, and the
+surviving select inverter of the top's scan clock mux).
 
 ## Building
 
@@ -202,8 +204,8 @@ which one runs each step.
 |---|---|
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
-| `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its functional and shift-mode views, the top's placement and global-route trial, pictures, the floorplan and chain checks |
-| `make layout` | the top's trunk, trees, routing, ECO (functional and shift-mode sessions) and GDS, then the floorplan and chain checks on both final layouts |
+| `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its timing views (one a corner, both modes), the top's placement and global-route trial, pictures, the floorplan and chain checks |
+| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts |
 | `make equiv-final` | both routed netlists proved equal to their RTL |
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
