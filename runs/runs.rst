@@ -70,4 +70,9 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 013  tdx_top   final      +19.1       0.0        +10.1     0 short   0      16,692        scan clock landed, shift views in an
                                                                                           ECO session, link reset share 400 ps:
                                                                                           flat timing met in both modes
+015  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        no link clock mux or scan_clk pin;
+                                                                                          one view a corner with scan arcs
+015  tdx_top   final      +13.6       0.0        +12.2     0 short   0      17,141        link clock muxes under the partition
+                                                                                          pins, one ECO session: sign-off
+                                                                                          slack 39 of 39
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

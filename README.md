@@ -28,18 +28,20 @@ The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 The top's whole run (run 013) ends in SIGNOFF OPEN: 26 checks pass, among
 them gatesim (22 of 22), ir (1.53% and 1.69% against 2%), lvs, slack (39
 of 39), sdc, exceptions, clocks, mutants and levels, and only listed items
-stay open, two of them as 'tool:' rows where the sign-off command can't
+stay open, one of them as a 'tool:' row where the sign-off command can't
 serve the design:
 
 - drc, rule M4.W.3: all 338 markers lie on the M4 supply pins of the
   register files inside the partitions. `make check-drc-nested` stands in
   and passes. The row was tried again in run 013 with the same result.
-- constrained, clock/shift and endpoints/shift: the sign-off takes one
-  Liberty for each corner of a hardened block, and no mode's variables
-  reach a block's paths, so the top is timed in shift mode by the
-  partition's functional view. Tried again in run 013 with the same
-  result. Flat timing in shift mode (`make check-flat`) stands in, and it
-  meets at SS and FF.
+
+Run 013 also left constrained clock/shift and endpoints/shift open at the
+top, since the top was timed in shift mode by the partition's functional
+view. Since run 015 each partition's link clock mux stands in the top, in
+front of its lnk_clk pin, and one view of the partition serves both
+modes. On run 015's layouts the top passes constrained (19 of 19) and
+slack (39 of 39), and the partition passes lock, design, constrained and
+slack; the whole runs have not been repeated on them.
 
 Both levels are routed to GDS with 0 router violations. Every open item
 stands in [signoff/pending](signoff/pending). RTL freeze is declared below.
@@ -79,10 +81,8 @@ checks`) ran on both final layouts of run 013.
 
 The one-port goal is now set at 18-byte messages, the smallest mean that
 L = 2 carries at line rate, and it is met. The 9-byte run stays as the
-figure of the L = 4 target. The main open items are the top's shift-mode
-items that the sign-off can't time (flat timing stands in) and the
-project's clock check (gate outputs and the top's skew). Further known
-weaknesses:
+figure of the L = 4 target. The main open item is the project's clock
+check (gate outputs and the top's skew). Further known weaknesses:
 
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
@@ -93,7 +93,10 @@ weaknesses:
   is a leg of about 200 um from the partition's gate, buffered beside the
   gate, which toggles with the gate in functional mode too. The same view
   carries the receive registers' checks on D into shift mode, where they
-  sample SI, so the top pads rx hold for shift mode as well.
+  sample SI, so the top pads rx hold for shift mode as well. The top's
+  sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
+  partition 3 (run 015), since its extraction reads the leg slower than
+  the flow does.
 - The link reset into a partition crosses from the core clock into the
   link clock within one core period across the hierarchy. The top now
   takes 400 ps of it to the partition's pin; the partition's own
@@ -151,22 +154,22 @@ weaknesses:
   (scratch runs, not in CI).
 - Surviving mutants, within the bars: in the partition the delimiter's
   skip_sel (an inverted bit of o_end, where the walk never looks up a
-  header, believed unreachable but not proved), walk_moved's reset term
-  and a constant in first_ptr_q's reset value. In the top, the term "no
-  grant for it is being registered" of a queue's idle (stuck at 1, and
-  inverted in queue 0's copy), which the queue's registered wake covers
-  from the cycle after the grant (specification, section 9.2: the wake is
-  margin on top of the idle term), so no run sees it at the block's ports;
-  and the partition's skip_sel again. The probe
-  bench now holds each queue's gate open from its idle term alone while a
-  grant is in flight, and every run of it fails on a trial copy with the
-  stuck term. The sign-off draws its mutants in a flattened copy of the
-  RTL, which no probe reaches, so the two idle-term mutants still survive
-  there (top 27 of 30 and 19 of 20 caught, partition 29 and 18, before
-  and after the probe bench). skip_sel has neither a test that reaches it
-  nor a proof yet: it only differs where a beat that holds a whole frame,
-  or an end without a start, meets a walk that skips an open frame, and a
-  committed stream has no such beat. The select inverter of each
+  header, believed unreachable but not proved), walk_moved's reset term and
+  a constant in first_ptr_q's reset value. In the top, the term "no grant
+  for it is being registered" of a queue's idle (stuck at 1, and inverted
+  in queue 0's copy), which the queue's registered wake covers from the
+  cycle after the grant (specification, section 9.2: the wake is margin on
+  top of the idle term), so no run sees it at the block's ports; and the
+  partition's skip_sel again. The probe bench now holds each queue's gate
+  open from its idle term alone while a grant is in flight, and every run
+  of it fails on a trial copy with the stuck term. The sign-off draws its
+  mutants in a flattened copy of the RTL, which no probe reaches, so the
+  two idle-term mutants still survive there (top 27 of 30 and 19 of 20
+  caught, partition 29 and 18, before and after the probe bench). skip_sel
+  has neither a test that reaches it nor a proof yet: it only differs where
+  a beat that holds a whole frame, or an end without a start, meets a walk
+  that skips an open frame, and a committed stream has no such beat. No
+  better test exists for the others yet. The select inverter of each
   partition's link clock mux has not been through a mutant run: held at 1
   it would add the link clock to the scan clock at the pin in scan mode,
   which no bench run enters.
@@ -188,7 +191,7 @@ its gate (commit fc2a960, backed out in 2d3f41e and applied again in
 functional mode by a clock mux (commit 6295c01; reason: the partition's
 power check, run 013), and each partition's link clock mux moved into the
 top in front of its lnk_clk pin, with the partition's scan_clk pin and the
-top's scan clock muxes removed (commit 09ac5b8; reasons: the top's
+top's scan clock muxes removed (commit 0ae2f49; reasons: the top's
 sign-off items constrained clock/shift and endpoints/shift, and the
 surviving select inverter of the top's scan clock mux).
 
