@@ -21,7 +21,7 @@ Fix
 
 Each partition's link clock mux now stands in the top, in front of its
 ``lnk_clk`` pin, and passes the partition's gate in scan mode (RTL, commit
-09ac5b8). The partition loses its ``scan_clk`` pin and its own mux, and
+0ae2f49). The partition loses its ``scan_clk`` pin and its own mux, and
 the top loses the scan clock muxes of run 013. Both clock pins of a
 partition then carry ``scan_clk`` in shift mode, so the partition's views
 are written from its functional constraints without their case analysis,
