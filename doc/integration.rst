@@ -43,7 +43,9 @@ Trunk report  tdx_top              insertion delay and skew per clock region
 
 Each Liberty view is written from an SDC without a driving cell on the clock
 ports, in a session with one corner, so that no view carries the slow corner's
-clock-to-output or a driving cell's delay twice. The top's views are timed with
+clock-to-output or a driving cell's delay twice. The partition's view is also
+written without case analysis on its scan ports, so that it carries the scan
+arcs and serves both modes. The top's views are timed with
 the partitions' views and the top's extracted parasitics. Paths that the
 constraints except with ``-through`` or ``-to`` keep their plain timing in the
 models. The SRAM views of the kit are typical only. Timing that rests on them
