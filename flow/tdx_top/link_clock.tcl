@@ -9,16 +9,17 @@ set block [ord::get_db_block]
 collect_fixed $block
 
 # Each partition's lnk_clk pin is fed by a clock mux that passes the link
-# port in functional mode and the partition's gate in scan mode. The mux is
-# fixed in the strip under the partition, right below the pin, and the link
-# port goes right below the mux, so that the link clock gains only the mux
-# on its way in. Its
-# select inverter joins it there. The leg from the gate, about 200 um round
-# the partition's corner, gets a buffer beside the gate, so that the gate
-# itself still drives only the core_clk pin and a short wire. A strong one
-# is used because every ps of the leg delays the link side's shift clock
-# against the tester's inputs: behind a BUFx4 the leg and mux took 84 ps at
-# FF, and sign-off read shift-mode hold from rx3_data[24] 0.4 ps short.
+# port in functional mode and the partition's gate in scan mode. The mux and
+# its select inverter are fixed in the strip under the partition, right
+# below the pin, and the link port goes right below the mux, so that the
+# link clock gains only the mux on its way in.
+#
+# The leg from the gate, about 200 um round the partition's corner, gets a
+# buffer beside the gate, so that the gate itself still drives only the
+# core_clk pin and a short wire. A strong one is used because the leg
+# delays the link side's shift clock against the tester's inputs: behind a
+# BUFx4 the leg and mux took 84 ps at FF, and sign-off read shift-mode hold
+# from rx3_data[24] 0.4 ps short.
 set leg_cell BUFx12f_ASAP7_75t_SL
 
 set partitions {}
