@@ -733,11 +733,11 @@ Clock       Frequency    Path
 core_clk    1.41 GHz     mid north edge, clock mux (scan_clk in scan mode),
                          root buffer, ten gates under the entry, a trunk
                          on M6 and M7 from each gate and an ungated trunk
-lnk_clk<p>  781.25 MHz   south edge of partition p, clock mux, separate tree
-scan_clk    100 MHz      to the core clock mux, used in scan shift only.
-                         Each partition's scan_clk pin takes the end of its
-                         gate's trunk through a clock mux, low in
-                         functional mode
+lnk_clk<p>  781.25 MHz   south edge of partition p, link clock mux under
+                         the partition's lnk_clk pin (the end of the
+                         partition gate's trunk in scan mode), separate
+                         tree in the partition
+scan_clk    100 MHz      to the core clock mux, used in scan shift only
 ==========  ===========  =================================================
 
 The ten gates stand together under the clock entry, behind the clock mux and
@@ -1054,10 +1054,12 @@ own input and output budgets on them.
 =======
 
 In scan mode the resets are held off and each clock mux selects ``scan_clk``.
-A partition's link clock mux selects its ``scan_clk`` pin, which the top feeds
-from the partition's gate through a clock mux, so that the link side of a
-partition shifts on the same trunk and gate as its core side. In functional
-mode that mux holds the pin low.
+A partition's link clock mux stands in the top, in front of the partition's
+``lnk_clk`` pin, and selects the partition's gate in scan mode, so that the
+link side of a partition shifts on the same trunk and gate as its core side.
+The partition has no scan clock pin and no clock mux of its own, and one
+timing view of it, which carries the data and the scan arcs, serves the top
+in both modes.
 ``scan_en`` drives the scan multiplexers and ``scan_mode`` the test enables of
 the gates. Reset synchronizers use asynchronous flops and stay out of the
 chains. All other flops become SDFH scan flops. A chain stays within one level

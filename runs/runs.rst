@@ -74,4 +74,9 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                route                                                                      top skew 71.7 ps; R90 stacks have no
                                                                                           pin access and columns overflow, so
                                                                                           the row and its outline stay
+016  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        no link clock mux or scan_clk pin;
+                                                                                          one view a corner with scan arcs
+016  tdx_top   final      +13.6       0.0        +12.2     0 short   0      17,141        link clock muxes under the partition
+                                                                                          pins, one ECO session: sign-off
+                                                                                          slack 39 of 39
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -158,44 +158,40 @@ proc trunk_places { start_x end_x end_y repeaters } {
 set repeaters [dict create partition 2 queue 1]
 
 # ----------------------------------------------------------------------------
-# Partition scan clock muxes
+# Legs to the partitions' link clock muxes
 # ----------------------------------------------------------------------------
 
-# A partition gate also feeds the partition's scan_clk pin, 64 um along the
-# partition's edge from its core_clk pin, through the scan clock mux of the
-# RTL, which holds the pin low in functional mode. The mux goes beside the
-# core_clk pin at the trunk's end, so that the gate's own load stays one
-# buffer, and it drives the scan_clk pin itself. Its cell is made the
-# fastest of its outline, as the root mux's is.
-set ::scan_muxes {}
+# A partition gate also feeds the link clock mux under the partition's
+# lnk_clk pin, which passes the gate's clock in scan mode, through a leg
+# buffer put in before placement. The leg goes beside the core_clk pin at
+# the trunk's end, so that the gate's own load stays one buffer, and it
+# drives the leg round the partition's corner itself.
+set ::link_legs {}
 foreach gate $gates {
   lassign $gate inst kind end_x end_y partition
   if { $kind ne "partition" } {
     continue
   }
   foreach load [[driven_net $inst] getITerms] {
-    set tap [$load getInst]
-    if { $tap eq $inst || $tap eq $partition } {
+    set leg [$load getInst]
+    if { $leg eq $inst || $leg eq $partition } {
       continue
     }
-    set tap_net [driven_net $tap]
-    if { $tap_net eq "NULL" } {
+    set leg_net [driven_net $leg]
+    if { $leg_net eq "NULL" } {
       continue
     }
-    foreach pin [$tap_net getITerms] {
-      if { [$pin getInst] ne $partition || [[$pin getMTerm] getName] ne "scan_clk" } {
+    foreach pin [$leg_net getITerms] {
+      if { ![string match AO22* [[[$pin getInst] getMaster] getName]] || [[$pin getMTerm] getName] ne "A1" } {
         continue
       }
-      set twin [regsub {_ASAP7_75t_[A-Z]+$} [[$tap getMaster] getName] {_ASAP7_75t_SL}]
-      $tap swapMaster [[ord::get_db] findMaster $twin]
-      place_near $block $tap $end_x [expr { $end_y - 1.0 }]
-      $tap_net setSigType CLOCK
-      lappend ::scan_muxes [$tap getName]
+      place_near $block $leg $end_x [expr { $end_y - 1.0 }]
+      lappend ::link_legs [$leg getName]
     }
   }
 }
-if { [llength $::scan_muxes] != 4 } {
-  utl::error FLW 959 "trunk: [llength $::scan_muxes] partition scan_clk pins driven from the trunks' ends, 4 expected"
+if { [llength $::link_legs] != 4 } {
+  utl::error FLW 959 "trunk: [llength $::link_legs] legs to the link clock muxes at the trunks' ends, 4 expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -279,9 +275,9 @@ foreach gate $gates {
 }
 lappend ::trunk_nets [$root_net getName]
 
-# The repairs keep off the trunk and the scan clock muxes, which stay as
-# they are balanced.
-set_dont_touch [get_cells [concat $::trunk_cells $::scan_muxes]]
+# The repairs keep off the trunk and the legs, which stay as they are
+# balanced.
+set_dont_touch [get_cells [concat $::trunk_cells $::link_legs]]
 set_dont_touch [get_nets $::trunk_nets]
 
 # ----------------------------------------------------------------------------
