@@ -42,6 +42,6 @@ source [file join [file dirname [info script]] trunk.tcl]
 
 # Only the nets that the trunk gives as tree roots get trees, so the trunk
 # stays as it is built. A partition trunk's end drives the partition's
-# clock pin and its scan clock mux alone and needs none.
+# clock pin and the leg to its link clock mux alone and needs none.
 set cts_args [expr { [info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : "" }]
 set ::env(CTS_ARGS) [concat $cts_args [list -clk_nets $::tree_roots]]
