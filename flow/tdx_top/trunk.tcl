@@ -185,6 +185,7 @@ foreach gate $gates {
       if { ![string match AO22* [[[$pin getInst] getMaster] getName]] || [[$pin getMTerm] getName] ne "A1" } {
         continue
       }
+      $leg setPlacementStatus PLACED
       place_near $block $leg $end_x [expr { $end_y - 1.0 }]
       lappend ::link_legs [$leg getName]
     }
