@@ -185,6 +185,9 @@ foreach gate $gates {
       if { ![string match AO22* [[[$pin getInst] getMaster] getName]] || [[$pin getMTerm] getName] ne "A1" } {
         continue
       }
+      # Fixed and kept untouched before placement; the trunk's chain goes
+      # in before its input, and both are set again with the trunk's cells
+      unset_dont_touch [get_cells [$leg getName]]
       $leg setPlacementStatus PLACED
       place_near $block $leg $end_x [expr { $end_y - 1.0 }]
       lappend ::link_legs [$leg getName]
