@@ -152,115 +152,115 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 mode     = "func"
 sources.VDD = [
-    ["M9", 15.188, 5.820], ["M9", 15.188, 11.820], ["M9", 15.188, 17.820], ["M9", 95.188, 5.820],
-    ["M9", 95.188, 11.820], ["M9", 95.188, 17.820], ["M9", 175.188, 5.820], ["M9", 175.188, 11.820],
-    ["M9", 175.188, 17.820], ["M9", 255.188, 5.820], ["M9", 255.188, 11.820], ["M9", 255.188, 17.820],
-    ["M9", 335.188, 5.820], ["M9", 335.188, 11.820], ["M9", 335.188, 17.820], ["M9", 415.188, 5.820],
-    ["M9", 415.188, 11.820], ["M9", 415.188, 17.820], ["M9", 495.188, 5.820], ["M9", 495.188, 11.820],
-    ["M9", 495.188, 17.820], ["M9", 575.188, 5.820], ["M9", 575.188, 11.820], ["M9", 575.188, 17.820],
-    ["M9", 655.188, 5.820], ["M9", 655.188, 11.820], ["M9", 655.188, 17.820], ["M9", 735.188, 5.820],
-    ["M9", 735.188, 11.820], ["M9", 735.188, 17.820], ["M9", 815.188, 5.820], ["M9", 815.188, 11.820],
-    ["M9", 815.188, 17.820], ["M9", 895.188, 5.820], ["M9", 895.188, 11.820], ["M9", 895.188, 17.820],
-    ["M9", 975.188, 5.820], ["M9", 975.188, 11.820], ["M9", 975.188, 17.820], ["M9", 1055.188, 5.820],
-    ["M9", 1055.188, 11.820], ["M9", 1055.188, 17.820], ["M9", 1135.188, 5.820], ["M9", 1135.188, 11.820],
-    ["M9", 1135.188, 17.820], ["M9", 55.188, 35.820], ["M9", 55.188, 41.820], ["M9", 55.188, 47.820],
-    ["M9", 135.188, 35.820], ["M9", 135.188, 41.820], ["M9", 135.188, 47.820], ["M9", 215.188, 35.820],
-    ["M9", 215.188, 41.820], ["M9", 215.188, 47.820], ["M9", 295.188, 35.820], ["M9", 295.188, 41.820],
-    ["M9", 295.188, 47.820], ["M9", 375.188, 35.820], ["M9", 375.188, 41.820], ["M9", 375.188, 47.820],
-    ["M9", 455.188, 35.820], ["M9", 455.188, 41.820], ["M9", 455.188, 47.820], ["M9", 535.188, 35.820],
-    ["M9", 535.188, 41.820], ["M9", 535.188, 47.820], ["M9", 615.188, 35.820], ["M9", 615.188, 41.820],
-    ["M9", 615.188, 47.820], ["M9", 695.188, 35.820], ["M9", 695.188, 41.820], ["M9", 695.188, 47.820],
-    ["M9", 775.188, 35.820], ["M9", 775.188, 41.820], ["M9", 775.188, 47.820], ["M9", 855.188, 35.820],
-    ["M9", 855.188, 41.820], ["M9", 855.188, 47.820], ["M9", 935.188, 35.820], ["M9", 935.188, 41.820],
-    ["M9", 935.188, 47.820], ["M9", 1015.188, 35.820], ["M9", 1015.188, 41.820], ["M9", 1015.188, 47.820],
-    ["M9", 1095.188, 35.820], ["M9", 1095.188, 41.820], ["M9", 1095.188, 47.820], ["M9", 15.188, 65.820],
-    ["M9", 15.188, 71.820], ["M9", 15.188, 77.820], ["M9", 95.188, 65.820], ["M9", 95.188, 71.820],
-    ["M9", 95.188, 77.820], ["M9", 175.188, 65.820], ["M9", 175.188, 71.820], ["M9", 175.188, 77.820],
-    ["M9", 255.188, 65.820], ["M9", 255.188, 71.820], ["M9", 255.188, 77.820], ["M9", 335.188, 65.820],
-    ["M9", 335.188, 71.820], ["M9", 335.188, 77.820], ["M9", 415.188, 65.820], ["M9", 415.188, 71.820],
-    ["M9", 415.188, 77.820], ["M9", 495.188, 65.820], ["M9", 495.188, 71.820], ["M9", 495.188, 77.820],
-    ["M9", 575.188, 65.820], ["M9", 575.188, 71.820], ["M9", 575.188, 77.820], ["M9", 655.188, 65.820],
-    ["M9", 655.188, 71.820], ["M9", 655.188, 77.820], ["M9", 735.188, 65.820], ["M9", 735.188, 71.820],
-    ["M9", 735.188, 77.820], ["M9", 815.188, 65.820], ["M9", 815.188, 71.820], ["M9", 815.188, 77.820],
-    ["M9", 895.188, 65.820], ["M9", 895.188, 71.820], ["M9", 895.188, 77.820], ["M9", 975.188, 65.820],
-    ["M9", 975.188, 71.820], ["M9", 975.188, 77.820], ["M9", 1055.188, 65.820], ["M9", 1055.188, 71.820],
-    ["M9", 1055.188, 77.820], ["M9", 1135.188, 65.820], ["M9", 1135.188, 71.820], ["M9", 1135.188, 77.820],
-    ["M9", 55.188, 95.820], ["M9", 55.188, 101.820], ["M9", 55.188, 107.820], ["M9", 135.188, 95.820],
-    ["M9", 135.188, 101.820], ["M9", 135.188, 107.820], ["M9", 215.188, 95.820], ["M9", 215.188, 101.820],
-    ["M9", 215.188, 107.820], ["M9", 295.188, 95.820], ["M9", 295.188, 101.820], ["M9", 295.188, 107.820],
-    ["M9", 375.188, 95.820], ["M9", 375.188, 101.820], ["M9", 375.188, 107.820], ["M9", 455.188, 95.820],
-    ["M9", 455.188, 101.820], ["M9", 455.188, 107.820], ["M9", 535.188, 95.820], ["M9", 535.188, 101.820],
-    ["M9", 535.188, 107.820], ["M9", 615.188, 95.820], ["M9", 615.188, 101.820], ["M9", 615.188, 107.820],
-    ["M9", 695.188, 95.820], ["M9", 695.188, 101.820], ["M9", 695.188, 107.820], ["M9", 775.188, 95.820],
-    ["M9", 775.188, 101.820], ["M9", 775.188, 107.820], ["M9", 855.188, 95.820], ["M9", 855.188, 101.820],
-    ["M9", 855.188, 107.820], ["M9", 935.188, 95.820], ["M9", 935.188, 101.820], ["M9", 935.188, 107.820],
-    ["M9", 1015.188, 95.820], ["M9", 1015.188, 101.820], ["M9", 1015.188, 107.820], ["M9", 1095.188, 95.820],
-    ["M9", 1095.188, 101.820], ["M9", 1095.188, 107.820], ["M9", 15.188, 125.820], ["M9", 15.188, 131.820],
-    ["M9", 15.188, 137.820], ["M9", 95.188, 125.820], ["M9", 95.188, 131.820], ["M9", 95.188, 137.820],
-    ["M9", 175.188, 125.820], ["M9", 175.188, 131.820], ["M9", 175.188, 137.820], ["M9", 255.188, 125.820],
-    ["M9", 255.188, 131.820], ["M9", 255.188, 137.820], ["M9", 335.188, 125.820], ["M9", 335.188, 131.820],
-    ["M9", 335.188, 137.820], ["M9", 415.188, 125.820], ["M9", 415.188, 131.820], ["M9", 415.188, 137.820],
-    ["M9", 495.188, 125.820], ["M9", 495.188, 131.820], ["M9", 495.188, 137.820], ["M9", 575.188, 125.820],
-    ["M9", 575.188, 131.820], ["M9", 575.188, 137.820], ["M9", 655.188, 125.820], ["M9", 655.188, 131.820],
-    ["M9", 655.188, 137.820], ["M9", 735.188, 125.820], ["M9", 735.188, 131.820], ["M9", 735.188, 137.820],
-    ["M9", 815.188, 125.820], ["M9", 815.188, 131.820], ["M9", 815.188, 137.820], ["M9", 895.188, 125.820],
-    ["M9", 895.188, 131.820], ["M9", 895.188, 137.820], ["M9", 975.188, 125.820], ["M9", 975.188, 131.820],
-    ["M9", 975.188, 137.820], ["M9", 1055.188, 125.820], ["M9", 1055.188, 131.820], ["M9", 1055.188, 137.820],
-    ["M9", 1135.188, 125.820], ["M9", 1135.188, 131.820], ["M9", 1135.188, 137.820],
+    ["M9", 13.460, 5.550], ["M9", 13.460, 11.550], ["M9", 13.460, 17.550], ["M9", 93.460, 5.550],
+    ["M9", 93.460, 11.550], ["M9", 93.460, 17.550], ["M9", 173.460, 5.550], ["M9", 173.460, 11.550],
+    ["M9", 173.460, 17.550], ["M9", 253.460, 5.550], ["M9", 253.460, 11.550], ["M9", 253.460, 17.550],
+    ["M9", 333.460, 5.550], ["M9", 333.460, 11.550], ["M9", 333.460, 17.550], ["M9", 413.460, 5.550],
+    ["M9", 413.460, 11.550], ["M9", 413.460, 17.550], ["M9", 493.460, 5.550], ["M9", 493.460, 11.550],
+    ["M9", 493.460, 17.550], ["M9", 573.460, 5.550], ["M9", 573.460, 11.550], ["M9", 573.460, 17.550],
+    ["M9", 653.460, 5.550], ["M9", 653.460, 11.550], ["M9", 653.460, 17.550], ["M9", 733.460, 5.550],
+    ["M9", 733.460, 11.550], ["M9", 733.460, 17.550], ["M9", 813.460, 5.550], ["M9", 813.460, 11.550],
+    ["M9", 813.460, 17.550], ["M9", 893.460, 5.550], ["M9", 893.460, 11.550], ["M9", 893.460, 17.550],
+    ["M9", 973.460, 5.550], ["M9", 973.460, 11.550], ["M9", 973.460, 17.550], ["M9", 1053.460, 5.550],
+    ["M9", 1053.460, 11.550], ["M9", 1053.460, 17.550], ["M9", 1133.460, 5.550], ["M9", 1133.460, 11.550],
+    ["M9", 1133.460, 17.550], ["M9", 53.460, 35.550], ["M9", 53.460, 41.550], ["M9", 53.460, 47.550],
+    ["M9", 133.460, 35.550], ["M9", 133.460, 41.550], ["M9", 133.460, 47.550], ["M9", 213.460, 35.550],
+    ["M9", 213.460, 41.550], ["M9", 213.460, 47.550], ["M9", 293.460, 35.550], ["M9", 293.460, 41.550],
+    ["M9", 293.460, 47.550], ["M9", 373.460, 35.550], ["M9", 373.460, 41.550], ["M9", 373.460, 47.550],
+    ["M9", 453.460, 35.550], ["M9", 453.460, 41.550], ["M9", 453.460, 47.550], ["M9", 533.460, 35.550],
+    ["M9", 533.460, 41.550], ["M9", 533.460, 47.550], ["M9", 613.460, 35.550], ["M9", 613.460, 41.550],
+    ["M9", 613.460, 47.550], ["M9", 693.460, 35.550], ["M9", 693.460, 41.550], ["M9", 693.460, 47.550],
+    ["M9", 773.460, 35.550], ["M9", 773.460, 41.550], ["M9", 773.460, 47.550], ["M9", 853.460, 35.550],
+    ["M9", 853.460, 41.550], ["M9", 853.460, 47.550], ["M9", 933.460, 35.550], ["M9", 933.460, 41.550],
+    ["M9", 933.460, 47.550], ["M9", 1013.460, 35.550], ["M9", 1013.460, 41.550], ["M9", 1013.460, 47.550],
+    ["M9", 1093.460, 35.550], ["M9", 1093.460, 41.550], ["M9", 1093.460, 47.550], ["M9", 13.460, 65.550],
+    ["M9", 13.460, 71.550], ["M9", 13.460, 77.550], ["M9", 93.460, 65.550], ["M9", 93.460, 71.550],
+    ["M9", 93.460, 77.550], ["M9", 173.460, 65.550], ["M9", 173.460, 71.550], ["M9", 173.460, 77.550],
+    ["M9", 253.460, 65.550], ["M9", 253.460, 71.550], ["M9", 253.460, 77.550], ["M9", 333.460, 65.550],
+    ["M9", 333.460, 71.550], ["M9", 333.460, 77.550], ["M9", 413.460, 65.550], ["M9", 413.460, 71.550],
+    ["M9", 413.460, 77.550], ["M9", 493.460, 65.550], ["M9", 493.460, 71.550], ["M9", 493.460, 77.550],
+    ["M9", 573.460, 65.550], ["M9", 573.460, 71.550], ["M9", 573.460, 77.550], ["M9", 653.460, 65.550],
+    ["M9", 653.460, 71.550], ["M9", 653.460, 77.550], ["M9", 733.460, 65.550], ["M9", 733.460, 71.550],
+    ["M9", 733.460, 77.550], ["M9", 813.460, 65.550], ["M9", 813.460, 71.550], ["M9", 813.460, 77.550],
+    ["M9", 893.460, 65.550], ["M9", 893.460, 71.550], ["M9", 893.460, 77.550], ["M9", 973.460, 65.550],
+    ["M9", 973.460, 71.550], ["M9", 973.460, 77.550], ["M9", 1053.460, 65.550], ["M9", 1053.460, 71.550],
+    ["M9", 1053.460, 77.550], ["M9", 1133.460, 65.550], ["M9", 1133.460, 71.550], ["M9", 1133.460, 77.550],
+    ["M9", 53.460, 95.550], ["M9", 53.460, 101.550], ["M9", 53.460, 107.550], ["M9", 133.460, 95.550],
+    ["M9", 133.460, 101.550], ["M9", 133.460, 107.550], ["M9", 213.460, 95.550], ["M9", 213.460, 101.550],
+    ["M9", 213.460, 107.550], ["M9", 293.460, 95.550], ["M9", 293.460, 101.550], ["M9", 293.460, 107.550],
+    ["M9", 373.460, 95.550], ["M9", 373.460, 101.550], ["M9", 373.460, 107.550], ["M9", 453.460, 95.550],
+    ["M9", 453.460, 101.550], ["M9", 453.460, 107.550], ["M9", 533.460, 95.550], ["M9", 533.460, 101.550],
+    ["M9", 533.460, 107.550], ["M9", 613.460, 95.550], ["M9", 613.460, 101.550], ["M9", 613.460, 107.550],
+    ["M9", 693.460, 95.550], ["M9", 693.460, 101.550], ["M9", 693.460, 107.550], ["M9", 773.460, 95.550],
+    ["M9", 773.460, 101.550], ["M9", 773.460, 107.550], ["M9", 853.460, 95.550], ["M9", 853.460, 101.550],
+    ["M9", 853.460, 107.550], ["M9", 933.460, 95.550], ["M9", 933.460, 101.550], ["M9", 933.460, 107.550],
+    ["M9", 1013.460, 95.550], ["M9", 1013.460, 101.550], ["M9", 1013.460, 107.550], ["M9", 1093.460, 95.550],
+    ["M9", 1093.460, 101.550], ["M9", 1093.460, 107.550], ["M9", 13.460, 125.550], ["M9", 13.460, 131.550],
+    ["M9", 13.460, 137.550], ["M9", 93.460, 125.550], ["M9", 93.460, 131.550], ["M9", 93.460, 137.550],
+    ["M9", 173.460, 125.550], ["M9", 173.460, 131.550], ["M9", 173.460, 137.550], ["M9", 253.460, 125.550],
+    ["M9", 253.460, 131.550], ["M9", 253.460, 137.550], ["M9", 333.460, 125.550], ["M9", 333.460, 131.550],
+    ["M9", 333.460, 137.550], ["M9", 413.460, 125.550], ["M9", 413.460, 131.550], ["M9", 413.460, 137.550],
+    ["M9", 493.460, 125.550], ["M9", 493.460, 131.550], ["M9", 493.460, 137.550], ["M9", 573.460, 125.550],
+    ["M9", 573.460, 131.550], ["M9", 573.460, 137.550], ["M9", 653.460, 125.550], ["M9", 653.460, 131.550],
+    ["M9", 653.460, 137.550], ["M9", 733.460, 125.550], ["M9", 733.460, 131.550], ["M9", 733.460, 137.550],
+    ["M9", 813.460, 125.550], ["M9", 813.460, 131.550], ["M9", 813.460, 137.550], ["M9", 893.460, 125.550],
+    ["M9", 893.460, 131.550], ["M9", 893.460, 137.550], ["M9", 973.460, 125.550], ["M9", 973.460, 131.550],
+    ["M9", 973.460, 137.550], ["M9", 1053.460, 125.550], ["M9", 1053.460, 131.550], ["M9", 1053.460, 137.550],
+    ["M9", 1133.460, 125.550], ["M9", 1133.460, 131.550], ["M9", 1133.460, 137.550],
 ]
 sources.VSS = [
-    ["M9", 51.988, 5.820], ["M9", 51.988, 11.820], ["M9", 51.988, 17.820], ["M9", 131.988, 5.820],
-    ["M9", 131.988, 11.820], ["M9", 131.988, 17.820], ["M9", 211.988, 5.820], ["M9", 211.988, 11.820],
-    ["M9", 211.988, 17.820], ["M9", 291.988, 5.820], ["M9", 291.988, 11.820], ["M9", 291.988, 17.820],
-    ["M9", 371.988, 5.820], ["M9", 371.988, 11.820], ["M9", 371.988, 17.820], ["M9", 451.988, 5.820],
-    ["M9", 451.988, 11.820], ["M9", 451.988, 17.820], ["M9", 531.988, 5.820], ["M9", 531.988, 11.820],
-    ["M9", 531.988, 17.820], ["M9", 611.988, 5.820], ["M9", 611.988, 11.820], ["M9", 611.988, 17.820],
-    ["M9", 691.988, 5.820], ["M9", 691.988, 11.820], ["M9", 691.988, 17.820], ["M9", 771.988, 5.820],
-    ["M9", 771.988, 11.820], ["M9", 771.988, 17.820], ["M9", 851.988, 5.820], ["M9", 851.988, 11.820],
-    ["M9", 851.988, 17.820], ["M9", 931.988, 5.820], ["M9", 931.988, 11.820], ["M9", 931.988, 17.820],
-    ["M9", 1011.988, 5.820], ["M9", 1011.988, 11.820], ["M9", 1011.988, 17.820], ["M9", 1091.988, 5.820],
-    ["M9", 1091.988, 11.820], ["M9", 1091.988, 17.820], ["M9", 11.988, 35.820], ["M9", 11.988, 41.820],
-    ["M9", 11.988, 47.820], ["M9", 91.988, 35.820], ["M9", 91.988, 41.820], ["M9", 91.988, 47.820],
-    ["M9", 171.988, 35.820], ["M9", 171.988, 41.820], ["M9", 171.988, 47.820], ["M9", 251.988, 35.820],
-    ["M9", 251.988, 41.820], ["M9", 251.988, 47.820], ["M9", 331.988, 35.820], ["M9", 331.988, 41.820],
-    ["M9", 331.988, 47.820], ["M9", 411.988, 35.820], ["M9", 411.988, 41.820], ["M9", 411.988, 47.820],
-    ["M9", 491.988, 35.820], ["M9", 491.988, 41.820], ["M9", 491.988, 47.820], ["M9", 571.988, 35.820],
-    ["M9", 571.988, 41.820], ["M9", 571.988, 47.820], ["M9", 651.988, 35.820], ["M9", 651.988, 41.820],
-    ["M9", 651.988, 47.820], ["M9", 731.988, 35.820], ["M9", 731.988, 41.820], ["M9", 731.988, 47.820],
-    ["M9", 811.988, 35.820], ["M9", 811.988, 41.820], ["M9", 811.988, 47.820], ["M9", 891.988, 35.820],
-    ["M9", 891.988, 41.820], ["M9", 891.988, 47.820], ["M9", 971.988, 35.820], ["M9", 971.988, 41.820],
-    ["M9", 971.988, 47.820], ["M9", 1051.988, 35.820], ["M9", 1051.988, 41.820], ["M9", 1051.988, 47.820],
-    ["M9", 1131.988, 35.820], ["M9", 1131.988, 41.820], ["M9", 1131.988, 47.820], ["M9", 51.988, 65.820],
-    ["M9", 51.988, 71.820], ["M9", 51.988, 77.820], ["M9", 131.988, 65.820], ["M9", 131.988, 71.820],
-    ["M9", 131.988, 77.820], ["M9", 211.988, 65.820], ["M9", 211.988, 71.820], ["M9", 211.988, 77.820],
-    ["M9", 291.988, 65.820], ["M9", 291.988, 71.820], ["M9", 291.988, 77.820], ["M9", 371.988, 65.820],
-    ["M9", 371.988, 71.820], ["M9", 371.988, 77.820], ["M9", 451.988, 65.820], ["M9", 451.988, 71.820],
-    ["M9", 451.988, 77.820], ["M9", 531.988, 65.820], ["M9", 531.988, 71.820], ["M9", 531.988, 77.820],
-    ["M9", 611.988, 65.820], ["M9", 611.988, 71.820], ["M9", 611.988, 77.820], ["M9", 691.988, 65.820],
-    ["M9", 691.988, 71.820], ["M9", 691.988, 77.820], ["M9", 771.988, 65.820], ["M9", 771.988, 71.820],
-    ["M9", 771.988, 77.820], ["M9", 851.988, 65.820], ["M9", 851.988, 71.820], ["M9", 851.988, 77.820],
-    ["M9", 931.988, 65.820], ["M9", 931.988, 71.820], ["M9", 931.988, 77.820], ["M9", 1011.988, 65.820],
-    ["M9", 1011.988, 71.820], ["M9", 1011.988, 77.820], ["M9", 1091.988, 65.820], ["M9", 1091.988, 71.820],
-    ["M9", 1091.988, 77.820], ["M9", 11.988, 95.820], ["M9", 11.988, 101.820], ["M9", 11.988, 107.820],
-    ["M9", 91.988, 95.820], ["M9", 91.988, 101.820], ["M9", 91.988, 107.820], ["M9", 171.988, 95.820],
-    ["M9", 171.988, 101.820], ["M9", 171.988, 107.820], ["M9", 251.988, 95.820], ["M9", 251.988, 101.820],
-    ["M9", 251.988, 107.820], ["M9", 331.988, 95.820], ["M9", 331.988, 101.820], ["M9", 331.988, 107.820],
-    ["M9", 411.988, 95.820], ["M9", 411.988, 101.820], ["M9", 411.988, 107.820], ["M9", 491.988, 95.820],
-    ["M9", 491.988, 101.820], ["M9", 491.988, 107.820], ["M9", 571.988, 95.820], ["M9", 571.988, 101.820],
-    ["M9", 571.988, 107.820], ["M9", 651.988, 95.820], ["M9", 651.988, 101.820], ["M9", 651.988, 107.820],
-    ["M9", 731.988, 95.820], ["M9", 731.988, 101.820], ["M9", 731.988, 107.820], ["M9", 811.988, 95.820],
-    ["M9", 811.988, 101.820], ["M9", 811.988, 107.820], ["M9", 891.988, 95.820], ["M9", 891.988, 101.820],
-    ["M9", 891.988, 107.820], ["M9", 971.988, 95.820], ["M9", 971.988, 101.820], ["M9", 971.988, 107.820],
-    ["M9", 1051.988, 95.820], ["M9", 1051.988, 101.820], ["M9", 1051.988, 107.820], ["M9", 1131.988, 95.820],
-    ["M9", 1131.988, 101.820], ["M9", 1131.988, 107.820], ["M9", 51.988, 125.820], ["M9", 51.988, 131.820],
-    ["M9", 51.988, 137.820], ["M9", 131.988, 125.820], ["M9", 131.988, 131.820], ["M9", 131.988, 137.820],
-    ["M9", 211.988, 125.820], ["M9", 211.988, 131.820], ["M9", 211.988, 137.820], ["M9", 291.988, 125.820],
-    ["M9", 291.988, 131.820], ["M9", 291.988, 137.820], ["M9", 371.988, 125.820], ["M9", 371.988, 131.820],
-    ["M9", 371.988, 137.820], ["M9", 451.988, 125.820], ["M9", 451.988, 131.820], ["M9", 451.988, 137.820],
-    ["M9", 531.988, 125.820], ["M9", 531.988, 131.820], ["M9", 531.988, 137.820], ["M9", 611.988, 125.820],
-    ["M9", 611.988, 131.820], ["M9", 611.988, 137.820], ["M9", 691.988, 125.820], ["M9", 691.988, 131.820],
-    ["M9", 691.988, 137.820], ["M9", 771.988, 125.820], ["M9", 771.988, 131.820], ["M9", 771.988, 137.820],
-    ["M9", 851.988, 125.820], ["M9", 851.988, 131.820], ["M9", 851.988, 137.820], ["M9", 931.988, 125.820],
-    ["M9", 931.988, 131.820], ["M9", 931.988, 137.820], ["M9", 1011.988, 125.820], ["M9", 1011.988, 131.820],
-    ["M9", 1011.988, 137.820], ["M9", 1091.988, 125.820], ["M9", 1091.988, 131.820], ["M9", 1091.988, 137.820],
+    ["M9", 50.260, 5.550], ["M9", 50.260, 11.550], ["M9", 50.260, 17.550], ["M9", 130.260, 5.550],
+    ["M9", 130.260, 11.550], ["M9", 130.260, 17.550], ["M9", 210.260, 5.550], ["M9", 210.260, 11.550],
+    ["M9", 210.260, 17.550], ["M9", 290.260, 5.550], ["M9", 290.260, 11.550], ["M9", 290.260, 17.550],
+    ["M9", 370.260, 5.550], ["M9", 370.260, 11.550], ["M9", 370.260, 17.550], ["M9", 450.260, 5.550],
+    ["M9", 450.260, 11.550], ["M9", 450.260, 17.550], ["M9", 530.260, 5.550], ["M9", 530.260, 11.550],
+    ["M9", 530.260, 17.550], ["M9", 610.260, 5.550], ["M9", 610.260, 11.550], ["M9", 610.260, 17.550],
+    ["M9", 690.260, 5.550], ["M9", 690.260, 11.550], ["M9", 690.260, 17.550], ["M9", 770.260, 5.550],
+    ["M9", 770.260, 11.550], ["M9", 770.260, 17.550], ["M9", 850.260, 5.550], ["M9", 850.260, 11.550],
+    ["M9", 850.260, 17.550], ["M9", 930.260, 5.550], ["M9", 930.260, 11.550], ["M9", 930.260, 17.550],
+    ["M9", 1010.260, 5.550], ["M9", 1010.260, 11.550], ["M9", 1010.260, 17.550], ["M9", 1090.260, 5.550],
+    ["M9", 1090.260, 11.550], ["M9", 1090.260, 17.550], ["M9", 10.260, 35.550], ["M9", 10.260, 41.550],
+    ["M9", 10.260, 47.550], ["M9", 90.260, 35.550], ["M9", 90.260, 41.550], ["M9", 90.260, 47.550],
+    ["M9", 170.260, 35.550], ["M9", 170.260, 41.550], ["M9", 170.260, 47.550], ["M9", 250.260, 35.550],
+    ["M9", 250.260, 41.550], ["M9", 250.260, 47.550], ["M9", 330.260, 35.550], ["M9", 330.260, 41.550],
+    ["M9", 330.260, 47.550], ["M9", 410.260, 35.550], ["M9", 410.260, 41.550], ["M9", 410.260, 47.550],
+    ["M9", 490.260, 35.550], ["M9", 490.260, 41.550], ["M9", 490.260, 47.550], ["M9", 570.260, 35.550],
+    ["M9", 570.260, 41.550], ["M9", 570.260, 47.550], ["M9", 650.260, 35.550], ["M9", 650.260, 41.550],
+    ["M9", 650.260, 47.550], ["M9", 730.260, 35.550], ["M9", 730.260, 41.550], ["M9", 730.260, 47.550],
+    ["M9", 810.260, 35.550], ["M9", 810.260, 41.550], ["M9", 810.260, 47.550], ["M9", 890.260, 35.550],
+    ["M9", 890.260, 41.550], ["M9", 890.260, 47.550], ["M9", 970.260, 35.550], ["M9", 970.260, 41.550],
+    ["M9", 970.260, 47.550], ["M9", 1050.260, 35.550], ["M9", 1050.260, 41.550], ["M9", 1050.260, 47.550],
+    ["M9", 1130.260, 35.550], ["M9", 1130.260, 41.550], ["M9", 1130.260, 47.550], ["M9", 50.260, 65.550],
+    ["M9", 50.260, 71.550], ["M9", 50.260, 77.550], ["M9", 130.260, 65.550], ["M9", 130.260, 71.550],
+    ["M9", 130.260, 77.550], ["M9", 210.260, 65.550], ["M9", 210.260, 71.550], ["M9", 210.260, 77.550],
+    ["M9", 290.260, 65.550], ["M9", 290.260, 71.550], ["M9", 290.260, 77.550], ["M9", 370.260, 65.550],
+    ["M9", 370.260, 71.550], ["M9", 370.260, 77.550], ["M9", 450.260, 65.550], ["M9", 450.260, 71.550],
+    ["M9", 450.260, 77.550], ["M9", 530.260, 65.550], ["M9", 530.260, 71.550], ["M9", 530.260, 77.550],
+    ["M9", 610.260, 65.550], ["M9", 610.260, 71.550], ["M9", 610.260, 77.550], ["M9", 690.260, 65.550],
+    ["M9", 690.260, 71.550], ["M9", 690.260, 77.550], ["M9", 770.260, 65.550], ["M9", 770.260, 71.550],
+    ["M9", 770.260, 77.550], ["M9", 850.260, 65.550], ["M9", 850.260, 71.550], ["M9", 850.260, 77.550],
+    ["M9", 930.260, 65.550], ["M9", 930.260, 71.550], ["M9", 930.260, 77.550], ["M9", 1010.260, 65.550],
+    ["M9", 1010.260, 71.550], ["M9", 1010.260, 77.550], ["M9", 1090.260, 65.550], ["M9", 1090.260, 71.550],
+    ["M9", 1090.260, 77.550], ["M9", 10.260, 95.550], ["M9", 10.260, 101.550], ["M9", 10.260, 107.550],
+    ["M9", 90.260, 95.550], ["M9", 90.260, 101.550], ["M9", 90.260, 107.550], ["M9", 170.260, 95.550],
+    ["M9", 170.260, 101.550], ["M9", 170.260, 107.550], ["M9", 250.260, 95.550], ["M9", 250.260, 101.550],
+    ["M9", 250.260, 107.550], ["M9", 330.260, 95.550], ["M9", 330.260, 101.550], ["M9", 330.260, 107.550],
+    ["M9", 410.260, 95.550], ["M9", 410.260, 101.550], ["M9", 410.260, 107.550], ["M9", 490.260, 95.550],
+    ["M9", 490.260, 101.550], ["M9", 490.260, 107.550], ["M9", 570.260, 95.550], ["M9", 570.260, 101.550],
+    ["M9", 570.260, 107.550], ["M9", 650.260, 95.550], ["M9", 650.260, 101.550], ["M9", 650.260, 107.550],
+    ["M9", 730.260, 95.550], ["M9", 730.260, 101.550], ["M9", 730.260, 107.550], ["M9", 810.260, 95.550],
+    ["M9", 810.260, 101.550], ["M9", 810.260, 107.550], ["M9", 890.260, 95.550], ["M9", 890.260, 101.550],
+    ["M9", 890.260, 107.550], ["M9", 970.260, 95.550], ["M9", 970.260, 101.550], ["M9", 970.260, 107.550],
+    ["M9", 1050.260, 95.550], ["M9", 1050.260, 101.550], ["M9", 1050.260, 107.550], ["M9", 1130.260, 95.550],
+    ["M9", 1130.260, 101.550], ["M9", 1130.260, 107.550], ["M9", 50.260, 125.550], ["M9", 50.260, 131.550],
+    ["M9", 50.260, 137.550], ["M9", 130.260, 125.550], ["M9", 130.260, 131.550], ["M9", 130.260, 137.550],
+    ["M9", 210.260, 125.550], ["M9", 210.260, 131.550], ["M9", 210.260, 137.550], ["M9", 290.260, 125.550],
+    ["M9", 290.260, 131.550], ["M9", 290.260, 137.550], ["M9", 370.260, 125.550], ["M9", 370.260, 131.550],
+    ["M9", 370.260, 137.550], ["M9", 450.260, 125.550], ["M9", 450.260, 131.550], ["M9", 450.260, 137.550],
+    ["M9", 530.260, 125.550], ["M9", 530.260, 131.550], ["M9", 530.260, 137.550], ["M9", 610.260, 125.550],
+    ["M9", 610.260, 131.550], ["M9", 610.260, 137.550], ["M9", 690.260, 125.550], ["M9", 690.260, 131.550],
+    ["M9", 690.260, 137.550], ["M9", 770.260, 125.550], ["M9", 770.260, 131.550], ["M9", 770.260, 137.550],
+    ["M9", 850.260, 125.550], ["M9", 850.260, 131.550], ["M9", 850.260, 137.550], ["M9", 930.260, 125.550],
+    ["M9", 930.260, 131.550], ["M9", 930.260, 137.550], ["M9", 1010.260, 125.550], ["M9", 1010.260, 131.550],
+    ["M9", 1010.260, 137.550], ["M9", 1090.260, 125.550], ["M9", 1090.260, 131.550], ["M9", 1090.260, 137.550],
 ]
