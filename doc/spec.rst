@@ -1142,7 +1142,7 @@ record "Run 002: bank arrangement of the top region"). The stacks gave 49,627
 overflow and the row 11,369, so the row was chosen.
 
 At L = 2 the row sets a region of 476.9 um, where the cells and banks need
-353.8 um at 62%, and the block (164,780 um2) misses its outline goal of
+353.8 um at 62%, and the block (163,666 um2 since run 016) misses its outline goal of
 153,000 um2. The partition keeps its height, and the arrangements that fit
 the goal were tried again on a region of 353.8 um (block 1024.1 x 143.6 um,
 147,095 um2), as the next table shows (run record "Run 014: gates at the
@@ -1215,18 +1215,18 @@ opening. The grid script and the bump check (``make check-bumps``) both take
 the sites from the outline, so the straps follow the bumps when the outline
 changes.
 
-The placed outline of 1147.2 x 143.6 um gives the grid listed below.
+The placed outline of 1143.7 x 143.1 um gives the grid listed below.
 
 ==================================  ======================================
 Item                                Value
 ==================================  ======================================
-Columns                             29, at x = 13.59 + 40k um
-Rows                                5, at y = 11.82 + 30j um
+Columns                             29, at x = 11.86 + 40k um
+Rows                                5, at y = 11.55 + 30j um
 VDD bumps                           73, each over a VDD strap
 VSS bumps                           72, each over a VSS strap
-Bumps over one partition            10 to 13 of each net
-Farthest point from a VDD bump      41.3 um
-Farthest point from a VSS bump      44.0 um
+Bumps over one partition            10 of each net
+Farthest point from a VDD bump      41.5 um
+Farthest point from a VSS bump      43.2 um
 ==================================  ======================================
 
 13.3 Top grid
