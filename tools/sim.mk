@@ -72,3 +72,24 @@ probes:
 	done < $(PROBE_OUT)/runs; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# --------------------------------------------------------------------------
+# Delimiter unit bench
+# --------------------------------------------------------------------------
+
+# DELIM_RTL points the run at another copy of rtl/, such as a mutant copy
+DELIM_RTL   ?= rtl
+DELIM_OUT   ?= $(BUILD)/delim
+DELIM_FILES  = $(DELIM_RTL)/tdx_pkg.sv $(DELIM_RTL)/port/tdx_next_table.sv $(DELIM_RTL)/port/tdx_delim.sv \
+               tb/tdx_delim_tb.sv
+
+.PHONY: delim-bench
+
+delim-bench:
+	@mkdir -p $(DELIM_OUT)
+	@printf '%s\n' $(DELIM_FILES) > $(DELIM_OUT)/delim.f
+	$(SIMULATOR) sim -f $(DELIM_OUT)/delim.f --top tdx_delim_tb --seed 1 --timescale 1ns/1ps \
+	  --threads 1 --cache $(DELIM_OUT)/cache > $(DELIM_OUT)/delim.log 2>&1 \
+	  || { grep '^ERROR\|^DELIM' $(DELIM_OUT)/delim.log || tail -20 $(DELIM_OUT)/delim.log; exit 1; }
+	@grep '^DELIM' $(DELIM_OUT)/delim.log
+	@grep -q '^DELIM PASS' $(DELIM_OUT)/delim.log
