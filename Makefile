@@ -114,7 +114,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 # Landing checks
 # --------------------------------------------------------------------------
 
-CI_STEPS := check probes model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
+CI_STEPS := check probes delim-bench model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
 CI_LOGS  := $(BUILD)/ci
 
 .PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
@@ -146,6 +146,22 @@ equiv-final: $(EQUIV_FINAL_tdx_port) $(EQUIV_FINAL_tdx_top)
 # Shift simulation through every chain of both routed levels
 shift-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final THREADS=$(THREADS)
+
+# --------------------------------------------------------------------------
+# Mutant copies of the RTL
+# --------------------------------------------------------------------------
+
+# make mutant-copy MUTANT=port94 writes build/mutants/port94/rtl, a copy of
+# rtl/ with tests/mutants/port94.patch applied, for a bench to fail on
+MUTANT_OUT := $(BUILD)/mutants
+
+.PHONY: mutant-copy
+
+mutant-copy:
+	@test -f tests/mutants/$(MUTANT).patch || { echo "no patch tests/mutants/$(MUTANT).patch"; exit 1; }
+	rm -rf $(MUTANT_OUT)/$(MUTANT) && mkdir -p $(MUTANT_OUT)/$(MUTANT)
+	cp -r rtl $(MUTANT_OUT)/$(MUTANT)/rtl
+	patch -s -p1 -d $(MUTANT_OUT)/$(MUTANT)/rtl < tests/mutants/$(MUTANT).patch
 
 # --------------------------------------------------------------------------
 # Protocol models
