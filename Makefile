@@ -164,6 +164,23 @@ mutant-copy:
 	patch -s -p1 -d $(MUTANT_OUT)/$(MUTANT)/rtl < tests/mutants/$(MUTANT).patch
 
 # --------------------------------------------------------------------------
+# Formal checks
+# --------------------------------------------------------------------------
+
+# Skip markers of the delimiter's walk. The check passes only on a proof:
+# a counterexample, an undecided engine or the time limit fails it.
+FORMAL_OUT := $(CURDIR)/$(BUILD)/formal
+
+.PHONY: formal-delim
+
+formal-delim:
+	@mkdir -p $(FORMAL_OUT)
+	cd formal && timeout 900 sby -f -d $(FORMAL_OUT)/delim_skip tdx_delim_skip.sby \
+	  > $(FORMAL_OUT)/delim_skip.log 2>&1 || { grep 'summary\|DONE' $(FORMAL_OUT)/delim_skip.log; exit 1; }
+	@grep 'DONE' $(FORMAL_OUT)/delim_skip.log
+	@grep -q 'DONE (PASS' $(FORMAL_OUT)/delim_skip.log
+
+# --------------------------------------------------------------------------
 # Protocol models
 # --------------------------------------------------------------------------
 

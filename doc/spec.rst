@@ -1497,3 +1497,20 @@ every run above on the RTL. It checks the read-to-write cycles of section 4
 and the queue gates of section 9.2, which cannot be seen at the ports. A run
 of the probe bench fails when a probe is missing. The probe bench is part of
 the landing checks.
+
+15.3 Unit bench and formal check
+--------------------------------
+
+The delimiter's unit bench (``make delim-bench``) drives ``tdx_delim`` alone
+through two core resets, an idle beat and a flush. The walk's last position is
+not reset, so quiet must be low in the first cycle after each reset and flush,
+and the bench checks that it is high from the second cycle while the walk
+holds still. The bench can run on a copy of the RTL, such as one that
+``make mutant-copy`` builds, and it is part of the landing checks.
+
+The formal check (``make formal-delim``) runs on ``tdx_delim`` from a start of
+zeros with free inputs. It is to prove that every position that the walk holds,
+or that a table entry or landing point gives, lies on at most one DW and one
+beat, and that a skip marker lies only on DW 15 of a beat. The walk reads a
+table entry's skip select only at a skip marker, so the selects of the other
+entries never reach an output. The check passes only on a proof.

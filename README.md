@@ -150,28 +150,31 @@ weaknesses:
   for the ungated trunk's processes; the project's simulator passed them.
   The bench now lets 1 ps pass after each release and seeds 1 to 40 pass
   (scratch runs, not in CI).
-- Surviving mutants, within the bars: in the partition the delimiter's
-  skip_sel (an inverted bit of o_end, where the walk never looks up a
-  header, believed unreachable but not proved), walk_moved's reset term
-  and a constant in first_ptr_q's reset value. In the top, the term "no
-  grant for it is being registered" of a queue's idle (stuck at 1, and
-  inverted in queue 0's copy), which the queue's registered wake covers
-  from the cycle after the grant (specification, section 9.2: the wake is
-  margin on top of the idle term), so no run sees it at the block's ports;
-  the partition's skip_sel again; and, from run 013, the select inverter
-  of a partition's scan clock mux held at 1, which no test can see: the
-  inverter only gates the mux's input that is tied low, so the mux's
-  output is the gate's clock and the select whatever it gives. The probe
-  bench now holds each queue's gate open from its idle term alone while a
-  grant is in flight, and every run of it fails on a trial copy with the
-  stuck term. The sign-off draws its mutants in a flattened copy of the
-  RTL, which no probe reaches, so the two idle-term mutants still survive
-  there (top 27 of 30 and 19 of 20 caught, partition 29 and 18, before
-  and after the probe bench). skip_sel has neither a test that reaches it
-  nor a proof yet: it only differs where a beat that holds a whole frame,
-  or an end without a start, meets a walk that skips an open frame, and a
-  committed stream has no such beat. No
-  better test exists for the others yet.
+- Surviving mutants, within the bars. In the top, the term "no grant for
+  it is being registered" of a queue's idle (stuck at 1, and inverted in
+  queue 0's copy), which the queue's registered wake covers from the cycle
+  after the grant (specification, section 9.2: the wake is margin on top
+  of the idle term), so no run sees it at the block's ports, and, from run
+  013, the select inverter of a partition's scan clock mux held at 1,
+  which no test can see: the inverter only gates the mux's input that is
+  tied low, so the mux's output is the gate's clock and the select
+  whatever it gives. The probe bench now holds each queue's gate open from
+  its idle term alone while a grant is in flight, and every run of it
+  fails on a trial copy with the stuck term. The sign-off draws its
+  mutants in a flattened copy of the RTL and judges them by its own bench
+  alone, which no probe or unit bench reaches, so these mutants still
+  survive there (top 27 of 30 and 19 of 20 caught, partition 29 and 18).
+  The remaining survivors are kept as patches in tests/mutants, and
+  `make mutant-copy MUTANT=<name>` builds a copy of rtl/ with one applied.
+  Their state is given in the next table.
+
+  | Mutant | Change | State |
+  |---|---|---|
+  | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
+  | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | open: the walk reads a skip select only at a skip marker, and `make formal-delim` is to prove that a marker always sits on DW 15 of a beat; 100 of its 101 assertions are proved, the walk's own stays undecided |
+  | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | open: by reading, first_ptr_q is written by a frame's start before a rollback reads it, because the partition's link reset follows its full reset, and the receive buffer takes clear_addr only with clear_en; no proof yet |
+  | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | open: by reading, it differs only where the older beat's frame starts at DW 0 or 1 and the walk looks up DW 2, which needs a frame shorter than 6 DWs that the link side rolls back; no test or proof yet |
+
 - The flow's floorplan step repairs before the platform's barred cells are
   excluded, so barred cells stay in both levels.
 - The top's trunk asks for a double-width rule that the kit's width table
@@ -214,6 +217,9 @@ which one runs each step.
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
+| `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
+| `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
+| `make formal-delim` | the formal check of the walk's skip markers (outside CI) |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | the whole sign-off of both levels |
 
@@ -223,7 +229,8 @@ committed files.
 ## Testing
 
 The test command is `.ci/run`, which runs `make ci`: lock, design, bench,
-coverage and mutants of both levels, the probe bench, the reference model's
+coverage and mutants of both levels, the probe bench, the delimiter's
+unit bench, the reference model's
 unit tests, the
 four-state reset simulation, synthesis, equivalence, placement of both
 levels with the floorplan and chain checks, the partition's route and ECO to GDS,
