@@ -1502,10 +1502,9 @@ the landing checks.
 --------------------------------
 
 The delimiter's unit bench (``make delim-bench``) drives ``tdx_delim`` alone
-through two core resets, an idle beat and a flush. The walk's last position is
-not reset, so quiet must be low in the first cycle after each reset and flush,
-and the bench checks that it is high from the second cycle while the walk
-holds still. The bench can run on a copy of the RTL, such as one that
+through two core resets, an idle beat and a flush. It checks that quiet is low
+in the first cycle after each reset and flush, because the walk's last position
+is not reset, and high from the second cycle while the walk holds still. The bench can run on a copy of the RTL, such as one that
 ``make mutant-copy`` builds, and it is part of the landing checks.
 
 The formal check (``make formal-delim``) runs on ``tdx_delim`` from a start of
