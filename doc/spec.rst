@@ -1508,7 +1508,7 @@ is not reset, and high from the second cycle while the walk holds still. The ben
 ``make mutant-copy`` builds, and it is part of the landing checks.
 
 The formal check (``make formal-delim``) runs on ``tdx_delim`` from a start of
-zeros with free inputs. It is to prove that every position that the walk holds,
+zeros with free inputs. It proves that every position that the walk holds,
 or that a table entry or landing point gives, lies on at most one DW and one
 beat, and that a skip marker lies only on DW 15 of a beat. The walk reads a
 table entry's skip select only at a skip marker, so the selects of the other

@@ -7,7 +7,7 @@ mode prove
 depth 2
 
 [engines]
-smtbmc yices
+abc pdr
 
 [script]
 read_slang --top tdx_delim --single-unit tdx_pkg.sv tdx_next_table.sv tdx_delim.sv tdx_delim_skip.sv
