@@ -171,7 +171,7 @@ weaknesses:
   | Mutant | Change | State |
   |---|---|---|
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
-  | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
+  | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | open: by reading, first_ptr_q is written by a frame's start before a rollback reads it, because the partition's link reset follows its full reset, and the receive buffer takes clear_addr only with clear_en; no proof yet |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | open: by reading, it differs only where the older beat's frame starts at DW 0 or 1 and the walk looks up DW 2, which needs a frame shorter than 6 DWs that the link side rolls back; no test or proof yet |
 
