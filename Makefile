@@ -114,7 +114,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 # Landing checks
 # --------------------------------------------------------------------------
 
-CI_STEPS := check probes model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
+CI_STEPS := check probes delim-bench formal-delim model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
 CI_LOGS  := $(BUILD)/ci
 
 .PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
@@ -146,6 +146,39 @@ equiv-final: $(EQUIV_FINAL_tdx_port) $(EQUIV_FINAL_tdx_top)
 # Shift simulation through every chain of both routed levels
 shift-sim:
 	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=6_final THREADS=$(THREADS)
+
+# --------------------------------------------------------------------------
+# Mutant copies of the RTL
+# --------------------------------------------------------------------------
+
+# make mutant-copy MUTANT=port94 writes build/mutants/port94/rtl, a copy of
+# rtl/ with tests/mutants/port94.patch applied, for a bench to fail on
+MUTANT_OUT := $(BUILD)/mutants
+
+.PHONY: mutant-copy
+
+mutant-copy:
+	@test -f tests/mutants/$(MUTANT).patch || { echo "no patch tests/mutants/$(MUTANT).patch"; exit 1; }
+	rm -rf $(MUTANT_OUT)/$(MUTANT) && mkdir -p $(MUTANT_OUT)/$(MUTANT)
+	cp -r rtl $(MUTANT_OUT)/$(MUTANT)/rtl
+	patch -s -p1 -d $(MUTANT_OUT)/$(MUTANT)/rtl < tests/mutants/$(MUTANT).patch
+
+# --------------------------------------------------------------------------
+# Formal checks
+# --------------------------------------------------------------------------
+
+# Skip markers of the delimiter's walk. The check passes only on a proof:
+# a counterexample, an undecided engine or the time limit fails it.
+FORMAL_OUT := $(CURDIR)/$(BUILD)/formal
+
+.PHONY: formal-delim
+
+formal-delim:
+	@mkdir -p $(FORMAL_OUT)
+	cd formal && timeout 900 sby -f -d $(FORMAL_OUT)/delim_skip tdx_delim_skip.sby \
+	  > $(FORMAL_OUT)/delim_skip.log 2>&1 || { grep 'summary\|DONE' $(FORMAL_OUT)/delim_skip.log; exit 1; }
+	@grep 'DONE' $(FORMAL_OUT)/delim_skip.log
+	@grep -q 'DONE (PASS' $(FORMAL_OUT)/delim_skip.log
 
 # --------------------------------------------------------------------------
 # Protocol models
