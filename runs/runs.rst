@@ -74,6 +74,10 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                route                                                                      top skew 71.7 ps; R90 stacks have no
                                                                                           pin access and columns overflow, so
                                                                                           the row and its outline stay
+015  tdx_port  final      +9.4        0.0        +12.2     0 short   0      12,807        no dont-use cell at either level, link
+                                                                                          reset share 309 ps in the partition
+015  tdx_top   final      +11.4       0.0        +12.5     0 short   0      16,892        core reset share 350 ps at the top's
+                                                                                          pins (four threads, not signed off)
 016  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        no link clock mux or scan_clk pin;
                                                                                           one view a corner with scan arcs
 016  tdx_top   final      +13.6       0.0        +12.2     0 short   0      17,141        link clock muxes under the partition
