@@ -8,11 +8,15 @@ import sys
 
 INTRO = """\
 The core clock enters ``tdx_top`` at the middle of the north edge and passes
-the clock mux and the trunk on M6 to ten gates: one at the top-facing edge of
-each partition, feeding its ``core_clk`` pin, and one beside each agent
-queue. The allocator, credit accounting, configuration registers and
-transport registers stay on the ungated branch. Each ``lnk_clk<p>`` enters
-under partition p and has a tree of its own inside it.
+the clock mux and one root buffer to the ten gates, which stand together
+under the entry. Each gate drives its own trunk on M6 and M7 to its region:
+a partition's ends at the partition's ``core_clk`` pin, a queue's under the
+middle of the queue's banks, where the queue's tree starts. An ungated trunk
+runs beside each gated one to a tap, whose tree clocks the allocator,
+credit accounting, configuration registers and transport registers near
+that region. Each ``lnk_clk<p>`` enters under partition p, passes the link
+clock mux in front of the partition's pin, and has a tree of its own inside
+the partition.
 
 The figures are read on the flat block, both routed levels with their
 extracted wires, in functional mode. Every cell and net carries 5% OCV
