@@ -4,24 +4,25 @@ tdx_port,bench_drain_flits_per_cycle,0.99
 tdx_port,bench_latency_gated_ns,17.851
 tdx_port,bench_latency_ns,17.454
 tdx_port,bench_line_gbps,398.4
+tdx_port,bench_port18_gbps,400.1
 tdx_port,bench_port_gbps,240.6
 tdx_port,bench_queue_fill,128
 tdx_port,bench_stalled_agent_gbps,278.8
 tdx_port,bench_steady_end_ns,2607
 tdx_port,bench_steady_start_ns,607
-tdx_port,cell_area_um2,12707.4
-tdx_port,core_area_um2,21950.5
-tdx_port,die_area_um2,22602.7
+tdx_port,cell_area_um2,12588.7
+tdx_port,core_area_um2,21745.9
+tdx_port,die_area_um2,22395.1
 tdx_port,excepted_endpoints,360
 tdx_port,exceptions,12
-tdx_port,hold_slack_ns,0.008435
-tdx_port,max_delays_ns,1.009
+tdx_port,hold_slack_ns,0.007149
+tdx_port,max_delays_ns,1.318
 tdx_port,period_ns,0.709
-tdx_port,power_mw,114.16
-tdx_port,setup_slack_ns,0.008891
-tdx_port,synth_cells,71405
+tdx_port,power_mw,114.026
+tdx_port,setup_slack_ns,0.025608
+tdx_port,synth_cells,69917
 tdx_port,timed_endpoints,60968
-tdx_port,wire_length_um,593983
+tdx_port,wire_length_um,586541
 tdx_top,bench_cycles,2821
 tdx_top,bench_drain_flits_per_cycle,0.99
 tdx_top,bench_latency_gated_ns,17.851
