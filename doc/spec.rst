@@ -870,7 +870,11 @@ take about 75 ps and a far partition's trunk about 170 ps, so the partition
 pins lie 270 ps after the port, and the top's trees carry about 130 ps of
 lift buffers to reach the partitions' registers. The OCV between two of the
 top's sinks comes to about 33 ps as budgeted, while their nominal spread is
-38.7 ps against the budget's 25 ps.
+38.7 ps against the budget's 25 ps. The routed top of the run record "Run
+017: both levels rebuilt and signed off with the closure's changes" gives,
+with derates at SS, 6.6 ps between the gate outputs, 67.7 ps of skew within
+the top, 118.6 ps across the block and 489.1 ps of insertion (Silverside-TDX
+clock trunk report).
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each
