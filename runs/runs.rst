@@ -12,7 +12,7 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 013 for both levels); signoff writes it,
+level wrote with ``--record`` (run 017 for both levels); signoff writes it,
 and it is not edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
@@ -83,4 +83,10 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 016  tdx_top   final      +13.6       0.0        +12.2     0 short   0      17,141        link clock muxes under the partition
                                                                                           pins, one ECO session: sign-off
                                                                                           slack 39 of 39
+017  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        closure build: whole sign-off passes
+                                                                                          (setup +25.6, hold +7.1 ps)
+017  tdx_top   final      +18.2       0.0        +12.2     0 short   0      17,112        gates at the root with one partition
+                                                                                          view: gate outputs 6.6 ps, top skew
+                                                                                          67.7 ps; SIGNOFF OPEN (drc tool row,
+                                                                                          outline goal)
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
