@@ -11,121 +11,111 @@ link partner on the south edge. The block has two levels: the port partition
 `tdx_port`, hardened once and placed four times, and the top `tdx_top`, which
 holds the allocator, switch, agent queues, credits, configuration registers
 and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), and the
+notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level, with the four partitions as blocks, the twelve queue banks along the north edge and the core clock trunk](doc/img/tdx_top_final.png)
+![Routed top level of run 017: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 013 (the build that a clean checkout of commit 17aba64 rebuilds byte for
-byte), coloured by unit, with the core clock trunk over the cells.
+run 017, coloured by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
-partition of run 009, which is the same layout.
+partition of the same run.
 
-## Status
+## Targets
 
-The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
-(run 013, on the layout of run 009, which the flow rebuilds byte for byte).
-The top's whole run (run 013) ends in SIGNOFF OPEN: 26 checks pass, among
-them gatesim (22 of 22), ir (1.53% and 1.69% against 2%), lvs, slack (39
-of 39), sdc, exceptions, clocks, mutants and levels, and only listed items
-stay open, one of them as a 'tool:' row where the sign-off command can't
-serve the design:
+Every target of the specification's limits is listed below with its
+measured result. Run 017 is the layout of both levels at commits c283e5b
+(partition) and 3d5116b (top), which the later commits leave unchanged; its
+whole sign-offs, the project's checks and the trunk report ran on it.
 
-- drc, rule M4.W.3: all 338 markers lie on the M4 supply pins of the
-  register files inside the partitions. `make check-drc-nested` stands in
-  and passes. The row was tried again in run 013 with the same result.
-
-Run 013 also left constrained clock/shift and endpoints/shift open at the
-top, since the top was timed in shift mode by the partition's functional
-view. Since run 016 each partition's link clock mux stands in the top, in
-front of its lnk_clk pin, and one view of the partition serves both
-modes. On run 016's layouts the top passes constrained (19 of 19) and
-slack (39 of 39), and the partition passes lock, design, constrained and
-slack; the whole runs have not been repeated on them.
-
-Both levels are routed to GDS with 0 router violations. Every open item
-stands in [signoff/pending](signoff/pending). RTL freeze is declared below.
-
-The figures come from run 013. The top was built at eight threads on the
-scripts and constraints of commit cfd0b7a and signed off whole at commit
-17aba64 (`signoff run signoff/tdx_top.toml -j 8 --record`, 66 minutes);
-the partition's whole run was at commit cfd0b7a (`-j 7 --record`, 52
-minutes). A clean checkout of commit 17aba64 ran `.ci/run` in 42 minutes
-and rebuilt both layouts byte for byte. The project's own checks (`make
-checks`) ran on both final layouts of run 013.
-
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +8.9 ps at SS, hold +8.4 ps at FF | partition sign-off |
-| lnk_clk, partition | 781.25 MHz | met; the receive paths +126.8 ps in the flow | partition sign-off, flow |
-| core_clk, top | 1.41 GHz (709 ps) | 39 of 39 slack items pass: setup +20.9 ps, hold +8.6 ps; flow +19.1 ps setup at SS, +10.1 ps hold at FF | top sign-off, flow |
-| Routing | no violation | 0 router violations at both levels | layout and sign-off routing |
-| Insertion delay | 650 ps core, 380 ps link | 487.5 ps core from the block port, 212.3 ps in the partition; 187.0 ps link | own clock check |
-| Skew | 60 ps in a level, 120 ps across | partition 32.3 ps core, 31.9 ps link; top 80.9 ps (a queue's register against another queue's bank); block 106.7 ps | own clock check |
-| Gate outputs | within 25 ps | 50.5 ps (27.5 ps nominal) | own clock check |
-| Clock gate enables | setup and hold at SS and FF | all ten met | own gate check |
-| Flat timing | as each level | met on every path in both modes at SS and FF: func setup +18.1 ps at SS; shift hold +8.9 ps at FF (scan_in[16] into partition 0's first link-clock chain) | own flat check |
-| SLVT share | at most 35% | 19.2% partition, 14.6% top | own cell check |
-| Scan chains | at most 2,000 flops | partition 16 chains (longest 927), top 16 own and 64 through the partitions; the shift simulation passes every chain of both routed levels | `make shift-sim` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.49% VSS; top 1.53% VDD, 1.69% VSS, with the partitions' current | sign-off ir |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 017, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 017, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +3.3 ps at SS, hold +8.9 ps at FF (shift); flow +18.2 ps and +12.2 ps | 017, top sign-off slack; flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 017, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 017, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 6.6 ps at SS | 017, trunk report |
+| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 67.7 ps (not met) | 017, trunk report |
+| Skew across the block | 120 ps | 118.6 ps | 017, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 164.9 ps link, from the block's ports | 017, trunk report |
+| Routing | no violation | 0 router violations at both levels | 017, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 017, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 017, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.88% VDD, 1.64% VSS, with the partitions' current | 017, sign-off ir |
+| SLVT share | at most 35% | 19.2% partition, 15.1% top | 017, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 017, `make shift-sim` |
 | Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | bench `+test=workload` |
 | Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | bench `+test=port18` |
 | Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst (162 and 54 messages); 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | `make probes` (order, errors); bench `+test=order` |
-| Queue gate with grants in flight | open from the idle term | open in every such cycle of all 12 runs | `make probes` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Gate-level simulation | every bench run | 22 of 22 at both levels, from random start states | sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 27 and 19 | sign-off mutants |
-| Power | none | partition 114.2 mW, top 643.6 mW with the four partitions, on the workload at TT | sign-off power, ir |
-| Cells per level | plan 66,000 and 35,000 | 71,405 partition synthesized; 91,186 routed partition, 127,997 routed top | sign-off size, flow |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | `make probes`; bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 017, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 017, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 017, sign-off mutants |
+| Power | none | partition 114.0 mW; top 649.2 mW with the four partitions, on the workload at TT | 017, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,256 routed | 017, sign-off size, flow |
 
-The one-port goal is now set at 18-byte messages, the smallest mean that
-L = 2 carries at line rate, and it is met. The 9-byte run stays as the
-figure of the L = 4 target. The main open items are the project's clock
-check (the top's skew), the outline goal and the partition's surviving
-mutants. Further known weaknesses:
+## Status
 
+The design is not signed off. The partition's whole sign-off ends in
+SIGNOFF PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks passed, drc and goals
+open), both on run 017's layouts; their figures are in
+[runs/signoff.csv](runs/signoff.csv), recorded at commits e84f41f and
+24fac0d. Of the project's own checks (`make checks`), the clock check fails
+on the skew within the top and the others pass; the routed equivalence,
+the shift simulation, the reset simulation and the hand-off reads pass.
+The closing `make signoff` from a clean checkout has not been run: the
+figures come from the same steps run one at a time on the main line's
+build, which a clean checkout of commit ad652a3 rebuilt in CI with equal
+layouts.
+
+Open, each in [signoff/pending](signoff/pending):
+
+- The block's outline, 163,666 um2 against the goal of 153,000 um2. The row
+  of twelve banks sets the top region at 476.9 um, where its cells and banks
+  need 353.8 um at 62%. Three arrangements that fit the goal were tried at
+  L = 2 (run 014): R90 stacks leave the router no access point on any bank
+  pin, since the kit's bank has all its pins on M4 along one edge, and so
+  do stacks with the pins moved onto the M5 tracks; upright banks fit only
+  in two tiers, which overflow global route by 84,441 tracks.
+- The project's clock check fails on the skew within the top, 67.7 ps
+  against 60 ps (run 017). With the gates at the root two of the top's
+  sinks share only the mux and root buffer, so about 33 ps of it is OCV on
+  the lifts and trees, and the rest is the spread of the trees' means.
+  Skew across the block meets its 120 ps with 1.4 ps to spare, short of the
+  100 ps aimed at. The gate outputs, 50.5 ps apart in run 013, are 6.6 ps
+  apart since the gates stand at the root.
+- tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
+  files inside the partitions, which the top's drc counts although they
+  belong to black boxes inside a hardened level. `make check-drc-nested`
+  stands in. It read 570 markers in run 017, every one on those pins.
+
+Closed in this round: the one-port goal at 18-byte messages (400.1 Gb/s);
+the top's shift-mode constrained items, since one partition view now
+serves both modes (run 016); the gate outputs (run 017); dont-use cells in
+both levels (run 015); each level's share of the crossings between them
+(specification, section 10.4); the latency and queue-gate checks of the
+probe bench; a test for one surviving mutant and a proof for another.
+
+Further known weaknesses:
+
+- The top's setup at sign-off keeps 3.3 ps at SS (20.9 ps in run 013), on
+  partition 3's lane bus into the switch's east merge register: the top's
+  trees lie just ahead of the partitions' registers, so a partition's
+  launch comes late against the top's capture.
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
   in scan mode, so both clock pins of a partition carry scan_clk and both
   sides shift on one tree. The partition's views are written without case
   analysis on its scan ports, so one view a corner serves the top's flow,
   its one ECO session and its sign-off in both modes. The mux's scan input
-  is a leg of about 200 um from the partition's gate, buffered beside the
-  gate, which toggles with the gate in functional mode too. The same view
-  carries the receive registers' checks on D into shift mode, where they
+  is a leg of about 200 um from the end of the partition gate's trunk,
+  buffered there, which toggles with the gate in functional mode too. The
+  same view carries the receive registers' checks on D into shift mode, where they
   sample SI, so the top pads rx hold for shift mode as well. The top's
   sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
   partition 3 (run 016), since its extraction reads the leg slower than
-  the flow does.
-- The link reset into a partition crosses from the core clock into the
-  link clock within one core period across the hierarchy. The top now
-  takes 400 ps of it to the partition's pin; the partition's own
-  constraints still give the path from its pin the whole period, so the
-  partition alone does not hold its share (about 180 ps is used there now).
-  Flat timing judges the whole crossing, and meets it.
-- The flat check judged only each clock's path group until run 013, so
-  recovery checks into the partitions went unjudged, and a miss across a
-  partition's edge did not fail it; it now judges every path.
-- The ten gate outputs lie 50.5 ps apart with derates on run 013's layout
-  (27.5 ps nominal), where the gates sit along the trunk and two gate
-  outputs share only the mux and root, so the derates alone take about
-  23.5 ps of the 25 ps (run 010). Run 014 moves the ten gates to the root,
-  each with a trunk of its own to its region, and reads 7.0 ps at global
-  route (2.9 ps nominal). Its layout stops at global route, 41.7 ps short of
-  setup at SS, and is neither routed nor signed off.
-- The top's skew was 80.9 ps in run 013 and is 71.7 ps at run 014's global
-  route, against 60 ps. With the gates at the root, two of the top's sinks
-  share only the mux and root, so about 33 ps of it is OCV on the trunks,
-  lift buffers and trees, and the rest is the spread of the trees' means.
-  The banks now lie within 7.5 ps of their queues' registers. Run 014
-  dropped the banks' planned 40 ps lead, which the bank read paths do not
-  need. Across the block the skew meets its 120 ps (106.7 ps in run 013,
-  103.9 ps at run 014's global route), but a build of run 009 read 128.1 ps.
-- The outline goal of 153,000 um2 is open at 164,780 um2: the row of twelve
-  banks sets the top region at 476.9 um where its cells need 353.8 um. Stacks
-  of banks turned R90 fit the goal, but the router finds no access point on
-  any bank pin, and columns of upright banks overflow global route (run 014).
+  the flow does; in run 017 the same path, rx3_end[0] into partition 3, keeps 8.9 ps.
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -181,12 +171,14 @@ mutants. Further known weaknesses:
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | open: by reading, first_ptr_q is written by a frame's start before a rollback reads it, because the partition's link reset follows its full reset, and the receive buffer takes clear_addr only with clear_en; no proof yet |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | open: by reading, it differs only where the older beat's frame starts at DW 0 or 1 and the walk looks up DW 2, which needs a frame shorter than 6 DWs that the link side rolls back; no test or proof yet |
 
-- The flow's floorplan step repairs before the platform's barred cells are
-  excluded, so barred cells stay in both levels.
-- Run 013's trunk asks for a double-width rule that the kit's width table
-  does not allow, so the router draws it at minimum width, and estimates
-  before detailed routing take the double width (run 010). Run 014's trunks
-  ask for double spacing alone.
+- The trunks ask for double spacing at minimum width, since the kit's
+  width table has no double width, and no trunk is shielded from the lane
+  buses beside it.
+- The hand-off's SDC carries the reference register and mean clock arrival
+  of each clock that the project's constraints take from a helper of the
+  sign-off command; the mean arrivals are those at FF, where the receive
+  hold bound binds. The top's hand-off Liberty is written in functional
+  mode only.
 
 The run records are in [runs/](runs/runs.rst).
 
@@ -231,9 +223,10 @@ which one runs each step.
 | `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
 | `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
-| `make formal-delim` | the formal check of the walk's skip markers (outside CI) |
+| `make formal-delim` | the formal check of the walk's skip markers |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
-| `make signoff` | the whole sign-off of both levels |
+| `make signoff` | both levels rebuilt from synthesis to GDS with their ECOs, the whole sign-off of the partition and then the top, and the project's checks, the shift simulation and the reset simulation, each step logged in `build/signoff_steps/` |
+| `make release` | the release bars of both levels on the layouts of `make signoff` |
 
 `build/` may be a link to a folder elsewhere; every result rebuilds from the
 committed files.
@@ -241,22 +234,20 @@ committed files.
 ## Testing
 
 The test command is `.ci/run`, which runs `make ci`: lock, design, bench,
-coverage and mutants of both levels, the probe bench, the delimiter's
-unit bench, the reference model's
-unit tests, the
-four-state reset simulation, synthesis, equivalence, placement of both
-levels with the floorplan and chain checks, the partition's route and ECO to GDS,
-the early sign-off on both placed layouts, the top's route and ECO to GDS
-with the floorplan and chain checks on both final layouts, the proof of
+coverage and mutants of both levels, the probe bench, the delimiter's unit
+bench and the proof of its skip markers, the reference model's unit tests,
+the four-state reset simulation, synthesis, equivalence, placement of both
+levels with the floorplan and chain checks, the partition's route and ECO to
+GDS, the early sign-off on both placed layouts, the top's route and ECO to
+GDS with the floorplan and chain checks on both final layouts, the proof of
 both routed netlists and the shift simulation of both. A step fails on a
 result that signoff/pending does not list. It ends with a line of passed
 and failed steps. The project's own layout checks (`make checks`) and the
-whole sign-off are not in CI: the checks fail today (see above), and a
-whole sign-off takes about an hour a level (52 minutes for the partition
-at seven jobs and 66 for the top at eight, in run 013). A clean checkout
-of commit 17aba64 ran `.ci/run` with an empty HOME in 42 minutes on 15
-cores, all 10 steps passed, while the top's sign-off ran beside it, and
-its layouts of both levels equal those signed off, byte for byte (run
-013). The probe bench, a step since, builds in about three minutes at four
-threads and runs in about 20 seconds. The partition's views need KLayout's
-Python module (`$PYTHON_EXE`, else python3), which `.ci/run` checks first.
+whole sign-off are not in CI: the clock check fails today (see above), and
+a whole sign-off takes about an hour a level. A clean checkout of commit
+ad652a3 ran `.ci/run` with an empty HOME in 47 minutes on 15 cores, all 13
+steps passed, while both whole sign-offs of run 017 ran beside it, and its
+layouts of both levels equal those of run 017 (DEF and netlist byte for
+byte, GDS record for record but for the dates). The partition's views need
+KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
+checks first.
