@@ -252,26 +252,75 @@ title.
 |       |                                          |          | (specification 9.4).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
+1.1 Review of the clock structure
+---------------------------------
+
+The core clock structure of specification section 9 was redone with the ten
+gates at the root, each driving a trunk of its own (run record "Run 014:
+gates at the root, and the bank arrangements that fit the outline goal").
+Its plan and budget were reviewed against the statement of work and the
+specification alone, before the layout was built. The findings K1 to K13
+are listed below with what became of each. The built figures are those of
+the trunk report of run 017.
+
+===  ========  ==================================================  ==================================================
+No.  Severity  Finding                                             Disposition
+===  ========  ==================================================  ==================================================
+K1   Must fix  The trunk lengths of the budget come from the       Open in the budget text. The built layout keeps
+               planned 920 um outline. From the entry, P0's and    the placed outline, and skew across the block is
+               P3's pins lie at least 411 um away, so skew         118.6 ps against 120 ps (run 017), inside the
+               across the block comes to 103 to 128 ps.            limit but short of the 100 ps aim.
+K2   Must fix  Skew within the top keeps 2 ps of margin (33 ps     Not met: 67.7 ps against 60 ps in run 017, listed
+               of OCV and 25 ps nominal), and none once the        in signoff/pending under checks:clocks.
+               longer trunks of K1 are counted.
+K3   Should    The lane buses between the levels see up to 81 ps  Held by timing, not by a budget: flat timing
+     fix       of skew with OCV, not about 25 ps, in both          meets every path in both modes at SS and FF in
+               directions.                                         run 017.
+K4   Should    The budget covers the slow corner only, while      The trunk report gives both corners (run 017);
+     fix       hold binds at FF.                                   flat hold at FF is met.
+K5   Should    Dropping the bank lead is right for setup, but     The banks lie level with their queues' registers
+     fix       bank-input hold without the lead is not shown.     (0.6 ps) in run 017, and sign-off hold is met on
+                                                                   the banks' pins.
+K6   Should    Idle terms, wake, the partition's tick and the     The enable registers stand beside their gates
+     fix       reset copy now travel 200 to 450 um to the gates.  (specification 9.1). Every gate enable meets
+                                                                   setup and hold at SS and FF (own gate check,
+                                                                   run 017), and the cycle counts of section 10.1
+                                                                   are unchanged.
+K7   Note      The enable setup budget (267 ps) is sound.         None needed.
+K8   Should    The statement of work describes one trunk with     Stated in specification 9.1: the gates at the
+     fix       the ten gates on it; the plan has eleven trunks.   root meet the gate match by construction, and a
+                                                                   closed gate stops its whole trunk.
+K9   Note      Small sums of the budget table are off (insertion  Kept as an estimate; the trunk report gives the
+               438 against 439 ps, a partition's spread 22 ps).   built figures.
+K10  Note      No slew limit, repeater spacing or shielding is    The trunks ask for double spacing at minimum
+               stated for the trunks beside the lane buses.       width; no shield is drawn. Open.
+K11  Note      The power of the gated trunks is negligible.       None needed.
+K12  Note      Top chains that hop between gates see up to 58 ps  Shift hold is met at FF in flat timing and at
+               of skew at SS in shift mode.                        sign-off (run 017).
+K13  Note      Sections 8, 11 and 12.3 still describe the old     Sections 9.1 and 11 follow the new structure
+               branch and scan clock.                              since run 016. Section 12.3 does not place the
+                                                                   gate row.
+===  ========  ==================================================  ==================================================
+
 2 Results not met
 =================
 
-Three measured results miss their targets at present. They are listed below
+Two measured results miss their targets at present. They are listed below
 with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
-ten gate outputs            within 25 ps              50.5 ps with derates      not met on the signed
-                                                      (Run 013); 7.0 ps at      layout; met at global
-                                                      global route (Run 014)    route with the gates
-                                                                                at the root
 skew within the top         60 ps                     80.9 ps (Run 013);        not met, OCV on the
-                                                      71.7 ps at global route   lifts and trees and
-                                                      (Run 014)                 the trees' spread
-block outline               153,000 um2               164,780 um2 (Run 014)     not met, no routable
-                                                                                arrangement of the
-                                                                                banks fits
+                                                      67.7 ps (Run 017)         lifts and trees and
+                                                                                the trees' spread
+block outline               153,000 um2               164,780 um2 (Run 013);    not met, no routable
+                                                      163,666 um2 (Run 017)     arrangement of the
+                                                                                banks fits (Run 014)
 ==========================  ========================  ========================  ======================
+
+The ten gate outputs, 50.5 ps apart with derates in Run 013, lie 6.6 ps
+apart in Run 017 with the gates at the root.
 
 Shift-mode hold in flat timing, which Run 011 read 362.0 ps short at SS from
 the scan inputs into the partitions' link-clock chains, is met since Run
