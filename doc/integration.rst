@@ -224,18 +224,15 @@ port at SS (Silverside-TDX specification, section 9.4).
 ======================================  ==============  ==============  =====  ===
 Figure                                  SS              FF              Limit  Run
 ======================================  ==============  ==============  =====  ===
-core_clk, mean of the top's registers   414.4 to 418.7  263.1 to 274.7         013
+core_clk, mean of the top's registers   393.8 to 406.4  251.4 to 256.9         017
 (each queue and the ungated trunk)
-core_clk, mean of a partition's core    438.4 to 448.2  291.8 to 307.3         013
-core_clk, latest sink                   487.5           336.7           650    013
-lnk_clk<p>, mean of the link side       162.4 to 162.8  105.2 to 105.4         013
-lnk_clk<p>, latest sink                 187.0           118.6           380    013
+core_clk, mean of a partition's core    430.8 to 436.7  272.2 to 294.5         017
+core_clk, latest sink                   489.1           328.8           650    017
+lnk_clk<p>, mean of the link side       140.6 to 140.9  89.7 to 89.8           017
+lnk_clk<p>, latest sink                 164.9           103.8           380    017
 ======================================  ==============  ==============  =====  ===
 
-Run 013 still had its gates along the trunk. With the gates at the root, the
-latest core sink read 479.3 ps at SS on run 014's global route, and the link
-side's insertion read 145 ps at SS in the flow of run 016. The hand-off SDC
-holds the mean arrival of the delivered layout (section 7).
+The hand-off SDC holds the mean arrival of the delivered layout (section 7).
 
 4.3 Modes
 ---------
@@ -454,30 +451,25 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The top's last whole sign-off (run 013) ended open on drc rule M4.W.3. All
-  338 markers lie on the M4 supply pins of the register files inside the
-  partitions, and the project's nested drc check stands in and passes.
-- The whole sign-off has not been repeated on run 016's layouts. There the top
-  passes constrained and slack, and the partition passes lock, design,
-  constrained and slack. The mutants, power and drop were not run again.
-- The top's shift-mode hold at FF was met by only 0.006 ps in run 016, from
-  rx3_data[24] into partition 3. The leg of about 200 um from a partition's
-  gate to its link clock mux delays the link side's shift clock against the
-  tester's inputs, and sign-off's extraction reads it slower than the flow.
+- The block is not signed off. On run 017's layouts the partition's whole
+  sign-off passes, and the top's ends open on drc rule M4.W.3 and the outline
+  goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the register
+  files inside the partitions, and the project's nested drc check stands in
+  and passes.
+- The top's setup at sign-off keeps 3.3 ps at SS, on partition 3's lane bus
+  into the switch's east merge register, and its shift-mode hold at FF 8.9 ps,
+  from rx3_end[0] into partition 3 (run 017). The leg of about 200 um from
+  the end of a partition's trunk to its link clock mux delays the link side's
+  shift clock against the tester's inputs.
 - The partition's one view carries the receive registers' checks on D into
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The ten gate outputs lay 50.5 ps apart on run 013's layout, against 25 ps.
-  With the gates at the root they read 7.0 ps on run 014's global route, but
-  that layout was 41.7 ps short of setup at SS there and was neither routed nor
-  signed off.
-- The skew within the top was 80.9 ps in run 013 and 71.7 ps on run 014's
-  global route, against 60 ps. About 33 ps of it is OCV on the trunks, lift
-  buffers and trees. The skew across the block meets its 120 ps (106.7 ps in run
-  013), although a build of run 009 read 128.1 ps.
-- The outline misses its goal of 153,000 um2, since the row of twelve banks
-  sets the width of the top region. Stacks of banks turned R90 fit the goal but
+- The skew within the top is 67.7 ps at SS in run 017, against 60 ps. About
+  33 ps of it is OCV on the trunks, lift buffers and trees. The skew across the
+  block meets its 120 ps with 1.4 ps to spare (118.6 ps in run 017).
+- The outline, 163,666 um2 in run 017, misses its goal of 153,000 um2, since
+  the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).
 - Flat timing leaves out the checks that a mode does not sample on the scan
@@ -504,16 +496,12 @@ The known limitations of the block are listed here.
 - In Verilator, a link reset released in the time step of a core clock edge
   lost that edge for the ungated trunk's processes. The project's bench lets
   1 ps pass after each release.
-- Some mutants survive within the bars. These are the partition's delimiter
-  skip_sel, walk_moved's reset term and a constant in first_ptr_q's reset
-  value, and in the top a term of a queue's idle, which the queue's wake
-  covers. The select inverter of each link clock mux has not been through a
-  mutant run.
-- Run 013's signed-off layouts hold cells that the platform bars (9,529 in the
-  partition and 10,945 in the top), since the floorplan step repaired before
-  the list was applied. The builds since run 015 hold none.
-- Run 013's trunk asked for a double-width rule that the kit's width table
-  does not allow, so the router drew it at minimum width. The trunks since run
-  014 ask for double spacing alone.
+- Some mutants survive the sign-off's bench within its bars: the partition's
+  delimiter skip_sel (shown unreachable by the project's proof of the skip
+  markers), walk_moved's reset term (caught by the delimiter's unit bench)
+  and a constant in first_ptr_q's reset value, and in the top a term of a
+  queue's idle, which the queue's wake covers (caught by the probe bench).
+- The trunks ask for double spacing at minimum width, and no trunk is
+  shielded from the lane buses beside it.
 - One port with 9-byte messages reaches 240.6 Gb/s, below the line rate. That
   figure is the target of four lanes, not of the two that the block has.
