@@ -89,4 +89,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           view: gate outputs 6.6 ps, top skew
                                                                                           67.7 ps; SIGNOFF OPEN (drc tool row,
                                                                                           outline goal)
+018  tdx_top   global     -6.0        -0.01      +5.0      0 short   n/a    16,760        trees aimed afresh and banks hung
+               route                                                                      before the lifts: top skew 75.6 ps
+                                                                                          against 74.1 ps, set by two banks;
+                                                                                          no script change kept
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
