@@ -3,14 +3,14 @@
    018_top_skew_trial.rst: skew within the top, traced, and tree trials
    ==========================================================================
 
-Run 018: where the top's skew comes from, and two trials before the route
-=========================================================================
+Run 018: where the top's skew comes from, and three trials before the route
+===========================================================================
 
 The routed top of run 017 misses the skew within the top: 67.7 ps at SS with
 derates against 60 ps, between ``g_queue[4].u_queue.ring_flit_q[231]``
 (late) and ``u_switch.east_flit_q[524]`` (early). This run reads that
 layout tree by tree and rebuilds the top from run 017's placement and
-partition to the tree and the global route in two trials. The builds are
+partition to the tree and the global route in three trials. The builds are
 scratch builds at eight threads. Nothing was routed or signed off, and no
 script change of this run is landed: any change needs a full rebuild of the
 top and its whole sign-off first.
@@ -34,7 +34,7 @@ queue 3             1990   393.7  406.0  416.9  23.2
 queue 4             1990   387.6  401.4  417.4  29.8
 queue 5             1990   380.8  395.1  407.2  26.4
 tap of east switch  1275   378.2  389.4  400.8  22.6
-other nine taps     5824   378.9  390.5  410.5  17.4 to 24.6
+other nine taps     5824   378.9  390.5  410.5  17.1 to 24.5
                            to     to
                            391.3  400.0
 ==================  =====  =====  =====  =====  =========
