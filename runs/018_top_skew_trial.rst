@@ -67,9 +67,9 @@ That balance does not hold. Read again in a session of its own
 (``make check-stage CHECK_STAGE=5_1_grt``), run 017's global-route stage
 already has its means at 401.8 to 414.2 ps, and the routed layout at
 389.4 to 406.0 ps. Queue 3 is the latest tree in both readings, and
-queue 4 among the latest. They are the two queues whose banks hang on the net right below the tree's
-last lift buffer (a BUFx6f), where the feeds of both banks load the root
-of the whole tree. The other queues feed their banks from a first-level net
+queue 4 among the latest. They are the two queues whose banks hang on the
+net right below the tree's last lift buffer (a BUFx6f), where the feeds of
+both banks load the root of the whole tree. The other queues feed their banks from a first-level net
 of the tree, driven by a BUFx12f to BUFx24. A bank's feed has no global
 route while it is chosen, so the lifts were tuned without the feed's wire.
 
