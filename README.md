@@ -82,8 +82,10 @@ Open, each in [signoff/pending](signoff/pending):
   against 60 ps (run 017). With the gates at the root two of the top's
   sinks share only the mux and root buffer, so about 33 ps of it is OCV on
   the lifts and trees, and the rest is the spread of the trees' means.
-  Skew across the block meets its 120 ps with 1.4 ps to spare, short of the
-  100 ps aimed at. The gate outputs, 50.5 ps apart in run 013, are 6.6 ps
+  Three trials that re-aimed the trees and hung the banks before tuning
+  them did not bring it under 60 ps at global route (run 018), which names
+  the changes for the next build. Skew across the block meets its 120 ps
+  with 1.4 ps to spare, short of the 100 ps aimed at. The gate outputs, 50.5 ps apart in run 013, are 6.6 ps
   apart since the gates stand at the root.
 - tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
   files inside the partitions, which the top's drc counts although they
