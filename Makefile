@@ -46,12 +46,12 @@ equiv: $(foreach level,$(LEVELS),$(EQUIV_$(level)))
 
 # Runs each step in its own make call, logs it to FOLDER/STEP.log and counts
 # it as passed or failed. A failed step does not stop the later ones, and
-# the run fails if any failed.
+# the run fails if any failed. A third argument sets the steps' threads.
 define run_steps
 mkdir -p $(2); passed=0; failed=0; \
 for step in $(1); do \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > $(2)/$$step.log 2>&1; then \
+  if $(MAKE) --no-print-directory $$step THREADS=$(or $(3),$(THREADS)) > $(2)/$$step.log 2>&1; then \
     passed=$$((passed + 1)); verdict=PASS; \
   else \
     failed=$$((failed + 1)); verdict=FAIL; \
@@ -114,13 +114,24 @@ $(addprefix release-,$(LEVELS)): release-%:
 # Landing checks
 # --------------------------------------------------------------------------
 
-CI_STEPS := check probes delim-bench formal-delim model-test sim-reset synth equiv pnr early-placed layout equiv-final shift-sim
-CI_LOGS  := $(BUILD)/ci
+# Two lanes side by side: the RTL checks, and the build of both levels to
+# GDS. They share no step and no output folder.
+CI_CHECK_STEPS   := check probes delim-bench formal-delim model-test sim-reset
+CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim
+CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
+CI_CHECK_THREADS ?= 6
+CI_LOGS          := $(BUILD)/ci
 
 .PHONY: ci model-test early-placed equiv-final shift-sim layout $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@$(call run_steps,$(CI_STEPS),$(CI_LOGS))
+	@mkdir -p $(CI_LOGS); \
+	( $(call run_steps,$(CI_CHECK_STEPS),$(CI_LOGS),$(CI_CHECK_THREADS)) ) > $(CI_LOGS)/checks.txt 2>&1 & checks=$$!; \
+	( $(call run_steps,$(CI_BUILD_STEPS),$(CI_LOGS)) ) > $(CI_LOGS)/build.txt 2>&1; build=$$?; \
+	wait $$checks; checks=$$?; \
+	echo "== RTL checks"; cat $(CI_LOGS)/checks.txt; \
+	echo "== Build"; cat $(CI_LOGS)/build.txt; \
+	[ $$checks -eq 0 ] && [ $$build -eq 0 ]
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s tdx_ref/tests -t . -v

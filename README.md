@@ -235,10 +235,11 @@ committed files.
 
 ## Testing
 
-The test command is `.ci/run`, which runs `make ci`: lock, design, bench,
-coverage and mutants of both levels, the probe bench, the delimiter's unit
-bench and the proof of its skip markers, the reference model's unit tests,
-the four-state reset simulation, synthesis, equivalence, placement of both
+The test command is `.ci/run`, which runs `make ci` in two lanes side by
+side. The first runs lock, design, bench, coverage and mutants of both
+levels, the probe bench, the delimiter's unit bench and the proof of its
+skip markers, the reference model's unit tests and the four-state reset
+simulation. The second runs synthesis, equivalence, placement of both
 levels with the floorplan and chain checks, the partition's route and ECO to
 GDS, the early sign-off on both placed layouts, the top's route and ECO to
 GDS with the floorplan and chain checks on both final layouts, the proof of
