@@ -116,7 +116,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 # Two lanes side by side: the RTL checks, and the build of both levels to
 # GDS. They share no step and no output folder.
-CI_CHECK_STEPS   := check probes delim-bench formal-delim model-test sim-reset
+CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr model-test sim-reset
 CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim
 CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
 CI_CHECK_THREADS ?= 6
@@ -190,6 +190,25 @@ formal-delim:
 	  > $(FORMAL_OUT)/delim_skip.log 2>&1 || { grep 'summary\|DONE' $(FORMAL_OUT)/delim_skip.log; exit 1; }
 	@grep 'DONE' $(FORMAL_OUT)/delim_skip.log
 	@grep -q 'DONE (PASS' $(FORMAL_OUT)/delim_skip.log
+
+# The link side reads first_ptr_q only after its first write since the full
+# reset, proved on the partition with the receive buffer, core side and
+# credit return cut out. The check passes only on the proof and on both
+# covers, which show that each read occurs.
+# FIRST_RTL points the run at another copy of rtl/, such as a mutant copy.
+FIRST_RTL ?= rtl
+
+.PHONY: formal-first-ptr
+
+formal-first-ptr:
+	@test -f $(FIRST_RTL)/port/tdx_lnk_rx.sv || { echo "no RTL at $(FIRST_RTL)"; exit 1; }
+	@mkdir -p $(FORMAL_OUT)
+	cd formal && sed 's|^rtl \.\./rtl$$|rtl $(abspath $(FIRST_RTL))|' tdx_first_ptr_read.sby \
+	  | timeout 900 sby -f --prefix $(FORMAL_OUT)/first_ptr > $(FORMAL_OUT)/first_ptr.log 2>&1 \
+	  || { grep 'summary\|DONE' $(FORMAL_OUT)/first_ptr.log; exit 1; }
+	@grep 'DONE' $(FORMAL_OUT)/first_ptr.log
+	@grep -q 'first_ptr_prove\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
+	@grep -q 'first_ptr_cover\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
 
 # --------------------------------------------------------------------------
 # Protocol models
