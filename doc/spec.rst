@@ -1569,8 +1569,8 @@ and the queue gates of section 9.2, which cannot be seen at the ports. A run
 of the probe bench fails when a probe is missing. The probe bench is part of
 the landing checks.
 
-15.3 Unit bench and formal check
---------------------------------
+15.3 Unit bench and formal checks
+---------------------------------
 
 The delimiter's unit bench (``make delim-bench``) drives ``tdx_delim`` alone
 through two core resets, an idle beat and a flush. It checks that quiet is low
@@ -1578,9 +1578,38 @@ in the first cycle after each reset and flush, because the walk's last position
 is not reset, and high from the second cycle while the walk holds still. The bench can run on a copy of the RTL, such as one that
 ``make mutant-copy`` builds, and it is part of the landing checks.
 
-The formal check (``make formal-delim``) runs on ``tdx_delim`` from a start of
-zeros with free inputs. It proves that every position that the walk holds,
-or that a table entry or landing point gives, lies on at most one DW and one
-beat, and that a skip marker lies only on DW 15 of a beat. The walk reads a
-table entry's skip select only at a skip marker, so the selects of the other
-entries never reach an output. The check passes only on a proof.
+The delimiter's formal check (``make formal-delim``) runs on ``tdx_delim``
+from a start of zeros with free inputs. It proves that every position that the
+walk holds, or that a table entry or landing point gives, lies on at most one
+DW and one beat, and that a skip marker lies only on DW 15 of a beat. The walk
+reads a table entry's skip select only at a skip marker, so the selects of the
+other entries never reach an output. The check passes only on a proof.
+
+The link side's formal check (``make formal-first-ptr``) runs on ``tdx_port``.
+It proves that ``tdx_lnk_rx`` reads ``first_ptr_q`` only after a frame start
+has written it since the last full reset. The register is read by the rollback
+of an open frame and by the clear of that frame's start marker with clear_en. A
+link reset closes the open frame, and the partition asserts its link reset
+whenever its full reset is asserted, so a frame end that rolls back always
+follows the write of its own frame's start. The receive buffer takes
+clear_addr only with clear_en, so the reset value of ``first_ptr_q`` reaches no
+output. The conditions of the proof are given in the next table.
+
+==========================  =====================================================
+Item                        Treatment
+==========================  =====================================================
+Start                       every register free, checked from the first full
+                            reset of the link side
+Inputs                      free, changing at ``lnk_clk`` edges, as the proof
+                            has one clock
+Resets                      asserted at once through the partition's
+                            synchronizers, released through their two flops
+Other units                 receive buffer, core side and credit return cut
+                            out, so their outputs are free, the read and
+                            commit pointers among them
+Engines                     PDR for the proof, a bounded search of 16 cycles for
+                            a cover of each read
+==========================  =====================================================
+
+The check passes only on the proof and both covers. It can run on a copy of
+the RTL (``FIRST_RTL``).

@@ -97,7 +97,7 @@ the top's shift-mode constrained items, since one partition view now
 serves both modes (run 016); the gate outputs (run 017); dont-use cells in
 both levels (run 015); each level's share of the crossings between them
 (specification, section 10.4); the latency and queue-gate checks of the
-probe bench; a test for one surviving mutant and a proof for another.
+probe bench; a test for one surviving mutant and proofs for two others.
 
 Further known weaknesses:
 
@@ -170,7 +170,7 @@ Further known weaknesses:
   |---|---|---|
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
-  | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | open: by reading, first_ptr_q is written by a frame's start before a rollback reads it, because the partition's link reset follows its full reset, and the receive buffer takes clear_addr only with clear_en; no proof yet |
+  | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 4). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | open: by reading, it differs only where the older beat's frame starts at DW 0 or 1 and the walk looks up DW 2, which needs a frame shorter than 6 DWs that the link side rolls back; no test or proof yet |
 
 - The trunks ask for double spacing at minimum width, since the kit's
@@ -226,6 +226,7 @@ which one runs each step.
 | `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
 | `make formal-delim` | the formal check of the walk's skip markers |
+| `make formal-first-ptr` | the formal check that the link side writes first_ptr_q before it reads it (`FIRST_RTL` points it at a trial copy of `rtl/`) |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | both levels rebuilt from synthesis to GDS with their ECOs, the whole sign-off of the partition and then the top, and the project's checks, the shift simulation and the reset simulation, each step logged in `build/signoff_steps/` |
 | `make release` | the release bars of both levels on the layouts of `make signoff` |
@@ -237,9 +238,10 @@ committed files.
 
 The test command is `.ci/run`, which runs `make ci` in two lanes side by
 side. The first runs lock, design, bench, coverage and mutants of both
-levels, the probe bench, the delimiter's unit bench and the proof of its
-skip markers, the reference model's unit tests and the four-state reset
-simulation. The second runs synthesis, equivalence, placement of both
+levels, the probe bench, the delimiter's unit bench, the proofs of its skip
+markers and of the link side's first frame pointer, the reference model's
+unit tests and the four-state reset simulation. The second runs synthesis,
+equivalence, placement of both
 levels with the floorplan and chain checks, the partition's route and ECO to
 GDS, the early sign-off on both placed layouts, the top's route and ECO to
 GDS with the floorplan and chain checks on both final layouts, the proof of
