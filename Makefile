@@ -210,6 +210,25 @@ formal-first-ptr:
 	@grep -q 'first_ptr_prove\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
 	@grep -q 'first_ptr_cover\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
 
+# Mutant top30 against the walk. The mutant's next-start table is built from
+# its patch beside the design's own, and the walk must never read an entry in
+# which the two differ. TOP30_TASK=short lets frames down to 4 DWs through,
+# where the check must fail, and TOP30_TASK=reach covers the differing entries.
+TOP30_TASK ?= proof
+TOP30_OUT  := $(FORMAL_OUT)/top30
+
+.PHONY: formal-top30
+
+formal-top30:
+	@$(MAKE) --no-print-directory mutant-copy MUTANT=top30
+	@mkdir -p $(TOP30_OUT)
+	sed 's/^module tdx_next_table /module tdx_next_table_top30 /' $(MUTANT_OUT)/top30/rtl/port/tdx_next_table.sv \
+	  > $(TOP30_OUT)/tdx_next_table_top30.sv
+	cd formal && timeout 900 sby -f -d $(TOP30_OUT)/$(TOP30_TASK) tdx_delim_top30.sby $(TOP30_TASK) \
+	  > $(TOP30_OUT)/$(TOP30_TASK).log 2>&1 || { grep 'summary\|DONE' $(TOP30_OUT)/$(TOP30_TASK).log; exit 1; }
+	@grep 'DONE' $(TOP30_OUT)/$(TOP30_TASK).log
+	@grep -q 'DONE (PASS' $(TOP30_OUT)/$(TOP30_TASK).log
+
 # --------------------------------------------------------------------------
 # Protocol models
 # --------------------------------------------------------------------------
