@@ -1612,4 +1612,41 @@ Engines                     PDR for the proof, a bounded search of 16 cycles for
 ==========================  =====================================================
 
 The check passes only on the proof and both covers. It can run on a copy of
-the RTL (``FIRST_RTL``).
+the RTL (``FIRST_RTL``), and it is part of the landing checks.
+
+The formal check of mutant top30 (``make formal-top30``) runs ``tdx_delim``
+with the mutant's next-start table beside its own, both fed from the window.
+The mutant drops the frame's ownership from in_frame of DW 2, so the two tables
+differ only in the entries of DW 2 of a beat in which a frame starts on DW 0, 1
+or 2. The check proves that the walk never looks up an entry in which they
+differ, so every output of the mutant follows the design's. The walk reaches
+DW 2 of such a beat only behind a frame that starts on DW 13 of the beat before
+and ends before DW 2, which makes it shorter than 6 DWs.
+
+The check takes the stream as the link side commits it. Its assumptions on the
+beats, in the order in which they enter the window, are given in the next
+table.
+
+==================  ==================================  ====================================
+Marker              Assumption                          Reason
+==================  ==================================  ====================================
+start, frame open   comes with the open frame's end     the link side rolls back a frame that
+                    before it                           a start marker cuts or that loses its
+                                                        end (sections 2.1 and 3.2)
+start               its frame is at least 6 DWs long    a shorter frame is rolled back, and
+                                                        its start marker cleared or its first
+                                                        beat written over (sections 2.2 and
+                                                        3.2)
+end, no frame open  free                                it follows a flush (section 3.3)
+==================  ==================================  ====================================
+
+The beat data and the lane buffer's free slots are left free in every cycle,
+which covers every stream and slot count. The proof is by induction over 164
+assertions: invariants on the walk's position, the landing points, the table
+entries that the walk can take and the frame context, besides the lookup
+itself. It holds for L = 2, where the walk looks up one table entry a cycle,
+and an assertion fails it at any other L. With frames down to 4 DWs allowed
+(``TOP30_TASK=short``) the walk reads a differing entry at step 6 and the check
+fails, and ``TOP30_TASK=reach`` covers a differing entry and the walk on DW 2
+of a beat in which a frame starts on DW 3. The proof is part of the landing
+checks.
