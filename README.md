@@ -171,7 +171,7 @@ Further known weaknesses:
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 4). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
-  | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | open: by reading, it differs only where the older beat's frame starts at DW 0 or 1 and the walk looks up DW 2, which needs a frame shorter than 6 DWs that the link side rolls back; no test or proof yet |
+  | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 to 4.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
 
 - The trunks ask for double spacing at minimum width, since the kit's
   width table has no double width, and no trunk is shielded from the lane
@@ -227,6 +227,7 @@ which one runs each step.
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
 | `make formal-delim` | the formal check of the walk's skip markers |
 | `make formal-first-ptr` | the formal check that the link side writes first_ptr_q before it reads it (`FIRST_RTL` points it at a trial copy of `rtl/`) |
+| `make formal-top30` | the proof that the walk never reads an entry in which mutant top30's table differs from the design's (`TOP30_TASK=short` must fail, `TOP30_TASK=reach` covers the difference) |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | both levels rebuilt from synthesis to GDS with their ECOs, the whole sign-off of the partition and then the top, and the project's checks, the shift simulation and the reset simulation, each step logged in `build/signoff_steps/` |
 | `make release` | the release bars of both levels on the layouts of `make signoff` |
