@@ -116,7 +116,8 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 # Two lanes side by side: the RTL checks, and the build of both levels to
 # GDS. They share no step and no output folder.
-CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr model-test sim-reset
+CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr formal-top30 \
+                    model-test sim-reset
 CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim
 CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
 CI_CHECK_THREADS ?= 6

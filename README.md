@@ -97,7 +97,7 @@ the top's shift-mode constrained items, since one partition view now
 serves both modes (run 016); the gate outputs (run 017); dont-use cells in
 both levels (run 015); each level's share of the crossings between them
 (specification, section 10.4); the latency and queue-gate checks of the
-probe bench; a test for one surviving mutant and proofs for two others.
+probe bench; a test for one surviving mutant and proofs for three others.
 
 Further known weaknesses:
 
@@ -171,7 +171,7 @@ Further known weaknesses:
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 4). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
-  | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 to 4.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
+  | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
 
 - The trunks ask for double spacing at minimum width, since the kit's
   width table has no double width, and no trunk is shielded from the lane
@@ -240,10 +240,10 @@ committed files.
 The test command is `.ci/run`, which runs `make ci` in two lanes side by
 side. The first runs lock, design, bench, coverage and mutants of both
 levels, the probe bench, the delimiter's unit bench, the proofs of its skip
-markers and of the link side's first frame pointer, the reference model's
-unit tests and the four-state reset simulation. The second runs synthesis,
-equivalence, placement of both
-levels with the floorplan and chain checks, the partition's route and ECO to
+markers, of the link side's first frame pointer and for mutant top30, the
+reference model's unit tests and the four-state reset simulation. The
+second runs synthesis, equivalence, placement of both levels with the
+floorplan and chain checks, the partition's route and ECO to
 GDS, the early sign-off on both placed layouts, the top's route and ECO to
 GDS with the floorplan and chain checks on both final layouts, the proof of
 both routed netlists and the shift simulation of both. A step fails on a
