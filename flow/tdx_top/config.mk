@@ -82,8 +82,9 @@ export HOLD_SLACK_MARGIN      = 8
 # Routing
 # ----------------------------------------------------------------------------
 
-# grt_post.tcl evens out the trunk and the trees again on the routes, and
-# eco.tcl mends hold and setup on the detailed routes with margins over
+# grt_post.tcl evens out the trunk and the trees again on the routes.
+# eco.tcl evens out the trees and banks once more on the extracted wires,
+# then mends hold and setup on the detailed routes with margins over
 # what sign-off's extraction reads worse: 4 to 6 ps on most paths, but 22 ps
 # on a lane bit from partition 0 across partition 1 (16.9 ps in the flow,
 # -5.0 ps at sign-off), hence the wider setup margin.
