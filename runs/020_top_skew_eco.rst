@@ -133,6 +133,7 @@ flat hold, shift, FF                      +12.1     +10.3     +10.7
 flat setup, partition 3 into the top, SS  +18.6     +38.8     +38.1
 router violations                         0         0         0
 cells                                     130,256   130,541   130,443
+SLVT share of the top (%)                 15.1      not read  16.1      35
 ========================================  ========  ========  ========  =====
 
 The check's worst pair now lies between the two widest trees, as
@@ -142,7 +143,10 @@ section 1 foretold::
     PASS skew core_clk block                        116.4 ps, limit 120  (63531 sinks, u_port2/u_rxbuf.g_bank[0].u_rf.u_macro/rclk late against g_queue[1].u_queue.read_ptr_q[4]$_DFF_P_/CLK)
 
 Every figure of the check passes, and so do the gate and flat timing
-checks in both modes at both corners. With the east tap later, the
+checks in both modes at both corners. The committed script was then run
+once more through ``make pnr-tdx_top-route``, ``make pnr-tdx_top-final``
+and ``make checks``, which gave every figure of trial 2 again, and its
+cell and bump checks passed as well (0 of 5 checks failed). With the east tap later, the
 partition 3 edge into the switch gained 19.5 ps of setup at SS in the flat
 check (worst now ``lane_flit[166]`` into ``east_flit_q[934]``). The worst
 setup at SS of trial 2 lies on the agent output ``agt3_flit[64]``, whose
@@ -177,5 +181,4 @@ less than in run 019 and still over the flow's margin of 10 ps.
   tried to resize a buffer already kept untouched) before it changed any
   routed net.
 - Equivalence of the routed netlist, the shift simulation, the floorplan
-  and chain checks, the cell and bump checks and the hand-off views were
-  not run on this layout.
+  and chain checks and the hand-off views were not run on this layout.
