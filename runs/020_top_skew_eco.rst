@@ -180,5 +180,6 @@ less than in run 019 and still over the flow's margin of 10 ps.
 - One run stopped on a fault of the script (a section repeated, which
   tried to resize a buffer already kept untouched) before it changed any
   routed net.
-- Equivalence of the routed netlist, the shift simulation, the floorplan
-  and chain checks and the hand-off views were not run on this layout.
+- The shift simulation (16 of 16 and 80 of 80 chains) and the floorplan
+  and chain checks on both final layouts passed. The routed netlist's
+  equivalence and the hand-off views were not run on this layout.
