@@ -1,0 +1,295 @@
+# ==========================================================================
+# eco_trees.tcl: the top's trees evened out on extracted wires
+# ==========================================================================
+
+source [file join [file dirname [info script]] balance.tcl]
+
+set block [ord::get_db_block]
+
+# The session records every cell that changes from here, so that only the
+# nets of changed cells are routed again.
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+set spef $::env(RESULTS_DIR)/5_2_route_trees.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Trees and banks by query
+# ----------------------------------------------------------------------------
+
+# A tree's root is the net below a trunk end that drives no partition and
+# no other trunk buffer, as on the global routes.
+set roots {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_(trunk|ungated)} [$inst getName]] } {
+    continue
+  }
+  set net [driven_net $inst]
+  set end 1
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [regexp {^clk_(root|trunk|ungated)} [$load getName]] || [[$load getMaster] getName] eq "tdx_port" } {
+      set end 0
+    }
+  }
+  if { $end } {
+    lappend roots [$net getName]
+  }
+}
+
+# Early and late arrival at the slow corner, derates included
+proc slow_window { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+  if { [regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late] } {
+    return [list $early $late]
+  }
+  return ""
+}
+
+# Earliest early and latest late arrival of a tree's sinks, banks included,
+# and the two sinks
+proc tree_window { net } {
+  set earliest 1e9
+  set latest -1e9
+  foreach iterm [tree_sinks $net] {
+    set window [slow_window [iterm_pin $iterm]]
+    if { $window eq "" } {
+      continue
+    }
+    if { [lindex $window 0] < $earliest } {
+      set earliest [lindex $window 0]
+      set first $iterm
+    }
+    if { [lindex $window 1] > $latest } {
+      set latest [lindex $window 1]
+      set last $iterm
+    }
+  }
+  return [list $earliest $latest $first $last]
+}
+
+# Mean middle of the pins' windows
+proc middle { pins } {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set window [slow_window $pin]
+    if { $window ne "" } {
+      set total [expr { $total + [lindex $window 0] + [lindex $window 1] }]
+      incr count
+    }
+  }
+  return [expr { $count > 0 ? $total / (2.0 * $count) : "" }]
+}
+
+set lift_cells {}
+foreach vt {SL L R} {
+  foreach cell {BUFx6f BUFx4 BUFx2} {
+    lappend lift_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+unset_dont_touch [get_cells -quiet {clk_lift* bank_clk_buf*}]
+
+# ----------------------------------------------------------------------------
+# Banks against their queues' registers
+# ----------------------------------------------------------------------------
+
+# Each bank's own buffer takes the cell that brings the bank's arrival
+# nearest to the middle of its queue's registers. Its feed stays, since a
+# new feed could only be judged once routed.
+set bank_tolerance 3.0
+foreach root $roots {
+  set registers {}
+  set banks {}
+  foreach iterm [tree_sinks [$block findNet $root]] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend banks $iterm
+    } else {
+      lappend registers [iterm_pin $iterm]
+    }
+  }
+  if { [llength $banks] == 0 } {
+    continue
+  }
+  set want [middle $registers]
+  foreach iterm $banks {
+    set pin [iterm_pin $iterm]
+    foreach term [[$iterm getNet] getITerms] {
+      if { [$term isOutputSignal] } {
+        set buffer [$term getInst]
+      }
+    }
+    set start [expr { [middle [list $pin]] - $want }]
+    set best [[$buffer getMaster] getName]
+    set best_miss $start
+    if { abs($start) > $bank_tolerance } {
+      foreach cell $lift_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set miss [expr { [middle [list $pin]] - $want }]
+        if { abs($miss) < abs($best_miss) } {
+          set best $cell
+          set best_miss $miss
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+    utl::info FLW 990 [format "eco: %s %+.1f ps from its queue's registers, %s leaves %+.1f" \
+      [[$iterm getInst] getName] $start $best $best_miss]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees against each other
+# ----------------------------------------------------------------------------
+
+# Skew within the top is set by the latest sink of one tree against the
+# earliest of another, so the windows are evened out rather than the means.
+# A pair within one tree shares its tree and is left out here.
+set windows [dict create]
+foreach root $roots {
+  set net [$block findNet $root]
+  dict set windows $root [tree_window $net]
+  lassign [dict get $windows $root] early late
+
+  # The unit that holds most of a tree's sinks names it in the log
+  set units [dict create]
+  foreach iterm [tree_sinks $net] {
+    dict incr units [lindex [split [[$iterm getInst] getName] .] 0]
+  }
+  set unit [lindex [lsort -integer -decreasing -stride 2 -index 1 $units] 0]
+  utl::info FLW 991 [format "eco: tree %s (%s) %.1f to %.1f ps" $root $unit $early $late]
+}
+
+# Worst late-against-early pairs of sinks in two different trees. The two
+# widest trees leave two pairs of about equal width, which no single change
+# narrows together, so the second pair counts at half weight. Returns that
+# score, the worst pair and the trees of the two worst pairs.
+proc pair_score { windows } {
+  set by_early [lsort -real -index 1 [lmap {root window} $windows { list $root [lindex $window 0] }]]
+  set by_late  [lsort -real -decreasing -index 1 [lmap {root window} $windows { list $root [lindex $window 1] }]]
+  set pairs {}
+  foreach late [lrange $by_late 0 2] {
+    foreach early [lrange $by_early 0 2] {
+      if { [lindex $late 0] ne [lindex $early 0] } {
+        lappend pairs [list [expr { [lindex $late 1] - [lindex $early 1] }] [lindex $late 0] [lindex $early 0]]
+      }
+    }
+  }
+  lassign [lsort -real -decreasing -index 0 $pairs] first second
+  set score [expr { [lindex $first 0] + 0.5 * [lindex $second 0] }]
+  set trees [lsort -unique [concat [lrange $first 1 2] [lrange $second 1 2]]]
+  return [list $score [lindex $first 0] $trees]
+}
+
+# Each cell of the list on one buffer of a tree, against the best change so
+# far. A change is kept only if it lowers the score by 0.2 ps and leaves the
+# worst pair no wider.
+proc try_cells { windows root inst cells best } {
+  set net [[ord::get_db_block] findNet $root]
+  set kept [[$inst getMaster] getName]
+  foreach cell $cells {
+    if { $cell eq $kept } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set trial [dict replace $windows $root [tree_window $net]]
+    lassign [pair_score $trial] score worst
+    if { $score < [lindex $best 0] - 0.2 && $worst <= [lindex $best 1] + 0.05 } {
+      set best [list $score $worst $inst $cell $trial]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $kept]
+  return $best
+}
+
+# Each turn tries every cell on the lifts of the trees in the two worst
+# pairs and keeps the best change.
+lassign [pair_score $windows] score start
+for { set turn 0 } { $turn < 40 } { incr turn } {
+  lassign [pair_score $windows] score worst trees
+  set best [list $score $worst]
+  foreach root $trees {
+    foreach lift [lift_chain [$block findNet $root]] {
+      set best [try_cells $windows $root $lift $lift_cells $best]
+    }
+  }
+  if { [llength $best] == 2 } {
+    break
+  }
+  lassign $best score worst lift cell windows
+  $lift swapMaster [[ord::get_db] findMaster $cell]
+  utl::info FLW 992 [format "eco: %s to %s, worst pair %.1f ps" [$lift getName] $cell $worst]
+}
+utl::info FLW 993 [format "eco: worst pair of trees %.1f ps from %.1f, slow corner with derates" \
+  [lindex [pair_score $windows] 1] $start]
+
+# ----------------------------------------------------------------------------
+# Tails of the worst pairs
+# ----------------------------------------------------------------------------
+
+# Once the windows are even, the two widest trees bound the worst pair. The
+# buffer that drives the latest sink of such a tree then tries faster cells,
+# and the one that drives its earliest sink slower ones: its own size in
+# every threshold voltage, and the next sizes up and down in SLVT. A buffer
+# may grow over a neighbour, which the placement below moves aside.
+set leaf_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+lassign [pair_score $windows] score start
+for { set turn 0 } { $turn < 30 } { incr turn } {
+  lassign [pair_score $windows] score worst trees
+  set best [list $score $worst]
+  foreach root $trees {
+    foreach sink [lrange [dict get $windows $root] 2 3] {
+      foreach term [[$sink getNet] getITerms] {
+        if { [$term isOutputSignal] } {
+          set leaf [$term getInst]
+        }
+      }
+      if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$leaf getMaster] getName] match size vt] } {
+        continue
+      }
+      set index [lsearch $leaf_sizes $size]
+      set cells [lmap other {SL L R} { string cat ${size}_ASAP7_75t_$other }]
+      foreach step {-1 1} {
+        if { $index + $step >= 0 && $index + $step < [llength $leaf_sizes] } {
+          lappend cells [lindex $leaf_sizes [expr { $index + $step }]]_ASAP7_75t_SL
+        }
+      }
+      set best [try_cells $windows $root $leaf $cells $best]
+    }
+  }
+  if { [llength $best] == 2 } {
+    break
+  }
+  lassign $best score worst leaf cell windows
+  $leaf swapMaster [[ord::get_db] findMaster $cell]
+  utl::info FLW 994 [format "eco: %s to %s, worst pair %.1f ps" [$leaf getName] $cell $worst]
+}
+utl::info FLW 995 [format "eco: worst pair of trees %.1f ps from %.1f after the tails" \
+  [lindex [pair_score $windows] 1] $start]
+
+set_dont_touch [get_cells -quiet {clk_lift* bank_clk_buf*}]
+
+# ----------------------------------------------------------------------------
+# Changed nets routed again
+# ----------------------------------------------------------------------------
+
+detailed_placement
+global_route -end_incremental
+set route_args {}
+foreach {name option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if { [info exists ::env($name)] } {
+    lappend route_args $option $::env($name)
+  }
+}
+detailed_route {*}$route_args
+file delete $spef
