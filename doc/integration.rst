@@ -451,9 +451,11 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. On run 017's layouts the partition's whole
-  sign-off passes, and the top's ends open on drc rule M4.W.3 and the outline
-  goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the register
+- The block is not signed off. Release 1.0 is the layout of run 019, built
+  from a clean checkout of commit c06071e and equal to run 017's, so the
+  figures of run 017 in these notes are those of the released layout. On it
+  the partition's whole sign-off passes, and the top's ends open on drc rule
+  M4.W.3 and the outline goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the register
   files inside the partitions, and the project's nested drc check stands in
   and passes.
 - The top's setup at sign-off keeps 3.3 ps at SS, on partition 3's lane bus
@@ -465,8 +467,9 @@ The known limitations of the block are listed here.
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 67.7 ps at SS in run 017, against 60 ps. About
-  33 ps of it is OCV on the trunks, lift buffers and trees. The skew across the
+- The skew within the top is 67.7 ps at SS in runs 017 and 019, against
+  60 ps. Of it, 28.5 ps is OCV on the lift buffers and trees, and 39.2 ps
+  nominal spread between and within the trees (run 018). The skew across the
   block meets its 120 ps with 1.4 ps to spare (118.6 ps in run 017).
 - The outline, 163,666 um2 in run 017, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but

@@ -7,16 +7,17 @@ Run 020: the top's trees evened out on extracted wires in its ECO session
 =========================================================================
 
 The routed top of runs 017 and 019 misses the skew within the top: 67.7 ps
-at SS with derates against 60 ps. This run changes only the top's ECO
-session (``flow/tdx_top/eco.tcl``), which reads the detailed-routed
-database. It now extracts the wires, hangs each bank level with its
-queue's registers, chooses the lift buffers of the sixteen trees against
-each other, routes the changed nets again and then runs the existing
-repair. The build is a scratch build at six threads from a copy of run
-019's build: the partition and the top up to the global route are run
-019's, and the top's detailed route, ECO and final stage were run again.
-Nothing was signed off, and the layout change is not landed: it needs a
-full rebuild of the top and its whole sign-off first.
+at SS with derates against 60 ps. This run adds a step to the top's ECO
+session, which reads the detailed-routed database. The step
+(``flow/tdx_top/eco_trees.tcl``) extracts the wires, hangs each bank level
+with its queue's registers, chooses the lift buffers of the sixteen trees
+against each other and routes the changed nets again, and the existing
+repair follows. The trials below are scratch builds at six threads from a
+copy of run 019's build: the partition and the top up to the global route
+are run 019's, and the top's detailed route, ECO and final stage were run
+again. The step is committed behind ``TOP_TREE_ECO``, which is 0 by
+default, so that the top still builds the released layout. Turning it on
+needs a whole sign-off of the top first.
 
 1 Cause
 -------
@@ -56,7 +57,8 @@ their mean width, 70.4 ps, or about 59 ps in the check.
 2 What was done
 ---------------
 
-The ECO session now runs these steps ahead of the repair:
+With ``TOP_TREE_ECO = 1`` the ECO session runs these steps ahead of the
+repair:
 
 - The routed wires are extracted with the flow's rules, and the SPEF is
   written and read back, so that every arrival below is taken on them.
@@ -183,3 +185,19 @@ less than in run 019 and still over the flow's margin of 10 ps.
 - The shift simulation (16 of 16 and 80 of 80 chains) and the floorplan
   and chain checks on both final layouts passed. The routed netlist's
   equivalence and the hand-off views were not run on this layout.
+
+5 Rebuild from the committed script
+-----------------------------------
+
+The step was then moved into ``flow/tdx_top/eco_trees.tcl`` behind
+``TOP_TREE_ECO`` (commit 31009b1). A copy of run 019's build at that commit
+ran ``make pnr-tdx_top-route pnr-tdx_top-route-count pnr-tdx_top-final
+TOP_TREE_ECO=1`` at the Makefile's eight threads, which routes the top
+again from run 019's global route, and then the floorplan and chain
+checks, ``make equiv-final``, ``make shift-sim`` and ``make checks``. Every
+figure of trial 2 came out again: 59.0 ps within the top, 116.4 ps across
+the block, flow setup +18.1 ps at SS and hold +10.7 ps at FF, 130,443
+cells and 17,223 um2 of cell area, with 0 router violations. The routed
+netlist was proved equal to the RTL, the shift simulation passed 16 of 16
+and 80 of 80 chains, and 0 of 5 of the project's checks failed.
+

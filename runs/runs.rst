@@ -12,8 +12,8 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 017 for both levels); signoff writes it,
-and it is not edited by hand.
+level wrote with ``--record`` (run 017 for both levels, written again
+unchanged by run 019); signoff writes it, and it is not edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -93,4 +93,17 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                route                                                                      before the lifts: top skew 75.6 ps
                                                                                           against 74.1 ps, set by two banks;
                                                                                           no script change kept
+019  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        closing make signoff from a clean
+                                                                                          checkout of c06071e: layout equal to
+                                                                                          run 017's, SIGNOFF PASS (28 passed)
+019  tdx_top   final      +18.2       0.0        +12.2     0 short   0      17,112        layout equal to run 017's; SIGNOFF
+                                                                                          OPEN (drc tool row, outline goal),
+                                                                                          clock check fails on the top's skew;
+                                                                                          release 1.0 at c06071e, release bars
+                                                                                          partition PASS, top FAIL on the same
+                                                                                          two items
+020  tdx_top   final      +18.1       0.0        +10.7     0 short   0      17,223        trees and banks re-aimed on extracted
+                                                                                          wires in the ECO: top skew 59.0 ps,
+                                                                                          all own checks pass; behind
+                                                                                          TOP_TREE_ECO, off by default
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -14,60 +14,65 @@ and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level of run 017: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
+![Routed top level of release 1.0 (run 017, rebuilt equal in run 019): the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 017, coloured by unit, with the core clock trunks over the cells.
+run 017, which run 019 rebuilt byte for byte at the release commit,
+coloured by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
 partition of the same run.
 
 ## Targets
 
 Every target of the specification's limits is listed below with its
-measured result. Run 017 is the layout of both levels at commits c283e5b
-(partition) and 3d5116b (top), which the later commits leave unchanged; its
-whole sign-offs, the project's checks and the trunk report ran on it.
+measured result. Run 019 is the closing `make signoff` from a clean
+checkout of the release commit c06071e, which rebuilt both levels, signed
+them off and ran the project's checks. Its layouts equal those of run 017
+(DEF and netlists byte for byte, GDS but for the dates), and every figure
+of its sign-off reports equals run 017's. The flow's own figures are those
+of the same build.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 017, partition sign-off slack; flow |
-| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 017, partition sign-off slack |
-| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +3.3 ps at SS, hold +8.9 ps at FF (shift); flow +18.2 ps and +12.2 ps | 017, top sign-off slack; flow |
-| Flat timing across the levels | met | met on every path in both modes at SS and FF | 017, `make check-flat` |
-| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 017, `make check-gates` |
-| Gate outputs | within 25 ps with derates | 6.6 ps at SS | 017, trunk report |
-| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 67.7 ps (not met) | 017, trunk report |
-| Skew across the block | 120 ps | 118.6 ps | 017, trunk report |
-| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 164.9 ps link, from the block's ports | 017, trunk report |
-| Routing | no violation | 0 router violations at both levels | 017, flow; sign-off routing |
-| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 017, partition sign-off goals |
-| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 017, top sign-off goals |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.88% VDD, 1.64% VSS, with the partitions' current | 017, sign-off ir |
-| SLVT share | at most 35% | 19.2% partition, 15.1% top | 017, `make check-cells` |
-| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 017, `make shift-sim` |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | bench `+test=workload` |
-| Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | bench `+test=port18` |
-| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | `make probes`; bench `+test=order` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 017, sign-off coverage |
-| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 017, sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 017, sign-off mutants |
-| Power | none | partition 114.0 mW; top 649.2 mW with the four partitions, on the workload at TT | 017, sign-off power |
-| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,256 routed | 017, sign-off size, flow |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 019, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 019, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +3.3 ps at SS, hold +8.9 ps at FF (shift); flow +18.2 ps and +12.2 ps | 019, top sign-off slack; flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 019, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 019, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 6.6 ps at SS | 019, trunk report |
+| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 67.7 ps (not met) | 019, trunk report |
+| Skew across the block | 120 ps | 118.6 ps | 019, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 164.9 ps link, from the block's ports | 019, trunk report |
+| Routing | no violation | 0 router violations at both levels | 019, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 019, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 019, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.88% VDD, 1.64% VSS, with the partitions' current | 019, sign-off ir |
+| SLVT share | at most 35% | 19.2% partition, 15.1% top | 019, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 019, `make shift-sim` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | 019, sign-off bench `+test=workload` |
+| Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | 019, sign-off bench `+test=port18` |
+| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | 019, sign-off bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 31009b1, `make probes`; 019, sign-off bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 019, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 019, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 019, sign-off mutants |
+| Power | none | partition 114.0 mW; top 649.2 mW with the four partitions, on the workload at TT | 019, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,256 routed | 019, sign-off size, flow |
 
 ## Status
 
-The design is not signed off. The partition's whole sign-off ends in
-SIGNOFF PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks passed, drc and goals
-open), both on run 017's layouts; their figures are in
-[runs/signoff.csv](runs/signoff.csv), recorded at commits e84f41f and
-24fac0d. Of the project's own checks (`make checks`), the clock check fails
-on the skew within the top and the others pass; the routed equivalence,
-the shift simulation, the reset simulation and the hand-off reads pass.
-The closing `make signoff` from a clean checkout has not been run: the
-figures come from the same steps run one at a time on the main line's
-build, which a clean checkout of commit ad652a3 rebuilt in CI with equal
-layouts.
+The design is not signed off. Run 019, the closing `make signoff` from a
+clean checkout of the release commit c06071e, passed 9 of its 10 steps. The
+partition's whole sign-off ends in SIGNOFF PASS (28 checks passed) and the
+top's in SIGNOFF OPEN (27 checks passed, drc and goals open). Of the
+project's own checks (`make checks`), the clock check fails on the skew
+within the top and the flat-timing, gate, cell and bump checks pass. The
+routed equivalence, the drc stand-in, the shift simulation and the reset
+simulation pass, and `make handoff` wrote and read back every view of run
+019's layouts. The sign-off figures are in [runs/signoff.csv](runs/signoff.csv),
+recorded at commits e84f41f and 24fac0d and written again unchanged by run
+019. The release bars pass at the partition and fail at the top on the
+same two items (Release 1.0, below).
 
 Open, each in [signoff/pending](signoff/pending):
 
@@ -79,25 +84,33 @@ Open, each in [signoff/pending](signoff/pending):
   do stacks with the pins moved onto the M5 tracks; upright banks fit only
   in two tiers, which overflow global route by 84,441 tracks.
 - The project's clock check fails on the skew within the top, 67.7 ps
-  against 60 ps (run 017). With the gates at the root two of the top's
-  sinks share only the mux and root buffer, so about 33 ps of it is OCV on
-  the lifts and trees, and the rest is the spread of the trees' means.
-  Three trials that re-aimed the trees and hung the banks before tuning
-  them did not bring it under 60 ps at global route (run 018), which names
-  the changes for the next build. Skew across the block meets its 120 ps
-  with 1.4 ps to spare, short of the 100 ps aimed at. The gate outputs, 50.5 ps apart in run 013, are 6.6 ps
-  apart since the gates stand at the root.
+  against 60 ps (runs 017 and 019). With the gates at the root two of the
+  top's sinks share only the mux and root buffer, so 28.5 ps of it is OCV
+  on the lifts and trees, and 39.2 ps is nominal (12.0 ps between two
+  trees' means, the rest their tails). Three trials that re-aimed the trees
+  and hung the banks before tuning them did not bring it under 60 ps at
+  global route (run 018). Run 020 re-aims the trees and banks on the
+  extracted wires in the top's ECO session and reads 59.0 ps with every
+  other check met. That step is committed behind `TOP_TREE_ECO=1`, off by
+  default so that the top builds the released layout, and waits for a
+  whole sign-off of the top before it is turned on. Skew across the block
+  meets its 120 ps with 1.4 ps to spare, short of the 100 ps aimed at. The
+  gate outputs, 50.5 ps apart in run 013, are 6.6 ps apart since the gates
+  stand at the root.
 - tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
   files inside the partitions, which the top's drc counts although they
   belong to black boxes inside a hardened level. `make check-drc-nested`
-  stands in. It read 570 markers in run 017, every one on those pins.
+  stands in. It read 570 markers in runs 017 and 019, every one on those
+  pins.
 
 Closed in this round: the one-port goal at 18-byte messages (400.1 Gb/s);
 the top's shift-mode constrained items, since one partition view now
 serves both modes (run 016); the gate outputs (run 017); dont-use cells in
 both levels (run 015); each level's share of the crossings between them
 (specification, section 10.4); the latency and queue-gate checks of the
-probe bench; a test for one surviving mutant and proofs for three others.
+probe bench; a test for one surviving mutant and proofs for three others;
+the closing `make signoff` from a clean checkout (run 019); landing checks
+in two lanes.
 
 Further known weaknesses:
 
@@ -184,6 +197,30 @@ Further known weaknesses:
 
 The run records are in [runs/](runs/runs.rst).
 
+## Release 1.0
+
+Release 1.0 is commit c06071e. A clean checkout of it ran `make signoff`
+(run 019) and then `make -k release`, the release bars of both levels on
+the same layouts, where nothing may be open. The verdicts of run 019 are
+given below.
+
+| Run | Partition | Top |
+|---|---|---|
+| `make signoff` | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 27 passed, open: drc (M4.W.3, a 'tool:' row), goals (die_area_um2) |
+| `make -k release` | SIGNOFF PASS, 29 passed, record included | SIGNOFF FAIL, 28 passed, failed: drc, goals |
+| own checks (`make checks`) | pass | clock check fails: skew within the top 67.7 ps against 60 ps |
+
+Release 1.0 is therefore not signed off. The two release bars that fail at
+the top are the open items of the sign-off, listed in
+[signoff/pending](signoff/pending) with their reasons.
+
+The hand-off views of release 1.0 are those that `make handoff` writes from
+run 019's layouts, and its manifest names commit c06071e. The commits after
+it add the proofs for mutants 109 and top30, run the landing checks in two
+lanes, add the top's tree re-aim of run 020 behind a setting that is off by
+default, and bring the documents and run records to run 019. None of them
+changes an input of the sign-off or of the layouts as built by default.
+
 ## RTL freeze
 
 The RTL is frozen at commit 532b79b. After it, an RTL change needs a
@@ -211,7 +248,7 @@ which one runs each step.
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
 | `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its timing views (one a corner, both modes), the top's placement and global-route trial, pictures, the floorplan and chain checks |
-| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts |
+| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (`TOP_TREE_ECO=1` adds the re-aim of the top's trees on extracted wires to the ECO, run 020) |
 | `make equiv-final` | both routed netlists proved equal to their RTL |
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
@@ -251,9 +288,9 @@ result that signoff/pending does not list. It ends with a line of passed
 and failed steps. The project's own layout checks (`make checks`) and the
 whole sign-off are not in CI: the clock check fails today (see above), and
 a whole sign-off takes about an hour a level. A clean checkout of commit
-ad652a3 ran `.ci/run` with an empty HOME in 47 minutes on 15 cores, all 13
-steps passed, while both whole sign-offs of run 017 ran beside it, and its
-layouts of both levels equal those of run 017 (DEF and netlist byte for
-byte, GDS record for record but for the dates). The partition's views need
+31009b1 ran `.ci/run` with an empty HOME in 41 minutes on 15 cores, all 15
+steps passed, while the top's release run went on beside it, and its
+layouts of both levels equal those of run 019 (DEF and netlists byte for
+byte). The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
