@@ -165,10 +165,8 @@ less than in run 019 and still over the flow's margin of 10 ps.
   fraction of a ps behind it. More needs narrower queue trees, as section
   4 ("Next build") of "Run 018: where the top's skew comes from, and three
   trials before the route" says.
-- No sign-off was run. The thin sign-off path (``u_port3/lane_flit[67]``
-  into ``u_switch.east_flit_q[323]``, +3.3 ps at SS in run 019) was not
-  timed by sign-off's extraction. The flat check reads that edge 19.5 ps
-  better.
+- The trials themselves were not signed off. The layout rebuilt from the
+  committed script was (section 6).
 - The trees were evened out at SS alone. At FF the skew within the top
   rose from 52.3 to 56.6 ps (``u_credit.g_port[0].gray_q[99]`` late
   against bank 1 of queue 4), and the skew across the block from 93.4 to
@@ -183,8 +181,8 @@ less than in run 019 and still over the flow's margin of 10 ps.
   tried to resize a buffer already kept untouched) before it changed any
   routed net.
 - The shift simulation (16 of 16 and 80 of 80 chains) and the floorplan
-  and chain checks on both final layouts passed. The routed netlist's
-  equivalence and the hand-off views were not run on this layout.
+  and chain checks on both final layouts passed. The hand-off views and
+  the trunk report were not written from this layout.
 
 5 Rebuild from the committed script
 -----------------------------------
@@ -201,3 +199,39 @@ cells and 17,223 um2 of cell area, with 0 router violations. The routed
 netlist was proved equal to the RTL, the shift simulation passed 16 of 16
 and 80 of 80 chains, and 0 of 5 of the project's checks failed.
 
+6 Top sign-off of the rebuilt layout
+------------------------------------
+
+The top's whole sign-off (``signoff run signoff/tdx_top.toml -j 8``,
+without ``--record``, 68 minutes) ran on the layout of section 5, with
+the partition's report of run 019 in place for its levels check, since
+the partition is run 019's. It ended::
+
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.W.3: 498 of 'M4 vertical width may not be an even integer multiple
+            of its minimum width' at (965.49, 71.69) in tdx_top ... and 495 more
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.6367e+05 (at most 1.53e+05)
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF OPEN tdx_top (not signed off): 28 passed; open: drc, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``make check-drc-nested`` found all 498 markers on the register files'
+pins inside the partitions. The sign-off's slack is thinner than on the
+released layout, as the next table shows, times in ps.
+
+================================  ========  ========
+Figure                            Run 019   Run 020
+================================  ========  ========
+setup, functional, SS             +3.3      +2.1
+hold, functional, FF              +11.8     +10.5
+hold, shift, FF                   +8.9      +6.6
+drop, top                         1.88%     1.88%
+power, top with partitions        649.2 mW  650.3 mW
+================================  ========  ========
+
+The worst setup path moved from partition 3's lane bus into the switch's
+east merge register to partition 0's into the west one (``u_port0`` to
+``u_switch.west_flit_q[1281]``), and the worst hold to the shift path into
+partition 3. Every slack item passes, but with less margin than in run
+019, so the step stays off until a release rebuilds and signs off both
+levels with it.

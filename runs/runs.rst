@@ -105,5 +105,7 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 020  tdx_top   final      +18.1       0.0        +10.7     0 short   0      17,223        trees and banks re-aimed on extracted
                                                                                           wires in the ECO: top skew 59.0 ps,
                                                                                           all own checks pass; behind
-                                                                                          TOP_TREE_ECO, off by default
+                                                                                          TOP_TREE_ECO, off by default; top
+                                                                                          SIGNOFF OPEN (drc, goals), setup
+                                                                                          +2.1 ps
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -92,8 +92,10 @@ Open, each in [signoff/pending](signoff/pending):
   global route (run 018). Run 020 re-aims the trees and banks on the
   extracted wires in the top's ECO session and reads 59.0 ps with every
   other check met. That step is committed behind `TOP_TREE_ECO=1`, off by
-  default so that the top builds the released layout, and waits for a
-  whole sign-off of the top before it is turned on. Skew across the block
+  default so that the top builds the released layout. The top's whole
+  sign-off of that layout ends OPEN on the same two items, with setup
+  +2.1 ps at SS and hold +6.6 ps at FF (shift), thinner than the release's
+  +3.3 and +8.9 ps, and it waits for a new release to be turned on. Skew across the block
   meets its 120 ps with 1.4 ps to spare, short of the 100 ps aimed at. The
   gate outputs, 50.5 ps apart in run 013, are 6.6 ps apart since the gates
   stand at the root.
