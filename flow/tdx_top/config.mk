@@ -84,7 +84,8 @@ export HOLD_SLACK_MARGIN      = 8
 
 # grt_post.tcl evens out the trunk and the trees again on the routes.
 # eco.tcl evens out the trees and banks once more on the extracted wires
-# when TOP_TREE_ECO is 1 (run 020, off until a release signs it off), then
+# (run 020; TOP_TREE_ECO=0 leaves that step out and builds the layout of
+# runs 017 and 019), then
 # mends hold and setup on the detailed routes with margins over
 # what sign-off's extraction reads worse: 4 to 6 ps on most paths, but 22 ps
 # on a lane bit from partition 0 across partition 1 (16.9 ps in the flow,
@@ -93,7 +94,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tdx_top/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/tdx_top/grt_post.tcl
 export ECO_HOLD_MARGIN        = 10
 export ECO_SETUP_MARGIN       = 25
-export TOP_TREE_ECO          ?= 0
+export TOP_TREE_ECO          ?= 1
 
 # ----------------------------------------------------------------------------
 # Final

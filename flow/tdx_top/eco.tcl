@@ -12,10 +12,9 @@ source [file join [file dirname [info script]] modes.tcl]
 # Trees on extracted wires
 # ----------------------------------------------------------------------------
 
-# The trees and banks are evened out once more on the extracted wires only
-# with TOP_TREE_ECO = 1. It is off by default, so that the top builds the
-# layout of the last release; the next release turns it on with a whole
-# sign-off.
+# The trees and banks are evened out once more on the extracted wires
+# (run 020). TOP_TREE_ECO = 0 leaves this out and builds the layout of runs
+# 017 and 019.
 if { [info exists ::env(TOP_TREE_ECO)] && $::env(TOP_TREE_ECO) == 1 } {
   source [file join [file dirname [info script]] eco_trees.tcl]
 }

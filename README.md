@@ -91,11 +91,10 @@ Open, each in [signoff/pending](signoff/pending):
   and hung the banks before tuning them did not bring it under 60 ps at
   global route (run 018). Run 020 re-aims the trees and banks on the
   extracted wires in the top's ECO session and reads 59.0 ps with every
-  other check met. That step is committed behind `TOP_TREE_ECO=1`, off by
-  default so that the top builds the released layout. The top's whole
-  sign-off of that layout ends OPEN on the same two items, with setup
-  +2.1 ps at SS and hold +6.6 ps at FF (shift), thinner than the release's
-  +3.3 and +8.9 ps, and it waits for a new release to be turned on. Skew across the block
+  other check met. That step is on by default (`TOP_TREE_ECO=0` leaves it
+  out). The top's whole sign-off of that layout ends OPEN on the same two
+  items, with setup +2.1 ps at SS and hold +6.6 ps at FF (shift), thinner
+  than release 1.0's +3.3 and +8.9 ps. Skew across the block
   meets its 120 ps with 1.4 ps to spare, short of the 100 ps aimed at. The
   gate outputs, 50.5 ps apart in run 013, are 6.6 ps apart since the gates
   stand at the root.
@@ -250,7 +249,7 @@ which one runs each step.
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
 | `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its timing views (one a corner, both modes), the top's placement and global-route trial, pictures, the floorplan and chain checks |
-| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (`TOP_TREE_ECO=1` adds the re-aim of the top's trees on extracted wires to the ECO, run 020) |
+| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (the ECO first re-aims the top's trees on extracted wires, run 020; `TOP_TREE_ECO=0` leaves that out) |
 | `make equiv-final` | both routed netlists proved equal to their RTL |
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
