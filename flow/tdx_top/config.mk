@@ -84,8 +84,9 @@ export HOLD_SLACK_MARGIN      = 8
 
 # grt_post.tcl evens out the trunk and the trees again on the routes.
 # eco.tcl evens out the trees and banks once more on the extracted wires
-# (run 020; TOP_TREE_ECO=0 leaves that step out and builds the layout of
-# runs 017 and 019), then
+# and brings the trees' leaves into one window (runs 020 and 021;
+# TOP_TREE_ECO=0 leaves that step out and builds the layout of runs 017 and
+# 019), then
 # mends hold and setup on the detailed routes with margins over
 # what sign-off's extraction reads worse: 4 to 6 ps on most paths, but 22 ps
 # on a lane bit from partition 0 across partition 1 (16.9 ps in the flow,

@@ -12,8 +12,8 @@ source [file join [file dirname [info script]] modes.tcl]
 # Trees on extracted wires
 # ----------------------------------------------------------------------------
 
-# The trees and banks are evened out once more on the extracted wires
-# (run 020). TOP_TREE_ECO = 0 leaves this out and builds the layout of runs
+# The trees and banks are evened out once more on the extracted wires, and
+# the trees' leaves brought into one window (runs 020 and 021). TOP_TREE_ECO = 0 leaves this out and builds the layout of runs
 # 017 and 019.
 if { [info exists ::env(TOP_TREE_ECO)] && $::env(TOP_TREE_ECO) == 1 } {
   source [file join [file dirname [info script]] eco_trees.tcl]

@@ -277,6 +277,204 @@ for { set turn 0 } { $turn < 30 } { incr turn } {
 utl::info FLW 995 [format "eco: worst pair of trees %.1f ps from %.1f after the tails" \
   [lindex [pair_score $windows] 1] $start]
 
+# ----------------------------------------------------------------------------
+# Leaves into one window
+# ----------------------------------------------------------------------------
+
+# The lifts even out the trees' windows, but each tree is still as wide as
+# its earliest and latest leaves. Each leaf buffer's sinks give a window
+# (earliest early, latest late), and the worst pair across trees is the
+# latest leaf of one against the earliest of another. Every leaf outside a
+# common window tries its own size in every threshold voltage and two sizes
+# up and down in SLVT and LVT, and keeps the cell that brings it most inside.
+# For the leaves still outside, the buffers one, two and three levels above
+# them try the same, judged over every leaf below them, and then the leaves
+# once more.
+#
+# The window runs from 3.0 ps below the median leaf's earliest arrival to
+# 4.5 ps above the median leaf's latest (run 021: 363.7 to 428.6 ps, with
+# about one leaf in seven outside on either side). It is 64.9 ps wide, and
+# the check gives back about 11 ps on the mux and root buffer that every
+# pair shares, so a layout with every leaf inside reads about 54 ps against
+# the limit of 60 ps.
+set leaf_below 3.0
+set leaf_above 4.5
+proc leaf_window { pins } {
+  set early 1e9
+  set late -1e9
+  foreach pin $pins {
+    set window [slow_window $pin]
+    if { $window ne "" } {
+      set early [expr { min($early, [lindex $window 0]) }]
+      set late [expr { max($late, [lindex $window 1]) }]
+    }
+  }
+  return [list $early $late]
+}
+proc window_miss { window low high } {
+  lassign $window early late
+  return [expr { max(0.0, $late - $high) + max(0.0, $low - $early) }]
+}
+proc net_driver { net } {
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      return [$term getInst]
+    }
+  }
+  return "NULL"
+}
+
+set leaf_pins [dict create]
+foreach root $roots {
+  foreach iterm [tree_sinks [$block findNet $root]] {
+    set leaf [net_driver [$iterm getNet]]
+    dict lappend leaf_pins [$leaf getName] [iterm_pin $iterm]
+  }
+}
+set earlies {}
+set lates {}
+dict for {name pins} $leaf_pins {
+  lassign [leaf_window $pins] early late
+  lappend earlies $early
+  lappend lates $late
+}
+set earlies [lsort -real $earlies]
+set lates [lsort -real $lates]
+set half [expr { [llength $lates] / 2 }]
+set clamp_low [expr { [lindex $earlies $half] - $leaf_below }]
+set clamp_high [expr { [lindex $lates $half] + $leaf_above }]
+utl::info FLW 996 [format "eco: leaves %d, window %.1f to %.1f ps, earliest %.1f, latest %.1f" \
+  [dict size $leaf_pins] $clamp_low $clamp_high [lindex $earlies 0] [lindex $lates end]]
+
+set clamp_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc clamp_cells { inst sizes } {
+  if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] match size vt] } {
+    return {}
+  }
+  set index [lsearch $sizes $size]
+  set cells [lmap other {SL L R} { string cat ${size}_ASAP7_75t_$other }]
+  foreach step {-2 -1 1 2} {
+    set other [expr { $index + $step }]
+    if { $index >= 0 && $other >= 0 && $other < [llength $sizes] } {
+      lappend cells [lindex $sizes $other]_ASAP7_75t_SL [lindex $sizes $other]_ASAP7_75t_L
+    }
+  }
+  return $cells
+}
+# Tries the cells on inst, judged by the summed miss of the leaves given;
+# keeps the best if it gains 0.2 ps. Returns the miss left.
+proc clamp_try { inst leaves leaf_pins low high sizes } {
+  set miss_of { {leaves leaf_pins low high} {
+    set total 0.0
+    foreach leaf $leaves {
+      set total [expr { $total + [window_miss [leaf_window [dict get $leaf_pins $leaf]] $low $high] }]
+    }
+    return $total
+  } }
+  set start [apply $miss_of $leaves $leaf_pins $low $high]
+  set kept [[$inst getMaster] getName]
+  set best $kept
+  set best_miss $start
+  foreach cell [clamp_cells $inst $sizes] {
+    if { $cell eq $kept } { continue }
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set miss [apply $miss_of $leaves $leaf_pins $low $high]
+    if { $miss < $best_miss - 0.2 } {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  if { $best ne $kept } {
+    utl::info FLW 997 [format "eco: %s to %s, miss %.1f to %.1f ps" [$inst getName] $best $start $best_miss]
+  }
+  return $best_miss
+}
+
+# Leaves first, the worst first
+set misses {}
+dict for {name pins} $leaf_pins {
+  set miss [window_miss [leaf_window $pins] $clamp_low $clamp_high]
+  if { $miss > 0 } {
+    lappend misses [list $name $miss]
+  }
+}
+set left {}
+foreach entry [lsort -real -decreasing -index 1 $misses] {
+  set name [lindex $entry 0]
+  set miss [clamp_try [$block findInst $name] [list $name] $leaf_pins $clamp_low $clamp_high $clamp_sizes]
+  if { $miss > 0 } {
+    lappend left $name
+  }
+}
+# Then the ancestors of leaves still outside, one level up at a time,
+# judged over all the leaves below them, and the leaves once more
+proc clamp_outside { leaf_pins low high } {
+  set names {}
+  dict for {name pins} $leaf_pins {
+    if { [window_miss [leaf_window $pins] $low $high] > 0.05 } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc clamp_parent { inst } {
+  foreach term [$inst getITerms] {
+    if { [$term isInputSignal] } {
+      set parent [net_driver [$term getNet]]
+      if { $parent ne "NULL" && [regexp {^clkbuf} [$parent getName]] } {
+        return $parent
+      }
+    }
+  }
+  return "NULL"
+}
+proc clamp_leaves_below { inst leaf_pins } {
+  set below {}
+  foreach iterm [[driven_net $inst] getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set load [$iterm getInst]
+    if { [dict exists $leaf_pins [$load getName]] } {
+      lappend below [$load getName]
+    } elseif { [regexp {^clkbuf} [$load getName]] } {
+      set below [concat $below [clamp_leaves_below $load $leaf_pins]]
+    }
+  }
+  return $below
+}
+foreach level {1 2 3} {
+  set ancestors [dict create]
+  foreach name [clamp_outside $leaf_pins $clamp_low $clamp_high] {
+    set inst [$block findInst $name]
+    for { set up 0 } { $up < $level && $inst ne "NULL" } { incr up } {
+      set inst [clamp_parent $inst]
+    }
+    if { $inst ne "NULL" } {
+      dict set ancestors [$inst getName] 1
+    }
+  }
+  utl::info FLW 999 [format "eco: %d buffers %d levels above the leaves outside" [dict size $ancestors] $level]
+  foreach name [dict keys $ancestors] {
+    set inst [$block findInst $name]
+    clamp_try $inst [clamp_leaves_below $inst $leaf_pins] $leaf_pins $clamp_low $clamp_high $clamp_sizes
+  }
+}
+foreach name [clamp_outside $leaf_pins $clamp_low $clamp_high] {
+  clamp_try [$block findInst $name] [list $name] $leaf_pins $clamp_low $clamp_high $clamp_sizes
+}
+set earliest 1e9
+set latest -1e9
+set outside 0
+dict for {name pins} $leaf_pins {
+  set window [leaf_window $pins]
+  set earliest [expr { min($earliest, [lindex $window 0]) }]
+  set latest [expr { max($latest, [lindex $window 1]) }]
+  if { [window_miss $window $clamp_low $clamp_high] > 0.05 } {
+    incr outside
+  }
+}
+utl::info FLW 998 [format "eco: leaves now %.1f to %.1f ps, %d outside the window" $earliest $latest $outside]
+
 set_dont_touch [get_cells -quiet {clk_lift* bank_clk_buf*}]
 
 # ----------------------------------------------------------------------------

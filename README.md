@@ -249,7 +249,7 @@ which one runs each step.
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
 | `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its timing views (one a corner, both modes), the top's placement and global-route trial, pictures, the floorplan and chain checks |
-| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (the ECO first re-aims the top's trees on extracted wires, run 020; `TOP_TREE_ECO=0` leaves that out) |
+| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (the ECO first re-aims the top's trees and brings their leaves into one window on extracted wires, runs 020 and 021; `TOP_TREE_ECO=0` leaves that out) |
 | `make equiv-final` | both routed netlists proved equal to their RTL |
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
