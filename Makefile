@@ -118,7 +118,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 # GDS. They share no step and no output folder.
 CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr formal-top30 \
                     model-test sim-reset
-CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim
+CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim checks
 CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
 CI_CHECK_THREADS ?= 6
 CI_LOGS          := $(BUILD)/ci

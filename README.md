@@ -284,11 +284,11 @@ second runs synthesis, equivalence, placement of both levels with the
 floorplan and chain checks, the partition's route and ECO to
 GDS, the early sign-off on both placed layouts, the top's route and ECO to
 GDS with the floorplan and chain checks on both final layouts, the proof of
-both routed netlists and the shift simulation of both. A step fails on a
-result that signoff/pending does not list. It ends with a line of passed
-and failed steps. The project's own layout checks (`make checks`) and the
-whole sign-off are not in CI: the clock check fails today (see above), and
-a whole sign-off takes about an hour a level. A clean checkout of commit
+both routed netlists, the shift simulation of both and the project's own
+layout checks (`make checks`). A step fails on a result that
+signoff/pending does not list. It ends with a line of passed and failed
+steps. The whole sign-off is not in CI, since it takes about an hour a
+level. A clean checkout of commit
 31009b1 ran `.ci/run` with an empty HOME in 41 minutes on 15 cores, all 15
 steps passed, while the top's release run went on beside it, and its
 layouts of both levels equal those of run 019 (DEF and netlists byte for
