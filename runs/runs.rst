@@ -108,4 +108,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           TOP_TREE_ECO, off by default; top
                                                                                           SIGNOFF OPEN (drc, goals), setup
                                                                                           +2.1 ps
+021  tdx_top   final      +29.2       0.0        +11.4     0 short   0      17,228        leaves brought into one window in the
+                                                                                          ECO (trial 2, six threads): top skew
+                                                                                          55.0 ps at SS, 56.5 ps at FF, all own
+                                                                                          checks pass; committed in f68c5ff
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
