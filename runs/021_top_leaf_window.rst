@@ -13,7 +13,7 @@ where each tree's width lies and narrows it in the same ECO session. The
 trials are scratch builds at six threads from a copy of run 020's build:
 the partition and the top up to the global route are those of runs 019 and
 020, and the top's detailed route, ECO and final stage were run again. The
-step was then committed (f68c5ff) and is built at eight threads by the
+step was then committed (f68c5ff) and built at eight threads by the
 closing run, run 022.
 
 1 Cause
@@ -117,11 +117,11 @@ pair::
 4 Failures and what was not checked
 -----------------------------------
 
-- The trials ran at six threads, and their detailed route before the ECO
-  differs from run 020's at eight: the lift step chose eight lifts where
-  run 020 chose three, to the same 70.8 ps. Their figures are those of that
-  route. The committed script is built at eight threads in run 022, whose
-  figures are the ones that count.
+- The trials ran at six threads. Run 022 built the committed script at
+  eight threads from a clean checkout: its tree step logged the same
+  changes as trial 2, line for line, and its flow figures and clock check
+  equal trial 2's (setup +29.2 ps at SS, hold +11.4 ps at FF, 130,653
+  cells, 55.0 ps within the top).
 - The trees are judged at SS alone. At FF the skew within the top reads
   56.5 ps in trial 2, so FF now has the thinner margin (3.5 ps against
   5.0 ps at SS).
