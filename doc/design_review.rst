@@ -268,36 +268,38 @@ No.  Severity  Finding                                             Disposition
 ===  ========  ==================================================  ==================================================
 K1   Must fix  The trunk lengths of the budget come from the       Open in the budget text. The built layout keeps
                planned 920 um outline. From the entry, P0's and    the placed outline, and skew across the block is
-               P3's pins lie at least 411 um away, so skew         118.6 ps against 120 ps (run 017), inside the
+               P3's pins lie at least 411 um away, so skew         114.3 ps against 120 ps (run 022), inside the
                across the block comes to 103 to 128 ps.            limit but short of the 100 ps aim.
-K2   Must fix  Skew within the top keeps 2 ps of margin (33 ps     Not met: 67.7 ps against 60 ps in run 017, listed
-               of OCV and 25 ps nominal), and none once the        in signoff/pending under checks:clocks.
-               longer trunks of K1 are counted.
-K3   Should    The lane buses between the levels see up to 81 ps  Held by timing, not by a budget: flat timing
+K2   Must fix  Skew within the top keeps 2 ps of margin (33 ps     Met in run 022: 55.0 ps at SS and 56.5 ps at FF
+               of OCV and 25 ps nominal), and none once the        against 60 ps, after the top's ECO re-aims the
+               longer trunks of K1 are counted.                    trees and brings their leaves into one window
+                                                                   on extracted wires (runs 020 and 021); 67.7 ps
+                                                                   in runs 017 and 019.
+K3   Should    The lane buses between the levels see up to 81 ps   Held by timing, not by a budget: flat timing
      fix       of skew with OCV, not about 25 ps, in both          meets every path in both modes at SS and FF in
                directions.                                         run 017.
-K4   Should    The budget covers the slow corner only, while      The trunk report gives both corners (run 017);
+K4   Should    The budget covers the slow corner only, while       The trunk report gives both corners (run 017);
      fix       hold binds at FF.                                   flat hold at FF is met.
-K5   Should    Dropping the bank lead is right for setup, but     The banks lie level with their queues' registers
-     fix       bank-input hold without the lead is not shown.     (0.6 ps) in run 017, and sign-off hold is met on
+K5   Should    Dropping the bank lead is right for setup, but      The banks lie level with their queues' registers
+     fix       bank-input hold without the lead is not shown.      (0.6 ps) in run 017, and sign-off hold is met on
                                                                    the banks' pins.
-K6   Should    Idle terms, wake, the partition's tick and the     The enable registers stand beside their gates
-     fix       reset copy now travel 200 to 450 um to the gates.  (specification 9.1). Every gate enable meets
+K6   Should    Idle terms, wake, the partition's tick and the      The enable registers stand beside their gates
+     fix       reset copy now travel 200 to 450 um to the gates.   (specification 9.1). Every gate enable meets
                                                                    setup and hold at SS and FF (own gate check,
                                                                    run 017), and the cycle counts of section 10.1
                                                                    are unchanged.
-K7   Note      The enable setup budget (267 ps) is sound.         None needed.
-K8   Should    The statement of work describes one trunk with     Stated in specification 9.1: the gates at the
-     fix       the ten gates on it; the plan has eleven trunks.   root meet the gate match by construction, and a
+K7   Note      The enable setup budget (267 ps) is sound.          None needed.
+K8   Should    The statement of work describes one trunk with      Stated in specification 9.1: the gates at the
+     fix       the ten gates on it; the plan has eleven trunks.    root meet the gate match by construction, and a
                                                                    closed gate stops its whole trunk.
-K9   Note      Small sums of the budget table are off (insertion  Kept as an estimate; the trunk report gives the
-               438 against 439 ps, a partition's spread 22 ps).   built figures.
-K10  Note      No slew limit, repeater spacing or shielding is    The trunks ask for double spacing at minimum
-               stated for the trunks beside the lane buses.       width; no shield is drawn. Open.
-K11  Note      The power of the gated trunks is negligible.       None needed.
-K12  Note      Top chains that hop between gates see up to 58 ps  Shift hold is met at FF in flat timing and at
+K9   Note      Small sums of the budget table are off (insertion   Kept as an estimate; the trunk report gives the
+               438 against 439 ps, a partition's spread 22 ps).    built figures.
+K10  Note      No slew limit, repeater spacing or shielding is     The trunks ask for double spacing at minimum
+               stated for the trunks beside the lane buses.        width; no shield is drawn. Open.
+K11  Note      The power of the gated trunks is negligible.        None needed.
+K12  Note      Top chains that hop between gates see up to 58 ps   Shift hold is met at FF in flat timing and at
                of skew at SS in shift mode.                        sign-off (run 017).
-K13  Note      Sections 8, 11 and 12.3 still describe the old     Sections 9.1 and 11 follow the new structure
+K13  Note      Sections 8, 11 and 12.3 still describe the old      Sections 9.1 and 11 follow the new structure
                branch and scan clock.                              since run 016. Section 12.3 does not place the
                                                                    gate row.
 ===  ========  ==================================================  ==================================================

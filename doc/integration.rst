@@ -224,12 +224,12 @@ port at SS (Silverside-TDX specification, section 9.4).
 ======================================  ==============  ==============  =====  ===
 Figure                                  SS              FF              Limit  Run
 ======================================  ==============  ==============  =====  ===
-core_clk, mean of the top's registers   393.8 to 406.4  251.4 to 256.9         017
+core_clk, mean of the top's registers   395.4 to 397.0  247.7 to 256.8         022
 (each queue and the ungated trunk)
-core_clk, mean of a partition's core    430.8 to 436.7  272.2 to 294.5         017
-core_clk, latest sink                   489.1           328.8           650    017
-lnk_clk<p>, mean of the link side       140.6 to 140.9  89.7 to 89.8           017
-lnk_clk<p>, latest sink                 164.9           103.8           380    017
+core_clk, mean of a partition's core    431.2 to 436.7  272.1 to 294.7         022
+core_clk, latest sink                   489.1           329.0           650    022
+lnk_clk<p>, mean of the link side       140.6 to 141.0  89.7 to 89.8           022
+lnk_clk<p>, latest sink                 165.0           103.8           380    022
 ======================================  ==============  ==============  =====  ===
 
 The hand-off SDC holds the mean arrival of the delivered layout (section 7).
@@ -451,27 +451,25 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. Release 1.0 is the layout of run 019, built
-  from a clean checkout of commit c06071e and equal to run 017's, so the
-  figures of run 017 in these notes are those of the released layout. On it
-  the partition's whole sign-off passes, and the top's ends open on drc rule
-  M4.W.3 and the outline goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the register
-  files inside the partitions, and the project's nested drc check stands in
-  and passes.
-- The top's setup at sign-off keeps 3.3 ps at SS, on partition 3's lane bus
-  into the switch's east merge register, and its shift-mode hold at FF 8.9 ps,
-  from rx3_end[0] into partition 3 (run 017). The leg of about 200 um from
-  the end of a partition's trunk to its link clock mux delays the link side's
-  shift clock against the tester's inputs.
+- The block is not signed off. The delivered layout is that of run 022,
+  built from a clean checkout of commit f68c5ff. On it the partition's whole
+  sign-off passes, and the top's ends open on drc rule M4.W.3 and the
+  outline goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the
+  register files inside the partitions, and the project's nested drc check
+  stands in and passes.
+- The top's setup at sign-off keeps 34.0 ps at SS, and its shift-mode hold
+  at FF 6.3 ps, from rx3_end[0] into partition 3 (run 022). The leg of about
+  200 um from the end of a partition's trunk to its link clock mux delays
+  the link side's shift clock against the tester's inputs.
 - The partition's one view carries the receive registers' checks on D into
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 67.7 ps at SS in runs 017 and 019, against
-  60 ps. Of it, 28.5 ps is OCV on the lift buffers and trees, and 39.2 ps
-  nominal spread between and within the trees (run 018). The skew across the
-  block meets its 120 ps with 1.4 ps to spare (118.6 ps in run 017).
-- The outline, 163,666 um2 in run 017, misses its goal of 153,000 um2, since
+- The skew within the top is 55.0 ps at SS and 56.5 ps at FF against 60 ps
+  (run 022), after the top's ECO re-aims its trees on extracted wires. The
+  skew across the block meets its 120 ps with 5.7 ps to spare (114.3 ps at
+  SS), short of the 100 ps aimed at.
+- The outline, 163,666 um2 in run 022, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).

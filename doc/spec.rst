@@ -873,8 +873,15 @@ top's sinks comes to about 33 ps as budgeted, while their nominal spread is
 38.7 ps against the budget's 25 ps. The routed top of the run record "Run
 017: both levels rebuilt and signed off with the closure's changes" gives,
 with derates at SS, 6.6 ps between the gate outputs, 67.7 ps of skew within
-the top, 118.6 ps across the block and 489.1 ps of insertion (Silverside-TDX
-clock trunk report).
+the top, 118.6 ps across the block and 489.1 ps of insertion. The top's ECO
+session therefore evens out the trees once more on the extracted wires: it
+re-aims each tree's lift buffers and each bank's own buffer, and then
+resizes the leaf buffers, and the buffers up to three levels above them,
+that lie outside one window of arrival common to every tree. The routed top
+of the run record "Run 022: closing run from a clean checkout, with the
+top's tree ECO on" gives, with derates at SS, 6.6 ps between the gate
+outputs, 55.0 ps of skew within the top (56.5 ps at FF), 114.3 ps across
+the block and 489.1 ps of insertion (Silverside-TDX clock trunk report).
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each

@@ -12,8 +12,9 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 017 for both levels, written again
-unchanged by run 019); signoff writes it, and it is not edited by hand.
+level wrote with ``--record`` (run 022: the partition's figures equal
+those of runs 017 and 019, the top's are new); signoff writes it, and it
+is not edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -112,4 +113,11 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           ECO (trial 2, six threads): top skew
                                                                                           55.0 ps at SS, 56.5 ps at FF, all own
                                                                                           checks pass; committed in f68c5ff
+022  tdx_port  final      +16.4       0.0        +12.1     0 short   0      12,680        closing make signoff from a clean
+                                                                                          checkout of f68c5ff: layout equal to
+                                                                                          run 019's, SIGNOFF PASS (28 passed)
+022  tdx_top   final      +29.2       0.0        +11.4     0 short   0      17,228        tree step on by default; 10 of 10
+                                                                                          steps pass, make checks passes (top
+                                                                                          skew 55.0 ps); SIGNOFF OPEN (drc tool
+                                                                                          row, outline goal), setup +34.0 ps
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -34,16 +34,16 @@ tdx_top,bench_queue_fill,128
 tdx_top,bench_stalled_agent_gbps,278.8
 tdx_top,bench_steady_end_ns,2607
 tdx_top,bench_steady_start_ns,607
-tdx_top,cell_area_um2,16866
+tdx_top,cell_area_um2,16982.2
 tdx_top,core_area_um2,163666
 tdx_top,die_area_um2,163666
 tdx_top,excepted_endpoints,2600
 tdx_top,exceptions,18
-tdx_top,hold_slack_ns,0.008881
+tdx_top,hold_slack_ns,0.006348
 tdx_top,max_delays_ns,1.459
 tdx_top,period_ns,0.709
-tdx_top,power_mw,649.23
-tdx_top,setup_slack_ns,0.00325
+tdx_top,power_mw,650.251
+tdx_top,setup_slack_ns,0.033959
 tdx_top,synth_cells,79089
 tdx_top,timed_endpoints,92541
-tdx_top,wire_length_um,1.98423e+06
+tdx_top,wire_length_um,1.99325e+06

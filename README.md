@@ -14,65 +14,65 @@ and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level of release 1.0 (run 017, rebuilt equal in run 019): the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
+![Routed top level of run 022, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 017, which run 019 rebuilt byte for byte at the release commit,
-coloured by unit, with the core clock trunks over the cells.
+run 022, the closing run from a clean checkout of commit f68c5ff, coloured
+by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
-partition of the same run.
+partition of run 017, which runs 019 and 022 rebuilt byte for byte.
 
 ## Targets
 
 Every target of the specification's limits is listed below with its
-measured result. Run 019 is the closing `make signoff` from a clean
-checkout of the release commit c06071e, which rebuilt both levels, signed
-them off and ran the project's checks. Its layouts equal those of run 017
-(DEF and netlists byte for byte, GDS but for the dates), and every figure
-of its sign-off reports equals run 017's. The flow's own figures are those
-of the same build.
+measured result. Run 022 is the closing `make signoff` from a clean
+checkout of commit f68c5ff, which rebuilt both levels, signed them off and
+ran the project's checks. The partition's layout equals that of runs 017
+and 019 (DEF and netlist byte for byte), and so do all its sign-off
+figures. The top's layout is new: its ECO re-aims the trees on extracted
+wires and brings their leaves into one window (runs 020 and 021). The
+flow's own figures are those of the same build.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 019, partition sign-off slack; flow |
-| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 019, partition sign-off slack |
-| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +3.3 ps at SS, hold +8.9 ps at FF (shift); flow +18.2 ps and +12.2 ps | 019, top sign-off slack; flow |
-| Flat timing across the levels | met | met on every path in both modes at SS and FF | 019, `make check-flat` |
-| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 019, `make check-gates` |
-| Gate outputs | within 25 ps with derates | 6.6 ps at SS | 019, trunk report |
-| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 67.7 ps (not met) | 019, trunk report |
-| Skew across the block | 120 ps | 118.6 ps | 019, trunk report |
-| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 164.9 ps link, from the block's ports | 019, trunk report |
-| Routing | no violation | 0 router violations at both levels | 019, flow; sign-off routing |
-| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 019, partition sign-off goals |
-| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 019, top sign-off goals |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.88% VDD, 1.64% VSS, with the partitions' current | 019, sign-off ir |
-| SLVT share | at most 35% | 19.2% partition, 15.1% top | 019, `make check-cells` |
-| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 019, `make shift-sim` |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | 019, sign-off bench `+test=workload` |
-| Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | 019, sign-off bench `+test=port18` |
-| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | 019, sign-off bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 31009b1, `make probes`; 019, sign-off bench `+test=order` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 019, sign-off coverage |
-| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 019, sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 019, sign-off mutants |
-| Power | none | partition 114.0 mW; top 649.2 mW with the four partitions, on the workload at TT | 019, sign-off power |
-| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,256 routed | 019, sign-off size, flow |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 022, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 022, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +34.0 ps at SS, hold +6.3 ps at FF (shift); flow +29.2 ps and +11.4 ps | 022, top sign-off slack; flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 022, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 022, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 6.6 ps at SS, 4.3 ps at FF | 022, `make check-clocks`, trunk report |
+| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 55.0 ps at SS, 56.5 ps at FF | 022, `make check-clocks`, trunk report |
+| Skew across the block | 120 ps | 114.3 ps at SS, 97.8 ps at FF (aim about 100 ps, not met at SS) | 022, `make check-clocks`, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 165.0 ps link, from the block's ports | 022, `make check-clocks` |
+| Routing | no violation | 0 router violations at both levels | 022, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 022, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 022, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.87% VDD, 1.64% VSS, with the partitions' current | 022, sign-off ir |
+| SLVT share | at most 35% | 19.2% partition, 16.5% top | 022, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 022, `make shift-sim` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | 022, sign-off bench `+test=workload` |
+| Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | 022, sign-off bench `+test=port18` |
+| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | 022, sign-off bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 31009b1, `make probes`; 022, sign-off bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 022, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 022, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 022, sign-off mutants |
+| Power | none | partition 114.0 mW; top 650.3 mW with the four partitions, on the workload at TT | 022, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,653 routed | 022, sign-off size, flow |
 
 ## Status
 
-The design is not signed off. Run 019, the closing `make signoff` from a
-clean checkout of the release commit c06071e, passed 9 of its 10 steps. The
-partition's whole sign-off ends in SIGNOFF PASS (28 checks passed) and the
-top's in SIGNOFF OPEN (27 checks passed, drc and goals open). Of the
-project's own checks (`make checks`), the clock check fails on the skew
-within the top and the flat-timing, gate, cell and bump checks pass. The
-routed equivalence, the drc stand-in, the shift simulation and the reset
-simulation pass, and `make handoff` wrote and read back every view of run
-019's layouts. The sign-off figures are in [runs/signoff.csv](runs/signoff.csv),
-recorded at commits e84f41f and 24fac0d and written again unchanged by run
-019. The release bars pass at the partition and fail at the top on the
-same two items (Release 1.0, below).
+The partition is signed off. The top is not: its whole sign-off ends OPEN
+on two listed items, a 'tool:' row of drc and the outline goal. Run 022,
+the closing `make signoff` from a clean checkout of commit f68c5ff, passed
+all 10 of its steps in 135 minutes. The partition's whole sign-off ends in
+SIGNOFF PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks
+passed, drc and goals open). The project's own checks (`make checks`) all
+pass: clock, gate, flat-timing, cell and bump. The routed equivalence, the
+drc stand-in, the shift simulation and the reset simulation pass, and
+`make handoff` wrote and read back every view of run 022's layouts. The
+sign-off figures are in [runs/signoff.csv](runs/signoff.csv), written by
+run 022.
 
 Open, each in [signoff/pending](signoff/pending):
 
@@ -83,42 +83,33 @@ Open, each in [signoff/pending](signoff/pending):
   pin, since the kit's bank has all its pins on M4 along one edge, and so
   do stacks with the pins moved onto the M5 tracks; upright banks fit only
   in two tiers, which overflow global route by 84,441 tracks.
-- The project's clock check fails on the skew within the top, 67.7 ps
-  against 60 ps (runs 017 and 019). With the gates at the root two of the
-  top's sinks share only the mux and root buffer, so 28.5 ps of it is OCV
-  on the lifts and trees, and 39.2 ps is nominal (12.0 ps between two
-  trees' means, the rest their tails). Three trials that re-aimed the trees
-  and hung the banks before tuning them did not bring it under 60 ps at
-  global route (run 018). Run 020 re-aims the trees and banks on the
-  extracted wires in the top's ECO session and reads 59.0 ps with every
-  other check met. That step is on by default (`TOP_TREE_ECO=0` leaves it
-  out). The top's whole sign-off of that layout ends OPEN on the same two
-  items, with setup +2.1 ps at SS and hold +6.6 ps at FF (shift), thinner
-  than release 1.0's +3.3 and +8.9 ps. Skew across the block
-  meets its 120 ps with 1.4 ps to spare, short of the 100 ps aimed at. The
-  gate outputs, 50.5 ps apart in run 013, are 6.6 ps apart since the gates
-  stand at the root.
 - tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
   files inside the partitions, which the top's drc counts although they
   belong to black boxes inside a hardened level. `make check-drc-nested`
-  stands in. It read 570 markers in runs 017 and 019, every one on those
-  pins.
+  stands in. It read 570 markers in runs 017, 019 and 022, every one on
+  those pins.
 
-Closed in this round: the one-port goal at 18-byte messages (400.1 Gb/s);
-the top's shift-mode constrained items, since one partition view now
-serves both modes (run 016); the gate outputs (run 017); dont-use cells in
-both levels (run 015); each level's share of the crossings between them
-(specification, section 10.4); the latency and queue-gate checks of the
-probe bench; a test for one surviving mutant and proofs for three others;
-the closing `make signoff` from a clean checkout (run 019); landing checks
-in two lanes.
+Closed in this round: the skew within the top, 67.7 ps in runs 017 and 019
+and now 55.0 ps at SS and 56.5 ps at FF against 60 ps, since the top's ECO
+re-aims the trees and banks on extracted wires (run 020) and brings the
+trees' leaves into one window (run 021), on by default since f68c5ff
+(`TOP_TREE_ECO=0` builds the layout of run 019); the top's setup at
+sign-off, +34.0 ps at SS against +3.3 ps; the one-port goal at 18-byte
+messages (400.1 Gb/s); the top's shift-mode constrained items, since one
+partition view now serves both modes (run 016); the gate outputs (run
+017); dont-use cells in both levels (run 015); each level's share of the
+crossings between them (specification, section 10.4); the latency and
+queue-gate checks of the probe bench; a test for one surviving mutant and
+proofs for three others; the closing `make signoff` from a clean checkout
+(run 022); landing checks in two lanes, with `make checks` in them.
 
 Further known weaknesses:
 
-- The top's setup at sign-off keeps 3.3 ps at SS (20.9 ps in run 013), on
-  partition 3's lane bus into the switch's east merge register: the top's
-  trees lie just ahead of the partitions' registers, so a partition's
-  launch comes late against the top's capture.
+- Thin clock margins: skew across the block keeps 5.7 ps to its 120 ps at
+  SS, short of the 100 ps aimed at, and skew within the top 5.0 ps at SS
+  and 3.5 ps at FF. The top's tree step judges the trees at SS alone.
+- The top's hold in shift mode at sign-off keeps 6.3 ps at FF (8.9 ps in
+  run 019), on `rx3_end[0]` into partition 3.
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
   in scan mode, so both clock pins of a partition carry scan_clk and both
@@ -131,7 +122,8 @@ Further known weaknesses:
   sample SI, so the top pads rx hold for shift mode as well. The top's
   sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
   partition 3 (run 016), since its extraction reads the leg slower than
-  the flow does; in run 017 the same path, rx3_end[0] into partition 3, keeps 8.9 ps.
+  the flow does; in run 017 the same path, rx3_end[0] into partition 3,
+  kept 8.9 ps, and in run 022 6.3 ps.
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -175,7 +167,8 @@ Further known weaknesses:
   fails on a trial copy with the stuck term. The sign-off draws its
   mutants in a flattened copy of the RTL and judges them by its own bench
   alone, which no probe or unit bench reaches, so these mutants still
-  survive there (top 27 of 30 and 19 of 20 caught, partition 29 and 18).
+  survive there (run 022: top 29 of 30 and 19 of 20 caught, partition 29
+  of 30 and 18 of 20).
   The remaining survivors are kept as patches in tests/mutants, and
   `make mutant-copy MUTANT=<name>` builds a copy of rtl/ with one applied.
   Their state is given in the next table.
