@@ -53,7 +53,7 @@ flow's own figures are those of the same build.
 | Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | 022, sign-off bench `+test=workload` |
 | Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | 022, sign-off bench `+test=port18` |
 | Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | 022, sign-off bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 31009b1, `make probes`; 022, sign-off bench `+test=order` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 3c2be21, `make probes`; 022, sign-off bench `+test=order` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | 022, sign-off coverage |
 | Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 022, sign-off gatesim |
 | Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 022, sign-off mutants |
@@ -282,9 +282,9 @@ layout checks (`make checks`). A step fails on a result that
 signoff/pending does not list. It ends with a line of passed and failed
 steps. The whole sign-off is not in CI, since it takes about an hour a
 level. A clean checkout of commit
-31009b1 ran `.ci/run` with an empty HOME in 41 minutes on 15 cores, all 15
-steps passed, while the top's release run went on beside it, and its
-layouts of both levels equal those of run 019 (DEF and netlists byte for
-byte). The partition's views need
+3c2be21 ran `.ci/run` with an empty HOME in 38 minutes on 15 cores with
+nothing else running: all 16 steps passed (the RTL checks in 21 minutes,
+the build in 38), and its layouts of both levels equal those of run 022
+(DEF and netlists byte for byte). The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
