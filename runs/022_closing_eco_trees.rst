@@ -111,7 +111,35 @@ TRUNK_RUN=022 TRUNK_COMMIT=f68c5ff`` wrote ``doc/trunk.rst``. The sign-off's
 with that file put back, so that its manifest names a clean commit. The
 routed top's picture (``doc/img/tdx_top_final.png``) is this run's.
 
-3 Not met
+3 Release run and landing checks
+--------------------------------
+
+The same checkout then ran ``make release-tdx_top``, the top's release bars
+on the same layouts, in 61 minutes, with ``runs/signoff.csv`` as the
+closing run's ``--record`` had written it. It failed on the two items that
+the whole run leaves open, since a release takes no pending row::
+
+    FAIL  drc          3 of 4 items passed, 3627 s
+            fail rule/M4.W.3: 570 of 'M4 vertical width may not be an even integer multiple
+            of its minimum width' at (965.78, 72.46) in tdx_top ... and 567 more
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.6367e+05 (at most 1.53e+05)
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL tdx_top (not signed off): 28 passed; failed: drc, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release bars were not run again, since its layout and
+sign-off figures equal those of release 1.0 (run 019), whose partition
+release run passed with 29 checks. Commit f68c5ff is tagged
+``release-1.1``.
+
+A clean checkout of commit 3c2be21, which adds ``make checks`` to the
+landing checks' build lane and changes no input of the layouts, ran
+``.ci/run`` with an empty HOME on an otherwise idle machine in 38 minutes:
+16 of 16 steps passed, the RTL checks in 21 minutes and the build lane in
+38, with its layout step at 1315 s and ``make checks`` at 113 s. Its final
+DEF and netlists of both levels equal this run's byte for byte.
+
+4 Not met
 ---------
 
 The block's outline (163,666 um2 against 153,000 um2) and the drc row stay

@@ -119,5 +119,8 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
 022  tdx_top   final      +29.2       0.0        +11.4     0 short   0      17,228        tree step on by default; 10 of 10
                                                                                           steps pass, make checks passes (top
                                                                                           skew 55.0 ps); SIGNOFF OPEN (drc tool
-                                                                                          row, outline goal), setup +34.0 ps
+                                                                                          row, outline goal), setup +34.0 ps;
+                                                                                          release 1.1 at f68c5ff, the top's
+                                                                                          release bars FAIL on the same two
+                                                                                          items
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

@@ -191,29 +191,41 @@ Further known weaknesses:
 
 The run records are in [runs/](runs/runs.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit c06071e. A clean checkout of it ran `make signoff`
-(run 019) and then `make -k release`, the release bars of both levels on
-the same layouts, where nothing may be open. The verdicts of run 019 are
-given below.
+### Release 1.1
+
+Release 1.1 is commit f68c5ff (tag `release-1.1`). A clean checkout of it
+ran `make signoff` (run 022) and then `make release-tdx_top`, the top's
+release bars on the same layouts, where nothing may be open. The
+partition's release bars were not run again: its layout (DEF and netlist
+byte for byte) and every figure of its whole sign-off equal release 1.0's,
+whose partition release run passed. The verdicts are given below.
 
 | Run | Partition | Top |
 |---|---|---|
-| `make signoff` | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 27 passed, open: drc (M4.W.3, a 'tool:' row), goals (die_area_um2) |
-| `make -k release` | SIGNOFF PASS, 29 passed, record included | SIGNOFF FAIL, 28 passed, failed: drc, goals |
-| own checks (`make checks`) | pass | clock check fails: skew within the top 67.7 ps against 60 ps |
+| `make signoff` (run 022) | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 27 passed, open: drc (M4.W.3, a 'tool:' row), goals (die_area_um2) |
+| release bars | not run again; release 1.0's run on the same layout: SIGNOFF PASS, 29 passed, record included | SIGNOFF FAIL, 28 passed, record 26 of 26 included; failed: drc, goals |
+| own checks (`make checks`) | pass | pass |
 
-Release 1.0 is therefore not signed off. The two release bars that fail at
+Release 1.1 is therefore not signed off. The two release bars that fail at
 the top are the open items of the sign-off, listed in
 [signoff/pending](signoff/pending) with their reasons.
 
-The hand-off views of release 1.0 are those that `make handoff` writes from
-run 019's layouts, and its manifest names commit c06071e. The commits after
-it add the proofs for mutants 109 and top30, run the landing checks in two
-lanes, add the top's tree re-aim of run 020 behind a setting that is off by
-default, and bring the documents and run records to run 019. None of them
-changes an input of the sign-off or of the layouts as built by default.
+The hand-off views of release 1.1 are those that `make handoff` writes from
+run 022's layouts, and its manifest names commit f68c5ff. The commits
+after it add `make checks` to the landing checks and bring the documents,
+run records, trunk report, picture and `runs/signoff.csv` (written by the
+closing run's `--record`, which the top's release run compared against) to
+run 022. They also drop the pending row of the project's clock check, which
+names no sign-off item. None of them changes an input of the layouts.
+
+### Release 1.0
+
+Release 1.0 is commit c06071e (run 019). The partition's release bars
+passed (SIGNOFF PASS, 29 passed), and the top's failed on drc and goals.
+The project's clock check failed on the skew within the top (67.7 ps
+against 60 ps).
 
 ## RTL freeze
 
