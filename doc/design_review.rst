@@ -307,17 +307,17 @@ K13  Note      Sections 8, 11 and 12.3 still describe the old      Sections 9.1 
 2 Results not met
 =================
 
-Two measured results miss their targets at present. They are listed below
-with the runs that measure them.
+Two measured results missed their targets, and one still does. They are
+listed below with the runs that measure them.
 
 ==========================  ========================  ========================  ======================
 Result                      Target                    Measured                  State
 ==========================  ========================  ========================  ======================
-skew within the top         60 ps                     80.9 ps (Run 013);        not met, OCV on the
-                                                      67.7 ps (Run 017)         lifts and trees and
-                                                                                the trees' spread
+skew within the top         60 ps                     80.9 ps (Run 013);        met since Run 022, by
+                                                      67.7 ps (Run 017);        the top's tree ECO on
+                                                      55.0 ps (Run 022)         extracted wires
 block outline               153,000 um2               164,780 um2 (Run 013);    not met, no routable
-                                                      163,666 um2 (Run 017)     arrangement of the
+                                                      163,666 um2 (Run 022)     arrangement of the
                                                                                 banks fits (Run 014)
 ==========================  ========================  ========================  ======================
 
