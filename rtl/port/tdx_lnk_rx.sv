@@ -5,6 +5,7 @@
 module tdx_lnk_rx import tdx_pkg::*; (
   input  logic                     clk,
   input  logic                     link_rst_n,
+  input  logic                     link_rst_late_n,
   input  logic                     full_rst_n,
 
   // receive stream
@@ -49,7 +50,7 @@ module tdx_lnk_rx import tdx_pkg::*; (
   logic [BEAT_DW-1:0][31:0] rx_data_q;
 
   always_ff @(posedge clk) begin
-    rx_valid_q <= rx_valid & link_rst_n;
+    rx_valid_q <= rx_valid & link_rst_late_n;
     rx_sop_q   <= rx_sop;
     rx_eop_q   <= rx_eop;
     rx_start_q <= rx_start;
@@ -257,7 +258,7 @@ module tdx_lnk_rx import tdx_pkg::*; (
 
   // Link reset drops the open frame exactly as a failed frame
   always_comb begin
-    if (!link_rst_n) begin
+    if (!link_rst_late_n) begin
       clear_en = frame_open_q & first_shared_q;
     end else begin
       clear_en = drop & !info_s3.end_whole & first_shared_q;
@@ -275,7 +276,7 @@ module tdx_lnk_rx import tdx_pkg::*; (
       first_shared_q  <= 1'b0;
       frame_open_q    <= 1'b0;
       lost_q          <= 1'b0;
-    end else if (!link_rst_n) begin
+    end else if (!link_rst_late_n) begin
       // Beats not yet passed to the core side are dropped with the reset
       write_ptr_q     <= commit_ptr;
       commit_target_q <= commit_ptr;

@@ -71,6 +71,15 @@ module tdx_port import tdx_pkg::*; (
 
   assign link_rst_n = link_only_rst_n & full_rst_n;
 
+  // The synchronizer asserts between lnk_clk edges, so a register that the
+  // link reset does not reset would capture a mix of its two next values.
+  // Such registers take the link reset from this copy instead.
+  logic link_rst_late_n;
+
+  always_ff @(posedge lnk_clk) begin
+    link_rst_late_n <= link_rst_n;
+  end
+
   // --------------------------------------------------------------------------
   // Link receive
   // --------------------------------------------------------------------------
@@ -90,6 +99,7 @@ module tdx_port import tdx_pkg::*; (
   tdx_lnk_rx u_lnk_rx (
     .clk            (lnk_clk),
     .link_rst_n     (link_rst_n),
+    .link_rst_late_n(link_rst_late_n),
     .full_rst_n     (full_rst_n),
     .rx_valid       (rx_valid),
     .rx_sop         (rx_sop),
@@ -137,7 +147,7 @@ module tdx_port import tdx_pkg::*; (
   tdx_rxbuf u_rxbuf (
     .lnk_clk       (lnk_clk),
     .full_rst_n    (full_rst_n),
-    .link_rst_n    (link_rst_n),
+    .link_rst_late_n(link_rst_late_n),
     .write_en      (write_en),
     .write_addr    (write_addr),
     .write_data    (write_data),

@@ -6,7 +6,7 @@ module tdx_rxbuf import tdx_pkg::*; (
   // link side
   input  logic         lnk_clk,
   input  logic         full_rst_n,
-  input  logic         link_rst_n,
+  input  logic         link_rst_late_n,
   input  logic         write_en,
   input  logic [5:0]   write_addr,
   input  logic [511:0] write_data,
@@ -91,7 +91,7 @@ module tdx_rxbuf import tdx_pkg::*; (
 
   // A link reset freezes the pointer, so no committed beat appears behind
   // the core side's flush, whose credits the top has already returned
-  assign commit_next = commit_ptr_q + 7'(link_rst_n && commit_ptr_q != commit_target);
+  assign commit_next = commit_ptr_q + 7'(link_rst_late_n && commit_ptr_q != commit_target);
   assign commit_ptr  = commit_ptr_q;
 
   always_ff @(posedge lnk_clk) begin
