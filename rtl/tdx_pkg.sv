@@ -56,6 +56,6 @@ package tdx_pkg;
   localparam logic [5:0] AGT_ENABLE_RESET   = 6'h3F;
   localparam logic [7:0] GATE_HOLDOFF_RESET = 8'd8;
   localparam logic [7:0] CRD_WINDOW_RESET   = 8'd28;
-  localparam logic [7:0] CRD_RECLAIM_RESET  = 8'd16;
+  localparam logic [7:0] CRD_RECLAIM_RESET  = 8'd0;
 
 endpackage

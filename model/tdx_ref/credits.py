@@ -14,7 +14,7 @@ class Credits:
 
     def __init__(self):
         self.window = 28
-        self.reclaim = 16
+        self.reclaim = 0
         self.assigned = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
         self.occ = [[[0] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
         self.pool = [QDEPTH - PORTS * CLASSES * FLOOR] * AGENTS
