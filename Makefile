@@ -116,7 +116,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 # Two lanes side by side: the RTL checks, and the build of both levels to
 # GDS. They share no step and no output folder.
-CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr formal-top30 \
+CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr formal-link-reset formal-top30 \
                     model-test sim-reset
 CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim checks
 CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
@@ -210,6 +210,36 @@ formal-first-ptr:
 	@grep 'DONE' $(FORMAL_OUT)/first_ptr.log
 	@grep -q 'first_ptr_prove\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
 	@grep -q 'first_ptr_cover\] DONE (PASS' $(FORMAL_OUT)/first_ptr.log
+
+# Commit pointer across a link reset assertion. The link reset falls between
+# lnk_clk edges, so at the edge that ends its first low cycle every flop bit
+# whose next value depends on link_rst_n takes either of its two values, each
+# bit on its own. The preparation finds those bits in the gate netlist and
+# gives each a copy of its cone. The check passes only on the proof and on the
+# covers. LINK_RST_RTL points the run at another copy of rtl/.
+LINK_RST_RTL ?= rtl
+LINK_RST_OUT := $(FORMAL_OUT)/link_reset
+
+.PHONY: formal-link-reset
+
+formal-link-reset:
+	@test -f $(LINK_RST_RTL)/port/tdx_rxbuf.sv || { echo "no RTL at $(LINK_RST_RTL)"; exit 1; }
+	rm -rf $(LINK_RST_OUT) $(LINK_RST_OUT).log && mkdir -p $(LINK_RST_OUT)
+	ln -s $(abspath $(LINK_RST_RTL)) $(LINK_RST_OUT)/rtl
+	cd $(LINK_RST_OUT) && timeout 300 yosys -q -l prep.log -s $(CURDIR)/formal/tdx_link_reset_prep.ys
+	timeout 300 python3 formal/tdx_link_reset_mix.py $(LINK_RST_OUT)/tdx_port_gates.json \
+	  $(LINK_RST_OUT)/tdx_port_mixed.json --top tdx_port --name tdx_port_mixed \
+	  --net link_rst_n --mix-port link_rst_mix --probe link_rst=link_rst_n \
+	  --probe commit_ptr=u_rxbuf.commit_ptr_q --probe commit_gray=u_rxbuf.commit_gray_q \
+	  --report $(LINK_RST_OUT)/mixed_bits.txt
+	@head -2 $(LINK_RST_OUT)/mixed_bits.txt
+	cd formal && sed -e 's|^tdx_port_mixed.json .*|tdx_port_mixed.json $(LINK_RST_OUT)/tdx_port_mixed.json|' \
+	  -e 's|^tdx_pkg.sv .*|tdx_pkg.sv $(abspath $(LINK_RST_RTL))/tdx_pkg.sv|' tdx_link_reset.sby \
+	  | timeout 1800 sby -f --prefix $(LINK_RST_OUT)/sby > $(LINK_RST_OUT).log 2>&1 \
+	  || { grep 'summary\|DONE' $(LINK_RST_OUT).log; exit 1; }
+	@grep 'DONE' $(LINK_RST_OUT).log
+	@grep -q 'sby_prove\] DONE (PASS' $(LINK_RST_OUT).log
+	@grep -q 'sby_cover\] DONE (PASS' $(LINK_RST_OUT).log
 
 # Mutant top30 against the walk. The mutant's next-start table is built from
 # its patch beside the design's own, and the walk must never read an entry in
