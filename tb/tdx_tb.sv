@@ -263,6 +263,8 @@ module tdx_tb;
   int           reset_cycles;
   longint       core_cycles;
   longint       takes_window [AGENTS];
+  longint       port_msgs [PORTS];
+  longint       port_msg_dw [PORTS];
   bit           take_count_on;
   int           burst_port = -1;
   int           burst_cycles [longint];
@@ -274,6 +276,10 @@ module tdx_tb;
       prev_taken[a] = 0;
       shown_at[a] = 0.0;
       takes_window[a] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_msgs[p] = 0;
+      port_msg_dw[p] = 0;
     end
     reset_cycles = 0;
     core_cycles = 0;
@@ -334,7 +340,13 @@ module tdx_tb;
                   sb.fail($sformatf("agent %0d: latency %0.3f ns over the bound %0.3f ns", a, lat, lat_bound));
               end
             end
-            if (take_count_on) takes_window[a]++;
+            if (take_count_on) begin
+              takes_window[a]++;
+              if (!$isunknown(agt_tag[a][22:16])) begin
+                port_msgs[agt_tag[a][22:21]]++;
+                port_msg_dw[agt_tag[a][22:21]] += longint'(agt_tag[a][18:16]) + 1;
+              end
+            end
           end
         end else if (reset_cycles > 2) begin
           if (agt_valid[a] !== 1'b0) sb.fail($sformatf("agent %0d: agt_valid %b during core reset", a, agt_valid[a]));
@@ -371,15 +383,18 @@ module tdx_tb;
     int i;
     int cycle;
     int used;
+    int stop;
     mine = -1;
     first = -1;
     i = 5;
-    while (i < f.length() - 1) begin
+    // a frame still being drawn has no LCRC yet
+    stop = f.drawing ? f.length() : f.length() - 1;
+    while (i < stop) begin
       int len;
       int last_dw;
       len = int'(f.dw[i][2:0]) + 1;
       last_dw = i + len - 1;
-      if (last_dw > f.length() - 2) last_dw = f.length() - 2;
+      if (last_dw > stop - 1) last_dw = stop - 1;
       if (f.dw[i] === header) begin
         mine = item_beat.size();
         first = ((pos - last_dw) % BEAT_DW + BEAT_DW) % BEAT_DW;
@@ -681,49 +696,84 @@ module tdx_tb;
   real warm_ns;
   real window_ns;
 
-  task automatic measure(int first, int last, string figure);
-    real    t0, t1, worst;
+  // Throughput is judged by the messages that the agents take, because a
+  // partner that runs out of credit ends its frames early and the header
+  // DWs of those short frames would otherwise count as line rate. Each
+  // port's message DWs are scaled back to frame DWs by the overhead of the
+  // frame size asked for.
+  real measured_msgs;
+  real measured_gbps [PORTS];
+
+  task automatic measure(int first, int last, string figure, real warm_default = 600.0, real window_default = 2000.0);
+    real    t0, t1, span, worst;
+    longint frames_before [PORTS];
+    string  lengths;
     longint total;
     worst = 1.0e9;
-    if (!$value$plusargs("warm_ns=%f", warm_ns)) warm_ns = 600.0;
-    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = 2000.0;
+    if (!$value$plusargs("warm_ns=%f", warm_ns)) warm_ns = warm_default;
+    if (!$value$plusargs("window_ns=%f", window_ns)) window_ns = window_default;
     wait_ns(warm_ns);
+
+    // window
     for (int p = first; p <= last; p++) begin
       links[p].window_dw = 0;
+      links[p].window_frames = 0;
       links[p].window_on = 1;
+      frames_before[p] = links[p].frames_good_first;
     end
     for (int a = 0; a < AGENTS; a++) takes_window[a] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_msgs[p] = 0;
+      port_msg_dw[p] = 0;
+    end
     take_count_on = 1;
     t0 = $realtime;
     wait_ns(window_ns);
     t1 = $realtime;
     take_count_on = 0;
-    for (int p = first; p <= last; p++) begin
-      real g;
-      links[p].window_on = 0;
-      g = gbps(links[p].window_dw, t1 - t0);
-      $display("INFO port %0d: %0.1f Gb/s of good first-time frame DWs, %0d frames, %0d replays, %0d naks",
-               p, g, links[p].frames_good_first, links[p].replays, links[p].naks);
-      if (g < worst) worst = g;
-    end
+    span = t1 - t0;
+
+    // per port
     total = 0;
-    for (int a = 0; a < AGENTS; a++) total += takes_window[a];
-    $display("INFO %0.2f flits per core cycle taken by the agents in the window", real'(total) * core_period / (t1 - t0));
+    lengths = "";
+    for (int p = first; p <= last; p++) begin
+      real payload;
+      real rate;
+      links[p].window_on = 0;
+      payload = real'(links[p].pay_min + links[p].pay_max) / 2.0;
+      rate = gbps(port_msg_dw[p], span) * (payload + 6.0) / payload;
+      measured_gbps[p] = rate;
+      total += port_msgs[p];
+      $display("INFO port %0d: %0.3f messages per core cycle, %0.1f Gb/s at %0.0f-DW payloads (%0d messages, %0d DWs)",
+               p, real'(port_msgs[p]) * core_period / span, rate, payload, port_msgs[p], port_msg_dw[p]);
+      $display("INFO port %0d: %0.1f Gb/s of good first-time frame DWs in %0d frames, %0d replays, %0d naks",
+               p, gbps(links[p].window_dw, span), links[p].frames_good_first - frames_before[p], links[p].replays, links[p].naks);
+      lengths = {lengths, $sformatf(" %0.1f", real'(links[p].window_dw) / real'(links[p].window_frames > 0 ? links[p].window_frames : 1))};
+      if (rate < worst) worst = rate;
+    end
+    measured_msgs = real'(total) * core_period / span;
+
+    $display("INFO %0.3f messages per core cycle taken from ports %0d to %0d", measured_msgs, first, last);
+    $display("INFO mean frame length in DWs, ports %0d to %0d:%s", first, last, lengths);
     $display("FIGURE steady_start_ns %0.1f", t0);
     $display("FIGURE steady_end_ns %0.1f", t1);
-    $display("FIGURE %s %0.1f", figure, worst);
-    $display("FIGURE cycles %0d", int'((t1 - t0) / core_period));
+    $display("FIGURE %s_gbps %0.1f", figure, worst);
+    $display("FIGURE %s_msgs %0.3f", figure, measured_msgs);
+    $display("FIGURE cycles %0d", int'(span / core_period));
+  endtask
+
+  task automatic line_traffic(int p, int mix);
+    links[p].mix = mix;
+    links[p].pay_min = 96;
+    links[p].pay_max = 128;
+    links[p].draw_by_credit = 1;
+    traffic(p, 1);
   endtask
 
   task automatic run_workload();
     all_ready();
-    for (int p = 0; p < PORTS; p++) begin
-      links[p].mix = MIX_24B;
-      links[p].pay_min = 96;
-      links[p].pay_max = 128;
-      traffic(p, 1);
-    end
-    measure(0, PORTS - 1, "line_gbps");
+    for (int p = 0; p < PORTS; p++) line_traffic(p, MIX_24B);
+    measure(0, PORTS - 1, "line");
     for (int p = 0; p < PORTS; p++) traffic(p, 0);
     wait_quiet(20000.0, "workload");
     check_credits("workload");
@@ -731,14 +781,32 @@ module tdx_tb;
 
   task automatic run_port(int mix, string figure);
     all_ready();
-    links[0].mix = mix;
-    links[0].pay_min = 96;
-    links[0].pay_max = 128;
-    traffic(0, 1);
+    line_traffic(0, mix);
     measure(0, 0, figure);
     traffic(0, 0);
     wait_quiet(20000.0, figure);
     check_credits(figure);
+  endtask
+
+  // four ports at line rate, judged on the messages delivered
+  localparam real LINE_MSGS_MIN = 5.52;
+  localparam real LINE_GBPS_MIN = 394.0;
+
+  task automatic run_linerate();
+    all_ready();
+    for (int p = 0; p < PORTS; p++) line_traffic(p, MIX_24B);
+    measure(0, PORTS - 1, "linerate", 4000.0 * core_period, 40000.0 * core_period);
+    $display("INFO line rate: %0.3f messages per core cycle, at least %0.2f needed", measured_msgs, LINE_MSGS_MIN);
+    if (measured_msgs < LINE_MSGS_MIN)
+      sb.fail($sformatf("line rate: %0.3f messages per core cycle, below %0.2f", measured_msgs, LINE_MSGS_MIN));
+    for (int p = 0; p < PORTS; p++) begin
+      $display("INFO line rate: port %0d at %0.1f Gb/s, at least %0.1f needed", p, measured_gbps[p], LINE_GBPS_MIN);
+      if (measured_gbps[p] < LINE_GBPS_MIN)
+        sb.fail($sformatf("line rate: port %0d at %0.1f Gb/s, below %0.1f", p, measured_gbps[p], LINE_GBPS_MIN));
+    end
+    for (int p = 0; p < PORTS; p++) traffic(p, 0);
+    wait_quiet(20000.0, "linerate");
+    check_credits("linerate");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2314,8 +2382,9 @@ module tdx_tb;
 
     case (test)
       "workload": run_workload();
-      "port":     run_port(MIX_9B, "port_gbps");
-      "port18":   run_port(MIX_18B, "port18_gbps");
+      "port":     run_port(MIX_9B, "port");
+      "port18":   run_port(MIX_18B, "port18");
+      "linerate": run_linerate();
       "resets":   run_resets();
       "errors":   run_errors();
       "cases":    run_cases();

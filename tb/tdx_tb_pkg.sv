@@ -22,6 +22,8 @@ package tdx_tb_pkg;
   localparam int LANES     = 2;
   localparam int LOOP_CYC  = 40;             // 50 ns partner loop in 1.28 ns cycles, rounded up
 
+  localparam logic [7:0] CRD_RECLAIM_RESET = 8'd0;
+
   localparam logic [15:0] COH_VENDOR = 16'h1E2C;
   localparam logic [15:0] CFG_VENDOR = 16'h7D5A;
 
@@ -150,6 +152,12 @@ package tdx_tb_pkg;
     int          msg_agent [$];
     int          msg_credit [$];       // pair index 3a+c, or -1 for none
     bit          timed;
+    // coherence payload while it is drawn
+    int          target;
+    int          ended;               // 1 after padding, 2 after a truncation
+    bit          drawing;             // messages still drawn as its beats go out
+    bit          paid;                // credit spent at each draw
+    int          told;                // messages of a paid frame registered so far
 
     function new();
       seq = 0;
@@ -163,6 +171,11 @@ package tdx_tb_pkg;
       id = 0;
       timed = 0;
       extra_ns = 0.0;
+      target = 0;
+      ended = 0;
+      drawing = 0;
+      paid = 0;
+      told = 0;
     endfunction
 
     function int wire_len(bit first);
@@ -530,6 +543,7 @@ package tdx_tb_pkg;
     int          agent_weight [AGENTS];
     int          agent_mask;
     int          idle_after_stale;
+    bit          draw_by_credit; // pairs drawn in proportion to their credit
 
     // link state
     bit          up;
@@ -537,6 +551,7 @@ package tdx_tb_pkg;
     int          next_seq;
     int          beats_sent;
     int          spent [PAIRS];
+    int          held [PAIRS];        // credit used by the frame being built whole
     int          serial;
     Frame        unacked [$];
     int          tx_idx;
@@ -580,6 +595,7 @@ package tdx_tb_pkg;
     // throughput and latency bookkeeping
     bit          window_on;
     longint      window_dw;
+    longint      window_frames;
     longint      frames_good_first;
     longint      frames_sent;
     longint      replays;
@@ -619,6 +635,7 @@ package tdx_tb_pkg;
       gap_chance = 0;
       foreach (agent_weight[a]) agent_weight[a] = 1;
       agent_mask = 6'h3F;
+      draw_by_credit = 0;
       idle_after_stale = 6;
       overrun = 0;
       serial = 0;
@@ -629,6 +646,7 @@ package tdx_tb_pkg;
       reset_cycles = 0;
       window_on = 0;
       window_dw = 0;
+      window_frames = 0;
       frames_good_first = 0;
       frames_sent = 0;
       replays = 0;
@@ -742,7 +760,26 @@ package tdx_tb_pkg;
       return -1;
     endfunction
 
-    // append one message for pair pr; credit is spent when the frame is first sent
+    // pair weighted by the credit it has left, -1 when none has any
+    function int draw_pair();
+      int left [PAIRS];
+      int total, r;
+      total = 0;
+      for (int pr = 0; pr < PAIRS; pr++) begin
+        left[pr] = 0;
+        if (agent_mask[pr / 3] && avail(pr) > 0) left[pr] = avail(pr) * agent_weight[pr / 3];
+        total += left[pr];
+      end
+      if (total == 0) return -1;
+      r = rng.range(0, total - 1);
+      for (int pr = 0; pr < PAIRS; pr++) begin
+        if (r < left[pr]) return pr;
+        r -= left[pr];
+      end
+      return -1;
+    endfunction
+
+    // append one message for pair pr
     function void add_msg(Frame f, int len, int cls, int agent, bit deliver, int credit_pair);
       exp_t e;
       logic [31:0] d;
@@ -802,80 +839,152 @@ package tdx_tb_pkg;
       return 0;
     endfunction
 
-    // builds a new coherence frame of at least min_dw DWs, or returns null
-    function Frame make_frame(int min_dw);
+    function Frame new_frame();
       Frame f;
-      int   target, room, len, pr;
-      int   taken [PAIRS];
-      int   ended;
       f = new();
       frame_ids++;
       f.id = (port << 28) | frame_ids;
-      if (err_kinds > 0 && rng.chance(err_kinds)) begin
-        f.start(next_seq, rng.chance(500) ? KIND_CFG : KIND_OTHER, rng);
-        len = rng.range(0, 12);
-        for (int i = 0; i < len; i++) begin
-          logic [31:0] d;
-          d = rng.next();
-          // configuration: harmless addresses only (CRD_RECLAIM to its reset value, or unmapped)
-          if (f.kind == KIND_CFG && (i % 2) == 0) d = rng.chance(300) ? 32'h0000_000C : {16'h0, 16'h0010 + 16'(4 * rng.range(0, 1000))};
-          if (f.kind == KIND_CFG && (i % 2) == 1 && f.dw[f.dw.size() - 1] == 32'h0000_000C) d = 32'd16;
-          f.dw.push_back(d);
-        end
-        while (f.dw.size() + 1 < min_dw) f.dw.push_back(rng.next() & 32'hFFFF_0000 | 32'h0010);
-        f.finish();
-        return f;
+      return f;
+    endfunction
+
+    // configuration or other TLP of at least min_dw DWs
+    function Frame other_frame(Frame f, int min_dw);
+      int len;
+      f.start(next_seq, rng.chance(500) ? KIND_CFG : KIND_OTHER, rng);
+      len = rng.range(0, 12);
+      for (int i = 0; i < len; i++) begin
+        logic [31:0] d;
+        d = rng.next();
+        // configuration: harmless addresses only (CRD_RECLAIM to its reset value, or unmapped)
+        if (f.kind == KIND_CFG && (i % 2) == 0) d = rng.chance(300) ? 32'h0000_000C : {16'h0, 16'h0010 + 16'(4 * rng.range(0, 1000))};
+        if (f.kind == KIND_CFG && (i % 2) == 1 && f.dw[f.dw.size() - 1] == 32'h0000_000C) d = 32'(CRD_RECLAIM_RESET);
+        f.dw.push_back(d);
       end
+      while (f.dw.size() + 1 < min_dw) f.dw.push_back(rng.next() & 32'hFFFF_0000 | 32'h0010);
+      f.finish();
+      return f;
+    endfunction
+
+    // coherence header and payload target
+    function void start_coherence(Frame f, int min_dw);
       f.start(next_seq, KIND_COH, rng);
-      foreach (taken[i]) taken[i] = 0;
-      target = rng.range(pay_min, pay_max);
-      if (target < min_dw - 6) target = min_dw - 6;
-      if (target > MAX_PAY) target = MAX_PAY;
-      ended = 0;
-      while (ended == 0 && f.payload_dw() < target) begin
-        room = target - f.payload_dw();
-        if (err_odd > 0 && rng.chance(err_odd)) begin
-          ended = add_odd(f, room);
-          continue;
-        end
-        len = pick_len();
-        if (len > room) begin
-          if (room >= 1 && (MAX_PAY - f.payload_dw()) >= len) begin
-            target = f.payload_dw() + len;
-          end else begin
-            break;
-          end
-        end
+      foreach (held[i]) held[i] = 0;
+      f.target = rng.range(pay_min, pay_max);
+      if (f.target < min_dw - 6) f.target = min_dw - 6;
+      if (f.target > MAX_PAY) f.target = MAX_PAY;
+      f.ended = 0;
+      f.paid = draw_by_credit;
+    endfunction
+
+    // Adds the next message, or an odd one, and returns 0 once the payload is
+    // complete. A message longer than the room left stretches the target when
+    // it fits within MAX_PAY. A paid frame spends the credit at the draw.
+    function bit draw_msg(Frame f);
+      int room, len, pr;
+      if (f.ended != 0 || f.payload_dw() >= f.target) return 0;
+      room = f.target - f.payload_dw();
+      if (err_odd > 0 && rng.chance(err_odd)) begin
+        f.ended = add_odd(f, room);
+        return 1;
+      end
+      len = pick_len();
+      if (len > room) begin
+        if ((MAX_PAY - f.payload_dw()) < len) return 0;
+        f.target = f.payload_dw() + len;
+      end
+      if (f.paid) begin
+        pr = draw_pair();
+        if (pr < 0) return 0;
+        spent[pr] = (spent[pr] + 1) & 255;
+      end else begin
         pr = -1;
         for (int tries = 0; tries < 4 && pr < 0; tries++) begin
           pr = pick_pair();
-          if (pr >= 0 && avail(pr) - taken[pr] <= 0) pr = -1;
+          if (pr >= 0 && avail(pr) - held[pr] <= 0) pr = -1;
         end
-        if (pr < 0) break;
-        taken[pr]++;
-        add_msg(f, len, pr % 3, pr / 3, 1, pr);
+        if (pr < 0) return 0;
+        held[pr]++;
       end
-      if (f.msgs.size() == 0 && ended == 0 && f.payload_dw() == 0) return null;
-      // padding: DWs after a PAD message are junk that the walk never reads
-      if (ended == 1) begin
-        int extra;
-        extra = rng.range(0, 6);
-        for (int i = 0; i < extra && f.payload_dw() < MAX_PAY; i++) f.dw.push_back(rng.next());
-      end
+      add_msg(f, len, pr % 3, pr / 3, 1, pr);
+      return 1;
+    endfunction
+
+    // padding: DWs after a PAD message are junk that the walk never reads
+    function void pad(Frame f);
+      int extra;
+      if (f.ended != 1) return;
+      extra = rng.range(0, 6);
+      for (int i = 0; i < extra && f.payload_dw() < MAX_PAY; i++) f.dw.push_back(rng.next());
+    endfunction
+
+    // builds a new coherence frame of at least min_dw DWs, or returns null
+    function Frame make_frame(int min_dw);
+      Frame f;
+      f = new_frame();
+      if (err_kinds > 0 && rng.chance(err_kinds)) return other_frame(f, min_dw);
+      start_coherence(f, min_dw);
+      while (draw_msg(f)) ;
+      if (f.msgs.size() == 0 && f.ended == 0 && f.payload_dw() == 0) return null;
+      pad(f);
       if (f.dw.size() + 1 < min_dw) return null;
       f.finish();
       return f;
     endfunction
 
-    // spends the credits and registers the expected deliveries of a new frame
+    // Starts a coherence frame whose messages are drawn as its beats go out.
+    // Enough is drawn now for min_dw DWs with the LCRC. When the credit runs
+    // out before that, the frame is dropped and its credit given back.
+    function Frame open_frame(int min_dw);
+      Frame f;
+      bit   more;
+      f = new_frame();
+      if (err_kinds > 0 && rng.chance(err_kinds)) return other_frame(f, min_dw);
+      start_coherence(f, min_dw);
+      more = 1;
+      while (more && (f.payload_dw() <= 0 || f.length() + 1 < min_dw)) more = draw_msg(f);
+      if (f.msgs.size() == 0 && f.ended == 0 && f.payload_dw() == 0) return null;
+      if (more) begin
+        f.drawing = 1;
+        return f;
+      end
+      pad(f);
+      if (f.dw.size() + 1 < min_dw) begin
+        foreach (f.msg_credit[i]) if (f.msg_credit[i] >= 0) spent[f.msg_credit[i]] = (spent[f.msg_credit[i]] - 1) & 255;
+        return null;
+      end
+      f.finish();
+      return f;
+    endfunction
+
+    function void close_frame(Frame f);
+      pad(f);
+      f.finish();
+      f.drawing = 0;
+      // a bit error aimed beyond a frame that ended early hits its LCRC
+      if (f.inject == INJ_CORRUPT && f.inject_at >= f.length()) f.inject_at = f.length() - 1;
+    endfunction
+
+    // draws the open frame on to n DWs or to its end
+    function void draw_until(Frame f, int n);
+      if (!f.drawing) return;
+      while (f.drawing && f.length() < n) begin
+        if (!draw_msg(f)) close_frame(f);
+      end
+      register(f);
+    endfunction
+
+    // Spends the credits and registers the expected deliveries of a new frame.
+    // A paid frame has spent its credit already and registers the messages
+    // drawn since the last call.
     function void register(Frame f);
-      foreach (f.msg_credit[i]) if (f.msg_credit[i] >= 0) spent[f.msg_credit[i]] = (spent[f.msg_credit[i]] + 1) & 255;
-      foreach (f.msgs[i]) begin
+      if (!f.paid) foreach (f.msg_credit[i]) if (f.msg_credit[i] >= 0) spent[f.msg_credit[i]] = (spent[f.msg_credit[i]] + 1) & 255;
+      for (int i = f.told; i < f.msgs.size(); i++) begin
         exp_t e;
         e = f.msgs[i];
         if (e.state == MUST) e.state = 2'(sb.agent_view[f.msg_agent[i]]);
         sb.expect_msg(port, f.msg_agent[i], e);
       end
+      if (f.paid) f.told = f.msgs.size();
     endfunction
 
     // the next frame to put on the wire, or null
@@ -920,11 +1029,11 @@ package tdx_tb_pkg;
           return f;
         end
       end
-      f = make_frame(min_dw);
+      f = draw_by_credit ? open_frame(min_dw) : make_frame(min_dw);
       if (f == null) return null;
       if (err_corrupt > 0 && rng.chance(err_corrupt)) begin
         f.inject = INJ_CORRUPT;
-        f.inject_at = rng.range(0, f.length() - 1);
+        f.inject_at = rng.range(0, f.drawing ? f.target + 5 : f.length() - 1);
         f.inject_mask = 32'h1 << rng.range(0, 31);
       end else if (err_skip > 0 && rng.chance(err_skip)) begin
         f.inject = INJ_SKIP;
@@ -932,6 +1041,8 @@ package tdx_tb_pkg;
         f.inject = INJ_NOEND;
       end
       register(f);
+      // a frame lost on the wire is drawn whole now, for its replay
+      if (f.inject == INJ_SKIP) draw_until(f, MAX_DW + 1);
       next_seq = (next_seq + 1) & 12'hFFF;
       unacked.push_back(f);
       tx_idx = unacked.size();
@@ -1084,6 +1195,7 @@ package tdx_tb_pkg;
         if (first && !bad && f.seq == sh_exp && !sh_nak) begin
           frames_good_first++;
         end
+        if (window_on && first && f.inject == INJ_NONE) window_frames++;
         if (!first) replays++;
         shadow(f, bad);
         f.sent_once = 1;
@@ -1091,6 +1203,15 @@ package tdx_tb_pkg;
       frames_sent++;
       if (f.timed) eop_time[f.id] = $realtime + f.extra_ns;
       if (f.pause_after) wait_pause = 1;
+    endfunction
+
+    // Draws the frame on the wire on to n DWs. An open frame counts one DW
+    // beyond those drawn, so that no beat takes its end too early.
+    function void draw_cur(int n);
+      if (!cur.drawing) return;
+      draw_until(cur, n);
+      if (cur_first && cur.inject == INJ_NOEND) return;
+      cur_len = cur.drawing ? cur.length() + 1 : cur.wire_len(cur_first);
     endfunction
 
     // a new frame starts at DW pos of the beat
@@ -1101,7 +1222,7 @@ package tdx_tb_pkg;
       cur = f;
       cur_first = !f.sent_once;
       cur_pos = 0;
-      cur_len = f.wire_len(cur_first);
+      cur_len = f.drawing ? f.length() + 1 : f.wire_len(cur_first);
       // a frame without its end runs well past 134 DWs and stops at a beat boundary
       if (cur_first && f.inject == INJ_NOEND) cur_len = 150 + ((BEAT_DW - ((pos + 150) % BEAT_DW)) % BEAT_DW);
       o_sop = 1;
@@ -1143,6 +1264,7 @@ package tdx_tb_pkg;
       ended_here = 0;
       if (cur != null) begin
         int take;
+        draw_cur(cur_pos + BEAT_DW);
         take = cur_len - cur_pos;
         if (take > BEAT_DW) take = BEAT_DW;
         for (int i = 0; i < take; i++) copy_dw(i, wire_dw(cur, cur_pos + i, cur_first));
@@ -1196,6 +1318,7 @@ package tdx_tb_pkg;
         if (f != null) begin
           int take, len;
           begin_frame(f, pos, ended_here);
+          draw_cur(BEAT_DW - pos);
           len = cur_len;
           if (!ended_here && pos + len <= BEAT_DW) begin
             // whole frame in this beat
