@@ -49,13 +49,18 @@ PROBE_OUT   ?= $(BUILD)/probes
 PROBE_FILES  = tb/tdx_cells.sv $(PROBE_RTL)/models/fakeram7_64x256.sv $(PROBE_RTL)/models/fakeregfile_64x64.sv \
                $(patsubst rtl/%,$(PROBE_RTL)/%,$(RTL_TOP)) tb/tdx_tb_pkg.sv tb/tdx_probes.sv tb/tdx_tb.sv
 
+# The build is shared with the line-rate run below
+define probe_build
+@mkdir -p $(PROBE_OUT)
+$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tdx_tb --Mdir $(PROBE_OUT)/obj -o bench -j $(THREADS) \
+  $(PROBE_FILES) > $(PROBE_OUT)/build.log 2>&1 || { tail -20 $(PROBE_OUT)/build.log; exit 1; }
+endef
+
 .PHONY: probes
 
 probes:
-	@mkdir -p $(PROBE_OUT)
-	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tdx_tb --Mdir $(PROBE_OUT)/obj -o bench -j $(THREADS) \
-	  $(PROBE_FILES) > $(PROBE_OUT)/build.log 2>&1 || { tail -20 $(PROBE_OUT)/build.log; exit 1; }
+	$(probe_build)
 	$(PYTHON) -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')" \
 	  > $(PROBE_OUT)/runs
 	@passed=0; failed=0; \
@@ -70,6 +75,35 @@ probes:
 	  echo "$$verdict probes $$name"; \
 	  grep -h '^INFO read to write\|^INFO queue gates\|^BENCH FAIL\|^ERROR' $(PROBE_OUT)/$$name.log | head -6 | sed 's/^/    /'; \
 	done < $(PROBE_OUT)/runs; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# --------------------------------------------------------------------------
+# Line-rate run
+# --------------------------------------------------------------------------
+
+# All four ports at line rate on the probe bench, judged on the messages the
+# agents take, over four seeds
+LINE_RATE_SEEDS ?= 1 2 3 4
+
+.PHONY: line-rate
+
+line-rate:
+	$(probe_build)
+	@passed=0; failed=0; \
+	for seed in $(LINE_RATE_SEEDS); do \
+	  log=$(PROBE_OUT)/linerate,seed=$$seed.log; \
+	  if timeout 120 $(PROBE_OUT)/obj/bench +test=linerate +seed=$$seed +probes > $$log 2>&1 \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; \
+	  fi; \
+	  msgs=$$(sed -n 's/^FIGURE linerate_msgs //p' $$log); \
+	  rate=$$(sed -n 's/^FIGURE linerate_gbps //p' $$log); \
+	  echo "$$verdict line-rate seed=$$seed: $${msgs:-none} messages per cycle, lowest port $${rate:-none} Gb/s"; \
+	  grep -h '^INFO mean frame length\|^BENCH FAIL\|^ERROR' $$log | head -6 | sed 's/^/    /'; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
