@@ -116,7 +116,7 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 # Two lanes side by side: the RTL checks, and the build of both levels to
 # GDS. They share no step and no output folder.
-CI_CHECK_STEPS   := check probes delim-bench formal-delim formal-first-ptr formal-link-reset formal-top30 \
+CI_CHECK_STEPS   := check probes line-rate delim-bench formal-delim formal-first-ptr formal-link-reset formal-top30 \
                     model-test sim-reset
 CI_BUILD_STEPS   := synth equiv pnr early-placed layout equiv-final shift-sim checks
 CI_STEPS         := $(CI_CHECK_STEPS) $(CI_BUILD_STEPS)
