@@ -124,8 +124,8 @@ title.
 | R14   | Frames held to DW 0 of a beat carry at   | Serious  | Frames start at any DW, with at    | +test=workload, +test=port     |
 |       | most 134/144 of 400 Gb/s, which is 372   |          | most one end and one start in a    |                                |
 |       | Gb/s and below the 394 Gb/s line rate.   |          | beat. The throughput figures count |                                |
-|       |                                          |          | frame DWs only (specification 2.1, |                                |
-|       |                                          |          | 5.2).                              |                                |
+|       |                                          |          | the messages that the agents take  |                                |
+|       |                                          |          | (specification 2.1, 5.1, 5.2).     |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R15   | Each agent reads one FIFO for all        | Serious  | An agent must take any offered     | message model (agents take any |
 |       | classes. An agent that waits for a       |          | flit without depending on a later  | offered flit), +test=order     |
@@ -137,7 +137,7 @@ title.
 |       | Gray count two cycles after its pending  |          | CRD_RECLAIM, so a lone port can    | port load. No run covers the   |
 |       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 28         | one-port load at four lanes.   |
 |       | entry serves one message per 88.1 ns     |          | entries, and at L = 2 a port needs |                                |
-|       | loop. A lone port at the one-port load   |          | at most 13.8 (specification 7.3).  |                                |
+|       | loop. A lone port at the one-port load   |          | at most 13.6 (specification 7.3).  |                                |
 |       | of L = 4 needs 25.6 entries per window.  |          |                                    |                                |
 |       | With the pool held at CRD_RECLAIM, F = 4 |          |                                    |                                |
 |       | leaves 25.3, which would hold the port   |          |                                    |                                |

@@ -183,6 +183,8 @@ power of the block     643.6 mW                 013
 
 The clocks enter at the ports listed below. The link clocks are asynchronous
 to the core clock and to each other. Hold uncertainty is 10 ps on every clock.
+Each clock stays within 300 ppm of its frequency. In functional mode every
+lnk_clk<p> must run, also while its link is down.
 
 ==========  ==========  ============================================  ===========
 Clock       Frequency   Entry                                         Setup
@@ -504,5 +506,16 @@ The known limitations of the block are listed here.
   queue's idle, which the queue's wake covers (caught by the probe bench).
 - The trunks ask for double spacing at minimum width, and no trunk is
   shielded from the lane buses beside it.
-- One port with 9-byte messages reaches 240.6 Gb/s, below the line rate. That
-  figure is the target of four lanes, not of the two that the block has.
+- One port with 9-byte messages is held to the limit of two lanes, 2
+  messages per core cycle, against the 3.68 that its line rate brings. That
+  load is the target of four lanes, not of the two that the block has.
+- CRD_RECLAIM resets to 0, so entries above the floor stay with their port,
+  agent and class until that port's link reset. A port that starts sending
+  after the others have taken a queue's pool runs on its floor of 4 entries
+  per agent and class until their link resets. Software that needs the pool shared again
+  as ports start and stop writes CRD_RECLAIM, at a cost in four-port
+  throughput (Silverside-TDX specification, section 7.4).
+- The link side's registers that the link reset does not reset take it from
+  one flop behind the reset synchronizer. That flop samples the
+  synchronizer's asynchronous assertion and can go metastable at it, and it
+  drives the commit pointer's logic in the next ``lnk_clk`` cycle.

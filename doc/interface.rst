@@ -135,7 +135,9 @@ A pending nak is cleared by the next committed frame. Sequence arithmetic is
 modulo 4096, so a nak right after a link reset carries 4095. A dropped frame
 delivers no message and applies no configuration write. A frame that starts in
 the last beat of a failed frame is judged by its own sequence number. The open
-frame at a link reset is dropped without a reply.
+frame at a link reset is dropped without a reply. A reply is registered on
+ack<p>_valid three ``lnk_clk<p>`` cycles after rx takes the beat that resolves
+its frame.
 
 2.3 Credits
 -----------
@@ -154,7 +156,8 @@ transmission. A replay does not spend again. Only a message of class 0 to 2, to
 agent 0 to 5, in a coherence TLP, before any PAD and within the payload spends
 a credit. The partner may send such a message while its count of spent credits
 differs from the credit count. The counts rise by at most one per core cycle
-each. The delay from each event to the count is given in the Silverside-TDX
+each, except the first value after a reset, which can show several credits at
+once. The delay from each event to the count is given in the Silverside-TDX
 specification, section 7.2.
 
 When nothing is in flight, every queue is empty and the counts have settled,
@@ -197,7 +200,7 @@ Address  Name          Bits   Reset   Function
 16'h0    AGT_ENABLE    [5:0]  6'h3F   agent enable mask, bit a for agent a
 16'h4    GATE_HOLDOFF  [7:0]  8'd8    idle cycles before a region's clock gate closes
 16'h8    CRD_WINDOW    [7:0]  8'd28   most entries one port, agent and class may hold
-16'hC    CRD_RECLAIM   [7:0]  8'd16   pool level below which takes return entries above
+16'hC    CRD_RECLAIM   [7:0]  8'd0    pool level below which takes return entries above
                                       the floor to the pool
 =======  ============  =====  ======  ===================================================
 
@@ -255,7 +258,9 @@ cycle                                           pool level
 a take, drop or growth of port p and the        the take's credit is part of the flushed
 credit flush of port p in one cycle             credits, a drop or growth is lost with the
                                                 port's other credits and the pool keeps the
-                                                entry
+                                                entry, and a growth from an announcement of
+                                                the cycle before the flush lands after it and
+                                                gives one credit more
 link resets of several ports at once            each port runs its own sequence, the credit
                                                 flushes take one port per cycle, lowest port
                                                 first, and the others wait in STOP
@@ -308,12 +313,13 @@ A message of port p is delivered when its grant was issued before the top's
 sequence for port p left IDLE, and is discarded otherwise, even when its frame
 was acked. Flits already granted reach their queues, and flits in a queue stay
 and are delivered. The sequence starts within four core cycles of the pin's
-fall. The link side stays in reset until the flush is done and the request has
-cleared. This is about five core cycles after lnk_rst_n<p> rises, and no
-earlier than 8 core cycles after the flush starts. crd<p>_beat then follows
+fall. The link side leaves reset at most 21 core cycles after lnk_rst_n<p>
+falls and at most 6 after it rises, whichever is later, and crd<p>_beat turns
+non-zero at most 2 ``lnk_clk<p>`` cycles after that. crd<p>_beat then follows
 section 2.3 from a beat count of 0, which gives 64 once the buffer is empty.
 The message counts rise to the free part of port p's floor, F minus the flits
-of (p, a, c) still queued.
+of (p, a, c) still queued, or one more where the entry grows after the flush
+from an announcement of the cycle before it.
 
 lnk_rst_n<p> must be held for its minimum length. A shorter pulse still starts
 the sequence, so that the core side and the credits are flushed, but the link

@@ -102,6 +102,8 @@ follows:
 - A beat with both markers and rx_start <= rx_end that finds a frame open
   drops the open frame and the frame in the beat, because an end marker was
   lost.
+- A beat with both markers and rx_start > rx_end that finds no frame open
+  ignores the end marker, and the new frame starts.
 - A beat that finds the receive buffer full fails its frame.
 
 Frames are packed back to back at any DW. Section 5.2 shows why a frame may not
@@ -116,8 +118,9 @@ A frame is 6 to 134 DWs long. Its layout is given in the next table.
 DW         Content
 =========  ==========================================================
 F0         [11:0] sequence number, [31:12] zero
-H0         [31:24] TLP type, 8'h74 for a vendor-defined message with data
-H1         [15:0] vendor ID, [31:16] reserved
+H0         [31:24] TLP type, 8'h74 for a vendor-defined message with data,
+           [23:0] ignored
+H1         [15:0] vendor ID, [31:16] ignored
 H2, H3     reserved, passed unchecked
 payload    0 to 128 DWs, from frame DW 5 to the DW before the LCRC
 LCRC       CRC-32 of F0 to the last payload DW (section 2.3)
@@ -144,13 +147,13 @@ last beat.
 The header decides how the payload is used, as the next table shows. Package
 constants COH_VENDOR and CFG_VENDOR hold the two vendor IDs.
 
-=================================  ===========================================
-Header                             Kind and use of the payload
-=================================  ===========================================
-H0[31:24] = 8'h74, H1 = 16'h1E2C   coherence TLP, payload walked for messages
-H0[31:24] = 8'h74, H1 = 16'h7D5A   configuration TLP, payload read as writes
-any other                          good at link level and acked, payload skipped
-=================================  ===========================================
+========================================  ===========================================
+Header                                    Kind and use of the payload
+========================================  ===========================================
+H0[31:24] = 8'h74, H1[15:0] = 16'h1E2C    coherence TLP, payload walked for messages
+H0[31:24] = 8'h74, H1[15:0] = 16'h7D5A    configuration TLP, payload read as writes
+any other                                 good at link level and acked, payload skipped
+========================================  ===========================================
 
 2.5 Coherence message
 ---------------------
@@ -209,7 +212,7 @@ Dropped messages are not counted.
 
 A configuration payload is a list of DW pairs. DW 2k holds the register address
 in [15:0], with [31:16] zero, and DW 2k+1 holds the data. An odd last DW is
-ignored. The registers are listed in the Silverside-TDX interface, section 5.
+ignored. The registers are listed in the Silverside-TDX interface, section 4.
 
 3 Units and data flow
 =====================
@@ -278,6 +281,12 @@ frame, and committed beats that the pointer has not yet passed to the core
 side are lost with the link. The link reset also resets the sequence, nak, ack
 and credit state. No Gray pointer can then jump while its reader runs, and no
 committed beat can appear behind the core side's flush (section 10.2).
+
+The link reset asserts between ``lnk_clk`` edges. Registers that it does not
+reset take it from a register behind its synchronizer, which changes only at
+``lnk_clk`` edges, so that none of them can capture a mix of its two next
+values. The commit pointer therefore freezes one edge later than the link
+side's other state.
 
 3.3 Core side
 -------------
@@ -384,9 +393,13 @@ bank read, prefetch and agt registers                  3 core_clk
 The bound holds only when the beat with the LCRC DW holds no start of a later
 frame, because such a beat is committed with that frame (section 3.2).
 
-The order run of the testbench measures up to 17.454 ns with the gate open and
-17.851 ns for a frame that finds the partition's gate closed, over four seeds.
-Both are within the 18.453 ns of the bound.
+A frame that finds the partition's gate closed takes two core cycles more, at
+most 5 ``lnk_clk`` and 19 ``core_clk`` cycles (19.9 ns). The wake crosses two
+flops in the top before the partition's clock runs.
+
+The order run of the testbench measures up to 17.454 ns with the gate open,
+against the bound of 18.453 ns, and 17.851 ns for a frame that finds the
+partition's gate closed, against 19.871 ns, over four seeds.
 
 The bound at the ports leaves about 1 ns of margin, so a pipeline one cycle
 longer would still meet it. The probe bench (section 15) therefore checks the
@@ -434,18 +447,21 @@ for four ports at line rate. The statement of work (section Function) rounds
 these figures to 9 bytes for one port at L = 4, 18 bytes at L = 2 and 24 bytes
 for four ports.
 
-The throughput figures count frame DWs only (F0 to the LCRC) of good frames
-accepted the first time. Idle DWs and replays are not counted. At 394 Gb/s a
-port carries 8.73 frame DWs per core cycle. With frames of 134 DWs, 128 of
-which are payload, the message rates of the two measured loads follow.
+A load holds line rate when the block delivers the message rate of the next
+table. Header and LCRC DWs of frames that the partner ends early for lack of
+credit do not count. At 394 Gb/s a port carries 8.73 frame DWs per core cycle.
+The rates follow for frames of 134 DWs, 128 of which are payload, and for the
+frames of 96 to 128 payload DWs (112 on average) that the testbench sends.
 
-=================================  ===================  ====================
-Load                               Messages per cycle   Writes per queue
-=================================  ===================  ====================
-one port, 18-byte mean             1.85                 0.31 per cycle
-one port, 9-byte mean              3.71                 0.62 per cycle
-four ports, 24-byte mean           1.39 per port        0.93 per cycle
-=================================  ===================  ====================
+=================================  ==============  ==================  ================
+Load                               Messages per    Messages per cycle  Writes per queue
+                                   cycle, 134 DWs  at 96 to 128 DWs    per cycle
+=================================  ==============  ==================  ================
+one port, 18-byte mean             1.85            1.84                0.31
+one port, 9-byte mean              3.71            3.68                0.62
+four ports, 24-byte mean           1.39 per port   1.38 per port,      0.93
+                                                   5.52 in all
+=================================  ==============  ==================  ================
 
 All loads assume messages spread evenly over agents and classes. The 18-byte
 load needs 93% of the two lanes of L = 2. The 9-byte load would need 93% of the
@@ -454,21 +470,33 @@ per cycle (about 213 Gb/s of 9-byte messages in frames of 134 DWs). The
 four-port load needs 70% of the L = 2 lanes and 93% of the queue write ports.
 
 The testbench measures the loads at L = 2 with the 50 ns partner loop of
-section 7.3. Its workload, port18 and port runs give the figures below, taken
-at the worst port with seed 1. The one-port runs send frames of 96 to 128
-payload DWs, with message lengths drawn evenly from 1 to 8 DWs at 18 bytes.
+section 7.3. Its partner draws each message's agent and class in proportion to
+the credit of each, as the beat that carries the message goes out, and ends a
+frame early only when no credit is left. Every run sends frames of 96 to 128
+payload DWs, with message lengths drawn evenly from 4 to 8 DWs at 24 bytes and
+from 1 to 8 DWs at 18 bytes. A run counts the messages of each port that the
+agents take in its window. Its figure in Gb/s is that of the lowest port, whose
+message DWs are scaled by the frame overhead at the mean payload, (112 + 6) /
+112. The workload, port18 and port runs give the figures below, with seed 1
+and a window of 2,820 core cycles, and the linerate run judges the four-port
+load over 40,000 core cycles with seeds 1 to 4.
 
-=================================  ==============  ============  ============
-Load                               Goal            Measured      Result
-=================================  ==============  ============  ============
-four ports, 24-byte mean           394 Gb/s        398.4 Gb/s    met
-one port, 18-byte mean             394 Gb/s        400.1 Gb/s    met
-one port, 9-byte mean              none at L = 2   240.6 Gb/s    L = 4 figure
-=================================  ==============  ============  ============
+=================================  ==================  =====================  =============
+Load                               Goal                Measured               Result
+=================================  ==================  =====================  =============
+four ports, 24-byte mean           5.52 per cycle,     5.587 per cycle,       met
+                                   394 Gb/s a port     397.5 Gb/s
+four ports, linerate run           5.52 per cycle,     5.578 to 5.594,        met
+                                   394 Gb/s a port     395.8 to 398.0 Gb/s
+one port, 18-byte mean             1.84 per cycle,     1.894 per cycle,       met
+                                   394 Gb/s            399.4 Gb/s
+one port, 9-byte mean              none at L = 2       2.000 per cycle,       lane limit
+                                                       212.7 Gb/s
+=================================  ==================  =====================  =============
 
-The 9-byte run gives the figure of the L = 4 target, which was 400.1 Gb/s at
-L = 4. At L = 2 it shows how far two lanes fall short of that load, as derived
-above, and it is not a target.
+Two lanes carry at most 2 messages per core cycle, which the 9-byte run
+reaches in every cycle of its window. The 9-byte load needs 3.68 and is the
+target of L = 4, not of L = 2.
 
 5.2 Frames at any DW
 --------------------
@@ -577,7 +605,10 @@ agent take                          if assigned > F and pool_free < CRD_RECLAIM,
                                     otherwise one credit to the partner
 link reset of port p (flush)        assigned' = max(F, occ), the difference goes
                                     to the pool, the count restarts at 0 and
-                                    assigned' - occ credits follow
+                                    assigned' - occ credits follow, or one more
+                                    where a growth picked in the flush's first
+                                    cycle from an announcement of the cycle
+                                    before lands after it
 ==================================  ==============================================
 
 For each queue, the sum of assigned over its 12 entries plus pool_free is 128,
@@ -605,7 +636,8 @@ after it.
 The next table gives the cycle in which the Gray count steps for each event,
 for a pending count that was empty. Cycle numbers are those of section 4 for an
 announcement, and t is the cycle in which the agent takes a flit. crd<p>_msg
-follows up to three ``lnk_clk`` edges later.
+follows at the third ``lnk_clk`` edge, or the fourth where the synchronizer
+misses the change.
 
 ==================================  ========================  ====================
 Event                               Event cycle               Gray count steps
@@ -634,64 +666,58 @@ rest of the frame after the message (8 beats)          10.2 ns
 rx register and LCRC pipeline (3 lnk_clk)              3.8 ns
 commit step and commit pointer synchronizer            3.4 ns
 read to take and take to Gray count (20 core_clk)      14.2 ns
-synchronizer, decode register and phase (5 lnk_clk)    6.4 ns
-Total inside the block                                 38.1 ns
+synchronizer, decode register and phase (4 lnk_clk)    5.1 ns
+Total inside the block                                 36.8 ns
 =====================================================  ==========
 
 The 20 core cycles are the 11 from the read to the bank write, 3 to
 agt<a>_valid and the 6 of section 7.2 from the take to the Gray count. A
 credit given by growth at an announcement reaches the partner 9 cycles sooner,
-but its entry stays assigned from the growth until the reclaim at the take of
-the message that spends it, which takes as long.
+but its entry stays assigned from the growth until the take of the message
+that spends it, which takes as long.
 
-The loop time T is therefore about 88 ns. A window of W entries carries W/T
-messages per nanosecond for one (p, a, c). The one-port load brings 5.23
-messages per ns over 18 agents and classes, or 0.29 per ns for each, and needs
-W = 25.6. The four-port load brings 0.109 per ns for each (p, a, c) and needs
-W = 9.6.
+The loop time T is therefore about 87 ns. A window of W entries carries W/T
+messages per nanosecond for one (p, a, c). The one-port 9-byte load brings
+5.23 messages per ns over 18 agents and classes, or 0.29 per ns for each, and
+needs W = 25.2. The four-port load brings 0.109 per ns for each (p, a, c) and
+needs W = 9.5.
 
-A lone port that sends to all three classes of a queue draws on the pool until
-it falls below CRD_RECLAIM (R). If the pool then stays at R, each of its
-windows holds about
-
-    F + (128 - 12F - R) / 3
-
-entries. The lone port keeps its rate when this is at least 25.6, which gives
-
-    F <= (128 - R - 3 x 25.6) / 9 = 3.9    (R = 16)
-
-F = 4 does not meet this rule. Its windows hold 25.3 entries against the 25.6
-needed, which would hold a lone port at the one-port load to about 99% of the
-line rate. The rule is conservative, because growth goes on while the pool
-holds any entry, and only takes below R return entries to the pool. A lone port
-can therefore hold up to CRD_WINDOW = 28 entries per window, against at most
-(128 - 9F)/3 = 30.7 that the other ports' floors leave. The one-port load needs
-the 25.6 entries only at L = 4. At the chosen L = 2 a port carries at most 2
-messages per cycle, 0.157 per ns for each (p, a, c), which needs 13.8 entries,
-so the floor does not limit the built design. A larger floor would leave too
-little pool for a lone port. The floor also sets the rate that a port keeps
-when the pool is taken, F/T = 0.045 messages per ns for each (p, a, c), and the
-speed at which a starting window grows.
-
-When all four ports send and the pool stays at R, each (p, a, c) of a queue
-holds about F + (80 - R)/12 = 9.3 entries against the 9.6 needed. This
-estimate is 0.3 entries short, and it is conservative for the same reason. The
-workload run measures 399.7 Gb/s at the worst port (section 5.1). Window growth works as a doubling per loop, because each announced
+At the reset settings no take returns an entry to the pool (CRD_RECLAIM = 0),
+and growth goes on while the pool holds any entry. Every entry of a queue
+therefore circulates once the windows have grown. A lone port that sends to
+all three classes of a queue holds up to CRD_WINDOW = 28 entries per window,
+against at most (128 - 9F)/3 = 30.7 that the other ports' floors leave. The
+one-port load needs 25.2 entries only at L = 4. At the chosen L = 2 a port
+carries at most 2 messages per cycle, 0.157 per ns for each (p, a, c), which
+needs 13.6 entries, so neither the floor nor the window limits the built
+design. A larger floor would leave too little pool for a lone port. The floor
+also sets the rate that a port keeps when the pool is taken, F/T = 0.046
+messages per ns for each (p, a, c), and the speed at which a starting window
+grows. Window growth works as a doubling per loop, because each announced
 message returns one credit at once and another at the take, up to CRD_WINDOW.
+
+When all four ports send, the 128 entries of a queue give each (p, a, c) about
+10.7 against the 9.5 needed. This estimate is an upper bound, because credits
+that the partner holds for entries it has not yet drawn, and frames that it
+ends early, take from it. The linerate run measures 5.58 to 5.59 messages per
+cycle against the 5.52 needed (section 5.1), and 5.30 with CRD_RECLAIM at 16.
 
 7.4 Window and reclaim settings
 -------------------------------
 
-CRD_WINDOW resets to 28, which covers the 25.6 entries of the one-port load
-with 2.4 entries to spare. CRD_RECLAIM resets to 16. Below that pool level,
-takes return entries above the floor to the pool instead of to the partner. The
-pool is then shared out again when another port starts sending. Lowering
+CRD_WINDOW resets to 28, which covers the 25.2 entries of the one-port load at
+L = 4 with 2.8 entries to spare. CRD_RECLAIM resets to 0, so entries above the
+floor stay with their (p, a, c) until its port's link reset. A port that starts
+sending after the others have taken the pool then runs on its floor. Software
+that needs the pool shared out again as ports start and stop writes
+CRD_RECLAIM. Below that pool level, takes return entries above the floor to
+the pool instead of to the partner, at a cost in four-port throughput. Lowering
 CRD_WINDOW stops growth only. Entries already assigned above it stay until they
 are reclaimed. A queue whose agent stops can end with one entry left in the
 pool, because growth does not take the last entry in the cycle after another
 growth, and no later announcement comes once the partners' credits are spent.
-The queue run of the testbench fills such a queue to 127 of its 128 entries
-with seed 1 and to 128 with seeds 2 to 4.
+The queue run of the testbench fills such a queue to all 128 entries with
+seeds 1 to 4.
 
 8 Allocator and grant timing
 ============================
@@ -965,11 +991,13 @@ top-edge register is cleared too. The grant model found the last three rules
 The flush moves the read pointer to the synchronized commit pointer and empties
 the window, walk, crossbar, lane buffer and configuration output. The link
 reset has frozen the commit pointer (section 3.2), and the flush must see its
-frozen value. The core side's copy passes a two-flop synchronizer and holds
-that value at most one ``lnk_clk`` cycle and three core edges (3.41 ns) after
-the pin falls. The request synchronizer and the stop wait put at least 8 core
-cycles (5.67 ns) between the pin and the flush, so the read pointer lands on
-the frozen pointer.
+frozen value. The pointer takes the link reset from a register behind the
+link side's reset synchronizer, so it makes its last step at most two
+``lnk_clk`` cycles after the pin falls. The core side's copy passes a two-flop
+synchronizer and holds the frozen value at most three core edges later, 4.69 ns
+after the pin falls in all. The request synchronizer and the stop wait put at
+least 8 core cycles (5.67 ns) between the pin and the flush, so the read
+pointer lands on the frozen pointer with 0.98 ns to spare.
 
 Committed beats that the core side has not read are discarded by the flush,
 and committed beats that the frozen pointer had not passed are lost with the
@@ -1472,6 +1500,11 @@ flush sees every write                 grant    no grant of the port in flight
                                                 when its flush starts
 =====================================  =======  ===============================
 
+The property "only the free floor after a flush" leaves out the growth that
+the design picks in the flush's first cycle from an announcement of the cycle
+before it. That growth lands after the flush and gives one credit more, with
+its entry taken from the pool (section 7.2).
+
 14.3 Decisions
 --------------
 
@@ -1544,9 +1577,15 @@ observes the block at its ports only. The runs are listed below.
 ============  ==============================================  ==========================
 Run           Stimulus and checks                             Figures
 ============  ==============================================  ==========================
-workload      four ports at line rate, 24-byte mean           line_gbps
-port          port 0 alone at line rate, 9-byte mean          port_gbps
-port18        port 0 alone at line rate, 18-byte mean         port18_gbps
+workload      four ports at line rate, 24-byte mean           line_gbps, line_msgs
+port          port 0 alone at line rate, 9-byte mean          port_gbps, port_msgs
+port18        port 0 alone at line rate, 18-byte mean         port18_gbps,
+                                                              port18_msgs
+linerate      four ports at line rate, 24-byte mean, 40,000   linerate_gbps,
+              core cycles, fails below 5.52 messages per      linerate_msgs
+              cycle or 394 Gb/s at a port (``make
+              line-rate``, seeds 1 to 4, outside the
+              sign-off)
 resets        link and core resets in traffic, swept over a
               frame's transfer, the commit and grant windows
 errors        LCRC errors, lost frames, missing ends,
@@ -1620,6 +1659,37 @@ Engines                     PDR for the proof, a bounded search of 16 cycles for
 
 The check passes only on the proof and both covers. It can run on a copy of
 the RTL (``FIRST_RTL``), and it is part of the landing checks.
+
+The link reset check (``make formal-link-reset``) runs on ``tdx_port`` and
+models the link reset's assertion between ``lnk_clk`` edges, which a
+simulation cannot show. The partition is lowered to single-bit gates, and
+every flop bit whose next value depends on the output of the link reset
+synchronizer gets its own copy of that logic. At the edge that ends the
+reset's first low cycle, each such bit takes the value computed with the
+reset asserted or the value computed with it released, each bit on its own.
+The check proves that the Gray commit pointer changes by at most one bit per
+edge, always equals the Gray code of the binary pointer, which steps by 0 or 1,
+and holds still from the third edge of a link reset that stays asserted. Its
+conditions are given in the next table.
+
+==========================  =====================================================
+Item                        Treatment
+==========================  =====================================================
+Start                       free, a full reset in the first cycle, then released
+Inputs                      free, changing at ``lnk_clk`` edges, the link reset
+                            pin among them
+Clocks                      ``core_clk`` tied to ``lnk_clk``, since the core side
+                            reaches the pointer only through the read pointer,
+                            which moves the commit target alone
+Other units                 register files, core side, credit return and LCRC
+                            cut out, so their outputs are free
+Engines                     PDR for the proof, a bounded search of 32 cycles for
+                            covers of a step from 15 to 16 at the asserting edge,
+                            a step at the second edge and the pointer frozen
+==========================  =====================================================
+
+The check passes only on the proof and the covers. It can run on a copy of the
+RTL (``LINK_RST_RTL``), and it is part of the landing checks.
 
 The formal check of mutant top30 (``make formal-top30``) runs ``tdx_delim``
 with the mutant's next-start table beside its own, both fed from the window.
