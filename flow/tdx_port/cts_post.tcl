@@ -57,8 +57,12 @@ proc iterm_centre { iterm } {
 # Each pin gets a buffer of its own, fed from the nearest tree net one level
 # above the register leaves, so that the register files are clocked within
 # about 15 ps of the flops. Fed from a trunk net two levels up instead, six
-# of these buffers made that net run late, and its leaves with it.
+# of these buffers made that net run late, and its leaves with it. A net
+# feeds at most two of them: six on one net of that level also ran late,
+# 7 ps behind the latest flop.
 set rf_buffer BUFx6f_ASAP7_75t_SL
+set rf_per_net 2
+set rf_fed [dict create]
 set trees [dict create]
 foreach entry $::register_file_clocks {
   lassign $entry inst_name pin root_name
@@ -77,6 +81,9 @@ foreach entry $::register_file_clocks {
     if { $depth != $feed_depth } {
       continue
     }
+    if { [dict exists $rf_fed $net_name] && [dict get $rf_fed $net_name] >= $rf_per_net } {
+      continue
+    }
     set net [$block findNet $net_name]
     foreach load [$net getITerms] {
       lassign [iterm_centre $load] x y
@@ -87,7 +94,11 @@ foreach entry $::register_file_clocks {
       }
     }
   }
+  if { $best == "NULL" } {
+    utl::error FLW 942 "cts: no tree net at level $feed_depth free for $inst_name/$pin"
+  }
   $iterm connect $best
+  dict incr rf_fed [$best getName]
 
   # The buffer stands in the pair channel beside the pin
   set box [$inst getBBox]
