@@ -69,9 +69,15 @@ if {[catch {mean_clock_arrival lnk_clk} pin_edge]} {
 }
 set_input_delay {*}$link -min [expr {-$pin_edge}] $receive
 
-set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg* wake}]
+set returns [get_ports {ack_valid ack_nak ack_seq* crd_beat* crd_msg*}]
 set_output_delay {*}$link -max 700 $returns
 set_output_delay {*}$link -min 0 $returns
+
+# The wake meets the top's core clock synchronizer, which bounds the crossing
+# at one core period from this clock. The partition takes 300 ps of it and
+# leaves the top 409, as for the credit counts.
+set_output_delay {*}$link -max 980 [get_ports wake]
+set_output_delay {*}$link -min 0 [get_ports wake]
 
 # --------------------------------------------------------------------------
 # Core clock: top interface
