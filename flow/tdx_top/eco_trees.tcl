@@ -362,7 +362,9 @@ proc clamp_cells { inst sizes } {
   return $cells
 }
 # Tries the cells on inst, judged by the summed miss of the leaves given;
-# keeps the best if it gains 0.2 ps. Returns the miss left.
+# keeps the best if it gains 0.2 ps. Returns the miss left. A fixed cell,
+# such as a bank's own buffer, tries only cells of its own width, since the
+# placement below cannot move it aside.
 proc clamp_try { inst leaves leaf_pins low high sizes } {
   set miss_of { {leaves leaf_pins low high} {
     set total 0.0
@@ -375,9 +377,12 @@ proc clamp_try { inst leaves leaf_pins low high sizes } {
   set kept [[$inst getMaster] getName]
   set best $kept
   set best_miss $start
+  set width [[$inst getMaster] getWidth]
+  set fixed [$inst isFixed]
   foreach cell [clamp_cells $inst $sizes] {
-    if { $cell eq $kept } { continue }
-    $inst swapMaster [[ord::get_db] findMaster $cell]
+    set master [[ord::get_db] findMaster $cell]
+    if { $cell eq $kept || ($fixed && [$master getWidth] != $width) } { continue }
+    $inst swapMaster $master
     set miss [apply $miss_of $leaves $leaf_pins $low $high]
     if { $miss < $best_miss - 0.2 } {
       set best $cell
@@ -474,6 +479,82 @@ dict for {name pins} $leaf_pins {
   }
 }
 utl::info FLW 998 [format "eco: leaves now %.1f to %.1f ps, %d outside the window" $earliest $latest $outside]
+
+# ----------------------------------------------------------------------------
+# Partition trunks
+# ----------------------------------------------------------------------------
+
+# The trunk balance slows the inner partitions' trunks to the outer ones' on
+# estimated wires. On extracted wires the inner ones reached their pins up to
+# 11 ps after the outer ones (run 023), and the latest partition sets the
+# skew across the block. Each partition's repeaters, from its pin back to the
+# buffer beside its gate, try their own size in every threshold voltage and
+# two sizes up and down in SLVT and LVT, and keep the cell that brings the
+# pin's late arrival nearest to the earliest partition's. The buffer beside
+# the gate keeps its cell, so every gate output carries the same load. The
+# repeaters are fixed, so a cell of another width is not tried.
+proc trunk_repeaters { pin_term } {
+  set repeaters {}
+  set net [$pin_term getNet]
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || ![regexp {^clk_trunk} [$driver getName]] } {
+      break
+    }
+    set input "NULL"
+    foreach term [$driver getITerms] {
+      if { [$term isInputSignal] } {
+        set input [$term getNet]
+      }
+    }
+    set upstream [net_driver $input]
+    if { $upstream eq "NULL" || ![regexp {^clk_trunk} [$upstream getName]] } {
+      break
+    }
+    lappend repeaters $driver
+    set net $input
+  }
+  return $repeaters
+}
+set partition_pins [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "tdx_port" } {
+    dict set partition_pins [$inst getName] [$inst findITerm core_clk]
+  }
+}
+set target 1e9
+dict for {name term} $partition_pins {
+  set target [expr { min($target, [lindex [slow_window [iterm_pin $term]] 1]) }]
+}
+dict for {name term} $partition_pins {
+  set pin [iterm_pin $term]
+  set start [lindex [slow_window $pin] 1]
+  foreach repeater [trunk_repeaters $term] {
+    unset_dont_touch [get_cells [$repeater getName]]
+    set kept [[$repeater getMaster] getName]
+    set best $kept
+    set best_gap [expr { abs([lindex [slow_window $pin] 1] - $target) }]
+    set width [[$repeater getMaster] getWidth]
+    foreach cell [clamp_cells $repeater $clamp_sizes] {
+      set master [[ord::get_db] findMaster $cell]
+      if { $cell eq $kept || [$master getWidth] != $width } { continue }
+      $repeater swapMaster $master
+      set gap [expr { abs([lindex [slow_window $pin] 1] - $target) }]
+      if { $gap < $best_gap - 0.2 } {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    $repeater swapMaster [[ord::get_db] findMaster $best]
+    set_dont_touch [get_cells [$repeater getName]]
+    if { $best ne $kept } {
+      utl::info FLW 987 [format "eco: %s to %s, %s %.1f ps from the earliest partition" \
+        [$repeater getName] $best $name $best_gap]
+    }
+  }
+  utl::info FLW 986 [format "eco: %s pin %.1f to %.1f ps, earliest partition %.1f" \
+    $name $start [lindex [slow_window $pin] 1] $target]
+}
 
 set_dont_touch [get_cells -quiet {clk_lift* bank_clk_buf*}]
 
