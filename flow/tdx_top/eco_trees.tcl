@@ -486,7 +486,7 @@ utl::info FLW 998 [format "eco: leaves now %.1f to %.1f ps, %d outside the windo
 
 # The trunk balance slows the inner partitions' trunks to the outer ones' on
 # estimated wires. On extracted wires the inner ones reached their pins up to
-# 11 ps after the outer ones (run 023), and the latest partition sets the
+# 9 ps after the outer ones (run 023), and the latest partition sets the
 # skew across the block. Each partition's repeaters, from its pin back to the
 # buffer beside its gate, try their own size in every threshold voltage and
 # two sizes up and down in SLVT and LVT, and keep the cell that brings the
