@@ -12,9 +12,8 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 022: the partition's figures equal
-those of runs 017 and 019, the top's are new); signoff writes it, and it
-is not edited by hand.
+level wrote with ``--record`` (run 024); signoff writes it, and it is not
+edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
 Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area (um2)    Decided
@@ -123,4 +122,19 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           release 1.1 at f68c5ff, the top's
                                                                                           release bars FAIL on the same two
                                                                                           items
+023  tdx_port  final      +7.6        0.0        +12.3     0 short   0      12,715        RTL repairs; partition skew 51.0 ps,
+                                                                                          six register-file buffers on one net
+023  tdx_top   final      +22.6       0.0        n/a       0 short   0      17,173        clock check fails: top 60.0 ps,
+                                                                                          block 123.1 ps; trials T to Q: trunks
+                                                                                          evened in the ECO, register-file
+                                                                                          buffers spread, wake budget; trial
+                                                                                          Q's partition fails electrical
+024  tdx_port  final      +18.4       0.0        +12.4     0 short   0      12,639        closing run at 4633e98: scan tree
+                                                                                          sized for slew, SIGNOFF PASS (28
+                                                                                          passed)
+024  tdx_top   final      +30.7       0.0        +10.1     0 short   0      17,322        partition trunks evened in the ECO;
+                                                                                          10 of 10 steps pass, make checks
+                                                                                          passes (top skew 58.6 ps, block
+                                                                                          111.6 ps); SIGNOFF OPEN (drc tool
+                                                                                          row, outline goal), setup +29.5 ps
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
