@@ -268,9 +268,9 @@ No.  Severity  Finding                                             Disposition
 ===  ========  ==================================================  ==================================================
 K1   Must fix  The trunk lengths of the budget come from the       Open in the budget text. The built layout keeps
                planned 920 um outline. From the entry, P0's and    the placed outline, and skew across the block is
-               P3's pins lie at least 411 um away, so skew         114.3 ps against 120 ps (run 022), inside the
+               P3's pins lie at least 411 um away, so skew         111.6 ps against 120 ps (run 024), inside the
                across the block comes to 103 to 128 ps.            limit but short of the 100 ps aim.
-K2   Must fix  Skew within the top keeps 2 ps of margin (33 ps     Met in run 022: 55.0 ps at SS and 56.5 ps at FF
+K2   Must fix  Skew within the top keeps 2 ps of margin (33 ps     Met in run 024: 58.6 ps at SS and 57.1 ps at FF
                of OCV and 25 ps nominal), and none once the        against 60 ps, after the top's ECO re-aims the
                longer trunks of K1 are counted.                    trees and brings their leaves into one window
                                                                    on extracted wires (runs 020 and 021); 67.7 ps
@@ -315,9 +315,9 @@ Result                      Target                    Measured                  
 ==========================  ========================  ========================  ======================
 skew within the top         60 ps                     80.9 ps (Run 013);        met since Run 022, by
                                                       67.7 ps (Run 017);        the top's tree ECO on
-                                                      55.0 ps (Run 022)         extracted wires
+                                                      58.6 ps (Run 024)         extracted wires
 block outline               153,000 um2               164,780 um2 (Run 013);    not met, no routable
-                                                      163,666 um2 (Run 022)     arrangement of the
+                                                      163,666 um2 (Run 024)     arrangement of the
                                                                                 banks fits (Run 014)
 ==========================  ========================  ========================  ======================
 
@@ -331,11 +331,13 @@ link clock mux in front of its lnk_clk pin in the top, and the top's flow
 mends those inputs through the partition's one view of each corner.
 
 The one-port target is set at 18-byte messages for L = 2 (specification 1 and
-5.1), and +test=port18 meets it with 400.1 Gb/s. The 9-byte run gives 240.6
-Gb/s, because two lanes carry at most two messages per cycle and a port at
-line rate with 9-byte messages brings 3.71. It was 400.1 Gb/s at L = 4, so the
-fixes of R1 and R14 work, and only the lane count limits it. The latency bound
-of specification section 4 is met. The order run measures 17.454 ns with the
-gate open and 17.851 ns with it closed, against 18.453 ns, and the probe bench
+5.1), and +test=port18 meets it with 1.894 messages per core cycle (399.4
+Gb/s). The 9-byte run delivers 2.000 messages per core cycle, the limit of two
+lanes, against the 3.71 that a port at line rate with 9-byte messages brings,
+so the lane count limits it. The four-port run delivers 5.587 messages per core cycle
+against 5.52 since CRD_RECLAIM resets to 0 (specification 7.3). The latency
+bound of specification section 4 is met. The order run measures 17.454 ns with
+the gate open, against 18.453 ns, and 17.851 ns with it closed, against 19.871
+ns, and the probe bench
 finds every first lane group written 11 cycles after the read of its beat and
 every second group 12 cycles after it.

@@ -226,12 +226,12 @@ port at SS (Silverside-TDX specification, section 9.4).
 ======================================  ==============  ==============  =====  ===
 Figure                                  SS              FF              Limit  Run
 ======================================  ==============  ==============  =====  ===
-core_clk, mean of the top's registers   395.4 to 397.0  247.7 to 256.8         022
+core_clk, mean of the top's registers   396.3 to 398.7  244.9 to 257.5         024
 (each queue and the ungated trunk)
-core_clk, mean of a partition's core    431.2 to 436.7  272.1 to 294.7         022
-core_clk, latest sink                   489.1           329.0           650    022
-lnk_clk<p>, mean of the link side       140.6 to 141.0  89.7 to 89.8           022
-lnk_clk<p>, latest sink                 165.0           103.8           380    022
+core_clk, mean of a partition's core    438.9 to 445.5  277.0 to 298.5         024
+core_clk, latest sink                   487.7           328.9           650    024
+lnk_clk<p>, mean of the link side       165.6 to 166.0  103.9 to 104.0         024
+lnk_clk<p>, latest sink                 189.6           120.8           380    024
 ======================================  ==============  ==============  =====  ===
 
 The hand-off SDC holds the mean arrival of the delivered layout (section 7).
@@ -453,25 +453,26 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. The delivered layout is that of run 022,
-  built from a clean checkout of commit f68c5ff. On it the partition's whole
+- The block is not signed off. The delivered layout is that of run 024,
+  built from the files of commit 4633e98. On it the partition's whole
   sign-off passes, and the top's ends open on drc rule M4.W.3 and the
-  outline goal. All 570 markers of M4.W.3 lie on the M4 supply pins of the
+  outline goal. All 482 markers of M4.W.3 lie on the M4 supply pins of the
   register files inside the partitions, and the project's nested drc check
   stands in and passes.
-- The top's setup at sign-off keeps 34.0 ps at SS, and its shift-mode hold
-  at FF 6.3 ps, from rx3_end[0] into partition 3 (run 022). The leg of about
-  200 um from the end of a partition's trunk to its link clock mux delays
-  the link side's shift clock against the tester's inputs.
+- The top's setup at sign-off keeps 29.5 ps at SS and its hold 9.8 ps at FF
+  in both modes (run 024); the partition's shift-mode hold keeps 5.2 ps at
+  FF, into its credit synchronizer. The leg of about 200 um from the end of
+  a partition's trunk to its link clock mux delays the link side's shift
+  clock against the tester's inputs.
 - The partition's one view carries the receive registers' checks on D into
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 55.0 ps at SS and 56.5 ps at FF against 60 ps
-  (run 022), after the top's ECO re-aims its trees on extracted wires. The
-  skew across the block meets its 120 ps with 5.7 ps to spare (114.3 ps at
-  SS), short of the 100 ps aimed at.
-- The outline, 163,666 um2 in run 022, misses its goal of 153,000 um2, since
+- The skew within the top is 58.6 ps at SS and 57.1 ps at FF against 60 ps
+  (run 024), 1.4 ps to spare, after the top's ECO re-aims its trees on
+  extracted wires. The ECO judges the trees at SS alone. The skew across the
+  block is 111.6 ps at SS against 120 ps, short of the 100 ps aimed at.
+- The outline, 163,666 um2 in run 024, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).

@@ -62,9 +62,11 @@ and 75,029 at the top (354,257 in all).
 
 Two lanes hold the line rate of one port only for messages of 18 bytes or
 more (section 5.1), so at L = 2 the one-port target is set at an 18-byte mean.
-The one-port run reaches 400.1 Gb/s at 18 bytes and the four-port run 398.4
-Gb/s at 24 bytes, both against 394 Gb/s. The one-port figure at 9 bytes is the
-target of L = 4 and is not a target at L = 2.
+The one-port run delivers 1.894 messages per core cycle at 18 bytes (399.4
+Gb/s) and the four-port run 5.587 at 24 bytes (397.5 Gb/s at the lowest port),
+against 1.84 and 5.52 (394 Gb/s). At 9 bytes one port is held to the lane
+limit of 2 messages per core cycle, which is the target of L = 4 and not a
+target at L = 2.
 
 2 Formats
 =========
@@ -903,11 +905,14 @@ the top, 118.6 ps across the block and 489.1 ps of insertion. The top's ECO
 session therefore evens out the trees once more on the extracted wires: it
 re-aims each tree's lift buffers and each bank's own buffer, and then
 resizes the leaf buffers, and the buffers up to three levels above them,
-that lie outside one window of arrival common to every tree. The routed top
-of the run record "Run 022: closing run from a clean checkout, with the
-top's tree ECO on" gives, with derates at SS, 6.6 ps between the gate
-outputs, 55.0 ps of skew within the top (56.5 ps at FF), 114.3 ps across
-the block and 489.1 ps of insertion (Silverside-TDX clock trunk report).
+that lie outside one window of arrival common to every tree. Last, each
+partition trunk's repeaters take the threshold voltage of their outline
+that brings the partition's pin nearest the earliest partition's, since
+the trunk balance on estimated wires leaves the inner partitions late. The
+routed top of the run record "Run 024: closing run after the link reset
+and credit repairs" gives, with derates at SS, 7.1 ps between the gate
+outputs, 58.6 ps of skew within the top (57.1 ps at FF), 111.6 ps across
+the block and 487.7 ps of insertion (Silverside-TDX clock trunk report).
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each

@@ -14,65 +14,63 @@ and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level of run 022, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
+![Routed top level of run 024, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 022, the closing run from a clean checkout of commit f68c5ff, coloured
+run 024, the closing run, built from the files of commit 4633e98, coloured
 by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
-partition of run 017, which runs 019 and 022 rebuilt byte for byte.
+partition of the same run.
 
 ## Targets
 
 Every target of the specification's limits is listed below with its
-measured result. Run 022 is the closing `make signoff` from a clean
-checkout of commit f68c5ff, which rebuilt both levels, signed them off and
-ran the project's checks. The partition's layout equals that of runs 017
-and 019 (DEF and netlist byte for byte), and so do all its sign-off
-figures. The top's layout is new: its ECO re-aims the trees on extracted
-wires and brings their leaves into one window (runs 020 and 021). The
+measured result. Run 024 is the closing run after the link reset and
+credit repairs: both levels rebuilt from synthesis at eight threads in a
+clean clone whose build inputs equal commit 4633e98, then signed off and
+checked there at that commit with `make signoff`'s remaining steps. The
 flow's own figures are those of the same build.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +25.6 ps at SS, hold +7.1 ps at FF (shift); flow +16.4 ps and +12.1 ps | 022, partition sign-off slack; flow |
-| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 022, partition sign-off slack |
-| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +34.0 ps at SS, hold +6.3 ps at FF (shift); flow +29.2 ps and +11.4 ps | 022, top sign-off slack; flow |
-| Flat timing across the levels | met | met on every path in both modes at SS and FF | 022, `make check-flat` |
-| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 129.2 ps | 022, `make check-gates` |
-| Gate outputs | within 25 ps with derates | 6.6 ps at SS, 4.3 ps at FF | 022, `make check-clocks`, trunk report |
-| Skew within a level | 60 ps | partition 46.5 ps core, 32.6 ps link; top 55.0 ps at SS, 56.5 ps at FF | 022, `make check-clocks`, trunk report |
-| Skew across the block | 120 ps | 114.3 ps at SS, 97.8 ps at FF (aim about 100 ps, not met at SS) | 022, `make check-clocks`, trunk report |
-| Insertion delay | 650 ps core, 380 ps link | 489.1 ps core, 165.0 ps link, from the block's ports | 022, `make check-clocks` |
-| Routing | no violation | 0 router violations at both levels | 022, flow; sign-off routing |
-| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 022, partition sign-off goals |
-| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 022, top sign-off goals |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.50%; top 1.87% VDD, 1.64% VSS, with the partitions' current | 022, sign-off ir |
-| SLVT share | at most 35% | 19.2% partition, 16.5% top | 022, `make check-cells` |
-| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 022, `make shift-sim` |
-| Line rate, four ports, 24-byte messages | 394 Gb/s | 398.4 Gb/s | 022, sign-off bench `+test=workload` |
-| Line rate, one port, 18-byte messages | 394 Gb/s | 400.1 Gb/s | 022, sign-off bench `+test=port18` |
-| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 240.6 Gb/s | 022, sign-off bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; 17.45 ns open and 17.85 ns gated against the port-to-port bound of 18.45 ns | CI dry run of 3c2be21, `make probes`; 022, sign-off bench `+test=order` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 022, sign-off coverage |
-| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 022, sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 29 and 18; top 29 and 19 | 022, sign-off mutants |
-| Power | none | partition 114.0 mW; top 650.3 mW with the four partitions, on the workload at TT | 022, sign-off power |
-| Cells per level | plan 66,000 and 35,000 | partition 69,917 synthesized, 90,305 routed; top 79,089 synthesized, 130,653 routed | 022, sign-off size, flow |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +30.7 ps at SS, hold +5.2 ps at FF (shift); flow +18.4 ps and +12.4 ps | 024, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 024, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +29.5 ps at SS, hold +9.8 ps at FF (functional and shift); flow +30.7 ps and +10.1 ps | 024, top sign-off slack; flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 024, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 141.1 ps | 024, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 7.1 ps at SS, 4.5 ps at FF | 024, `make check-clocks`, trunk report |
+| Skew within a level | 60 ps | partition 37.3 ps core, 30.5 ps link; top 58.6 ps at SS, 57.1 ps at FF | 024, `make check-clocks`, trunk report |
+| Skew across the block | 120 ps | 111.6 ps at SS, 100.7 ps at FF (aim about 100 ps) | 024, `make check-clocks`, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 487.7 ps core, 189.6 ps link, from the block's ports | 024, `make check-clocks` |
+| Routing | no violation | 0 router violations at both levels | 024, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 024, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 024, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.51% VSS; top 1.87% VDD, 1.59% VSS, with the partitions' current | 024, sign-off ir |
+| SLVT share | at most 35% | 17.6% partition, 17.1% top | 024, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 024, `make shift-sim` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s a port (5.52 messages per core cycle) | 397.5 Gb/s at the lowest port, 5.587 messages per core cycle; 395.8 to 398.0 Gb/s and 5.578 to 5.594 over 40,000 cycles | 024, sign-off bench `+test=workload`; `make line-rate`, seeds 1 to 4 |
+| Line rate, one port, 18-byte messages | 394 Gb/s (1.84 messages per core cycle) | 399.4 Gb/s, 1.894 messages per core cycle | 024, sign-off bench `+test=port18` |
+| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 2.000 messages per core cycle, the limit of two lanes (212.7 Gb/s) | 024, sign-off bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; port to port 17.45 ns with the gate open against 18.45 ns, and 17.85 ns gated against 19.87 ns | CI dry run of 4633e98, `make probes`; 024, sign-off bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 024, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 024, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 (2 more proved equivalent) and 19 (1 more); top 28 (1 more) and 19 (1 more) | 024, sign-off mutants |
+| Power | none | partition 110.9 mW; top 639.4 mW with the four partitions, on the workload at TT | 024, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 70,002 synthesized, 89,946 routed; top 79,583 synthesized, 133,656 routed | 024, sign-off size, flow |
 
 ## Status
 
-The partition is signed off. The top is not: its whole sign-off ends OPEN
-on two listed items, a 'tool:' row of drc and the outline goal. Run 022,
-the closing `make signoff` from a clean checkout of commit f68c5ff, passed
-all 10 of its steps in 135 minutes. The partition's whole sign-off ends in
-SIGNOFF PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks
-passed, drc and goals open). The project's own checks (`make checks`) all
-pass: clock, gate, flat-timing, cell and bump. The routed equivalence, the
-drc stand-in, the shift simulation and the reset simulation pass, and
-`make handoff` wrote and read back every view of run 022's layouts. The
-sign-off figures are in [runs/signoff.csv](runs/signoff.csv), written by
-run 022.
+The partition is signed off. The top is not: its whole sign-off ends
+OPEN on two listed items, a 'tool:' row of drc and the outline goal. Run
+024, the closing run after the link reset and credit repairs, passed all
+ten of `make signoff`'s steps, the three build steps first and the other
+seven at commit 4633e98. The partition's whole sign-off ends in SIGNOFF
+PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks passed,
+drc and goals open). The project's own checks (`make checks`) all pass: clock, gate,
+flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
+shift simulation and the reset simulation pass, and `make handoff` wrote
+and read back every view of run 024's layouts. The sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv), written by run 024.
 
 Open, each in [signoff/pending](signoff/pending):
 
@@ -86,30 +84,59 @@ Open, each in [signoff/pending](signoff/pending):
 - tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
   files inside the partitions, which the top's drc counts although they
   belong to black boxes inside a hardened level. `make check-drc-nested`
-  stands in. It read 570 markers in runs 017, 019 and 022, every one on
-  those pins.
+  stands in. It read 482 markers in run 024 (570 in runs 017,
+  019 and 022), every one on those pins.
 
-Closed in this round: the skew within the top, 67.7 ps in runs 017 and 019
-and now 55.0 ps at SS and 56.5 ps at FF against 60 ps, since the top's ECO
-re-aims the trees and banks on extracted wires (run 020) and brings the
-trees' leaves into one window (run 021), on by default since f68c5ff
-(`TOP_TREE_ECO=0` builds the layout of run 019); the top's setup at
-sign-off, +34.0 ps at SS against +3.3 ps; the one-port goal at 18-byte
-messages (400.1 Gb/s); the top's shift-mode constrained items, since one
-partition view now serves both modes (run 016); the gate outputs (run
-017); dont-use cells in both levels (run 015); each level's share of the
-crossings between them (specification, section 10.4); the latency and
-queue-gate checks of the probe bench; a test for one surviving mutant and
-proofs for three others; the closing `make signoff` from a clean checkout
-(run 022); landing checks in two lanes, with `make checks` in them.
+Closed in this round:
+
+- The four-port line rate at the reset settings. CRD_RECLAIM now resets to
+  0, so every entry of a queue's pool circulates, and the four-port 24-byte
+  load delivers 5.587 messages per core cycle against 5.52 (5.578 to 5.594
+  over 40,000 cycles and four seeds in `make line-rate`, which fails on the
+  RTL before the change at 5.30). The one-port 18-byte load keeps its rate
+  (1.894 against 1.84), and no latency figure grew.
+- The line-rate figures count the messages that the agents take, scaled to
+  the frame size asked for, so frames that the partner ends early for lack
+  of credit no longer raise them. The partner of the line-rate runs draws
+  each message by credit as its beat goes out. On the RTL before the credit
+  repair the workload run reads 361.8 Gb/s and 5.309 messages per cycle,
+  and fails the four-port goal.
+- The link reset's asynchronous assertion no longer reaches a register that
+  it does not reset: those registers take it from a flop behind the
+  synchronizer, so the frozen commit pointer holds a value that it held and
+  its Gray copy steps by one bit. `make formal-link-reset` proves it with
+  each flop bit's capture mixed at the asserting edge, and fails on the RTL
+  before the change. The flush still sees the frozen pointer, with 0.98 ns
+  to spare (specification, section 10.2).
+- The rebuilt layout keeps every clock limit: the partition's register-file
+  clock buffers are spread over the tree, the partitions' trunks are evened
+  on extracted wires in the top's ECO, the partition drives its wake within
+  300 ps, and the partition's scan trees are sized for slew.
 
 Further known weaknesses:
 
-- Thin clock margins: skew across the block keeps 5.7 ps to its 120 ps at
-  SS, short of the 100 ps aimed at, and skew within the top 5.0 ps at SS
-  and 3.5 ps at FF. The top's tree step judges the trees at SS alone.
-- The top's hold in shift mode at sign-off keeps 6.3 ps at FF (8.9 ps in
-  run 019), on `rx3_end[0]` into partition 3.
+- Thin clock margins: skew within the top keeps 1.4 ps to its 60 ps at SS
+  and 2.9 ps at FF, since the top's tree step judges SS alone, and its
+  result moves by a few ps with each new layout (55.0 to 60.1 ps at SS in
+  runs 022 and 023). Skew across the block is 111.6 ps, short of the
+  100 ps aimed at.
+- CRD_RECLAIM at 0 keeps the entries that a port has grown until that
+  port's link reset, so a port that starts sending after the others have
+  taken a queue's pool runs on its floor. Software that needs the pool
+  shared again writes CRD_RECLAIM, at a cost in four-port throughput
+  (specification, section 7.4). The line-rate runs start every port
+  together from reset.
+- The link side's registers take the link reset from one flop behind the
+  synchronizer. That flop samples the synchronizer's asynchronous assertion
+  and can go metastable, and it drives the commit pointer's logic in the
+  next lnk_clk cycle. The formal check lets it settle to either value and
+  does not cover its resolution time.
+- The line-rate runs' Gb/s figure scales each port's message DWs by the
+  frame overhead at the mean payload asked for (112 DWs), which reads
+  slightly high where the partner stretches a frame to fit its last
+  message. The lowest port of `make line-rate` keeps 1.8 Gb/s to its 394
+  (seed 4); a scratch count found that port without beat credit in 247 of
+  about 22,000 link cycles.
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
   in scan mode, so both clock pins of a partition carry scan_clk and both
@@ -123,7 +150,8 @@ Further known weaknesses:
   sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
   partition 3 (run 016), since its extraction reads the leg slower than
   the flow does; in run 017 the same path, rx3_end[0] into partition 3,
-  kept 8.9 ps, and in run 022 6.3 ps.
+  kept 8.9 ps. In run 024 the top's worst hold at sign-off, 9.8 ps at FF,
+  lies on a queue register in both modes.
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -167,8 +195,10 @@ Further known weaknesses:
   fails on a trial copy with the stuck term. The sign-off draws its
   mutants in a flattened copy of the RTL and judges them by its own bench
   alone, which no probe or unit bench reaches, so these mutants still
-  survive there (run 022: top 29 of 30 and 19 of 20 caught, partition 29
-  of 30 and 18 of 20).
+  survive there. In run 024 the top's bench catches 28 of 30 and proves 1
+  more equivalent, and the partition's catches 27 of 30 and proves 2 more
+  equivalent; of the control mutants each level catches 19 of 20 and
+  proves the last equivalent.
   The remaining survivors are kept as patches in tests/mutants, and
   `make mutant-copy MUTANT=<name>` builds a copy of rtl/ with one applied.
   Their state is given in the next table.
@@ -177,7 +207,7 @@ Further known weaknesses:
   |---|---|---|
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
-  | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 4). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
+  | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 3). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
 
 - The trunks ask for double spacing at minimum width, since the kit's
@@ -192,6 +222,10 @@ Further known weaknesses:
 The run records are in [runs/](runs/runs.rst).
 
 ## Releases
+
+No release was made after the link reset and credit repairs. Releases 1.1
+and 1.0 below hold the RTL before them, and run 024's layouts have not been
+through the release bars.
 
 ### Release 1.1
 
@@ -239,7 +273,12 @@ power check, run 013), and each partition's link clock mux moved into the
 top in front of its lnk_clk pin, with the partition's scan_clk pin and the
 top's scan clock muxes removed (commit 0ae2f49; reasons: the top's
 sign-off items constrained clock/shift and endpoints/shift, and the
-surviving select inverter of the top's scan clock mux).
+surviving select inverter of the top's scan clock mux). The link side's
+registers that the link reset does not reset take it from a registered
+copy (commit 81d883b; reason: `make formal-link-reset`, which fails on the
+RTL before it), and CRD_RECLAIM resets to 0 (commit 6232f0c; reason: the
+four-port line-rate run of the testbench, `make line-rate`, which fails on
+the RTL before it).
 
 ## Building
 
@@ -254,7 +293,7 @@ which one runs each step.
 | `make synth` | both levels synthesized into `build/<level>/synth/` |
 | `make equiv` | each synthesized netlist proved equal to its RTL |
 | `make pnr` | floorplan and placement of both levels with scan chains, the partition's tree, routing, ECO and GDS, its timing views (one a corner, both modes), the top's placement and global-route trial, pictures, the floorplan and chain checks |
-| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (the ECO first re-aims the top's trees and brings their leaves into one window on extracted wires, runs 020 and 021; `TOP_TREE_ECO=0` leaves that out) |
+| `make layout` | the top's trunk, trees, routing, ECO of both modes and GDS, then the floorplan and chain checks on both final layouts (the ECO first re-aims the top's trees, brings their leaves into one window and evens out the partitions' trunks on extracted wires, runs 020, 021 and 023; `TOP_TREE_ECO=0` leaves that out) |
 | `make equiv-final` | both routed netlists proved equal to their RTL |
 | `make shift-sim` | a shift through every scan chain of both routed levels |
 | `make sim-reset` | the four-state reset simulation |
@@ -266,10 +305,12 @@ which one runs each step.
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
+| `make line-rate` | the four-port line-rate run (`+test=linerate`) with seeds 1 to 4 on the probe bench, judged on the messages that the agents take: at least 5.52 per core cycle and 394 Gb/s at every port |
 | `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
 | `make formal-delim` | the formal check of the walk's skip markers |
 | `make formal-first-ptr` | the formal check that the link side writes first_ptr_q before it reads it (`FIRST_RTL` points it at a trial copy of `rtl/`) |
+| `make formal-link-reset` | the formal check that the Gray commit pointer steps by at most one bit and freezes at a value that it held when the link reset asserts between edges, each flop bit taking either of its next values (`LINK_RST_RTL` points it at a trial copy of `rtl/`) |
 | `make formal-top30` | the proof that the walk never reads an entry in which mutant top30's table differs from the design's (`TOP30_TASK=short` must fail, `TOP30_TASK=reach` covers the difference) |
 | `make model` | the protocol models in `model/rumur/` (outside CI) |
 | `make signoff` | both levels rebuilt from synthesis to GDS with their ECOs, the whole sign-off of the partition and then the top, and the project's checks, the shift simulation and the reset simulation, each step logged in `build/signoff_steps/` |
@@ -282,8 +323,9 @@ committed files.
 
 The test command is `.ci/run`, which runs `make ci` in two lanes side by
 side. The first runs lock, design, bench, coverage and mutants of both
-levels, the probe bench, the delimiter's unit bench, the proofs of its skip
-markers, of the link side's first frame pointer and for mutant top30, the
+levels, the probe bench, the four-port line-rate run, the delimiter's unit
+bench, the proofs of its skip markers, of the link side's first frame
+pointer, of the commit pointer across a link reset and for mutant top30, the
 reference model's unit tests and the four-state reset simulation. The
 second runs synthesis, equivalence, placement of both levels with the
 floorplan and chain checks, the partition's route and ECO to
@@ -293,10 +335,10 @@ both routed netlists, the shift simulation of both and the project's own
 layout checks (`make checks`). A step fails on a result that
 signoff/pending does not list. It ends with a line of passed and failed
 steps. The whole sign-off is not in CI, since it takes about an hour a
-level. A clean checkout of commit
-3c2be21 ran `.ci/run` with an empty HOME in 38 minutes on 15 cores with
-nothing else running: all 16 steps passed (the RTL checks in 21 minutes,
-the build in 38), and its layouts of both levels equal those of run 022
-(DEF and netlists byte for byte). The partition's views need
+level. A clean checkout of commit 4633e98 ran `.ci/run` with an empty HOME
+in 27 minutes on 15 cores, beside the partition's sign-off of run 024 and
+at a lower priority than it: all 18 steps passed (10 RTL checks, 8 build
+steps), and its layouts of both levels equal those of run 024 (DEF and
+netlists byte for byte). The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
