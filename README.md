@@ -66,8 +66,8 @@ OPEN on two listed items, a 'tool:' row of drc and the outline goal. Run
 ten of `make signoff`'s steps, the three build steps first and the other
 seven at commit 4633e98. The partition's whole sign-off ends in SIGNOFF
 PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks passed,
-drc and goals open). The project's own checks (`make checks`) all pass: clock, gate,
-flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
+drc and goals open). The project's own checks (`make checks`) all pass:
+clock, gate, flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
 shift simulation and the reset simulation pass, and `make handoff` wrote
 and read back every view of run 024's layouts. The sign-off figures are in
 [runs/signoff.csv](runs/signoff.csv), written by run 024.
@@ -119,7 +119,8 @@ Further known weaknesses:
   and 2.9 ps at FF, since the top's tree step judges SS alone, and its
   result moves by a few ps with each new layout (55.0 to 60.1 ps at SS in
   runs 022 and 023). Skew across the block is 111.6 ps, short of the
-  100 ps aimed at.
+  100 ps aimed at. The partition's shift-mode hold keeps 5.2 ps at FF, from
+  crd_gray into its credit synchronizer (7.1 ps in run 022).
 - CRD_RECLAIM at 0 keeps the entries that a port has grown until that
   port's link reset, so a port that starts sending after the others have
   taken a queue's pool runs on its floor. Software that needs the pool
