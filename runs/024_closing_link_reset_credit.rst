@@ -137,4 +137,6 @@ manifest names a clean commit. The pictures of both routed levels in
 A clean checkout of commit 4633e98 ran ``.ci/run`` with an empty HOME in
 27 minutes, beside the partition's sign-off and at a lower priority: all
 18 steps passed, and its final DEF and netlists of both levels equal this
-run's byte for byte. No release run was made.
+run's byte for byte. A clean checkout of commit b3c54b6, which changes only
+documents and records after 4633e98, did the same in 21 minutes on an
+otherwise idle machine. No release run was made.

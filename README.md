@@ -340,6 +340,8 @@ level. A clean checkout of commit 4633e98 ran `.ci/run` with an empty HOME
 in 27 minutes on 15 cores, beside the partition's sign-off of run 024 and
 at a lower priority than it: all 18 steps passed (10 RTL checks, 8 build
 steps), and its layouts of both levels equal those of run 024 (DEF and
-netlists byte for byte). The partition's views need
+netlists byte for byte). A clean checkout of commit b3c54b6, which changes
+no build input after it, ran the same in 21 minutes on an otherwise idle
+machine, with the same result. The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
