@@ -9,7 +9,7 @@ from .frames import tlp_kind, KIND_COH, KIND_CFG
 from .link import Receiver
 from .walk import walk, config_pairs, flit_dws, tag_of, DELIVER, DROP_CREDIT
 
-REG_RESET = {0x0: 0x3F, 0x4: 8, 0x8: 28, 0xC: 0}
+REG_RESET = {0x0: 0x3F, 0x4: 8, 0x8: 17, 0xC: 0}
 REG_MASK = {0x0: 0x3F, 0x4: 0xFF, 0x8: 0xFF, 0xC: 0xFF}
 
 # first-transmission faults of a directed frame

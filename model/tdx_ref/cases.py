@@ -398,10 +398,22 @@ def credit_cases():
             w.quiet()
 
     w.case(32, "settings back to reset values")
-    w.add(1, w.cfg(1, [(0x8, 28), (0xC, 16)]), pause=True)
+    w.add(1, w.cfg(1, [(0x8, 17), (0xC, 0)]), pause=True)
     w.quiet()
-    w.reg(0x8, 28)
-    w.reg(0xC, 16)
+    w.reg(0x8, 17)
+    w.reg(0xC, 0)
+
+    w.case(35, "growth above the share stops at the reserve, takes above it refill the pool for an entry below")
+    for k in range(14):
+        for port in range(3):
+            for cls in range(CLASSES):
+                w.add(port, w.coh(port, [w.msg(1 + k % 8, cls, 3, port)]))
+                w.quiet(credits=(port, cls) == (2, CLASSES - 1))
+    for k in range(6):
+        w.add(3, w.coh(3, [w.msg(2, 0, 3, 3)]))
+        w.quiet()
+        w.add(0, w.coh(0, [w.msg(2, 0, 3, 0)]))
+        w.quiet()
     return w
 
 

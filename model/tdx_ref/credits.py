@@ -7,13 +7,15 @@ AGENTS = 6
 CLASSES = 3
 FLOOR = 4
 QDEPTH = 128
+RESERVE = 2
+SHARE = (QDEPTH - RESERVE) // (PORTS * CLASSES)
 
 
 class Credits:
     """Message-level accounting: each call is one event in its own cycle."""
 
     def __init__(self):
-        self.window = 28
+        self.window = 17
         self.reclaim = 0
         self.assigned = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
         self.occ = [[[0] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
@@ -22,7 +24,8 @@ class Credits:
         self.given = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
 
     def announce(self, p, a, c):
-        if self.assigned[p][a][c] < self.window and self.pool[a] > 0:
+        assigned = self.assigned[p][a][c]
+        if assigned < self.window and self.pool[a] > (0 if assigned < SHARE else RESERVE):
             self.assigned[p][a][c] += 1
             self.pool[a] -= 1
             self.given[p][a][c] += 1
@@ -33,7 +36,9 @@ class Credits:
 
     def take(self, p, a, c):
         self.occ[p][a][c] -= 1
-        if self.assigned[p][a][c] > FLOOR and self.pool[a] < self.reclaim:
+        assigned = self.assigned[p][a][c]
+        above_share = assigned > SHARE and self.pool[a] <= RESERVE
+        if assigned > FLOOR and (self.pool[a] < self.reclaim or above_share):
             self.assigned[p][a][c] -= 1
             self.pool[a] += 1
         else:

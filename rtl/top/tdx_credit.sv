@@ -41,6 +41,14 @@ module tdx_credit import tdx_pkg::*; (
   localparam int NW = $clog2(LANES + 3);
   localparam logic [CW-1:0] FLOOR_C = CW'(FLOOR);
 
+  // Growth past the share leaves RESERVE entries in the pool, and a take above
+  // the share returns its entry once the pool is down to them, so every entry
+  // can reach SHARE while the queue is fully used.
+  localparam int RESERVE = 2;
+  localparam int SHARE   = (QDEPTH - RESERVE) / ENTRIES;
+  localparam logic [CW-1:0] RESERVE_C = CW'(RESERVE);
+  localparam logic [CW-1:0] SHARE_C   = CW'(SHARE);
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -172,7 +180,8 @@ module tdx_credit import tdx_pkg::*; (
         for (int c = 0; c < CLASSES; c++) begin
           taken[p][a][c]     = take_q[a] && take_port_q[a] == p && take_class_q[a] == c;
           written[p][a][c]   = write_q[a] && write_port_q[a] == p && write_class_q[a] == c;
-          reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C && 8'(pool_q[a]) < reclaim;
+          reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C
+                            && (8'(pool_q[a]) < reclaim || (assigned_q[p][a][c] > SHARE_C && pool_q[a] <= RESERVE_C));
           reclaim_any[a]     = reclaim_any[a] | reclaimed[p][a][c];
         end
       end
@@ -224,6 +233,7 @@ module tdx_credit import tdx_pkg::*; (
         allowed = pick_q[a] != '0
                && 8'(picked_assigned) < window
                && pool_q[a] > CW'(grow_any_q[a])
+               && (picked_assigned < SHARE_C || pool_q[a] > RESERVE_C + CW'(grow_any_q[a]))
                && (pick_q[a] & grow_q[a]) == '0;
         grow_q[a]     <= pick_q[a] & {ENTRIES{allowed}};
         grow_any_q[a] <= allowed;

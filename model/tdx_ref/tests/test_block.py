@@ -6,7 +6,7 @@ import unittest
 
 from tdx_ref import Block, Credits, build_frame, KIND_COH, KIND_CFG
 from tdx_ref.block import Sent, CORRUPT, SKIP, STALE, NOEND
-from tdx_ref.credits import FLOOR
+from tdx_ref.credits import FLOOR, RESERVE, SHARE
 from tdx_ref.walk import message_header
 
 
@@ -23,8 +23,8 @@ class CreditTest(unittest.TestCase):
         for _ in range(40):
             c.announce(0, 0, 0)
             c.take(0, 0, 0)
-        self.assertEqual(c.assigned[0][0][0], 28)
-        self.assertEqual(c.pool[0], 80 - 24)
+        self.assertEqual(c.assigned[0][0][0], 17)
+        self.assertEqual(c.pool[0], 80 - 13)
         c.check()
 
     def test_reclaim_below_level(self):
@@ -46,8 +46,26 @@ class CreditTest(unittest.TestCase):
                 for cl in range(3):
                     if c.occ[p][5][cl] < c.assigned[p][5][cl]:
                         c.announce(p, 5, cl)
-        self.assertEqual(c.pool[5], 0)
-        self.assertEqual(sum(c.assigned[p][5][cl] for p in range(4) for cl in range(3)), 128)
+        self.assertEqual(c.pool[5], RESERVE)
+        self.assertEqual(sum(c.assigned[p][5][cl] for p in range(4) for cl in range(3)), 128 - RESERVE)
+        self.assertTrue(all(c.assigned[p][5][cl] >= SHARE for p in range(4) for cl in range(3)))
+        c.check()
+
+    def test_share_returns_to_late_port(self):
+        c = Credits()
+        # three ports take the pool, then the fourth starts at its floor
+        for _ in range(40):
+            for p in range(3):
+                for cl in range(3):
+                    c.announce(p, 4, cl)
+                    c.take(p, 4, cl)
+        self.assertIn(c.pool[4], (RESERVE, RESERVE + 1))
+        for _ in range(40):
+            for p in range(4):
+                for cl in range(3):
+                    c.announce(p, 4, cl)
+                    c.take(p, 4, cl)
+        self.assertTrue(all(c.assigned[3][4][cl] >= SHARE for cl in range(3)))
         c.check()
 
     def test_flush_keeps_queued(self):
