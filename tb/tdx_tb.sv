@@ -788,25 +788,73 @@ module tdx_tb;
     check_credits(figure);
   endtask
 
-  // four ports at line rate, judged on the messages delivered
-  localparam real LINE_MSGS_MIN = 5.52;
-  localparam real LINE_GBPS_MIN = 394.0;
+  // line-rate goals, all four ports at 24 bytes and one port at 18 bytes
+  localparam real LINE_MSGS_MIN   = 5.52;
+  localparam real LINE18_MSGS_MIN = 1.84;
+  localparam real LINE_GBPS_MIN   = 394.0;
 
+  // judges the last measure on the messages of ports first to last
+  task automatic judge_rate(string what, int first, int last, real msgs_min);
+    $display("INFO %s: %0.3f messages per core cycle, at least %0.2f needed", what, measured_msgs, msgs_min);
+    if (measured_msgs < msgs_min)
+      sb.fail($sformatf("%s: %0.3f messages per core cycle, below %0.2f", what, measured_msgs, msgs_min));
+    for (int p = first; p <= last; p++) begin
+      $display("INFO %s: port %0d at %0.1f Gb/s, at least %0.1f needed", what, p, measured_gbps[p], LINE_GBPS_MIN);
+      if (measured_gbps[p] < LINE_GBPS_MIN)
+        sb.fail($sformatf("%s: port %0d at %0.1f Gb/s, below %0.1f", what, p, measured_gbps[p], LINE_GBPS_MIN));
+    end
+  endtask
+
+  // four ports at line rate from reset
   task automatic run_linerate();
     all_ready();
     for (int p = 0; p < PORTS; p++) line_traffic(p, MIX_24B);
     measure(0, PORTS - 1, "linerate", 4000.0 * core_period, 40000.0 * core_period);
-    $display("INFO line rate: %0.3f messages per core cycle, at least %0.2f needed", measured_msgs, LINE_MSGS_MIN);
-    if (measured_msgs < LINE_MSGS_MIN)
-      sb.fail($sformatf("line rate: %0.3f messages per core cycle, below %0.2f", measured_msgs, LINE_MSGS_MIN));
-    for (int p = 0; p < PORTS; p++) begin
-      $display("INFO line rate: port %0d at %0.1f Gb/s, at least %0.1f needed", p, measured_gbps[p], LINE_GBPS_MIN);
-      if (measured_gbps[p] < LINE_GBPS_MIN)
-        sb.fail($sformatf("line rate: port %0d at %0.1f Gb/s, below %0.1f", p, measured_gbps[p], LINE_GBPS_MIN));
-    end
+    judge_rate("line rate", 0, PORTS - 1, LINE_MSGS_MIN);
+
     for (int p = 0; p < PORTS; p++) traffic(p, 0);
     wait_quiet(20000.0, "linerate");
     check_credits("linerate");
+  endtask
+
+  // three ports from reset, the fourth 10,000 core cycles later
+  task automatic run_linelate();
+    int late;
+    late = seed % PORTS;
+    $display("INFO late start: port %0d starts 10000 core cycles after the others", late);
+    all_ready();
+    for (int p = 0; p < PORTS; p++) if (p != late) line_traffic(p, MIX_24B);
+    wait_ns(10000.0 * core_period);
+    line_traffic(late, MIX_24B);
+
+    measure(0, PORTS - 1, "linelate", 4000.0 * core_period, 40000.0 * core_period);
+    judge_rate("late start", 0, PORTS - 1, LINE_MSGS_MIN);
+
+    for (int p = 0; p < PORTS; p++) traffic(p, 0);
+    wait_quiet(20000.0, "linelate");
+    check_credits("linelate");
+  endtask
+
+  // one port at the 18-byte load, then another after it
+  task automatic run_linefollow();
+    int first;
+    int second;
+    first = seed % PORTS;
+    second = (seed + 1 + (seed / PORTS) % (PORTS - 1)) % PORTS;
+    $display("INFO follow: port %0d sends to cycle 8000, port %0d from cycle 9000", first, second);
+    all_ready();
+    line_traffic(first, MIX_18B);
+    wait_ns(8000.0 * core_period);
+    traffic(first, 0);
+    wait_ns(1000.0 * core_period);
+    line_traffic(second, MIX_18B);
+
+    measure(second, second, "linefollow", 4000.0 * core_period, 20000.0 * core_period);
+    judge_rate("follow", second, second, LINE18_MSGS_MIN);
+
+    traffic(second, 0);
+    wait_quiet(20000.0, "linefollow");
+    check_credits("linefollow");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2370,7 +2418,7 @@ module tdx_tb;
       agent_burst[a] = 0;
     end
     reg_enable = 6'h3F;
-    window_max = 28;
+    window_max = 17;
     #(0.01);
     lnk_period = 1.28;
     // latency bound from the LCRC beat to agt_valid
@@ -2381,20 +2429,22 @@ module tdx_tb;
     reset_all();
 
     case (test)
-      "workload": run_workload();
-      "port":     run_port(MIX_9B, "port");
-      "port18":   run_port(MIX_18B, "port18");
-      "linerate": run_linerate();
-      "resets":   run_resets();
-      "errors":   run_errors();
-      "cases":    run_cases();
-      "drops":    run_drops();
-      "order":    run_order();
-      "gating":   run_gating();
-      "queue":    run_queue();
-      "walk":     run_walk();
-      "timing":   run_timing();
-      default:    sb.fail($sformatf("unknown test %s", test));
+      "workload":   run_workload();
+      "port":       run_port(MIX_9B, "port");
+      "port18":     run_port(MIX_18B, "port18");
+      "linerate":   run_linerate();
+      "linelate":   run_linelate();
+      "linefollow": run_linefollow();
+      "resets":     run_resets();
+      "errors":     run_errors();
+      "cases":      run_cases();
+      "drops":      run_drops();
+      "order":      run_order();
+      "gating":     run_gating();
+      "queue":      run_queue();
+      "walk":       run_walk();
+      "timing":     run_timing();
+      default:      sb.fail($sformatf("unknown test %s", test));
     endcase
 
     report_probes();
