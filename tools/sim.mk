@@ -82,27 +82,41 @@ probes:
 # Line-rate run
 # --------------------------------------------------------------------------
 
-# All four ports at line rate on the probe bench, judged on the messages the
-# agents take, over four seeds
-LINE_RATE_SEEDS ?= 1 2 3 4
+# Line-rate runs on the probe bench, judged on the messages the agents take:
+# four ports from reset, one port starting late, and one port after another
+LINE_RATE_SEEDS   ?= 1 2 3 4 5 6 7 8
+LINE_LATE_SEEDS   ?= 1 2 3 4 5 6 7 8
+LINE_FOLLOW_SEEDS ?= 1 2 3 4 5 6 7 8
+LINE_RUNS          = $(foreach seed,$(LINE_RATE_SEEDS),linerate:$(seed)) \
+                     $(foreach seed,$(LINE_LATE_SEEDS),linelate:$(seed)) \
+                     $(foreach seed,$(LINE_FOLLOW_SEEDS),linefollow:$(seed))
+LINE_TIMEOUT      ?= 120
 
+# A run without both figures fails, whatever its last line says.
 .PHONY: line-rate
 
 line-rate:
 	$(probe_build)
 	@passed=0; failed=0; \
-	for seed in $(LINE_RATE_SEEDS); do \
-	  log=$(PROBE_OUT)/linerate,seed=$$seed.log; \
-	  if timeout 120 $(PROBE_OUT)/obj/bench +test=linerate +seed=$$seed +probes > $$log 2>&1 \
+	for run in $(LINE_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; \
+	  log=$(PROBE_OUT)/$$test,seed=$$seed.log; \
+	  start=$$(date +%s); \
+	  timeout $(LINE_TIMEOUT) $(PROBE_OUT)/obj/bench +test=$$test +seed=$$seed +probes > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  msgs=$$(sed -n "s/^FIGURE $${test}_msgs //p" $$log); \
+	  rate=$$(sed -n "s/^FIGURE $${test}_gbps //p" $$log); \
+	  if [ $$status -eq 0 ] && [ -n "$$msgs" ] && [ -n "$$rate" ] \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
 	  fi; \
-	  msgs=$$(sed -n 's/^FIGURE linerate_msgs //p' $$log); \
-	  rate=$$(sed -n 's/^FIGURE linerate_gbps //p' $$log); \
-	  echo "$$verdict line-rate seed=$$seed: $${msgs:-none} messages per cycle, lowest port $${rate:-none} Gb/s"; \
-	  grep -h '^INFO mean frame length\|^BENCH FAIL\|^ERROR' $$log | head -6 | sed 's/^/    /'; \
+	  [ $$status -eq 124 ] && note=", timed out after $(LINE_TIMEOUT) s" || note=""; \
+	  echo "$$verdict $$test seed=$$seed: $${msgs:-none} messages per cycle, lowest judged port $${rate:-none} Gb/s, $$seconds s$$note"; \
+	  grep -h '^INFO late start: port [0-3] starts\|^INFO follow: port [0-3] sends\|^INFO port [0-3]: [0-9.]* messages\|^INFO mean frame length\|^BENCH FAIL\|^ERROR' $$log \
+	    | head -12 | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
