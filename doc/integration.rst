@@ -285,10 +285,9 @@ Reset alone   Ports during the reset                       After the reset
 core_rst_n    agt<a>_valid falls at once, agt<a>_ready     the block leaves reset at the third core edge
               and every rx<p> ignored, every ack<p>_valid  after core_rst_n rises, crd<p>_beat reads 64
               0, every crd<p>_beat and crd<p>_msg 0        and each message count rises to 4
-lnk_rst_n<p>  rx<p> ignored, ack<p>_valid 0, crd<p>_beat   the link side leaves reset about five core
-              and crd<p>_msg 0, the other links and every  cycles after the pin rises, crd<p>_beat rises
-              agent port run on                            to 64 as the buffer empties and each message
-                                                           count to the free part of its floor
+lnk_rst_n<p>  rx<p> ignored, ack<p>_valid 0, crd<p>_beat   the link side leaves reset, and crd<p>_beat
+              and crd<p>_msg 0, the other links and every  and the message counts restart, as the
+              agent port run on                            Silverside-TDX interface, section 6, gives
 ============  ===========================================  ==============================================
 
 A core reset also resets the link side of every port, so the chip must restart
@@ -510,12 +509,12 @@ The known limitations of the block are listed here.
 - One port with 9-byte messages is held to the limit of two lanes, 2
   messages per core cycle, against the 3.68 that its line rate brings. That
   load is the target of four lanes, not of the two that the block has.
-- CRD_RECLAIM resets to 0, so entries above the floor stay with their port,
-  agent and class until that port's link reset. A port that starts sending
-  after the others have taken a queue's pool runs on its floor of 4 entries
-  per agent and class until their link resets. Software that needs the pool shared again
-  as ports start and stop writes CRD_RECLAIM, at a cost in four-port
-  throughput (Silverside-TDX specification, section 7.4).
+- A port that stops sending keeps the message credits that its partner
+  holds, up to CRD_WINDOW = 17 entries per agent and class, until it sends
+  again or its link is reset. A port that sends after one stopped port
+  still reaches its line rate. After two stopped ports it gets only its
+  floor and 2 more entries of each queue, and runs at less than half its
+  line rate (Silverside-TDX specification, section 7.3).
 - The link side's registers that the link reset does not reset take it from
   one flop behind the reset synchronizer. That flop samples the
   synchronizer's asynchronous assertion and can go metastable at it, and it

@@ -199,7 +199,7 @@ Address  Name          Bits   Reset   Function
 =======  ============  =====  ======  ===================================================
 16'h0    AGT_ENABLE    [5:0]  6'h3F   agent enable mask, bit a for agent a
 16'h4    GATE_HOLDOFF  [7:0]  8'd8    idle cycles before a region's clock gate closes
-16'h8    CRD_WINDOW    [7:0]  8'd28   most entries one port, agent and class may hold
+16'h8    CRD_WINDOW    [7:0]  8'd17   most entries one port, agent and class may hold
 16'hC    CRD_RECLAIM   [7:0]  8'd0    pool level below which takes return entries above
                                       the floor to the pool
 =======  ============  =====  ======  ===================================================
@@ -315,7 +315,7 @@ was acked. Flits already granted reach their queues, and flits in a queue stay
 and are delivered. The sequence starts within four core cycles of the pin's
 fall. The link side leaves reset at most 21 core cycles after lnk_rst_n<p>
 falls and at most 6 after it rises, whichever is later, and crd<p>_beat turns
-non-zero at most 2 ``lnk_clk<p>`` cycles after that. crd<p>_beat then follows
+non-zero at most 4 ``lnk_clk<p>`` cycles after that. crd<p>_beat then follows
 section 2.3 from a beat count of 0, which gives 64 once the buffer is empty.
 The message counts rise to the free part of port p's floor, F minus the flits
 of (p, a, c) still queued, or one more where the entry grows after the flush
