@@ -62,6 +62,7 @@ export PLACE_PINS_ARGS = -corner_avoidance 1.5
 export PLACE_DENSITY   = 0.62
 export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
