@@ -285,8 +285,9 @@ utl::info FLW 995 [format "eco: worst pair of trees %.1f ps from %.1f after the 
 # its earliest and latest leaves. Each leaf buffer's sinks give a window
 # (earliest early, latest late), and the worst pair across trees is the
 # latest leaf of one against the earliest of another. Every leaf outside a
-# common window tries its own size in every threshold voltage and two sizes
-# up and down in SLVT and LVT, and keeps the cell that brings it most inside.
+# common window tries its own size in every threshold voltage, two sizes
+# up and down in SLVT and LVT and the fast sizes in SLVT, and keeps the cell
+# that brings it most inside.
 # For the leaves still outside, the buffers one, two and three levels above
 # them try the same, judged over every leaf below them, and then the leaves
 # once more.
@@ -357,6 +358,14 @@ proc clamp_cells { inst sizes } {
     set other [expr { $index + $step }]
     if { $index >= 0 && $other >= 0 && $other < [llength $sizes] } {
       lappend cells [lindex $sizes $other]_ASAP7_75t_SL [lindex $sizes $other]_ASAP7_75t_L
+    }
+  }
+  # The fast buffers drive a long branch better than the sizes next to
+  # them (run 025: BUFx6f to BUFx12f 4.0 ps earlier on a 70 um branch,
+  # where BUFx8 and BUFx10 were later), so every buffer tries them too.
+  foreach fast {BUFx6f BUFx12f BUFx16f} {
+    if { [lsearch -exact $cells ${fast}_ASAP7_75t_SL] < 0 } {
+      lappend cells ${fast}_ASAP7_75t_SL
     }
   }
   return $cells
