@@ -99,8 +99,9 @@ title.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R10   | An entry taken from the pool at a        | Serious  | Growth on announcement up to       | message model (growth and      |
 |       | message goes back to the pool at its     |          | CRD_WINDOW. A take returns an      | reclaim), +test=port,          |
-|       | take without a credit, so the partner's  |          | entry to the pool only while the   | +test=workload                 |
-|       | window never grows beyond the floor.     |          | pool is below CRD_RECLAIM          |                                |
+|       | take without a credit, so the partner's  |          | entry to the pool only above the   | +test=workload,                |
+|       | window never grows beyond the floor.     |          | share and with the pool at its     | make line-rate                 |
+|       |                                          |          | reserve, or below CRD_RECLAIM      |                                |
 |       |                                          |          | (specification 7.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R11   | A link reset of an idle port whose gate  | Serious  | The top synchronizes the reset     | +test=resets (link reset of an |
@@ -135,7 +136,7 @@ title.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R16   | The pipelined credit path steps each     | Minor    | None. Growth goes on below         | +test=workload for the four-   |
 |       | Gray count two cycles after its pending  |          | CRD_RECLAIM, so a lone port can    | port load. No run covers the   |
-|       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 28         | one-port load at four lanes.   |
+|       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 17         | one-port load at four lanes.   |
 |       | entry serves one message per 88.1 ns     |          | entries, and at L = 2 a port needs |                                |
 |       | loop. A lone port at the one-port load   |          | at most 13.6 (specification 7.3).  |                                |
 |       | of L = 4 needs 25.6 entries per window.  |          |                                    |                                |
@@ -331,11 +332,12 @@ link clock mux in front of its lnk_clk pin in the top, and the top's flow
 mends those inputs through the partition's one view of each corner.
 
 The one-port target is set at 18-byte messages for L = 2 (specification 1 and
-5.1), and +test=port18 meets it with 1.894 messages per core cycle (399.4
+5.1), and +test=port18 meets it with 1.895 messages per core cycle (399.5
 Gb/s). The 9-byte run delivers 2.000 messages per core cycle, the limit of two
 lanes, against the 3.71 that a port at line rate with 9-byte messages brings,
-so the lane count limits it. The four-port run delivers 5.587 messages per core cycle
-against 5.52 since CRD_RECLAIM resets to 0 (specification 7.3). The latency
+so the lane count limits it. The four-port run delivers 5.548 messages per core cycle
+against 5.52, and every port keeps its share of each queue whichever port starts
+first (specification 7.3). The latency
 bound of specification section 4 is met. The order run measures 17.454 ns with
 the gate open, against 18.453 ns, and 17.851 ns with it closed, against 19.871
 ns, and the probe bench

@@ -62,8 +62,8 @@ and 75,029 at the top (354,257 in all).
 
 Two lanes hold the line rate of one port only for messages of 18 bytes or
 more (section 5.1), so at L = 2 the one-port target is set at an 18-byte mean.
-The one-port run delivers 1.894 messages per core cycle at 18 bytes (399.4
-Gb/s) and the four-port run 5.587 at 24 bytes (397.5 Gb/s at the lowest port),
+The one-port run delivers 1.895 messages per core cycle at 18 bytes (399.5
+Gb/s) and the four-port run 5.548 at 24 bytes (394.7 Gb/s at the lowest port),
 against 1.84 and 5.52 (394 Gb/s). At 9 bytes one port is held to the lane
 limit of 2 messages per core cycle, which is the target of L = 4 and not a
 target at L = 2.
@@ -480,20 +480,27 @@ from 1 to 8 DWs at 18 bytes. A run counts the messages of each port that the
 agents take in its window. Its figure in Gb/s is that of the lowest port, whose
 message DWs are scaled by the frame overhead at the mean payload, (112 + 6) /
 112. The workload, port18 and port runs give the figures below, with seed 1
-and a window of 2,820 core cycles, and the linerate run judges the four-port
-load over 40,000 core cycles with seeds 1 to 4.
+and a window of 2,820 core cycles. The linerate run judges the four-port load
+over 40,000 core cycles from reset, the linelate run the same load with one
+port starting 10,000 core cycles after the others, and the linefollow run the
+18-byte load at one port after another port has sent it alone and stopped,
+each with seeds 1 to 8 (section 7.3).
 
 =================================  ==================  =====================  =============
 Load                               Goal                Measured               Result
 =================================  ==================  =====================  =============
-four ports, 24-byte mean           5.52 per cycle,     5.587 per cycle,       met
-                                   394 Gb/s a port     397.5 Gb/s
-four ports, linerate run           5.52 per cycle,     5.578 to 5.594,        met
-                                   394 Gb/s a port     395.8 to 398.0 Gb/s
-one port, 18-byte mean             1.84 per cycle,     1.894 per cycle,       met
-                                   394 Gb/s            399.4 Gb/s
+four ports, 24-byte mean           5.52 per cycle,     5.548 per cycle,       met
+                                   394 Gb/s a port     394.7 Gb/s
+four ports, linerate run           5.52 per cycle,     5.567 to 5.577,        met
+                                   394 Gb/s a port     396.3 to 397.4 Gb/s
+four ports, one late (linelate)    5.52 per cycle,     5.569 to 5.580,        met
+                                   394 Gb/s a port     396.2 to 397.2 Gb/s
+one port after another, 18-byte    1.84 per cycle,     1.868 to 1.879,        met
+mean (linefollow)                  394 Gb/s            400.2 to 400.5 Gb/s
+one port, 18-byte mean             1.84 per cycle,     1.895 per cycle,       met
+                                   394 Gb/s            399.5 Gb/s
 one port, 9-byte mean              none at L = 2       2.000 per cycle,       lane limit
-                                                       212.7 Gb/s
+                                                       215.3 Gb/s
 =================================  ==================  =====================  =============
 
 Two lanes carry at most 2 messages per core cycle, which the 9-byte run
@@ -590,19 +597,24 @@ Message credits are kept for each port p, agent a and class c and are drawn
 from the 128 entries of queue a. Each (p, a, c) has a floor of F entries that
 always stay assigned to it. Each class of each port can then progress, and a
 response does not wait for space behind a request. The other 128 - 12F = 80
-entries form a shared pool per queue. The accounting rules are listed below.
-``assigned`` starts at F, ``pool_free`` at 80, and ``occ`` counts the flits of
-(p, a, c) in queue a.
+entries form a shared pool per queue. The pool keeps a reserve of R = 2
+entries for the entries below their share S = (128 - R) / 12 = 10 (rounded
+down), so that every (p, a, c) can reach S while the queue is fully used. The
+accounting rules are listed below. ``assigned`` starts at F, ``pool_free`` at
+80, and ``occ`` counts the flits of (p, a, c) in queue a.
 
 ==================================  ==============================================
 Event                               Action
 ==================================  ==============================================
-announcement, not a drop            if assigned < CRD_WINDOW and pool_free > 0,
-                                    assigned + 1, pool_free - 1, one credit to the
-                                    partner (one growth per queue per cycle, round
-                                    robin over port and class)
+announcement, not a drop            if assigned < CRD_WINDOW, and pool_free > 0
+                                    for assigned < S or pool_free > R for
+                                    assigned >= S, assigned + 1, pool_free - 1,
+                                    one credit to the partner (one growth per
+                                    queue per cycle, round robin over port and
+                                    class)
 drop announcement                   one credit to the partner, assigned unchanged
 agent take                          if assigned > F and pool_free < CRD_RECLAIM,
+                                    or assigned > S and pool_free <= R,
                                     assigned - 1, pool_free + 1, no credit,
                                     otherwise one credit to the partner
 link reset of port p (flush)        assigned' = max(F, occ), the difference goes
@@ -618,7 +630,8 @@ and occ never exceeds assigned. The credits given therefore never exceed the
 free entries, and a queue cannot overflow.
 
 Growth is spread over three cycles. The round robin picks among the arrivals,
-the pick is checked against CRD_WINDOW and the pool, and the entry then grows.
+the pick is checked against CRD_WINDOW, S and the pool, and the entry then
+grows.
 An entry that grows cannot grow again in the next cycle, because its count
 does not yet show the first growth. Drop credits wait one cycle in a register,
 and entries freed by a flush reach the pool two cycles late. Takes come from a
@@ -684,42 +697,53 @@ messages per nanosecond for one (p, a, c). The one-port 9-byte load brings
 needs W = 25.2. The four-port load brings 0.109 per ns for each (p, a, c) and
 needs W = 9.5.
 
-At the reset settings no take returns an entry to the pool (CRD_RECLAIM = 0),
-and growth goes on while the pool holds any entry. Every entry of a queue
-therefore circulates once the windows have grown. A lone port that sends to
-all three classes of a queue holds up to CRD_WINDOW = 28 entries per window,
-against at most (128 - 9F)/3 = 30.7 that the other ports' floors leave. The
-one-port load needs 25.2 entries only at L = 4. At the chosen L = 2 a port
-carries at most 2 messages per cycle, 0.157 per ns for each (p, a, c), which
-needs 13.6 entries, so neither the floor nor the window limits the built
-design. A larger floor would leave too little pool for a lone port. The floor
-also sets the rate that a port keeps when the pool is taken, F/T = 0.046
-messages per ns for each (p, a, c), and the speed at which a starting window
-grows. Window growth works as a doubling per loop, because each announced
-message returns one credit at once and another at the take, up to CRD_WINDOW.
+Entries are shared by the rules of section 7.2. An entry below its share S
+grows from any free entry, and above S only while more than R entries are
+free. A take above S returns its entry to the pool once only R are free, so
+the entries above S that other (p, a, c) hold come back as their messages are
+taken. Every (p, a, c) that sends therefore reaches S = 10 entries within a few
+loops, whatever the others hold and whichever port started first, because
+window growth works as a doubling per loop: each announced message returns
+one credit at once and another at the take. When all four ports send, each
+(p, a, c) holds at least 10 entries against the 9.5 needed, and the 6 that
+the shares leave over go to the entries that grow first. The floor sets the
+rate of an entry that has not yet grown, F/T = 0.046 messages per ns, and the
+speed at which a starting window grows. A larger floor would leave too little
+pool for a lone port.
 
-When all four ports send, the 128 entries of a queue give each (p, a, c) about
-10.7 against the 9.5 needed. This estimate is an upper bound, because credits
-that the partner holds for entries it has not yet drawn, and frames that it
-ends early, take from it. The linerate run measures 5.58 to 5.59 messages per
-cycle against the 5.52 needed (section 5.1), and 5.30 with CRD_RECLAIM at 16.
+A lone port that sends to all three classes of a queue grows each of its
+entries to CRD_WINDOW = 17. At L = 2 a port carries at most 2 messages per
+cycle, 0.157 per ns for each (p, a, c), which needs 13.6 entries. The one-port
+load needs 25.2 entries only at L = 4. Credit counts only rise, so a port that
+stops sending keeps the credits that its partner holds, up to 3 x 17 = 51
+entries of each queue, until it sends again or its link is reset. The next
+port that sends alone still reaches its window, because 51 + 51 + 6F = 126
+entries fit in the queue with R to spare. A port that follows two stopped
+ports, which hold 102 entries of each queue, gets only its floor and the 2
+entries left.
+
+The linerate run and its late-start and follow runs (section 15.1) measure
+the loads with the partner loop of this section. The linerate and linelate
+runs carry 5.567 to 5.580 messages per cycle against the 5.52 needed, with
+every port at 396.2 Gb/s or more, and the linefollow run carries 1.868 to
+1.879 at the second port against 1.84 (section 5.1).
 
 7.4 Window and reclaim settings
 -------------------------------
 
-CRD_WINDOW resets to 28, which covers the 25.2 entries of the one-port load at
-L = 4 with 2.8 entries to spare. CRD_RECLAIM resets to 0, so entries above the
-floor stay with their (p, a, c) until its port's link reset. A port that starts
-sending after the others have taken the pool then runs on its floor. Software
-that needs the pool shared out again as ports start and stop writes
-CRD_RECLAIM. Below that pool level, takes return entries above the floor to
-the pool instead of to the partner, at a cost in four-port throughput. Lowering
-CRD_WINDOW stops growth only. Entries already assigned above it stay until they
-are reclaimed. A queue whose agent stops can end with one entry left in the
-pool, because growth does not take the last entry in the cycle after another
-growth, and no later announcement comes once the partners' credits are spent.
-The queue run of the testbench fills such a queue to all 128 entries with
-seeds 1 to 4.
+CRD_WINDOW resets to 17, which covers the 13.6 entries of the one-port load at
+L = 2 and leaves a second lone port its whole window (section 7.3). CRD_RECLAIM
+resets to 0, so the pool keeps only its reserve R. Software can write
+CRD_RECLAIM to keep more of the pool free. Below that level, takes return
+entries above the floor to the pool instead of to the partner, at a cost in
+four-port throughput. Lowering CRD_WINDOW stops growth only. Entries already
+assigned above it stay until they are reclaimed.
+
+Growth happens only at announcements, and an announcement that loses the
+round robin, meets a growth of the cycle before or finds the pool at its
+reserve grows nothing. A queue whose agent stops therefore fills to less than
+its 128 entries once the partners' credits are spent. The queue run of the
+testbench fills 97 to 104 entries with seeds 1 to 4.
 
 8 Allocator and grant timing
 ============================
@@ -1422,6 +1446,8 @@ lane buffer of port 0       1         slot
 queue                       5         4F + pool
 F, pool                     1, 1
 CRD_WINDOW, CRD_RECLAIM     2, 1
+S, R                        1, 0      share and reserve, whose rules then
+                                      equal those of CRD_RECLAIM = 1
 grant model
 ports, queues, LANES        2, 2, 2
 lane-buffer slots           3         per port, below 5L + 4, so the walk
@@ -1589,8 +1615,17 @@ port18        port 0 alone at line rate, 18-byte mean         port18_gbps,
 linerate      four ports at line rate, 24-byte mean, 40,000   linerate_gbps,
               core cycles, fails below 5.52 messages per      linerate_msgs
               cycle or 394 Gb/s at a port (``make
-              line-rate``, seeds 1 to 4, outside the
+              line-rate``, seeds 1 to 8, outside the
               sign-off)
+linelate      as linerate, one port (seed mod 4) starting     linelate_gbps,
+              10,000 core cycles after the others, measured   linelate_msgs
+              from 4,000 after its start (``make
+              line-rate``, seeds 1 to 8)
+linefollow    one port sends the 18-byte load to cycle        linefollow_gbps,
+              8,000, another from cycle 9,000, measured at    linefollow_msgs
+              the second for 20,000 core cycles from cycle
+              13,000, fails below 1.84 messages per cycle
+              or 394 Gb/s (``make line-rate``, seeds 1 to 8)
 resets        link and core resets in traffic, swept over a
               frame's transfer, the commit and grant windows
 errors        LCRC errors, lost frames, missing ends,
