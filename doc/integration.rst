@@ -226,12 +226,12 @@ port at SS (Silverside-TDX specification, section 9.4).
 ======================================  ==============  ==============  =====  ===
 Figure                                  SS              FF              Limit  Run
 ======================================  ==============  ==============  =====  ===
-core_clk, mean of the top's registers   396.3 to 398.7  244.9 to 257.5         024
+core_clk, mean of the top's registers   392.0 to 395.2  244.9 to 254.0         025
 (each queue and the ungated trunk)
-core_clk, mean of a partition's core    438.9 to 445.5  277.0 to 298.5         024
-core_clk, latest sink                   487.7           328.9           650    024
-lnk_clk<p>, mean of the link side       165.6 to 166.0  103.9 to 104.0         024
-lnk_clk<p>, latest sink                 189.6           120.8           380    024
+core_clk, mean of a partition's core    438.2 to 443.6  277.1 to 297.9         025
+core_clk, latest sink                   485.7           328.2           650    025
+lnk_clk<p>, mean of the link side       165.6 to 165.9  103.9 to 104.0         025
+lnk_clk<p>, latest sink                 189.5           120.8           380    025
 ======================================  ==============  ==============  =====  ===
 
 The hand-off SDC holds the mean arrival of the delivered layout (section 7).
@@ -452,14 +452,15 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. The delivered layout is that of run 024,
-  built from the files of commit 4633e98. On it the partition's whole
+- The block is not signed off. The delivered layout is that of run 025,
+  built from the files of commit 1241d31. On it the partition's whole
   sign-off passes, and the top's ends open on drc rule M4.W.3 and the
-  outline goal. All 482 markers of M4.W.3 lie on the M4 supply pins of the
+  outline goal. All 594 markers of M4.W.3 lie on the M4 supply pins of the
   register files inside the partitions, and the project's nested drc check
   stands in and passes.
-- The top's setup at sign-off keeps 29.5 ps at SS and its hold 9.8 ps at FF
-  in both modes (run 024); the partition's shift-mode hold keeps 5.2 ps at
+- The top's setup at sign-off keeps 14.5 ps at SS, on a partition's lane
+  bus into the switch's merge register, and its hold 11.4 ps at FF in both
+  modes (run 025); the partition's shift-mode hold keeps 5.2 ps at
   FF, into its credit synchronizer. The leg of about 200 um from the end of
   a partition's trunk to its link clock mux delays the link side's shift
   clock against the tester's inputs.
@@ -467,11 +468,11 @@ The known limitations of the block are listed here.
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 58.6 ps at SS and 57.1 ps at FF against 60 ps
-  (run 024), 1.4 ps to spare, after the top's ECO re-aims its trees on
+- The skew within the top is 58.1 ps at SS and 55.9 ps at FF against 60 ps
+  (run 025), 1.9 ps to spare, after the top's ECO re-aims its trees on
   extracted wires. The ECO judges the trees at SS alone. The skew across the
-  block is 111.6 ps at SS against 120 ps, short of the 100 ps aimed at.
-- The outline, 163,666 um2 in run 024, misses its goal of 153,000 um2, since
+  block is 114.2 ps at SS against 120 ps, short of the 100 ps aimed at.
+- The outline, 163,666 um2 in run 025, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).
@@ -504,6 +505,8 @@ The known limitations of the block are listed here.
   markers), walk_moved's reset term (caught by the delimiter's unit bench)
   and a constant in first_ptr_q's reset value, and in the top a term of a
   queue's idle, which the queue's wake covers (caught by the probe bench).
+  A stuck bit of the partition's next-start table (o_first, bit 4) also
+  survives and has not been analysed.
 - The trunks ask for double spacing at minimum width, and no trunk is
   shielded from the lane buses beside it.
 - One port with 9-byte messages is held to the limit of two lanes, 2

@@ -12,7 +12,7 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 024); signoff writes it, and it is not
+level wrote with ``--record`` (run 025); signoff writes it, and it is not
 edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
@@ -137,4 +137,12 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           passes (top skew 58.6 ps, block
                                                                                           111.6 ps); SIGNOFF OPEN (drc tool
                                                                                           row, outline goal), setup +29.5 ps
+025  tdx_port  final      +18.4       0.0        +12.4     0 short   0      12,639        credit share (top RTL only): layout
+                                                                                          equal to run 024's, SIGNOFF PASS (28
+                                                                                          passed) at 53ffe23
+025  tdx_top   final      +23.4       0.0        +12.3     0 short   0      17,079        scan_en nets split to 64 loads after
+                                                                                          placement, fast sizes in the ECO's
+                                                                                          leaf window; make checks passes (top
+                                                                                          skew 58.1 ps); SIGNOFF OPEN (drc tool
+                                                                                          row, outline goal), setup +14.5 ps
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

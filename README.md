@@ -14,10 +14,10 @@ and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level of run 024, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
+![Routed top level of run 025, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 024, the closing run, built from the files of commit 4633e98, coloured
+run 025, the closing run, built from the files of commit 1241d31, coloured
 by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
 partition of the same run.
@@ -25,52 +25,57 @@ partition of the same run.
 ## Targets
 
 Every target of the specification's limits is listed below with its
-measured result. Run 024 is the closing run after the link reset and
-credit repairs: both levels rebuilt from synthesis at eight threads in a
-clean clone whose build inputs equal commit 4633e98, then signed off and
-checked there at that commit with `make signoff`'s remaining steps. The
-flow's own figures are those of the same build.
+measured result. Run 025 is the closing run after the credit share: both
+levels built from synthesis at eight threads in the main line's build
+folder from the files of commit 1241d31, the partition's layout equal to
+run 024's byte for byte, then signed off and checked there with `make
+signoff`'s remaining steps (the partition's sign-off at commit 53ffe23,
+whose partition inputs are the same). The flow's own figures are those of
+the same build.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +30.7 ps at SS, hold +5.2 ps at FF (shift); flow +18.4 ps and +12.4 ps | 024, partition sign-off slack; flow |
-| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 024, partition sign-off slack |
-| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +29.5 ps at SS, hold +9.8 ps at FF (functional and shift); flow +30.7 ps and +10.1 ps | 024, top sign-off slack; flow |
-| Flat timing across the levels | met | met on every path in both modes at SS and FF | 024, `make check-flat` |
-| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 141.1 ps | 024, `make check-gates` |
-| Gate outputs | within 25 ps with derates | 7.1 ps at SS, 4.5 ps at FF | 024, `make check-clocks`, trunk report |
-| Skew within a level | 60 ps | partition 37.3 ps core, 30.5 ps link; top 58.6 ps at SS, 57.1 ps at FF | 024, `make check-clocks`, trunk report |
-| Skew across the block | 120 ps | 111.6 ps at SS, 100.7 ps at FF (aim about 100 ps) | 024, `make check-clocks`, trunk report |
-| Insertion delay | 650 ps core, 380 ps link | 487.7 ps core, 189.6 ps link, from the block's ports | 024, `make check-clocks` |
-| Routing | no violation | 0 router violations at both levels | 024, flow; sign-off routing |
-| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 024, partition sign-off goals |
-| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 024, top sign-off goals |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.51% VSS; top 1.87% VDD, 1.59% VSS, with the partitions' current | 024, sign-off ir |
-| SLVT share | at most 35% | 17.6% partition, 17.1% top | 024, `make check-cells` |
-| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 024, `make shift-sim` |
-| Line rate, four ports, 24-byte messages | 394 Gb/s a port (5.52 messages per core cycle) | 397.5 Gb/s at the lowest port, 5.587 messages per core cycle; 395.8 to 398.0 Gb/s and 5.578 to 5.594 over 40,000 cycles | 024, sign-off bench `+test=workload`; `make line-rate`, seeds 1 to 4 |
-| Line rate, one port, 18-byte messages | 394 Gb/s (1.84 messages per core cycle) | 399.4 Gb/s, 1.894 messages per core cycle | 024, sign-off bench `+test=port18` |
-| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 2.000 messages per core cycle, the limit of two lanes (212.7 Gb/s) | 024, sign-off bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; port to port 17.45 ns with the gate open against 18.45 ns, and 17.85 ns gated against 19.87 ns | CI dry run of 4633e98, `make probes`; 024, sign-off bench `+test=order` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 024, sign-off coverage |
-| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 024, sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 (2 more proved equivalent) and 19 (1 more); top 28 (1 more) and 19 (1 more) | 024, sign-off mutants |
-| Power | none | partition 110.9 mW; top 639.4 mW with the four partitions, on the workload at TT | 024, sign-off power |
-| Cells per level | plan 66,000 and 35,000 | partition 70,002 synthesized, 89,946 routed; top 79,583 synthesized, 133,656 routed | 024, sign-off size, flow |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +30.7 ps at SS, hold +5.2 ps at FF (shift); flow +18.4 ps and +12.4 ps | 025, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 025, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +14.5 ps at SS, hold +11.4 ps at FF (functional and shift); flow +23.4 ps and +12.3 ps | 025, top sign-off slack; flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 025, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 118.4 ps | 025, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 6.5 ps at SS, 4.2 ps at FF | 025, `make check-clocks`, trunk report |
+| Skew within a level | 60 ps | partition 37.3 ps core, 30.5 ps link; top 58.1 ps at SS, 55.9 ps at FF | 025, `make check-clocks`, trunk report |
+| Skew across the block | 120 ps | 114.2 ps at SS, 97.1 ps at FF (aim about 100 ps) | 025, `make check-clocks`, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 485.7 ps core, 189.5 ps link, from the block's ports | 025, `make check-clocks` |
+| Routing | no violation | 0 router violations at both levels | 025, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 025, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 025, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.41% VDD, 0.51% VSS; top 1.72% VDD, 1.62% VSS, with the partitions' current | 025, sign-off ir |
+| SLVT share | at most 35% | 17.6% partition, 13.2% top | 025, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,188) and 64 through the partitions; every chain shifts in simulation | 025, `make shift-sim` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s a port (5.52 messages per core cycle) | 394.7 Gb/s at the lowest port, 5.548 messages per core cycle; over 40,000 cycles 396.3 to 397.4 Gb/s and 5.567 to 5.577 from reset, 396.2 to 397.2 Gb/s and 5.569 to 5.580 with one port starting 10,000 cycles late | 025, sign-off bench `+test=workload`; `make line-rate`, seeds 1 to 8 |
+| Line rate, one port, 18-byte messages | 394 Gb/s (1.84 messages per core cycle) | 399.5 Gb/s, 1.895 messages per core cycle; 400.2 to 400.5 Gb/s and 1.868 to 1.879 at a port after another that sent alone and stopped | 025, sign-off bench `+test=port18`; `make line-rate` (`+test=linefollow`), seeds 1 to 8 |
+| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 2.000 messages per core cycle, the limit of two lanes (215.3 Gb/s) | 025, sign-off bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; port to port 17.45 ns with the gate open against 18.45 ns, and 17.85 ns gated against 19.87 ns | CI dry run of 1241d31, `make probes`; 025, sign-off bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 025, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 025, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 (2 more proved equivalent) and 19 (1 more); top 28 (1 more) and 19 (1 more) | 025, sign-off mutants |
+| Power | none | partition 110.9 mW; top 636.6 mW with the four partitions, on the workload at TT | 025, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 70,002 synthesized, 89,946 routed; top 80,221 synthesized, 130,461 routed | 025, sign-off size, flow |
 
 ## Status
 
 The partition is signed off. The top is not: its whole sign-off ends
 OPEN on two listed items, a 'tool:' row of drc and the outline goal. Run
-024, the closing run after the link reset and credit repairs, passed all
-ten of `make signoff`'s steps, the three build steps first and the other
-seven at commit 4633e98. The partition's whole sign-off ends in SIGNOFF
-PASS (28 checks passed) and the top's in SIGNOFF OPEN (27 checks passed,
-drc and goals open). The project's own checks (`make checks`) all pass:
-clock, gate, flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
+025, the closing run after the credit share, passed each of `make
+signoff`'s ten steps, run one at a time (the build steps as their
+component targets) in the main line's build folder: the partition's whole
+sign-off at commit 53ffe23, and the top's build and sign-off and the other
+steps at commit 1241d31, which changes only the top's flow and documents
+after it. The partition's whole sign-off ends in SIGNOFF PASS (28 checks
+passed) and the top's in SIGNOFF OPEN (27 checks passed, drc and goals
+open). The project's own checks (`make checks`) all pass: clock, gate,
+flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
 shift simulation and the reset simulation pass, and `make handoff` wrote
-and read back every view of run 024's layouts. The sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), written by run 024.
+and read back every view of run 025's layouts. The sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv), written by run 025.
 
 Open, each in [signoff/pending](signoff/pending):
 
@@ -84,49 +89,56 @@ Open, each in [signoff/pending](signoff/pending):
 - tool: drc, rule M4.W.3 at the top, on the M4 supply pins of the register
   files inside the partitions, which the top's drc counts although they
   belong to black boxes inside a hardened level. `make check-drc-nested`
-  stands in. It read 482 markers in run 024 (570 in runs 017,
-  019 and 022), every one on those pins.
+  stands in. It read 594 markers in run 025 (482 in run 024, 570 in
+  runs 017, 019 and 022), every one on those pins.
 
-Closed in this round:
+Results of the present RTL and layout:
 
-- The four-port line rate at the reset settings. CRD_RECLAIM now resets to
-  0, so every entry of a queue's pool circulates, and the four-port 24-byte
-  load delivers 5.587 messages per core cycle against 5.52 (5.578 to 5.594
-  over 40,000 cycles and four seeds in `make line-rate`, which fails on the
-  RTL before the change at 5.30). The one-port 18-byte load keeps its rate
-  (1.894 against 1.84), and no latency figure grew.
+- Line rate at the reset settings. Every port, agent and class can reach
+  its share of 10 entries of a queue whatever the others hold, and a lone
+  port grows to CRD_WINDOW = 17 (specification, section 7.3). `make
+  line-rate` sends the four-port 24-byte load from reset, the same load
+  with one port starting 10,000 core cycles after the others, and the
+  one-port 18-byte load at a port after another port has sent it alone and
+  stopped, each on seeds 1 to 8. All 24 runs pass: 5.567 to 5.580 messages
+  per core cycle with every port at 396.2 Gb/s or more, and 1.868 to 1.879
+  messages per core cycle (400.2 Gb/s or more) at the following port. The
+  one-port 18-byte load from reset gives 1.895 messages per core cycle, and
+  no latency figure of the specification's section 4 grew.
 - The line-rate figures count the messages that the agents take, scaled to
   the frame size asked for, so frames that the partner ends early for lack
-  of credit no longer raise them. The partner of the line-rate runs draws
-  each message by credit as its beat goes out. On the RTL before the credit
-  repair the workload run reads 361.8 Gb/s and 5.309 messages per cycle,
-  and fails the four-port goal.
-- The link reset's asynchronous assertion no longer reaches a register that
-  it does not reset: those registers take it from a flop behind the
-  synchronizer, so the frozen commit pointer holds a value that it held and
-  its Gray copy steps by one bit. `make formal-link-reset` proves it with
-  each flop bit's capture mixed at the asserting edge, and fails on the RTL
-  before the change. The flush still sees the frozen pointer, with 0.98 ns
-  to spare (specification, section 10.2).
-- The rebuilt layout keeps every clock limit: the partition's register-file
-  clock buffers are spread over the tree, the partitions' trunks are evened
-  on extracted wires in the top's ECO, the partition drives its wake within
-  300 ps, and the partition's scan trees are sized for slew.
+  of credit do not raise them. The partner of the line-rate runs draws each
+  message by credit as its beat goes out.
+- The link side's registers that the link reset does not reset take it
+  from a flop behind the synchronizer, so the frozen commit pointer holds a
+  value that it held and its Gray copy steps by one bit. `make
+  formal-link-reset` proves it with each flop bit's capture mixed at the
+  asserting edge. The flush sees the frozen pointer with 0.98 ns to spare
+  (specification, section 10.2).
+- The layout of run 025 keeps every clock limit: skew within the top
+  58.1 ps at SS and 55.9 ps at FF, across the block 114.2 ps and 97.1 ps,
+  and 6.5 ps between the gate outputs. The top's placement splits every
+  net of the scan_en tree to at most 64 loads, and the top's ECO tries the
+  fast buffer sizes on each clock buffer of its leaf window.
 
 Further known weaknesses:
 
-- Thin clock margins: skew within the top keeps 1.4 ps to its 60 ps at SS
-  and 2.9 ps at FF, since the top's tree step judges SS alone, and its
-  result moves by a few ps with each new layout (55.0 to 60.1 ps at SS in
-  runs 022 and 023). Skew across the block is 111.6 ps, short of the
-  100 ps aimed at. The partition's shift-mode hold keeps 5.2 ps at FF, from
-  crd_gray into its credit synchronizer (7.1 ps in run 022).
-- CRD_RECLAIM at 0 keeps the entries that a port has grown until that
-  port's link reset, so a port that starts sending after the others have
-  taken a queue's pool runs on its floor. Software that needs the pool
-  shared again writes CRD_RECLAIM, at a cost in four-port throughput
-  (specification, section 7.4). The line-rate runs start every port
-  together from reset.
+- Thin clock margins: skew within the top keeps 1.9 ps to its 60 ps at SS
+  and 4.1 ps at FF, since the top's tree step judges SS alone, and its
+  result moves by a few ps with each new layout (the second build of run
+  025 read 60.3 ps). Skew across the block is 114.2 ps, short of the
+  100 ps aimed at. The partition's shift-mode hold keeps 5.2 ps at FF,
+  from crd_gray into its credit synchronizer.
+- A port that stops sending keeps the credits that its partner holds, up to
+  17 entries per agent and class, until it sends again or its link is
+  reset. The next port to send still reaches its line rate, but a port that
+  follows two stopped ports gets only its floor and 2 more entries of each
+  queue: a scratch run of the bench (not in the repository) read 0.82
+  messages per core cycle at such a port, against 1.84 (specification,
+  section 7.3).
+- A queue whose agent stops fills to fewer than its 128 entries, 97 to 104
+  in the queue run with seeds 1 to 4, because an announcement that loses
+  the round robin or meets the pool's reserve grows nothing.
 - The link side's registers take the link reset from one flop behind the
   synchronizer. That flop samples the synchronizer's asynchronous assertion
   and can go metastable, and it drives the commit pointer's logic in the
@@ -135,9 +147,12 @@ Further known weaknesses:
 - The line-rate runs' Gb/s figure scales each port's message DWs by the
   frame overhead at the mean payload asked for (112 DWs), which reads
   slightly high where the partner stretches a frame to fit its last
-  message. The lowest port of `make line-rate` keeps 1.8 Gb/s to its 394
-  (seed 4); a scratch count found that port without beat credit in 247 of
-  about 22,000 link cycles.
+  message, and where a starved partner shortens its frames. The lowest
+  port of `make line-rate` keeps 2.2 Gb/s to its 394 (linelate, seed 2).
+  The sign-off bench's workload run measures a window of only 2,821 core
+  cycles after 846 of warm-up, and reads 394.7 Gb/s at the lowest port,
+  0.7 Gb/s above the goal; over seeds 1 to 5 the same run reads 393.8 to
+  396.6 Gb/s (scratch runs, not in CI).
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
   in scan mode, so both clock pins of a partition carry scan_clk and both
@@ -151,8 +166,9 @@ Further known weaknesses:
   sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
   partition 3 (run 016), since its extraction reads the leg slower than
   the flow does; in run 017 the same path, rx3_end[0] into partition 3,
-  kept 8.9 ps. In run 024 the top's worst hold at sign-off, 9.8 ps at FF,
-  lies on a queue register in both modes.
+  kept 8.9 ps. In run 025 the top's worst hold at sign-off, 11.4 ps at FF,
+  lies on a scan hop between two of the switch's merge registers in both
+  modes.
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -196,8 +212,8 @@ Further known weaknesses:
   fails on a trial copy with the stuck term. The sign-off draws its
   mutants in a flattened copy of the RTL and judges them by its own bench
   alone, which no probe or unit bench reaches, so these mutants still
-  survive there. In run 024 the top's bench catches 28 of 30 and proves 1
-  more equivalent, and the partition's catches 27 of 30 and proves 2 more
+  survive there. In run 025 the top's bench catches 28 of 30 and proves 1
+  more equivalent, and the partition's catches 28 of 30 and proves 2 more
   equivalent; of the control mutants each level catches 19 of 20 and
   proves the last equivalent.
   The remaining survivors are kept as patches in tests/mutants, and
@@ -209,6 +225,7 @@ Further known weaknesses:
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 30 (`port30`) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 3). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
+  | partition 17 (sign-off number) | bit 4 of o_first stuck at 0 in the next-start table's entry where the older frame owns the DW | survives the sign-off's bench in runs 024 and 025 and has no patch, proof or test of its own yet: open |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
 
 - The trunks ask for double spacing at minimum width, since the kit's
@@ -225,7 +242,7 @@ The run records are in [runs/](runs/runs.rst).
 ## Releases
 
 No release was made after the link reset and credit repairs. Releases 1.1
-and 1.0 below hold the RTL before them, and run 024's layouts have not been
+and 1.0 below hold the RTL before them, and run 025's layouts have not been
 through the release bars.
 
 ### Release 1.1
@@ -279,7 +296,10 @@ registers that the link reset does not reset take it from a registered
 copy (commit 81d883b; reason: `make formal-link-reset`, which fails on the
 RTL before it), and CRD_RECLAIM resets to 0 (commit 6232f0c; reason: the
 four-port line-rate run of the testbench, `make line-rate`, which fails on
-the RTL before it).
+the RTL before it). Growth and takes above a share of each queue keep a
+reserve in the pool, and CRD_WINDOW resets to 17 (commit dbd2b76; reason:
+the late-start and follow runs of `make line-rate`, which fail on the RTL
+before it).
 
 ## Building
 
@@ -306,7 +326,7 @@ which one runs each step.
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
-| `make line-rate` | the four-port line-rate run (`+test=linerate`) with seeds 1 to 4 on the probe bench, judged on the messages that the agents take: at least 5.52 per core cycle and 394 Gb/s at every port |
+| `make line-rate` | the line-rate runs on the probe bench with seeds 1 to 8 each, judged on the messages that the agents take: four ports from reset (`+test=linerate`) and with one port starting late (`+test=linelate`), at least 5.52 per core cycle and 394 Gb/s at every port, and one port after another (`+test=linefollow`), at least 1.84 per core cycle and 394 Gb/s |
 | `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
 | `make formal-delim` | the formal check of the walk's skip markers |
@@ -324,7 +344,7 @@ committed files.
 
 The test command is `.ci/run`, which runs `make ci` in two lanes side by
 side. The first runs lock, design, bench, coverage and mutants of both
-levels, the probe bench, the four-port line-rate run, the delimiter's unit
+levels, the probe bench, the line-rate runs, the delimiter's unit
 bench, the proofs of its skip markers, of the link side's first frame
 pointer, of the commit pointer across a link reset and for mutant top30, the
 reference model's unit tests and the four-state reset simulation. The
@@ -336,12 +356,10 @@ both routed netlists, the shift simulation of both and the project's own
 layout checks (`make checks`). A step fails on a result that
 signoff/pending does not list. It ends with a line of passed and failed
 steps. The whole sign-off is not in CI, since it takes about an hour a
-level. A clean checkout of commit 4633e98 ran `.ci/run` with an empty HOME
-in 27 minutes on 15 cores, beside the partition's sign-off of run 024 and
-at a lower priority than it: all 18 steps passed (10 RTL checks, 8 build
-steps), and its layouts of both levels equal those of run 024 (DEF and
-netlists byte for byte). A clean checkout of commit b3c54b6, which changes
-no build input after it, ran the same in 21 minutes on an otherwise idle
-machine, with the same result. The partition's views need
+level. A clean checkout of commit 1241d31 ran `.ci/run` with an empty HOME
+in 32 minutes on 15 cores, beside the top's sign-off of run 025 and at a
+lower priority than it: all 18 steps passed (10 RTL checks, 8 build
+steps), and its layouts of both levels equal those of run 025 (DEF and
+netlists byte for byte). The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
