@@ -168,4 +168,6 @@ this run's trunk report, picture and sign-off record to 1241d31.
 A clean checkout of commit 1241d31 ran ``.ci/run`` with an empty HOME in 32
 minutes, beside the top's sign-off and at a lower priority: all 18 steps
 passed, and its final DEF and netlists of both levels equal this run's
-byte for byte. No release run was made.
+byte for byte. A clean checkout of commit 45e94c7, which changes only
+documents and records after 1241d31, did the same in 26 minutes on an
+otherwise idle machine. No release run was made.

@@ -360,6 +360,8 @@ level. A clean checkout of commit 1241d31 ran `.ci/run` with an empty HOME
 in 32 minutes on 15 cores, beside the top's sign-off of run 025 and at a
 lower priority than it: all 18 steps passed (10 RTL checks, 8 build
 steps), and its layouts of both levels equal those of run 025 (DEF and
-netlists byte for byte). The partition's views need
+netlists byte for byte). A clean checkout of commit 45e94c7, which changes
+no build input after it, ran the same in 26 minutes on an otherwise idle
+machine, with the same result. The partition's views need
 KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
 checks first.
