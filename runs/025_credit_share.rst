@@ -171,3 +171,27 @@ passed, and its final DEF and netlists of both levels equal this run's
 byte for byte. A clean checkout of commit 45e94c7, which changes only
 documents and records after 1241d31, did the same in 26 minutes on an
 otherwise idle machine. No release run was made.
+
+The landing run of commit 0d7a08e then failed after 286 s with exit code 1,
+and its output was not kept. The disk had about 12 GB free at the time,
+beside scratch copies of earlier builds, and a landing run's build folder
+grows to 8.6 GB. No other cause was found, and this one is not proven.
+``.ci/run`` now stops at once below 20 GB free, and takes FLOW_HOME and
+PDK_ROOT from the machine's locations where the environment names none
+(commit 53166a5). With the scratch copies removed, a clean checkout of
+0d7a08e passed ``.ci/run`` in 31 minutes, and one of 53166a5 in 32 minutes
+from an environment with no HOME, FLOW_HOME, PDK_ROOT or PYTHON_EXE and a
+PATH of the system's folders only. Both passed 18 of 18 steps with layouts
+equal to this run's.
+
+5 ECO steps on this layout
+--------------------------
+
+Every ECO step still changes this run's layouts, so none was retired. On
+the top, the tree step brought the worst pair of trees from 81.3 to 71.1 ps
+at SS with derates and resized 143 buffers of the leaf window. The repair
+on extracted wires then found setup at +7.2 ps and hold at +3.1 ps against
+its margins of 25 and 10 ps, mended 113 setup ends and added 861 hold
+buffers, and kept +25.3 ps and +12.3 ps. The partition's ECO, whose layout
+is that of run 024, added 1,045 hold buffers for 136 ends short of its
+10 ps margin.

@@ -120,6 +120,12 @@ Results of the present RTL and layout:
   and 6.5 ps between the gate outputs. The top's placement splits every
   net of the scan_en tree to at most 64 loads, and the top's ECO tries the
   fast buffer sizes on each clock buffer of its leaf window.
+- Every ECO step of the flow still changes run 025's layouts, so none was
+  retired. On the top, the tree step brings the worst pair of trees from
+  81.3 to 71.1 ps at SS and resizes 143 buffers of the leaf window, and the
+  repair on extracted wires mends 113 setup ends short of its 25 ps margin
+  and adds 861 hold buffers. The partition's layout equals run 024's, and
+  its ECO adds 1,045 hold buffers for 136 ends short of its 10 ps margin.
 
 Further known weaknesses:
 
@@ -356,12 +362,16 @@ both routed netlists, the shift simulation of both and the project's own
 layout checks (`make checks`). A step fails on a result that
 signoff/pending does not list. It ends with a line of passed and failed
 steps. The whole sign-off is not in CI, since it takes about an hour a
-level. A clean checkout of commit 1241d31 ran `.ci/run` with an empty HOME
-in 32 minutes on 15 cores, beside the top's sign-off of run 025 and at a
-lower priority than it: all 18 steps passed (10 RTL checks, 8 build
-steps), and its layouts of both levels equal those of run 025 (DEF and
-netlists byte for byte). A clean checkout of commit 45e94c7, which changes
-no build input after it, ran the same in 26 minutes on an otherwise idle
-machine, with the same result. The partition's views need
-KLayout's Python module (`$PYTHON_EXE`, else python3), which `.ci/run`
-checks first.
+level. `.ci/run` first checks the tools, KLayout's Python module
+(`$PYTHON_EXE`, else python3), which the partition's views need, and at
+least 20 GB free beside the build folder (`CI_MIN_FREE_GB`), which peaks at
+8.6 GB, since a disk that fills midway fails every later step without
+naming the cause. Where the environment names no `FLOW_HOME` or
+`PDK_ROOT`, it takes the machine's `/opt/orfs/flow` and `/opt/pdk`. A
+clean checkout of commit 53166a5 ran `.ci/run` in 32 minutes on 15 cores,
+from an environment with no HOME, FLOW_HOME, PDK_ROOT or PYTHON_EXE and a
+PATH of the system's folders only, beside a drc run of the top at four
+threads: all 18 steps passed (10 RTL checks, 8 build steps), and its
+layouts of both levels equal those of run 025 (DEF and netlists byte for
+byte). A clean checkout of commit 0d7a08e, the commit before it, ran the
+same in 31 minutes with an empty HOME, with the same result.
