@@ -111,7 +111,9 @@ OPEN on its two listed items, with 27 checks passed::
 
 The drc row is a 'tool:' row and was tried again: 594 markers, each on the
 M4 supply pins of a register file inside a partition, as ``make
-check-drc-nested`` reads them. The outline goal is that of runs 014 to 024.
+check-drc-nested`` reads them. A drc run alone on the same layout, with
+``--only drc`` after commit 53166a5, read the same 594 markers in 59
+minutes at four threads. The outline goal is that of runs 014 to 024.
 Both stay listed in ``signoff/pending``. The top's figures against run 024
 are given below.
 

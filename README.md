@@ -90,7 +90,8 @@ Open, each in [signoff/pending](signoff/pending):
   files inside the partitions, which the top's drc counts although they
   belong to black boxes inside a hardened level. `make check-drc-nested`
   stands in. It read 594 markers in run 025 (482 in run 024, 570 in
-  runs 017, 019 and 022), every one on those pins.
+  runs 017, 019 and 022), every one on those pins, and the same 594 when
+  run alone on run 025's layout once more after commit 53166a5.
 
 Results of the present RTL and layout:
 
@@ -141,7 +142,14 @@ Further known weaknesses:
   follows two stopped ports gets only its floor and 2 more entries of each
   queue: a scratch run of the bench (not in the repository) read 0.82
   messages per core cycle at such a port, against 1.84 (specification,
-  section 7.3).
+  section 7.3). Scratch runs of the follow run (seed 1) on RTL copies
+  with CRD_WINDOW resetting to 12 and 13 read 1.752 and 1.847 at the
+  second port, so a lone port at line rate
+  holds about 13 entries per agent and class, 39 of each queue. Two
+  stopped ports that ran at that rate keep about 78 of each queue, which
+  leaves a third at most 128 - 78 - 12 - 2 = 36 beside the fourth port's
+  floors and the reserve. A sharing rule alone therefore cannot mend this
+  while a stopped port's partner keeps its credits.
 - A queue whose agent stops fills to fewer than its 128 entries, 97 to 104
   in the queue run with seeds 1 to 4, because an announcement that loses
   the round robin or meets the pool's reserve grows nothing.
