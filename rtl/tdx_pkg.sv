@@ -13,7 +13,7 @@ package tdx_pkg;
   localparam int PORTS      = 4;
   localparam int AGENTS     = 6;
   localparam int CLASSES    = 3;
-  localparam int FLOOR      = 4;
+  localparam int FLOOR      = 2;
   localparam int QDEPTH     = 128;
   localparam int RXBEATS    = 64;
   localparam int PSCAN      = 16;
@@ -55,7 +55,7 @@ package tdx_pkg;
 
   localparam logic [5:0] AGT_ENABLE_RESET   = 6'h3F;
   localparam logic [7:0] GATE_HOLDOFF_RESET = 8'd8;
-  localparam logic [7:0] CRD_WINDOW_RESET   = 8'd17;
+  localparam logic [7:0] CRD_WINDOW_RESET   = 8'd14;
   localparam logic [7:0] CRD_RECLAIM_RESET  = 8'd0;
 
 endpackage

@@ -131,6 +131,48 @@ module tdx_credit import tdx_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
+  // Port activity
+  // --------------------------------------------------------------------------
+
+  // Each port counts the cycles since its last announcement, up to QUIET_MAX.
+  // A take of a port that has been quiet for QUIET_TAKE cycles returns its
+  // entry to the pool, and the port's next announcement grows it again. The
+  // entries of the last messages of a port that stops sending thus stay in
+  // the queue. While any port has been quiet for QUIET_HOLD cycles and not
+  // yet QUIET_MAX, no entry grows past its share, so that ports stopping
+  // together do not pick up what the first of them returns.
+  localparam int QUIET_W    = 6;
+  localparam int QUIET_TAKE = 2;
+  localparam int QUIET_HOLD = 4;
+  localparam logic [QUIET_W-1:0] QUIET_MAX = '1;
+
+  logic [PORTS-1:0][QUIET_W-1:0] quiet_q;
+  logic [PORTS-1:0]              port_quiet;
+  logic                          share_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_q <= {PORTS{QUIET_MAX}};
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ann_valid[p] != '0) begin
+          quiet_q[p] <= '0;
+        end else if (quiet_q[p] != QUIET_MAX) begin
+          quiet_q[p] <= quiet_q[p] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    share_hold = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_quiet[p] = quiet_q[p] >= QUIET_W'(QUIET_TAKE);
+      share_hold    = share_hold | (quiet_q[p] >= QUIET_W'(QUIET_HOLD) && quiet_q[p] != QUIET_MAX);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Events per entry
   // --------------------------------------------------------------------------
 
@@ -181,7 +223,8 @@ module tdx_credit import tdx_pkg::*; (
           taken[p][a][c]     = take_q[a] && take_port_q[a] == p && take_class_q[a] == c;
           written[p][a][c]   = write_q[a] && write_port_q[a] == p && write_class_q[a] == c;
           reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C
-                            && (8'(pool_q[a]) < reclaim || (assigned_q[p][a][c] > SHARE_C && pool_q[a] <= RESERVE_C));
+                            && (port_quiet[p] || 8'(pool_q[a]) < reclaim
+                                || (assigned_q[p][a][c] > SHARE_C && pool_q[a] <= RESERVE_C));
           reclaim_any[a]     = reclaim_any[a] | reclaimed[p][a][c];
         end
       end
@@ -233,7 +276,7 @@ module tdx_credit import tdx_pkg::*; (
         allowed = pick_q[a] != '0
                && 8'(picked_assigned) < window
                && pool_q[a] > CW'(grow_any_q[a])
-               && (picked_assigned < SHARE_C || pool_q[a] > RESERVE_C + CW'(grow_any_q[a]))
+               && (picked_assigned < SHARE_C || (!share_hold && pool_q[a] > RESERVE_C + CW'(grow_any_q[a])))
                && (pick_q[a] & grow_q[a]) == '0;
         grow_q[a]     <= pick_q[a] & {ENTRIES{allowed}};
         grow_any_q[a] <= allowed;
