@@ -240,10 +240,13 @@ begin
   occ[p][c] := occ[p][c] + 1;
 end;
 
-procedure Release(p: Port; c: Class);
+-- back: the take returns its entry to the pool for a reason the model does
+-- not track (a quiet port, or the share and reserve), wherever the entry
+-- holds more than its floor
+procedure Release(p: Port; c: Class; back: boolean);
 begin
   occ[p][c] := occ[p][c] - 1;
-  if assigned[p][c] > FLOOR & pool_free < CRD_RECLAIM then
+  if assigned[p][c] > FLOOR & (back | pool_free < CRD_RECLAIM) then
     assigned[p][c] := assigned[p][c] - 1;
     pool_free := pool_free + 1;
   else
@@ -553,35 +556,39 @@ end;
 
 -- The agent takes the flit it is offered without waiting for any later one.
 -- Port 1 flits are counted, not ordered, so the agent may take them at any time.
-rule "agent takes a port 1 flit"
-  occ[1][REQ] > 0
-==>
-begin
-  Release(1, REQ);
+ruleset back: boolean do
+  rule "agent takes a port 1 flit"
+    occ[1][REQ] > 0
+  ==>
+  begin
+    Release(1, REQ, back);
+  end;
 end;
 
-rule "agent takes a port 0 flit"
-  nqueue > 0
-==>
-var m: Message;
-begin
-  m := queue[0];
-  for i: 0..QDEPTH - 2 do
-    queue[i] := queue[i + 1];
-  end;
-  undefine queue[QDEPTH - 1];
-  nqueue := nqueue - 1;
-  Release(0, m.class);
+ruleset back: boolean do
+  rule "agent takes a port 0 flit"
+    nqueue > 0
+  ==>
+  var m: Message;
+  begin
+    m := queue[0];
+    for i: 0..QDEPTH - 2 do
+      queue[i] := queue[i + 1];
+    end;
+    undefine queue[QDEPTH - 1];
+    nqueue := nqueue - 1;
+    Release(0, m.class, back);
 
-  if m.mark = FIRST then
-    assert first = OUT "message delivered twice or after it was dropped";
-    assert second != TAKEN "per-port order broken";
-    first := TAKEN;
-  elsif m.mark = SECOND then
-    assert second = OUT "message delivered twice or after it was dropped";
-    assert first = TAKEN | first = GONE "message lost or overtaken";
-    first := UNSENT;
-    second := UNSENT;
+    if m.mark = FIRST then
+      assert first = OUT "message delivered twice or after it was dropped";
+      assert second != TAKEN "per-port order broken";
+      first := TAKEN;
+    elsif m.mark = SECOND then
+      assert second = OUT "message delivered twice or after it was dropped";
+      assert first = TAKEN | first = GONE "message lost or overtaken";
+      first := UNSENT;
+      second := UNSENT;
+    end;
   end;
 end;
 
