@@ -427,36 +427,32 @@ proc hang_bank { buffer iterm root lead stage } {
   }
   set ranked [lsort -real -index 0 $ranked]
 
-  # The net that feeds the buffer now is kept unless another does better.
+  # Each net is tried with every cell of the buffer, since the tree's levels
+  # lie 20 ps and more apart and only the cell can close the gap between
+  # them: a feed a level early with a slow cell can beat one a level late
+  # that no cell brings in. The net that feeds the buffer now, with its
+  # present cell, is kept unless a pair does better. The buffer's place was
+  # taken at the width of the first cell, the widest.
   set input [$buffer findITerm A]
   set best [[$input getNet] getName]
+  set cell [[$buffer getMaster] getName]
   set best_miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
   foreach entry [lrange $ranked 0 11] {
     feed_from $input [$block findNet [lindex $entry 1]]
-    estimate_parasitics $::balance_estimate
-    set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
-    if { $best eq "" || abs($miss) < abs($best_miss) } {
-      set best [lindex $entry 1]
-      set best_miss $miss
-    }
-  }
-  feed_from $input [$block findNet $best]
-
-  # The buffer then takes the cell that brings the bank nearest, since the
-  # tree's levels lie 20 ps and more apart. Its place was taken at the
-  # width of the first cell, the widest.
-  set cell [[$buffer getMaster] getName]
-  foreach vt {SL L R} {
-    foreach size {BUFx6f BUFx4 BUFx2} {
-      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
-      estimate_parasitics $::balance_estimate
-      set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
-      if { abs($miss) < abs($best_miss) } {
-        set cell ${size}_ASAP7_75t_$vt
-        set best_miss $miss
+    foreach vt {SL L R} {
+      foreach size {BUFx6f BUFx4 BUFx2} {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+        estimate_parasitics $::balance_estimate
+        set miss [expr { [clock_late [iterm_pin $iterm]] - $want }]
+        if { abs($miss) < abs($best_miss) } {
+          set best [lindex $entry 1]
+          set cell ${size}_ASAP7_75t_$vt
+          set best_miss $miss
+        }
       }
     }
   }
+  feed_from $input [$block findNet $best]
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   estimate_parasitics $::balance_estimate
   return [list [clock_late [iterm_pin $iterm]] $registers]
