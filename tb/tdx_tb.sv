@@ -600,7 +600,10 @@ module tdx_tb;
   endtask
 
   // credits at rest, beats and messages
-  task automatic check_credits(string what);
+  //
+  // The agents in held still have flits waiting in their queues, so their
+  // partners may hold less than the floor.
+  task automatic check_credits(string what, logic [5:0] held = '0);
     for (int p = 0; p < PORTS; p++) begin
       int free_beats;
       if (!links[p].up) continue;
@@ -616,7 +619,7 @@ module tdx_tb;
           if (!links[p].up) continue;
           f = links[p].free_now(3 * a + c);
           sum += f;
-          if (f < FLOOR || f > window_max)
+          if ((f < FLOOR && !held[a]) || f > window_max)
             sb.fail($sformatf("%s: port %0d agent %0d class %0d holds %0d credits at rest (floor %0d, window %0d)",
                               what, p, a, c, f, FLOOR, window_max));
         end
@@ -857,6 +860,85 @@ module tdx_tb;
     check_credits("linefollow");
   endtask
 
+  // message credits that each partner holds at rest, over its 18 pairs
+  task automatic report_held();
+    for (int p = 0; p < PORTS; p++) begin
+      int total;
+      if (!links[p].up) begin
+        $display("INFO credits at rest: port %0d link down", p);
+        continue;
+      end
+      total = 0;
+      for (int pr = 0; pr < PAIRS; pr++) total += links[p].free_now(pr);
+      $display("INFO credits at rest: port %0d holds %0d message credits over %0d pairs", p, total, PAIRS);
+    end
+  endtask
+
+  // the 18-byte load at a third port after two ports sent it alone and stopped
+  //
+  // Seeds 1 to 8 give eight different orders, and each port is measured in two.
+  task automatic run_lineafter2();
+    int first;
+    int second;
+    int third;
+    int turn;
+    first = seed % PORTS;
+    turn = (seed / PORTS) % 2;
+    second = (first + (turn ? 3 : 1)) % PORTS;
+    third = (first + (turn ? 1 : 2)) % PORTS;
+    $display("INFO after two: port %0d sends to cycle 8000, port %0d from cycle 9000 to 17000, port %0d from cycle 18000",
+             first, second, third);
+    all_ready();
+    line_traffic(first, MIX_18B);
+    wait_ns(8000.0 * core_period);
+    traffic(first, 0);
+    wait_ns(1000.0 * core_period);
+    line_traffic(second, MIX_18B);
+    wait_ns(8000.0 * core_period);
+    traffic(second, 0);
+    wait_ns(1000.0 * core_period);
+    line_traffic(third, MIX_18B);
+
+    measure(third, third, "lineafter2", 4000.0 * core_period, 20000.0 * core_period);
+    judge_rate("after two", third, third, LINE18_MSGS_MIN);
+
+    traffic(third, 0);
+    wait_quiet(20000.0, "lineafter2");
+    report_held();
+    check_credits("lineafter2");
+  endtask
+
+  // the 18-byte load at one port after all four sent the 24-byte load and stopped
+  task automatic run_lineafter4();
+    int alone;
+    int start [PORTS];
+    Rng spread;
+    alone = seed % PORTS;
+    spread = new(longint'(seed) * 977 + 11);
+    for (int p = 0; p < PORTS; p++) start[p] = spread.range(0, 199);
+    $display("INFO after four: port %0d sends alone from cycle 9000, after ports 0 to 3 from cycles %0d, %0d, %0d and %0d to 8000",
+             alone, start[0], start[1], start[2], start[3]);
+    all_ready();
+
+    // starts spread over the first 200 cycles
+    for (int c = 0; c < 200; c++) begin
+      for (int p = 0; p < PORTS; p++) if (start[p] == c) line_traffic(p, MIX_24B);
+      wait_ns(core_period);
+    end
+    wait_ns(7800.0 * core_period);
+    for (int p = 0; p < PORTS; p++) traffic(p, 0);
+    wait_ns(1000.0 * core_period);
+    line_traffic(alone, MIX_18B);
+
+    measure(alone, alone, "lineafter4", 4000.0 * core_period, 20000.0 * core_period);
+    judge_rate("after four", alone, alone, LINE18_MSGS_MIN);
+
+    traffic(alone, 0);
+    wait_quiet(20000.0, "lineafter4");
+    report_held();
+    check_credits("lineafter4");
+  endtask
+
   // --------------------------------------------------------------------------
   // Shared traffic settings
   // --------------------------------------------------------------------------
@@ -1088,7 +1170,7 @@ module tdx_tb;
       wait_quiet(5000.0, $sformatf("link reset with a nak pending, port %0d", p), 150);
       check_floor(p, "link reset with a nak pending");
     end
-    write_reg(0, 8, 28);
+    write_reg(0, 8, CRD_WINDOW_RESET);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1124,18 +1206,62 @@ module tdx_tb;
     return msg_frame(p, 2, lens, classes, agents, 0);
   endfunction
 
-  // Directed frames do not look at credits, so wait here until the partner's
-  // delayed view holds a credit for every message of the group.
-  task automatic send_frames(int p, Frame group [$]);
-    int  need [PAIRS];
-    bit  ok;
-    real t0;
+  function automatic void group_need(Frame group [$], output int need [PAIRS]);
     foreach (need[i]) need[i] = 0;
     for (int k = 0; k < group.size(); k++) begin
       Frame g;
       g = group[k];
       for (int i = 0; i < g.msg_credit.size(); i++) if (g.msg_credit[i] >= 0) need[g.msg_credit[i]]++;
     end
+  endfunction
+
+  function automatic bit credits_short(int p, int need [PAIRS]);
+    foreach (need[i]) if (need[i] > 0 && links[p].avail(i) < need[i]) return 1;
+    return 0;
+  endfunction
+
+  // A partner at rest holds about F credits of each agent and class, because
+  // the takes of a quiet port return their entries to the pool. The port's
+  // own traffic grows the entries again, and the credits still on their way
+  // back when it stops stay with the partner.
+  task automatic earn_credits(int p, int need [PAIRS]);
+    int mix;
+    int pay_min;
+    int pay_max;
+    bit by_credit;
+    int rounds;
+    mix = links[p].mix;
+    pay_min = links[p].pay_min;
+    pay_max = links[p].pay_max;
+    by_credit = links[p].draw_by_credit;
+    wait_port_idle(p);
+    repeat (200) @(negedge core_clk);
+    for (rounds = 0; rounds < 4 && credits_short(p, need); rounds++) begin
+      line_traffic(p, MIX_18B);
+      repeat (1000) @(negedge core_clk);
+      traffic(p, 0);
+      wait_port_idle(p);
+      repeat (200) @(negedge core_clk);
+    end
+    if (rounds > 0) $display("INFO port %0d: %0d x 1000 cycles of traffic earned the credits of a directed frame", p, rounds);
+    links[p].mix = mix;
+    links[p].pay_min = pay_min;
+    links[p].pay_max = pay_max;
+    links[p].draw_by_credit = by_credit;
+  endtask
+
+  // Directed frames do not look at credits, so wait here until the partner's
+  // delayed view holds a credit for every message of the group. A group that
+  // needs more than F credits of a pair earns them first.
+  task automatic send_frames(int p, Frame group [$]);
+    int  need [PAIRS];
+    bit  ok;
+    bit  above_floor;
+    real t0;
+    group_need(group, need);
+    above_floor = 0;
+    foreach (need[i]) if (need[i] > FLOOR) above_floor = 1;
+    if (above_floor && credits_short(p, need)) earn_credits(p, need);
     t0 = $realtime;
     ok = 0;
     while (!ok) begin
@@ -1491,6 +1617,7 @@ module tdx_tb;
   // agent 7 hold no credit and keep the walk slow, so the buffer fills.
   task automatic credit_overrun(int p);
     Frame   group [$];
+    int     need [PAIRS];
     longint naks;
     int     real_messages;
     naks = links[p].naks;
@@ -1515,6 +1642,8 @@ module tdx_tb;
       end
       group.push_back(msg_frame(p, MAX_PAY, lens, classes, agents, 0));
     end
+    group_need(group, need);
+    if (credits_short(p, need)) earn_credits(p, need);
     links[p].overrun = 1;
     send_frames(p, group);
     wait_quiet(20000.0, $sformatf("frames beyond the beat credits, port %0d", p), 40);
@@ -1575,6 +1704,8 @@ module tdx_tb;
   task automatic run_case_file(string name);
     int i;
     int n_cases;
+    int number;
+    int errors_before;
     for (int k = 0; k < 16384; k++) case_mem[k] = 32'hFF00_0000;
     $readmemh(name, case_mem);
     reset_all();
@@ -1588,7 +1719,10 @@ module tdx_tb;
       p = int'(w[23:22]);
       case (w[31:24])
         8'h80: begin
+          if (n_cases > 0) $display("INFO %s case %0d: %0d errors", name, number, sb.errors - errors_before);
           n_cases++;
+          number = int'(w[15:0]);
+          errors_before = sb.errors;
           i++;
         end
         8'h50: begin
@@ -1633,7 +1767,13 @@ module tdx_tb;
           end
           links[p].push_directed(f);
         end
+        8'h20: begin
+          for (int a = 0; a < AGENTS; a++) agent_mode[a] = w[a] ? 2 : 0;
+          i++;
+        end
         8'h30: begin
+          logic [5:0] held;
+          for (int a = 0; a < AGENTS; a++) held[a] = agent_mode[a] == 2;
           wait_quiet(20000.0, $sformatf("%s record %0d", name, i));
           for (int q = 0; q < PORTS; q++) begin
             if (links[q].file_q.size() != 0) begin
@@ -1641,7 +1781,7 @@ module tdx_tb;
               links[q].file_q.delete();
             end
           end
-          check_credits($sformatf("%s record %0d", name, i));
+          check_credits($sformatf("%s record %0d", name, i), held);
           i++;
         end
         8'h60: begin
@@ -1668,11 +1808,19 @@ module tdx_tb;
       endcase
     end
     if (n_cases == 0) sb.fail($sformatf("%s: no cases read", name));
+    else $display("INFO %s case %0d: %0d errors", name, number, sb.errors - errors_before);
     $display("INFO %s: %0d cases", name, n_cases);
+    all_ready();
   endtask
 
+  // +case_file=NAME runs one file alone
   task automatic run_cases();
+    string name;
     all_ready();
+    if ($value$plusargs("case_file=%s", name)) begin
+      run_case_file(name);
+      return;
+    end
     run_case_file("tests/cases/walk.hex");
     run_case_file("tests/cases/link.hex");
     run_case_file("tests/cases/config.hex");
@@ -1954,48 +2102,71 @@ module tdx_tb;
   // A full queue drained while writes come every other cycle
   // --------------------------------------------------------------------------
 
+  // Each port in turn sends single messages to the agent, one at a time and
+  // spread over its classes, so that every announcement is alone in its
+  // cycle and grows its entry. Growth stops at the window, at the reserve
+  // above the share and at an empty pool below it. With the reset window
+  // the queue therefore ends full once the partners' credits are spent.
+  task automatic fill_stalled(int agent);
+    for (int p = 0; p < PORTS; p++) begin
+      int  cls;
+      real last;
+      cls = 0;
+      last = $realtime;
+      while ($realtime - last < 300.0) begin
+        Frame f;
+        int   pick;
+        real  t0;
+        pick = -1;
+        for (int k = 0; k < CLASSES && pick < 0; k++)
+          if (links[p].avail(3 * agent + (cls + k) % CLASSES) > 0) pick = (cls + k) % CLASSES;
+        if (pick < 0) begin
+          @(negedge core_clk);
+          continue;
+        end
+        f = one_msg(p, 1, pick, agent, 0);
+        f.timed = 1;
+        links[p].push_directed(f);
+        t0 = $realtime;
+        while (!links[p].eop_time.exists(f.id) && $realtime - t0 < 3000.0) @(negedge core_clk);
+        if (!links[p].eop_time.exists(f.id)) begin
+          sb.fail($sformatf("port %0d: fill message to agent %0d never sent", p, agent));
+          return;
+        end
+        repeat (4) @(negedge core_clk);
+        cls = (pick + 1) % CLASSES;
+        last = $realtime;
+      end
+    end
+  endtask
+
   task automatic run_queue();
-    real    t0;
     int     backlog;
     int     held;
     longint base;
     int     cycles;
     all_ready();
     agent_mode[2] = 2;
-    for (int p = 0; p < PORTS; p++) begin
-      links[p].mix = MIX_ONE;
-      links[p].pay_min = 8;
-      links[p].pay_max = 40;
-      links[p].agent_mask = 6'b000100;
-      traffic(p, 1);
-    end
-    t0 = $realtime;
-    // every port and class of agent 2 sends until its credits run out
-    backlog = 0;
-    do begin
-      held = backlog;
-      wait_ns(300.0);
-      backlog = sb.must_left_agent(2);
-    end while (backlog != held && $realtime - t0 < 8000.0);
+    fill_stalled(2);
     backlog = sb.must_left_agent(2);
     $display("FIGURE queue_fill %0d", backlog);
+
     // the flits queued and the credits still held never exceed the queue
-    begin
-      held = 0;
-      for (int p = 0; p < PORTS; p++) for (int c = 0; c < CLASSES; c++) held += links[p].free_now(3 * 2 + c);
-      $display("INFO stalled queue: %0d flits queued, %0d credits held by the partners", backlog, held);
-      if (backlog + held > QDEPTH) sb.fail($sformatf("%0d flits queued and %0d credits held exceed %0d entries", backlog, held, QDEPTH));
-      if (backlog < QDEPTH / 2) sb.fail($sformatf("the stalled queue holds only %0d flits, too few to test the drain", backlog));
-    end
+    held = 0;
+    for (int p = 0; p < PORTS; p++) for (int c = 0; c < CLASSES; c++) held += links[p].free_now(3 * 2 + c);
+    $display("INFO stalled queue: %0d flits queued, %0d credits held by the partners", backlog, held);
+    if (backlog + held > QDEPTH) sb.fail($sformatf("%0d flits queued and %0d credits held exceed %0d entries", backlog, held, QDEPTH));
+    if (backlog + held < QDEPTH)
+      sb.fail($sformatf("the paced fill left %0d of %0d entries unused (%0d flits queued, %0d credits held)",
+                        QDEPTH - backlog - held, QDEPTH, backlog, held));
 
     // writes about every other cycle from port 0 while agent 2 drains the backlog
-    for (int p = 1; p < PORTS; p++) traffic(p, 0);
     links[0].mix = MIX_EIGHT;
     links[0].pay_min = 96;
     links[0].pay_max = 128;
-    links[0].agent_mask = 6'h3F;
     for (int a = 0; a < AGENTS; a++) links[0].agent_weight[a] = 1;
     links[0].agent_weight[2] = 5;
+    traffic(0, 1);
     wait_ns(200.0);
     base = sb.delivered_agent[2];
     agent_mode[2] = 0;
@@ -2220,6 +2391,7 @@ module tdx_tb;
     int     classes [];
     int     agents [];
     int     sent [AGENTS];
+    int     need [PAIRS];
     int     next;
     int     gaps;
     int     span;
@@ -2229,7 +2401,7 @@ module tdx_tb;
     agents = new [72];
     foreach (sent[a]) sent[a] = 0;
     next = 0;
-    // four messages of each class to each agent, the floor of credits at rest
+    // four messages of each class to each agent
     if (mixed) begin
       int left [AGENTS];
       foreach (left[a]) left[a] = 12;
@@ -2262,6 +2434,10 @@ module tdx_tb;
       sent[agents[i]]++;
     end
     group.push_back(msg_frame(p, 72, lens, classes, agents, 0));
+
+    // earned before the burst is watched, as the port's own traffic would show in it
+    group_need(group, need);
+    if (credits_short(p, need)) earn_credits(p, need);
     burst_cycles.delete();
     burst_port = p;
     send_frames(p, group);
@@ -2392,6 +2568,13 @@ module tdx_tb;
     for (int p = 0; p < PORTS; p++) begin
       lane_cap_burst(p, 0, 0);
       for (int k = 1; k < 6; k++) lane_cap_burst(p, k, 1);
+
+      // A port at rest keeps the credits that were on their way back when it
+      // stopped, nearly its whole window after the bursts, so the last port
+      // would find too few free entries to earn its own. The link reset
+      // returns the grown entries to the pool.
+      link_reset(p, LINK_RESET_CYCLES);
+      wait_link_up(p);
     end
     for (int p = 0; p < PORTS; p++) holdoff_close(p);
     write_reg(0, 4, 8);
@@ -2418,7 +2601,7 @@ module tdx_tb;
       agent_burst[a] = 0;
     end
     reg_enable = 6'h3F;
-    window_max = 17;
+    window_max = int'(CRD_WINDOW_RESET);
     #(0.01);
     lnk_period = 1.28;
     // latency bound from the LCRC beat to agt_valid
@@ -2435,6 +2618,8 @@ module tdx_tb;
       "linerate":   run_linerate();
       "linelate":   run_linelate();
       "linefollow": run_linefollow();
+      "lineafter2": run_lineafter2();
+      "lineafter4": run_lineafter4();
       "resets":     run_resets();
       "errors":     run_errors();
       "cases":      run_cases();

@@ -14,7 +14,7 @@ package tdx_tb_pkg;
   localparam int AGENTS    = 6;
   localparam int CLASSES   = 3;
   localparam int PAIRS     = AGENTS * CLASSES;
-  localparam int FLOOR     = 4;
+  localparam int FLOOR     = 2;
   localparam int QDEPTH    = 128;
   localparam int BEAT_DW   = 16;
   localparam int MAX_DW    = 134;
@@ -22,6 +22,7 @@ package tdx_tb_pkg;
   localparam int LANES     = 2;
   localparam int LOOP_CYC  = 40;             // 50 ns partner loop in 1.28 ns cycles, rounded up
 
+  localparam logic [7:0] CRD_WINDOW_RESET  = 8'd14;
   localparam logic [7:0] CRD_RECLAIM_RESET = 8'd0;
 
   localparam logic [15:0] COH_VENDOR = 16'h1E2C;

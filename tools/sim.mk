@@ -83,13 +83,18 @@ probes:
 # --------------------------------------------------------------------------
 
 # Line-rate runs on the probe bench, judged on the messages the agents take:
-# four ports from reset, one port starting late, and one port after another
+# four ports from reset, one port starting late, one port after another, one
+# port after two others, and one port after all four stopped
 LINE_RATE_SEEDS   ?= 1 2 3 4 5 6 7 8
 LINE_LATE_SEEDS   ?= 1 2 3 4 5 6 7 8
 LINE_FOLLOW_SEEDS ?= 1 2 3 4 5 6 7 8
+LINE_AFTER2_SEEDS ?= 1 2 3 4 5 6 7 8
+LINE_AFTER4_SEEDS ?= 1 2 3 4 5 6 7 8
 LINE_RUNS          = $(foreach seed,$(LINE_RATE_SEEDS),linerate:$(seed)) \
                      $(foreach seed,$(LINE_LATE_SEEDS),linelate:$(seed)) \
-                     $(foreach seed,$(LINE_FOLLOW_SEEDS),linefollow:$(seed))
+                     $(foreach seed,$(LINE_FOLLOW_SEEDS),linefollow:$(seed)) \
+                     $(foreach seed,$(LINE_AFTER2_SEEDS),lineafter2:$(seed)) \
+                     $(foreach seed,$(LINE_AFTER4_SEEDS),lineafter4:$(seed))
 LINE_TIMEOUT      ?= 120
 
 # A run without both figures fails, whatever its last line says.
@@ -115,7 +120,7 @@ line-rate:
 	  fi; \
 	  [ $$status -eq 124 ] && note=", timed out after $(LINE_TIMEOUT) s" || note=""; \
 	  echo "$$verdict $$test seed=$$seed: $${msgs:-none} messages per cycle, lowest judged port $${rate:-none} Gb/s, $$seconds s$$note"; \
-	  grep -h '^INFO late start: port [0-3] starts\|^INFO follow: port [0-3] sends\|^INFO port [0-3]: [0-9.]* messages\|^INFO mean frame length\|^BENCH FAIL\|^ERROR' $$log \
+	  grep -h '^INFO late start: port [0-3] starts\|^INFO follow: port [0-3] sends\|^INFO after [a-z]*: port [0-3] sends\|^INFO port [0-3]: [0-9.]* messages\|^INFO mean frame length\|^INFO credits at rest\|^BENCH FAIL\|^ERROR' $$log \
 	    | head -12 | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

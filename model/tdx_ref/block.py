@@ -4,12 +4,12 @@
 
 from dataclasses import dataclass, field
 
-from .credits import Credits, PORTS, AGENTS, CLASSES
+from .credits import Credits, PORTS, AGENTS, CLASSES, SHARE, WINDOW_RESET
 from .frames import tlp_kind, KIND_COH, KIND_CFG
 from .link import Receiver
 from .walk import walk, config_pairs, flit_dws, tag_of, DELIVER, DROP_CREDIT
 
-REG_RESET = {0x0: 0x3F, 0x4: 8, 0x8: 17, 0xC: 0}
+REG_RESET = {0x0: 0x3F, 0x4: 8, 0x8: WINDOW_RESET, 0xC: 0}
 REG_MASK = {0x0: 0x3F, 0x4: 0xFF, 0x8: 0xFF, 0xC: 0xFF}
 
 # first-transmission faults of a directed frame
@@ -23,7 +23,11 @@ ALT = 5
 
 @dataclass
 class Sent:
-    """A directed frame: the good copy, and what its first transmission looks like."""
+    """A directed frame: the good copy, and what its first transmission looks like.
+
+    hold tells whether growth past the share is held while its messages are
+    announced: False, True, or None where the timing leaves it open.
+    """
 
     frame: object
     fault: int = NONE
@@ -31,6 +35,7 @@ class Sent:
     corrupt_mask: int = 1
     alt: list = field(default_factory=list)
     pause: bool = False
+    hold: object = False
 
 
 class Block:
@@ -45,6 +50,8 @@ class Block:
         self.spent = [[[0] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
         self.replies = [[] for _ in range(PORTS)]
         self.delivered = []
+        # agents whose credits depend on timing that the model does not keep
+        self.unsure = set()
 
     # registers ------------------------------------------------------------
 
@@ -62,16 +69,16 @@ class Block:
 
     # frames ---------------------------------------------------------------
 
-    def receive(self, port, dws):
+    def receive(self, port, dws, hold=False):
         """One frame as it arrived at the port; commits and walks it when good."""
         committed, reply = self.receivers[port].resolve(dws)
         if reply is not None:
             self.replies[port].append(reply)
         if committed:
-            self.commit(port, dws)
+            self.commit(port, dws, hold)
         return committed
 
-    def commit(self, port, dws):
+    def commit(self, port, dws, hold=False):
         kind = tlp_kind(dws)
         payload = dws[5:-1]
         if kind == KIND_CFG:
@@ -80,7 +87,9 @@ class Block:
         elif kind == KIND_COH:
             for msg in walk(payload, self.regs[0x0]):
                 if msg.disposition == DELIVER:
-                    self.credits.announce(port, msg.agent, msg.cls)
+                    if hold is None and self.credits.assigned[port][msg.agent][msg.cls] >= SHARE:
+                        self.unsure.add(msg.agent)
+                    self.credits.announce(port, msg.agent, msg.cls, bool(hold))
                     self.queues[msg.agent].append((port, msg))
                 elif msg.disposition == DROP_CREDIT:
                     self.credits.drop(port, msg.agent, msg.cls)
@@ -95,14 +104,24 @@ class Block:
                     self.spent[port][msg.agent][msg.cls] += 1
         return used
 
-    def drain(self):
-        """Every agent takes every queued flit; returns (agent, port, tag, flit) in take order."""
+    def drain(self, quiet=None, held=()):
+        """Every agent not held takes every queued flit; returns (agent, port, tag, flit) in take order.
+
+        quiet maps (port, agent) to whether those takes find the port quiet:
+        True (the default), False, or None where the timing leaves it open.
+        """
+        quiet = quiet or {}
         out = []
         for agent in range(AGENTS):
+            if agent in held:
+                continue
             for port, msg in self.queues[agent]:
                 tag = tag_of(self.counts[port][agent], msg, port)
                 self.counts[port][agent] += 1
-                self.credits.take(port, agent, msg.cls)
+                found = quiet.get((port, agent), True)
+                if found is None:
+                    self.unsure.add(agent)
+                self.credits.take(port, agent, msg.cls, found is not False)
                 out.append((agent, port, tag, flit_dws(msg), msg))
             self.queues[agent] = []
         self.delivered.extend(out)
@@ -129,11 +148,11 @@ class Block:
                 self.receive(port, frame.dws)
             else:
                 self.spend(port, frame.dws)
-                unacked.append(frame)
+                unacked.append(item)
                 if item.fault != SKIP:
                     first = self.first_copy(item)
                     wire.append(first)
-                    self.receive(port, first)
+                    self.receive(port, first, item.hold)
             if item.pause:
                 wire.extend(self.settle(port, unacked))
         return wire
@@ -143,13 +162,13 @@ class Block:
         receiver = self.receivers[port]
         for _ in range(8):
             last = (receiver.expected - 1) & 0xFFF
-            while unacked and ((last - unacked[0].seq) & 0xFFF) < 2048:
+            while unacked and ((last - unacked[0].frame.seq) & 0xFFF) < 2048:
                 unacked.pop(0)
             if not unacked:
                 break
-            for frame in list(unacked):
-                wire.append(frame.dws)
-                self.receive(port, frame.dws)
+            for item in list(unacked):
+                wire.append(item.frame.dws)
+                self.receive(port, item.frame.dws, item.hold)
         if unacked:
             raise RuntimeError("frames never acked")
         return wire

@@ -5,14 +5,15 @@
 import random
 
 from .block import Block, Sent, NONE, CORRUPT, SKIP, NOEND, STALE, ALT
-from .credits import PORTS, AGENTS, CLASSES
+from .credits import PORTS, AGENTS, CLASSES, FLOOR, RESERVE, SHARE, WINDOW_RESET
 from .frames import build_frame, KIND_COH, KIND_CFG, KIND_OTHER
 from .lcrc import lcrc
-from .walk import message_header, walk, DELIVER
+from .walk import message_header, walk, DELIVER, DROP_CREDIT
 
 # Record opcodes in bits 31:24 of a record's first word
 OP_FRAME = 0x10
 OP_SPEND = 0x11
+OP_HOLD = 0x20
 OP_QUIET = 0x30
 OP_ACK = 0x40
 OP_MSG = 0x50
@@ -22,6 +23,15 @@ OP_CASE = 0x80
 OP_END = 0xFF
 
 FAULT_CODE = {NONE: 0, CORRUPT: 1, SKIP: 2, NOEND: 3, STALE: 4, ALT: 5}
+
+# A take returns its entry once its port has been quiet for 2 cycles, and the
+# first take of a segment comes about 10 cycles after the port's first
+# announcement. A port's takes are taken as quiet when its announcements of
+# the segment fit in QUIET_MESSAGES messages ending within QUIET_SPAN DWs.
+QUIET_MESSAGES = 8
+QUIET_SPAN = 32
+
+AUTO = "auto"
 
 
 class CaseWriter:
@@ -35,9 +45,10 @@ class CaseWriter:
         self.next_seq = [0] * PORTS
         self.serial = 0
         self.segment = []
-        self.announced = {}
         self.uncertain = set()
         self.history = [[] for _ in range(PORTS)]
+        self.held = set()
+        self.held_written = set()
 
     # message and frame builders -------------------------------------------
 
@@ -69,16 +80,22 @@ class CaseWriter:
 
     # segment handling ------------------------------------------------------
 
-    def add(self, port, frame, fault=NONE, pause=False, corrupt_at=0, corrupt_mask=1, alt=()):
-        self.segment.append((port, Sent(frame, fault, corrupt_at, corrupt_mask, list(alt), pause)))
+    def add(self, port, frame, fault=NONE, pause=False, corrupt_at=0, corrupt_mask=1, alt=(), hold=AUTO):
+        self.segment.append((port, Sent(frame, fault, corrupt_at, corrupt_mask, list(alt), pause, hold)))
+
+    def hold(self, agents):
+        """Agents that take nothing from the next segment on, until held again without them."""
+        self.held = set(agents)
 
     def case(self, number, title):
         self.words.append(f"{OP_CASE << 24 | number:08x}")
         self.words.append(f"// case {number}: {title}")
 
-    def quiet(self, credits=True):
-        """Sends the segment, then the bench waits for quiet and checks what the model expects."""
-        before = len(self.block.delivered)
+    def quiet(self, credits=True, takes=None):
+        """Sends the segment, then the bench waits for quiet and checks what the model expects.
+
+        takes overrides, for (port, agent), whether the segment's takes find the port quiet.
+        """
         replies_before = [len(r) for r in self.block.replies]
         per_port = [[] for _ in range(PORTS)]
         for port, item in self.segment:
@@ -90,16 +107,23 @@ class CaseWriter:
                     wire_spend.append((port, item, self._spend_of(item.frame)))
                 else:
                     wire_spend.append((port, item, {}))
+        self._hold_of(per_port)
+        quiet = self._quiet_takes(per_port)
+        quiet.update(takes or {})
         for port in range(PORTS):
             self.block.send(port, per_port[port])
         self._count_announcements(per_port)
-        drained = self.block.drain()
+        drained = self.block.drain(quiet, self.held)
+        self.uncertain |= self.block.unsure
 
         # expected deliveries first, so the bench holds them before any flit arrives
         for agent, port, tag, flit, msg in drained:
             self.words.append(f"{OP_MSG << 24 | port << 22 | agent << 19 | (msg.length - 1) << 16 | msg.cls << 14:08x}")
             self.words.append(f"{tag:08x}")
             self.words.extend(f"{d:08x}" for d in flit)
+        if self.held != self.held_written:
+            self.words.append(f"{OP_HOLD << 24 | sum(1 << a for a in self.held):08x}")
+            self.held_written = set(self.held)
         for port in range(PORTS):
             for reply in self.block.replies[port][replies_before[port]:]:
                 self.words.append(f"{OP_ACK << 24 | port << 22 | reply.word():08x}")
@@ -126,19 +150,91 @@ class CaseWriter:
                 used[key] = used.get(key, 0) + 1
         return used
 
+    def _announced(self, frame):
+        """Messages of a frame that the walk announces, deliveries and drops, with the DW of each end."""
+        if frame.kind != KIND_COH:
+            return []
+        out = []
+        end = 0
+        for msg in walk(frame.payload, self.block.regs[0x0]):
+            end += msg.length
+            if msg.disposition in (DELIVER, DROP_CREDIT):
+                out.append((msg, end))
+        return out
+
+    def _hold_of(self, per_port):
+        """Growth past the share can be held only where another port announces in the same segment."""
+        ports = [port for port in range(PORTS)
+                 if any(item.fault != STALE and self._announced(item.frame) for item in per_port[port])]
+        for port in range(PORTS):
+            for item in per_port[port]:
+                if item.hold == AUTO:
+                    item.hold = None if len(ports) > 1 else False
+
+    def _quiet_takes(self, per_port):
+        """(port, agent) of the segment's takes, True where each follows the port's last announcement.
+
+        Frames between two pauses go out back to back, and their takes are
+        certain to be quiet only where one frame of them announces and its
+        announcements are few and close.
+        """
+        flags = {}
+        for port in range(PORTS):
+            bursts = [[]]
+            for item in per_port[port]:
+                bursts[-1].append(item)
+                if item.pause:
+                    bursts.append([])
+            for burst in bursts:
+                announcing = [self._announced(item.frame) for item in burst if item.fault != STALE]
+                announcing = [msgs for msgs in announcing if msgs]
+                certain = len(announcing) <= 1
+                if announcing:
+                    msgs = announcing[0]
+                    certain = certain and len(msgs) <= QUIET_MESSAGES and msgs[-1][1] - msgs[0][1] <= QUIET_SPAN
+                for msgs in announcing:
+                    for msg, _ in msgs:
+                        if not certain:
+                            flags[(port, msg.agent)] = None
+                        else:
+                            flags.setdefault((port, msg.agent), True)
+
+            # flits held back from earlier segments are taken at the release, ahead of these frames
+            if any(key[0] == port for key in flags):
+                for agent in range(AGENTS):
+                    if agent not in self.held and any(p == port for p, _ in self.block.queues[agent]):
+                        flags[(port, agent)] = None
+        return flags
+
     def _count_announcements(self, per_port):
-        """A queue that saw two announcements in one segment may have lost a growth."""
+        """A queue that saw two announcements in one segment may have lost a growth.
+
+        The walk takes at most two items a cycle, in stream order, so within
+        one frame two announcements with another item between them fall in
+        different cycles, and with three items between them in cycles that
+        are not adjacent. Those are kept certain.
+        """
         seen = {}
         for port in range(PORTS):
             for item in per_port[port]:
                 if item.fault == STALE or item.frame.kind != KIND_COH:
                     continue
-                for msg in walk(item.frame.payload, self.block.regs[0x0]):
+                for index, msg in enumerate(walk(item.frame.payload, self.block.regs[0x0])):
                     if msg.disposition == DELIVER:
-                        seen[msg.agent] = seen.get(msg.agent, 0) + 1
-        for agent, n in seen.items():
-            if n > 1:
+                        seen.setdefault(msg.agent, []).append((id(item), index, msg.cls))
+        for agent, marks in seen.items():
+            if len(marks) > 1 and not self._apart(marks):
                 self.uncertain.add(agent)
+
+    @staticmethod
+    def _apart(marks):
+        if len({frame for frame, _, _ in marks}) > 1:
+            return False
+        for k, (_, index, cls) in enumerate(marks):
+            for _, later, other_cls in marks[k + 1:]:
+                if later - index < 2 or (cls == other_cls and later - index < 4):
+                    return False
+        return True
 
     def _frame_record(self, port, item, spend):
         dws = item.frame.dws
@@ -173,7 +269,7 @@ def any_msg(w, port, used, room=8):
     for _ in range(100):
         agent = w.rng.randrange(AGENTS)
         cls = w.rng.randrange(CLASSES)
-        if used.get((port, agent, cls), 0) < 4:
+        if used.get((port, agent, cls), 0) < FLOOR:
             used[(port, agent, cls)] = used.get((port, agent, cls), 0) + 1
             return w.msg(w.rng.randint(1, min(8, room)), cls, agent, port)
     return w.msg(1, 0, 7, port)
@@ -349,71 +445,131 @@ def config_cases():
     return w
 
 
-def credit_cases():
-    w = CaseWriter("credits", 41)
+def spaced(w, port, targets):
+    """A frame of port whose messages to (agent, cls) in targets are announced in cycles of their own.
 
-    w.case(30, "isolated messages grow one entry each up to the window")
-    for k in range(26):
+    A one-DW message to agent 7 lies between each two. The walk gives it a
+    lane of its own and announces nothing for it, so that no two of the
+    targets share a cycle and one entry never grows in two cycles running.
+    """
+    msgs = []
+    for agent, cls in targets:
+        if msgs:
+            msgs.append(w.msg(1, 0, 7, port))
+        msgs.append(w.msg(1, cls, agent, port))
+    return w.coh(port, msgs)
+
+
+def set_register(w, port, address, data):
+    w.add(port, w.cfg(port, [(address, data)]), pause=True)
+    w.quiet()
+    w.reg(address, data)
+
+
+def growth_to_window(w):
+    w.case(30, "held flits grow their entry by one for each announcement up to the window, and quiet takes return it")
+    w.hold([0])
+    for k in range(WINDOW_RESET - FLOOR + 2):
         w.add(0, w.coh(0, [w.msg(1 + k % 8, 0, 0, 0)]))
         w.quiet()
+    w.hold([])
+    w.quiet()
 
-    w.case(33, "takes at a pool level equal to CRD_RECLAIM and one below it")
-    level = w.block.credits.pool[0]
-    for reclaim in (level, level + 1):
-        w.add(3, w.cfg(3, [(0xC, reclaim)]), pause=True)
+
+def window_lowered_raised(w):
+    w.case(31, "a lowered window stops the growth of held flits and a raised one lets it go on")
+    w.hold([1])
+    for k in range(6):
+        w.add(1, w.coh(1, [w.msg(2, 2, 1, 1)]))
         w.quiet()
-        w.reg(0xC, reclaim)
-        for k in range(2):
-            w.add(0, w.coh(0, [w.msg(3, 0, 0, 0)]))
-            w.quiet()
-    w.add(3, w.cfg(3, [(0xC, 16)]), pause=True)
+    set_register(w, 3, 0x8, 6)
+    w.add(1, w.coh(1, [w.msg(2, 2, 1, 1)]))
     w.quiet()
-    w.reg(0xC, 16)
-
-    w.case(31, "lowered window stops growth, raised reclaim returns entries to the pool")
-    w.add(1, w.cfg(1, [(0x8, 6)]), pause=True)
-    w.quiet()
-    w.reg(0x8, 6)
+    set_register(w, 3, 0x8, 10)
     for k in range(3):
-        w.add(0, w.coh(0, [w.msg(2, 1, 1, 0)]))
+        w.add(1, w.coh(1, [w.msg(2, 2, 1, 1)]))
         w.quiet()
-    w.add(1, w.cfg(1, [(0xC, 255)]), pause=True)
+    w.hold([])
     w.quiet()
-    w.reg(0xC, 255)
-    for k in range(5):
-        w.add(0, w.coh(0, [w.msg(2, 0, 0, 0)]))
-        w.quiet()
-    for k in range(3):
-        w.add(2, w.coh(2, [w.msg(1, 2, 3, 2)]))
-        w.quiet()
+    set_register(w, 3, 0x8, WINDOW_RESET)
 
-    w.case(34, "every port, agent and class gives its grown entry back to the pool on the take")
-    w.add(1, w.cfg(1, [(0xC, 255)]), pause=True)
-    w.quiet()
-    w.reg(0xC, 255)
+
+def quiet_take(w):
+    w.case(34, "every port, agent and class returns its grown entry to the pool at a take after its last announcement")
     for port in range(PORTS):
         for cls in range(CLASSES):
             # one message to each queue, so that no growth waits for another
             w.add(port, w.coh(port, [w.msg(1 + (agent + cls) % 8, cls, agent, port) for agent in range(AGENTS)]))
             w.quiet()
 
-    w.case(32, "settings back to reset values")
-    w.add(1, w.cfg(1, [(0x8, 17), (0xC, 0)]), pause=True)
-    w.quiet()
-    w.reg(0x8, 17)
-    w.reg(0xC, 0)
 
-    w.case(35, "growth above the share stops at the reserve, takes above it refill the pool for an entry below")
-    for k in range(14):
-        for port in range(3):
-            for cls in range(CLASSES):
-                w.add(port, w.coh(port, [w.msg(1 + k % 8, cls, 3, port)]))
-                w.quiet(credits=(port, cls) == (2, CLASSES - 1))
-    for k in range(6):
-        w.add(3, w.coh(3, [w.msg(2, 0, 3, 3)]))
+def floor_take(w):
+    w.case(32, "with the window at the floor, a take at the floor returns its credit")
+    set_register(w, 1, 0x8, FLOOR)
+    for port in range(PORTS):
+        for cls in range(CLASSES):
+            w.add(port, w.coh(port, [w.msg(1 + (agent + port) % 8, cls, agent, port) for agent in range(AGENTS)]))
+            w.quiet()
+    set_register(w, 1, 0x8, WINDOW_RESET)
+
+
+def share_and_reserve(w):
+    w.case(35, "held flits grow entries past the share down to the reserve, which is left to entries below it")
+    agent = 3
+    credits = w.block.credits
+    w.hold([agent])
+
+    # ports 0 and 1 to the window, port 2 to the share, two growths an entry a round
+    to_window = (WINDOW_RESET - FLOOR) // 2
+    to_share = (SHARE - FLOOR) // 2
+    for port, rounds in ((0, to_window), (1, to_window), (2, to_share)):
+        for k in range(rounds):
+            w.add(port, spaced(w, port, [(agent, cls) for cls in range(CLASSES)] * 2))
+            w.quiet(credits=k == rounds - 1)
+
+    # Port 1 announces, and port 2 announces about 40 cycles later behind
+    # 60 messages to agent 7, while port 1 is quiet: no growth past the share.
+    w.add(1, w.coh(1, [w.msg(1, 0, 0, 1)]))
+    w.add(2, w.coh(2, [w.msg(1, 0, 7, 2) for _ in range(60)] + [w.msg(1, 0, agent, 2)]), hold=True)
+    w.quiet()
+
+    # port 2 past the share while more than the reserve is free, then it stops
+    while credits.pool[agent] > RESERVE:
+        targets = [(agent, cls) for turn in range(FLOOR) for cls in range(CLASSES) if w.block.free(2, agent, cls) > turn]
+        w.add(2, spaced(w, 2, targets[:credits.pool[agent] - RESERVE]))
         w.quiet()
-        w.add(0, w.coh(0, [w.msg(2, 0, 3, 0)]))
-        w.quiet()
+    w.add(2, spaced(w, 2, [(agent, 1)]))
+    w.quiet()
+
+    # port 3 below the share grows from the reserve until the pool is empty
+    w.add(3, spaced(w, 3, [(agent, cls) for cls in range(CLASSES)]))
+    w.quiet()
+    w.hold([])
+    w.quiet()
+
+
+def reclaim_level(w):
+    w.case(33, "takes while the port still announces, at a pool level equal to CRD_RECLAIM and one below it")
+    # The message to agent 4 comes first, and 30 more to the other agents keep
+    # port 0 announcing for 15 cycles, beyond its take 10 cycles after its own
+    # announcement. The other agents' takes come later and are uncertain.
+    for below in (0, 1):
+        level = w.block.credits.pool[4] - 1
+        set_register(w, 3, 0xC, level + below)
+        tail = [w.msg(1, cls, agent, 0) for _ in range(2) for cls in range(CLASSES) for agent in (0, 1, 2, 3, 5)]
+        w.add(0, w.coh(0, [w.msg(1, 0, 4, 0)] + tail))
+        w.quiet(takes={(0, 4): False})
+    set_register(w, 3, 0xC, 0)
+
+
+def credit_cases():
+    w = CaseWriter("credits", 41)
+    growth_to_window(w)
+    window_lowered_raised(w)
+    quiet_take(w)
+    floor_take(w)
+    share_and_reserve(w)
+    reclaim_level(w)
     return w
 
 

@@ -5,17 +5,22 @@
 PORTS = 4
 AGENTS = 6
 CLASSES = 3
-FLOOR = 4
+FLOOR = 2
 QDEPTH = 128
 RESERVE = 2
 SHARE = (QDEPTH - RESERVE) // (PORTS * CLASSES)
+WINDOW_RESET = 14
 
 
 class Credits:
-    """Message-level accounting: each call is one event in its own cycle."""
+    """Message-level accounting: each call is one event in its own cycle.
+
+    The model keeps no cycles, so the caller tells whether a take finds its
+    port quiet and whether growth past the share is held.
+    """
 
     def __init__(self):
-        self.window = 17
+        self.window = WINDOW_RESET
         self.reclaim = 0
         self.assigned = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
         self.occ = [[[0] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
@@ -23,9 +28,13 @@ class Credits:
         # credits given since the link reset of each port, starting with the floor
         self.given = [[[FLOOR] * CLASSES for _ in range(AGENTS)] for _ in range(PORTS)]
 
-    def announce(self, p, a, c):
+    def announce(self, p, a, c, hold=False):
         assigned = self.assigned[p][a][c]
-        if assigned < self.window and self.pool[a] > (0 if assigned < SHARE else RESERVE):
+        if assigned < SHARE:
+            room = self.pool[a] > 0
+        else:
+            room = not hold and self.pool[a] > RESERVE
+        if assigned < self.window and room:
             self.assigned[p][a][c] += 1
             self.pool[a] -= 1
             self.given[p][a][c] += 1
@@ -34,11 +43,11 @@ class Credits:
     def drop(self, p, a, c):
         self.given[p][a][c] += 1
 
-    def take(self, p, a, c):
+    def take(self, p, a, c, quiet=False):
         self.occ[p][a][c] -= 1
         assigned = self.assigned[p][a][c]
         above_share = assigned > SHARE and self.pool[a] <= RESERVE
-        if assigned > FLOOR and (self.pool[a] < self.reclaim or above_share):
+        if assigned > FLOOR and (quiet or self.pool[a] < self.reclaim or above_share):
             self.assigned[p][a][c] -= 1
             self.pool[a] += 1
         else:
@@ -65,3 +74,5 @@ class Credits:
                 for c in range(CLASSES):
                     if self.occ[p][a][c] > self.assigned[p][a][c]:
                         raise AssertionError(f"({p}, {a}, {c}) holds more flits than entries")
+                    if self.assigned[p][a][c] < FLOOR:
+                        raise AssertionError(f"({p}, {a}, {c}) below its floor")

@@ -6,7 +6,7 @@ import unittest
 
 from tdx_ref import Block, Credits, build_frame, KIND_COH, KIND_CFG
 from tdx_ref.block import Sent, CORRUPT, SKIP, STALE, NOEND
-from tdx_ref.credits import FLOOR, RESERVE, SHARE
+from tdx_ref.credits import FLOOR, RESERVE, SHARE, WINDOW_RESET, QDEPTH, PORTS, CLASSES
 from tdx_ref.walk import message_header
 
 
@@ -23,8 +23,50 @@ class CreditTest(unittest.TestCase):
         for _ in range(40):
             c.announce(0, 0, 0)
             c.take(0, 0, 0)
-        self.assertEqual(c.assigned[0][0][0], 17)
-        self.assertEqual(c.pool[0], 80 - 13)
+        self.assertEqual(c.assigned[0][0][0], WINDOW_RESET)
+        self.assertEqual(c.pool[0], QDEPTH - PORTS * CLASSES * FLOOR - (WINDOW_RESET - FLOOR))
+        c.check()
+
+    def test_quiet_take_returns_entry(self):
+        c = Credits()
+        c.announce(2, 1, 0)
+        c.take(2, 1, 0, quiet=True)
+        self.assertEqual(c.assigned[2][1][0], FLOOR)
+        self.assertEqual(c.given[2][1][0], FLOOR + 1)
+        c.check()
+
+    def test_held_flits_grow_to_window(self):
+        c = Credits()
+        for _ in range(WINDOW_RESET):
+            c.announce(1, 3, 2)
+        self.assertEqual(c.assigned[1][3][2], WINDOW_RESET)
+        self.assertEqual(c.given[1][3][2], WINDOW_RESET)
+        # quiet takes return every entry above the floor, and the last takes keep it
+        for _ in range(WINDOW_RESET):
+            c.take(1, 3, 2, quiet=True)
+        self.assertEqual(c.assigned[1][3][2], FLOOR)
+        self.assertEqual(c.free(1, 3, 2, WINDOW_RESET), FLOOR)
+        c.check()
+
+    def test_take_at_floor_returns_credit(self):
+        c = Credits()
+        c.window = FLOOR
+        c.announce(3, 0, 1)
+        self.assertEqual(c.assigned[3][0][1], FLOOR)
+        c.take(3, 0, 1, quiet=True)
+        self.assertEqual(c.assigned[3][0][1], FLOOR)
+        self.assertEqual(c.given[3][0][1], FLOOR + 1)
+        c.check()
+
+    def test_hold_stops_growth_past_share(self):
+        c = Credits()
+        for _ in range(SHARE - FLOOR):
+            c.announce(0, 2, 0, hold=True)
+        self.assertEqual(c.assigned[0][2][0], SHARE)
+        c.announce(0, 2, 0, hold=True)
+        self.assertEqual(c.assigned[0][2][0], SHARE)
+        c.announce(0, 2, 0)
+        self.assertEqual(c.assigned[0][2][0], SHARE + 1)
         c.check()
 
     def test_reclaim_below_level(self):

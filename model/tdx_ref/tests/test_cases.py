@@ -1,11 +1,11 @@
 # ==========================================================================
-# test_cases.py: directed case files match their generator
+# test_cases.py: case files, their generator and uncertain agents
 # ==========================================================================
 
 import os
 import unittest
 
-from tdx_ref.cases import FILES, OP_END
+from tdx_ref.cases import FILES, OP_END, OP_HOLD, CaseWriter, spaced
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -28,6 +28,62 @@ class CaseFileTest(unittest.TestCase):
             words = [l for l in lines if not l.startswith("//")]
             self.assertEqual(int(words[-1], 16) >> 24, OP_END)
             self.assertLess(len(words), 16384, f"{name} is over the bench's 16384 words")
+
+
+class UncertainTest(unittest.TestCase):
+    def test_spaced_announcements_stay_certain(self):
+        w = CaseWriter("test", 1)
+        w.hold([3])
+        w.add(0, spaced(w, 0, [(3, 0), (3, 1), (3, 2), (3, 0)]))
+        w.quiet()
+        self.assertNotIn(3, w.uncertain)
+        self.assertEqual(w.block.credits.assigned[0][3], [4, 3, 3])
+
+    def test_adjacent_announcements_are_uncertain(self):
+        w = CaseWriter("test", 1)
+        w.add(0, w.coh(0, [w.msg(1, 0, 3, 0), w.msg(1, 1, 3, 0)]))
+        w.quiet()
+        self.assertIn(3, w.uncertain)
+
+    def test_long_frame_takes_are_uncertain(self):
+        w = CaseWriter("test", 1)
+        w.add(1, w.coh(1, [w.msg(1, cls, agent, 1) for cls in range(2) for agent in range(5)]))
+        w.quiet()
+        self.assertEqual(w.uncertain, set(range(5)))
+
+    def test_short_frame_takes_are_quiet(self):
+        w = CaseWriter("test", 1)
+        w.add(2, w.coh(2, [w.msg(2, 0, agent, 2) for agent in range(4)]))
+        w.quiet()
+        self.assertEqual(w.uncertain, set())
+        self.assertEqual([w.block.credits.assigned[2][agent][0] for agent in range(4)], [2, 2, 2, 2])
+        self.assertEqual([w.block.free(2, agent, 0) for agent in range(4)], [2, 2, 2, 2])
+
+    def test_held_agent_record_and_release(self):
+        w = CaseWriter("test", 1)
+        w.hold([5])
+        w.add(0, w.coh(0, [w.msg(1, 2, 5, 0)]))
+        drained = w.quiet()
+        self.assertEqual(drained, [])
+        w.hold([])
+        drained = w.quiet()
+        self.assertEqual(len(drained), 1)
+        holds = [int(word, 16) for word in w.words if not word.startswith("//") and int(word, 16) >> 24 == OP_HOLD]
+        self.assertEqual([word & 0x3F for word in holds], [0x20, 0x00])
+        self.assertEqual(w.block.free(0, 5, 2), 2)
+
+    def test_hold_open_past_share_is_uncertain(self):
+        w = CaseWriter("test", 1)
+        w.hold([1])
+        for _ in range(5):
+            w.add(0, spaced(w, 0, [(1, 0), (1, 1), (1, 0)]))
+            w.quiet(credits=False)
+        self.assertGreaterEqual(w.block.credits.assigned[0][1][0], 10)
+        w.add(0, w.coh(0, [w.msg(1, 0, 1, 0)]))
+        w.add(2, w.coh(2, [w.msg(1, 0, 0, 2)]))
+        w.quiet()
+        self.assertIn(1, w.uncertain)
+        self.assertNotIn(0, w.uncertain)
 
 
 if __name__ == "__main__":
