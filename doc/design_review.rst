@@ -19,6 +19,8 @@ are faults of the fixed plan that were found during the detailed design. Their
 fixes changed the architecture and are part of the specification. R16 to R18
 were found when the top's control paths were pipelined for timing, which moved
 several cycle counts of the credit path, the reset sequence and the core reset.
+R19 was found by line-rate runs of a port that sends after other ports have
+stopped, and its fix changed the credit rules of specification section 7.2.
 
 The findings numbered with C are counterexamples that the protocol models found
 in the fixed plan. The models were written alongside the first RTL rather than
@@ -99,10 +101,11 @@ title.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R10   | An entry taken from the pool at a        | Serious  | Growth on announcement up to       | message model (growth and      |
 |       | message goes back to the pool at its     |          | CRD_WINDOW. A take returns an      | reclaim), +test=port,          |
-|       | take without a credit, so the partner's  |          | entry to the pool only above the   | +test=workload,                |
-|       | window never grows beyond the floor.     |          | share and with the pool at its     | make line-rate                 |
-|       |                                          |          | reserve, or below CRD_RECLAIM      |                                |
-|       |                                          |          | (specification 7.2).               |                                |
+|       | take without a credit, so the partner's  |          | entry to the pool only when its    | +test=workload, make line-rate |
+|       | window never grows beyond the floor.     |          | port is quiet, above the share     |                                |
+|       |                                          |          | with the pool at its reserve, or   |                                |
+|       |                                          |          | below CRD_RECLAIM (specification   |                                |
+|       |                                          |          | 7.2).                              |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R11   | A link reset of an idle port whose gate  | Serious  | The top synchronizes the reset     | +test=resets (link reset of an |
 |       | is closed waits for an acknowledge from  |          | request itself and forces the      | idle, gated port)              |
@@ -136,7 +139,7 @@ title.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R16   | The pipelined credit path steps each     | Minor    | None. Growth goes on below         | +test=workload for the four-   |
 |       | Gray count two cycles after its pending  |          | CRD_RECLAIM, so a lone port can    | port load. No run covers the   |
-|       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 17         | one-port load at four lanes.   |
+|       | count and registers takes twice, so an   |          | hold up to CRD_WINDOW = 14         | one-port load at four lanes.   |
 |       | entry serves one message per 88.1 ns     |          | entries, and at L = 2 a port needs |                                |
 |       | loop. A lone port at the one-port load   |          | at most 13.6 (specification 7.3).  |                                |
 |       | of L = 4 needs 25.6 entries per window.  |          |                                    |                                |
@@ -162,6 +165,17 @@ title.
 |       | side then takes up to 3.84 ns, 5.97 ns   |          | the shortfall.                     |                                |
 |       | in all, which a core reset of 8 cycles   |          |                                    |                                |
 |       | (5.67 ns) does not cover.                |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| R19   | A port that stops sending keeps every    | Serious  | A take of a port that has made no  | make line-rate (lineafter2 and |
+|       | entry that it held, because the takes of |          | announcement for 2 cycles returns  | lineafter4 on seeds 1 to 8),   |
+|       | its last flits give their entries back   |          | its entry to the pool, and no      | message model (any take above  |
+|       | to its partner. After two lone ports at  |          | entry grows past its share while a | the floor may return its       |
+|       | the 18-byte load have stopped, a third   |          | port has just gone quiet. F = 2    | entry)                         |
+|       | finds only its floor and 2 entries of    |          | and CRD_WINDOW resets to 14        |                                |
+|       | each queue and carries 0.82 messages per |          | (specification 7.2 to 7.4).        |                                |
+|       | cycle. After the four-port load has      |          |                                    |                                |
+|       | stopped, a lone port carries 1.55 to     |          |                                    |                                |
+|       | 1.64.                                    |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | C1    | A link reset returns the write pointer   | Serious  | The link reset freezes the Gray    | message model, +test=resets    |
 |       | to the commit target while the crossing  |          | commit pointer and returns the     | (link resets swept over the    |
@@ -211,10 +225,11 @@ title.
 |       |                                          |          | (specification 9.2).               |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M1    | On a full queue, writes on alternate     | Minor    | Both banks read in a cycle without | +test=queue (a stalled queue   |
-|       | cycles with write priority hold reads to |          | a write, and a four-flit prefetch  | filled to 127 or 128 entries,  |
-|       | one every other cycle, so a backlog      |          | buffer drives the port             | then drained at 0.99 flits per |
-|       | never drains.                            |          | (specification 3.4).               | cycle while writes come every  |
-|       |                                          |          |                                    | other cycle)                   |
+|       | cycles with write priority hold reads to |          | a write, and a four-flit prefetch  | filled to its 128 entries by   |
+|       | one every other cycle, so a backlog      |          | buffer drives the port             | single messages from each port |
+|       | never drains.                            |          | (specification 3.4).               | in turn, then drained at 0.99  |
+|       |                                          |          |                                    | flits per cycle while writes   |
+|       |                                          |          |                                    | come every other cycle)        |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | M2    | An 8-DW message fills the bank word and  | Minor    | The source port is kept in flops   | tag checks of every run        |
 |       | leaves no room for the tag's source      |          | per entry and the tag count is     |                                |
@@ -332,10 +347,10 @@ link clock mux in front of its lnk_clk pin in the top, and the top's flow
 mends those inputs through the partition's one view of each corner.
 
 The one-port target is set at 18-byte messages for L = 2 (specification 1 and
-5.1), and +test=port18 meets it with 1.895 messages per core cycle (399.5
+5.1), and +test=port18 meets it with 1.892 messages per core cycle (400.2
 Gb/s). The 9-byte run delivers 2.000 messages per core cycle, the limit of two
 lanes, against the 3.71 that a port at line rate with 9-byte messages brings,
-so the lane count limits it. The four-port run delivers 5.548 messages per core cycle
+so the lane count limits it. The four-port run delivers 5.553 messages per core cycle
 against 5.52, and every port keeps its share of each queue whichever port starts
 first (specification 7.3). The latency
 bound of specification section 4 is met. The order run measures 17.454 ns with

@@ -513,11 +513,16 @@ The known limitations of the block are listed here.
   messages per core cycle, against the 3.68 that its line rate brings. That
   load is the target of four lanes, not of the two that the block has.
 - A port that stops sending keeps the message credits that its partner
-  holds, up to CRD_WINDOW = 17 entries per agent and class, until it sends
-  again or its link is reset. A port that sends after one stopped port
-  still reaches its line rate. After two stopped ports it gets only its
-  floor and 2 more entries of each queue, and runs at less than half its
-  line rate (Silverside-TDX specification, section 7.3).
+  holds and those still on their way to it, until it sends again or its link
+  is reset: about 13 entries per agent and class after the 18-byte load
+  alone and about 10 after the four-port load. The entries of its flits still
+  in the block go back to the pool (Silverside-TDX specification, section
+  7.3).
+- A partner whose port has been quiet holds its floor of 2 credits per agent
+  and class once its flits are taken, besides any credits that it had not
+  spent. More come back as it sends: each announced message grows its entry
+  by one, and the takes of a port that keeps sending return credits, so the
+  window doubles in each loop of about 87 ns.
 - The link side's registers that the link reset does not reset take it from
   one flop behind the reset synchronizer. That flop samples the
   synchronizer's asynchronous assertion and can go metastable at it, and it

@@ -162,7 +162,7 @@ specification, section 7.2.
 
 When nothing is in flight, every queue is empty and the counts have settled,
 crd<p>_msg minus the credits spent, modulo 256, equals the entries assigned to
-(p, a, c). This is at least F = 4 and, unless CRD_WINDOW was lowered, at most
+(p, a, c). This is at least F = 2 and, unless CRD_WINDOW was lowered, at most
 max(F, CRD_WINDOW). The 12 values of one agent add up to at most 128.
 
 3 Agent ports
@@ -199,7 +199,7 @@ Address  Name          Bits   Reset   Function
 =======  ============  =====  ======  ===================================================
 16'h0    AGT_ENABLE    [5:0]  6'h3F   agent enable mask, bit a for agent a
 16'h4    GATE_HOLDOFF  [7:0]  8'd8    idle cycles before a region's clock gate closes
-16'h8    CRD_WINDOW    [7:0]  8'd17   most entries one port, agent and class may hold
+16'h8    CRD_WINDOW    [7:0]  8'd14   most entries one port, agent and class may hold
 16'hC    CRD_RECLAIM   [7:0]  8'd0    pool level below which takes return entries above
                                       the floor to the pool
 =======  ============  =====  ======  ===================================================

@@ -482,25 +482,31 @@ message DWs are scaled by the frame overhead at the mean payload, (112 + 6) /
 112. The workload, port18 and port runs give the figures below, with seed 1
 and a window of 2,820 core cycles. The linerate run judges the four-port load
 over 40,000 core cycles from reset, the linelate run the same load with one
-port starting 10,000 core cycles after the others, and the linefollow run the
+port starting 10,000 core cycles after the others, the linefollow run the
 18-byte load at one port after another port has sent it alone and stopped,
-each with seeds 1 to 8 (section 7.3).
+the lineafter2 run the same after two such ports, and the lineafter4 run the
+18-byte load at one port after all four have sent the 24-byte load and
+stopped, each with seeds 1 to 8 (section 7.3).
 
 =================================  ==================  =====================  =============
 Load                               Goal                Measured               Result
 =================================  ==================  =====================  =============
-four ports, 24-byte mean           5.52 per cycle,     5.548 per cycle,       met
-                                   394 Gb/s a port     394.7 Gb/s
-four ports, linerate run           5.52 per cycle,     5.567 to 5.577,        met
-                                   394 Gb/s a port     396.3 to 397.4 Gb/s
-four ports, one late (linelate)    5.52 per cycle,     5.569 to 5.580,        met
-                                   394 Gb/s a port     396.2 to 397.2 Gb/s
-one port after another, 18-byte    1.84 per cycle,     1.868 to 1.879,        met
-mean (linefollow)                  394 Gb/s            400.2 to 400.5 Gb/s
-one port, 18-byte mean             1.84 per cycle,     1.895 per cycle,       met
-                                   394 Gb/s            399.5 Gb/s
+four ports, 24-byte mean           5.52 per cycle,     5.553 per cycle,       met
+                                   394 Gb/s a port     395.7 Gb/s
+four ports, linerate run           5.52 per cycle,     5.567 to 5.575,        met
+                                   394 Gb/s a port     396.2 to 397.1 Gb/s
+four ports, one late (linelate)    5.52 per cycle,     5.567 to 5.578,        met
+                                   394 Gb/s a port     396.6 to 397.4 Gb/s
+one port after another, 18-byte    1.84 per cycle,     1.868 to 1.878,        met
+mean (linefollow)                  394 Gb/s            400.1 to 400.4 Gb/s
+one port after two others,         1.84 per cycle,     1.863 to 1.869,        met
+18-byte mean (lineafter2)          394 Gb/s            397.9 to 399.1 Gb/s
+one port after the four-port       1.84 per cycle,     1.849 to 1.869,        met
+load (lineafter4)                  394 Gb/s            395.5 to 399.7 Gb/s
+one port, 18-byte mean             1.84 per cycle,     1.892 per cycle,       met
+                                   394 Gb/s            400.2 Gb/s
 one port, 9-byte mean              none at L = 2       2.000 per cycle,       lane limit
-                                                       215.3 Gb/s
+                                                       213.9 Gb/s
 =================================  ==================  =====================  =============
 
 Two lanes carry at most 2 messages per core cycle, which the 9-byte run
@@ -594,29 +600,42 @@ rate, which section 5.1 shows for both loads.
 -------------------
 
 Message credits are kept for each port p, agent a and class c and are drawn
-from the 128 entries of queue a. Each (p, a, c) has a floor of F entries that
-always stay assigned to it. Each class of each port can then progress, and a
-response does not wait for space behind a request. The other 128 - 12F = 80
-entries form a shared pool per queue. The pool keeps a reserve of R = 2
-entries for the entries below their share S = (128 - R) / 12 = 10 (rounded
-down), so that every (p, a, c) can reach S while the queue is fully used. The
-accounting rules are listed below. ``assigned`` starts at F, ``pool_free`` at
-80, and ``occ`` counts the flits of (p, a, c) in queue a.
+from the 128 entries of queue a. Each (p, a, c) has a floor of F = 2 entries
+that always stay assigned to it. Each class of each port can then progress,
+and a response does not wait for space behind a request. The other
+128 - 12F = 104 entries form a shared pool per queue. The pool keeps a reserve
+of R = 2 entries for the entries below their share S = (128 - R) / 12 = 10
+(rounded down), so that every (p, a, c) can reach S while the queue is fully
+used.
+
+Each port also keeps a quiet count, the number of core cycles since it last
+registered an announcement (a message or a drop), held at 63 and set to 63 by
+the core reset. A take of port p in cycle t is quiet when port p registered no
+announcement at the end of cycle t - 1 or t, which is a count of 2 or more
+when the take reaches the counters. The share is held for an announcement when
+another port registered its last announcement 4 to 62 cycles before it. A
+quiet take returns its entry to the pool, so the flits that a port still has
+in the block when it stops sending give their entries back to the queue and
+not to its partner (section 7.3).
+
+The accounting rules are listed below. ``assigned`` starts at F,
+``pool_free`` at 104, and ``occ`` counts the flits of (p, a, c) in queue a.
 
 ==================================  ==============================================
 Event                               Action
 ==================================  ==============================================
 announcement, not a drop            if assigned < CRD_WINDOW, and pool_free > 0
-                                    for assigned < S or pool_free > R for
-                                    assigned >= S, assigned + 1, pool_free - 1,
-                                    one credit to the partner (one growth per
-                                    queue per cycle, round robin over port and
-                                    class)
+                                    for assigned < S or pool_free > R with the
+                                    share not held for assigned >= S,
+                                    assigned + 1, pool_free - 1, one credit to
+                                    the partner (one growth per queue per
+                                    cycle, round robin over port and class)
 drop announcement                   one credit to the partner, assigned unchanged
-agent take                          if assigned > F and pool_free < CRD_RECLAIM,
-                                    or assigned > S and pool_free <= R,
-                                    assigned - 1, pool_free + 1, no credit,
-                                    otherwise one credit to the partner
+agent take                          if assigned > F, and port p is quiet, or
+                                    pool_free < CRD_RECLAIM, or assigned > S
+                                    and pool_free <= R, assigned - 1,
+                                    pool_free + 1, no credit, otherwise one
+                                    credit to the partner
 link reset of port p (flush)        assigned' = max(F, occ), the difference goes
                                     to the pool, the count restarts at 0 and
                                     assigned' - occ credits follow, or one more
@@ -703,36 +722,59 @@ free. A take above S returns its entry to the pool once only R are free, so
 the entries above S that other (p, a, c) hold come back as their messages are
 taken. Every (p, a, c) that sends therefore reaches S = 10 entries within a few
 loops, whatever the others hold and whichever port started first, because
-window growth works as a doubling per loop: each announced message returns
-one credit at once and another at the take. When all four ports send, each
-(p, a, c) holds at least 10 entries against the 9.5 needed, and the 6 that
-the shares leave over go to the entries that grow first. The floor sets the
-rate of an entry that has not yet grown, F/T = 0.046 messages per ns, and the
-speed at which a starting window grows. A larger floor would leave too little
-pool for a lone port.
+window growth works as a doubling per loop: while its port keeps announcing,
+each announced message returns one credit at once and another at the take.
+When all four ports send, each (p, a, c) holds at least 10 entries against the
+9.5 needed, and the 6 that the shares leave over go to the entries that grow
+first. The floor sets the rate of an entry that has not yet grown, F/T = 0.023
+messages per ns, and the speed at which a starting window grows.
 
 A lone port that sends to all three classes of a queue grows each of its
-entries to CRD_WINDOW = 17. At L = 2 a port carries at most 2 messages per
+entries to CRD_WINDOW = 14. At L = 2 a port carries at most 2 messages per
 cycle, 0.157 per ns for each (p, a, c), which needs 13.6 entries. The one-port
-load needs 25.2 entries only at L = 4. Credit counts only rise, so a port that
-stops sending keeps the credits that its partner holds, up to 3 x 17 = 51
-entries of each queue, until it sends again or its link is reset. The next
-port that sends alone still reaches its window, because 51 + 51 + 6F = 126
-entries fit in the queue with R to spare. A port that follows two stopped
-ports, which hold 102 entries of each queue, gets only its floor and the 2
-entries left.
+load needs 25.2 entries only at L = 4.
 
-The linerate run and its late-start and follow runs (section 15.1) measure
-the loads with the partner loop of this section. The linerate and linelate
-runs carry 5.567 to 5.580 messages per cycle against the 5.52 needed, with
-every port at 396.2 Gb/s or more, and the linefollow run carries 1.868 to
-1.879 at the second port against 1.84 (section 5.1).
+Credit counts only rise, so a port that stops sending keeps the credits that
+its partner holds and those still on their way to it, until it sends again or
+its link is reset. That is about the part of its window that covers the 50 ns
+outside the block and the frames still on the link. Its flits that are still
+in the block are taken after its last announcement, so these takes are quiet
+and their entries go back to the pool. When several ports stop together, the
+entries that the first of them returns would grow the windows of the others
+in their last cycles and stay with their partners, so the share is held while
+a port has just gone quiet. The two cases below set the floor and the window.
+
+- A port that sends the 18-byte load alone after two others have sent it
+  alone and stopped. Each stopped port keeps about 13 entries per agent and
+  class, 39 of each queue, and the third port needs its window of 42 beside
+  the fourth port's floors and the reserve: 2 x 39 + 42 + 3F + R = 128 with
+  F = 2. A floor of 3 or 4 leaves the third port 1.70 to 1.81 messages per
+  cycle, and a window of 15, whose stopped ports keep 1 entry more each,
+  1.69 to 1.72.
+- A port that sends the 18-byte load alone after all four ports have sent
+  the 24-byte load and stopped. Each stopped port keeps about 29 entries of
+  each queue, and the port that sends alone grows to about 40 beside them
+  and the reserve.
+
+Three ports that have each sent the 18-byte load alone and stopped keep
+about 117 entries of each queue, so a fourth that sends it alone after them
+gets little more than its floor. Nothing in the block can take back the
+credits that a partner holds, so that case would need a stopped partner to
+be seen at the link before its last frames reach the queues, or deeper
+queues.
+
+The line-rate runs of section 15.1 measure the loads with the partner loop
+of this section. The linerate and linelate runs carry 5.567 to 5.578
+messages per cycle against the 5.52 needed, with every port at 396.2 Gb/s or
+more, and the linefollow, lineafter2 and lineafter4 runs carry 1.849 to
+1.878 at the port that sends alone against 1.84 (section 5.1).
 
 7.4 Window and reclaim settings
 -------------------------------
 
-CRD_WINDOW resets to 17, which covers the 13.6 entries of the one-port load at
-L = 2 and leaves a second lone port its whole window (section 7.3). CRD_RECLAIM
+CRD_WINDOW resets to 14, which covers the 13.6 entries of the one-port load at
+L = 2 and leaves a third lone port its whole window after two stopped ones
+(section 7.3). CRD_RECLAIM
 resets to 0, so the pool keeps only its reserve R. Software can write
 CRD_RECLAIM to keep more of the pool free. Below that level, takes return
 entries above the floor to the pool instead of to the partner, at a cost in
@@ -740,10 +782,13 @@ four-port throughput. Lowering CRD_WINDOW stops growth only. Entries already
 assigned above it stay until they are reclaimed.
 
 Growth happens only at announcements, and an announcement that loses the
-round robin, meets a growth of the cycle before or finds the pool at its
-reserve grows nothing. A queue whose agent stops therefore fills to less than
-its 128 entries once the partners' credits are spent. The queue run of the
-testbench fills 97 to 104 entries with seeds 1 to 4.
+round robin, meets a growth of the cycle before, finds the pool at its
+reserve or finds the share held grows nothing. A queue whose agent stops can
+therefore fill to fewer than its 128 entries once the partners' credits are
+spent. Four ports that send to a stopped agent at once filled 51 to 57 of its
+entries. The queue run of the testbench sends single messages from each port
+in turn, so that each announcement grows its entry, and fills all 128 entries
+with seeds 1 to 4.
 
 8 Allocator and grant timing
 ============================
@@ -1418,7 +1463,8 @@ steps toward the commit target and crosses to the core side, which reads
 committed beats and announces their messages. The model also holds the message
 credits of two ports for one queue with two classes, the floor and pool with
 growth and reclaim, drops, agent takes, the core reset and the link reset with
-its sequence. Per-port order and duplicates are checked on two marked
+its sequence. A take above the floor may return its entry to the pool in any
+state, which covers the quiet take and the share's rules. Per-port order and duplicates are checked on two marked
 requests, chosen anywhere in the stream.
 
 The grant model runs the top's grant pipeline cycle by cycle, one rule firing
@@ -1626,6 +1672,18 @@ linefollow    one port sends the 18-byte load to cycle        linefollow_gbps,
               the second for 20,000 core cycles from cycle
               13,000, fails below 1.84 messages per cycle
               or 394 Gb/s (``make line-rate``, seeds 1 to 8)
+lineafter2    three ports send the 18-byte load alone in      lineafter2_gbps,
+              turn: to cycle 8,000, from 9,000 to 17,000,     lineafter2_msgs
+              and from 18,000, measured at the third for
+              20,000 core cycles from cycle 22,000, fails
+              below 1.84 messages per cycle or 394 Gb/s
+              (``make line-rate``, seeds 1 to 8)
+lineafter4    four ports send the 24-byte load to cycle       lineafter4_gbps,
+              8,000, then one (seed mod 4) sends the          lineafter4_msgs
+              18-byte load alone from cycle 9,000, measured
+              for 20,000 core cycles from cycle 13,000,
+              fails as lineafter2 (``make line-rate``,
+              seeds 1 to 8)
 resets        link and core resets in traffic, swept over a
               frame's transfer, the commit and grant windows
 errors        LCRC errors, lost frames, missing ends,
