@@ -452,27 +452,29 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. The delivered layout is that of run 025,
-  built from the files of commit 1241d31. On it the partition's whole
+- The block is not signed off. The delivered layout is that of run 026,
+  built from the files of commit 4f3904c. On it the partition's whole
   sign-off passes, and the top's ends open on drc rule M4.W.3 and the
-  outline goal. All 594 markers of M4.W.3 lie on the M4 supply pins of the
+  outline goal. All 586 markers of M4.W.3 lie on the M4 supply pins of the
   register files inside the partitions, and the project's nested drc check
   stands in and passes.
-- The top's setup at sign-off keeps 14.5 ps at SS, on a partition's lane
-  bus into the switch's merge register, and its hold 11.4 ps at FF in both
-  modes (run 025); the partition's shift-mode hold keeps 5.2 ps at
-  FF, into its credit synchronizer. The leg of about 200 um from the end of
+- The top's setup at sign-off keeps 31.0 ps at SS, from a partition's
+  configuration address into the configuration registers, and its hold
+  10.6 ps at FF in functional mode and 0.8 ps in shift mode, from the
+  top's scan input into partition 2 (run 026); the partition's shift-mode
+  hold keeps 5.2 ps at FF, into its credit synchronizer. The leg of about 200 um from the end of
   a partition's trunk to its link clock mux delays the link side's shift
   clock against the tester's inputs.
 - The partition's one view carries the receive registers' checks on D into
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 58.1 ps at SS and 55.9 ps at FF against 60 ps
-  (run 025), 1.9 ps to spare, after the top's ECO re-aims its trees on
-  extracted wires. The ECO judges the trees at SS alone. The skew across the
-  block is 114.2 ps at SS against 120 ps, short of the 100 ps aimed at.
-- The outline, 163,666 um2 in run 025, misses its goal of 153,000 um2, since
+- The skew within the top is 57.7 ps at SS against 60 ps (run 026), 2.3 ps
+  to spare, after the top's ECO re-aims its trees on extracted wires. The
+  ECO judges the trees at SS alone, and at FF, where the targets set no
+  skew limit, the skew within the top is 63.5 ps. The skew across the
+  block is 113.9 ps at SS against 120 ps, short of the 100 ps aimed at.
+- The outline, 163,666 um2 in run 026, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).

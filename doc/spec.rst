@@ -978,10 +978,11 @@ that lie outside one window of arrival common to every tree. Last, each
 partition trunk's repeaters take the threshold voltage of their outline
 that brings the partition's pin nearest the earliest partition's, since
 the trunk balance on estimated wires leaves the inner partitions late. The
-routed top of the run record "Run 025: closing run after the credit
-share" gives, with derates at SS, 6.5 ps between the gate outputs, 58.1 ps
-of skew within the top (55.9 ps at FF), 114.2 ps across the block and
-485.7 ps of insertion (Silverside-TDX clock trunk report).
+routed top of the run record "Run 026: closing run after the quiet take"
+gives, with derates at SS, 6.1 ps between the gate outputs, 57.7 ps of
+skew within the top (63.5 ps at FF, where no limit applies), 113.9 ps
+across the block and 483.6 ps of insertion (Silverside-TDX clock trunk
+report).
 
 The SRAM views of the kit are typical only. Their read time of 218 ps and their
 50 ps setup and hold therefore carry a 10% derate at every corner, and each

@@ -12,7 +12,7 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 025); signoff writes it, and it is not
+level wrote with ``--record`` (run 026); signoff writes it, and it is not
 edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
@@ -145,4 +145,13 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           leaf window; make checks passes (top
                                                                                           skew 58.1 ps); SIGNOFF OPEN (drc tool
                                                                                           row, outline goal), setup +14.5 ps
+026  tdx_top   final      +24.5       0.0        +11.1     0 short   0      17,321        quiet take, F = 2, window 14: clock
+                                                                                          check fails, top skew 64.5 ps (bank 0
+                                                                                          of queue 3 hung a level late)
+026  tdx_port  final      +18.4       0.0        +12.4     0 short   0      12,639        layout equal to run 025's, SIGNOFF
+                                                                                          PASS (28 passed) at 01c08cb
+026  tdx_top   final      +32.5       0.0        +10.7     0 short   0      17,274        each bank feed tried with every cell;
+                                                                                          make checks passes (top skew 57.7
+                                                                                          ps); SIGNOFF OPEN (drc tool row,
+                                                                                          outline goal), setup +31.0 ps
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
