@@ -186,6 +186,11 @@ read back every view (24 of 24 steps) with a manifest of commit 471abdb,
 which adds only this run's sign-off record, trunk report and picture to
 01c08cb.
 
+A clean checkout of commit 89fe249, which adds only documents and this
+record after 471abdb, ran ``.ci/run`` with an empty HOME in 30 minutes:
+all 18 steps passed, and its final DEF and netlists of both levels equal
+this run's byte for byte. No release run was made.
+
 5 ECO steps on this layout
 --------------------------
 

@@ -404,10 +404,9 @@ least 20 GB free beside the build folder (`CI_MIN_FREE_GB`), which peaks at
 8.6 GB, since a disk that fills midway fails every later step without
 naming the cause. Where the environment names no `FLOW_HOME` or
 `PDK_ROOT`, it takes the machine's `/opt/orfs/flow` and `/opt/pdk`. A
-clean checkout of commit 53166a5 ran `.ci/run` in 32 minutes on 15 cores,
-from an environment with no HOME, FLOW_HOME, PDK_ROOT or PYTHON_EXE and a
-PATH of the system's folders only, beside a drc run of the top at four
-threads: all 18 steps passed (10 RTL checks, 8 build steps), and its
-layouts of both levels equal those of run 025 (DEF and netlists byte for
-byte). A clean checkout of commit 0d7a08e, the commit before it, ran the
-same in 31 minutes with an empty HOME, with the same result.
+clean checkout of commit 89fe249 ran `.ci/run` in 30 minutes on 15 cores
+with an empty HOME: all 18 steps passed (10 RTL checks, 8 build steps),
+and its layouts and netlists of both levels equal those of run 026 byte
+for byte. A clean checkout of commit 53166a5 ran it in 32 minutes from an
+environment with no HOME, FLOW_HOME, PDK_ROOT or PYTHON_EXE and a PATH of
+the system's folders only, with the same result on run 025's layouts.
