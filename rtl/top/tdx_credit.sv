@@ -43,7 +43,8 @@ module tdx_credit import tdx_pkg::*; (
 
   // Growth past the share leaves RESERVE entries in the pool, and a take above
   // the share returns its entry once the pool is down to them, so every entry
-  // can reach SHARE while the queue is fully used.
+  // can reach SHARE while the queue is fully used. The reserve is kept only
+  // while an entry of the queue may still need it (see below).
   localparam int RESERVE = 2;
   localparam int SHARE   = (QDEPTH - RESERVE) / ENTRIES;
   localparam logic [CW-1:0] RESERVE_C = CW'(RESERVE);
@@ -138,9 +139,11 @@ module tdx_credit import tdx_pkg::*; (
   // A take of a port that has been quiet for QUIET_TAKE cycles returns its
   // entry to the pool, and the port's next announcement grows it again. The
   // entries of the last messages of a port that stops sending thus stay in
-  // the queue. While any port has been quiet for QUIET_HOLD cycles and not
-  // yet QUIET_MAX, no entry grows past its share, so that ports stopping
-  // together do not pick up what the first of them returns.
+  // the queue. While a port that holds more than its floor in a queue has
+  // been quiet for QUIET_HOLD cycles and not yet QUIET_MAX, no entry of that
+  // queue grows past its share, so that ports stopping together do not pick
+  // up what the first of them returns. A port at its floor returns nothing
+  // and holds no growth.
   localparam int QUIET_W    = 6;
   localparam int QUIET_TAKE = 2;
   localparam int QUIET_HOLD = 4;
@@ -148,7 +151,8 @@ module tdx_credit import tdx_pkg::*; (
 
   logic [PORTS-1:0][QUIET_W-1:0] quiet_q;
   logic [PORTS-1:0]              port_quiet;
-  logic                          share_hold;
+  logic [PORTS-1:0][AGENTS-1:0]  grown_q;
+  logic [AGENTS-1:0]             share_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,11 +168,61 @@ module tdx_credit import tdx_pkg::*; (
     end
   end
 
+  // entries above the floor, a cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grown_q <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int a = 0; a < AGENTS; a++) begin
+          grown_q[p][a] <= 1'b0;
+          for (int c = 0; c < CLASSES; c++) begin
+            if (assigned_q[p][a][c] > FLOOR_C) grown_q[p][a] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
-    share_hold = 1'b0;
+    share_hold = '0;
     for (int p = 0; p < PORTS; p++) begin
       port_quiet[p] = quiet_q[p] >= QUIET_W'(QUIET_TAKE);
-      share_hold    = share_hold | (quiet_q[p] >= QUIET_W'(QUIET_HOLD) && quiet_q[p] != QUIET_MAX);
+      for (int a = 0; a < AGENTS; a++) begin
+        share_hold[a] = share_hold[a]
+                      | (grown_q[p][a] && quiet_q[p] >= QUIET_W'(QUIET_HOLD) && quiet_q[p] != QUIET_MAX);
+      end
+    end
+  end
+
+  // The reserve of a queue is kept while one of its entries sits at the
+  // floor, or below the share with its port still sending. Otherwise every
+  // entry below the share belongs to a port that stopped with its credits at
+  // the partner, so growth past the share may empty the pool and no take
+  // returns its entry for the share.
+  logic [AGENTS-1:0]         reserve_kept_q;
+  logic [AGENTS-1:0][CW-1:0] reserve_level;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_kept_q <= '1;
+    end else begin
+      for (int a = 0; a < AGENTS; a++) begin
+        reserve_kept_q[a] <= 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            if (assigned_q[p][a][c] == FLOOR_C || (assigned_q[p][a][c] < SHARE_C && quiet_q[p] != QUIET_MAX)) begin
+              reserve_kept_q[a] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < AGENTS; a++) begin
+      reserve_level[a] = reserve_kept_q[a] ? RESERVE_C : '0;
     end
   end
 
@@ -224,7 +278,7 @@ module tdx_credit import tdx_pkg::*; (
           written[p][a][c]   = write_q[a] && write_port_q[a] == p && write_class_q[a] == c;
           reclaimed[p][a][c] = taken[p][a][c] && !flush_start[p] && assigned_q[p][a][c] > FLOOR_C
                             && (port_quiet[p] || 8'(pool_q[a]) < reclaim
-                                || (assigned_q[p][a][c] > SHARE_C && pool_q[a] <= RESERVE_C));
+                                || (reserve_kept_q[a] && assigned_q[p][a][c] > SHARE_C && pool_q[a] <= RESERVE_C));
           reclaim_any[a]     = reclaim_any[a] | reclaimed[p][a][c];
         end
       end
@@ -276,7 +330,7 @@ module tdx_credit import tdx_pkg::*; (
         allowed = pick_q[a] != '0
                && 8'(picked_assigned) < window
                && pool_q[a] > CW'(grow_any_q[a])
-               && (picked_assigned < SHARE_C || (!share_hold && pool_q[a] > RESERVE_C + CW'(grow_any_q[a])))
+               && (picked_assigned < SHARE_C || (!share_hold[a] && pool_q[a] > reserve_level[a] + CW'(grow_any_q[a])))
                && (pick_q[a] & grow_q[a]) == '0;
         grow_q[a]     <= pick_q[a] & {ENTRIES{allowed}};
         grow_any_q[a] <= allowed;
