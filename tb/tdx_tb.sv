@@ -773,6 +773,17 @@ module tdx_tb;
     traffic(p, 1);
   endtask
 
+  // frames of 1 to 3 messages of 1 to 8 DWs, started 20 to 60 core cycles apart
+  task automatic light_traffic(int p);
+    links[p].mix = MIX_18B;
+    links[p].frame_msgs = 3;
+    links[p].spacing_min = 20;
+    links[p].spacing_max = 60;
+    links[p].spacing_cycle = core_period;
+    links[p].draw_by_credit = 1;
+    traffic(p, 1);
+  endtask
+
   task automatic run_workload();
     all_ready();
     for (int p = 0; p < PORTS; p++) line_traffic(p, MIX_24B);
@@ -937,6 +948,29 @@ module tdx_tb;
     wait_quiet(20000.0, "lineafter4");
     report_held();
     check_credits("lineafter4");
+  endtask
+
+  // the 18-byte load at one port from reset, beside light traffic at the other three
+  task automatic run_linelight();
+    int     loaded;
+    longint light;
+    loaded = seed % PORTS;
+    $display("INFO light: port %0d sends the 18-byte load, the other ports a frame of 1 to 3 messages every 20 to 60 cycles",
+             loaded);
+    all_ready();
+    line_traffic(loaded, MIX_18B);
+    for (int p = 0; p < PORTS; p++) if (p != loaded) light_traffic(p);
+
+    measure(loaded, loaded, "linelight", 4000.0 * core_period, 20000.0 * core_period);
+    light = 0;
+    for (int p = 0; p < PORTS; p++) if (p != loaded) light += port_msgs[p];
+    $display("INFO light: the other ports add %0.3f messages per core cycle", real'(light) * core_period / window_ns);
+    judge_rate("light neighbours", loaded, loaded, LINE18_MSGS_MIN);
+
+    for (int p = 0; p < PORTS; p++) traffic(p, 0);
+    wait_quiet(20000.0, "linelight");
+    report_held();
+    check_credits("linelight");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2620,6 +2654,7 @@ module tdx_tb;
       "linefollow": run_linefollow();
       "lineafter2": run_lineafter2();
       "lineafter4": run_lineafter4();
+      "linelight":  run_linelight();
       "resets":     run_resets();
       "errors":     run_errors();
       "cases":      run_cases();

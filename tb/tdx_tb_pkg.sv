@@ -159,6 +159,7 @@ package tdx_tb_pkg;
     bit          drawing;             // messages still drawn as its beats go out
     bit          paid;                // credit spent at each draw
     int          told;                // messages of a paid frame registered so far
+    int          msg_limit;           // most messages it may carry, 0 for no limit
 
     function new();
       seq = 0;
@@ -177,6 +178,7 @@ package tdx_tb_pkg;
       drawing = 0;
       paid = 0;
       told = 0;
+      msg_limit = 0;
     endfunction
 
     function int wire_len(bit first);
@@ -545,6 +547,11 @@ package tdx_tb_pkg;
     int          agent_mask;
     int          idle_after_stale;
     bit          draw_by_credit; // pairs drawn in proportion to their credit
+    int          frame_msgs;     // messages per frame drawn from 1 to this, 0 to fill the payload
+    int          spacing_min;    // core cycles from one frame's start to the next
+    int          spacing_max;
+    real         spacing_cycle;  // core period in ns
+    real         next_open_ns;
 
     // link state
     bit          up;
@@ -637,6 +644,11 @@ package tdx_tb_pkg;
       foreach (agent_weight[a]) agent_weight[a] = 1;
       agent_mask = 6'h3F;
       draw_by_credit = 0;
+      frame_msgs = 0;
+      spacing_min = 0;
+      spacing_max = 0;
+      spacing_cycle = 0.0;
+      next_open_ns = 0.0;
       idle_after_stale = 6;
       overrun = 0;
       serial = 0;
@@ -871,6 +883,10 @@ package tdx_tb_pkg;
       f.start(next_seq, KIND_COH, rng);
       foreach (held[i]) held[i] = 0;
       f.target = rng.range(pay_min, pay_max);
+      if (frame_msgs > 0) begin
+        f.msg_limit = rng.range(1, frame_msgs);
+        f.target = 8 * f.msg_limit;
+      end
       if (f.target < min_dw - 6) f.target = min_dw - 6;
       if (f.target > MAX_PAY) f.target = MAX_PAY;
       f.ended = 0;
@@ -883,6 +899,7 @@ package tdx_tb_pkg;
     function bit draw_msg(Frame f);
       int room, len, pr;
       if (f.ended != 0 || f.payload_dw() >= f.target) return 0;
+      if (f.msg_limit > 0 && f.msg_credit.size() >= f.msg_limit) return 0;
       room = f.target - f.payload_dw();
       if (err_odd > 0 && rng.chance(err_odd)) begin
         f.ended = add_odd(f, room);
@@ -1030,8 +1047,10 @@ package tdx_tb_pkg;
           return f;
         end
       end
+      if (frame_msgs > 0 && $realtime < next_open_ns) return null;
       f = draw_by_credit ? open_frame(min_dw) : make_frame(min_dw);
       if (f == null) return null;
+      if (frame_msgs > 0) next_open_ns = $realtime + spacing_cycle * real'(rng.range(spacing_min, spacing_max));
       if (err_corrupt > 0 && rng.chance(err_corrupt)) begin
         f.inject = INJ_CORRUPT;
         f.inject_at = rng.range(0, f.drawing ? f.target + 5 : f.length() - 1);
