@@ -82,19 +82,25 @@ probes:
 # Line-rate run
 # --------------------------------------------------------------------------
 
-# Line-rate runs on the probe bench, judged on the messages the agents take:
-# four ports from reset, one port starting late, one port after another, one
-# port after two others, and one port after all four stopped
+# Line-rate runs on the probe bench, judged on the messages the agents take
+#   linerate    four ports at the 24-byte load from reset
+#   linelate    the same, one port starting 10,000 core cycles late
+#   linefollow  one port at the 18-byte load after another sent it and stopped
+#   lineafter2  the same after two other ports in turn
+#   lineafter4  the same after all four sent the 24-byte load and stopped
+#   linelight   one port at the 18-byte load from reset, light traffic at the rest
 LINE_RATE_SEEDS   ?= 1 2 3 4 5 6 7 8
 LINE_LATE_SEEDS   ?= 1 2 3 4 5 6 7 8
 LINE_FOLLOW_SEEDS ?= 1 2 3 4 5 6 7 8
 LINE_AFTER2_SEEDS ?= 1 2 3 4 5 6 7 8
-LINE_AFTER4_SEEDS ?= 1 2 3 4 5 6 7 8
+LINE_AFTER4_SEEDS ?= $(shell seq 1 32)
+LINE_LIGHT_SEEDS  ?= 1 2 3 4 5 6 7 8
 LINE_RUNS          = $(foreach seed,$(LINE_RATE_SEEDS),linerate:$(seed)) \
                      $(foreach seed,$(LINE_LATE_SEEDS),linelate:$(seed)) \
                      $(foreach seed,$(LINE_FOLLOW_SEEDS),linefollow:$(seed)) \
                      $(foreach seed,$(LINE_AFTER2_SEEDS),lineafter2:$(seed)) \
-                     $(foreach seed,$(LINE_AFTER4_SEEDS),lineafter4:$(seed))
+                     $(foreach seed,$(LINE_AFTER4_SEEDS),lineafter4:$(seed)) \
+                     $(foreach seed,$(LINE_LIGHT_SEEDS),linelight:$(seed))
 LINE_TIMEOUT      ?= 120
 
 # A run without both figures fails, whatever its last line says.
@@ -120,7 +126,7 @@ line-rate:
 	  fi; \
 	  [ $$status -eq 124 ] && note=", timed out after $(LINE_TIMEOUT) s" || note=""; \
 	  echo "$$verdict $$test seed=$$seed: $${msgs:-none} messages per cycle, lowest judged port $${rate:-none} Gb/s, $$seconds s$$note"; \
-	  grep -h '^INFO late start: port [0-3] starts\|^INFO follow: port [0-3] sends\|^INFO after [a-z]*: port [0-3] sends\|^INFO port [0-3]: [0-9.]* messages\|^INFO mean frame length\|^INFO credits at rest\|^BENCH FAIL\|^ERROR' $$log \
+	  grep -h '^INFO late start: port [0-3] starts\|^INFO follow: port [0-3] sends\|^INFO after [a-z]*: port [0-3] sends\|^INFO light: \|^INFO port [0-3]: [0-9.]* messages\|^INFO mean frame length\|^INFO credits at rest\|^BENCH FAIL\|^ERROR' $$log \
 	    | head -12 | sed 's/^/    /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
