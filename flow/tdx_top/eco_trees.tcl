@@ -287,7 +287,10 @@ utl::info FLW 995 [format "eco: worst pair of trees %.1f ps from %.1f after the 
 # latest leaf of one against the earliest of another. Every leaf outside a
 # common window tries its own size in every threshold voltage, two sizes
 # up and down in SLVT and LVT and the fast sizes in SLVT, and keeps the cell
-# that brings it most inside.
+# that brings it and the other leaves of its parent most inside. A leaf's
+# input loads its parent, so a leaf judged alone could grow at the cost of
+# its siblings (run 027: fifteen leaves under one buffer, each grown to
+# BUFx12f for itself, ended 4.3 ps later than at BUFx6f).
 # For the leaves still outside, the buffers one, two and three levels above
 # them try the same, judged over every leaf below them, and then the leaves
 # once more.
@@ -405,33 +408,7 @@ proc clamp_try { inst leaves leaf_pins low high sizes } {
   return $best_miss
 }
 
-# Leaves first, the worst first
-set misses {}
-dict for {name pins} $leaf_pins {
-  set miss [window_miss [leaf_window $pins] $clamp_low $clamp_high]
-  if { $miss > 0 } {
-    lappend misses [list $name $miss]
-  }
-}
-set left {}
-foreach entry [lsort -real -decreasing -index 1 $misses] {
-  set name [lindex $entry 0]
-  set miss [clamp_try [$block findInst $name] [list $name] $leaf_pins $clamp_low $clamp_high $clamp_sizes]
-  if { $miss > 0 } {
-    lappend left $name
-  }
-}
-# Then the ancestors of leaves still outside, one level up at a time,
-# judged over all the leaves below them, and the leaves once more
-proc clamp_outside { leaf_pins low high } {
-  set names {}
-  dict for {name pins} $leaf_pins {
-    if { [window_miss [leaf_window $pins] $low $high] > 0.05 } {
-      lappend names $name
-    }
-  }
-  return $names
-}
+# Parent, leaves below a buffer, and leaves of the same parent
 proc clamp_parent { inst } {
   foreach term [$inst getITerms] {
     if { [$term isInputSignal] } {
@@ -456,6 +433,37 @@ proc clamp_leaves_below { inst leaf_pins } {
   }
   return $below
 }
+proc clamp_siblings { inst leaf_pins } {
+  set parent [clamp_parent $inst]
+  if { $parent eq "NULL" } {
+    return [list [$inst getName]]
+  }
+  return [clamp_leaves_below $parent $leaf_pins]
+}
+
+# Leaves first, the worst first
+set misses {}
+dict for {name pins} $leaf_pins {
+  set miss [window_miss [leaf_window $pins] $clamp_low $clamp_high]
+  if { $miss > 0 } {
+    lappend misses [list $name $miss]
+  }
+}
+foreach entry [lsort -real -decreasing -index 1 $misses] {
+  set inst [$block findInst [lindex $entry 0]]
+  clamp_try $inst [clamp_siblings $inst $leaf_pins] $leaf_pins $clamp_low $clamp_high $clamp_sizes
+}
+# Then the ancestors of leaves still outside, one level up at a time,
+# judged over all the leaves below them, and the leaves once more
+proc clamp_outside { leaf_pins low high } {
+  set names {}
+  dict for {name pins} $leaf_pins {
+    if { [window_miss [leaf_window $pins] $low $high] > 0.05 } {
+      lappend names $name
+    }
+  }
+  return $names
+}
 foreach level {1 2 3} {
   set ancestors [dict create]
   foreach name [clamp_outside $leaf_pins $clamp_low $clamp_high] {
@@ -474,7 +482,8 @@ foreach level {1 2 3} {
   }
 }
 foreach name [clamp_outside $leaf_pins $clamp_low $clamp_high] {
-  clamp_try [$block findInst $name] [list $name] $leaf_pins $clamp_low $clamp_high $clamp_sizes
+  set inst [$block findInst $name]
+  clamp_try $inst [clamp_siblings $inst $leaf_pins] $leaf_pins $clamp_low $clamp_high $clamp_sizes
 }
 set earliest 1e9
 set latest -1e9
