@@ -26,7 +26,8 @@ class Sent:
     """A directed frame: the good copy, and what its first transmission looks like.
 
     hold tells whether growth past the share is held while its messages are
-    announced: False, True, or None where the timing leaves it open.
+    announced: False, True, or None where the timing leaves it open, either
+    for the whole frame or in a dict by agent.
     """
 
     frame: object
@@ -87,9 +88,10 @@ class Block:
         elif kind == KIND_COH:
             for msg in walk(payload, self.regs[0x0]):
                 if msg.disposition == DELIVER:
-                    if hold is None and self.credits.assigned[port][msg.agent][msg.cls] >= SHARE:
+                    held = hold.get(msg.agent, False) if isinstance(hold, dict) else hold
+                    if held is None and self.credits.assigned[port][msg.agent][msg.cls] >= SHARE:
                         self.unsure.add(msg.agent)
-                    self.credits.announce(port, msg.agent, msg.cls, bool(hold))
+                    self.credits.announce(port, msg.agent, msg.cls, bool(held))
                     self.queues[msg.agent].append((port, msg))
                 elif msg.disposition == DROP_CREDIT:
                     self.credits.drop(port, msg.agent, msg.cls)

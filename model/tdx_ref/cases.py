@@ -108,13 +108,18 @@ class CaseWriter:
                 else:
                     wire_spend.append((port, item, {}))
         self._hold_of(per_port)
+        self.block.credits.kept = self._reserve_of(per_port)
         quiet = self._quiet_takes(per_port)
         quiet.update(takes or {})
         for port in range(PORTS):
             self.block.send(port, per_port[port])
         self._count_announcements(per_port)
         drained = self.block.drain(quiet, self.held)
-        self.uncertain |= self.block.unsure
+        self.uncertain |= self.block.unsure | self.block.credits.unsure
+
+        # the bench settles 200 cycles at quiet, past the quiet count's limit of 63
+        self.block.credits.kept = {}
+        self.block.credits.rest()
 
         # expected deliveries first, so the bench holds them before any flit arrives
         for agent, port, tag, flit, msg in drained:
@@ -162,14 +167,76 @@ class CaseWriter:
                 out.append((msg, end))
         return out
 
-    def _hold_of(self, per_port):
-        """Growth past the share can be held only where another port announces in the same segment."""
-        ports = [port for port in range(PORTS)
-                 if any(item.fault != STALE and self._announced(item.frame) for item in per_port[port])]
+    def _sending(self, per_port):
+        return [port for port in range(PORTS)
+                if any(item.fault != STALE and self._announced(item.frame) for item in per_port[port])]
+
+    def _arrivals(self, per_port):
+        """Deliveries of the segment by (port, agent, class); each frame but a duplicate commits once."""
+        arrivals = {}
         for port in range(PORTS):
             for item in per_port[port]:
+                if item.fault == STALE:
+                    continue
+                for msg, _ in self._announced(item.frame):
+                    if msg.disposition == DELIVER:
+                        key = (port, msg.agent, msg.cls)
+                        arrivals[key] = arrivals.get(key, 0) + 1
+        return arrivals
+
+    def _hold_of(self, per_port):
+        """Growth of a queue past the share can be held only by another port of the segment.
+
+        That port must hold more than its floor in the queue, from before the
+        segment or from a growth in it, and then be quiet for a while.
+        """
+        credits = self.block.credits
+        sending = self._sending(per_port)
+        arrivals = self._arrivals(per_port)
+        grown = set()
+        for port in sending:
+            for agent in range(AGENTS):
+                for cls in range(CLASSES):
+                    assigned = credits.assigned[port][agent][cls]
+                    if assigned > FLOOR or (arrivals.get((port, agent, cls)) and assigned < credits.window):
+                        grown.add((port, agent))
+        for port in range(PORTS):
+            hold = {agent: None if any(other != port and (other, agent) in grown for other in sending) else False
+                    for agent in range(AGENTS)}
+            for item in per_port[port]:
                 if item.hold == AUTO:
-                    item.hold = None if len(ports) > 1 else False
+                    item.hold = hold
+
+    def _reserve_of(self, per_port):
+        """Whether each queue keeps its reserve through the segment: True, False, or None.
+
+        It is kept throughout while an entry at its floor receives nothing,
+        and never while no entry can come down to its floor, nor lie below the
+        share while its port announces. Each take lowers an entry by one at most.
+        """
+        credits = self.block.credits
+        sending = self._sending(per_port)
+        arrivals = self._arrivals(per_port)
+        kept = {}
+        for agent in range(AGENTS):
+            takes = {}
+            if agent not in self.held:
+                takes = dict(arrivals)
+                for port, msg in self.block.queues[agent]:
+                    key = (port, agent, msg.cls)
+                    takes[key] = takes.get(key, 0) + 1
+            floor_kept = False
+            dropped = True
+            for port in range(PORTS):
+                for cls in range(CLASSES):
+                    key = (port, agent, cls)
+                    assigned = credits.assigned[port][agent][cls]
+                    if assigned == FLOOR and not arrivals.get(key):
+                        floor_kept = True
+                    if assigned - takes.get(key, 0) < (SHARE if port in sending else FLOOR + 1):
+                        dropped = False
+            kept[agent] = True if floor_kept else False if dropped else None
+        return kept
 
     def _quiet_takes(self, per_port):
         """(port, agent) of the segment's takes, True where each follows the port's last announcement.
@@ -528,12 +595,13 @@ def share_and_reserve(w):
             w.quiet(credits=k == rounds - 1)
 
     # Port 1 announces, and port 2 announces about 40 cycles later behind
-    # 60 messages to agent 7, while port 1 is quiet: no growth past the share.
+    # 60 messages to agent 7, while port 1 is quiet with its window in the
+    # queue: no growth past the share.
     w.add(1, w.coh(1, [w.msg(1, 0, 0, 1)]))
     w.add(2, w.coh(2, [w.msg(1, 0, 7, 2) for _ in range(60)] + [w.msg(1, 0, agent, 2)]), hold=True)
     w.quiet()
 
-    # port 2 past the share while more than the reserve is free, then it stops
+    # port 2 past the share while more than the reserve is free, which port 3's floors keep
     while credits.pool[agent] > RESERVE:
         targets = [(agent, cls) for turn in range(FLOOR) for cls in range(CLASSES) if w.block.free(2, agent, cls) > turn]
         w.add(2, spaced(w, 2, targets[:credits.pool[agent] - RESERVE]))
@@ -546,6 +614,80 @@ def share_and_reserve(w):
     w.quiet()
     w.hold([])
     w.quiet()
+
+
+def reserve_released(w):
+    w.case(36, "growth past the share empties the pool while every entry holds its share or more")
+    agent = 5
+    w.hold([agent])
+
+    # every entry of every port to the share, two growths an entry a round
+    rounds = (SHARE - FLOOR) // 2
+    for port in range(PORTS):
+        for k in range(rounds):
+            w.add(port, spaced(w, port, [(agent, cls) for cls in range(CLASSES)] * 2))
+            w.quiet(credits=k == rounds - 1)
+
+    # Port 0 grows past the share down to the reserve, and on to an empty
+    # pool, since no entry sits at its floor and the others stopped at the share.
+    w.add(0, spaced(w, 0, [(agent, cls) for cls in range(CLASSES)] * 2))
+    w.quiet()
+    w.add(0, spaced(w, 0, [(agent, cls) for cls in range(RESERVE)]))
+    w.quiet()
+    w.hold([])
+    w.quiet()
+
+
+def floor_holds_nothing(w):
+    w.case(37, "a port quiet at its floor in a queue holds no growth past the share in it")
+    agent = 5
+    w.hold([agent])
+    rounds = (SHARE - FLOOR) // 2
+    for k in range(rounds):
+        w.add(2, spaced(w, 2, [(agent, cls) for cls in range(CLASSES)] * 2))
+        w.quiet(credits=k == rounds - 1)
+
+    # Port 3, at its floor in the queue, announces to agent 0, and port 2
+    # about 40 cycles later behind 60 messages to agent 7: growth past the share.
+    w.add(3, w.coh(3, [w.msg(1, 0, 0, 3)]))
+    w.add(2, w.coh(2, [w.msg(1, 0, 7, 2) for _ in range(60)] + [w.msg(1, 0, agent, 2)]))
+    w.quiet()
+    w.hold([])
+    w.quiet()
+
+
+def stopped_below_share(w):
+    w.case(38, "growth past the share empties the pool while every entry below it belongs to a port that stopped")
+    agent = 2
+    credits = w.block.credits
+    w.hold([agent])
+
+    # ports 1 to 3 to one below the share, up to two growths an entry a round
+    below = SHARE - 1 - FLOOR
+    for port in range(1, PORTS):
+        for done in range(0, below, FLOOR):
+            turns = min(FLOOR, below - done)
+            w.add(port, spaced(w, port, [(agent, cls) for cls in range(CLASSES)] * turns))
+            w.quiet(credits=done + turns == below)
+
+    # The window is raised out of the way, so that only the pool stops port 0.
+    set_register(w, 0, 0x8, 2 * SHARE)
+
+    # Port 0 to the share and past it, down to the reserve. Each segment
+    # ends in a settle of 200 cycles, past the quiet count's limit of 63, so
+    # ports 1 to 3 count as stopped throughout.
+    while credits.pool[agent] > RESERVE:
+        targets = ([(agent, cls) for cls in range(CLASSES)] * FLOOR)[:credits.pool[agent] - RESERVE]
+        w.add(0, spaced(w, 0, targets))
+        w.quiet(credits=credits.pool[agent] - len(targets) == RESERVE)
+
+    # No entry sits at its floor and the ports below the share stopped, so
+    # the reserve goes too. The third announcement finds the pool empty.
+    w.add(0, spaced(w, 0, [(agent, cls) for cls in range(CLASSES)]))
+    w.quiet()
+    w.hold([])
+    w.quiet()
+    set_register(w, 0, 0x8, WINDOW_RESET)
 
 
 def reclaim_level(w):
@@ -569,6 +711,9 @@ def credit_cases():
     quiet_take(w)
     floor_take(w)
     share_and_reserve(w)
+    reserve_released(w)
+    floor_holds_nothing(w)
+    stopped_below_share(w)
     reclaim_level(w)
     return w
 

@@ -80,17 +80,74 @@ class CreditTest(unittest.TestCase):
         self.assertEqual(c.given[1][2][1], FLOOR + 3)
         c.check()
 
-    def test_pool_exhausted(self):
-        c = Credits()
+    @staticmethod
+    def fill(c, a, ports):
         # the partner sends only while it holds a credit
         for _ in range(30):
-            for p in range(4):
-                for cl in range(3):
-                    if c.occ[p][5][cl] < c.assigned[p][5][cl]:
-                        c.announce(p, 5, cl)
-        self.assertEqual(c.pool[5], RESERVE)
-        self.assertEqual(sum(c.assigned[p][5][cl] for p in range(4) for cl in range(3)), 128 - RESERVE)
-        self.assertTrue(all(c.assigned[p][5][cl] >= SHARE for p in range(4) for cl in range(3)))
+            for p in ports:
+                for cl in range(CLASSES):
+                    if c.occ[p][a][cl] < c.assigned[p][a][cl]:
+                        c.announce(p, a, cl)
+
+    def test_pool_exhausted(self):
+        # with every entry at its share or past it, the reserve goes too
+        c = Credits()
+        self.fill(c, 5, range(PORTS))
+        self.assertEqual(c.pool[5], 0)
+        self.assertEqual(sum(c.assigned[p][5][cl] for p in range(PORTS) for cl in range(CLASSES)), QDEPTH)
+        self.assertTrue(all(c.assigned[p][5][cl] >= SHARE for p in range(PORTS) for cl in range(CLASSES)))
+        c.check()
+
+    def test_reserve_kept_for_floor(self):
+        c = Credits()
+        self.fill(c, 1, range(3))
+        self.assertEqual(c.pool[1], RESERVE)
+        self.assertTrue(c.reserve_kept(1))
+        c.check()
+
+    def test_reserve_kept_below_share_while_sending(self):
+        c = Credits()
+        c.window = 255
+        for cl in range(CLASSES):
+            c.announce(3, 2, cl)
+        self.fill(c, 2, range(3))
+        self.assertEqual(c.pool[2], RESERVE)
+        # port 3 stops below its share, and the others take the reserve
+        c.rest()
+        self.assertFalse(c.reserve_kept(2))
+        for _ in range(RESERVE):
+            for p in range(3):
+                c.take(p, 2, 0)
+                c.announce(p, 2, 0)
+        self.assertEqual(c.pool[2], 0)
+        self.assertEqual(c.assigned[3][2], [FLOOR + 1] * CLASSES)
+        c.check()
+
+    def test_take_above_share_with_and_without_reserve(self):
+        # kept for the fourth port's floor: the take returns its entry
+        c = Credits()
+        self.fill(c, 0, range(3))
+        c.take(0, 0, 0)
+        self.assertEqual(c.pool[0], RESERVE + 1)
+        # every entry past its floor and share: the take returns its credit
+        c = Credits()
+        self.fill(c, 0, range(PORTS))
+        assigned = c.assigned[0][0][0]
+        self.assertGreater(assigned, SHARE)
+        c.take(0, 0, 0)
+        self.assertEqual(c.assigned[0][0][0], assigned)
+        self.assertEqual(c.pool[0], 0)
+        self.assertEqual(c.given[0][0][0], assigned + 1)
+        c.check()
+
+    def test_open_reserve_is_unsure(self):
+        c = Credits()
+        c.kept[4] = None
+        self.fill(c, 4, range(3))
+        self.assertEqual(c.unsure, {4})
+        c.kept = {}
+        self.fill(c, 3, range(3))
+        self.assertEqual(c.unsure, {4})
         c.check()
 
     def test_share_returns_to_late_port(self):

@@ -5,7 +5,8 @@
 import os
 import unittest
 
-from tdx_ref.cases import FILES, OP_END, OP_HOLD, CaseWriter, spaced
+from tdx_ref.cases import FILES, OP_CREDIT, OP_END, OP_HOLD, CaseWriter, spaced, stopped_below_share
+from tdx_ref.credits import PORTS, CLASSES, FLOOR, QDEPTH, RESERVE, SHARE
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -72,18 +73,99 @@ class UncertainTest(unittest.TestCase):
         self.assertEqual([word & 0x3F for word in holds], [0x20, 0x00])
         self.assertEqual(w.block.free(0, 5, 2), 2)
 
-    def test_hold_open_past_share_is_uncertain(self):
-        w = CaseWriter("test", 1)
-        w.hold([1])
+    def past_share(self, w, port, agent):
+        w.hold([agent])
         for _ in range(5):
-            w.add(0, spaced(w, 0, [(1, 0), (1, 1), (1, 0)]))
+            w.add(port, spaced(w, port, [(agent, 0), (agent, 1), (agent, 0)]))
             w.quiet(credits=False)
-        self.assertGreaterEqual(w.block.credits.assigned[0][1][0], 10)
+        self.assertGreaterEqual(w.block.credits.assigned[port][agent][0], 10)
+
+    def test_hold_open_past_share_is_uncertain(self):
+        # port 2 holds more than its floor in queue 1 and goes quiet beside port 0
+        w = CaseWriter("test", 1)
+        self.past_share(w, 0, 1)
+        w.add(2, spaced(w, 2, [(1, 2)]))
+        w.quiet(credits=False)
         w.add(0, w.coh(0, [w.msg(1, 0, 1, 0)]))
         w.add(2, w.coh(2, [w.msg(1, 0, 0, 2)]))
         w.quiet()
         self.assertIn(1, w.uncertain)
         self.assertNotIn(0, w.uncertain)
+
+    def test_port_at_floor_holds_nothing(self):
+        w = CaseWriter("test", 1)
+        self.past_share(w, 0, 1)
+        assigned = w.block.credits.assigned[0][1][0]
+        w.add(0, w.coh(0, [w.msg(1, 0, 1, 0)]))
+        w.add(2, w.coh(2, [w.msg(1, 0, 0, 2)]))
+        w.quiet()
+        self.assertEqual(w.uncertain, set())
+        self.assertEqual(w.block.credits.assigned[0][1][0], assigned + 1)
+
+    def test_reserve_of_stopped_ports(self):
+        w = CaseWriter("test", 1)
+        credits = w.block.credits
+        w.hold([5])
+        for port in range(PORTS):
+            for _ in range((SHARE - FLOOR) // 2):
+                w.add(port, spaced(w, port, [(5, cls) for cls in range(CLASSES)] * 2))
+                w.quiet(credits=False)
+        w.add(0, spaced(w, 0, [(5, cls) for cls in range(CLASSES)] * 2))
+        w.quiet()
+        self.assertEqual(credits.pool[5], RESERVE)
+        # no entry at its floor, and none below the share
+        w.add(0, spaced(w, 0, [(5, 0), (5, 1)]))
+        w.quiet()
+        self.assertEqual(credits.pool[5], 0)
+        self.assertNotIn(5, w.uncertain)
+
+    def test_reserve_open_where_the_last_floor_grows(self):
+        w = CaseWriter("test", 1)
+        credits = w.block.credits
+        w.hold([4])
+        for _ in range(10):
+            for port in range(PORTS):
+                pairs = [(4, cls) for cls in range(CLASSES) if (port, cls) != (0, 1)]
+                targets = (pairs * FLOOR)[:credits.pool[4] - RESERVE]
+                if targets:
+                    w.add(port, spaced(w, port, targets))
+                    w.quiet(credits=False)
+        self.assertEqual(credits.pool[4], RESERVE)
+        self.assertEqual(w.uncertain, set())
+        self.assertGreater(credits.assigned[0][4][0], SHARE)
+        w.add(0, spaced(w, 0, [(4, 1), (4, 0)]))
+        w.quiet()
+        self.assertEqual(credits.unsure, {4})
+
+    def test_stopped_ports_below_share_release_the_reserve(self):
+        w = CaseWriter("test", 1)
+        credits = w.block.credits
+        pools = []
+        send = w.quiet
+
+        def quiet(**kwargs):
+            drained = send(**kwargs)
+            pools.append((credits.pool[2], [list(credits.assigned[p][2]) for p in range(PORTS)]))
+            return drained
+
+        w.quiet = quiet
+        stopped_below_share(w)
+        self.assertEqual(w.uncertain, set())
+        self.assertEqual(credits.unsure, set())
+
+        # the segment that empties the pool starts at the reserve, with no entry at its floor
+        self.assertIn(0, [pool for pool, _ in pools])
+        empty = next(k for k, (pool, _) in enumerate(pools) if pool == 0)
+        pool, assigned = pools[empty - 1]
+        self.assertEqual(pool, RESERVE)
+        self.assertTrue(all(SHARE <= n for n in assigned[0]))
+        self.assertTrue(all(FLOOR < n < SHARE for port in assigned[1:] for n in port))
+        self.assertEqual(sum(map(sum, pools[empty][1])), QDEPTH)
+
+        # and the bench checks port 0's credits after it
+        words = [int(word, 16) for word in w.words if not word.startswith("//")]
+        checked = [word for word in words if word >> 24 == OP_CREDIT and (word >> 22) & 3 == 0 and (word >> 16) & 0x3F in (6, 7, 8)]
+        self.assertIn([2, 2, 1], [[word & 0xFF for word in checked[k:k + 3]] for k in range(0, len(checked), 3)])
 
 
 if __name__ == "__main__":
