@@ -1733,25 +1733,38 @@ module tdx_tb;
   // Directed cases from the reference model
   // --------------------------------------------------------------------------
 
-  logic [31:0] case_mem [0:16383];
+  localparam int CASE_WORDS = 16384;
+
+  // Words beyond the end of a file keep this fill, which is no record, so a
+  // file that is missing or cut short fails at its first absent record.
+  localparam logic [31:0] CASE_FILL = 32'hEE00_0000;
+
+  logic [31:0] case_mem [0:CASE_WORDS-1];
 
   task automatic run_case_file(string name);
     int i;
     int n_cases;
     int number;
     int errors_before;
-    for (int k = 0; k < 16384; k++) case_mem[k] = 32'hFF00_0000;
+    bit ended;
+    for (int k = 0; k < CASE_WORDS; k++) case_mem[k] = CASE_FILL;
     $readmemh(name, case_mem);
     reset_all();
     wait_ns(100.0);
     i = 0;
     n_cases = 0;
-    while (case_mem[i][31:24] != 8'hFF && i < 16383) begin
+    ended = 0;
+    while (!ended && i < CASE_WORDS) begin
       logic [31:0] w;
       int          p;
       w = case_mem[i];
       p = int'(w[23:22]);
+      if (w == CASE_FILL) begin
+        sb.fail($sformatf("%s: no end record, the file stops at word %0d", name, i));
+        break;
+      end
       case (w[31:24])
+        8'hFF: ended = 1;
         8'h80: begin
           if (n_cases > 0) $display("INFO %s case %0d: %0d errors", name, number, sb.errors - errors_before);
           n_cases++;
@@ -1837,10 +1850,11 @@ module tdx_tb;
         end
         default: begin
           sb.fail($sformatf("%s: bad record %h at %0d", name, w, i));
-          i = 16383;
+          break;
         end
       endcase
     end
+    if (!ended && i >= CASE_WORDS) sb.fail($sformatf("%s: no end record in the first %0d words", name, CASE_WORDS));
     if (n_cases == 0) sb.fail($sformatf("%s: no cases read", name));
     else $display("INFO %s case %0d: %0d errors", name, number, sb.errors - errors_before);
     $display("INFO %s: %0d cases", name, n_cases);
@@ -1859,6 +1873,7 @@ module tdx_tb;
     run_case_file("tests/cases/link.hex");
     run_case_file("tests/cases/config.hex");
     run_case_file("tests/cases/credits.hex");
+    run_case_file("tests/cases/reserve.hex");
   endtask
 
   // --------------------------------------------------------------------------

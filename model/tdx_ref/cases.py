@@ -690,6 +690,58 @@ def stopped_below_share(w):
     set_register(w, 0, 0x8, WINDOW_RESET)
 
 
+def interleaved(w, port, agents, count):
+    """A frame of port with count one-DW messages to each agent, its classes in turn.
+
+    The agents take turns, so that two messages to one queue lie two or more
+    apart in the stream and two to one entry six or more apart.
+    """
+    if len(agents) < 2:
+        raise ValueError("interleaved frames need two agents or more")
+    return w.coh(port, [w.msg(1, k % CLASSES, agent, port) for k in range(count) for agent in agents])
+
+
+def stopped_in_every_entry(w):
+    w.case(39, "every entry in turn below the share on a stopped port while another port empties the pool")
+    credits = w.block.credits
+
+    # The window is raised out of the way, so that only the pool stops growth.
+    set_register(w, 3, 0x8, 2 * SHARE)
+
+    # Port 0 grows in the first round and port 1 in the second, so that
+    # every entry of every queue is once below the share on a stopped port.
+    for grower in (0, 1):
+        stopped = [port for port in range(PORTS) if port != grower]
+        w.hold(range(AGENTS))
+
+        # The stopped ports to one below the share in every queue. A partner
+        # holds F credits an entry, and a queue hears from one port a segment.
+        pairs = [(0, 1), (2, 3), (4, 5)]
+        below = SHARE - 1 - FLOOR
+        for done in range(0, below, FLOOR):
+            count = CLASSES * min(FLOOR, below - done)
+            for turn in range(len(stopped)):
+                for k, agents in enumerate(pairs):
+                    port = stopped[(k + turn) % len(stopped)]
+                    w.add(port, interleaved(w, port, agents, count))
+                w.quiet(credits=False)
+
+        # The grower to the share and past it, down to the reserve
+        while credits.pool[0] > RESERVE:
+            count = min(CLASSES * FLOOR, credits.pool[0] - RESERVE)
+            w.add(grower, interleaved(w, grower, range(AGENTS), count))
+            w.quiet(credits=credits.pool[0] - count == RESERVE)
+
+        # No entry sits at its floor and every entry below the share is on a
+        # stopped port, so the reserve goes too. The third message of each
+        # queue finds the pool empty.
+        w.add(grower, interleaved(w, grower, range(AGENTS), CLASSES))
+        w.quiet()
+        w.hold([])
+        w.quiet()
+    set_register(w, 3, 0x8, WINDOW_RESET)
+
+
 def reclaim_level(w):
     w.case(33, "takes while the port still announces, at a pool level equal to CRD_RECLAIM and one below it")
     # The message to agent 4 comes first, and 30 more to the other agents keep
@@ -718,11 +770,18 @@ def credit_cases():
     return w
 
 
+def reserve_cases():
+    w = CaseWriter("reserve", 43)
+    stopped_in_every_entry(w)
+    return w
+
+
 FILES = {
     "walk.hex": walk_cases,
     "link.hex": link_cases,
     "config.hex": config_cases,
     "credits.hex": credit_cases,
+    "reserve.hex": reserve_cases,
 }
 
 

@@ -5,8 +5,9 @@
 import os
 import unittest
 
-from tdx_ref.cases import FILES, OP_CREDIT, OP_END, OP_HOLD, CaseWriter, spaced, stopped_below_share
-from tdx_ref.credits import PORTS, CLASSES, FLOOR, QDEPTH, RESERVE, SHARE
+from tdx_ref.cases import (FILES, OP_CREDIT, OP_END, OP_HOLD, CaseWriter, interleaved, spaced, stopped_below_share,
+                           stopped_in_every_entry)
+from tdx_ref.credits import PORTS, AGENTS, CLASSES, FLOOR, QDEPTH, RESERVE, SHARE
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
@@ -166,6 +167,59 @@ class UncertainTest(unittest.TestCase):
         words = [int(word, 16) for word in w.words if not word.startswith("//")]
         checked = [word for word in words if word >> 24 == OP_CREDIT and (word >> 22) & 3 == 0 and (word >> 16) & 0x3F in (6, 7, 8)]
         self.assertIn([2, 2, 1], [[word & 0xFF for word in checked[k:k + 3]] for k in range(0, len(checked), 3)])
+
+    def test_interleaved_announcements_stay_certain(self):
+        w = CaseWriter("test", 1)
+        w.hold([1, 4])
+        w.add(3, interleaved(w, 3, (1, 4), 6))
+        w.quiet()
+        self.assertEqual(w.uncertain, set())
+        self.assertEqual(w.block.credits.assigned[3][1], [4, 4, 4])
+        self.assertEqual(w.block.credits.assigned[3][4], [4, 4, 4])
+
+    def test_every_entry_stopped_below_share(self):
+        w = CaseWriter("test", 1)
+        credits = w.block.credits
+        segments = []
+        send = w.quiet
+
+        def quiet(**kwargs):
+            ports = {port for port, _ in w.segment}
+            before = list(credits.pool), [[list(credits.assigned[p][a]) for a in range(AGENTS)] for p in range(PORTS)]
+            start = len(w.words)
+            drained = send(**kwargs)
+            checked = [int(word, 16) for word in w.words[start:] if not word.startswith("//")]
+            checked = [word for word in checked if word >> 24 == OP_CREDIT]
+            segments.append((ports, before, list(credits.pool), len(checked)))
+            return drained
+
+        w.quiet = quiet
+        stopped_in_every_entry(w)
+        self.assertEqual(w.uncertain, set())
+        self.assertEqual(credits.unsure, set())
+
+        # Each of the two segments that empty the pools starts at the reserve
+        # with one port sending, no entry at its floor and the sender at its
+        # share or above, and the bench checks every credit before and after it.
+        covered = set()
+        emptied = [k for k, (_, _, after, _) in enumerate(segments) if after == [0] * AGENTS]
+        self.assertEqual(len(emptied), 2)
+        for k in emptied:
+            ports, (pools, assigned), _, checked = segments[k]
+            self.assertEqual(pools, [RESERVE] * AGENTS)
+            self.assertEqual(len(ports), 1)
+            self.assertEqual(checked, PORTS * AGENTS * CLASSES)
+            self.assertEqual(segments[k - 1][3], PORTS * AGENTS * CLASSES)
+            for p in range(PORTS):
+                for a in range(AGENTS):
+                    for c in range(CLASSES):
+                        n = assigned[p][a][c]
+                        if p in ports:
+                            self.assertGreaterEqual(n, SHARE)
+                        else:
+                            self.assertTrue(FLOOR < n < SHARE, (p, a, c, n))
+                            covered.add((p, a, c))
+        self.assertEqual(len(covered), PORTS * AGENTS * CLASSES)
 
 
 if __name__ == "__main__":
