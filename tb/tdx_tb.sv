@@ -1687,6 +1687,55 @@ module tdx_tb;
     $display("INFO port %0d: 18 frames sent beyond the beat credits, %0d naks, %0d messages to the agents", p,
              links[p].naks - naks, real_messages);
     if (links[p].naks == naks) sb.fail($sformatf("port %0d: frames beyond the beat credits were never nakked", p));
+    lost_beat_end_room(p);
+  endtask
+
+  // A frame whose inner beats find the receive buffer full fails even when
+  // its end beat finds room. Sixteen frames to agent 7 fill the buffer at the
+  // undelayed beat credit, so none of them loses a beat. The last frame goes
+  // on past the credits and holds its end beat until a credit returns. It
+  // must be nakked once and replayed once, and its messages arrive once.
+  task automatic lost_beat_end_room(int p);
+    Frame   group [$];
+    Frame   last;
+    int     need [PAIRS];
+    longint naks;
+    naks = links[p].naks;
+    for (int f = 0; f < 17; f++) begin
+      int lens [];
+      int classes [];
+      int agents [];
+      lens = new [MAX_PAY];
+      classes = new [MAX_PAY];
+      agents = new [MAX_PAY];
+      for (int i = 0; i < MAX_PAY; i++) begin
+        lens[i] = 1;
+        classes[i] = 0;
+        agents[i] = 7;
+        if (f == 16 && i % 21 == 10) begin
+          agents[i] = i / 21;
+          classes[i] = (i / 21 + p) % CLASSES;
+        end
+      end
+      group.push_back(msg_frame(p, MAX_PAY, lens, classes, agents, 0));
+    end
+    last = group[16];
+    last.beyond = 1;
+    group_need(group, need);
+    if (credits_short(p, need)) earn_credits(p, need);
+    links[p].overrun = 1;
+    links[p].exact_credit = 1;
+    send_frames(p, group);
+    wait_quiet(20000.0, $sformatf("a frame past the beat credits with its end beat in room, port %0d", p), 40);
+    links[p].overrun = 0;
+    links[p].exact_credit = 0;
+    links[p].sh_exp = links[p].next_seq;
+    links[p].sh_nak = 0;
+    $display("INFO port %0d: frame past the beat credits with its end beat in room sent %0d times, %0d naks", p,
+             last.copies, links[p].naks - naks);
+    if (last.copies != 2 || links[p].naks - naks != 1)
+      sb.fail($sformatf("port %0d: a frame that lost beats to the full buffer was sent %0d times with %0d naks, not twice with one",
+                        p, last.copies, links[p].naks - naks));
   endtask
 
   // --------------------------------------------------------------------------

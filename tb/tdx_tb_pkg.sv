@@ -160,6 +160,8 @@ package tdx_tb_pkg;
     bit          paid;                // credit spent at each draw
     int          told;                // messages of a paid frame registered so far
     int          msg_limit;           // most messages it may carry, 0 for no limit
+    bit          beyond;              // first copy sent past the beat credits but for its end beat
+    int          copies;              // transmissions so far
 
     function new();
       seq = 0;
@@ -179,6 +181,8 @@ package tdx_tb_pkg;
       paid = 0;
       told = 0;
       msg_limit = 0;
+      beyond = 0;
+      copies = 0;
     endfunction
 
     function int wire_len(bit first);
@@ -598,6 +602,7 @@ package tdx_tb_pkg;
     int          file_q [$];          // replies the reference model expects
     bit          beat_in_reset;       // drive a frame while the port is in reset
     bit          overrun;             // send beyond the beat credits, replies unknown
+    bit          exact_credit;        // with overrun, only frames marked beyond pass the undelayed credit
     longint      cycle;
 
     // throughput and latency bookkeeping
@@ -651,6 +656,7 @@ package tdx_tb_pkg;
       next_open_ns = 0.0;
       idle_after_stale = 6;
       overrun = 0;
+      exact_credit = 0;
       serial = 0;
       frame_ids = 0;
       first_access = 0;
@@ -1188,9 +1194,22 @@ package tdx_tb_pkg;
     // a difference above 64 is a sample from before the partner's own latest beats
     function bit credit_ok();
       int c;
-      if (!seen_ok) return 0;
-      c = int'((seen_beat - 7'(beats_sent)) & 7'h7F);
+      if (exact_credit) begin
+        if ($isunknown(now_beat)) return 0;
+        c = int'((now_beat - 7'(beats_sent)) & 7'h7F);
+      end else begin
+        if (!seen_ok) return 0;
+        c = int'((seen_beat - 7'(beats_sent)) & 7'h7F);
+      end
       return c != 0 && c <= 64;
+    endfunction
+
+    // The end beat of a frame marked beyond waits for a credit, so it finds
+    // room in the buffer whatever its earlier beats found.
+    function bit blind_beat();
+      if (!overrun) return 0;
+      if (!exact_credit) return 1;
+      return cur != null && cur.beyond && cur_first && cur_len - cur_pos > BEAT_DW;
     endfunction
 
     function void copy_dw(int slot, logic [31:0] d);
@@ -1221,6 +1240,7 @@ package tdx_tb_pkg;
         f.sent_once = 1;
       end
       frames_sent++;
+      f.copies++;
       if (f.timed) eop_time[f.id] = $realtime + f.extra_ns;
       if (f.pause_after) wait_pause = 1;
     endfunction
@@ -1276,7 +1296,7 @@ package tdx_tb_pkg;
         first_sent_ns = $realtime;
         seen_beat = now_beat;
         seen_ok = 1;
-      end else if (!credit_ok() && !overrun) begin
+      end else if (!credit_ok() && !blind_beat()) begin
         return;
       end
 
