@@ -19,8 +19,9 @@ are faults of the fixed plan that were found during the detailed design. Their
 fixes changed the architecture and are part of the specification. R16 to R18
 were found when the top's control paths were pipelined for timing, which moved
 several cycle counts of the credit path, the reset sequence and the core reset.
-R19 was found by line-rate runs of a port that sends after other ports have
-stopped, and its fix changed the credit rules of specification section 7.2.
+R19 and R20 were found by line-rate runs of a port that sends after other ports
+have stopped or beside ports that send little, and their fixes changed the
+credit rules of specification section 7.2.
 
 The findings numbered with C are counterexamples that the protocol models found
 in the fixed plan. The models were written alongside the first RTL rather than
@@ -103,9 +104,9 @@ title.
 |       | message goes back to the pool at its     |          | CRD_WINDOW. A take returns an      | reclaim), +test=port,          |
 |       | take without a credit, so the partner's  |          | entry to the pool only when its    | +test=workload, make line-rate |
 |       | window never grows beyond the floor.     |          | port is quiet, above the share     |                                |
-|       |                                          |          | with the pool at its reserve, or   |                                |
-|       |                                          |          | below CRD_RECLAIM (specification   |                                |
-|       |                                          |          | 7.2).                              |                                |
+|       |                                          |          | with the pool at its reserve where |                                |
+|       |                                          |          | the queue keeps one, or below      |                                |
+|       |                                          |          | CRD_RECLAIM (specification 7.2).   |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | R11   | A link reset of an idle port whose gate  | Serious  | The top synchronizes the reset     | +test=resets (link reset of an |
 |       | is closed waits for an acknowledge from  |          | request itself and forces the      | idle, gated port)              |
@@ -166,16 +167,28 @@ title.
 |       | in all, which a core reset of 8 cycles   |          |                                    |                                |
 |       | (5.67 ns) does not cover.                |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| R19   | A port that stops sending keeps every    | Serious  | A take of a port that has made no  | make line-rate (lineafter2 and |
-|       | entry that it held, because the takes of |          | announcement for 2 cycles returns  | lineafter4 on seeds 1 to 8),   |
-|       | its last flits give their entries back   |          | its entry to the pool, and no      | message model (any take above  |
-|       | to its partner. After two lone ports at  |          | entry grows past its share while a | the floor may return its       |
-|       | the 18-byte load have stopped, a third   |          | port has just gone quiet. F = 2    | entry)                         |
-|       | finds only its floor and 2 entries of    |          | and CRD_WINDOW resets to 14        |                                |
-|       | each queue and carries 0.82 messages per |          | (specification 7.2 to 7.4).        |                                |
-|       | cycle. After the four-port load has      |          |                                    |                                |
-|       | stopped, a lone port carries 1.55 to     |          |                                    |                                |
+| R19   | A port that stops sending keeps every    | Serious  | A take of a port that has made no  | make line-rate (lineafter2 on  |
+|       | entry that it held, because the takes of |          | announcement for 2 cycles returns  | seeds 1 to 8, lineafter4 on    |
+|       | its last flits give their entries back   |          | its entry to the pool, and no      | seeds 1 to 32), message model  |
+|       | to its partner. After two lone ports at  |          | entry of a queue grows past its    | (any take above the floor may  |
+|       | the 18-byte load have stopped, a third   |          | share while a port that holds more | return its entry)              |
+|       | finds only its floor and 2 entries of    |          | than its floor there has just gone |                                |
+|       | each queue and carries 0.82 messages per |          | quiet (R20). F = 2 and CRD_WINDOW  |                                |
+|       | cycle. After the four-port load has      |          | resets to 14 (specification 7.2 to |                                |
+|       | stopped, a lone port carries 1.55 to     |          | 7.4).                              |                                |
 |       | 1.64.                                    |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| R20   | The held share, set while any port had   | Serious  | Only a quiet port that holds more  | make line-rate (linelight on   |
+|       | been quiet for 4 to 62 cycles, stays on  |          | than its floor in a queue holds    | seeds 1 to 8, lineafter4 on    |
+|       | almost always while other ports send a   |          | growth there. A queue keeps its    | seeds 1 to 32), directed       |
+|       | short frame every 20 to 60 cycles, so a  |          | reserve only while an entry sits   | credit cases 36 to 38          |
+|       | port at the 18-byte load grows only to   |          | at its floor or below its share    | (+test=cases)                  |
+|       | its share and carries 1.56 to 1.67       |          | with its port sending, and         |                                |
+|       | messages per cycle. After the four-port  |          | otherwise lets growth past the     |                                |
+|       | load, a lone port grows past its share   |          | share empty the pool               |                                |
+|       | only down to the reserve, which its own  |          | (specification 7.2, 7.3).          |                                |
+|       | takes above the share keep refilling,    |          |                                    |                                |
+|       | and reads 393.7 Gb/s on one run.         |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | C1    | A link reset returns the write pointer   | Serious  | The link reset freezes the Gray    | message model, +test=resets    |
 |       | to the commit target while the crossing  |          | commit pointer and returns the     | (link resets swept over the    |
@@ -350,7 +363,7 @@ The one-port target is set at 18-byte messages for L = 2 (specification 1 and
 5.1), and +test=port18 meets it with 1.892 messages per core cycle (400.2
 Gb/s). The 9-byte run delivers 2.000 messages per core cycle, the limit of two
 lanes, against the 3.71 that a port at line rate with 9-byte messages brings,
-so the lane count limits it. The four-port run delivers 5.553 messages per core cycle
+so the lane count limits it. The four-port run delivers 5.580 messages per core cycle
 against 5.52, and every port keeps its share of each queue whichever port starts
 first (specification 7.3). The latency
 bound of specification section 4 is met. The order run measures 17.454 ns with

@@ -452,29 +452,30 @@ but are not among the views.
 
 The known limitations of the block are listed here.
 
-- The block is not signed off. The delivered layout is that of run 026,
-  built from the files of commit 4f3904c. On it the partition's whole
-  sign-off passes, and the top's ends open on drc rule M4.W.3 and the
-  outline goal. All 586 markers of M4.W.3 lie on the M4 supply pins of the
-  register files inside the partitions, and the project's nested drc check
-  stands in and passes.
-- The top's setup at sign-off keeps 31.0 ps at SS, from a partition's
-  configuration address into the configuration registers, and its hold
-  10.6 ps at FF in functional mode and 0.8 ps in shift mode, from the
-  top's scan input into partition 2 (run 026); the partition's shift-mode
-  hold keeps 5.2 ps at FF, into its credit synchronizer. The leg of about 200 um from the end of
+- The block is not signed off. The delivered layout is that of run 027,
+  built from the files of commit 636cf69. On it the partition's whole
+  sign-off passes. The top's whole sign-off of run 027 had passed every
+  check that had ended when this was written, with its mutant check and
+  drc still running. On run 026 it ended open on drc rule M4.W.3 and the
+  outline goal, with all 586 markers of M4.W.3 on the M4 supply pins of the
+  register files inside the partitions, where the project's nested drc
+  check stands in.
+- The top's setup at sign-off keeps 18.3 ps at SS, from agt3_ready into
+  queue 3's output register, and its hold 9.6 ps at FF in both modes, from
+  queue 5's input register into the switch (run 027); the partition's
+  shift-mode hold keeps 5.2 ps at FF, into its credit synchronizer. The leg of about 200 um from the end of
   a partition's trunk to its link clock mux delays the link side's shift
   clock against the tester's inputs.
 - The partition's one view carries the receive registers' checks on D into
   shift mode, where they sample SI, so the top pads the receive inputs' hold
   for shift mode as well. The buffered leg to each link clock mux toggles with
   the partition's gate in functional mode too.
-- The skew within the top is 57.7 ps at SS against 60 ps (run 026), 2.3 ps
+- The skew within the top is 55.0 ps at SS against 60 ps (run 027), 5.0 ps
   to spare, after the top's ECO re-aims its trees on extracted wires. The
   ECO judges the trees at SS alone, and at FF, where the targets set no
-  skew limit, the skew within the top is 63.5 ps. The skew across the
-  block is 113.9 ps at SS against 120 ps, short of the 100 ps aimed at.
-- The outline, 163,666 um2 in run 026, misses its goal of 153,000 um2, since
+  skew limit, the skew within the top is 58.0 ps. The skew across the
+  block is 111.6 ps at SS against 120 ps, short of the 100 ps aimed at.
+- The outline, 163,666 um2 in run 027, misses its goal of 153,000 um2, since
   the row of twelve banks sets the width of the top region. Stacks of banks turned R90 fit the goal but
   leave the router no access point on any bank pin, and columns of upright
   banks overflow global route (run 014).
@@ -519,7 +520,10 @@ The known limitations of the block are listed here.
   is reset: about 13 entries per agent and class after the 18-byte load
   alone and about 10 after the four-port load. The entries of its flits still
   in the block go back to the pool (Silverside-TDX specification, section
-  7.3).
+  7.3). A port that sends the 18-byte load alone after three ports that each
+  sent it alone and stopped therefore carries only 0.6 to 0.7 messages per
+  core cycle, against the 1.84 of its line rate, until those links send
+  again or are reset.
 - A partner whose port has been quiet holds its floor of 2 credits per agent
   and class once its flits are taken, besides any credits that it had not
   spent. More come back as it sends: each announced message grows its entry

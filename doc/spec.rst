@@ -484,25 +484,29 @@ and a window of 2,820 core cycles. The linerate run judges the four-port load
 over 40,000 core cycles from reset, the linelate run the same load with one
 port starting 10,000 core cycles after the others, the linefollow run the
 18-byte load at one port after another port has sent it alone and stopped,
-the lineafter2 run the same after two such ports, and the lineafter4 run the
+the lineafter2 run the same after two such ports, the lineafter4 run the
 18-byte load at one port after all four have sent the 24-byte load and
-stopped, each with seeds 1 to 8 (section 7.3).
+stopped, and the linelight run the 18-byte load at one port while each of
+the other three sends a frame of 1 to 3 messages every 20 to 60 core cycles
+(section 7.3). Each runs on seeds 1 to 8, and lineafter4 on seeds 1 to 32.
 
 =================================  ==================  =====================  =============
 Load                               Goal                Measured               Result
 =================================  ==================  =====================  =============
-four ports, 24-byte mean           5.52 per cycle,     5.553 per cycle,       met
-                                   394 Gb/s a port     395.7 Gb/s
-four ports, linerate run           5.52 per cycle,     5.567 to 5.575,        met
-                                   394 Gb/s a port     396.2 to 397.1 Gb/s
-four ports, one late (linelate)    5.52 per cycle,     5.567 to 5.578,        met
-                                   394 Gb/s a port     396.6 to 397.4 Gb/s
+four ports, 24-byte mean           5.52 per cycle,     5.580 per cycle,       met
+                                   394 Gb/s a port     398.0 Gb/s
+four ports, linerate run           5.52 per cycle,     5.595 to 5.603,        met
+                                   394 Gb/s a port     398.7 to 399.1 Gb/s
+four ports, one late (linelate)    5.52 per cycle,     5.593 to 5.603,        met
+                                   394 Gb/s a port     398.7 to 399.3 Gb/s
 one port after another, 18-byte    1.84 per cycle,     1.868 to 1.878,        met
 mean (linefollow)                  394 Gb/s            400.1 to 400.4 Gb/s
 one port after two others,         1.84 per cycle,     1.863 to 1.869,        met
 18-byte mean (lineafter2)          394 Gb/s            397.9 to 399.1 Gb/s
-one port after the four-port       1.84 per cycle,     1.849 to 1.869,        met
-load (lineafter4)                  394 Gb/s            395.5 to 399.7 Gb/s
+one port after the four-port       1.84 per cycle,     1.849 to 1.878,        met
+load (lineafter4)                  394 Gb/s            396.6 to 399.9 Gb/s
+one port beside light traffic,     1.84 per cycle,     1.864 to 1.878,        met
+18-byte mean (linelight)           394 Gb/s            400.1 to 400.3 Gb/s
 one port, 18-byte mean             1.84 per cycle,     1.892 per cycle,       met
                                    394 Gb/s            400.2 Gb/s
 one port, 9-byte mean              none at L = 2       2.000 per cycle,       lane limit
@@ -606,17 +610,21 @@ and a response does not wait for space behind a request. The other
 128 - 12F = 104 entries form a shared pool per queue. The pool keeps a reserve
 of R = 2 entries for the entries below their share S = (128 - R) / 12 = 10
 (rounded down), so that every (p, a, c) can reach S while the queue is fully
-used.
+used. A queue keeps its reserve while one of its entries is at F, or below S
+with its port sending, that is with an announcement of the port in the last
+63 cycles. Otherwise every entry below S belongs to a port that has stopped,
+and the reserve is not kept.
 
 Each port also keeps a quiet count, the number of core cycles since it last
 registered an announcement (a message or a drop), held at 63 and set to 63 by
 the core reset. A take of port p in cycle t is quiet when port p registered no
 announcement at the end of cycle t - 1 or t, which is a count of 2 or more
-when the take reaches the counters. The share is held for an announcement when
-another port registered its last announcement 4 to 62 cycles before it. A
-quiet take returns its entry to the pool, so the flits that a port still has
-in the block when it stops sending give their entries back to the queue and
-not to its partner (section 7.3).
+when the take reaches the counters. The share of queue a is held for an
+announcement when another port that holds more than F in a class of queue a
+registered its last announcement 4 to 62 cycles before it. A quiet take
+returns its entry to the pool, so the flits that a port still has in the
+block when it stops sending give their entries back to the queue and not to
+its partner (section 7.3).
 
 The accounting rules are listed below. ``assigned`` starts at F,
 ``pool_free`` at 104, and ``occ`` counts the flits of (p, a, c) in queue a.
@@ -625,17 +633,19 @@ The accounting rules are listed below. ``assigned`` starts at F,
 Event                               Action
 ==================================  ==============================================
 announcement, not a drop            if assigned < CRD_WINDOW, and pool_free > 0
-                                    for assigned < S or pool_free > R with the
-                                    share not held for assigned >= S,
-                                    assigned + 1, pool_free - 1, one credit to
-                                    the partner (one growth per queue per
-                                    cycle, round robin over port and class)
+                                    for assigned < S, or for assigned >= S
+                                    with the share not held and pool_free > R
+                                    (pool_free > 0 where the reserve is not
+                                    kept), assigned + 1, pool_free - 1, one
+                                    credit to the partner (one growth per
+                                    queue per cycle, round robin over port and
+                                    class)
 drop announcement                   one credit to the partner, assigned unchanged
 agent take                          if assigned > F, and port p is quiet, or
                                     pool_free < CRD_RECLAIM, or assigned > S
-                                    and pool_free <= R, assigned - 1,
-                                    pool_free + 1, no credit, otherwise one
-                                    credit to the partner
+                                    and pool_free <= R with the reserve kept,
+                                    assigned - 1, pool_free + 1, no credit,
+                                    otherwise one credit to the partner
 link reset of port p (flush)        assigned' = max(F, occ), the difference goes
                                     to the pool, the count restarts at 0 and
                                     assigned' - occ credits follow, or one more
@@ -656,6 +666,10 @@ does not yet show the first growth. Drop credits wait one cycle in a register,
 and entries freed by a flush reach the pool two cycles late. Takes come from a
 register beside each queue and are registered again beside the counters. Each
 of these delays holds a credit or an entry back and never gives one early.
+Whether a port holds more than F in a queue and whether the queue keeps its
+reserve are registered from the counts and act one cycle late. A growth past
+S can therefore take a reserve entry in the cycle after an entry falls to F,
+and the sum of each queue's entries stays at 128.
 
 Credits reach the partner through a pending count for each (p, a, c). The
 pending count drains one credit per core cycle. The Gray counts of each port
@@ -720,14 +734,16 @@ Entries are shared by the rules of section 7.2. An entry below its share S
 grows from any free entry, and above S only while more than R entries are
 free. A take above S returns its entry to the pool once only R are free, so
 the entries above S that other (p, a, c) hold come back as their messages are
-taken. Every (p, a, c) that sends therefore reaches S = 10 entries within a few
-loops, whatever the others hold and whichever port started first, because
-window growth works as a doubling per loop: while its port keeps announcing,
-each announced message returns one credit at once and another at the take.
-When all four ports send, each (p, a, c) holds at least 10 entries against the
-9.5 needed, and the 6 that the shares leave over go to the entries that grow
-first. The floor sets the rate of an entry that has not yet grown, F/T = 0.023
-messages per ns, and the speed at which a starting window grows.
+taken. The queue keeps this reserve while a (p, a, c) that starts or sends is
+below S, and every (p, a, c) that sends therefore reaches S = 10 entries within
+a few loops, whatever the others hold and whichever port started first,
+because window growth works as a doubling per loop: while its port keeps
+announcing, each announced message returns one credit at once and another at
+the take. When all four ports send, each (p, a, c) holds at least 10 entries
+against the 9.5 needed, and the 8 that the shares leave over go to the
+entries that grow first, or 6 while an entry below S keeps the reserve. The
+floor sets the rate of an entry that has not yet grown, F/T = 0.023 messages
+per ns, and the speed at which a starting window grows.
 
 A lone port that sends to all three classes of a queue grows each of its
 entries to CRD_WINDOW = 14. At L = 2 a port carries at most 2 messages per
@@ -741,8 +757,13 @@ outside the block and the frames still on the link. Its flits that are still
 in the block are taken after its last announcement, so these takes are quiet
 and their entries go back to the pool. When several ports stop together, the
 entries that the first of them returns would grow the windows of the others
-in their last cycles and stay with their partners, so the share is held while
-a port has just gone quiet. The two cases below set the floor and the window.
+in their last cycles and stay with their partners, so the share of a queue
+is held while a port that holds more than F in it has just gone quiet. A
+port at its floor returns nothing and holds no share. Ports that send a few
+messages every 20 to 60 cycles are quiet for most of the time but are back
+at their floors once their flits are taken, so a port beside them grows its
+entries to its window. The two cases
+below set the floor and the window.
 
 - A port that sends the 18-byte load alone after two others have sent it
   alone and stopped. Each stopped port keeps about 13 entries per agent and
@@ -752,9 +773,12 @@ a port has just gone quiet. The two cases below set the floor and the window.
   cycle, and a window of 15, whose stopped ports keep 1 entry more each,
   1.69 to 1.72.
 - A port that sends the 18-byte load alone after all four ports have sent
-  the 24-byte load and stopped. Each stopped port keeps about 29 entries of
-  each queue, and the port that sends alone grows to about 40 beside them
-  and the reserve.
+  the 24-byte load and stopped. Each stopped port keeps 26 to 34 entries of
+  each queue, about 29 on average, and none of them sits at F. Every entry
+  below S then belongs to a stopped port once the entries of the port that
+  sends alone have reached S. The queue then keeps no reserve, and that port
+  grows into all of the rest, about 40 entries of each queue, up to its
+  window of 42.
 
 Three ports that have each sent the 18-byte load alone and stopped keep
 about 117 entries of each queue, so a fourth that sends it alone after them
@@ -764,10 +788,11 @@ be seen at the link before its last frames reach the queues, or deeper
 queues.
 
 The line-rate runs of section 15.1 measure the loads with the partner loop
-of this section. The linerate and linelate runs carry 5.567 to 5.578
-messages per cycle against the 5.52 needed, with every port at 396.2 Gb/s or
-more, and the linefollow, lineafter2 and lineafter4 runs carry 1.849 to
-1.878 at the port that sends alone against 1.84 (section 5.1).
+of this section. The linerate and linelate runs carry 5.593 to 5.603
+messages per cycle against the 5.52 needed, with every port at 398.7 Gb/s or
+more. The linefollow, lineafter2 and lineafter4 runs carry 1.849 to 1.878 at
+the port that sends alone, and the linelight run 1.864 to 1.878 at the
+loaded port, against 1.84 (section 5.1).
 
 7.4 Window and reclaim settings
 -------------------------------
@@ -775,7 +800,8 @@ more, and the linefollow, lineafter2 and lineafter4 runs carry 1.849 to
 CRD_WINDOW resets to 14, which covers the 13.6 entries of the one-port load at
 L = 2 and leaves a third lone port its whole window after two stopped ones
 (section 7.3). CRD_RECLAIM
-resets to 0, so the pool keeps only its reserve R. Software can write
+resets to 0, so the pool keeps only its reserve R, where the queue keeps one
+(section 7.2). Software can write
 CRD_RECLAIM to keep more of the pool free. Below that level, takes return
 entries above the floor to the pool instead of to the partner, at a cost in
 four-port throughput. Lowering CRD_WINDOW stops growth only. Entries already
@@ -1684,7 +1710,14 @@ lineafter4    four ports send the 24-byte load to cycle       lineafter4_gbps,
               18-byte load alone from cycle 9,000, measured
               for 20,000 core cycles from cycle 13,000,
               fails as lineafter2 (``make line-rate``,
-              seeds 1 to 8)
+              seeds 1 to 32)
+linelight     one port (seed mod 4) sends the 18-byte load    linelight_gbps,
+              from reset, each other port a frame of 1 to 3   linelight_msgs
+              messages of 1 to 8 DWs, started 20 to 60 core
+              cycles after its last, measured at the loaded
+              port for 20,000 core cycles from cycle 4,000,
+              fails as lineafter2 (``make line-rate``, seeds
+              1 to 8)
 resets        link and core resets in traffic, swept over a
               frame's transfer, the commit and grant windows
 errors        LCRC errors, lost frames, missing ends,

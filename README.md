@@ -14,10 +14,10 @@ and clock gating. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed top level of run 026, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
+![Routed top level of run 027, the closing run: the four partitions as blocks, the twelve queue banks along the north edge, the ten gates at the root and their trunks](doc/img/tdx_top_final.png)
 
 The picture is drawn by `flow/picture.tcl` from the top's final DEF of
-run 026, the closing run, built from the files of commit 4f3904c, coloured
+run 027, the closing run, built from the files of commit 636cf69, coloured
 by unit, with the core clock trunks over the cells.
 [doc/img/tdx_port_final.png](doc/img/tdx_port_final.png) shows the routed
 partition of the same run.
@@ -25,58 +25,64 @@ partition of the same run.
 ## Targets
 
 Every target of the specification's limits is listed below with its
-measured result. Run 026 is the closing run after the quiet take: both
+measured result. Run 027 is the closing run after the per-queue hold: both
 levels built from synthesis at eight threads in a clean clone of the main
-line from the files of commit 4f3904c, the partition's layout equal to run
-025's byte for byte, then signed off and checked there with `make
-signoff`'s remaining steps at commit 01c08cb, which changes only the
-testbench, model and documents after 4f3904c. The flow's own figures are
-those of the same build.
+line from the files of commit 636cf69, then signed off and checked there
+with `make signoff`'s remaining steps at commit 08f911e, which changes only
+the testbench, model and directed cases after 636cf69. The flow's own
+figures are those of the same build.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| core_clk, partition | 1.41 GHz (709 ps) | setup +30.7 ps at SS, hold +5.2 ps at FF (shift); flow +18.4 ps and +12.4 ps | 026, partition sign-off slack; flow |
-| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 026, partition sign-off slack |
-| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +31.0 ps at SS, hold +10.6 ps at FF (functional) and +0.8 ps (shift); flow +32.5 ps and +10.7 ps | 026, top sign-off slack; flow |
-| Flat timing across the levels | met | met on every path in both modes at SS and FF | 026, `make check-flat` |
-| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 126.0 ps | 026, `make check-gates` |
-| Gate outputs | within 25 ps with derates | 6.1 ps at SS, 4.9 ps at FF | 026, `make check-clocks`, trunk report |
-| Skew within a level | 60 ps (at SS) | partition 37.3 ps core, 30.5 ps link; top 57.7 ps at SS (63.5 ps at FF) | 026, `make check-clocks`, trunk report |
-| Skew across the block | 120 ps | 113.9 ps at SS, 109.4 ps at FF (aim about 100 ps) | 026, `make check-clocks`, trunk report |
-| Insertion delay | 650 ps core, 380 ps link | 483.6 ps core, 189.7 ps link, from the block's ports | 026, `make check-clocks` |
-| Routing | no violation | 0 router violations at both levels | 026, flow; sign-off routing |
-| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 026, partition sign-off goals |
-| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 026, top sign-off goals |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.40% VDD, 0.50% VSS; top 1.66% VDD, 1.61% VSS, with the partitions' current | 026, sign-off ir |
-| SLVT share | at most 35% | 17.6% partition, 16.7% top | 026, `make check-cells` |
-| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,190) and 64 through the partitions; every chain shifts in simulation | 026, `make shift-sim` |
-| Line rate, four ports, 24-byte messages | 394 Gb/s a port (5.52 messages per core cycle) | 395.7 Gb/s at the lowest port, 5.553 messages per core cycle; over 40,000 cycles 396.2 to 397.1 Gb/s and 5.567 to 5.575 from reset, 396.6 to 397.4 Gb/s and 5.567 to 5.578 with one port starting 10,000 cycles late | 026, sign-off bench `+test=workload`; `make line-rate`, seeds 1 to 8 |
-| Line rate, one port, 18-byte messages | 394 Gb/s (1.84 messages per core cycle) | 400.2 Gb/s, 1.892 messages per core cycle; at a port that sends alone after one other port 1.868 to 1.878 (400.1 Gb/s or more), after two 1.863 to 1.869 (397.9 Gb/s or more), after the four-port load 1.849 to 1.869 (395.5 Gb/s or more) | 026, sign-off bench `+test=port18`; `make line-rate` (`+test=linefollow`, `lineafter2`, `lineafter4`), seeds 1 to 8 |
-| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 2.000 messages per core cycle, the limit of two lanes (213.9 Gb/s) | 026, sign-off bench `+test=port` |
-| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; port to port 17.45 ns with the gate open against 18.45 ns, and 17.85 ns gated against 19.87 ns | `make probes` at 50371a9; 026, sign-off bench `+test=order` |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | 026, sign-off coverage |
-| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 026, sign-off gatesim |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 (2 more proved equivalent) and 19 (1 more); top 29 (1 more proved, 1 set aside by the sign-off's rule) and 19 (1 more) | 026, sign-off mutants |
-| Power | none | partition 108.3 mW; top 622.6 mW with the four partitions, on the workload at TT | 026, sign-off power |
-| Cells per level | plan 66,000 and 35,000 | partition 70,002 synthesized, 89,946 routed; top 80,096 synthesized, 133,645 routed | 026, sign-off size, flow |
+| core_clk, partition | 1.41 GHz (709 ps) | setup +30.7 ps at SS, hold +5.2 ps at FF (shift); flow +18.4 ps and +12.4 ps | 027, partition sign-off slack; flow |
+| lnk_clk, partition | 781.25 MHz | met in every mode at SS and FF | 027, partition sign-off slack |
+| core_clk and lnk_clk, top | 1.41 GHz, 781.25 MHz | 39 of 39 slack items: setup +18.3 ps at SS, hold +9.6 ps at FF (functional and shift); flow +20.9 ps and +12.2 ps | 027, top sign-off slack (run not finished, see Status); flow |
+| Flat timing across the levels | met | met on every path in both modes at SS and FF | 027, `make check-flat` |
+| Clock gate enables | setup and hold at SS and FF | all ten met, setup at least 117.0 ps | 027, `make check-gates` |
+| Gate outputs | within 25 ps with derates | 6.8 ps at SS, 4.3 ps at FF | 027, `make check-clocks`, trunk report |
+| Skew within a level | 60 ps (at SS) | partition 37.3 ps core, 30.5 ps link; top 55.0 ps at SS (58.0 ps at FF) | 027, `make check-clocks`, trunk report |
+| Skew across the block | 120 ps | 111.6 ps at SS, 98.7 ps at FF (aim about 100 ps) | 027, `make check-clocks`, trunk report |
+| Insertion delay | 650 ps core, 380 ps link | 489.0 ps core, 189.6 ps link, from the block's ports | 027, `make check-clocks` |
+| Routing | no violation | 0 router violations at both levels | 027, flow; sign-off routing |
+| Outline, partition | 23,000 um2 | 22,395 um2 (160.7 x 139.4 um) | 027, partition sign-off goals |
+| Outline, block | 153,000 um2 | 163,666 um2 (1143.7 x 143.1 um), not met | 027, top sign-off goals |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.40% VDD, 0.50% VSS; top 1.68% VDD, 1.53% VSS, with the partitions' current | 027, sign-off ir |
+| SLVT share | at most 35% | 17.6% partition, 13.9% top | 027, `make check-cells` |
+| Scan chains | at most 2,000 flops | partition 16 (longest 927), top 16 own (longest 1,192) and 64 through the partitions; every chain shifts in simulation | 027, `make shift-sim` |
+| Line rate, four ports, 24-byte messages | 394 Gb/s a port (5.52 messages per core cycle) | 398.0 Gb/s at the lowest port, 5.580 messages per core cycle; over 40,000 cycles 398.7 to 399.1 Gb/s and 5.595 to 5.603 from reset, 398.7 to 399.3 Gb/s and 5.593 to 5.603 with one port starting 10,000 cycles late | 027, sign-off bench `+test=workload`; `make line-rate`, seeds 1 to 8 |
+| Line rate, one port, 18-byte messages | 394 Gb/s (1.84 messages per core cycle) | 400.2 Gb/s, 1.892 messages per core cycle; at a port that sends alone after one other port 1.868 to 1.878 (400.1 Gb/s or more), after two 1.863 to 1.869 (397.9 Gb/s or more), after the four-port load 1.849 to 1.878 (396.6 Gb/s or more, seeds 1 to 32), beside light traffic at the other three 1.864 to 1.878 (400.1 Gb/s or more) | 027, sign-off bench `+test=port18`; `make line-rate` (`+test=linefollow`, `lineafter2`, `lineafter4`, `linelight`), seeds 1 to 8 |
+| Line rate, one port, 9-byte messages | none at L = 2 (the L = 4 target) | 2.000 messages per core cycle, the limit of two lanes (213.9 Gb/s) | 027, sign-off bench `+test=port` |
+| Latency, end beat read to queue write | 11 core cycles, 12 for the second lane group | 11 and 12 at worst; port to port 17.45 ns with the gate open against 18.45 ns, and 17.85 ns gated against 19.87 ns | `make probes` at 5a4fa3f; 027, sign-off bench `+test=order` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 027, sign-off coverage |
+| Gate-level simulation | every bench run | partition 24 of 24; top 24 of 24, from random start states | 027, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 (2 more proved equivalent) and 19 (1 more); top 28 (1 more proved) and 19 (1 more) | 027, partition sign-off mutants; top `make check` at 08f911e (CI dry run) |
+| Power | none | partition 108.7 mW on the workload at TT; the top's figure with the four partitions had not been written when its run stopped | 027, sign-off power |
+| Cells per level | plan 66,000 and 35,000 | partition 70,002 synthesized, 89,946 routed; top 80,496 synthesized, 131,589 routed | 027, synthesis counts, flow |
 
 ## Status
 
 The partition is signed off. The top is not: its whole sign-off ends
 OPEN on two listed items, a 'tool:' row of drc and the outline goal. Run
-026, the closing run after the quiet take, passed each of `make
-signoff`'s ten steps, run one at a time (the build steps as their
-component targets) in a clean clone of the main line: the build at the
-files of commit 4f3904c, and both whole sign-offs and the other steps at
-commit 01c08cb, which changes only the testbench, model and documents
-after it. The partition's whole sign-off ends in SIGNOFF PASS (28 checks
-passed) and the top's in SIGNOFF OPEN (27 checks passed, drc and goals
-open). The project's own checks (`make checks`) all pass: clock, gate,
-flat-timing, cell and bump. The routed equivalence, the drc stand-in, the
-shift simulation and the reset simulation pass, and `make handoff` wrote
-and read back every view of run 026's layouts (24 of 24 steps, manifest of
-commit 471abdb). The sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), written by run 026.
+027, the closing run after the per-queue hold, ran `make signoff`'s steps
+one at a time (the build steps as their component targets) in a clean
+clone of the main line: the build at the files of commit 636cf69, and the
+whole sign-offs and the other steps at commit 08f911e, which changes only
+the testbench, model and directed cases after it. The partition's whole
+sign-off ends in SIGNOFF PASS (28 checks passed). The top's whole sign-off
+at the same commit had passed 21 of its checks (lock, size, placement,
+structure, design, grid, equiv, crossings, bench, rtl, coverage,
+parasitics, electrical, macros, slack, corners, power, lvs, ir, gatesim and
+routing) when this was written, with its mutant check and drc still
+running, so run 027 has no verdict for the top, and the drc stand-in, which
+reads the top's drc report, was not run on it. The same commit's mutant
+check of the top passed in the CI dry run (`make check`). The project's own
+checks (`make checks`) all pass: clock, gate, flat-timing, cell and bump.
+The routed equivalence, the shift simulation and the reset simulation
+pass, and `make handoff` wrote and read back every view of run 027's
+layouts (24 of 24 steps; the manifest names commit 08f911e, marked dirty
+for this run's sign-off record and trunk report, which were not yet
+committed). [runs/signoff.csv](runs/signoff.csv) holds the partition's
+figures of run 027 and still the top's of run 026.
 
 Open, each in [signoff/pending](signoff/pending):
 
@@ -93,25 +99,31 @@ Open, each in [signoff/pending](signoff/pending):
   stands in. It read 586 markers in run 026 (594 in run 025, 482 in run
   024, 570 in runs 017, 019 and 022), every one on those pins. A drc run
   alone on run 025's layout read the same 594 once more after commit
-  53166a5, and the top's whole sign-off of run 026 tried the row again.
+  53166a5. The top's whole sign-off of run 027 tried the row again, and
+  its drc had not ended when this was written, so the stand-in has not
+  read run 027's layout.
 
 Results of the present RTL and layout:
 
 - Line rate at the reset settings. Every port, agent and class can reach
   its share of 10 entries of a queue whatever the others hold, and a lone
   port grows to CRD_WINDOW = 14. A take of a port that has made no
-  announcement for 2 cycles returns its entry to the pool, and no entry
-  grows past its share while a port has just gone quiet, so a port that
+  announcement for 2 cycles returns its entry to the pool, so a port that
   stops keeps only the credits that its partner holds and those on their
-  way to it (specification, sections 7.2 and 7.3). `make line-rate` sends
-  the four-port 24-byte load from reset and with one port starting 10,000
-  core cycles late, and the one-port 18-byte load after one, after two and
-  after four ports that sent and stopped, each on seeds 1 to 8. All 40 runs
-  pass: 5.567 to 5.578 messages per core cycle with every port at 396.2
-  Gb/s or more, and 1.849 to 1.878 messages per core cycle (395.5 Gb/s or
-  more) at the port that sends alone. The one-port 18-byte load from reset
-  gives 1.892 messages per core cycle, and no latency figure of the
-  specification's section 4 grew.
+  way to it. No entry of a queue grows past its share while a port that
+  holds more than its floor there has just gone quiet, and a queue keeps
+  its reserve of 2 entries only while one of its entries sits at its floor
+  or below its share with its port sending (specification, sections 7.2
+  and 7.3). `make line-rate` sends the four-port 24-byte load from reset
+  and with one port starting 10,000 core cycles late, the one-port 18-byte
+  load after one, after two and after four ports that sent and stopped,
+  and the one-port 18-byte load beside three ports that each send a short
+  frame every 20 to 60 cycles: 72 runs, on seeds 1 to 8 and lineafter4 on
+  seeds 1 to 32. All pass: 5.593 to 5.603 messages per core cycle with
+  every port at 398.7 Gb/s or more, and 1.849 to 1.878 messages per core
+  cycle (396.6 Gb/s or more) at the measured port of the one-port runs.
+  The one-port 18-byte load from reset gives 1.892 messages per core
+  cycle, and no latency figure of the specification's section 4 grew.
 - The line-rate figures count the messages that the agents take, scaled to
   the frame size asked for, so frames that the partner ends early for lack
   of credit do not raise them. The partner of the line-rate runs draws each
@@ -122,40 +134,53 @@ Results of the present RTL and layout:
   formal-link-reset` proves it with each flop bit's capture mixed at the
   asserting edge. The flush sees the frozen pointer with 0.98 ns to spare
   (specification, section 10.2).
-- The layout of run 026 keeps every clock limit at SS: skew within the
-  top 57.7 ps, across the block 113.9 ps, and 6.1 ps between the gate
-  outputs. Each bank's clock buffer is now hung by trying every ranked
-  feed with every cell, after the first build of run 026 hung bank 0 of
-  queue 3 a tree level late and read 64.5 ps within the top.
-- Every ECO step of the flow still changes run 026's layouts, so none was
+- The layout of run 027 keeps every clock limit at SS: skew within the
+  top 55.0 ps, across the block 111.6 ps, and 6.8 ps between the gate
+  outputs. The ECO's leaf step now judges each leaf's cell over every leaf
+  of its parent, after the first build of run 027 had grown fifteen leaves
+  of one buffer in queue 5, each for itself, and read 60.0 ps within the
+  top.
+- Every ECO step of the flow still changes run 027's layouts, so none was
   retired. On the top, the tree step brings the worst pair of trees from
-  104.1 to 69.3 ps at SS and resizes 82 buffers of the leaf window, and the
-  repair on extracted wires mends 15 setup ends short of its 25 ps margin
-  and adds 979 hold buffers. The partition's layout equals run 025's, and
-  its ECO adds 1,045 hold buffers for 136 ends short of its 10 ps margin.
+  79.1 to 68.9 ps at SS, the leaf step changes the cells of 145 leaf and
+  tree buffers, and the repair on extracted wires mends 32 setup ends
+  short of its 25 ps margin and adds 934 hold buffers. The partition was
+  rebuilt from unchanged inputs, and its ECO adds 1,045 hold buffers, as in
+  run 026.
 
 Further known weaknesses:
 
-- Thin clock margins: skew within the top keeps 2.3 ps to its 60 ps at
+- Thin clock margins: skew within the top keeps 5.0 ps to its 60 ps at
   SS, and its result moves by a few ps with each new layout (the first
-  build of run 026 read 64.5 ps). At FF, where the targets set no skew
-  limit, it reads 63.5 ps (55.9 ps in run 025), since the top's tree step
-  judges SS alone. Skew across the block is 113.9 ps, short of the 100 ps
-  aimed at. The partition's shift-mode hold keeps 5.2 ps at FF, from
-  crd_gray into its credit synchronizer, and the top's keeps 0.8 ps at
-  FF, from scan_in[59] into partition 2's scan input.
+  builds of runs 027 and 026 read 60.0 and 64.5 ps). At FF, where the
+  targets set no skew limit, it reads 58.0 ps (63.5 ps in run 026), since
+  the top's tree step judges SS alone. Skew across the block is 111.6 ps,
+  short of the 100 ps aimed at. The partition's shift-mode hold keeps
+  5.2 ps at FF, from crd_gray into its credit synchronizer, and the top's
+  hold keeps 9.6 ps at FF, from queue 5's input register into the
+  switch, in both modes.
 - A port that sends the 18-byte load alone after three ports that each
-  sent it alone and stopped gets little more than its floor: 0.625 to
-  0.669 messages per core cycle (133 to 143 Gb/s) in a scratch run of the
-  bench (seeds 1 to 4, not in the repository). Each stopped lone port keeps
+  sent it alone and stopped gets little more than its floor: 0.615 to
+  0.688 messages per core cycle (131.7 to 148.0 Gb/s) in a scratch run of
+  the bench (seeds 1 to 8, not in the repository), the same run by run
+  before and after commit 3757077. Each stopped lone port keeps
   about 13 entries per agent and class, the credits in its partner loop and
   unspent, and those of its flits taken while it still announced (225 to
   239 of 252 credits at rest). The block cannot take back a partner's
   credits, so this case would need a stopped partner to be seen at the link
   before its last frames reach the queues, or deeper queues. The timing run
   resets each port's link after its bursts for this reason.
-- The lineafter4 run keeps little margin: 1.849 messages per core cycle
-  against 1.84 on seeds 1 and 8, and 395.5 Gb/s against 394 on seed 1.
+- Half of the kept-reserve rule is seen by no run of `make line-rate`: a
+  copy of the RTL whose takes above the share still return their entries
+  where the queue keeps no reserve passes all 72 runs and fails lineafter4
+  only on seeds 60, 83 and 90 (scratch runs, 391.2 Gb/s at the lowest). No
+  directed case shows it either, since it needs a take that certainly
+  finds its port still announcing. The other half, growth into the
+  reserve, fails lineafter4 seed 22 and directed case 36 when left out.
+- The term "below its share with its port sending" of the kept reserve is
+  shown by directed case 39 only for ports that have stopped; no directed
+  case isolates a port that is still sending, whose timing the reference
+  model does not keep.
 - A partner whose port has been quiet holds its floor of 2 credits per
   agent and class once its flits are taken, besides credits that it had
   not spent, and earns more only as it sends. The testbench's directed
@@ -184,10 +209,10 @@ Further known weaknesses:
   frame overhead at the mean payload asked for (112 DWs), which reads
   slightly high where the partner stretches a frame to fit its last
   message, and where a starved partner shortens its frames. The lowest
-  port of `make line-rate` keeps 1.5 Gb/s to its 394 (lineafter4, seed
-  1). The sign-off bench's workload run measures a window of only 2,821
-  core cycles after 846 of warm-up, and reads 395.7 Gb/s at the lowest
-  port, 1.7 Gb/s above the goal; in run 025 it read 394.7 Gb/s, and
+  port of `make line-rate` keeps 2.6 Gb/s to its 394 (lineafter4, seed
+  2). The sign-off bench's workload run measures a window of only 2,821
+  core cycles after 846 of warm-up, and reads 398.0 Gb/s at the lowest
+  port; in run 026 it read 395.7 Gb/s, and in run 025 394.7 Gb/s, and
   393.8 to 396.6 Gb/s over seeds 1 to 5 (scratch runs, not in CI).
 - Shift mode: each partition's link side is clocked through a clock mux in
   the top, in front of its lnk_clk pin, which passes the partition's gate
@@ -202,10 +227,10 @@ Further known weaknesses:
   sign-off met that hold by only 0.006 ps at FF, from rx3_data[24] into
   partition 3 (run 016), since its extraction reads the leg slower than
   the flow does; in run 017 the same path, rx3_end[0] into partition 3,
-  kept 8.9 ps. In run 026 the top's worst functional hold at sign-off,
-  10.6 ps at FF, lies on a scan hop between two registers of queue 3, and
-  its worst shift hold, 0.8 ps at FF, on the top's scan input into
-  partition 2.
+  kept 8.9 ps. In run 027 the top's worst hold at sign-off, 9.6 ps at FF
+  in both modes, lies on the path from queue 5's input register into the
+  switch (in run 026, 0.8 ps in shift mode from the top's scan input into
+  partition 2).
 - Flat timing gives the top's port budgets again against the top's own
   registers, as the top's sign-off counts them: with the flat session's
   mean of every register, partitions included, the agent inputs read
@@ -249,12 +274,13 @@ Further known weaknesses:
   fails on a trial copy with the stuck term. The sign-off draws its
   mutants in a flattened copy of the RTL and judges them by its own bench
   alone, which no probe or unit bench reaches, so these mutants still
-  survive there. In run 026 the top's bench catches 29 of 30, proves 1
-  more equivalent and sets 1 aside by the sign-off's rule for RAM pins,
-  and the partition's catches 28 of 30 and proves 2 more equivalent; of
-  the control mutants each level catches 19 of 20 and proves the last
-  equivalent. The survivors of run 026 are partition 17, 29 and 94 and
-  top 30 and 96 in the sign-off's numbering.
+  survive there. At commit 08f911e the top's bench catches 28 of 30 and
+  proves 1 more equivalent, and the partition's catches 28 of 30 and
+  proves 2 more equivalent; of the control mutants each level catches 19
+  of 20 and proves the last equivalent. The survivors are partition 17,
+  29 and 94 and top 15, 30 and 96 in the sign-off's numbering. Top 15 and
+  96 are the idle term above, stuck at 1 in queue 4's copy and inverted
+  in queue 0's, and top 30 is the `top30` mutant of the table below.
   The remaining survivors are kept as patches in tests/mutants, and
   `make mutant-copy MUTANT=<name>` builds a copy of rtl/ with one applied.
   Their state is given in the next table.
@@ -264,7 +290,7 @@ Further known weaknesses:
   | partition 94 (`port94`) | walk_moved loses its reset and flush term, so the partition's idle rises a cycle early after every reset and flush | caught by the delimiter's unit bench (`make delim-bench`): 3 failed checks on the mutant copy, pass on the RTL |
   | partition 29 (`port30`, numbered 30 up to run 025) | o_end bit 1 inverted in the end test of DW 1, which changes only table entry 1's skip select | equivalent: the walk reads a skip select only at a skip marker, and `make formal-delim` proves that a marker always sits on DW 15 of a beat (101 assertions, proved by PDR in 3 minutes; a copy with the skip target moved to DW 30 fails it at step 8). The step from there to the outputs is by reading the walk's lookup, and the sign-off still counts the mutant |
   | partition 109 (`port109`) | bit 1 of first_ptr_q's reset value set | equivalent: `make formal-first-ptr` proves on the partition that first_ptr_q is read, by the rollback of an open frame or with clear_en, only after a frame start has written it since the full reset (proved by PDR in 0.1 s, 2 s with the covers of both reads, on the RTL and on the mutant copy; a copy whose link reset leaves out the full reset fails it at step 1, and one whose link reset leaves the open frame open fails at step 3). The receive buffer takes clear_addr only with clear_en, and the sign-off still counts the mutant |
-  | partition 17 (sign-off number) | bit 4 of o_first stuck at 0 in the next-start table's entry where the older frame owns the DW | survives the sign-off's bench in runs 024 to 026 and has no patch, proof or test of its own yet: open |
+  | partition 17 (sign-off number) | bit 4 of o_first stuck at 0 in the next-start table's entry where the older frame owns the DW | survives the sign-off's bench in runs 024 to 027 and has no patch, proof or test of its own yet: open |
   | top 30 (`top30`) | frame ownership stuck low in in_frame of DW 2 | equivalent on the stream that the link side commits: `make formal-top30` runs the delimiter with the mutant's table beside its own and proves that the walk never looks up an entry in which the two differ (164 assertions, proved by induction in 3.5 minutes). They differ only at DW 2 of a beat in which a frame starts on DW 0 to 2, and the walk gets there only behind a frame shorter than 6 DWs. With frames down to 4 DWs let through, the walk reads a differing entry at step 6 and the check fails. No bench can show the mutant, since the link side clears the start marker of a frame that it rolls back, and the sign-off still counts it |
 
 - The trunks ask for double spacing at minimum width, since the kit's
@@ -280,9 +306,9 @@ The run records are in [runs/](runs/runs.rst).
 
 ## Releases
 
-No release was made after the link reset and credit repairs and the quiet take. Releases 1.1
-and 1.0 below hold the RTL before them, and run 026's layouts have not been
-through the release bars.
+No release was made after the link reset and credit repairs, the quiet
+take and the per-queue hold. Releases 1.1 and 1.0 below hold the RTL before
+them, and run 027's layouts have not been through the release bars.
 
 ### Release 1.1
 
@@ -341,7 +367,12 @@ runs of `make line-rate`, which fail on the RTL before it). A take of a
 quiet port returns its entry to the pool, growth past the share waits
 while a port has just gone quiet, the floor is 2 and CRD_WINDOW resets to
 14 (commit a7650f9; reason: the lineafter2 and lineafter4 runs of `make
-line-rate`, which fail on the RTL before it).
+line-rate`, which fail on the RTL before it). Growth past the share of a
+queue is held only by a quiet port that holds more than its floor there,
+and a queue keeps its reserve only while an entry sits at its floor or
+below its share with its port sending (commit 3757077; reason: the
+linelight runs and lineafter4 seed 20 of `make line-rate`, which fail on
+the RTL before it).
 
 ## Building
 
@@ -368,7 +399,7 @@ which one runs each step.
 | `make check-drc-nested` | after the top's whole sign-off: every marker of its drc rule M4.W.3 lies on a register file's pin inside a partition |
 | `make check` | `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make probes` | every bench run in the simulator, with probes bound into the RTL: read-to-write cycles and queue gates (`PROBE_RTL` points it at a trial copy of `rtl/`) |
-| `make line-rate` | the line-rate runs on the probe bench with seeds 1 to 8 each, judged on the messages that the agents take: four ports from reset (`+test=linerate`) and with one port starting late (`+test=linelate`), at least 5.52 per core cycle and 394 Gb/s at every port, and the 18-byte load at one port after one other port (`+test=linefollow`), after two (`+test=lineafter2`) and after the four-port load (`+test=lineafter4`) sent and stopped, at least 1.84 per core cycle and 394 Gb/s |
+| `make line-rate` | the line-rate runs on the probe bench with seeds 1 to 8 each (lineafter4 1 to 32), judged on the messages that the agents take: four ports from reset (`+test=linerate`) and with one port starting late (`+test=linelate`), at least 5.52 per core cycle and 394 Gb/s at every port, and the 18-byte load at one port after one other port (`+test=linefollow`), after two (`+test=lineafter2`) and after the four-port load (`+test=lineafter4`) sent and stopped, and beside light traffic at the other three (`+test=linelight`), at least 1.84 per core cycle and 394 Gb/s |
 | `make delim-bench` | the delimiter's unit bench in the simulator: quiet after resets and a flush (`DELIM_RTL` points it at a trial copy of `rtl/`) |
 | `make mutant-copy MUTANT=<name>` | `build/mutants/<name>/rtl`, a copy of `rtl/` with `tests/mutants/<name>.patch` applied |
 | `make formal-delim` | the formal check of the walk's skip markers |
@@ -404,9 +435,11 @@ least 20 GB free beside the build folder (`CI_MIN_FREE_GB`), which peaks at
 8.6 GB, since a disk that fills midway fails every later step without
 naming the cause. Where the environment names no `FLOW_HOME` or
 `PDK_ROOT`, it takes the machine's `/opt/orfs/flow` and `/opt/pdk`. A
-clean checkout of commit 89fe249 ran `.ci/run` in 30 minutes on 15 cores
-with an empty HOME: all 18 steps passed (10 RTL checks, 8 build steps),
-and its layouts and netlists of both levels equal those of run 026 byte
-for byte. A clean checkout of commit 53166a5 ran it in 32 minutes from an
+clean checkout of commit 08f911e ran `.ci/run` in 61 minutes on 15 cores
+with an empty HOME, beside the partition's whole sign-off: all 18 steps
+passed (10 RTL checks, 8 build steps), and its layouts and netlists of both
+levels equal those of run 027 byte for byte. The line-rate runs took 550 s
+of it and the top's layout 34 minutes; a clean checkout of commit 89fe249
+had run it in 30 minutes on an idle machine. A clean checkout of commit 53166a5 ran it in 32 minutes from an
 environment with no HOME, FLOW_HOME, PDK_ROOT or PYTHON_EXE and a PATH of
 the system's folders only, with the same result on run 025's layouts.
