@@ -12,7 +12,7 @@ clocks. WNS and TNS are for core_clk, hold is the worst over all clocks, and
 area is the cell area without macros. Final figures are the flow's.
 
 ``signoff.csv`` holds the figures that the last whole sign-off run of each
-level wrote with ``--record`` (run 026); signoff writes it, and it is not
+level wrote with ``--record`` (run 027 for the partition, run 026 for the top); signoff writes it, and it is not
 edited by hand.
 
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================
@@ -154,4 +154,14 @@ Run  Level     Stage      WNS (ps)    TNS (ns)   Hold      Overflow  DRC    Area
                                                                                           make checks passes (top skew 57.7
                                                                                           ps); SIGNOFF OPEN (drc tool row,
                                                                                           outline goal), setup +31.0 ps
+027  tdx_top   final      +23.9       0.0        +12.4     0 short   0      17,143        per-queue hold, kept reserve: clock
+                                                                                          check fails, top skew 60.0 ps (leaves
+                                                                                          of one buffer grown each for itself)
+027  tdx_port  final      +18.4       0.0        +12.4     0 short   0      12,639        rebuilt from unchanged inputs,
+                                                                                          equal in the CI dry run; SIGNOFF PASS
+                                                                                          (28 passed) at 08f911e
+027  tdx_top   final      +20.9       0.0        +12.2     0 short   0      17,246        leaves judged with their siblings;
+                                                                                          make checks passes (top skew 55.0
+                                                                                          ps); top sign-off setup +18.3 ps,
+                                                                                          hold +9.6 ps, not finished at landing
 ===  ========  =========  ==========  =========  ========  ========  =====  ============  =====================================

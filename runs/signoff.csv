@@ -3,14 +3,14 @@ tdx_port,bench_cycles,2821
 tdx_port,bench_drain_flits_per_cycle,0.992
 tdx_port,bench_latency_gated_ns,17.851
 tdx_port,bench_latency_ns,17.454
-tdx_port,bench_line_gbps,395.7
-tdx_port,bench_line_msgs,5.553
+tdx_port,bench_line_gbps,398
+tdx_port,bench_line_msgs,5.58
 tdx_port,bench_port18_gbps,400.2
 tdx_port,bench_port18_msgs,1.892
 tdx_port,bench_port_gbps,213.9
 tdx_port,bench_port_msgs,2
 tdx_port,bench_queue_fill,128
-tdx_port,bench_stalled_agent_gbps,286.1
+tdx_port,bench_stalled_agent_gbps,286
 tdx_port,bench_steady_end_ns,2607
 tdx_port,bench_steady_start_ns,607
 tdx_port,cell_area_um2,12547.5
@@ -21,7 +21,7 @@ tdx_port,exceptions,12
 tdx_port,hold_slack_ns,0.005244
 tdx_port,max_delays_ns,1.318
 tdx_port,period_ns,0.709
-tdx_port,power_mw,108.314
+tdx_port,power_mw,108.746
 tdx_port,setup_slack_ns,0.030662
 tdx_port,synth_cells,70002
 tdx_port,timed_endpoints,60983
